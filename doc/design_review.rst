@@ -1,0 +1,71 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Faults found in the plan and how they are covered
+.. ----------------------------------------------------------------------------
+
+=================================
+Ondioline-CONV Design Review
+=================================
+
+1 First review
+==============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: ordinary operation, limits, errors, mode changes and its budgets.
+Each finding below has its failing case, its severity, the fix now in the
+specification, and the testbench run (``+test=NAME``) or flow run that covers
+it. The state of each run is in ``runs/`` and ``tb/pending``.
+
+===  ========  ==============================================================  ==============================================================  ===============================
+ID   Severity  Failing case                                                    Fix                                                             Covered by
+===  ========  ==============================================================  ==============================================================  ===============================
+D1   serious   A lane continues for pixel 3, stops for 4 and continues for     The continue bit travels beside the data; the gate is enabled   partial (alternating patterns,
+               5; a gate switched at one stage loses products of 3 or          while any stage holds a continuing tap (spec 4.3)               bit-exact)
+               three taps of 5
+D2   serious   A stopped lane's frozen shadow register corrupts the chain      Shadow registers on one tile-level gate, enabled on swap and    partial (stopped lanes mid-chain),
+               for the lanes behind it; pixel 63's sums stay in the chain      shift edges; drain marker at the end (spec 4.4)                 every run's last pixel
+D3   serious   Output back-pressure or 27-cycle pixels let tile T+1 overwrite  Tile T+1's write of pixel p waits for the requantizer's read    backpressure (20,000 cycles),
+               rows the requantizer has not read                               of pixel p of tile T (spec 4.5)                                 short (3-input layer, 3 tiles)
+D4   serious   One 32-channel window cannot load during compute, yet a         Two 20-channel window slots; figure over consecutive tiles      workload (FIGURE pixel_cycles)
+               figure counted after the load reads 288                         with loads inside the span (spec 4.7, 9)
+D5   serious   A 64-input 3x3 layer needs 576 weight rows of 512               Reload mode above 512 taps, per group and tile (spec 3.3)       reload
+D6   serious   A reset of one domain reaches the other's crossing registers    Crossing registers cleared synchronously from the timed         resets (every clk cycle of a
+               untimed; a core reset invents a completion                      reset; both sides of the handshake cleared (spec 6.2)           crossing, alone and together)
+D7   serious   40 + 1 groups give 9-cycle pixels and a 4-input 1x1 layer       Pixels stretched to at least 24 cycles (spec 4.4)               groups (40 + 1, 40 + 8),
+               4-cycle pixels, too short for the shadow traffic                                                                                short (1x1, 4 inputs)
+D8   serious   Metal1 rails and Metal5 stripes are parallel, so stock          Metal5 stripes over the rails with Via1-Via4 stacks in the      flow: early check and grid
+               stripes miss the tile's rails; rotated SRAM stripes turn        tile; TopMetal1 stacks to rotated macros (spec 8.1)             check at both levels
+D9   serious   2,200 flops at 63.5 um2 leave 6.3 um2 per other cell            Estimates re-derived; floorplan sized from the first            first synthesis records in runs/
+                                                                               synthesis (spec 7.3)
+D10  serious   Lanes at 39% leave under 10% of full load for the rest;         Capture registers gated per lane, idle macro enables off;       power of idle, partial and full on
+               per-macro capture gating keeps 320 flops toggling               lane-independent budget (spec 8.2)                              the routed top (not run yet)
+D11  minor     At 12 lanes, channels 48 to 63 have no lane                     16 lanes, weight map per tile (spec 1)                          first synthesis record
+D12  minor     An unscheduled lane keeps the gate score and threshold and      Continue word masked by the scheduled lanes (spec 4.6)          partial, edges (cout < 64)
+               clocks in later passes
+D13  minor     The parameter word has 8 shift bits, the formula 5              Bits 7 to 5 ignored (spec 2)                                    edges (shift 32 and more)
+D14  minor     acc = 2^23-1, scale 65,535, shift 31 overflows 40 bits          41-bit signed intermediate (spec 3.6)                           edges
+D15  minor     A divider that keeps dividing in shift mode shifts axil_clk     The clock unit bypasses its divider in shift (integration 1)    scan shift simulation with both
+               flops on every second pulse                                                                                                     clocks at 40 ns (not run yet)
+===  ========  ==============================================================  ==============================================================  ===============================
+
+2 Second review
+===============
+
+A second reading of the plan and the requirements found the cases below.
+Each is entered with its outcome on the design as built.
+
+===  ========  ==============================================================  ==============================================================  ===============================
+ID   Severity  Failing case                                                    Fix                                                             Covered by
+===  ========  ==============================================================  ==============================================================  ===============================
+R1   serious   The next layer's PLAN reads pooled sums while the last tile     RUN stays busy until its last result beat is accepted, and a    gatechain (next gate weights
+               is still requantized, and rescheduling changes the lane map     command is accepted only when idle, so PLAN always follows      streamed during requantization)
+               under the requantizer                                           the finished pooled sums (spec 3)
+R2   serious   A reset that asserts asynchronously clears the synchronizer     Assertion and release pass through two flops; the timed reset   resets (assertion in every clk
+               off the clock edge, and crossing registers sample it through    reaches crossing registers and the other domain one cycle       cycle of a crossing)
+               data pins at different edges                                    before the asynchronous pins (spec 6.2)
+R3   serious   An AXI4-Lite reset alone changes the configuration of a         The core copies the configuration when it accepts a command     resets (AXI reset during a RUN:
+               running layer and drops its completion                          and runs from the copy; completion still reported (spec 6.2)    exact results, done reported)
+R4   serious   Pooled sums include results at x or y beyond the feature map    Only pixels inside out_w x out_h are pooled (spec 3.7)          partial (12 x 12 map), gatechain
+               when the map is not a multiple of 8                                                                                             (10 x 6 map)
+R5   serious   The 9% idle budget leaves 0.7% of full load for all             Idle and lane-independent running power budgeted together at    power of the three workloads on
+               lane-independent power while running                            9.7%; tiles without scheduled lanes gated whole (spec 8.2)      the routed top (not run yet)
+===  ========  ==============================================================  ==============================================================  ===============================

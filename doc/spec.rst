@@ -1,0 +1,528 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  Specification of the Ondioline-CONV convolution engine
+.. ----------------------------------------------------------------------------
+
+==================================
+Ondioline-CONV Specification
+==================================
+
+1 Design
+========
+
+Ondioline-CONV computes INT8 convolution layers for a low-power image
+classifier, one 8 x 8 output tile at a time. Its MAC array has 64
+output-channel lanes in four copies of one hardened tile. In every cycle one
+activation byte is broadcast to all lanes and each lane takes its own weight
+byte, so a 3x3 layer with 32 input and 64 output channels yields one output
+pixel every 9 x 32 = 288 cycles at 118 MHz (8.47 ns).
+
+Before each layer a gate pre-pass scores every output channel from the pooled
+outputs of the previous layer and switches low-scoring channels off. The
+channel scheduler packs the remaining channels into the lowest lanes, and
+unscheduled lanes are not clocked. Within a layer, a lane whose partial sum
+after the first input-channel group falls below its channel threshold skips
+the remaining groups for that pixel. Gating saves power and never changes the
+cycle count of a pass.
+
+The design has two levels, whose names are used unchanged in the RTL, the
+sign-off configurations and the limits.
+
+=========  ===========  ===========================================================
+Level      Module       Instances
+=========  ===========  ===========================================================
+top        conv_top     one
+partition  conv_tile    u_tile0 (north-west), u_tile1 (north-east), u_tile2 (south-west), u_tile3 (south-east)
+=========  ===========  ===========================================================
+
+Tile t holds lanes 16t to 16t+15. The lane count per tile is the RTL parameter
+``LANES`` and is 16. The weight memories deliver exactly 64 bytes a cycle and
+a layer has at most 64 output channels, so 64 lanes are both necessary and
+sufficient.
+
+The ports, registers and stream formats are in the interface document
+(``doc/interface.rst``), and integration notes in ``doc/integration.rst``.
+
+2 Data formats
+==============
+
+Activations and weights are signed INT8. Each lane accumulates into a signed
+24-bit accumulator that saturates at every addition to the range -2^23 to
+2^23-1. Each output channel has a parameter word in the parameter memory:
+
+=========  ======  ==========================================================
+Field      Bits    Meaning
+=========  ======  ==========================================================
+threshold  47:24   signed; a lane continues past the base pass when its sum is not below it
+shift      23:16   right shift of the requantizer; bits 7 to 5 are ignored
+scale      15:0    unsigned multiplier of the requantizer
+=========  ======  ==========================================================
+
+Pooled sums are unsigned 32-bit values that wrap modulo 2^32.
+
+3 Layer operation
+=================
+
+The engine reacts only to register commands and stream packets. A layer is
+run by the host as follows.
+
+1. PARAMS packets load the layer's parameter set into one of four slots.
+2. If the layer has a gate, a WEIGHTS packet in identity layout loads the
+   gate weights into rows 0 to cin-1, one row per input channel.
+3. PLAN runs the gate pre-pass when gate_en is set and then schedules the
+   channels (sections 3.1 and 3.2).
+4. WEIGHTS packets in packed layout load the layer's weights (section 3.3),
+   unless the layer is in reload mode.
+5. RUN computes every output tile. For each tile and each input-channel group
+   in turn the host sends a WINDOW packet, preceded in reload mode by that
+   group's WEIGHTS packet.
+
+RUN completes when the last result beat has been accepted on ``m_axis``, so
+the next layer's PLAN always sees the finished pooled sums.
+
+3.1 Gate pre-pass
+-----------------
+
+The pre-pass is a 1x1 pass of one pixel with cin taps over all 64 lanes, with
+lane c standing for channel c. Tap i takes the activation
+``a_i = min(127, pool[pool_rd_bank][i] >> pool_shift)`` and weight row i.
+Each lane's score starts at zero and accumulates ``sat24(score + w * a_i)``
+for i = 0 to cin-1 in that order. Every lane's threshold is the layer's gate
+threshold. Channel c is active when c < cout and its score is not below the
+gate threshold. Without gate_en, channel c is active when c < cout.
+
+3.2 Scheduling
+--------------
+
+Lane k takes the k-th active channel in ascending order. The number of active
+channels is n_active, and lanes at or above n_active are unscheduled and never
+enabled. Each scheduled lane's threshold is loaded from the threshold field of
+its channel in the parameter slot that PLAN was given. The active mask and
+n_active are readable in the ACTIVE and MASK registers, and hold until the next
+PLAN or a core reset, which leaves no channel active.
+
+3.3 Weight layout and residency
+-------------------------------
+
+The weight memory has 512 rows of 64 lanes. Row r holds one tap's weights for
+every lane. A packed WEIGHTS beat writes the active channels among its eight
+into consecutive lanes after byte compaction and one rotation. Because the
+packing is monotonic, the bytes land in at most two adjacent weight macros.
+
+The weights stay resident for all output tiles of a layer when the layer has
+at most 512 taps (K x K x cin, so 3x3 layers up to 56 input channels). A larger
+layer is in reload mode: each group of each output tile gets its own WEIGHTS
+packet, written from row 0, and the array stalls while it loads.
+
+3.4 Passes, groups and taps
+---------------------------
+
+The layer's cin input channels are split into G = ceil(cin / group) groups.
+Group g has Cg = group channels, except the last, which takes the remainder.
+Each output tile needs one pass per group, and pass 0 is the base pass.
+
+Within a pass the pixels run in raster order (pixel p = 8y + x). Each pixel
+has T = K x K x Cg taps, ordered by kernel row ky, then kernel column kx, then
+channel c. Tap (ky, kx, c) of group g reads:
+
+============  ==================================================================
+Item          Value
+============  ==================================================================
+weight row    resident: K*K*group*g + (ky*K + kx)*Cg + c; reload: (ky*K + kx)*Cg + c
+window byte   3x3: ((y+ky)*10 + (x+kx))*Cg + c; 1x1: (y*10 + x)*Cg + c
+============  ==================================================================
+
+Each lane accumulates ``acc = sat24(acc + w * a)`` at every tap. The base pass
+starts every sum from zero. A later pass continues from the sum that the
+previous pass stored.
+
+3.5 Threshold skip
+------------------
+
+At the end of the base pass of pixel p, lane k continues when it is scheduled
+and its sum is not below its threshold (signed). The 64 bits form the pixel's
+continue word. In every later pass a lane whose bit is clear is not clocked
+and its stored sum is not rewritten, so its output is requantized from the
+base sum. With one group there is no later pass.
+
+3.6 Requantization
+------------------
+
+The requantizer walks the channels of each pixel in ascending order. A running
+count of active channels gives each channel's lane. The result of an active
+channel with final sum S is
+
+::
+
+   sh    = shift[4:0]
+   round = (sh == 0) ? 0 : 2^(sh-1)
+   v     = (S * scale + round) >>> sh        (41-bit signed intermediate)
+   y     = min(127, max(0, v))
+
+and an inactive channel gives 0. The product and rounding term need 41 signed
+bits at S = 2^23 - 1, scale = 65,535 and sh = 31.
+
+3.7 Pooled sums
+---------------
+
+Every result y of channel c is added to pool[pool_wr_bank][c] when its pixel
+lies inside the feature map: output tile t has column tx = t mod TX and row
+ty = t div TX, with TX = ceil(out_w / 8), and pixel (x, y) of the tile counts
+when 8tx + x < out_w and 8ty + y < out_h. The first update of each channel in
+a RUN (tile 0, pixel 0, always inside) overwrites the old value. An inactive
+channel adds 0. Results outside the map are still sent on the stream.
+
+3.8 Output tiles
+----------------
+
+A RUN computes NT = TX x TY output tiles in raster order, with
+TY = ceil(out_h / 8). Each tile's results leave as 512 beats (section 4 of the
+interface document).
+
+4 Micro-architecture
+====================
+
+4.1 Units
+---------
+
+Each unit is one module in one file. SRAMs, clock gates and reset
+synchronizers are used only through wrappers.
+
+================  =====  ==========================================================================
+Module            Level  Function
+================  =====  ==========================================================================
+lane              tile   weight register, operand isolation, radix-4 Booth partial products, 4-2
+                         compressor tree, product register, saturating accumulator, shadow and
+                         threshold registers, compare, lane clock gate and its enable pipeline
+booth_encoder     tile   the broadcast activation as four radix-4 Booth digits, once per tile
+conv_tile         tile   port registers, lane array, shadow and threshold chains, tile-level gates
+weight_feeder     top    weight memories, packed writes, read addressing, per-lane capture registers
+act_feeder        top    window memories, window addressing, pooled-sum source of the pre-pass,
+                         activation and control pipeline to the tiles
+psum_path         top    partial-sum memories, shadow-chain traffic, masked writes, interlock
+requantizer       top    parameter and pooled-sum memories, requantization, pooled update, result beats
+chan_sched        top    mask, schedule, threshold loading, gate-bit memory, continue words
+sequencer         top    commands, tile, pass, pixel and tap counters, window slots, stalls, drains
+stream_in         top    AXI4-Stream input, packet decode, memory writes
+stream_out        top    AXI4-Stream output with a two-entry skid buffer
+axil_regs         top    AXI4-Lite slave, registers, command handshake, interrupt
+clock_gate        both   wrapper of sg13g2_slgcp_1
+reset_sync        top    reset synchronizer of one clock domain
+sram_*            top    wrappers of the five macro kinds
+================  =====  ==========================================================================
+
+4.2 Array pipeline
+------------------
+
+The weight path sets the array's pipeline. A tap is issued into the
+sequencer's edge-0 register and reaches the accumulator six edges later, the
+architecture's limit, with one cycle for the accumulate-and-saturate loop.
+
+====  ==========================================  ==========================
+Edge  Register                                    Place
+====  ==========================================  ==========================
+0     tap register (weight row, window address)   sequencer, spine
+1     SRAM address latch                          weight and window macros
+2     weight capture register, activation stage   at the macros' pins
+3     tile input register (per lane, gated)       tile pin edge
+4     partial products compressed to two rows     lane
+5     product register                            lane
+6     accumulator                                 lane
+====  ==========================================  ==========================
+
+The edge-2 to edge-3 cycle is the only one spent on the bus between the
+weight macros and the tiles (at most 1.4 mm). The activation path is delayed
+to meet the weights at edge 3. The continue bits of a tap leave the edge-0
+register directly for the tiles' ``en_lane`` pins, two cycles ahead of the
+tap.
+
+4.3 Lane clock gate
+-------------------
+
+A lane's continue bit travels down its pipeline beside the data, one flop per
+stage. The lane's gate is enabled for an edge when any of its registers must
+take a continuing tap at that edge, so the last taps of a continuing pixel
+still reach the accumulator when the next pixel stops, and a restarting
+pixel's first taps are not lost. Because the bits arrive two cycles ahead of
+the tap, the OR of the stage bits is formed from registers only and feeds one
+enable flop beside the gate, with no logic between that flop and the gate.
+The gate sees less clock latency than the flops behind it, so the enable path
+has the whole period less the subtree's insertion delay.
+
+4.4 Shadow registers and partial sums
+-------------------------------------
+
+Each lane has a shadow register beside its accumulator. At the first tap of a
+pixel the two are swapped with no idle cycle: the accumulator starts from the
+shadow register, which holds the pixel's stored sum (or from zero in the base
+pass), and the shadow register takes the finished sum of the previous pixel.
+The shadow registers of a tile form two chains of eight lanes and sit on one
+tile-level gate, enabled on swap and shift edges only, so a stopped lane's
+frozen register can never corrupt its neighbours.
+
+Between two swaps the partial-sum path shifts each chain eight times. The
+previous pixel's sums leave, are written to the partial-sum memory with a bit
+mask from that pixel's continue word, and the next pixel's stored sums are read
+and enter. This needs eight writes and up to eight reads, so a pixel lasts at
+least 24 cycles from its first tap to the next pixel's first tap, which
+leaves eight cycles for the requantizer. The sequencer stretches shorter
+pixels with bubbles, during which every lane's operands are held.
+
+When the next pixel's first tap cannot follow the last tap at once, the
+sequencer sends a drain marker (a first flag with no tap) in the next cycle.
+It swaps the finished sums into the shadow registers so that they reach the
+memory without waiting for the next pixel. Passes and tiles otherwise follow
+each other with no bubble.
+
+The partial-sum memory holds one output tile. Row ``8p + j`` holds in field f
+(bits 24f+23 to 24f of the 192-bit row formed by the three macros, macro m
+holding byte m of every field) the sum of lane 8f + j.
+
+4.5 Requantizer overlap and interlock
+-------------------------------------
+
+The requantizer of tile T overlaps the passes of tile T+1. Tile T+1's write
+of pixel p waits until the requantizer has read pixel p of tile T, and the
+array stalls meanwhile, so a back-pressured output stream stalls the array
+instead of losing sums. Requantizer reads take the memory in the cycles that
+pass traffic leaves free.
+
+4.6 Continue words
+------------------
+
+The base pass compares every lane's sum with its threshold at the end of each
+pixel. The 64 results, masked by the scheduled lanes, are written to row p of
+the gate-bit memory. In every later pass the word is read ahead of the pixel
+and drives ``en_lane``. The weight capture registers are gated per lane by the
+same bits, and a weight macro whose eight lanes are all stopped or
+unscheduled is not enabled for that pixel.
+
+4.7 Window slots
+----------------
+
+The window memory has two slots of 2,048 bytes, one per macro, each holding a
+10 x 10 window of up to 20 channels. While a pass reads one slot, the next
+group's or next tile's window is written into the other, so a layer with groups
+of up to 20 channels never waits for a window. A group of 21 to 40 channels
+uses both slots as one window and waits for its load. Narrow windows
+alternate between the slots, starting with slot 0 at each RUN and after each
+wide window. A slot is full from its packet's TLAST until the pass that reads
+it has read its last tap.
+
+5 Memories
+==========
+
+All sixteen macros are kit SRAMs behind one wrapper per kind. The wrappers tie
+the BIST inputs low and A_DLY high, and hold the enables low in test mode.
+
+==============  ===============================  =====  ====================================================
+Memory          Macro                            Count  Organization
+==============  ===============================  =====  ====================================================
+weights         RM_IHPSG13_1P_512x64_c2_bm_bist  8      row = tap; macro m byte j = lane 8m+j
+partial sums    RM_IHPSG13_1P_512x64_c2_bm_bist  3      row = 8p + j; field f = lane 8f+j; macro m = byte m
+window          RM_IHPSG13_1P_512x32_c2_bm_bist  2      slot s = macro s; byte address 4w + b
+gate bits       RM_IHPSG13_1P_64x64_c2_bm_bist   1      row = pixel; bit k = lane k continues
+parameters      RM_IHPSG13_1P_256x48_c2_bm_bist  1      row = 64 x slot + channel
+pooled sums     RM_IHPSG13_2P_256x32_c2_bm_bist  1      row = 64 x bank + channel; port A reads, port B writes
+==============  ===============================  =====  ====================================================
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The AXI4-Lite interface and its registers run on ``axil_clk``, everything else
+on ``clk``.
+
+=========  ========  ==========================================================
+Clock      Period    Source
+=========  ========  ==========================================================
+clk        8.47 ns   the chip's clock unit
+axil_clk   16.94 ns  the same unit, clk divided by two, rising edges aligned
+=========  ========  ==========================================================
+
+The two clocks are synchronous, so paths between them are timed as ordinary
+paths (8.47 ns at worst) and need no synchronizer. The clock tree balances
+``axil_clk``'s sinks to ``clk``'s insertion delay.
+
+6.2 Resets
+----------
+
+Each clock has its own reset, ``rst_n`` and ``axil_rst_n``. Each reset passes
+through two flops of its own domain on assertion and on release, so the
+synchronized reset changes only on clock edges. This timed signal goes to the
+registers that cross to the other clock, which are cleared synchronously, and
+to the other domain. One cycle later it reaches the asynchronous reset pins of
+the rest of its domain. Either reset clears both sides of the command
+handshake, so no command or completion is invented and a command not yet
+accepted is dropped.
+
+What each reset alone does is listed below.
+
+==============  =================================================================================
+Reset           Effect
+==============  =================================================================================
+rst_n alone     Every ``clk`` register resets: the engine is idle, no channel is active, a stream
+                packet in progress is lost, the output stream is emptied and m_axis_tvalid is low,
+                s_axis_tready is low. A running command is aborted without completion.
+                Memories keep their contents and the configuration registers keep their values.
+                STATUS.reset sets.
+axil_rst_n      Every ``axil_clk`` register takes its reset value (configuration, flags and
+alone           interrupt enables zero) and the AXI4-Lite outputs are low. A CONTROL write not yet
+                accepted by the core is dropped. A running command continues with its own copy of
+                the configuration and reports its completion in STATUS.done.
+both            Everything above. The value of STATUS.reset afterwards is not specified.
+==============  =================================================================================
+
+Each reset must be held low for a minimum length, long enough to pass its
+synchronizer, to be seen by the other domain, and to clear every pipeline and
+handshake behind it.
+
+============  ====================  ==========================================================
+Reset         Minimum low time      Derivation
+============  ====================  ==========================================================
+rst_n         8 clk cycles          2 synchronizer flops, 1 to the reset pins, 2 for one
+                                    axil_clk edge to see it, and 3 cycles of margin
+axil_rst_n    4 axil_clk cycles     2 synchronizer flops, 1 to the reset pins, 1 of margin
+============  ====================  ==========================================================
+
+No port accepts a transfer while the logic behind it is in reset. After a
+reset rises, its domain's ports accept nothing for up to four ``clk`` cycles.
+
+6.3 Modes and scan
+------------------
+
+The design has two modes, set by case analysis.
+
+=======  ================  ========================================
+Mode     Clocks            Held
+=======  ================  ========================================
+func     as in 6.1         scan_en = 0, test_mode = 0
+shift    both at 40 ns     scan_en = 1, test_mode = 1
+=======  ================  ========================================
+
+Every flop is a scan flop. ``test_mode`` bypasses the reset synchronizers and
+holds the SRAM enables low. In shift mode the chip's clock unit bypasses its
+divider, so both clock ports run at 40 ns. Clock gates are sg13g2_slgcp_1 with
+``scan_en`` on their test enable. The top has eight chains, and chains 2t and
+2t+1 pass through tile t's two chains. A lockup latch sits wherever a chain
+changes clock or crosses a tile boundary, and no chain ends on a
+synchronizer's first stage.
+
+7 Floorplan
+===========
+
+The floorplan follows the weight bus. It is sized from the first synthesis of
+each level; the figures and the runs that made them are in section 7.3.
+
+7.1 Top
+-------
+
+The top is a rectangle of aspect 1.25:1 at 56% starting utilization, counted
+as standard-cell area plus macro and tile outline area over the core area.
+The tiles stand 2 x 2 in the center around a vertical spine, with their pins
+on the long edge facing the spine. Tiles 1 and 3 are tile 0 mirrored about the
+vertical axis, and the channels between tiles 0 and 2 and between tiles 1 and
+3 are plain and at most 25 um wide.
+
+The spine holds the eight weight macros, rotated, in four columns of two.
+Columns A and D face the tiles' pin edges across the west and east channels
+and hold the near macros (macro 2t of tile t). Columns B and C face each other
+across the center channel and hold the far macros (2t+1), whose buses cross
+two columns on Metal5, which is free over the macros. The capture registers
+sit at each macro's pins. The partial-sum macros stand in a row north of the
+spine with their pins south, above the partial-sum path and the requantizer.
+The window and gate-bit macros stand south of the spine with their pins north,
+beside the activation feeder and the lane-enable registers. The west band holds
+the parameter and pooled-sum macros, rotated with their pins east, and the
+stream, AXI4-Lite and interrupt logic beside the west pins. Spare area goes to
+the spine channels, where the weight bus runs.
+
+7.2 Tile
+--------
+
+The tile is a rectangle of aspect 1.4:1 at 62% starting utilization, with its
+long side facing the spine. All pins are on that edge, ordered by lane. The
+lanes are horizontal strips stacked along the pin edge, lane k beside its own
+pins, and the Booth encoder and control registers sit at mid-height beside
+the pin edge. The tile routes signals on Metal1 to Metal4 and carries power on
+Metal5.
+
+7.3 Sizes
+---------
+
+The plan's estimates (flops at 63.5 um2, other cells at 10 um2) are replaced
+by the counts of the first synthesis of each level. The runs that measured
+them are named in ``runs/``.
+
+===============  ===============================  ===============================
+Item             Plan estimate                    First synthesis
+===============  ===============================  ===============================
+tile cells       16,400                           to be measured
+tile cell area   282,000 um2                      to be measured
+top cells        15,500                           to be measured
+top cell area    305,000 um2                      to be measured
+SRAM area        2,028,000 um2                    2,028,146 um2 (macro LEFs)
+===============  ===============================  ===============================
+
+8 Power
+=======
+
+8.1 Power grid
+--------------
+
+The tile's grid is its Metal1 rails and Metal5 stripes laid directly over
+them. Both are horizontal and Metal5 carries no tile signal, so each rail is
+joined to its stripe by Via1 to Via4 stacks at a fixed pitch along the rail,
+sparse enough to leave Metal2 to Metal4 for signals. The tile's supply pins
+are those Metal5 stripes. The top routes signals on Metal1 to Metal5 and power
+on Metal5, TopMetal1 and TopMetal2. TopMetal1 crosses each tile's Metal5
+stripes and joins them. The unrotated SRAMs' Metal4 supply stripes are joined
+by Metal5 stripes across them, and the rotated SRAMs' (now horizontal) by
+TopMetal1 stacks down to Metal4. The static IR-drop limit of 3% per rail is
+shared as 2% at the top and 1% in the tile, because the drops of the levels
+add.
+
+8.2 Clock gating and budgets
+----------------------------
+
+Each lane's flops sit behind its clock gate, as do the tile input registers,
+the partial-sum path and every register file. The weight capture registers are
+gated per lane by the continue bit, read ahead, and a weight macro whose eight
+lanes are all stopped or unscheduled is not enabled. Operand isolation holds
+each lane's multiplier inputs while the lane is off. A tile with no scheduled
+lane clocks none of its activation, Booth, control or shadow registers.
+
+The power targets are for standard cells, measured on the routed top with the
+testbench's activity, for three workloads on the 3x3 layer with 32 input and
+64 output channels in two groups of 16.
+
+========  =================================================================  ===========
+Workload  Definition                                                         Target
+========  =================================================================  ===========
+full      all 64 channels scheduled, every lane continues past the base      reference
+partial   40 channels scheduled, a quarter of the outputs continue            45% of full
+idle      clocks running, engine waiting for a command                       15% of full
+========  =================================================================  ===========
+
+In the partial workload the lanes run at (40 + 10) / 128 = 39% of their
+full-load activity. With L the lane power and F everything else at full load,
+the partial load is about 0.39 L + F, and it stays within 45% of L + F when F
+is at most 9.7% of the full load. Idle power and all lane-independent power
+while running (sequencing, window reads, activation broadcast, Booth encoding,
+shadow traffic, the clock tree) are therefore budgeted together at 9.7% of
+full load. Idle alone has a design budget of 9% of full load, which is
+reported beside the measured figures. Tiles without scheduled lanes are gated
+whole (above) so that the lane-independent part scales with the schedule.
+
+9 Throughput figure
+===================
+
+The testbench prints ``FIGURE pixel_cycles N`` in the full-load workload run,
+which computes four consecutive output tiles of the reference layer in two
+groups of 16. N is the number of cycles from the first result beat of the
+second output tile to the first result beat of the fourth, divided by 64 times
+the two tiles in between. In steady state the result beats keep a fixed
+distance to the first tap of their tile, so N equals the cycles per pixel of
+the array, with window loads, partial-sum traffic and requantization inside
+the span. The limit is 288.

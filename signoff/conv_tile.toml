@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# conv_tile.toml  Sign-off configuration of the hardened tile
+# ----------------------------------------------------------------------------
+include = "signoff/conv_tile.limits.toml"
+design = "designs/conv_tile.json"
+
+[files]
+synth = "build/conv_tile/1_synth.v"
+def = "build/conv_tile/6_final.def"
+gds = "build/conv_tile/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/conv_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/conv_tile.shift.sdc"]
+
+# Port budgets of the tile, 5.5 ns outside on each side
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "scan flops are mapped by synthesis and stitched after the first placement"

@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# conv_top.toml  Sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+include = "signoff/conv_top.limits.toml"
+design = "designs/conv_top.json"
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/conv_top/1_synth.v"
+def = "build/conv_top/6_final.def"
+gds = "build/conv_top/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/conv_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/conv_top.shift.sdc"]
+
+# Kit memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Hardened tile
+[[macro]]
+name = "conv_tile"
+lef = "build/conv_tile/views/conv_tile.lef"
+gds = "build/conv_tile/6_final.gds"
+lib = { slow = "build/conv_tile/views/conv_tile_slow.lib", typical = "build/conv_tile/views/conv_tile_typ.lib", fast = "build/conv_tile/views/conv_tile_fast.lib" }
+
+# Resets and scan
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by its own domain's synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "scan flops are mapped by synthesis and stitched after the first placement"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tkeep"]
+reason = "every output beat carries eight bytes"
