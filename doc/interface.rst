@@ -68,8 +68,8 @@ with OKAY. Each channel carries one transaction at a time. AW and W may arrive
 in either order or together, and B follows both. A read and a write may be in
 flight together and are independent. WSTRB selects the bytes written in the
 read-write registers, and a CONTROL or STATUS write takes effect when WSTRB[0]
-is set. Unlisted addresses read as zero and ignore writes. Every read-write
-register resets to zero.
+is set. Unlisted addresses read as zero and ignore writes, and so do the bits
+outside the listed fields. Every read-write register resets to zero.
 
 The register map is listed below.
 
@@ -185,6 +185,7 @@ WEIGHTS packet during PLAN                  Held (header not accepted) until PLA
 WEIGHTS packet during RUN, resident         Held until the RUN's last pass has read its last tap. It may then
                                             load while the last tile is still requantized.
 WEIGHTS packet during RUN, reload           Held while a pass runs or while the next pass already has its weights.
+                                            Only packets accepted after the RUN count for its passes.
 WINDOW packet outside a RUN                 Held until a RUN is accepted.
 WINDOW packet with its slot full            Held until the pass that reads the slot has read its last tap.
 PARAMS packet during PLAN or RUN            Held until the command completes.
