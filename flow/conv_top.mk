@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# conv_top.mk  Sources, constraints and views of the top level
+# ----------------------------------------------------------------------------
+
+conv_top_SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+conv_top_SRAMS      = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+                      RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
+                      RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# The placed tile's abstract and slow-corner timing model. Each corner's
+# model is written in a session of its own from an SDC without
+# set_driving_cell.
+conv_top_TILE_VIEWS = build/conv_tile/views
+
+# The tile's RTL declares the black box; its body is not built here
+conv_top_TOP        = conv_top
+conv_top_RTL        = rtl/clock_gate.v rtl/reset_sync.v \
+                      rtl/sram_512x64.v rtl/sram_512x32.v rtl/sram_64x64.v \
+                      rtl/sram_256x48.v rtl/sram_dp_256x32.v \
+                      rtl/axil_regs.v rtl/stream_in.v rtl/stream_out.v \
+                      rtl/sequencer.v rtl/chan_sched.v rtl/weight_feeder.v \
+                      rtl/act_feeder.v rtl/psum_path.v rtl/requantizer.v \
+                      rtl/conv_tile.v rtl/conv_top.v
+conv_top_SDC        = constraints/conv_top.func.sdc
+conv_top_BLACKBOXES = conv_tile
+conv_top_LIBS       = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib) \
+                      $(conv_top_TILE_VIEWS)/conv_tile_slow.lib
+conv_top_LEFS       = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/lef/$(sram).lef) \
+                      $(conv_top_TILE_VIEWS)/conv_tile.lef
+conv_top_SCRIPTS    = flow/conv_top.macros.tcl flow/conv_top.pdn.tcl
+conv_top_CLOCKS     = clk axil_clk
+conv_top_CONSTANTS  =

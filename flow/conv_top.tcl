@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# conv_top.tcl  Layout settings of the top level
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The core holds the top's cells, the sixteen SRAM outlines and the four
+# tile outlines at 56%, and is 1.25 times as wide as it is tall:
+#
+#   top cells, plan estimate (2,800 flops x 63.5, 12,700 x 10)     305,000 um2
+#   SRAMs (eleven 512x64, two 512x32, 64x64, 256x48, 2P 256x32)  2,028,146 um2
+#   tiles (4 x 522.24 x 725.76 um)                               1,516,074 um2
+#   total                                                        3,849,220 um2
+#   core at 56%                                                  6,873,607 um2
+#
+# That is 2,931.2 x 2,345.0 um, taken to 6,107 sites of 0.48 um and 620 rows
+# of 3.78 um: 2,931.36 x 2,343.60 um, 56.0% and 1.2508:1. The margins keep
+# the die at 1.25:1 as well (2,958.24 x 2,366.28 um).
+set flow(utilization)      0.56
+set flow(utilization_band) 0.01
+set flow(core_width)       2931.36
+set flow(core_height)      2343.60
+set flow(core_margin)      {13.44 11.34}
+
+# Routing tracks on the cells' own grid
+set flow(track_layers)     {Metal1 Metal2 Metal3 Metal4 Metal5}
+set flow(track_pitch)      {0.48 0.42}
+
+set flow(signal_layers)    {Metal1 Metal5}
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# SRAMs turn R90 or R270 in the spine and the west band, MX in the south row;
+# tiles 1 and 3 are mirrored about the vertical axis.
+set flow(macro_orients)    {R0 MX MY R90 R270}
+set flow(place_script)     flow/conv_top.macros.tcl
+set flow(keepouts)         {}
+
+# Margins of the macro plan, in um. The halo is a hard keep-out around every
+# SRAM and tile. The tile channel is the plain channel between tiles 0 and 2
+# (1 and 3), closed by the halos of both. The west band holds the parameter
+# and pooled-sum SRAMs beside a strip for the port logic, and what is left of
+# the width goes in equal parts to the west, center and east spine channels.
+set flow(macro_halo)       10.0
+set flow(tile_channel)     20.0
+set flow(io_strip)         100.0
+set flow(band_channel)     60.0
+set flow(east_margin)      30.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set flow(scan_twins) {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set flow(scan_enable) scan_en
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Every port is on the west edge, in eight equal bands from south to north:
+# the scan chains, the input stream, clocks, resets and test controls at
+# mid-height, the register interface, and the output stream beside the
+# requantizer.
+set flow(pin_edge)  west
+set flow(pin_layer) Metal3
+set flow(pin_bands) {
+    {scan_in[7:0] scan_out[7:0]}
+    {s_axis_tdata[31:0]}
+    {s_axis_tdata[63:32] s_axis_tkeep[7:0] s_axis_tlast s_axis_tvalid s_axis_tready}
+    {clk rst_n scan_en test_mode axil_rst_n axil_clk}
+    {s_axil_awaddr[11:0] s_axil_awvalid s_axil_awready s_axil_wdata[31:0]
+     s_axil_wstrb[3:0] s_axil_wvalid s_axil_wready s_axil_bresp[1:0]
+     s_axil_bvalid s_axil_bready}
+    {s_axil_araddr[11:0] s_axil_arvalid s_axil_arready s_axil_rdata[31:0]
+     s_axil_rresp[1:0] s_axil_rvalid s_axil_rready irq}
+    {m_axis_tdata[31:0]}
+    {m_axis_tdata[63:32] m_axis_tkeep[7:0] m_axis_tlast m_axis_tvalid m_axis_tready}
+}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set flow(supply_nets) {VDD VSS}
+set flow(grid_script) flow/conv_top.pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# The free area is mostly spine channel. A low target density lets the
+# capture registers spread along the SRAM pin edges instead of piling up.
+set flow(place_density) 0.55
+set flow(dont_use)      {sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp* sg13g2_sdfbbp_1}
