@@ -13,6 +13,15 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 
 # ============================================================================
+# Power layer tracks
+# ============================================================================
+
+# Signals stop at Metal5, so the floorplan makes no tracks on the top metals.
+# Straps are snapped to these, at the technology's own pitch and offset.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
+
+# ============================================================================
 # Standard cells
 # ============================================================================
 

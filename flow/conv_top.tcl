@@ -7,22 +7,23 @@
 # ============================================================================
 
 # The core holds the top's cells, the sixteen SRAM outlines and the four
-# tile outlines at 56%, and is 1.25 times as wide as it is tall:
+# tile outlines at 56%, and is 1.25 times as wide as it is tall. The cell
+# area is that of the first synthesis with every flop as its scan twin.
 #
-#   top cells, plan estimate (2,800 flops x 63.5, 12,700 x 10)     305,000 um2
+#   top cells (14,770, of them 3,747 flops)                      338,756 um2
 #   SRAMs (eleven 512x64, two 512x32, 64x64, 256x48, 2P 256x32)  2,028,146 um2
 #   tiles (4 x 522.24 x 725.76 um)                               1,516,074 um2
-#   total                                                        3,849,220 um2
-#   core at 56%                                                  6,873,607 um2
+#   total                                                        3,882,976 um2
+#   core at 56%                                                  6,933,886 um2
 #
-# That is 2,931.2 x 2,345.0 um, taken to 6,107 sites of 0.48 um and 620 rows
-# of 3.78 um: 2,931.36 x 2,343.60 um, 56.0% and 1.2508:1. The margins keep
-# the die at 1.25:1 as well (2,958.24 x 2,366.28 um).
+# That is 2,944.0 x 2,355.2 um, taken to 6,133 sites of 0.48 um and 623 rows
+# of 3.78 um: 2,943.84 x 2,354.94 um, 56.0% and 1.2501:1. The margins keep
+# the die at 1.25:1 as well (2,972.64 x 2,377.62 um).
 set flow(utilization)      0.56
 set flow(utilization_band) 0.01
-set flow(core_width)       2931.36
-set flow(core_height)      2343.60
-set flow(core_margin)      {13.44 11.34}
+set flow(core_width)       2943.84
+set flow(core_height)      2354.94
+set flow(core_margin)      {14.40 11.34}
 
 # Routing tracks on the cells' own grid
 set flow(track_layers)     {Metal1 Metal2 Metal3 Metal4 Metal5}
