@@ -68,8 +68,8 @@ with OKAY. Each channel carries one transaction at a time. AW and W may arrive
 in either order or together, and B follows both. A read and a write may be in
 flight together and are independent. WSTRB selects the bytes written in the
 read-write registers, and a CONTROL or STATUS write takes effect when WSTRB[0]
-is set. Unlisted addresses read as zero and ignore writes, and so do the bits
-outside the listed fields. Every read-write register resets to zero.
+is set. Unlisted addresses, addresses whose two low bits are not zero, and the
+bits outside the listed fields read as zero and ignore writes. Every read-write register resets to zero.
 
 The register map is listed below.
 
@@ -109,7 +109,8 @@ out_w, out_h  1 to 255     output feature map size in pixels
 STATUS.busy is set while a command is pending or running. STATUS.done sets when
 a command completes. STATUS.error sets when a command is refused or a stream
 packet has an unknown type. STATUS.reset sets while the core is in reset and
-the AXI4-Lite side is not. The three flags are cleared by writing 1 to them.
+the AXI4-Lite side is not. The three flags are cleared by writing 1 to them. A flag that sets in the
+same cycle as its clearing write stays set.
 The interrupt is ``irq = (done and IRQ_ENABLE[0]) or (error and
 IRQ_ENABLE[1])``, driven from a ``clk`` flop. It follows a change of the
 flags within four ``clk`` cycles.
@@ -189,6 +190,10 @@ WEIGHTS packet during RUN, reload           Held while a pass runs or while the 
 WINDOW packet outside a RUN                 Held until a RUN is accepted.
 WINDOW packet with its slot full            Held until the pass that reads the slot has read its last tap.
 PARAMS packet during PLAN or RUN            Held until the command completes.
+CONTROL write during a WEIGHTS or PARAMS    The command waits until the packet's TLAST, then is accepted.
+packet
+WEIGHTS or PARAMS header while a command    Held until the command has been accepted, then follows the rules above.
+is pending
 Pass writes, stored-sum reads and the       One port: pass traffic first, the requantizer in the free cycles.
 requantizer on the partial-sum memory       Tile T+1 writes pixel p only after the requantizer has read pixel p
                                             of tile T. Results are never lost or overwritten early.

@@ -388,7 +388,9 @@ axil_rst_n    4 axil_clk cycles     2 synchronizer flops, 1 to the reset pins, 1
 ============  ====================  ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset. After a
-reset rises, its domain's ports accept nothing for up to four ``clk`` cycles.
+reset rises, its domain's ports accept nothing for up to four cycles of that
+domain's own clock. A completion that falls while the AXI4-Lite side is in
+reset is not reported.
 
 6.3 Modes and scan
 ------------------
