@@ -18,6 +18,22 @@ sdc = ["constraints/conv_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/conv_tile.shift.sdc"]
 
+# Kit memories of the surrounding top, for the testbench
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # Port budgets of the tile, 5.5 ns outside on each side
 [[timing.port]]
 name = "*"
