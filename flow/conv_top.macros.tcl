@@ -130,8 +130,8 @@ if {$pin_mean > [[$tile(0) getMaster] getWidth]} {
 # ============================================================================
 
 set mid_y   [expr {$core_h / 2.0}]
-set upper_y [expr {$mid_y + $tile_channel / 2.0}]
-set lower_y [expr {$mid_y - $tile_channel / 2.0 - $tile_h}]
+set lower_y [expr {floor(($mid_y - $tile_channel / 2.0 - $tile_h) / 3.78) * 3.78}]
+set upper_y [expr {ceil(($lower_y + $tile_h + $tile_channel) / 3.78 - 1e-6) * 3.78}]
 set upper_column_y [expr {$mid_y + $tile_channel / 2.0}]
 set lower_column_y [expr {$mid_y - $tile_channel / 2.0 - $column_h}]
 
@@ -147,6 +147,12 @@ put $tile(0) $tile_west_x $upper_y $west_orient
 put $tile(2) $tile_west_x $lower_y $west_orient
 put $tile(1) $tile_east_x $upper_y $east_orient
 put $tile(3) $tile_east_x $lower_y $east_orient
+
+# Rows widen the channel between the tiles by up to one row height
+set tile_gap [expr {([[$tile(0) getBBox] yMin] - [[$tile(2) getBBox] yMax]) / double($dbu)}]
+if {$tile_gap > 25.0} {
+    error "the channel between tiles 0 and 2 is [format %.2f $tile_gap] um, over 25 um"
+}
 
 # Near macros 2t face their tile across the side channels, far macros 2t+1
 # face each other across the center channel.
