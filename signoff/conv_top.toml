@@ -42,6 +42,29 @@ lef = "build/conv_tile/views/conv_tile.lef"
 gds = "build/conv_tile/6_final.gds"
 lib = { slow = "build/conv_tile/views/conv_tile_slow.lib", typical = "build/conv_tile/views/conv_tile_typ.lib", fast = "build/conv_tile/views/conv_tile_fast.lib" }
 
+# Ports the locked limits leave open
+# In func mode the scan ports carry no traffic; they get the stream budgets.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # Resets and scan
 [[crossing]]
 scheme = "reset"
