@@ -61,6 +61,8 @@ module chan_sched (
     localparam [2:0] COMPARE_WAIT = 3'd7;
 
     integer k;
+    integer t;
+    integer b;
 
     reg  [2:0]  state;
     reg  [3:0]  gate_count;
@@ -70,6 +72,8 @@ module chan_sched (
     reg  [23:0] param_threshold;
     reg  [4:0]  load_count [0:3];
     reg  [3:0]  pad_load;
+    wire [3:0]  load_tile;
+    wire [7:0]  prefix_byte;
     reg         pad_more;
     reg  [63:0] below_cout;
     reg  [63:0] below_lane;
@@ -169,21 +173,21 @@ module chan_sched (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state           <= C_IDLE;
-            gate_count      <= 4'd0;
-            channel         <= 7'd0;
-            lane            <= 7'd0;
-            phase           <= 2'd0;
-            load_count[0]   <= 5'd0;
-            load_count[1]   <= 5'd0;
-            load_count[2]   <= 5'd0;
-            load_count[3]   <= 5'd0;
-            thr_done        <= 1'b0;
-            plan_done       <= 1'b0;
-            ctl_thr_load    <= 4'd0;
-            thr_mode        <= 1'b0;
-            prm_sched_en    <= 1'b0;
-            prm_sched_addr  <= 8'd0;
+            state          <= C_IDLE;
+            gate_count     <= 4'd0;
+            channel        <= 7'd0;
+            lane           <= 7'd0;
+            phase          <= 2'd0;
+            load_count[0]  <= 5'd0;
+            load_count[1]  <= 5'd0;
+            load_count[2]  <= 5'd0;
+            load_count[3]  <= 5'd0;
+            thr_done       <= 1'b0;
+            plan_done      <= 1'b0;
+            ctl_thr_load   <= 4'd0;
+            thr_mode       <= 1'b0;
+            prm_sched_en   <= 1'b0;
+            prm_sched_addr <= 8'd0;
         end else begin
             thr_done     <= 1'b0;
             plan_done    <= 1'b0;
@@ -246,11 +250,13 @@ module chan_sched (
                         prm_sched_en <= 1'b0;
                     end
                     if (phase == 2'd3) begin
-                        state                   <= C_WALK;
-                        channel                 <= channel + 7'd1;
-                        lane                    <= lane + 7'd1;
-                        ctl_thr_load[lane[5:4]] <= 1'b1;
-                        load_count[lane[5:4]]   <= load_count[lane[5:4]] + 5'd1;
+                        state        <= C_WALK;
+                        channel      <= channel + 7'd1;
+                        lane         <= lane + 7'd1;
+                        ctl_thr_load <= load_tile;
+                        for (t = 0; t < 4; t = t + 1) begin
+                            load_count[t] <= load_count[t] + {4'd0, load_tile[t]};
+                        end
                     end
                 end
 
@@ -258,8 +264,8 @@ module chan_sched (
                 C_PAD: begin
                     if (pad_more) begin
                         ctl_thr_load <= pad_load;
-                        for (k = 0; k < 4; k = k + 1) begin
-                            load_count[k] <= load_count[k] + {4'd0, pad_load[k]};
+                        for (t = 0; t < 4; t = t + 1) begin
+                            load_count[t] <= load_count[t] + {4'd0, pad_load[t]};
                         end
                     end else begin
                         state     <= C_IDLE;
@@ -282,6 +288,8 @@ module chan_sched (
     assign schedule_load  = (state == C_PAD) & ~pad_more;
     assign prefix_load    = (state == C_WALK) & ~channel[6] & (channel[2:0] == 3'd0);
     assign threshold_load = (state == C_GATE) | ((state == C_READ) & phase[1]);
+    assign load_tile      = 4'b0001 << lane[5:4];
+    assign prefix_byte    = 8'b00000001 << channel[5:3];
 
     always @(posedge mask_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -305,7 +313,11 @@ module chan_sched (
         if (!rst_n) begin
             sched_prefix <= 48'd0;
         end else begin
-            sched_prefix[6*channel[5:3] +: 6] <= lane[5:0];
+            for (b = 0; b < 8; b = b + 1) begin
+                if (prefix_byte[b]) begin
+                    sched_prefix[6*b +: 6] <= lane[5:0];
+                end
+            end
         end
     end
 

@@ -29,6 +29,7 @@ module weight_feeder (
 );
 
     integer i;
+    integer j;
     genvar m;
     genvar b;
 
@@ -47,6 +48,7 @@ module weight_feeder (
     reg  [5:0]  pack_lane;
     reg  [23:0] pack_shift;
     reg  [63:0] compact;
+    reg  [63:0] rank_hot;
     reg  [3:0]  rank;
 
     // Rotated beat at the macro pins
@@ -56,7 +58,6 @@ module weight_feeder (
     reg  [2:0]  put_macro;
     reg  [7:0]  put_low;
     reg  [7:0]  put_high;
-    wire [127:0] doubled;
     wire [63:0] rotated;
     wire [15:0] lane_span;
 
@@ -99,13 +100,24 @@ module weight_feeder (
     // Byte compaction
     // ------------------------------------------------------------------------
 
+    // Rank of each active byte among the active bytes of the beat, one-hot.
+    // Every index below is a loop constant, so no byte is written at a
+    // computed offset.
+    always @(*) begin
+        rank     = 4'd0;
+        rank_hot = 64'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            rank_hot[8*i +: 8] = beat_keep[i] ? (8'd1 << rank[2:0]) : 8'd0;
+            rank               = rank + {3'd0, beat_keep[i]};
+        end
+    end
+
+    // Output byte j takes the active byte of rank j
     always @(*) begin
         compact = 64'd0;
-        rank    = 4'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            if (beat_keep[i]) begin
-                compact[8*rank[2:0] +: 8] = beat_data[8*i +: 8];
-                rank = rank + 4'd1;
+        for (j = 0; j < 8; j = j + 1) begin
+            for (i = 0; i < 8; i = i + 1) begin
+                compact[8*j +: 8] = compact[8*j +: 8] | ({8{rank_hot[8*i + j]}} & beat_data[8*i +: 8]);
             end
         end
     end
@@ -130,15 +142,27 @@ module weight_feeder (
     // Rotation and byte masks
     // ------------------------------------------------------------------------
 
-    // Each output byte has its own copy of the rotation, which keeps the
-    // fanout of the select lines at one byte.
-    assign doubled = {pack_data, pack_data};
-
+    // Output byte b takes byte b - r of the compacted beat for a rotation r.
+    // Each output byte has its own copy of r, which keeps the fanout of the
+    // select lines at one byte.
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_rotate
-            localparam [6:0] OFFSET = 64 + 8 * b;
+            reg [7:0] value;
 
-            assign rotated[8*b +: 8] = doubled[(OFFSET - {1'b0, pack_shift[3*b +: 3], 3'b000}) +: 8];
+            always @(*) begin
+                case (pack_shift[3*b +: 3])
+                    3'd0:    value = pack_data[8*((b + 8) % 8) +: 8];
+                    3'd1:    value = pack_data[8*((b + 7) % 8) +: 8];
+                    3'd2:    value = pack_data[8*((b + 6) % 8) +: 8];
+                    3'd3:    value = pack_data[8*((b + 5) % 8) +: 8];
+                    3'd4:    value = pack_data[8*((b + 4) % 8) +: 8];
+                    3'd5:    value = pack_data[8*((b + 3) % 8) +: 8];
+                    3'd6:    value = pack_data[8*((b + 2) % 8) +: 8];
+                    default: value = pack_data[8*((b + 1) % 8) +: 8];
+                endcase
+            end
+
+            assign rotated[8*b +: 8] = value;
         end
     endgenerate
 
