@@ -314,6 +314,7 @@ module conv_top (
     sequencer u_sequencer (
         .clk                   (clk),
         .rst_n                 (core_rst_n),
+        .scan_en               (scan_en),
         .cmd_plan              (cmd_plan),
         .cmd_run               (cmd_run),
         .cmd_done              (cmd_done),
@@ -369,6 +370,7 @@ module conv_top (
     chan_sched u_chan_sched (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .test_mode        (test_mode),
         .cfg_gate_en      (cfg_gate_en),
         .cfg_gate_thr     (cfg_gate_thr),
@@ -432,6 +434,7 @@ module conv_top (
     act_feeder u_act_feeder (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .test_mode        (test_mode),
         .cfg_cin          (cfg_cin),
         .cfg_pool_rd_bank (cfg_pool_rd_bank),
