@@ -1,0 +1,234 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# power_table.py  Workload power table and the standard-cell power checks
+# ----------------------------------------------------------------------------
+"""Standard-cell power of the three workloads against the full load."""
+
+import argparse
+import json
+import re
+import sys
+
+WORKLOADS = ("full", "partial", "idle")
+
+# Partial load runs 40 of 64 lanes in the base pass and a quarter of them in
+# the second pass, so the lanes do (40 + 10) / 128 of their full-load work.
+LANE_SHARE = (40 + 10) / 128
+
+TARGETS = (
+    # name, workload share, limit, kind
+    ("idle", "idle", 0.15, "target"),
+    ("partial", "partial", 0.45, "target"),
+    ("idle", "idle", 0.09, "budget"),
+    ("lane-independent", "independent", 0.097, "budget"),
+)
+
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
+
+
+class ReportError(Exception):
+    pass
+
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+def sections(text):
+    found = {}
+    name = None
+    for line in text.splitlines():
+        match = re.match(r"== (\w+)(?: (\d+))?$", line)
+        if match:
+            name = match.group(1)
+            found[name] = {"count": match.group(2), "lines": []}
+        elif name:
+            found[name]["lines"].append(line)
+    return found
+
+
+def read_report(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise ReportError(f"{path}: {error.strerror}")
+    parts = sections(text)
+    for name in ("annotation", "design", "memories", "end"):
+        if name not in parts:
+            raise ReportError(f"{path}: no '{name}' section")
+
+    # Pin activities by origin, and the pins without one
+    origins = {}
+    unannotated = []
+    for line in parts["annotation"]["lines"]:
+        match = re.match(r"^(\w+)\s+(\d+)$", line.strip())
+        if match:
+            origins[match.group(1)] = int(match.group(2))
+        elif line.startswith(" ") and "/" in line:
+            unannotated.append(line.strip().replace("\\", ""))
+    if origins.get("saif", 0) == 0:
+        raise ReportError(f"{path}: no pin took its activity from the simulation")
+    if len(unannotated) != origins.get("unannotated", 0):
+        raise ReportError(f"{path}: {origins.get('unannotated', 0)} pins unannotated, {len(unannotated)} listed")
+
+    # Power groups in watts
+    groups = {}
+    for line in parts["design"]["lines"]:
+        match = re.match(rf"^(\w+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s", line + " ")
+        if match and match.group(1) in GROUPS:
+            groups[match.group(1)] = float(match.group(5))
+    missing = [group for group in GROUPS if group not in groups]
+    if missing:
+        raise ReportError(f"{path}: power groups {', '.join(missing)} not found")
+
+    # Memory instances in watts
+    count = int(parts["memories"]["count"] or 0)
+    memories = {}
+    for line in parts["memories"]["lines"]:
+        match = re.match(rf"^\s*{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+({NUMBER})\s+(\S+)$", line)
+        if match:
+            memories[match.group(2).replace("\\", "")] = float(match.group(1))
+    if len(memories) != count:
+        raise ReportError(f"{path}: {count} memories, {len(memories)} power rows")
+
+    # Only memory pins may lack activity, because their models are not
+    # part of the recorded activity. Every standard-cell pin must have it.
+    strays = [pin for pin in unannotated if pin.rsplit("/", 1)[0] not in memories]
+    if strays:
+        raise ReportError(f"{path}: {len(strays)} standard-cell pins without activity, first {strays[0]}")
+
+    memory_power = sum(memories.values())
+    if abs(memory_power - groups["Macro"]) > max(1e-9, 1e-4 * groups["Macro"]):
+        raise ReportError(f"{path}: macro group {groups['Macro']:.6e} W is not the memories' {memory_power:.6e} W")
+
+    return {
+        "cells_mw": (groups["Total"] - groups["Macro"]) * 1e3,
+        "memories_mw": memory_power * 1e3,
+        "total_mw": groups["Total"] * 1e3,
+        "groups_mw": {group: groups[group] * 1e3 for group in GROUPS},
+        "annotated_pins": origins["saif"],
+        "unannotated_pins": len(unannotated),
+    }
+
+
+# ============================================================================
+# Activity windows
+# ============================================================================
+
+def read_window(path, saif_path, period_ns):
+    try:
+        with open(path) as handle:
+            window = {key: value for key, value in (line.split(None, 1) for line in handle if line.strip())}
+        mark1 = int(window["mark1"])
+        mark2 = int(window["mark2"])
+    except (OSError, KeyError, ValueError) as error:
+        raise ReportError(f"{path}: cannot read the window ({error})")
+    cycles = mark2 - mark1
+    if cycles <= 0:
+        raise ReportError(f"{path}: mark 2 at cycle {mark2} is not after mark 1 at {mark1}")
+
+    # The recorded span and the clock's toggles must match the marks
+    try:
+        with open(saif_path) as handle:
+            head = handle.read(4096)
+            duration = re.search(r"\(DURATION\s+(\d+)\)", head)
+            scale = re.search(r"\(TIMESCALE\s+(\d+)\s*(\w+)\)", head)
+            handle.seek(0)
+            toggles = None
+            for line in handle:
+                if line.startswith("(INSTANCE dut"):
+                    for inner in handle:
+                        if inner.startswith("(INSTANCE"):
+                            break
+                        match = re.match(r"\(clk \(T0 \d+\) \(T1 \d+\) \(TX (\d+)\) \(TC (\d+)\)\)", inner)
+                        if match:
+                            toggles = int(match.group(2))
+                            unknown = int(match.group(1))
+                            break
+                    break
+    except OSError as error:
+        raise ReportError(f"{saif_path}: {error.strerror}")
+    if not duration or not scale or scale.groups() != ("1", "ps"):
+        raise ReportError(f"{saif_path}: no duration in picoseconds")
+    span_ns = int(duration.group(1)) / 1000
+    if abs(span_ns - cycles * period_ns) > period_ns / 2:
+        raise ReportError(f"{saif_path}: records {span_ns:.1f} ns, the marks are {cycles * period_ns:.1f} ns apart")
+    if toggles is None or abs(toggles - 2 * cycles) > 1 or unknown:
+        raise ReportError(f"{saif_path}: clk toggled {toggles} times in a window of {cycles} cycles")
+    return cycles
+
+
+# ============================================================================
+# Table and checks
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder")
+    parser.add_argument("--period-ns", type=float, required=True)
+    parser.add_argument("--netlists", required=True)
+    args = parser.parse_args()
+
+    try:
+        results = {}
+        for name in WORKLOADS:
+            results[name] = read_report(f"{args.folder}/{name}.power.rpt")
+            results[name]["cycles"] = read_window(f"{args.folder}/{name}.window",
+                                                  f"{args.folder}/{name}.saif", args.period_ns)
+    except ReportError as error:
+        print(f"POWER ERROR {error}")
+        return 1
+
+    full = results["full"]["cells_mw"]
+    if full <= 0:
+        print("POWER ERROR full-load standard-cell power is not positive")
+        return 1
+    shares = {name: results[name]["cells_mw"] / full for name in WORKLOADS}
+
+    # With L the lanes' and F the rest's full-load power, full = L + F and
+    # partial = LANE_SHARE * L + F, which gives F as a share of the full load.
+    shares["independent"] = (shares["partial"] - LANE_SHARE) / (1 - LANE_SHARE)
+
+    lines = [
+        f"Netlists       {args.netlists}",
+        "Corner         typ_1p20V_25C",
+        "Parasitics     none, pin capacitance only",
+        "",
+        f"{'Workload':<10}{'Cycles':>8}{'Cells mW':>11}{'Of full':>9}{'Memories mW':>13}{'Total mW':>10}",
+    ]
+    for name in WORKLOADS:
+        result = results[name]
+        lines.append(f"{name:<10}{result['cycles']:>8}{result['cells_mw']:>11.3f}{100 * shares[name]:>8.1f}%"
+                     f"{result['memories_mw']:>13.3f}{result['total_mw']:>10.3f}")
+    lines += ["", f"{'Check':<28}{'Share':>8}{'Limit':>8}  Result"]
+
+    missed = 0
+    for label, key, limit, kind in TARGETS:
+        within = shares[key] <= limit
+        if kind == "target":
+            verdict = "pass" if within else "FAIL"
+            missed += not within
+        else:
+            verdict = "within" if within else "over"
+        lines.append(f"{label + ' ' + kind:<28}{100 * shares[key]:>7.1f}%{100 * limit:>7.1f}%  {verdict}")
+    lines += ["", "POWER PASS" if not missed else f"POWER FAIL {missed} target(s) missed"]
+    print("\n".join(lines))
+
+    summary = {
+        "netlists": args.netlists,
+        "workloads": results,
+        "shares": shares,
+        "lane_share": LANE_SHARE,
+        "missed": missed,
+    }
+    with open(f"{args.folder}/summary.json", "w") as handle:
+        json.dump(summary, handle, indent=2)
+    with open(f"{args.folder}/summary.txt", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
