@@ -1,0 +1,173 @@
+# ----------------------------------------------------------------------------
+# Makefile  Synthesis, layout and checks of every level
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+LEVEL    ?= conv_tile
+THREADS  ?= 4
+BUILD    ?= build/$(LEVEL)
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+include tools/tools.mk
+include $(sort $(wildcard flow/*.mk))
+
+# ============================================================================
+# Level settings
+# ============================================================================
+
+# Each level's fragment flow/LEVEL.mk sets LEVEL_TOP, LEVEL_RTL, LEVEL_SDC,
+# LEVEL_BLACKBOXES, LEVEL_LIBS and LEVEL_LEFS (views of hardened blocks and
+# macros), LEVEL_SCRIPTS (its own layout scripts), and LEVEL_CLOCKS and
+# LEVEL_CONSTANTS for equivalence.
+export FLOW_LEVEL        = $(LEVEL)
+export FLOW_TOP          = $($(LEVEL)_TOP)
+export FLOW_BUILD        = $(BUILD)
+export FLOW_PLATFORM     = $(KIT_PLATFORM)
+export FLOW_THREADS      = $(THREADS)
+export FLOW_RTL          = $($(LEVEL)_RTL)
+export FLOW_SDC          = $($(LEVEL)_SDC)
+export FLOW_SYNTH_SDC    = $(FLOW_SDC)
+export FLOW_BLACKBOXES   = $($(LEVEL)_BLACKBOXES)
+export FLOW_EXTRA_LIBS   = $($(LEVEL)_LIBS)
+export FLOW_EXTRA_LEFS   = $($(LEVEL)_LEFS)
+export FLOW_EQ_CLOCKS    = $($(LEVEL)_CLOCKS)
+export FLOW_EQ_CONSTANTS = $($(LEVEL)_CONSTANTS)
+export FLOW_PATCH
+export FLOW_PATCH_STAGE
+export FLOW_STOP
+
+SETTINGS  = flow/$(LEVEL).tcl $($(LEVEL)_SCRIPTS) flow/common.tcl
+VARIABLES = $(FLOW_TOP) $(FLOW_BLACKBOXES) $(FLOW_EXTRA_LIBS) $(FLOW_EXTRA_LEFS) $(FLOW_PATCH) $(FLOW_PATCH_STAGE) $(THREADS)
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage runs again only when the content of its inputs changes. Its stamp
+# holds their sums and the settings it was made with, and is rewritten only
+# when these differ.
+define stamp
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@{ md5sum $(filter-out FORCE,$^); echo '$(strip $(VARIABLES))'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Runs a step with its log in the build folder, and shows the end of the
+# log when the step fails.
+define logged
+	@echo "$(LEVEL): $(2)"
+	@$(1) > $(BUILD)/logs/$(2).log 2>&1 || { tail -n 40 $(BUILD)/logs/$(2).log; false; }
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+$(BUILD)/1_synth.md5: $(FLOW_RTL) $(FLOW_SYNTH_SDC) $(FLOW_EXTRA_LIBS) $(FLOW_EXTRA_LEFS) tools/synth.tcl FORCE
+	$(stamp)
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.md5
+	@rm -rf $(BUILD)/1_synth_stages
+	$(call logged,$(SYNTHESIS),1_synth)
+
+$(BUILD)/2_floorplan.md5: $(BUILD)/1_synth.v $(FLOW_SDC) $(FLOW_EXTRA_LIBS) $(FLOW_EXTRA_LEFS) $(SETTINGS) flow/floorplan.tcl FORCE
+	$(stamp)
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.md5
+	$(call logged,$(LAYOUT) flow/floorplan.tcl,2_floorplan)
+
+$(BUILD)/3_pdn.md5: $(BUILD)/2_floorplan.odb $(SETTINGS) flow/pdn.tcl FORCE
+	$(stamp)
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.md5
+	$(call logged,$(LAYOUT) flow/pdn.tcl,3_pdn)
+
+$(BUILD)/4_place.md5: $(BUILD)/3_pdn.odb $(FLOW_SDC) $(SETTINGS) flow/place.tcl FORCE
+	$(stamp)
+$(BUILD)/4_1_global.odb: $(BUILD)/4_place.md5
+	$(call logged,FLOW_STOP=4_1_global $(LAYOUT) flow/place.tcl,4_1_global)
+$(BUILD)/4_3_detail.odb: $(BUILD)/4_place.md5
+	$(call logged,$(LAYOUT) flow/place.tcl,4_place)
+
+# Abstract and timing models of the tile for the top, from its latest
+# layout stage
+VIEW_STAGE ?= 4_3_detail
+build/conv_tile/views/conv_tile_%.lib: build/conv_tile/$(VIEW_STAGE).odb flow/views.tcl constraints/conv_tile.func.sdc
+	@mkdir -p $(@D)
+	@echo "conv_tile: views at the $* corner"
+	@FLOW_CORNER=$* FLOW_VIEW_STAGE=$(VIEW_STAGE) $(MAKE) --no-print-directory view-session LEVEL=conv_tile
+build/conv_tile/views/conv_tile.lef: build/conv_tile/views/conv_tile_slow.lib
+
+view-session:
+	@$(LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$(FLOW_CORNER).log 2>&1 \
+	    || { tail -n 40 $(BUILD)/logs/views_$(FLOW_CORNER).log; false; }
+
+views: $(addprefix build/conv_tile/views/,conv_tile.lef conv_tile_slow.lib conv_tile_typ.lib conv_tile_fast.lib)
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+global:    $(BUILD)/4_1_global.odb
+place:     $(BUILD)/4_3_detail.odb
+.PHONY: synth floorplan pdn global place views view-session
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Netlist of the last stage that was run, or the one named
+EQ_STAGE ?= 4_3_detail
+
+equivalence: $(BUILD)/$(EQ_STAGE).odb
+	$(EQUIVALENCE) $(LEVEL) $(FLOW_TOP) $(BUILD)/$(EQ_STAGE).v $(FLOW_RTL)
+
+eqcheck-tile:
+	$(MAKE) equivalence LEVEL=conv_tile
+
+PLACED_STAGE ?= 4_3_detail
+
+check-floorplan: $(BUILD)/$(PLACED_STAGE).odb
+	tclsh scripts/check_floorplan.tcl $(LEVEL) $(BUILD)/2_floorplan.def $(BUILD)/$(PLACED_STAGE).def
+
+early: $(BUILD)/$(PLACED_STAGE).odb
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/$(PLACED_STAGE).def --out build/signoff/$(LEVEL).early
+
+.PHONY: equivalence eqcheck-tile check-floorplan early
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# Drawn by OpenROAD from the DEF, then reduced to a palette of 64 colours
+runs/$(LEVEL)_placed.png: $(BUILD)/4_3_detail.odb flow/picture.tcl
+	FLOW_PICTURE=$(BUILD)/picture.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+	    > $(BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture.log; false; }
+	pngquant --force --quality 40-80 64 --output $@ $(BUILD)/picture.png
+
+picture: runs/$(LEVEL)_placed.png
+.PHONY: picture
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The tile through global placement, held to its constraints, supplies,
+# macros, floorplan targets and sign-off's early checks, then proved equal
+# to the RTL.
+ci-flow:
+	$(MAKE) global LEVEL=conv_tile
+	$(MAKE) -k check-floorplan early equivalence LEVEL=conv_tile PLACED_STAGE=4_1_global EQ_STAGE=4_1_global
+
+flow-cases:
+	tests/cases/flow_cases.sh
+
+versions:
+	@$(TOOL_VERSIONS)
+
+.PHONY: ci-flow flow-cases versions
+
+ci: ci-flow
+.PHONY: ci

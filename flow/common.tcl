@@ -1,0 +1,167 @@
+# ----------------------------------------------------------------------------
+# common.tcl  Settings, views and checks shared by the stages
+# ----------------------------------------------------------------------------
+
+set level    $::env(FLOW_LEVEL)
+set top      $::env(FLOW_TOP)
+set build    $::env(FLOW_BUILD)
+set platform $::env(FLOW_PLATFORM)
+
+set_thread_count $::env(FLOW_THREADS)
+
+source flow/$level.tcl
+
+# A test case may edit the design after a stage's own work and before its
+# checks, in every stage or in the one it names.
+proc patch {stage} {
+    if {![info exists ::env(FLOW_PATCH)] || $::env(FLOW_PATCH) eq ""} {
+        return
+    }
+    if {[info exists ::env(FLOW_PATCH_STAGE)] && $::env(FLOW_PATCH_STAGE) ni [list "" $stage]} {
+        return
+    }
+    uplevel #0 [list source $::env(FLOW_PATCH)]
+}
+
+# ============================================================================
+# Views
+# ============================================================================
+
+proc read_views {} {
+    global platform
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach lef $::env(FLOW_EXTRA_LEFS) {
+        read_lef $lef
+    }
+    read_timing_views
+}
+
+proc read_timing_views {} {
+    global platform
+    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    foreach lib $::env(FLOW_EXTRA_LIBS) {
+        read_liberty $lib
+    }
+}
+
+proc load_stage {stage} {
+    read_timing_views
+    read_db $::build/$stage.odb
+}
+
+proc checkpoint {stage} {
+    write_db  $::build/$stage.odb
+    write_def $::build/$stage.def
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# Every query in the SDC must find something. The queries are wrapped while
+# the file is read, and an empty answer without -quiet stops the stage.
+proc read_constraints {} {
+    set ::empty_queries {}
+    set queries {get_ports get_pins get_cells get_nets get_clocks}
+    foreach query $queries {
+        rename $query ::unguarded_$query
+        proc $query {args} [string map [list QUERY $query] {
+            set found [::unguarded_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                lappend ::empty_queries "QUERY $args"
+            }
+            return $found
+        }]
+    }
+    read_sdc $::env(FLOW_SDC)
+    foreach query $queries {
+        rename $query {}
+        rename ::unguarded_$query $query
+    }
+    if {[llength $::empty_queries]} {
+        error "constraints that match nothing: [join $::empty_queries {; }]"
+    }
+
+    # check_setup answers 0 when it finds an unconstrained endpoint, a port
+    # without a delay, an unclocked register or a loop.
+    if {![check_setup -verbose]} {
+        error "constraints leave gaps, listed above"
+    }
+}
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# A macro is placed and fixed, lies inside the core on the site grid, has an
+# orientation that the settings allow, and overlaps no other macro.
+proc check_macros {} {
+    set block  [ord::get_db_block]
+    set core   [$block getCoreArea]
+    set site_x [[lindex [$block getRows] 0] getSpacing]
+    set faults {}
+    set macros [lmap inst [$block getInsts] {
+        if {![$inst isBlock]} continue
+        set inst
+    }]
+    foreach inst $macros {
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+                || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {([$box xMin] - [$core xMin]) % $site_x != 0} {
+            lappend faults "$name is off the site grid"
+        }
+        if {[$inst getOrient] ni $::flow(macro_orients)} {
+            lappend faults "$name has orientation [$inst getOrient]"
+        }
+        foreach other $macros {
+            if {$other eq $inst || [$other getName] < $name} continue
+            set obox [$other getBBox]
+            if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax]
+                    && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "illegal macros: [join $faults {; }]"
+    }
+    puts "macros: [llength $macros], all legal"
+}
+
+# ============================================================================
+# Supplies
+# ============================================================================
+
+# Every supply pin of every instance is on the net of its kind, and each
+# supply net is one connected grid with its pins.
+proc check_supplies {args} {
+    set block  [ord::get_db_block]
+    set faults {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [$iterm getSigType]
+            if {$kind ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+            } elseif {[$net getSigType] ne $kind} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "[llength $faults] supply pins off their nets: [join [lrange $faults 0 9] {; }]"
+    }
+    foreach net $::flow(supply_nets) {
+        check_power_grid -net $net {*}$args
+    }
+    puts "supplies: every supply pin on its net"
+}
