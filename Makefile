@@ -133,7 +133,7 @@ check-floorplan: $(BUILD)/$(PLACED_STAGE).odb
 	tclsh scripts/check_floorplan.tcl $(LEVEL) $(BUILD)/2_floorplan.def $(BUILD)/$(PLACED_STAGE).def
 
 early: $(BUILD)/$(PLACED_STAGE).odb
-	signoff run signoff/$(LEVEL).toml --early $(BUILD)/$(PLACED_STAGE).def --out build/signoff/$(LEVEL).early
+	signoff run -j $(THREADS) signoff/$(LEVEL).toml --early $(BUILD)/$(PLACED_STAGE).def --out build/signoff/$(LEVEL).early
 
 .PHONY: equivalence eqcheck-tile check-floorplan early
 
@@ -143,7 +143,7 @@ early: $(BUILD)/$(PLACED_STAGE).odb
 
 # Drawn by OpenROAD from the DEF, then reduced to a palette of 64 colours
 runs/$(LEVEL)_placed.png: $(BUILD)/4_3_detail.odb flow/picture.tcl
-	FLOW_PICTURE=$(BUILD)/picture.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+	FLOW_PICTURE=$(BUILD)/picture.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	    > $(BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture.log; false; }
 	pngquant --force --quality 40-80 64 --output $@ $(BUILD)/picture.png
 
