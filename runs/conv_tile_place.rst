@@ -115,15 +115,33 @@ The placed netlists after global and detailed placement are equivalent to the
 RTL with ``scan_en`` held low. The picture ``runs/conv_tile_placed.png`` is
 drawn from the detailed placement by ``make picture``.
 
-6 Open items
-============
+6 Lane strips
+=============
 
 The lanes do not keep to their bands. Each lane's flops spread over 100 to
-150 um of height, twice to three times its 42 um band, and some lanes sit far
+150 um of height, two to three times its 42 um band, and some lanes sit far
 from the east edge (lane 4's flops average 97 um from the west edge). Timing
-has 1 ns to spare, so the weight wires are not yet a problem, but the layout
-is not the strip plan of the specification. Fences by lane need the lanes'
-logic named by lane, which the flat netlist does not give.
+has 1 ns to spare, so the weight wires are not yet a problem.
+
+Strips were tried in a scratch build. Synthesis kept each lane as a module,
+so that every cell of a lane carries its name (1% more area), and the
+floorplan fenced each lane into 11 whole rows across the core beside its
+pins. The placer closes every region to cells outside it, so the port and
+repair buffers and the shared logic all had to fit in the 14 rows of the
+control band, and legalization moved cells far. The flow keeps the lanes
+unfenced.
+
+=================================  ==============  ==============
+Detailed placement                 Without fences  Lane fences
+=================================  ==============  ==============
+setup WNS                          +1.075 ns       +0.612 ns
+average displacement               2.2 um          12.6 um
+largest displacement               12.3 um         380.7 um
+wire length added by legalization  3%              28%
+=================================  ==============  ==============
+
+7 Open items
+============
 
 The early sign-off run passed lock, constrained and exceptions, and failed
 sdc in shift mode only: the sign-off configuration has no port entry for the
