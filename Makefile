@@ -38,6 +38,8 @@ export FLOW_EQ_CONSTANTS = $($(LEVEL)_CONSTANTS)
 export FLOW_PATCH
 export FLOW_PATCH_STAGE
 export FLOW_STOP
+export FLOW_CORNER
+export FLOW_VIEW_STAGE
 
 SETTINGS  = flow/$(LEVEL).tcl $($(LEVEL)_SCRIPTS) flow/common.tcl
 VARIABLES = $(FLOW_TOP) $(FLOW_BLACKBOXES) $(FLOW_EXTRA_LIBS) $(FLOW_EXTRA_LEFS) $(FLOW_PATCH) $(FLOW_PATCH_STAGE) $(THREADS)
@@ -93,26 +95,35 @@ $(BUILD)/4_3_detail.odb: $(BUILD)/4_place.md5
 	$(call logged,$(LAYOUT) flow/place.tcl,4_place)
 
 # Abstract and timing models of the tile for the top, from its latest
-# layout stage
+# layout stage. Any level may ask for them, so the tile's own stages are
+# brought up to date first.
 VIEW_STAGE ?= 4_3_detail
-build/conv_tile/views/conv_tile_%.lib: build/conv_tile/$(VIEW_STAGE).odb flow/views.tcl constraints/conv_tile.func.sdc
+TILE_VIEWS  = build/conv_tile/views
+
+tile-layout:
+	@$(MAKE) --no-print-directory place LEVEL=conv_tile BUILD=build/conv_tile
+
+$(TILE_VIEWS)/views.md5: tile-layout flow/views.tcl flow/common.tcl constraints/conv_tile.func.sdc FORCE
 	@mkdir -p $(@D)
+	@md5sum build/conv_tile/$(VIEW_STAGE).odb $(filter-out tile-layout FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(TILE_VIEWS)/conv_tile_%.lib: $(TILE_VIEWS)/views.md5
 	@echo "conv_tile: views at the $* corner"
-	@FLOW_CORNER=$* FLOW_VIEW_STAGE=$(VIEW_STAGE) $(MAKE) --no-print-directory view-session LEVEL=conv_tile
-build/conv_tile/views/conv_tile.lef: build/conv_tile/views/conv_tile_slow.lib
+	@$(MAKE) --no-print-directory view-session LEVEL=conv_tile BUILD=build/conv_tile FLOW_CORNER=$* FLOW_VIEW_STAGE=$(VIEW_STAGE)
+$(TILE_VIEWS)/conv_tile.lef: $(TILE_VIEWS)/conv_tile_slow.lib
 
 view-session:
 	@$(LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$(FLOW_CORNER).log 2>&1 \
 	    || { tail -n 40 $(BUILD)/logs/views_$(FLOW_CORNER).log; false; }
 
-views: $(addprefix build/conv_tile/views/,conv_tile.lef conv_tile_slow.lib conv_tile_typ.lib conv_tile_fast.lib)
+views: $(addprefix $(TILE_VIEWS)/,conv_tile.lef conv_tile_slow.lib conv_tile_typ.lib conv_tile_fast.lib)
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 global:    $(BUILD)/4_1_global.odb
 place:     $(BUILD)/4_3_detail.odb
-.PHONY: synth floorplan pdn global place views view-session
+.PHONY: synth floorplan pdn global place views view-session tile-layout
 
 # ============================================================================
 # Checks
