@@ -27,6 +27,7 @@ lassign $flow(track_pitch) pitch_x pitch_y
 foreach layer $flow(track_layers) {
     make_tracks $layer -x_offset 0 -x_pitch $pitch_x -y_offset 0 -y_pitch $pitch_y
 }
+set_routing_layers -signal [join $flow(signal_layers) -] -clock [join $flow(signal_layers) -]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
