@@ -112,8 +112,22 @@ accumulator adds of lane 14 and the reset recovery at lane 5:
    g_lane[5].u_lane.acc[7]$_DFFE_PN0P_/RESET_B (sg13g2_sdfrbpq_1)    7.99    6.84    1.14 (MET)
 
 The placed netlists after global and detailed placement are equivalent to the
-RTL with ``scan_en`` held low. The picture ``runs/conv_tile_placed.png`` is
-drawn from the detailed placement by ``make picture``.
+RTL with ``scan_en`` held low.
+
+Commit 4f4c9d9 then wrote the tile's signal layers, Metal1 to Metal4, into the
+floorplan, so that placement estimates wires on those layers alone. The
+figures moved as follows, and the placement check and equivalence passed
+again. The picture ``runs/conv_tile_placed.png`` is drawn from this detailed
+placement by ``make picture``.
+
+==================================  ==============  ==============
+Detailed placement                  All layers      Metal1 to 4
+==================================  ==============  ==============
+setup WNS after global placement    +1.160 ns       +0.925 ns
+setup WNS after detailed placement  +1.075 ns       +0.972 ns
+cell area                           238,996 um2     238,621 um2
+placed utilization                  64.9%           64.8%
+==================================  ==============  ==============
 
 6 Lane strips
 =============

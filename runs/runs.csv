@@ -2,3 +2,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cel
 conv_tile_place,2026-12-23,7977d28,conv_tile,synthesis,0.031,0.000,,,,197883,11471,"slack by the synthesis estimate; 229,838 um2 with scan flops"
 conv_tile_place,2026-12-23,7977d28,conv_tile,global_place,1.160,0.000,0.199,,,236946,12363,"slow corner, ideal clocks"
 conv_tile_place,2026-12-23,7977d28,conv_tile,detail_place,1.075,0.000,0.295,,,238996,12688,"slow corner, ideal clocks; 64.9% of the core"
+conv_tile_layers,2026-12-23,4f4c9d9,conv_tile,global_place,0.925,0.000,0.199,,,236112,12348,"slow corner, ideal clocks; signal layers Metal1 to Metal4"
+conv_tile_layers,2026-12-23,4f4c9d9,conv_tile,detail_place,0.972,0.000,0.293,,,238621,12687,"slow corner, ideal clocks; 64.8% of the core"
