@@ -180,5 +180,19 @@ versions:
 
 .PHONY: ci-flow flow-cases versions
 
-ci: ci-flow
-.PHONY: ci
+# Sign-off's function checks at both levels, with the mutants at the top,
+# where the testbench stands
+CI_OUT ?= build/ci
+
+ci-function:
+	signoff run signoff/conv_tile.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/conv_tile.function
+	signoff run signoff/conv_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/conv_top.function
+
+# The top is not placed in CI: its early checks read the synthesized
+# netlist, built on the views of the globally placed tile.
+ci-top-early:
+	$(MAKE) synth LEVEL=conv_top VIEW_STAGE=4_1_global
+	signoff run signoff/conv_top.toml --early build/conv_top/1_synth.v --out $(CI_OUT)/conv_top.early
+
+ci: ci-function ci-flow ci-top-early
+.PHONY: ci ci-function ci-top-early

@@ -43,9 +43,27 @@ output_ns = [0.0, 5.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Shift mode: the scan ports at the top's scan budget, the rest at the
+# functional budget
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan flops are mapped by synthesis and stitched after the first placement"
+stage = "layout"
+reason = "flops become scan flops at the floorplan and are stitched after the first placement"

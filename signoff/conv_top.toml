@@ -75,8 +75,8 @@ reason = "asynchronous reset pins, each sampled by its own domain's synchronizer
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan flops are mapped by synthesis and stitched after the first placement"
+stage = "layout"
+reason = "flops become scan flops at the floorplan and are stitched after the first placement"
 
 [[allow]]
 what = "constant_output"
