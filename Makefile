@@ -148,6 +148,15 @@ early: $(BUILD)/$(PLACED_STAGE).odb
 
 .PHONY: equivalence eqcheck-tile check-floorplan early
 
+# Standard-cell power of the idle, partial and full workloads, from the
+# testbench's activity on the netlists of the stage named
+POWER_STAGE ?= 1_synth
+
+power: build/conv_top/$(POWER_STAGE).v build/conv_tile/$(POWER_STAGE).v
+	scripts/power/run_power.sh build/conv_top/$(POWER_STAGE).v build/conv_tile/$(POWER_STAGE).v build/power/$(POWER_STAGE)
+
+.PHONY: power
+
 # ============================================================================
 # Pictures
 # ============================================================================
