@@ -455,18 +455,26 @@ Metal5.
 ---------
 
 The plan's estimates (flops at 63.5 um2, other cells at 10 um2) are replaced
-by the counts of the first synthesis of each level. The runs that measured
-them are named in ``runs/``.
+by the counts of the first synthesis of each level, recorded in the runs
+named in the table. Every flop becomes a scan flop at the floorplan, and the
+area with scan flops sizes the core.
 
-===============  ===============================  ===============================
-Item             Plan estimate                    First synthesis
-===============  ===============================  ===============================
-tile cells       16,400                           to be measured
-tile cell area   282,000 um2                      to be measured
-top cells        15,500                           to be measured
-top cell area    305,000 um2                      to be measured
-SRAM area        2,028,000 um2                    2,028,146 um2 (macro LEFs)
-===============  ===============================  ===============================
+=====================  ===============================  ======================================  ==================
+Item                   Plan estimate                    First synthesis                         Run
+=====================  ===============================  ======================================  ==================
+tile cells             2,200 flops + 14,200 others      11,471 (2,200 flops, 21 clock gates)    conv_tile_place
+tile cell area         282,000 um2                      197,883 um2, 229,838 um2 with scan      conv_tile_place
+tile core at 62%       570 x 798 um                     512.64 x 718.20 um                      conv_tile_place
+top cells (own logic)  2,800 flops + 12,700 others      13,080 (3,800 flops)                    conv_top_place
+top cell area          305,000 um2                      328,477 um2 with scan                   conv_top_place
+top core at 56%        3,045 x 2,436 um                 2,944.80 x 2,354.94 um                  conv_top_place
+SRAM area              2,028,000 um2                    2,028,146 um2 (macro LEFs)              --
+=====================  ===============================  ======================================  ==================
+
+The tile's logic is smaller than planned because the lanes' multipliers and
+accumulators map to about 9.7 um2 a cell, and 16 lanes per tile remain the
+design point (section 1). The planned sizes in the limits (16,400 tile cells,
+15,500 top cells) stay as the specification's reference for the size check.
 
 8 Power
 =======

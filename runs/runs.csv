@@ -4,3 +4,6 @@ conv_tile_place,2026-12-23,7977d28,conv_tile,global_place,1.160,0.000,0.199,,,23
 conv_tile_place,2026-12-23,7977d28,conv_tile,detail_place,1.075,0.000,0.295,,,238996,12688,"slow corner, ideal clocks; 64.9% of the core"
 conv_tile_layers,2026-12-23,4f4c9d9,conv_tile,global_place,0.925,0.000,0.199,,,236112,12348,"slow corner, ideal clocks; signal layers Metal1 to Metal4"
 conv_tile_layers,2026-12-23,4f4c9d9,conv_tile,detail_place,0.972,0.000,0.293,,,238621,12687,"slow corner, ideal clocks; 64.8% of the core"
+conv_top_place,2026-12-23,8de8343,conv_top,synthesis,,,,,,328477,13080,"tile as a black box; area with scan flops"
+conv_top_place,2026-12-23,8de8343,conv_top,global_place,0.795,0.000,-0.640,,,,,"slow corner, ideal clocks; hold misses at the pooled-sum SRAM before the clock tree"
+conv_top_place,2026-12-23,8de8343,conv_top,detail_place,0.890,0.000,-0.640,,,,20278,"slow corner, ideal clocks; 56.7% of the core"
