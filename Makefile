@@ -198,9 +198,10 @@ ci-function:
 	signoff run signoff/conv_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/conv_top.function
 
 # The top is not placed in CI: its early checks read the synthesized
-# netlist, built on the views of the globally placed tile.
+# netlist, built on the views of the placed tile at all three corners.
 ci-top-early:
-	$(MAKE) synth LEVEL=conv_top VIEW_STAGE=4_1_global
+	$(MAKE) views
+	$(MAKE) synth LEVEL=conv_top
 	signoff run signoff/conv_top.toml --early build/conv_top/1_synth.v --out $(CI_OUT)/conv_top.early
 
 ci: ci-function ci-flow ci-top-early
