@@ -94,16 +94,45 @@ $(BUILD)/4_1_global.odb: $(BUILD)/4_place.md5
 $(BUILD)/4_3_detail.odb: $(BUILD)/4_place.md5
 	$(call logged,$(LAYOUT) flow/place.tcl,4_place)
 
-# Abstract and timing models of the tile for the top, from its latest
-# layout stage. Any level may ask for them, so the tile's own stages are
-# brought up to date first.
-VIEW_STAGE ?= 4_3_detail
+# Stages 5 and 6 share the back-end settings and the router's hooks
+BACKEND    = flow/backend.tcl flow/corners.tcl $(LAYOUT_HOOKS)
+PYTHON_EXE ?= python3
+
+$(BUILD)/5_1_scan.md5: $(BUILD)/4_3_detail.odb $(FLOW_SDC) $(SETTINGS) $(BACKEND) flow/scan.tcl FORCE
+	$(stamp)
+$(BUILD)/5_1_scan.odb: $(BUILD)/5_1_scan.md5
+	$(call logged,$(LAYOUT) flow/scan.tcl,5_1_scan)
+
+$(BUILD)/5_2_cts.md5: $(BUILD)/5_1_scan.odb $(FLOW_SDC) $(SETTINGS) $(BACKEND) flow/cts.tcl FORCE
+	$(stamp)
+$(BUILD)/5_2_cts.odb: $(BUILD)/5_2_cts.md5
+	$(call logged,$(LAYOUT) flow/cts.tcl,5_2_cts)
+
+$(BUILD)/6_route.md5: $(BUILD)/5_2_cts.odb $(FLOW_SDC) $(SETTINGS) $(BACKEND) flow/route.tcl FORCE
+	$(stamp)
+$(BUILD)/6_1_global.odb: $(BUILD)/6_route.md5
+	$(call logged,FLOW_STOP=6_1_global $(LAYOUT) flow/route.tcl,6_1_global)
+$(BUILD)/6_2_route.odb: $(BUILD)/6_route.md5
+	$(call logged,$(LAYOUT) flow/route.tcl,6_2_route)
+
+$(BUILD)/6_final.md5: $(BUILD)/6_2_route.odb $(FLOW_SDC) $(SETTINGS) $(BACKEND) flow/finish.tcl flow/merge_gds.py FORCE
+	$(stamp)
+$(BUILD)/6_final.odb: $(BUILD)/6_final.md5
+	$(call logged,$(LAYOUT) flow/finish.tcl,6_final)
+	$(call logged,$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds,6_final_gds)
+
+# Abstract and timing models of the tile for the top, from the routed tile
+# or the stage named. Any level may ask for them, so the tile's stages up to
+# that one are brought up to date first. Stages after the clock tree time
+# the models with propagated clocks.
+VIEW_STAGE ?= 6_final
 TILE_VIEWS  = build/conv_tile/views
+VIEW_SCRIPT = $(if $(filter 5_% 6_%,$(FLOW_VIEW_STAGE)),flow/views_tree.tcl,flow/views.tcl)
 
 tile-layout:
-	@$(MAKE) --no-print-directory place LEVEL=conv_tile BUILD=build/conv_tile
+	@$(MAKE) --no-print-directory build/conv_tile/$(VIEW_STAGE).odb LEVEL=conv_tile BUILD=build/conv_tile
 
-$(TILE_VIEWS)/views.md5: tile-layout flow/views.tcl flow/common.tcl constraints/conv_tile.func.sdc FORCE
+$(TILE_VIEWS)/views.md5: tile-layout flow/views.tcl flow/views_tree.tcl flow/common.tcl constraints/conv_tile.func.sdc FORCE
 	@mkdir -p $(@D)
 	@md5sum build/conv_tile/$(VIEW_STAGE).odb $(filter-out tile-layout FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
@@ -113,7 +142,7 @@ $(TILE_VIEWS)/conv_tile_%.lib: $(TILE_VIEWS)/views.md5
 $(TILE_VIEWS)/conv_tile.lef: $(TILE_VIEWS)/conv_tile_slow.lib
 
 view-session:
-	@$(LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$(FLOW_CORNER).log 2>&1 \
+	@$(LAYOUT) $(VIEW_SCRIPT) > $(BUILD)/logs/views_$(FLOW_CORNER).log 2>&1 \
 	    || { tail -n 40 $(BUILD)/logs/views_$(FLOW_CORNER).log; false; }
 
 views: $(addprefix $(TILE_VIEWS)/,conv_tile.lef conv_tile_slow.lib conv_tile_typ.lib conv_tile_fast.lib)
@@ -123,7 +152,12 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 global:    $(BUILD)/4_1_global.odb
 place:     $(BUILD)/4_3_detail.odb
-.PHONY: synth floorplan pdn global place views view-session tile-layout
+scan:      $(BUILD)/5_1_scan.odb
+cts:       $(BUILD)/5_2_cts.odb
+groute:    $(BUILD)/6_1_global.odb
+route:     $(BUILD)/6_2_route.odb
+final:     $(BUILD)/6_final.odb
+.PHONY: synth floorplan pdn global place scan cts groute route final views view-session tile-layout
 
 # ============================================================================
 # Checks

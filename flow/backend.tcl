@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# backend.tcl  Settings of scan, clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+set flow(max_fanout)         8
+
+# Options that the router's own commands add, if it has any
+set hooks(clock_tree) {}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set flow(scan_flops)         sg13g2_sdfrbpq_*
+set flow(scan_inputs)        {scan_in[0] scan_in[1]}
+set flow(scan_outputs)       {scan_out[0] scan_out[1]}
+set flow(scan_input_buffer)  sg13g2_buf_2
+set flow(scan_band)          7.56
+
+# Gates fed by an enable flop go beside the clock port, two pairs a row,
+# 12 um in from the core edge to leave the port buffers their place
+set flow(clock_port)         clk
+set flow(clock_gate)         sg13g2_slgcp_1
+set flow(clock_gate_enable)  GATE
+set flow(gate_columns)       2
+set flow(gate_offset)        12.0
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set flow(corner_libs) {
+    slow sg13g2_stdcell_slow_1p08V_125C
+    typ  sg13g2_stdcell_typ_1p20V_25C
+    fast sg13g2_stdcell_fast_1p32V_m40C
+}
+set flow(clock_buffers)      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set flow(clock_root_buffer)  sg13g2_buf_8
+set flow(cluster_size)       8
+set flow(cluster_diameter)   60
+set flow(setup_margin)       0.05
+set flow(hold_margin)        0.05
+set flow(hold_buffer_limit)  10.0
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Global route capacity taken off each layer
+set flow(layer_adjustments) {
+    Metal2 0.65
+    Metal3 0.15
+    Metal4 0.15
+}
+set flow(antenna_diode)      sg13g2_antennanp
+set flow(antenna_iterations) 5
+set flow(antenna_margin)     15
+
+# Plain fill only, since the decap cells break M1.b
+set flow(fill_cells)         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

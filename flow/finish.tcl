@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# finish.tcl  Fill, final database, DEF and netlist
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/backend.tcl
+source flow/corners.tcl
+
+load_corners 6_2_route
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Fill cells carry only the Metal1 rails, so they go in after routing
+filler_placement $flow(fill_cells)
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Checks and checkpoint
+# ============================================================================
+
+patch 6_final
+check_macros
+check_supplies
+checkpoint 6_final
+write_verilog $build/6_final.v
+write_sdc $build/6_final.sdc
+
+# ============================================================================
+# Figures
+# ============================================================================
+
+# Extraction drops the router's patches, so it follows the checkpoint
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+
+set file $build/reports/6_final.txt
+report_worst_slack -max                                        > $file
+report_tns                                                    >> $file
+report_worst_slack -min                                       >> $file
+report_clock_skew -setup                                      >> $file
+report_clock_skew -hold                                       >> $file
+report_design_area                                            >> $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+report_checks -path_delay max -group_path_count 5 -format end >> $file
+report_checks -path_delay max -fields {slew cap fanout}       >> $file
+report_checks -path_delay min -group_path_count 5 -format end >> $file
+report_checks -path_delay min -fields {slew cap fanout}       >> $file
+
+set fill  0
+set cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $flow(fill_cells)} {
+        incr fill
+    } else {
+        incr cells
+    }
+}
+puts [format "6_final: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, %d cells and %d fill cells" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $cells $fill]
