@@ -182,6 +182,27 @@ early: $(BUILD)/$(PLACED_STAGE).odb
 
 .PHONY: equivalence eqcheck-tile check-floorplan early
 
+# Shift test of the tile's chains on the netlist of the stage named, then
+# the same test with the first chain broken halfway, which must fail.
+SCAN_STAGE ?= 6_final
+SCAN_CHAINS = $(BUILD)/5_1_scan.chains
+
+scan-shift: $(BUILD)/$(SCAN_STAGE).odb
+	SCAN_SIMULATOR=$(SIMULATE_GATES) scripts/scan/run_scan.sh $(BUILD)/$(SCAN_STAGE).v $(SCAN_CHAINS) $(BUILD)/scan_shift
+
+scan-broken: $(BUILD)/$(SCAN_STAGE).odb
+	@flop=$$(awk '$$1 == 0' $(SCAN_CHAINS) | sed -n '500p' | cut -d' ' -f2-); \
+	if SCAN_SIMULATOR=$(SIMULATE_GATES) scripts/scan/run_scan.sh $(BUILD)/$(SCAN_STAGE).v $(SCAN_CHAINS) \
+	        $(BUILD)/scan_broken "$$flop" > $(BUILD)/logs/scan_broken.log 2>&1; then \
+	    echo "scan: the chain broken at $$flop passed"; false; \
+	elif grep -q "chain 0 of [0-9]* flops lost" $(BUILD)/logs/scan_broken.log; then \
+	    echo "scan: the chain broken at $$flop failed, as it must"; \
+	else \
+	    tail -n 20 $(BUILD)/logs/scan_broken.log; false; \
+	fi
+
+.PHONY: scan-shift scan-broken
+
 # Standard-cell power of the idle, partial and full workloads, from the
 # testbench's activity on the netlists of the stage named
 POWER_STAGE ?= 1_synth

@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------------
+# prepare_netlist.py  Netlist copy with delayed flop outputs
+# ----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist")
+parser.add_argument("target")
+parser.add_argument("--flops", default="sg13g2_sdfrbpq_")
+parser.add_argument("--delay", default="0.1")
+parser.add_argument("--break-at", help="flop whose scan input is put back on its own output")
+options = parser.parse_args()
+
+text = open(options.netlist).read()
+
+# ============================================================================
+# Flop outputs
+# ============================================================================
+
+# The kit's models switch Q in zero time. A simulator may then let a flop
+# behind more clock buffers take its neighbour's new value, so each Q drives
+# its net through a short delay.
+instance = re.compile(r"^\s*(" + re.escape(options.flops) + r"\w+)\s+(\\\S+ |\w+)\s*\((.*?)\);", re.S | re.M)
+port = re.compile(r"\.(\w+)\((\\\S+ |[\w\[\]]+)\s*\)")
+
+wires = []
+assigns = []
+broken = False
+
+
+def rewrite(match):
+    global broken
+    master, name, body = match.groups()
+    pins = dict(port.findall(body))
+    if "Q" not in pins:
+        sys.exit(f"prepare_netlist: {name.strip()} has no Q connection")
+    index = len(wires)
+    wires.append(f"scan_q_{index}")
+    assigns.append(f"    assign #{options.delay} {pins['Q']} = scan_q_{index};")
+    body = port.sub(lambda pin: f".Q(scan_q_{index})" if pin.group(1) == "Q" else pin.group(0), body)
+    if options.break_at and name.strip().lstrip("\\") == options.break_at.replace("\\", ""):
+        body = port.sub(lambda pin: f".SCD({pins['Q']})" if pin.group(1) == "SCD" else pin.group(0), body)
+        broken = True
+    return f" {master} {name}({body});"
+
+
+text = instance.sub(rewrite, text)
+if not wires:
+    sys.exit(f"prepare_netlist: no {options.flops}* flops in {options.netlist}")
+if options.break_at and not broken:
+    sys.exit(f"prepare_netlist: no flop named {options.break_at}")
+
+# ============================================================================
+# Declarations
+# ============================================================================
+
+head, rest = text.split(");", 1)
+body, tail = rest.rsplit("endmodule", 1)
+declarations = "\n".join(f" wire {wire};" for wire in wires)
+text = head + ");\n" + declarations + body + "\n".join(assigns) + "\nendmodule" + tail
+open(options.target, "w").write(text)
+print(f"prepare_netlist: {len(wires)} flops delayed by {options.delay} ns"
+      + (f", chain broken at {options.break_at}" if broken else ""))
