@@ -255,8 +255,8 @@ ci-function:
 # The top is not placed in CI: its early checks read the synthesized
 # netlist, built on the views of the placed tile at all three corners.
 ci-top-early:
-	$(MAKE) views
-	$(MAKE) synth LEVEL=conv_top
+	$(MAKE) views VIEW_STAGE=4_3_detail
+	$(MAKE) synth LEVEL=conv_top VIEW_STAGE=4_3_detail
 	signoff run signoff/conv_top.toml --early build/conv_top/1_synth.v --out $(CI_OUT)/conv_top.early
 
 ci: ci-function ci-flow ci-top-early
