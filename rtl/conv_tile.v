@@ -40,6 +40,8 @@ module conv_tile #(
     reg                  compare_5;
     wire                 compare_now;
 
+    wire                 flag_enable;
+    wire                 flag_clk;
     reg                  act_enable;
     reg                  shadow_enable;
     reg                  threshold_enable;
@@ -62,66 +64,93 @@ module conv_tile #(
     wire [24*LANES-1:0]  shadow_next;
     wire [24*LANES-1:0]  threshold_all;
     wire [24*LANES-1:0]  threshold_next;
+    wire [3:0]           unused_inputs;
+    wire [23:0]          unused_threshold;
 
     // Scan is stitched after synthesis. The tile reads neither act_valid nor
     // test_mode, because en_lane already carries the valid of each tap and
     // no tile logic changes in test mode.
     assign scan_out = 2'b00;
 
+    assign unused_inputs = {test_mode, act_valid, scan_in};
+
     // ------------------------------------------------------------------------
-    // Control port registers and flag pipeline
+    // Control port registers
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_3   <= 1'b0;
+            last_3    <= 1'b0;
+            clear_3   <= 1'b0;
+            compare_3 <= 1'b0;
+            shift_q   <= 1'b0;
+            load_q    <= 1'b0;
+        end else begin
+            first_3   <= ctl_first;
+            last_3    <= ctl_last;
+            clear_3   <= ctl_mode[0];
+            compare_3 <= ctl_mode[1];
+            shift_q   <= psum_shift;
+            load_q    <= ctl_thr_load;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Flag pipeline and gate enables
     // ------------------------------------------------------------------------
 
     // Compare bit of the pixel, taken with its first tap
     assign compare_now = first_3 ? compare_3 : pixel_compare;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            first_3       <= 1'b0;
-            last_3        <= 1'b0;
-            clear_3       <= 1'b0;
-            compare_3     <= 1'b0;
-            shift_q       <= 1'b0;
-            load_q        <= 1'b0;
-            first_4       <= 1'b0;
-            clear_4       <= 1'b0;
-            compare_4     <= 1'b0;
-            pixel_compare <= 1'b0;
-            first_5       <= 1'b0;
-            compare_5     <= 1'b0;
-        end else begin
-            first_3       <= ctl_first;
-            last_3        <= ctl_last;
-            clear_3       <= ctl_mode[0];
-            compare_3     <= ctl_mode[1];
-            shift_q       <= psum_shift;
-            load_q        <= ctl_thr_load;
-            first_4       <= first_3;
-            clear_4       <= clear_3;
-            compare_4     <= last_3 & compare_now;
-            pixel_compare <= compare_now;
-            first_5       <= first_4;
-            compare_5     <= compare_4;
-        end
-    end
+    // clear_3 stays out of the enable because the top sets it on every
+    // base-pass tap. clear_4 is read only together with first_4, which always
+    // opens this gate, so clear_4 may hold an older value.
+    assign flag_enable = first_3 | last_3 | shift_q | load_q | first_4 | compare_4 | first_5 | compare_5
+                       | shadow_enable | threshold_enable | compare_enable;
 
-    // ------------------------------------------------------------------------
-    // Tile clock gate enables
-    // ------------------------------------------------------------------------
+    clock_gate u_flag_gate (
+        .clk         (clk),
+        .enable      (flag_enable),
+        .test_enable (scan_en),
+        .gated_clk   (flag_clk)
+    );
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge flag_clk or negedge rst_n) begin
         if (!rst_n) begin
-            act_enable       <= 1'b0;
+            first_4          <= 1'b0;
+            clear_4          <= 1'b0;
+            compare_4        <= 1'b0;
+            pixel_compare    <= 1'b0;
+            first_5          <= 1'b0;
+            compare_5        <= 1'b0;
             shadow_enable    <= 1'b0;
             threshold_enable <= 1'b0;
             compare_enable   <= 1'b0;
         end else begin
-            act_enable       <= |lane_ahead;
+            first_4          <= first_3;
+            clear_4          <= clear_3;
+            compare_4        <= last_3 & compare_now;
+            pixel_compare    <= compare_now;
+            first_5          <= first_4;
+            compare_5        <= compare_4;
             shadow_enable    <= shift_q | first_4;
             threshold_enable <= load_q;
             compare_enable   <= compare_5;
         end
     end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            act_enable <= 1'b0;
+        end else begin
+            act_enable <= |lane_ahead;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Tile clock gates
+    // ------------------------------------------------------------------------
 
     // The shift and load requests lead the chain data by one cycle only, so
     // this one gate takes its enable from the two port flops through an OR.
@@ -232,6 +261,9 @@ module conv_tile #(
             );
         end
     endgenerate
+
+    // Lane 0 ends the threshold chain
+    assign unused_threshold = threshold_all[23:0];
 
     assign psum_out[23:0]  = shadow_all[23:0];
     assign psum_out[47:24] = shadow_all[24*CHAIN+23:24*CHAIN];

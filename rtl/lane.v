@@ -26,6 +26,8 @@ module lane (
 
     reg         ce_b;
     reg         lane_enable;
+    wire        pipe_enable;
+    wire        pipe_clk;
     wire        lane_clk;
 
     reg  [7:0]  weight;
@@ -63,16 +65,35 @@ module lane (
     // Lane clock gate
     // ------------------------------------------------------------------------
 
+    // ce_a samples the pin on every edge, because no other pin announces a
+    // change of en_lane early enough to open a gate for it.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ce_a <= 1'b0;
+        end else begin
+            ce_a <= en_lane;
+        end
+    end
+
+    // ce_b and the enable flop can only change while one of these bits is
+    // set, so their own gate stays shut while the lane is stopped.
+    assign pipe_enable = ce_a | ce_b | c3 | c4 | lane_enable;
+
+    clock_gate u_pipe_gate (
+        .clk         (clk),
+        .enable      (pipe_enable),
+        .test_enable (scan_en),
+        .gated_clk   (pipe_clk)
+    );
+
     // The enable flop opens the gate for the following edge. That edge moves
     // the tap entering stage 3 (ce_a) and the taps entering stages 4 to 6
     // (ce_b, c3, c4), so a pixel that stops or restarts keeps every product.
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge pipe_clk or negedge rst_n) begin
         if (!rst_n) begin
-            ce_a        <= 1'b0;
             ce_b        <= 1'b0;
             lane_enable <= 1'b0;
         end else begin
-            ce_a        <= en_lane;
             ce_b        <= ce_a;
             lane_enable <= ce_a | ce_b | c3 | c4;
         end
