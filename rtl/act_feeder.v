@@ -101,9 +101,14 @@ module act_feeder (
     // Gated clocks
     wire        beat_load;
     wire        pool_load;
+    wire        pool_busy;
+    wire        flag_change;
     wire [3:0]  act_load;
     wire        beat_clk;
     wire        pool_clk;
+    wire        pool_state_clk;
+    wire        flag_clk;
+    wire        select_clk;
     wire        track_clk;
     wire [1:0]  capture_clk;
     wire [3:0]  act_clk;
@@ -161,7 +166,16 @@ module act_feeder (
 
     // The request is held for three cycles and the word taken in the third,
     // so it is valid whether the requantizer registers the request or not.
-    always @(posedge clk or negedge rst_n) begin
+    assign pool_busy = plan_start | (pool_state != P_IDLE) | pool_done;
+
+    clock_gate u_pool_state_gate (
+        .clk         (clk),
+        .enable      (pool_busy),
+        .test_enable (scan_en),
+        .gated_clk   (pool_state_clk)
+    );
+
+    always @(posedge pool_state_clk or negedge rst_n) begin
         if (!rst_n) begin
             pool_state    <= P_IDLE;
             pool_phase    <= 2'd0;
@@ -307,13 +321,43 @@ module act_feeder (
         endcase
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // Within a pass the flags and their tile copies change only around
+    // first and last taps, so their gate opens only when a flag differs from
+    // the stage before it. The four copies are always equal, and copy 0
+    // stands for all of them.
+    assign flag_change = (issue_valid != valid_d1) | (issue_first != first_d1) | (issue_last != last_d1)
+                       | (issue_mode != mode_d1) | (issue_tiles != tiles_d1)
+                       | (valid_d1 != act_valid[0]) | (first_d1 != ctl_first[0]) | (last_d1 != ctl_last[0])
+                       | (mode_d1 != ctl_mode[1:0]);
+
+    clock_gate u_flag_gate (
+        .clk         (clk),
+        .enable      (flag_change),
+        .test_enable (scan_en),
+        .gated_clk   (flag_clk)
+    );
+
+    clock_gate u_select_gate (
+        .clk         (clk),
+        .enable      (issue_valid),
+        .test_enable (scan_en),
+        .gated_clk   (select_clk)
+    );
+
+    always @(posedge select_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_d1 <= 3'd0;
+        end else begin
+            select_d1 <= issue_select;
+        end
+    end
+
+    always @(posedge flag_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_d1  <= 1'b0;
             first_d1  <= 1'b0;
             last_d1   <= 1'b0;
             mode_d1   <= 2'b00;
-            select_d1 <= 3'd0;
             tiles_d1  <= 4'd0;
             act_valid <= 4'd0;
             ctl_first <= 4'd0;
@@ -325,9 +369,6 @@ module act_feeder (
             last_d1  <= issue_last;
             mode_d1  <= issue_mode;
             tiles_d1 <= issue_tiles;
-            if (issue_valid) begin
-                select_d1 <= issue_select;
-            end
 
             for (t = 0; t < 4; t = t + 1) begin
                 act_valid[t]       <= valid_d1;

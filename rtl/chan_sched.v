@@ -90,6 +90,7 @@ module chan_sched (
     reg  [5:0]  read_pixel;
     reg         read_done;
 
+    wire        compare_start;
     wire        compare_capture;
     wire        mask_load;
     wire        schedule_load;
@@ -102,6 +103,12 @@ module chan_sched (
     wire        threshold_clk;
     wire        word_clk;
     wire        cont_clk;
+    wire        plan_enable;
+    wire        compare_enable;
+    wire        read_enable;
+    wire        plan_clk;
+    wire        compare_clk;
+    wire        read_clk;
     wire        gate_enable;
     wire        gate_write;
     wire [5:0]  gate_address;
@@ -130,9 +137,10 @@ module chan_sched (
     // Score capture
     // ------------------------------------------------------------------------
 
+    assign compare_start   = prepass_last | (tap_valid & tap_last & tap_base & ~tap_last_pass);
     assign compare_capture = compare_pending & (compare_timer == 3'd0);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge compare_clk or negedge rst_n) begin
         if (!rst_n) begin
             compare_pending <= 1'b0;
             compare_prepass <= 1'b0;
@@ -140,7 +148,7 @@ module chan_sched (
             compare_pixel   <= 6'd0;
             word_write      <= 1'b0;
         end else begin
-            if (prepass_last || (tap_valid && tap_last && tap_base && !tap_last_pass)) begin
+            if (compare_start) begin
                 compare_pending <= 1'b1;
                 compare_prepass <= prepass_last;
                 compare_timer   <= COMPARE_WAIT - 3'd1;
@@ -171,7 +179,7 @@ module chan_sched (
     // Plan: gate thresholds, mask, schedule walk and threshold loading
     // ------------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge plan_clk or negedge rst_n) begin
         if (!rst_n) begin
             state          <= C_IDLE;
             gate_count     <= 4'd0;
@@ -345,7 +353,7 @@ module chan_sched (
     assign gate_write   = word_write;
     assign gate_address = word_write ? word_pixel : read_pixel;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pending <= 1'b0;
             read_pixel   <= 6'd0;
@@ -393,6 +401,33 @@ module chan_sched (
     // ------------------------------------------------------------------------
     // Clock gates
     // ------------------------------------------------------------------------
+
+    // The plan registers run from plan_start until the cycle after plan_done,
+    // which clears the done pulse and thr_mode.
+    assign plan_enable    = plan_start | (state != C_IDLE) | plan_done;
+    assign compare_enable = compare_start | compare_pending | word_write;
+    assign read_enable    = run_start | cont_fetch | read_pending | read_done;
+
+    clock_gate u_plan_gate (
+        .clk         (clk),
+        .enable      (plan_enable),
+        .test_enable (scan_en),
+        .gated_clk   (plan_clk)
+    );
+
+    clock_gate u_compare_gate (
+        .clk         (clk),
+        .enable      (compare_enable),
+        .test_enable (scan_en),
+        .gated_clk   (compare_clk)
+    );
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
 
     clock_gate u_mask_gate (
         .clk         (clk),

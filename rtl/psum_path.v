@@ -78,6 +78,10 @@ module psum_path (
 
     wire        pixel_on_bus;
     wire        swap_on_bus;
+    wire        traffic_enable;
+    wire        port_clock_enable;
+    wire        traffic_clk;
+    wire        port_clk;
     wire        capture_pixel;
     wire        slot0_clk;
     wire        slot1_clk;
@@ -117,8 +121,20 @@ module psum_path (
     // set, so two swaps are never issued back to back.
     assign hold_first = hold_pending | swap_on_bus;
 
+    // Registers of the swap and window traffic are clocked from a swap on
+    // the bus until the window after it has finished.
+    assign traffic_enable = run_start | swap_on_bus | (|swap_delay) | window_pending | window_active | tile_written
+                          | (|shift_pulse) | (|capture_enable);
+
+    clock_gate u_traffic_gate (
+        .clk         (clk),
+        .enable      (traffic_enable),
+        .test_enable (scan_en),
+        .gated_clk   (traffic_clk)
+    );
+
     // Swap edge E(i+6) for an issue at E(i)
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge traffic_clk or negedge rst_n) begin
         if (!rst_n) begin
             swap_delay  <= 5'd0;
             pixel_delay <= 5'd0;
@@ -180,7 +196,7 @@ module psum_path (
     assign out_cont  = out_select ? slot1_cont : slot0_cont;
 
     // Successor pixel, running pixel and outgoing pixel
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge traffic_clk or negedge rst_n) begin
         if (!rst_n) begin
             next_pixel <= 6'd0;
             next_base  <= 1'b1;
@@ -253,7 +269,7 @@ module psum_path (
     assign step_tiles[2] = step_mask[4] | step_mask[5];
     assign step_tiles[3] = step_mask[6] | step_mask[7];
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge traffic_clk or negedge rst_n) begin
         if (!rst_n) begin
             window_pending <= 1'b0;
             window_active  <= 1'b0;
@@ -310,7 +326,18 @@ module psum_path (
     assign port_free   = ~window_read & ~window_write;
     assign rq_rd_grant = rq_rd_req & port_free;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Each access keeps the port registers clocked for two more cycles,
+    // until its field select has reached rq_field_delay2
+    assign port_clock_enable = window_read | window_write | rq_rd_grant | port_enable | (|field_load);
+
+    clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (port_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+    );
+
+    always @(posedge port_clk or negedge rst_n) begin
         if (!rst_n) begin
             port_enable  <= 1'b0;
             port_write   <= 1'b0;
@@ -335,7 +362,7 @@ module psum_path (
     end
 
     // Fields loaded by each read, and the field that the requantizer takes
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge port_clk or negedge rst_n) begin
         if (!rst_n) begin
             field_load      <= 8'd0;
             rq_field_delay1 <= 3'd0;
@@ -360,7 +387,7 @@ module psum_path (
     // Tile chain pins
     // ------------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge traffic_clk or negedge rst_n) begin
         if (!rst_n) begin
             shift_pulse    <= 4'd0;
             capture_enable <= 4'd0;

@@ -130,6 +130,16 @@ module requantizer (
     wire [39:0] shifted;
     wire [6:0]  saturated;
 
+    wire        walk_enable;
+    wire        walk_clk;
+    wire [7:1]  token_enable;
+    wire [7:1]  token_clk;
+    wire        param_address_enable;
+    wire        param_address_clk;
+    wire        byte_select_enable;
+    wire        byte_select_clk;
+    wire        pool_address_enable;
+    wire        pool_address_clk;
     wire        param_clk;
     wire        operand_clk;
     wire        product_clk;
@@ -173,7 +183,16 @@ module requantizer (
     assign token_new[FIRST]   = first_update;
     assign token_new[5:0]     = walk_channel;
 
-    always @(posedge clk or negedge rst_n) begin
+    assign walk_enable = run_start | tile_written | tile_ready | walk_on;
+
+    clock_gate u_walk_gate (
+        .clk         (clk),
+        .enable      (walk_enable),
+        .test_enable (scan_en),
+        .gated_clk   (walk_clk)
+    );
+
+    always @(posedge walk_clk or negedge rst_n) begin
         if (!rst_n) begin
             tile_ready   <= 1'b0;
             walk_on      <= 1'b0;
@@ -257,22 +276,81 @@ module requantizer (
     // Token pipeline
     // ------------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
+    // A stage is clocked only to take a valid token or to drop its own. The
+    // fields of an empty stage may then be stale, which is harmless because
+    // every use of a field is qualified by VALID, ACTIVE or a pool bit.
+    assign token_enable[1] = issue | token1[VALID];
+    assign token_enable[2] = token1[VALID] | token2[VALID];
+    assign token_enable[3] = token2[VALID] | token3[VALID];
+    assign token_enable[4] = token3[VALID] | token4[VALID];
+    assign token_enable[5] = token4[VALID] | token5[VALID];
+    assign token_enable[6] = token5[VALID] | token6[VALID];
+    assign token_enable[7] = token6[VALID] | token7[VALID];
+
+    genvar stage;
+    generate
+        for (stage = 1; stage <= 7; stage = stage + 1) begin : g_token_gate
+            clock_gate u_token_gate (
+                .clk         (clk),
+                .enable      (token_enable[stage]),
+                .test_enable (scan_en),
+                .gated_clk   (token_clk[stage])
+            );
+        end
+    endgenerate
+
+    always @(posedge token_clk[1] or negedge rst_n) begin
         if (!rst_n) begin
             token1 <= 12'd0;
-            token2 <= 12'd0;
-            token3 <= 12'd0;
-            token4 <= 12'd0;
-            token5 <= 12'd0;
-            token6 <= 12'd0;
-            token7 <= 12'd0;
         end else begin
             token1 <= token_new;
+        end
+    end
+
+    always @(posedge token_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
+            token2 <= 12'd0;
+        end else begin
             token2 <= token1;
+        end
+    end
+
+    always @(posedge token_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
+            token3 <= 12'd0;
+        end else begin
             token3 <= token2;
+        end
+    end
+
+    always @(posedge token_clk[4] or negedge rst_n) begin
+        if (!rst_n) begin
+            token4 <= 12'd0;
+        end else begin
             token4 <= token3;
+        end
+    end
+
+    always @(posedge token_clk[5] or negedge rst_n) begin
+        if (!rst_n) begin
+            token5 <= 12'd0;
+        end else begin
             token5 <= token4;
+        end
+    end
+
+    always @(posedge token_clk[6] or negedge rst_n) begin
+        if (!rst_n) begin
+            token6 <= 12'd0;
+        end else begin
             token6 <= token5;
+        end
+    end
+
+    always @(posedge token_clk[7] or negedge rst_n) begin
+        if (!rst_n) begin
+            token7 <= 12'd0;
+        end else begin
             token7 <= token6;
         end
     end
@@ -289,7 +367,16 @@ module requantizer (
     assign param_port_address = param_read ? param_address : (prm_sched_en ? prm_sched_addr : prm_addr);
     assign prm_rd_data        = param_read_data;
 
-    always @(posedge clk or negedge rst_n) begin
+    assign param_address_enable = token_new[ACTIVE] | param_read;
+
+    clock_gate u_param_address_gate (
+        .clk         (clk),
+        .enable      (param_address_enable),
+        .test_enable (scan_en),
+        .gated_clk   (param_address_clk)
+    );
+
+    always @(posedge param_address_clk or negedge rst_n) begin
         if (!rst_n) begin
             param_read    <= 1'b0;
             param_address <= 8'd0;
@@ -425,7 +512,16 @@ module requantizer (
     // Result beats
     // ------------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
+    assign byte_select_enable = token6[VALID] | (|byte_enable);
+
+    clock_gate u_byte_select_gate (
+        .clk         (clk),
+        .enable      (byte_select_enable),
+        .test_enable (scan_en),
+        .gated_clk   (byte_select_clk)
+    );
+
+    always @(posedge byte_select_clk or negedge rst_n) begin
         if (!rst_n) begin
             byte_enable <= 8'd0;
         end else begin
@@ -511,7 +607,16 @@ module requantizer (
 
     // A channel is read at E(x+5) and written at E(x+8) for an issue at
     // E(x). Its next update is issued 64 channels later, so no bypass.
-    always @(posedge clk or negedge rst_n) begin
+    assign pool_address_enable = token4[POOL_RD] | pool_read | token7[POOL_WR] | pool_write;
+
+    clock_gate u_pool_address_gate (
+        .clk         (clk),
+        .enable      (pool_address_enable),
+        .test_enable (scan_en),
+        .gated_clk   (pool_address_clk)
+    );
+
+    always @(posedge pool_address_clk or negedge rst_n) begin
         if (!rst_n) begin
             pool_read          <= 1'b0;
             pool_read_address  <= 8'd0;

@@ -150,7 +150,9 @@ module sequencer (
     reg  [5:0]  fetch_pixel;
     reg  [1:0]  fetch_ky_left;
     reg  [6:0]  fetch_run_left;
-    reg  [11:0] fetch_byte;
+    reg  [11:2] fetch_word_index;
+    reg  [1:0]  fetch_byte_lane;
+    wire [11:0] fetch_byte;
     reg  [11:0] fetch_row_start;
     reg  [11:0] fetch_pixel_base;
     reg  [8:0]  fetch_row;
@@ -188,17 +190,31 @@ module sequencer (
 
     // Gated clocks
     wire        command_accept;
+    wire        command_enable;
     wire        position_enable;
-    wire        cont_enable;
+    wire        word_enable;
+    wire        pixel_enable;
+    wire        stride_enable;
+    wire        valid_enable;
+    wire        first_enable;
     wire        lane_enable;
+    wire        spacing_enable;
+    wire        slot_enable;
+    wire        command_clk;
     wire        layer_clk;
     wire        follow_clk;
     wire        next_clk;
     wire        pass_clk;
     wire        position_clk;
+    wire        word_clk;
+    wire        pixel_clk;
+    wire        stride_clk;
+    wire        valid_clk;
     wire        issue_clk;
-    wire        cont_clk;
+    wire        first_clk;
     wire        lane_clk;
+    wire        spacing_clk;
+    wire        slot_clk;
 
     wire        plan_busy;
     wire        run_busy;
@@ -215,6 +231,8 @@ module sequencer (
     wire        wait_ready;
     wire        go_live;
     wire        word_needed;
+    wire        run_finished;
+    wire [13:0] issue_flags;
     wire [63:0] cont_next;
     wire [11:0] stepped_pixel_base;
     wire [11:0] stepped_row_start;
@@ -376,7 +394,9 @@ module sequencer (
     // Command state
     // ------------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
+    assign run_finished = (state == S_RUN_FINISH) & ~swap_pending & ~rq_busy & out_empty;
+
+    always @(posedge command_clk or negedge rst_n) begin
         if (!rst_n) begin
             state          <= S_IDLE;
             init_count     <= 2'd0;
@@ -459,7 +479,7 @@ module sequencer (
                 // rq_busy is high from run_start on, so it cannot fall
                 // before the last tile reaches the requantizer.
                 S_RUN_FINISH: begin
-                    if (!swap_pending && !rq_busy && out_empty) begin
+                    if (run_finished) begin
                         state    <= S_IDLE;
                         cmd_done <= 1'b1;
                     end
@@ -577,43 +597,73 @@ module sequencer (
         end
     end
 
+    assign fetch_byte = {fetch_word_index, fetch_byte_lane};
+
+    // Fields that step with every tap
     always @(posedge position_clk or negedge rst_n) begin
         if (!rst_n) begin
+            fetch_run_left  <= 7'd0;
+            fetch_byte_lane <= 2'd0;
+            fetch_row       <= 9'd0;
+            fetch_first     <= 1'b0;
+            fetch_run_end   <= 1'b0;
+            fetch_last      <= 1'b0;
+            fetch_pass_last <= 1'b0;
+        end else if (load_start) begin
+            fetch_run_left  <= next_run_max;
+            fetch_byte_lane <= 2'd0;
+            fetch_row       <= next_row_base;
+            fetch_first     <= 1'b1;
+            fetch_run_end   <= (next_run_max == 7'd0);
+            fetch_last      <= (next_run_max == 7'd0) & (next_ky_max == 2'd0);
+            fetch_pass_last <= (next_run_max == 7'd0) & (next_ky_max == 2'd0) & next_plan;
+        end else begin
+            fetch_run_left  <= step_run_left;
+            fetch_byte_lane <= step_byte[1:0];
+            fetch_row       <= step_row;
+            fetch_first     <= step_first;
+            fetch_run_end   <= step_run_end;
+            fetch_last      <= step_last;
+            fetch_pass_last <= step_pass_last;
+        end
+    end
+
+    // Window word of the tap, which moves on every fourth tap of a run
+    always @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_word_index <= 10'd0;
+        end else if (load_start) begin
+            fetch_word_index <= 10'd0;
+        end else begin
+            fetch_word_index <= step_byte[11:2];
+        end
+    end
+
+    // Fields that step at the end of a kernel row
+    always @(posedge stride_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_ky_left   <= 2'd0;
+            fetch_row_start <= 12'd0;
+        end else if (load_start) begin
+            fetch_ky_left   <= next_ky_max;
+            fetch_row_start <= 12'd0;
+        end else begin
+            fetch_ky_left   <= step_ky_left;
+            fetch_row_start <= step_row_start;
+        end
+    end
+
+    // Fields that step at the end of a pixel
+    always @(posedge pixel_clk or negedge rst_n) begin
+        if (!rst_n) begin
             fetch_pixel      <= 6'd0;
-            fetch_ky_left    <= 2'd0;
-            fetch_run_left   <= 7'd0;
-            fetch_byte       <= 12'd0;
-            fetch_row_start  <= 12'd0;
             fetch_pixel_base <= 12'd0;
-            fetch_row        <= 9'd0;
-            fetch_first      <= 1'b0;
-            fetch_run_end    <= 1'b0;
-            fetch_last       <= 1'b0;
-            fetch_pass_last  <= 1'b0;
         end else if (load_start) begin
             fetch_pixel      <= 6'd0;
-            fetch_ky_left    <= next_ky_max;
-            fetch_run_left   <= next_run_max;
-            fetch_byte       <= 12'd0;
-            fetch_row_start  <= 12'd0;
             fetch_pixel_base <= 12'd0;
-            fetch_row        <= next_row_base;
-            fetch_first      <= 1'b1;
-            fetch_run_end    <= (next_run_max == 7'd0);
-            fetch_last       <= (next_run_max == 7'd0) & (next_ky_max == 2'd0);
-            fetch_pass_last  <= (next_run_max == 7'd0) & (next_ky_max == 2'd0) & next_plan;
         end else begin
             fetch_pixel      <= step_pixel;
-            fetch_ky_left    <= step_ky_left;
-            fetch_run_left   <= step_run_left;
-            fetch_byte       <= step_byte;
-            fetch_row_start  <= step_row_start;
             fetch_pixel_base <= step_pixel_base;
-            fetch_row        <= step_row;
-            fetch_first      <= step_first;
-            fetch_run_end    <= step_run_end;
-            fetch_last       <= step_last;
-            fetch_pass_last  <= step_pass_last;
         end
     end
 
@@ -628,7 +678,7 @@ module sequencer (
     assign loading_now = win_start ? start_mask : slot_loading;
     assign slot_free   = run_pass_end ? (pass_wide ? 2'b11 : (read_slot ? 2'b10 : 2'b01)) : 2'b00;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge slot_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_busy      <= 2'b00;
             slot_full      <= 2'b00;
@@ -699,59 +749,56 @@ module sequencer (
     // Issue register (edge 0)
     // ------------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
+    // Within a pass the flags of a tap repeat those of the tap before, except
+    // around first and last taps, so their gate opens only when they differ.
+    assign issue_flags = {issue,
+                          (issue & fetch_first) | drain,
+                          issue & fetch_last,
+                          {2{issue & pass_base}},
+                          issue ? tiles_next : 4'd0,
+                          issue & ~pass_plan,
+                          issue & fetch_first & ~pass_plan,
+                          issue & fetch_last & ~pass_plan,
+                          drain,
+                          issue & fetch_first & ~pass_plan & word_needed};
+
+    always @(posedge valid_clk or negedge rst_n) begin
         if (!rst_n) begin
-            issue_valid <= 1'b0;
-            issue_first <= 1'b0;
-            issue_last  <= 1'b0;
-            issue_mode  <= 2'b00;
-            issue_tiles <= 4'd0;
-            tap_valid   <= 1'b0;
-            tap_first   <= 1'b0;
-            tap_last    <= 1'b0;
-            tap_drain   <= 1'b0;
-            cont_fetch  <= 1'b0;
+            {issue_valid, issue_first, issue_last, issue_mode, issue_tiles, tap_valid, tap_first, tap_last, tap_drain, cont_fetch} <= 14'd0;
         end else begin
-            issue_valid <= issue;
-            issue_first <= (issue & fetch_first) | drain;
-            issue_last  <= issue & fetch_last;
-            issue_mode  <= (issue & pass_base) ? 2'b11 : 2'b00;
-            issue_tiles <= issue ? tiles_next : 4'd0;
-            tap_valid   <= issue & ~pass_plan;
-            tap_first   <= issue & fetch_first & ~pass_plan;
-            tap_last    <= issue & fetch_last & ~pass_plan;
-            tap_drain   <= drain;
-            cont_fetch  <= issue & fetch_first & ~pass_plan & word_needed;
+            {issue_valid, issue_first, issue_last, issue_mode, issue_tiles, tap_valid, tap_first, tap_last, tap_drain, cont_fetch} <= issue_flags;
         end
     end
 
     always @(posedge issue_clk or negedge rst_n) begin
         if (!rst_n) begin
-            issue_select     <= 3'd0;
+            issue_select <= 3'd0;
+            tap_row      <= 9'd0;
+        end else begin
+            issue_select <= {fetch_byte[11] | pass_slot1, fetch_byte[1:0]};
+            tap_row      <= fetch_row;
+        end
+    end
+
+    // Pixel, pass and continue word hold from a first tap to the pixel's last
+    always @(posedge first_clk or negedge rst_n) begin
+        if (!rst_n) begin
             tap_pixel        <= 6'd0;
             tap_base         <= 1'b0;
             tap_last_pass    <= 1'b0;
-            tap_row          <= 9'd0;
             cont_fetch_pixel <= 6'd0;
+            tap_cont         <= 64'd0;
         end else begin
-            issue_select     <= {fetch_byte[11] | pass_slot1, fetch_byte[1:0]};
             tap_pixel        <= fetch_pixel;
             tap_base         <= pass_base;
             tap_last_pass    <= pass_final;
-            tap_row          <= fetch_row;
             cont_fetch_pixel <= fetch_pixel + 6'd1;
+            tap_cont         <= cont_next;
         end
     end
 
-    always @(posedge cont_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            tap_cont <= 64'd0;
-        end else begin
-            tap_cont <= cont_next;
-        end
-    end
-
-    // en_lane is zero after a bubble, so its gate opens only around taps
+    // After a tap that is not a first tap, en_lane already holds tap_cont,
+    // so its gate opens only at a first tap and where taps start or stop.
     always @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             en_lane <= 64'd0;
@@ -764,7 +811,7 @@ module sequencer (
     // Drain and pixel spacing
     // ------------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge spacing_clk or negedge rst_n) begin
         if (!rst_n) begin
             swap_pending <= 1'b0;
             gap_left     <= 5'd0;
@@ -791,9 +838,29 @@ module sequencer (
     // ------------------------------------------------------------------------
 
     assign command_accept  = (state == S_IDLE) & (cmd_plan | cmd_run);
+
+    // During a pass and while the last tile drains, the command state waits
+    // for a single event, so its gate opens only for that event.
+    assign command_enable  = ((state != S_IDLE) & (state != S_RUN_PASS) & (state != S_RUN_FINISH)) | run_pass_end | run_finished
+                           | cmd_plan | cmd_run | cmd_done | thr_done | pool_done;
+
     assign position_enable = issue | load_start;
-    assign cont_enable     = issue & fetch_first;
-    assign lane_enable     = issue | issue_valid;
+    assign word_enable     = (issue & (fetch_run_end | (fetch_byte_lane == 2'b11))) | load_start;
+    assign stride_enable   = (issue & fetch_run_end) | load_start;
+    assign pixel_enable    = (issue & fetch_last) | load_start;
+    assign valid_enable    = issue_flags != {issue_valid, issue_first, issue_last, issue_mode, issue_tiles, tap_valid, tap_first, tap_last, tap_drain, cont_fetch};
+    assign first_enable    = issue & fetch_first;
+    assign lane_enable     = (issue & fetch_first) | (issue ^ issue_valid);
+    assign spacing_enable  = (issue & (fetch_first | fetch_last)) | drain | (gap_left != 5'd0) | load_pass | command_accept | (|refresh);
+    assign slot_enable     = ((state == S_IDLE) & cmd_run) | win_start | win_end | run_pass_end | go_live | load_plan_pass
+                           | (wt_packet_end & run_busy & reload) | (weights_wait != 4'd0);
+
+    clock_gate u_command_gate (
+        .clk         (clk),
+        .enable      (command_enable),
+        .test_enable (scan_en),
+        .gated_clk   (command_clk)
+    );
 
     clock_gate u_layer_gate (
         .clk         (clk),
@@ -830,6 +897,34 @@ module sequencer (
         .gated_clk   (position_clk)
     );
 
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_enable),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    clock_gate u_stride_gate (
+        .clk         (clk),
+        .enable      (stride_enable),
+        .test_enable (scan_en),
+        .gated_clk   (stride_clk)
+    );
+
+    clock_gate u_pixel_gate (
+        .clk         (clk),
+        .enable      (pixel_enable),
+        .test_enable (scan_en),
+        .gated_clk   (pixel_clk)
+    );
+
+    clock_gate u_valid_gate (
+        .clk         (clk),
+        .enable      (valid_enable),
+        .test_enable (scan_en),
+        .gated_clk   (valid_clk)
+    );
+
     clock_gate u_issue_gate (
         .clk         (clk),
         .enable      (issue),
@@ -837,11 +932,11 @@ module sequencer (
         .gated_clk   (issue_clk)
     );
 
-    clock_gate u_cont_gate (
+    clock_gate u_first_gate (
         .clk         (clk),
-        .enable      (cont_enable),
+        .enable      (first_enable),
         .test_enable (scan_en),
-        .gated_clk   (cont_clk)
+        .gated_clk   (first_clk)
     );
 
     clock_gate u_lane_gate (
@@ -849,6 +944,20 @@ module sequencer (
         .enable      (lane_enable),
         .test_enable (scan_en),
         .gated_clk   (lane_clk)
+    );
+
+    clock_gate u_spacing_gate (
+        .clk         (clk),
+        .enable      (spacing_enable),
+        .test_enable (scan_en),
+        .gated_clk   (spacing_clk)
+    );
+
+    clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (slot_enable),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
     );
 
 endmodule

@@ -79,6 +79,10 @@ module stream_in (
     wire        take;
     wire        header_take;
     wire        body_take;
+    wire        header_enable;
+    wire        position_enable;
+    wire        header_clk;
+    wire        position_clk;
 
     // Two-entry beat buffer
     reg         head_valid;
@@ -194,7 +198,16 @@ module stream_in (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    assign header_enable = header_take | packet_error | win_start;
+
+    clock_gate u_header_gate (
+        .clk         (clk),
+        .enable      (header_enable),
+        .test_enable (scan_en),
+        .gated_clk   (header_clk)
+    );
+
+    always @(posedge header_clk or negedge rst_n) begin
         if (!rst_n) begin
             is_weights   <= 1'b0;
             is_window    <= 1'b0;
@@ -248,7 +261,16 @@ module stream_in (
                     : is_window  ? (win_wide ? (position[12:9] != 4'd0) : (position[12:8] != 5'd0))
                     : (position[12:6] != 7'd0);
 
-    always @(posedge clk or negedge rst_n) begin
+    assign position_enable = header_take | (body_take & ~past_end);
+
+    clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      (position_enable),
+        .test_enable (scan_en),
+        .gated_clk   (position_clk)
+    );
+
+    always @(posedge position_clk or negedge rst_n) begin
         if (!rst_n) begin
             position <= 13'd0;
         end else if (header_take) begin
