@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. power_synth.rst  Workload power of the first synthesized netlists
+.. power_synth.rst  Workload power of the synthesized netlists
 .. ----------------------------------------------------------------------------
 
 ===========================================================
@@ -167,3 +167,186 @@ gave ``no pin took its activity from the simulation``. Every case exited 1.
   the window were only made in the first run.
 - The requirement is measured on the routed top. This run is the check on
   the first synthesized netlists.
+
+7 Second run: clock gates on idle registers
+============================================
+
+7.1 Cause and fix
+-----------------
+
+The first run missed the partial-load target because registers that had no
+work were clocked on every edge. The lanes' data path already followed the
+schedule. The misses were the enable flops of every lane, the top's control
+registers (requantizer token pipeline, scheduler plan registers, sequencer
+counters, partial-sum traffic registers) and the flags behind the tile's
+port registers. Their clock power was most of the 5.09 mW in idle, and the
+enable flops alone took 1.22 mW.
+
+Each of these registers now sits behind a clock gate that is open only for
+edges at which the register can change. In the tile, ``ce_b`` and the lane
+gate's enable flop sit behind a gate of their own lane, which is open while
+``ce_a``, ``ce_b``, ``c3``, ``c4`` or the enable flop is set. The lane gate
+still takes its enable straight from its enable flop. A gate per lane was
+chosen over one per tile because in the partial load a tile gate stays open
+for three of the four tiles almost all the time. ``ce_a`` and the other port
+registers stay on the free-running clock. They must capture every change of
+their pins, and no pin of the tile changes early enough to open a gate for
+that edge. The flags behind the port registers and the tile's gate enables
+sit behind one tile gate, opened around first and last taps, shifts and
+threshold loads.
+
+The top's units were gated as listed below. The gates are ``clock_gate``
+wrappers with ``scan_en`` on their test enable.
+
+===========  ========================================  ========================================================
+Unit         Registers                                 Clocked
+===========  ========================================  ========================================================
+requantizer  walk position, tile position              while a tile waits for or is in requantization
+requantizer  each of the seven token stages            to take a valid token or to drop its own
+requantizer  parameter, pooled-sum and byte addresses  when a token needs them, and one edge after
+chan_sched   plan state, counters, threshold loading   from PLAN's start to the edge after ``plan_done``
+chan_sched   score capture, continue-word reads        while a compare or a fetch is in progress
+psum_path    swap delays, pixel descriptors, window    from a swap on the tap bus to the end of its window
+psum_path    memory port and field registers           for an access and two edges after it
+sequencer    command state                             when a command starts, ends or changes state
+sequencer    window slots, reload wait, pixel spacing  at window, pass and pixel events, and while a count runs
+sequencer    ``en_lane``, tap flags, position fields   only at the taps where their value changes
+act_feeder   pooled-sum staging                        while the gate pre-pass runs
+act_feeder   tap flags and their four tile copies      only where their value changes
+stream_in    header fields, payload position           when a header or payload beat is taken
+===========  ========================================  ========================================================
+
+In two places a register may now hold an older value than in the first
+design. The tile's ``clear_4`` is read only together with ``first_4``, which
+always opens its gate, and the fields of an empty token stage are read only
+under that stage's valid, active or pool bits.
+
+7.2 Run
+-------
+
+Both levels were synthesized from commit 6589d79 into a scratch folder, the
+top with the same trial tile views as the first run, and the power script
+was run on the two netlists with four threads::
+
+    make synth LEVEL=conv_tile BUILD=build/powerfix/conv_tile THREADS=4
+    make synth LEVEL=conv_top BUILD=build/powerfix/conv_top THREADS=4 conv_top_TILE_VIEWS=build/conv_top_trial/tileviews
+    scripts/power/run_power.sh build/powerfix/conv_top/1_synth.v build/powerfix/conv_tile/1_synth.v build/powerfix/power
+
+The script called the simulator through ``tools/simulate_activity.sh``,
+which is now in the repository. The marks fell on the same cycles as in the
+first run (2,854 to 81,426, 27,876 to 106,450 and 1,056 to 21,056), every
+run ended in ``BENCH PASS``, and 212,002 pins took their activity from the
+simulation. The script printed::
+
+    Workload    Cycles   Cells mW  Of full  Memories mW  Total mW
+    full         78572     68.419   100.0%       71.891   140.310
+    partial      78574     29.556    43.2%       44.406    73.962
+    idle         20000      1.470     2.1%        0.702     2.172
+
+    Check                          Share   Limit  Result
+    idle target                     2.1%   15.0%  pass
+    partial target                 43.2%   45.0%  pass
+    idle budget                     2.1%    9.0%  within
+    lane-independent budget         6.8%    9.7%  within
+
+    POWER PASS
+
+The ten testbench runs of the top's sign-off configuration passed on the
+RTL with ``FIGURE pixel_cycles 288``, and the RTL of both levels lints clean
+with all warnings on. The ten runs were also repeated with a hash of every
+wire of ``conv_top`` taken in every cycle, which covers all unit ports, the
+four tiles' pins and the memories' controls. The RTL before and after this
+change gave the same hashes in all ten runs, from one copy of the case
+files. A trial copy that left ``en_lane`` set across bubbles changed the hash
+within the first 7,000 cycles of the partial run, which then failed. Both
+synthesized netlists were proven equal to their RTL by the equivalence
+checker, with ``scan_en`` held at 0.
+
+7.3 Results
+-----------
+
+The workload figures of the two runs are compared below. The memories'
+power did not change, because no memory access moved.
+
+==============================  ===========  ===========
+Figure                          First run    Second run
+==============================  ===========  ===========
+full load, cells                71.557 mW    68.419 mW
+partial load, cells             33.312 mW    29.556 mW
+idle, cells                     5.094 mW     1.470 mW
+partial load, share of full     46.6%        43.2%
+idle, share of full             7.1%         2.1%
+lane-independent part           12.3%        6.8%
+flops behind clock gates        94.1%        98.8%
+==============================  ===========  ===========
+
+The share of gated flops counts a flop as gated when a clock gate drives its
+clock pin, with the tile's netlist counted four times. 12,450 of 12,600
+flops are gated. The 150 left are the tiles' port registers and
+``act_enable`` (23 in each tile), the reset synchronizers, the valid and
+handshake flops of the units and interfaces, and the command toggles that
+cross between the clocks.
+
+The unit split, summed from each cell's power as in section 3, is given
+below in mW.
+
+=========================================  =======  =======  =======  =======  =======
+Unit                                       full     partial  partial  idle     idle
+                                           after    before   after    before   after
+=========================================  =======  =======  =======  =======  =======
+tiles                                       60.371   25.278   24.768    1.779    0.865
+weight feeder (capture, enables)             5.184    2.373    2.373    0.148    0.148
+sequencer                                    0.365    1.490    0.365    0.344    0.034
+requantizer                                  0.948    1.463    0.750    1.018    0.093
+activation feeder                            0.506    0.764    0.436    0.383    0.060
+partial-sum path                             0.401    0.713    0.306    0.538    0.029
+channel scheduler                            0.024    0.551    0.025    0.517    0.016
+stream ports, registers, resets, glue        0.621    0.680    0.535    0.367    0.225
+=========================================  =======  =======  =======  =======  =======
+
+The synthesis figures changed as follows. The added gates and their enable
+logic cost 1,350 um2 of cell area in the tile (0.7%). The tile's core, sized
+for 62% with 228,330 um2, is now filled to 62.8% by the cell area with scan
+flops.
+
+==============================  ==================  ==================
+Figure                          Tile                Top
+==============================  ==================  ==================
+cells                           11,471 to 11,623    13,100 to 13,237
+clock gates                     21 to 38            129 to 157
+area with scan flops (um2)      229,838 to 231,166  3,312,400 to 3,313,908
+setup slack by its estimate     +0.031 to +0.022    -0.481 to -0.499
+==============================  ==================  ==================
+
+The worst estimated paths are the ones of the first synthesis, the lane
+accumulator in the tile and ``axil_rst_n`` to the register file's
+configuration gate in the top. With ideal clocks, the enables of the new
+gates have at least 3.08 ns of slack, the least at the input stream's
+position gate.
+
+7.4 What remains
+----------------
+
+The partial load is 43.2% of the full load, above the 43% aimed at to leave
+room for the clock tree. The lane-independent part is now 4.64 mW at full
+load. Its largest items are the shadow registers (0.48 mW, shifted in every
+used tile whatever its lanes do), the tiles' ``ce_a`` port registers (0.41
+mW), the weight feeder's ``en_d1`` registers (0.38 mW, clocked while any
+lane is enabled), the activation registers of each used tile (0.32 mW), the
+lane and pipeline gate cells (0.24 mW) and the tap position registers of
+the sequencer (0.26 mW). A trial copy in which the weight feeder clocks
+``en_d1`` only when ``en_lane`` differs from it gave 29.109 mW against
+67.930 mW, or 42.9%. That change is not part of this run.
+
+7.5 Not checked
+---------------
+
+- The netlists still have no clock tree and no parasitics. The clock tree
+  now has 17 more gates in each tile and 28 more in the top, and its buffers
+  will raise the lane-independent share.
+- The lane gate's enable flop now sits behind its lane's pipeline gate, so
+  its clock arrives later. That flop-to-gate path was timed only with ideal
+  clocks.
+- No scan shift simulation was run through the new gates.
+- As in the first run, only the typical corner was analysed and the
+  zero-delay simulation counts no glitches.
