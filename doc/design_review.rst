@@ -66,6 +66,7 @@ R3   serious   An AXI4-Lite reset alone changes the configuration of a         T
                running layer and drops its completion                          and runs from the copy; completion still reported (spec 6.2)    exact results, done reported)
 R4   serious   Pooled sums include results at x or y beyond the feature map    Only pixels inside out_w x out_h are pooled (spec 3.7)          partial (12 x 12 map), gatechain
                when the map is not a multiple of 8                                                                                             (10 x 6 map)
-R5   serious   The 9% idle budget leaves 0.7% of full load for all             Idle and lane-independent running power budgeted together at    power of the three workloads on
-               lane-independent power while running                            9.7%; tiles without scheduled lanes gated whole (spec 8.2)      the routed top (not run yet)
+R5   serious   The 9% idle budget leaves 0.7% of full load for all             Idle and lane-independent running power budgeted together at    power_synth: 46.6% before, 43.2%
+               lane-independent power while running. Seen on the first         9.7%; idle registers of every unit and the lanes' enable        of full after the fix; routed top
+               synthesized netlist: partial load 46.6% of full                 pipelines gated (spec 4.3, 8.2)                                 not run yet
 ===  ========  ==============================================================  ==============================================================  ===============================

@@ -247,7 +247,10 @@ pixel's first taps are not lost. Because the bits arrive two cycles ahead of
 the tap, the OR of the stage bits is formed from registers only and feeds one
 enable flop beside the gate, with no logic between that flop and the gate.
 The gate sees less clock latency than the flops behind it, so the enable path
-has the whole period less the subtree's insertion delay.
+has the whole period less the subtree's insertion delay. The enable pipeline's
+own flops (all but the pin register) sit behind a second, small gate per lane
+that is open only while any of their bits is set, so an idle or unscheduled
+lane clocks nothing but its pin register.
 
 4.4 Shadow registers and partial sums
 -------------------------------------
