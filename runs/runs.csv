@@ -7,3 +7,10 @@ conv_tile_layers,2026-12-23,4f4c9d9,conv_tile,detail_place,0.972,0.000,0.293,,,2
 conv_top_place,2026-12-23,8de8343,conv_top,synthesis,,,,,,328477,13080,"tile as a black box; area with scan flops"
 conv_top_place,2026-12-23,8de8343,conv_top,global_place,0.795,0.000,-0.640,,,,,"slow corner, ideal clocks; hold misses at the pooled-sum SRAM before the clock tree"
 conv_top_place,2026-12-23,8de8343,conv_top,detail_place,0.890,0.000,-0.640,,,,20278,"slow corner, ideal clocks; 56.7% of the core"
+conv_tile_route,2026-12-23,6ccc6d8,conv_tile,clock_tree,-1.937,-183.444,0.024,,,249758,13457,"slow and fast corners, propagated clocks, before repair; scan_en free"
+conv_tile_route,2026-12-23,6ccc6d8,conv_tile,clock_tree_repair,0.423,0.000,0.050,,,250756,13531,"58 hold buffers, 0.2% of the cell area"
+conv_tile_route_flat,2026-12-23,6ccc6d8,conv_tile,global_route,0.410,0.000,0.036,0,,,,"scratch build; 0.3 on Metal2 to Metal4; 847 tracks of first overflow"
+conv_tile_route,2026-12-23,6ccc6d8,conv_tile,global_route,0.403,0.000,0.034,0,,250761,13532,"0.65 on Metal2, 0.15 on Metal3 and Metal4; 244 tracks of first overflow"
+conv_tile_route,2026-12-23,6ccc6d8,conv_tile,detail_route,,,,,0,250761,13532,"570.5 mm of signal wire on Metal1 to Metal4"
+conv_tile_route,2026-12-23,6ccc6d8,conv_tile,final,0.989,0.000,0.026,,0,250761,13532,"flow extraction, nominal rules; 68% of the core; 14,047 fill cells"
+conv_tile_signoff,2026-12-23,6ccc6d8,conv_tile,signoff,0.521,0.000,0.039,,0,250761,13532,"whole sign-off run, PASS; setup at the slow corner, hold at the fast one"
