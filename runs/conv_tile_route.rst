@@ -11,11 +11,12 @@ Run conv_tile: scan, clock tree, routing and GDS
 
 The tile was taken from its detailed placement through scan stitching, clock
 tree, global and detailed routing, fill and the GDS merge with ``make final
-LEVEL=conv_tile`` at commit 6ccc6d8, on four threads. The RTL was the one in
-the working tree at the time, whose ``lane.v`` and ``conv_tile.v`` carried
-uncommitted changes that put the flag pipeline behind a gate of its own, so
-the netlist has 38 clock gates. ``make views``, ``make scan-shift
-scan-broken`` and the whole sign-off run followed. The sign-off results are
+LEVEL=conv_tile`` at commit 6ccc6d8, on four threads. The tile RTL was that
+of commit 69f21ea, which puts each lane's enable pipeline and the tile's flag
+pipeline behind gates of their own, so the netlist has 38 clock gates. (The
+layout was first built from the same RTL before it was committed. Synthesis
+of the committed files gave the identical netlist.) ``make views``, ``make
+scan-shift scan-broken`` and the whole sign-off run followed. The sign-off results are
 recorded in ``runs/conv_tile_signoff.rst``.
 
 From the clock tree on, the flow loads the slow and fast corners together, so

@@ -78,7 +78,6 @@ mutants caught                   90% (control mutants 80%)
 4 Open items
 ============
 
-The layout was built from the tile RTL in the working tree, which was ahead
-of its last commit. The run must be repeated once that RTL is committed, and
-whenever it changes. Metal density was not checked, since the configuration
-does not ask for it.
+Metal density was not checked, since the configuration does not ask for it.
+The run must be repeated whenever the tile RTL or the flow changes the
+layout.
