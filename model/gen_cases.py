@@ -283,8 +283,10 @@ def send_window(host, layer, tile, g, holes=(), extra=0):
     host.packet(window_header(group_size(layer.cfg, g) > 20), beats, keeps)
 
 
-def plan(host):
+def plan(host, during=None):
     host.write(REG_CONTROL, 1)
+    if during:
+        during()
     host.wait_done()
     host.read(REG_ACTIVE)
     host.read(REG_MASK_LO)
@@ -309,10 +311,11 @@ def run(host, layer, holes=None, extra=None, after_windows=None):
     host.tiles += cfg.tiles
 
 
-def prepare(host, layer, gate_sent=False):
+def prepare(host, layer, gate_sent=False, params_sent=False):
     """Registers, parameters, gate weights, PLAN and resident weights."""
     configure(host, layer)
-    send_params(host, layer)
+    if not params_sent:
+        send_params(host, layer)
     if layer.gate_en and not gate_sent:
         send_gate_weights(host, layer)
     plan(host)
@@ -502,11 +505,44 @@ def case_short():
     host = Host("short")
     start(host)
 
+    # The second layer's parameters go to the slot that the first RUN still
+    # reads, right after its last window, and are held until it completes.
     first = new_layer(rng, 3, 3, 64, 3, 24, 8, wr_bank=0, slot=0)
-    layer_case(host, "layer1", first)
+    second = new_layer(rng, 1, 4, 64, 4, 8, 8, wr_bank=1, slot=0)
+    prepare(host, first)
+    run(host, first, after_windows=lambda: send_params(host, second))
+    describe(host, "layer1", first)
+    prepare(host, second, params_sent=True)
 
-    second = new_layer(rng, 1, 4, 64, 4, 8, 8, wr_bank=1, slot=1)
-    layer_case(host, "layer2", second)
+    # An unknown packet is dropped whole, even when every payload beat looks
+    # like a PARAMS header and follows its header at once
+    for kind in (0xE, 0x5):
+        host.packet(kind << 60, [params_header(0, 0) | param_word(-1 - i, 31, 65535 - i)
+                                 for i in range(8)])
+    host.read(REG_STATUS)
+    host.write(REG_STATUS, 0x4)
+    host.read(REG_STATUS)
+
+    run(host, second)
+    describe(host, "layer2", second)
+
+    # One-tap pixels over three passes. A second parameter set sent right
+    # after the PLAN command is held until the PLAN ends, so the PLAN loads
+    # the first set's thresholds and the RUN uses the second set's scales.
+    third = new_layer(rng, 1, 3, 64, 1, 8, 8, wr_bank=2, slot=1)
+    later = spread_params(rng, third)
+    for param in later:
+        param[0] = ACC_MAX
+    configure(host, third)
+    send_params(host, third)
+    third.params = later
+    plan(host, during=lambda: send_params(host, third))
+    send_rows(host, 0, weight_rows(third), identity=False)
+    run(host, third)
+    describe(host, "layer3", third)
+    host.note("params_held", "layer2 set sent during the layer1 RUN, layer3 second set "
+                             "sent during its PLAN")
+    host.note("dropped_packet", "types 14 and 5 before the layer2 RUN, payload shaped as PARAMS headers")
     return host
 
 
@@ -637,10 +673,17 @@ def case_edges():
     layer_case(host, "layer3", third)
     assert host.engine.n_active == 0 and host.engine.pool[192:256] == [0] * 64
 
-    # All-zero pooled sums give every score 0, so a threshold of 0 passes cout channels
-    fourth = new_layer(rng, 1, 64, 50, 16, 8, 8, gate_en=1, gate_thr=0, rd_bank=3, slot=0)
-    fourth.gate_weights = [[-1] * 64 for _ in range(64)]
+    # The last PLAN left every lane at ACC_MAX. A one-channel pre-pass is
+    # shorter than the gate threshold load, and all 64 lanes must still see it.
+    fourth = new_layer(rng, 1, 1, 64, 1, 8, 8, gate_en=1, gate_thr=0, rd_bank=3, slot=0)
+    fourth.gate_weights = [[-1] * 64]
     plan_only(host, "layer4", fourth)
+    assert host.engine.n_active == 64
+
+    # All-zero pooled sums give every score 0, so a threshold of 0 passes cout channels
+    fifth = new_layer(rng, 1, 64, 50, 16, 8, 8, gate_en=1, gate_thr=0, rd_bank=3, slot=0)
+    fifth.gate_weights = [[-1] * 64 for _ in range(64)]
+    plan_only(host, "layer5", fifth)
     assert host.engine.n_active == 50
     return host
 
@@ -697,6 +740,7 @@ def case_gatechain():
     added = [old + new for old, new in zip(first_pool, pool)]
     third.pool_shift = fitting_shift(pool)
     third.gate_thr, changed = separating_threshold(rng, pool, added, third)
+    host.mark(1, "gate PLAN of layer3 on bank 2, replayed by the bench after a test-mode RUN")
     plan_only(host, "layer3", third)
     host.note("layer3_gate_changes_if_added", changed)
     return host
