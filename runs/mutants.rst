@@ -24,12 +24,12 @@ ed2ce63), with the same function.
 
 The table below gives the later runs.
 
-==================  =======  ====================  ====================  ========================================
+==================  =======  =====================  ====================  ========================================
 Run                 RTL      All modules (bar 85%)  Control (bar 70%)     Change before the run
-==================  =======  ====================  ====================  ========================================
-second              1c2f085  25 of 30 (83.3%)      passed                constant-index writes
-third               6589d79  27 of 30 (90.0%)      19 of 20 (95.0%)      new cases and testbench checks
-==================  =======  ====================  ====================  ========================================
+==================  =======  =====================  ====================  ========================================
+second              1c2f085  25 of 30 (83.3%)       passed                constant-index writes
+third               6589d79  27 of 30 (90.0%)       19 of 20 (95.0%)      new cases and testbench checks
+==================  =======  =====================  ====================  ========================================
 
 2 Survivors and their tests
 ===========================
