@@ -40,9 +40,9 @@ proc is_flop {inst} {
 # ============================================================================
 
 # Each gate whose enable comes straight from a flop is placed near the clock
-# port with that flop beside it. Both then sit ahead of the gated subtree, so
-# the enable flop and the gate see less clock latency than the flops behind
-# the gate, and the enable path keeps nearly the whole period.
+# port with that flop beside it. The gate then sees less clock latency than
+# the flops behind it, and the enable path keeps the whole period less the
+# gated subtree's delay.
 set pairs {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $flow(clock_gate)} continue
@@ -78,10 +78,11 @@ set index 0
 foreach pair $pairs {
     lassign $pair gate flop
     set y [expr {$first_y + ($index / $columns) * $row_h}]
-    set x $east_x
-    for {set column 0} {$column <= $index % $columns} {incr column} {
-        set x [expr {$x - [[$gate getMaster] getWidth] - [[$flop getMaster] getWidth]}]
+    if {$index % $columns == 0} {
+        set row_x $east_x
     }
+    set row_x [expr {$row_x - [[$gate getMaster] getWidth] - [[$flop getMaster] getWidth]}]
+    set x $row_x
     set orient [row_orient $y]
     foreach inst [list $flop $gate] {
         $inst setOrient $orient
@@ -97,7 +98,7 @@ foreach pair $pairs {
         $inst setPlacementStatus PLACED
     }
 }
-puts "gates: [llength $pairs] clock gates and their enable flops within [format %.0f [microns [expr {$rows * $row_h}]]] um of the clock port"
+puts "gates: [llength $pairs] clock gates and their enable flops in $rows rows beside the clock port"
 
 # ============================================================================
 # Clock check
@@ -164,8 +165,8 @@ proc serpentine {flops split band_h outward} {
     set chain {}
     for {set index 0} {$index < $count} {incr index} {
         set band [dict get $bands [lindex $order $index]]
-        # Outward bands start westward from the east edge; the inward bands
-        # are turned so that the last one runs east.
+        # Outward bands start at the east edge. Inward bands are turned so
+        # that the last one runs east.
         set east_first [expr {$outward ? ($index % 2 == 0) : (($count - 1 - $index) % 2 == 1)}]
         set sorted [lsort -integer -index 0 -decreasing $band]
         if {!$east_first} {
