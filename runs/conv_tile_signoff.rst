@@ -31,6 +31,12 @@ that file, and passed::
    PASS  mutants      2 of 2 items passed, 745 s
    SIGNOFF PASS conv_tile: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
 
+A third run, made once the tile RTL had been committed as 69f21ea, judged
+the same layout files against the committed RTL and the recorded figures::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS conv_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
 No row of the tile stands in ``signoff/pending``.
 
 2 Cause and fix
