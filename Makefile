@@ -222,8 +222,14 @@ runs/$(LEVEL)_placed.png: $(BUILD)/4_3_detail.odb flow/picture.tcl
 	    > $(BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture.log; false; }
 	pngquant --force --quality 40-80 64 --output $@ $(BUILD)/picture.png
 
+runs/$(LEVEL)_routed.png: $(BUILD)/6_final.odb flow/picture.tcl
+	FLOW_PICTURE_STAGE=6_final FLOW_PICTURE=$(BUILD)/picture_routed.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	    > $(BUILD)/logs/picture_routed.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture_routed.log; false; }
+	pngquant --force --quality 40-80 64 --output $@ $(BUILD)/picture_routed.png
+
 picture: runs/$(LEVEL)_placed.png
-.PHONY: picture
+picture-routed: runs/$(LEVEL)_routed.png
+.PHONY: picture picture-routed
 
 # ============================================================================
 # Continuous integration
