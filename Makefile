@@ -250,13 +250,13 @@ versions:
 
 .PHONY: ci-flow flow-cases versions
 
-# Sign-off's function checks at both levels, with the mutants at the top,
+# Sign-off's function checks at both levels, with coverage and mutants at the top,
 # where the testbench stands
 CI_OUT ?= build/ci
 
 ci-function:
 	signoff run signoff/conv_tile.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/conv_tile.function
-	signoff run signoff/conv_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/conv_top.function
+	signoff run signoff/conv_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/conv_top.function
 
 # The top is not placed in CI: its early checks read the synthesized
 # netlist, built on the views of the placed tile at all three corners.
