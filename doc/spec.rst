@@ -474,6 +474,13 @@ top core at 56%        3,045 x 2,436 um                 2,944.80 x 2,354.94 um  
 SRAM area              2,028,000 um2                    2,028,146 um2 (macro LEFs)              --
 =====================  ===============================  ======================================  ==================
 
+The outlines follow from these areas. The tile core holds 228,330 um2 of
+cells with scan flops (the synthesis that sized it) at 62%, so 368,270 um2,
+and at 1.4:1 it is 512.9 um wide, rounded to 512.64 x 718.20 um on the site
+and row grid. The top core holds its own cells (340,517 um2 with scan flops
+at sizing), the SRAMs (2,028,146 um2) and four tile outlines (4 x 379,021 um2)
+at 56%, so 6,937,000 um2, and at 1.25:1 it is 2,944.80 x 2,354.94 um.
+
 The tile's logic is smaller than planned because the lanes' multipliers and
 accumulators map to about 9.7 um2 a cell, and 16 lanes per tile remain the
 design point (section 1). The planned sizes in the limits (16,400 tile cells,
