@@ -213,6 +213,33 @@ power: build/conv_top/$(POWER_STAGE).v build/conv_tile/$(POWER_STAGE).v
 .PHONY: power
 
 # ============================================================================
+# Four-state reset check
+# ============================================================================
+
+# conv_top from an all-X start through both resets at their minimum lengths,
+# on the RTL and then with the tile netlist in place of the tile RTL. The
+# netlist must already exist, so that this check never starts a layout run.
+FOURSTATE_NETLIST ?= build/conv_tile/6_final.v
+FOURSTATE_THREADS ?= 2
+
+fourstate:
+	THREADS=$(FOURSTATE_THREADS) scripts/fourstate/run_fourstate.sh rtl build/fourstate/rtl
+	THREADS=$(FOURSTATE_THREADS) scripts/fourstate/run_fourstate.sh netlist build/fourstate/netlist $(FOURSTATE_NETLIST)
+
+fourstate-broken:
+	@mkdir -p build/fourstate
+	@if THREADS=$(FOURSTATE_THREADS) scripts/fourstate/run_fourstate.sh broken build/fourstate/broken \
+	        > build/fourstate/broken.log 2>&1; then \
+	    echo "fourstate: the RTL without the reset of m_axis_tlast passed"; false; \
+	elif grep -q "^fourstate: m_axis_tlast unknown" build/fourstate/broken.log; then \
+	    echo "fourstate: the RTL without the reset of m_axis_tlast failed, as it must"; \
+	else \
+	    tail -n 20 build/fourstate/broken.log; false; \
+	fi
+
+.PHONY: fourstate fourstate-broken
+
+# ============================================================================
 # Pictures
 # ============================================================================
 
