@@ -226,18 +226,32 @@ fourstate:
 	THREADS=$(FOURSTATE_THREADS) scripts/fourstate/run_fourstate.sh rtl build/fourstate/rtl
 	THREADS=$(FOURSTATE_THREADS) scripts/fourstate/run_fourstate.sh netlist build/fourstate/netlist $(FOURSTATE_NETLIST)
 
+# Both netlists together, with the top's own gates in place of its RTL
+FOURSTATE_TOP_NETLIST ?= build/conv_top/6_final.v
+
+fourstate-gates:
+	THREADS=$(FOURSTATE_THREADS) scripts/fourstate/run_fourstate.sh gates build/fourstate/gates \
+	    $(FOURSTATE_NETLIST) $(FOURSTATE_TOP_NETLIST)
+
+# Each broken copy must fail on the output behind the flop that lost its
+# reset: m_axis_tlast in the RTL, cmp_below in the netlist.
+FOURSTATE_BROKEN = broken:m_axis_tlast netlist-broken:u_tile0.cmp_below
+
 fourstate-broken:
 	@mkdir -p build/fourstate
-	@if THREADS=$(FOURSTATE_THREADS) scripts/fourstate/run_fourstate.sh broken build/fourstate/broken \
-	        > build/fourstate/broken.log 2>&1; then \
-	    echo "fourstate: the RTL without the reset of m_axis_tlast passed"; false; \
-	elif grep -q "^fourstate: m_axis_tlast unknown" build/fourstate/broken.log; then \
-	    echo "fourstate: the RTL without the reset of m_axis_tlast failed, as it must"; \
-	else \
-	    tail -n 20 build/fourstate/broken.log; false; \
-	fi
+	@for pair in $(FOURSTATE_BROKEN); do \
+	    variant=$${pair%%:*}; output=$${pair#*:}; log=build/fourstate/$$variant.log; \
+	    if THREADS=$(FOURSTATE_THREADS) scripts/fourstate/run_fourstate.sh $$variant build/fourstate/$$variant \
+	            $(FOURSTATE_NETLIST) > $$log 2>&1; then \
+	        echo "fourstate: $$variant passed"; exit 1; \
+	    elif grep -qF "fourstate: $$output unknown" $$log; then \
+	        echo "fourstate: $$variant failed on $$output, as it must"; \
+	    else \
+	        tail -n 20 $$log; exit 1; \
+	    fi; \
+	done
 
-.PHONY: fourstate fourstate-broken
+.PHONY: fourstate fourstate-gates fourstate-broken
 
 # ============================================================================
 # Pictures

@@ -10,7 +10,7 @@ module fourstate_tb;
     localparam int  CORE_RESET_CYCLES = 8;
     localparam int  AXIL_RESET_CYCLES = 4;
     localparam int  CONTROL           = 19;
-    localparam int  WATCHED           = 25;
+    localparam int  WATCHED           = 27;
     localparam int  NEVER             = -1000;
 
     int cycles = 400;
@@ -107,7 +107,7 @@ module fourstate_tb;
         "u_tile0.cmp_below", "u_tile1.cmp_below", "u_tile2.cmp_below", "u_tile3.cmp_below",
         "u_tile0.scan_out", "u_tile1.scan_out", "u_tile2.scan_out", "u_tile3.scan_out",
         "m_axis_tdata", "s_axil_rdata", "s_axil_bresp", "s_axil_rresp",
-        "u_tile0.psum_out", "u_tile1.psum_out"
+        "u_tile0.psum_out", "u_tile1.psum_out", "u_tile2.psum_out", "u_tile3.psum_out"
     };
 
     bit unknown [WATCHED];
@@ -138,6 +138,8 @@ module fourstate_tb;
         unknown[22] = $isunknown(s_axil_rresp);
         unknown[23] = $isunknown(dut.u_tile0.psum_out);
         unknown[24] = $isunknown(dut.u_tile1.psum_out);
+        unknown[25] = $isunknown(dut.u_tile2.psum_out);
+        unknown[26] = $isunknown(dut.u_tile3.psum_out);
     endfunction
 
     // ========================================================================
@@ -164,11 +166,12 @@ module fourstate_tb;
         $display("fourstate: %0d of %0d watched outputs unknown before the first clock edge",
                  unknown_at_start, WATCHED);
 
-        // Reset at the minimum lengths, released together mid-cycle
-        repeat (CORE_RESET_CYCLES) @(posedge clk);
-        if (CORE_RESET_CYCLES != 2 * AXIL_RESET_CYCLES) begin
-            $error("fourstate: the two resets would be released apart");
-        end
+        // Both minimum lengths come to 67.76 ns, so the resets are released
+        // together, mid-cycle after the last edge that either must cover.
+        fork
+            repeat (CORE_RESET_CYCLES) @(posedge clk);
+            repeat (AXIL_RESET_CYCLES) @(posedge axil_clk);
+        join
         @(negedge clk);
         rst_n      = 1'b1;
         axil_rst_n = 1'b1;

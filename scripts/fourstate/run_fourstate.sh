@@ -4,10 +4,11 @@
 # ----------------------------------------------------------------------------
 set -euo pipefail
 
-# Usage: scripts/fourstate/run_fourstate.sh rtl|netlist|broken FOLDER [TILE_NETLIST]
-# from the project root. netlist puts the tile netlist in place of the tile
-# RTL. broken is the RTL with the reset of m_axis_tlast taken out, which must
-# fail. FOURSTATE_SIMULATOR (default tools/simulate_fourstate.sh), THREADS
+# Usage: scripts/fourstate/run_fourstate.sh VARIANT FOLDER [TILE_NETLIST [TOP_NETLIST]]
+# from the project root. The variant rtl runs the RTL, netlist puts the tile
+# netlist in place of the tile RTL, and gates runs both netlists. The variants broken (the RTL without
+# the reset of m_axis_tlast) and netlist-broken (the netlist without the reset
+# of lane 0's compare flop) must fail. FOURSTATE_SIMULATOR (default tools/simulate_fourstate.sh), THREADS
 # (default 2) and FOURSTATE_CYCLES (default 400) may be set.
 
 fail() {
@@ -15,19 +16,20 @@ fail() {
     exit 1
 }
 
-if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-    echo "usage: $0 rtl|netlist|broken FOLDER [TILE_NETLIST]"
+if [ $# -lt 2 ] || [ $# -gt 4 ]; then
+    echo "usage: $0 rtl|netlist|gates|broken|netlist-broken FOLDER [TILE_NETLIST [TOP_NETLIST]]"
     exit 2
 fi
 variant=$1
 folder=$2
 tile_netlist=${3:-build/conv_tile/6_final.v}
+top_netlist=${4:-build/conv_top/6_final.v}
 simulator=${FOURSTATE_SIMULATOR:-tools/simulate_fourstate.sh}
 cycles=${FOURSTATE_CYCLES:-400}
 export THREADS=${THREADS:-2}
 
 case $variant in
-    rtl | netlist | broken) ;;
+    rtl | netlist | gates | broken | netlist-broken) ;;
     *) fail "unknown variant $variant" ;;
 esac
 
@@ -63,10 +65,15 @@ done
 # The tile netlist replaces the tile's three modules. Its flop outputs are
 # delayed as in the scan test, so that a flop on a later clock buffer cannot
 # take its neighbour's new value in the same time step.
-if [ "$variant" = netlist ]; then
+if [ "$variant" != rtl ] && [ "$variant" != broken ]; then
     [ -f "$tile_netlist" ] || fail "missing $tile_netlist"
     grep -q "^module conv_tile\b" "$tile_netlist" || fail "$tile_netlist has no module conv_tile"
     [ -f scripts/scan/prepare_netlist.py ] || fail "missing scripts/scan/prepare_netlist.py"
+    if [ "$variant" = netlist-broken ]; then
+        python3 scripts/fourstate/remove_reset.py "$tile_netlist" "$folder/conv_tile_broken.v" \
+            'g_lane[0].u_lane.below' || fail "could not remove the reset in $tile_netlist"
+        tile_netlist=$folder/conv_tile_broken.v
+    fi
     python3 scripts/scan/prepare_netlist.py "$tile_netlist" "$folder/conv_tile.v" \
         || fail "could not prepare $tile_netlist"
     kept=()
@@ -78,6 +85,16 @@ if [ "$variant" = netlist ]; then
     done
     [ $((${#rtl[@]} - ${#kept[@]})) -eq 3 ] || fail "the tile's three RTL files are not all in designs/conv_top.json"
     rtl=("${kept[@]}" "$folder/conv_tile.v")
+fi
+
+# The top netlist holds the tiles as instances and the memories as macros
+if [ "$variant" = gates ]; then
+    [ -f "$top_netlist" ] || fail "missing $top_netlist"
+    grep -q "^module conv_top\b" "$top_netlist" || fail "$top_netlist has no module conv_top"
+    grep -q "^ *conv_tile " "$top_netlist" || fail "$top_netlist has no conv_tile instance"
+    python3 scripts/scan/prepare_netlist.py "$top_netlist" "$folder/conv_top.v" \
+        || fail "could not prepare $top_netlist"
+    rtl=("$folder/conv_top.v" "$folder/conv_tile.v")
 fi
 
 # The copy loses exactly the one reset assignment, or the variant fails
