@@ -254,6 +254,64 @@ fourstate-broken:
 .PHONY: fourstate fourstate-gates fourstate-broken
 
 # ============================================================================
+# Project checks
+# ============================================================================
+
+# Targets that sign-off does not judge, on the stage named (the routed
+# layout by default) of each level: utilization, gated flops, hold buffer
+# area, and the static IR drop of both levels' sign-off runs summed per
+# rail. Results go to build/checks/LEVEL.
+CHECK_STAGE           ?= 6_final
+CHECK_STAGE_conv_tile ?= $(CHECK_STAGE)
+CHECK_STAGE_conv_top  ?= $(CHECK_STAGE)
+CHECKS                 = build/checks
+CHECK_OPENROAD         = openroad -no_init -no_splash -threads $(THREADS) -exit
+CHECK_STA              = sta -no_init -no_splash -threads $(THREADS) -exit
+CHECK_NOTES            = grep -v '^\[INFO\|^$$'
+
+CHECK_LEFS_conv_tile = $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef
+CHECK_LEFS_conv_top  = $(CHECK_LEFS_conv_tile) $(conv_top_LEFS)
+CHECK_LIBS_conv_tile = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECK_LIBS_conv_top  = $(CHECK_LIBS_conv_tile) $(conv_top_TILE_VIEWS)/conv_tile_typ.lib \
+                       $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# The top's figures include its tiles, so the tile is checked first
+CHECK_BLOCK_conv_top = conv_tile
+
+check-utilization-%:
+	@mkdir -p $(CHECKS)/$*
+	@CHECK_LEVEL=$* CHECK_ROLE=start CHECK_DEF=build/$*/2_floorplan.def CHECK_LEFS="$(CHECK_LEFS_$*)" \
+	    $(CHECK_OPENROAD) scripts/checks/utilization.tcl 2>&1 | $(CHECK_NOTES) | tee $(CHECKS)/$*/utilization_start.txt
+	@CHECK_LEVEL=$* CHECK_ROLE=final CHECK_DEF=build/$*/$(CHECK_STAGE_$*).def CHECK_LEFS="$(CHECK_LEFS_$*)" \
+	    $(CHECK_OPENROAD) scripts/checks/utilization.tcl 2>&1 | $(CHECK_NOTES) | tee $(CHECKS)/$*/utilization.txt
+
+check-gating-conv_top: check-gating-conv_tile
+check-gating-%:
+	@mkdir -p $(CHECKS)/$*
+	@CHECK_LEVEL=$* CHECK_NETLIST=build/$*/$(CHECK_STAGE_$*).v CHECK_LIBS="$(CHECK_LIBS_$*)" \
+	    CHECK_RESULT=$(CHECKS)/$*/gating.result CHECK_BLOCK=$(CHECK_BLOCK_$*) \
+	    CHECK_BLOCK_RESULT=$(CHECKS)/$(CHECK_BLOCK_$*)/gating.result \
+	    $(CHECK_STA) scripts/checks/gating.tcl 2>&1 | tee $(CHECKS)/$*/gating.txt
+
+check-hold-conv_top: check-hold-conv_tile
+check-hold-%:
+	@mkdir -p $(CHECKS)/$*
+	@CHECK_LEVEL=$* CHECK_DEF=build/$*/$(CHECK_STAGE_$*).def CHECK_LEFS="$(CHECK_LEFS_$*)" \
+	    CHECK_REPORT=build/$*/reports/5_2_cts.txt CHECK_RESULT=$(CHECKS)/$*/hold.result \
+	    CHECK_BLOCK=$(CHECK_BLOCK_$*) CHECK_BLOCK_RESULT=$(CHECKS)/$(CHECK_BLOCK_$*)/hold.result \
+	    $(CHECK_OPENROAD) scripts/checks/hold_buffers.tcl 2>&1 | $(CHECK_NOTES) | tee $(CHECKS)/$*/hold.txt
+
+check-ir:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/checks/ir_levels.py build/signoff/conv_tile.full/report.json \
+	    build/signoff/conv_top.full/report.json | tee $(CHECKS)/ir.txt
+
+CHECK_LEVELS = conv_tile conv_top
+checks: $(foreach check,utilization gating hold,$(addprefix check-$(check)-,$(CHECK_LEVELS))) check-ir
+
+.PHONY: checks check-ir
+
+# ============================================================================
 # Pictures
 # ============================================================================
 
