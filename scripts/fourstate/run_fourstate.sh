@@ -6,10 +6,11 @@ set -euo pipefail
 
 # Usage: scripts/fourstate/run_fourstate.sh VARIANT FOLDER [TILE_NETLIST [TOP_NETLIST]]
 # from the project root. The variant rtl runs the RTL, netlist puts the tile
-# netlist in place of the tile RTL, and gates runs both netlists. The variants broken (the RTL without
-# the reset of m_axis_tlast) and netlist-broken (the netlist without the reset
-# of lane 0's compare flop) must fail. FOURSTATE_SIMULATOR (default tools/simulate_fourstate.sh), THREADS
-# (default 2) and FOURSTATE_CYCLES (default 400) may be set.
+# netlist in place of the tile RTL, and gates runs both netlists. The variants
+# broken (the RTL without the reset of m_axis_tlast) and netlist-broken (the
+# tile netlist without the reset of lane 0's compare flop) must fail.
+# FOURSTATE_SIMULATOR (default tools/simulate_fourstate.sh), THREADS (default
+# 2) and FOURSTATE_CYCLES (default 400) may be set.
 
 fail() {
     echo "fourstate: ERROR $*"
@@ -105,6 +106,7 @@ if [ "$variant" = broken ]; then
     [ "$(grep -cxF "$line" "$source")" -eq 1 ] || fail "$source has no single reset line of m_axis_tlast"
     grep -vxF "$line" "$source" > "$folder/stream_out.v"
     rtl=("${rtl[@]/#rtl\/stream_out.v/$folder/stream_out.v}")
+    printf '%s\n' "${rtl[@]}" | grep -qxF "$folder/stream_out.v" || fail "$source is not in designs/conv_top.json"
     echo "fourstate: reset of m_axis_tlast removed in $folder/stream_out.v"
     diff "$source" "$folder/stream_out.v" || true
 fi
