@@ -51,8 +51,8 @@ if {[catch {read_def $env(CHECK_DEF)} message]} {
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Hold repair names its buffers hold<N>. Each must be a buffer or delay
-# cell, and no other repair may have taken one out or added one.
+# Hold repair names its buffers hold<N>, at the clock tree and at any later
+# stage that repairs hold again. Each must be a buffer or delay cell.
 set cell_area 0.0
 set hold_area 0.0
 set hold_cells 0
@@ -76,8 +76,8 @@ if {$cell_area <= 0} {
 if {[llength $strays] > 0} {
     fail "hold repair names on other cells: [lrange $strays 0 4]"
 }
-if {$hold_cells != $inserted} {
-    fail "$hold_cells hold buffers in $env(CHECK_DEF), $inserted inserted by the clock tree stage"
+if {$hold_cells < $inserted} {
+    fail "$hold_cells hold buffers in $env(CHECK_DEF), fewer than the $inserted of the clock tree stage"
 }
 
 # ============================================================================
@@ -136,7 +136,7 @@ close $file
 
 puts [format "%-12s %s" level $level]
 puts [format "%-12s %s" layout $env(CHECK_DEF)]
-puts [format "%-12s %d cells, %.0f um2 (%d and %d um2 at the clock tree)" hold $hold_cells $hold_area $inserted $inserted_area]
+puts [format "%-12s %d cells, %.0f um2 (%d cells, %d um2 at the clock tree)" hold $hold_cells $hold_area $inserted $inserted_area]
 puts [format "%-12s %.0f um2" cells $cell_area]
 puts [format "%-12s %.2f%%" share $share]
 if {$instances > 0} {
