@@ -81,6 +81,17 @@ set_output_delay {*}$clk_outside -max 4.2 $scan_outputs
 set_output_delay {*}$clk_outside -min 0.0 $scan_outputs
 
 # ============================================================================
+# clk: test controls
+# ============================================================================
+
+# Both are constant in this mode. The budget times them once the layout
+# flow lifts the case analysis to repair the shift paths.
+set test_controls [get_ports {scan_en test_mode}]
+
+set_input_delay {*}$clk_outside -max 3.8 $test_controls
+set_input_delay {*}$clk_outside -min 0.0 $test_controls
+
+# ============================================================================
 # axil_clk: AXI4-Lite
 # ============================================================================
 

@@ -66,6 +66,58 @@ set flow(scan_twins) {
 }
 set flow(scan_enable) scan_en
 
+# Eight chains, two through each tile. The top's own flops are shared out
+# by location behind the tile exits. A lockup latch follows each tile exit
+# and each change from clk to axil_clk.
+set flow(scan_tiles)    {u_tile0 u_tile1 u_tile2 u_tile3}
+set flow(scan_clocks)   {clk axil_clk}
+set flow(lockup_latch)  sg13g2_dllrq_1
+set flow(tie_high)      sg13g2_tiehi
+set flow(synchronizers) {
+    {u_core_reset.sample u_core_reset.stable}
+    {u_axil_reset.sample u_axil_reset.stable}
+}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The SRAMs stay sinks of the tree builder, which clocks them up to 2 ns
+# ahead of the registers. Hung on the register tree instead, behind buffers
+# of their own, their read paths missed setup by 1.1 ns.
+#
+# IHP's SRAMs need hold repaired with 0.1 ns in hand. The write data of the
+# pooled-sum SRAM has a hold requirement of 0.95 ns. On the global routes
+# 0.1 and 0.15 ns left SRAM data pins up to 9 ps short after detailed
+# routing, so the repair there keeps 0.25 ns.
+set flow(sram_hold_margin)  0.10
+set flow(route_hold_margin) 0.25
+
+# The flow leaves scan_en free and holds test_mode, as in the functional mode
+set flow(free_controls)    {scan_en}
+
+# axil_clk is delayed at its root by buffers until its registers meet the
+# clk registers of the AXI4-Lite block, where the two clocks cross.
+set flow(crossing_registers) u_axil_regs.*
+set flow(delay_buffer)       sg13g2_buf_4
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The tile's abstract carries no antenna values, so a diode stands beside
+# each tile input and beside each gate that a tile output drives.
+set flow(antenna_blocks) {u_tile0 u_tile1 u_tile2 u_tile3}
+
+# Global route capacity taken off each layer. The corners of the channels
+# between the tiles carry the vertical wires that pass the tiles, so Metal2
+# and Metal4 keep more of their tracks than in the tile.
+set flow(route_adjustments) {
+    Metal2 0.50
+    Metal3 0.15
+    Metal4 0.10
+}
+
 # ============================================================================
 # Pins
 # ============================================================================
@@ -105,3 +157,19 @@ set flow(grid_script) flow/conv_top.pdn.tcl
 # capture registers spread along the SRAM pin edges instead of piling up.
 set flow(place_density) 0.55
 set flow(dont_use)      {sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp* sg13g2_sdfbbp_1}
+
+# ============================================================================
+# Stage scripts
+# ============================================================================
+
+# Corners and constraint checks of the top, for its own stage scripts and
+# the generic ones alike
+source flow/conv_top.backend.tcl
+
+# Where the generic stage script cannot serve the top, flow/conv_top.mk
+# names the top's own script for that stage, which then runs in its place.
+if {[info exists ::env(FLOW_STAGE_SCRIPT)] && ![info exists ::stage_script]} {
+    set ::stage_script $::env(FLOW_STAGE_SCRIPT)
+    source $::stage_script
+    exit
+}

@@ -82,3 +82,18 @@ reason = "flops become scan flops at the floorplan and are stitched after the fi
 what = "constant_output"
 names = ["m_axis_tkeep"]
 reason = "every output beat carries eight bytes"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no register field reaches above bit 25, and bits outside the fields ignore writes"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one after each tile exit and one where a chain changes from clk to axil_clk"

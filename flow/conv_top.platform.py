@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# conv_top.platform.py  Kit platform with the top's macro layouts added
+# ----------------------------------------------------------------------------
+
+import os
+import sys
+
+import klayout.db as db
+
+kit, target = sys.argv[1:3]
+macro_files = sys.argv[3:]
+cell_library = os.path.join("gds", "sg13g2_stdcell.gds")
+
+# ============================================================================
+# Platform copy
+# ============================================================================
+
+# Every entry of the kit's platform is linked, except the cell layouts,
+# which the merge of the final layout reads from here.
+os.makedirs(os.path.join(target, "gds"), exist_ok=True)
+for entry in os.listdir(kit):
+    link = os.path.join(target, entry)
+    if entry == "gds":
+        continue
+    if os.path.islink(link):
+        os.remove(link)
+    os.symlink(os.path.abspath(os.path.join(kit, entry)), link)
+
+# ============================================================================
+# Cell library
+# ============================================================================
+
+library = db.Layout()
+library.read(os.path.join(kit, cell_library))
+kit_cells = {cell.name for cell in library.each_cell()}
+
+# The SRAMs share subcells of the same names and contents. The first copy
+# of each is kept.
+options = db.LoadLayoutOptions()
+options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+
+for path in macro_files:
+    macro = db.Layout()
+    macro.read(path)
+    tops = macro.top_cells()
+    if len(tops) != 1:
+        sys.exit(f"conv_top.platform: {path} has {len(tops)} top cells")
+    top = tops[0]
+
+    # A hardened block holds kit cells, which the library already has, and
+    # vias named like those of the top's own DEF. The kit cells are emptied
+    # so that the library's copies stand, and the vias take the block's name
+    # as a prefix so that the merge cannot add them to the top's vias.
+    if any(cell.name in kit_cells for cell in macro.each_cell()):
+        for cell in macro.each_cell():
+            if cell.cell_index() == top.cell_index():
+                continue
+            if cell.name in kit_cells:
+                cell.clear()
+            else:
+                cell.name = f"{top.name}_{cell.name}"
+
+    # The kit's SRAM layouts hold subcells without shapes, which the merge
+    # would take for missing layouts. Their instances go with them.
+    empty = [cell.cell_index() for cell in macro.each_cell() if cell.is_empty()]
+    for index in empty:
+        macro.delete_cell(index)
+
+    staged = os.path.join(target, "gds", f"{top.name}.gds")
+    macro.write(staged)
+    library.read(staged, options)
+    os.remove(staged)
+    if library.cell(top.name) is None or library.cell(top.name).is_empty():
+        sys.exit(f"conv_top.platform: no layout of {top.name} from {path}")
+
+library.write(os.path.join(target, cell_library))
+print(f"conv_top.platform: {target} with {library.cells()} cells from the kit and {len(macro_files)} macros")

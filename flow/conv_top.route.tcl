@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------------
+# conv_top.route.tcl  Tile pin diodes, global and detailed route
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/backend.tcl
+source flow/corners.tcl
+
+load_level_corners 5_2_cts
+source $platform/setRC.tcl
+set_dont_use $flow(dont_use)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+lassign $flow(signal_layers) bottom top
+
+proc report_stage {stage parasitics} {
+    set file $::build/reports/$stage.txt
+    estimate_parasitics $parasitics
+    report_worst_slack -max                                        > $file
+    report_tns                                                    >> $file
+    report_worst_slack -min                                       >> $file
+    report_clock_skew -setup                                      >> $file
+    report_design_area                                            >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_checks -path_delay max -group_path_count 5 -format end >> $file
+    report_checks -path_delay max -fields {slew cap fanout}       >> $file
+    report_checks -path_delay min -group_path_count 5 -format end >> $file
+    puts [format "%s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" $stage \
+        [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+
+# ============================================================================
+# Tile pin diodes
+# ============================================================================
+
+set diode_master [$db findMaster $flow(antenna_diode)]
+set diodes 0
+
+proc add_diode {net x y} {
+    global block diode_master diodes
+    set diode [odb::dbInst_create $block $diode_master tile_antenna_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diodes
+}
+
+proc center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+foreach name $flow(antenna_blocks) {
+    set tile [$block findInst $name]
+    foreach iterm [$tile getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            add_diode $net {*}[center [$iterm getBBox]]
+        } else {
+            foreach load [$net getITerms] {
+                if {[$load getInst] eq $tile || ![$load isInputSignal]} continue
+                add_diode $net {*}[center [[$load getInst] getBBox]]
+            }
+        }
+    }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "antennas: $diodes diodes beside the tiles' pins and the gates that the tiles drive"
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+set_routing_layers -signal $bottom-$top -clock $bottom-$top
+dict for {layer share} $flow(route_adjustments) {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $build/reports/6_1_congestion.rpt -verbose
+report_stage 6_1_route -global_routing
+
+# The routes lengthen the clock to the SRAMs more than the data into them,
+# so hold into the SRAMs is repaired again on the global routes.
+global_route -start_incremental
+repair_timing -hold -hold_margin $flow(route_hold_margin)
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/6_1_congestion_repair.rpt
+report_stage 6_1_repair -global_routing
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas $flow(antenna_diode) -iterations $flow(antenna_iterations) \
+    -ratio_margin $flow(antenna_margin)
+global_connect
+detailed_placement
+check_placement -verbose
+set antennas [check_antennas -report_file $build/reports/6_1_antennas.txt]
+puts "antennas: $antennas nets break the rules after repair on the global routes"
+
+patch 6_1_global
+checkpoint 6_1_global
+report_stage 6_1_global -global_routing
+
+if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "6_1_global"} {
+    exit
+}
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route \
+    -bottom_routing_layer $bottom \
+    -top_routing_layer    $top \
+    -output_drc           $build/reports/6_2_route_drc.rpt \
+    -verbose              1
+
+set antennas [check_antennas -report_file $build/reports/6_2_antennas.txt]
+puts "antennas: $antennas nets break the rules after detailed routing"
+
+patch 6_2_route
+check_macros
+checkpoint 6_2_route
