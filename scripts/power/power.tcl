@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # Usage: sta -no_init -exit scripts/power/power.tcl, with POWER_LIBS,
-# POWER_NETLISTS, POWER_TOP, POWER_SDC, POWER_SAIF and POWER_SCOPE in the
-# environment. The reports go to standard output.
+# POWER_NETLISTS, POWER_TOP, POWER_SDC, POWER_SAIF, POWER_SCOPE and
+# POWER_SPEFS (pairs of instance path and SPEF, "-" for the top, or empty)
+# in the environment. The reports go to standard output.
 
 # ============================================================================
 # Design
@@ -20,6 +21,18 @@ link_design $env(POWER_TOP)
 read_sdc $env(POWER_SDC)
 
 # ============================================================================
+# Parasitics
+# ============================================================================
+
+foreach {path spef} $env(POWER_SPEFS) {
+    if {$path eq "-"} {
+        read_spef $spef
+    } else {
+        read_spef -path $path $spef
+    }
+}
+
+# ============================================================================
 # Activity
 # ============================================================================
 
@@ -31,6 +44,31 @@ read_saif -scope $env(POWER_SCOPE) $env(POWER_SAIF)
 
 # Kit memories, by the prefix of their cell names
 set memories [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+
+# Drivers of each instance that a SPEF was read for, "-" for the top's own
+# cells and ports, then the drivers that no SPEF annotated
+puts "== parasitics [expr {[llength $env(POWER_SPEFS)] / 2}]"
+if {[llength $env(POWER_SPEFS)] > 0} {
+    array set drivers {}
+    foreach {path spef} $env(POWER_SPEFS) {
+        set drivers($path) 0
+    }
+    if {[info exists drivers(-)]} {
+        incr drivers(-) [llength [get_ports -filter "direction == input"]]
+    }
+    foreach pin [get_pins -hierarchical -filter "direction == output"] {
+        if {[get_property $pin is_hierarchical]} continue
+        set name [get_full_name $pin]
+        set scope [expr {[regexp {^[^/]+/[^/]+$} $name] ? "-" : [lindex [split $name /] 0]}]
+        if {[info exists drivers($scope)]} {
+            incr drivers($scope)
+        }
+    }
+    foreach path [lsort [array names drivers]] {
+        puts "scope $path $drivers($path)"
+    }
+    report_parasitic_annotation -report_unannotated
+}
 
 puts "== annotation"
 report_activity_annotation -report_unannotated

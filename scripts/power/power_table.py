@@ -23,6 +23,11 @@ TARGETS = (
     ("lane-independent", "independent", 0.097, "budget"),
 )
 
+# Share of the drivers in each instance read from a SPEF that must have
+# their nets annotated. Drivers of nets that leave the instance are only
+# annotated once the level above has its own SPEF.
+ANNOTATED_SHARE = 0.99
+
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
 
@@ -55,9 +60,57 @@ def read_report(path):
     except OSError as error:
         raise ReportError(f"{path}: {error.strerror}")
     parts = sections(text)
-    for name in ("annotation", "design", "memories", "end"):
+    for name in ("parasitics", "annotation", "design", "memories", "end"):
         if name not in parts:
             raise ReportError(f"{path}: no '{name}' section")
+
+    # A SPEF of another layout names nets and instances the netlist lacks
+    strays = [line for line in text.splitlines() if line.startswith("Warning") and ".spef" in line]
+    if strays:
+        raise ReportError(f"{path}: {len(strays)} warnings on reading the parasitics, first '{strays[0]}'")
+
+    # Drivers without parasitics, by the instance their SPEF was read for
+    parasitics = {}
+    if int(parts["parasitics"]["count"] or 0) > 0:
+        scopes = {}
+        found = {}
+        kind = None
+        for line in parts["parasitics"]["lines"]:
+            match = re.match(r"^scope (\S+) (\d+)$", line)
+            if match:
+                scopes[match.group(1)] = {"drivers": int(match.group(2)), "unannotated": 0}
+                continue
+            match = re.match(r"^Found (\d+) (unannotated|partially unannotated) drivers\.$", line)
+            if match:
+                kind = match.group(2)
+                found[kind] = {"count": int(match.group(1)), "listed": 0}
+                continue
+            # A partially annotated driver lists its loads below it
+            if kind and line.startswith("  ") and line.strip():
+                continue
+            if kind and line.startswith(" ") and line.strip():
+                found[kind]["listed"] += 1
+                name = line.strip().replace("\\", "")
+                scope = "-" if name.count("/") <= 1 else name.split("/", 1)[0]
+                if kind == "unannotated" and scope in scopes:
+                    scopes[scope]["unannotated"] += 1
+                continue
+            if line.strip():
+                raise ReportError(f"{path}: cannot read '{line}' in the parasitics section")
+        if not scopes or set(found) != {"unannotated", "partially unannotated"}:
+            raise ReportError(f"{path}: the parasitics section lacks its scopes or counts")
+        for kind, counts in found.items():
+            if counts["count"] != counts["listed"]:
+                raise ReportError(f"{path}: {counts['count']} {kind} drivers, {counts['listed']} listed")
+        for scope, counts in scopes.items():
+            if counts["drivers"] == 0:
+                raise ReportError(f"{path}: no drivers in {scope}, which a SPEF was read for")
+            share = 1 - counts["unannotated"] / counts["drivers"]
+            if share < ANNOTATED_SHARE:
+                raise ReportError(f"{path}: {counts['unannotated']} of {counts['drivers']} drivers in {scope} "
+                                  f"have no parasitics")
+        parasitics = {"scopes": scopes, "unannotated": found["unannotated"]["count"],
+                      "partial": found["partially unannotated"]["count"]}
 
     # Pin activities by origin, and the pins without one
     origins = {}
@@ -109,6 +162,7 @@ def read_report(path):
         "total_mw": groups["Total"] * 1e3,
         "groups_mw": {group: groups[group] * 1e3 for group in GROUPS},
         "annotated_pins": origins["saif"],
+        "parasitics": parasitics,
         "unannotated_pins": len(unannotated),
     }
 
@@ -169,6 +223,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--netlists", required=True)
+    parser.add_argument("--parasitics", default="none, pin capacitance only")
     args = parser.parse_args()
 
     try:
@@ -194,7 +249,7 @@ def main():
     lines = [
         f"Netlists       {args.netlists}",
         "Corner         typ_1p20V_25C",
-        "Parasitics     none, pin capacitance only",
+        f"Parasitics     {args.parasitics}",
         "",
         f"{'Workload':<10}{'Cycles':>8}{'Cells mW':>11}{'Of full':>9}{'Memories mW':>13}{'Total mW':>10}",
     ]
@@ -202,6 +257,11 @@ def main():
         result = results[name]
         lines.append(f"{name:<10}{result['cycles']:>8}{result['cells_mw']:>11.3f}{100 * shares[name]:>8.1f}%"
                      f"{result['memories_mw']:>13.3f}{result['total_mw']:>10.3f}")
+    scopes = results["full"]["parasitics"].get("scopes", {})
+    if scopes:
+        lines += ["", f"{'Instance':<12}{'Drivers':>9}{'Without parasitics':>20}"]
+        for scope, counts in sorted(scopes.items()):
+            lines.append(f"{'top' if scope == '-' else scope:<12}{counts['drivers']:>9}{counts['unannotated']:>20}")
     lines += ["", f"{'Check':<28}{'Share':>8}{'Limit':>8}  Result"]
 
     missed = 0

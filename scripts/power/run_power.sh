@@ -6,7 +6,8 @@ set -euo pipefail
 
 # Usage: scripts/power/run_power.sh TOP_NETLIST TILE_NETLIST [FOLDER]
 # from the project root. THREADS (default 4) and POWER_SIMULATOR (default
-# tools/simulate_activity.sh) may be set in the environment.
+# tools/simulate_activity.sh) may be set in the environment. A routed
+# netlist (6_final.v) is analysed with the parasitics of its layout.
 
 fail() {
     echo "POWER ERROR $*"
@@ -28,6 +29,7 @@ simulator=${POWER_SIMULATOR:-tools/simulate_activity.sh}
 # ============================================================================
 
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_library=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sdc=constraints/conv_top.func.sdc
@@ -35,7 +37,7 @@ sdc=constraints/conv_top.func.sdc
 for file in "$top_netlist" "$tile_netlist" "$cell_library" "$sdc" tb/conv_tb.sv "$simulator"; do
     [ -f "$file" ] || fail "missing $file"
 done
-for tool in python3 sta; do
+for tool in python3 sta openroad; do
     command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 
@@ -53,6 +55,70 @@ period_ns=$(awk '$1 == "create_clock" && / -name clk / {
 
 rm -rf "$folder"
 mkdir -p "$folder"
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# A routed netlist takes sign-off's typical SPEF when sign-off read the same
+# DEF, else a SPEF extracted here from that DEF. Earlier stages have no
+# wires, so they are analysed with pin capacitance only.
+corner=typ_1p20V_25C
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+tile_lef=${POWER_TILE_LEF:-build/conv_tile/views/conv_tile.lef}
+
+spef=""
+parasitics_of() {
+    local netlist=$1 level=$2
+    local def=${netlist%.v}.def
+    local signoff=build/signoff/$level.full
+    spef=""
+    [ "$(basename "$netlist")" = 6_final.v ] || return 0
+    [ -f "$def" ] || fail "missing $def beside $netlist"
+
+    if [ -f "$signoff/parasitics/$corner.spef" ] && [ -f "$signoff/report.json" ]; then
+        local read_sum
+        read_sum=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
+            "$signoff/report.json" "$def") || fail "cannot read $signoff/report.json"
+        if [ "$read_sum" = "$(sha256sum "$def" | cut -d' ' -f1)" ]; then
+            spef=$signoff/parasitics/$corner.spef
+            return 0
+        fi
+        echo "$level: sign-off read another $def, so its parasitics are extracted here"
+    fi
+
+    local lefs="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef"
+    if [ "$level" = conv_top ]; then
+        [ -f "$tile_lef" ] || fail "missing $tile_lef"
+        lefs="$lefs $tile_lef"
+        for memory in $(grep -o "^ *RM_IHPSG13_[A-Za-z0-9_]*" "$netlist" | sort -u); do
+            lefs="$lefs $kit/sg13g2_sram/lef/$memory.lef"
+        done
+    fi
+    echo "$level: extraction of $def"
+    EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_RULES=$platform/IHP_rcx_patterns.rules \
+    EXTRACT_SPEF=$folder/$level.spef \
+        openroad -no_init -no_splash -threads "$threads" -exit scripts/power/extract.tcl \
+        > "$folder/$level.extract.log" 2>&1 || fail "$level: extraction failed, see $folder/$level.extract.log"
+    [ -s "$folder/$level.spef" ] || fail "$level: extraction wrote no SPEF"
+    spef=$folder/$level.spef
+}
+
+# Pairs of instance path and SPEF, "-" for the top itself
+spefs=""
+parasitics_of "$top_netlist" conv_top
+top_parasitics=${spef:-none}
+[ -z "$spef" ] || spefs="- $spef"
+
+parasitics_of "$tile_netlist" conv_tile
+tile_parasitics=${spef:-none}
+if [ -n "$spef" ]; then
+    tiles=$(sed -n 's/^ *conv_tile \([A-Za-z0-9_]*\) .*/\1/p' "$top_netlist")
+    [ -n "$tiles" ] || fail "no tile instance names in $top_netlist"
+    for tile in $tiles; do
+        spefs="$spefs $tile $spef"
+    done
+fi
 
 # ============================================================================
 # Simulation models
@@ -130,6 +196,7 @@ for workload in full:workload partial:partial idle:idle; do
     POWER_SDC=$sdc \
     POWER_SAIF=$base.saif \
     POWER_SCOPE=power_top/u_tb/dut \
+    POWER_SPEFS=$spefs \
         sta -threads "$threads" -no_init -exit scripts/power/power.tcl > "$base.power.rpt" 2>&1 \
         || fail "$name: power analysis failed, see $base.power.rpt"
 done
@@ -139,4 +206,4 @@ done
 # ============================================================================
 
 python3 scripts/power/power_table.py "$folder" --period-ns "$period_ns" \
-    --netlists "$top_netlist $tile_netlist"
+    --netlists "$top_netlist $tile_netlist" --parasitics "top $top_parasitics, tiles $tile_parasitics"
