@@ -14,6 +14,7 @@ routed layouts of both levels with the scripts of commit 845ef35::
 
     make -k checks THREADS=3
     scripts/power/run_power.sh build/checks/conv_top_final/6_final.v build/conv_tile/6_final.v build/power/6_final
+    make power POWER_STAGE=6_final THREADS=3
 
 The tile was the routed layout of ``runs/conv_tile_route.rst``, which passed
 its whole sign-off. The top was the routed layout written at 01:54 UTC. Its
@@ -21,10 +22,10 @@ final DEF has the content stamp ``e1e8ee64`` (MD5) and is the one read by
 the top's first whole sign-off run. That layout still misses setup by
 1.45 ns and hold by 0.98 ns in the flow's own timing, and its sign-off run
 fails crossings, DRC and LVS, so the top's figures below describe a layout
-in progress. Because the top was being rebuilt during the work, the power
-run read a copy of its final netlist and DEF in ``build/checks/conv_top_final``,
-and the other checks were run on ``build/conv_top`` with its content stamps
-compared before and after.
+in progress. Because the top was being rebuilt during the work, the first
+power run read a copy of its final netlist and DEF in
+``build/checks/conv_top_final``. The checks and the second power run read
+``build/conv_top``, and its content stamps were the same before and after.
 
 2 Results
 =========
@@ -108,8 +109,10 @@ workload.
 
 The power script now reads the parasitics of a routed netlist. The tile
 took sign-off's typical SPEF, read once for each tile instance. The top had
-no sign-off SPEF when the run started, so its SPEF was extracted from the
-final DEF with the kit's rules. All tile drivers and all but 42 of the top's
+no sign-off SPEF when the first run started, so its SPEF was extracted from
+the final DEF with the flow's rules. The second run, made once the top's
+sign-off run had read the same DEF, took that run's SPEF and gave the same
+figures to the last digit. All tile drivers and all but 42 of the top's
 27,027 drivers were annotated (unread AXI4-Lite data bits, SRAM outputs and
 one buffer), and no SPEF line named an object the netlist lacks.
 
@@ -188,8 +191,6 @@ that, a DEF and a clock tree report from two different builds of the top
 
 - The top's layout was not final. Setup, hold, crossings, DRC and LVS still
   fail there, and every top figure will change with the next build.
-- The power of the top was analysed with parasitics extracted by this
-  script, not with sign-off's SPEF.
 - The combined hold and gating figures count each tile by its own routed
   layout. The top's view of the tile is a timing model and holds no cells.
 - Power is at the typical corner only, and the zero-delay simulation counts
