@@ -14,3 +14,11 @@ conv_tile_route,2026-12-23,6ccc6d8,conv_tile,global_route,0.403,0.000,0.034,0,,2
 conv_tile_route,2026-12-23,6ccc6d8,conv_tile,detail_route,,,,,0,250761,13532,"570.5 mm of signal wire on Metal1 to Metal4"
 conv_tile_route,2026-12-23,6ccc6d8,conv_tile,final,0.989,0.000,0.026,,0,250761,13532,"flow extraction, nominal rules; 68% of the core; 14,047 fill cells"
 conv_tile_signoff,2026-12-23,6ccc6d8,conv_tile,signoff,0.521,0.000,0.039,,0,250761,13532,"whole sign-off run, PASS; setup at the slow corner, hold at the fast one"
+conv_top_route,2026-12-23,fb3995b,conv_top,synthesis,,,,,,,13237,"3,830,688 um2 with scan flops and macros; floorplan 55.2%"
+conv_top_route,2026-12-23,fb3995b,conv_top,detail_place,0.897,0.000,-0.659,,,,,"slow corner, ideal clocks; 56.8% of the core"
+conv_top_route,2026-12-23,fb3995b,conv_top,clock_tree,-7.530,-3815.664,-0.791,,,408060,,"before repair, scan_en free; axil_clk given 15 root buffers"
+conv_top_route,2026-12-23,fb3995b,conv_top,clock_tree_repair,-0.627,-6.868,0.100,,,420689,,"misses on scan_en paths only; 659 hold buffers"
+conv_top_route_sram_tree,2026-12-23,fb3995b,conv_top,clock_tree_repair,-1.088,-193.970,0.100,,,451865,,"SRAM clock pins on the register tree; 2,616 hold buffers"
+conv_top_route,2026-12-23,fb3995b,conv_top,global_route,0.101,0.000,0.151,7,,,,"hold repaired again at 0.25 ns, 3,121 buffers"
+conv_top_route,2026-12-23,fb3995b,conv_top,detail_route,,,,,0,,,"3,663.9 mm of signal wire on Metal1 to Metal5"
+conv_top_signoff,2026-12-23,fb3995b,conv_top,signoff,0.245,0.000,0.037,,,468170,,"whole sign-off run, FAIL on crossings, drc, lvs and record"
