@@ -32,10 +32,10 @@ for entry in os.listdir(kit):
 
 library = db.Layout()
 library.read(os.path.join(kit, cell_library))
-kit_cells = {cell.name for cell in library.each_cell()}
 
-# The SRAMs share subcells of the same names and contents. The first copy
-# of each is kept.
+# The SRAMs share subcells of the same names and contents, and the tile
+# holds kit cells. The first copy of each is kept, so the tile keeps its
+# own cell names and matches its own GDS.
 options = db.LoadLayoutOptions()
 options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 
@@ -46,19 +46,6 @@ for path in macro_files:
     if len(tops) != 1:
         sys.exit(f"conv_top.platform: {path} has {len(tops)} top cells")
     top = tops[0]
-
-    # A hardened block holds kit cells, which the library already has, and
-    # vias named like those of the top's own DEF. The kit cells are emptied
-    # so that the library's copies stand, and the vias take the block's name
-    # as a prefix so that the merge cannot add them to the top's vias.
-    if any(cell.name in kit_cells for cell in macro.each_cell()):
-        for cell in macro.each_cell():
-            if cell.cell_index() == top.cell_index():
-                continue
-            if cell.name in kit_cells:
-                cell.clear()
-            else:
-                cell.name = f"{top.name}_{cell.name}"
 
     # The kit's SRAM layouts hold subcells without shapes, which the merge
     # would take for missing layouts. Their instances go with them.

@@ -116,14 +116,14 @@ total       3,663.9 mm
 
 The GDS merge reads its cell layouts from a copy of the kit's platform, whose
 cell library also holds the five SRAM layouts and the routed tile's. The
-SRAM layouts lose their empty subcells, and the tile's own cells are renamed
-with its name as a prefix. Sign-off found the tile's copy in the top's GDS
-different from its own GDS (``runs/conv_top_signoff.rst``).
+SRAM layouts lose their empty subcells, which the merge would take for
+missing layouts. The tile keeps its own cells, since renaming them lost its
+devices in the top's GDS (``runs/conv_top_signoff.rst``).
 
 5 Open items
 ============
 
-The tile's layout inside the top's GDS must match its own GDS. The hold
+drc and lvs must run again on the GDS with the tile's own cells. The hold
 buffers exceed 10% of the cell area, and a hold repair after detailed
 routing would need fewer. The scan chains of the top were not shifted in the
 simulator. The flow's final report reads the slow macro views at both

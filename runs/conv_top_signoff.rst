@@ -33,10 +33,12 @@ Every failing item stands in ``signoff/pending`` with its figure.
 ========
 
 The drc markers lie over the tiles, and lvs finds the tile's copy in the
-top's GDS different from the tile's own GDS. Both point at the cell library
-of the GDS merge, which renames the tile's vias and empties its kit cells.
-The merge must take the tile's layout as it is, and both checks must be run
-again on the new GDS.
+top's GDS different from the tile's own GDS. The cell library of the GDS
+merge renamed the tile's vias and emptied its kit cells, and the tiles in the
+top's GDS came out without Activ and GatPoly. The library now keeps the
+tile's cells as they are. A layer-by-layer comparison of the new copy with
+the tile's GDS (Activ, GatPoly, Metal1 to Metal3 and their vias) found no
+difference, but drc and lvs have not yet been run on the new GDS.
 
 The crossing check finds the raw ``axil_rst_n`` at 94 registers of the
 register block and at two of its clock gates::
