@@ -123,7 +123,7 @@ devices in the top's GDS (``runs/conv_top_signoff.rst``).
 5 Open items
 ============
 
-drc and lvs must run again on the GDS with the tile's own cells. The hold
+drc must run again on the GDS with the tile's own cells. The hold
 buffers exceed 10% of the cell area, and a hold repair after detailed
 routing would need fewer. The scan chains of the top were not shifted in the
 simulator. The flow's final report reads the slow macro views at both

@@ -38,7 +38,8 @@ merge renamed the tile's vias and emptied its kit cells, and the tiles in the
 top's GDS came out without Activ and GatPoly. The library now keeps the
 tile's cells as they are. A layer-by-layer comparison of the new copy with
 the tile's GDS (Activ, GatPoly, Metal1 to Metal3 and their vias) found no
-difference, but drc and lvs have not yet been run on the new GDS.
+difference. lvs, run alone on the new GDS, passed all 15 items with the
+tile as a black box that its own run passed. drc has not yet been run on it.
 
 The crossing check finds the raw ``axil_rst_n`` at 94 registers of the
 register block and at two of its clock gates::
