@@ -85,3 +85,17 @@ bench and the mutants passed.
 
 The tile pins' antennas were not checked with the stricter antenna deck.
 Metal density was not checked.
+
+5 Checks run again on the corrected GDS
+=======================================
+
+After the merge fix (commit 797c066), lvs and drc were run again on their own
+on the new GDS. lvs passed 15 of 15 items. drc found no marker::
+
+   signoff run signoff/conv_top.toml --only drc -j 6 --out build/signoff_try/top_drc
+   FAIL  drc          3 of 6 items passed, 1338 s
+           fail pending/rule/M1.a: nothing fails under the pending row conv_top:drc:rule/M1.a: remove the row
+
+The only failures were the three pending rows of the first run, which were
+then removed. The whole run has not been repeated, so crossings and record
+stay open.
