@@ -22,8 +22,21 @@ module reset_sync (
         release_pins <= stable;
     end
 
-    // Scan controls the resets directly
-    assign sync_rst_n = test_mode ? rst_n_in : stable;
-    assign rst_n_out  = test_mode ? rst_n_in : release_pins;
+    // Scan controls the resets directly. Each select is one kit mux cell, so
+    // that synthesis cannot merge it into the logic that reads the reset:
+    // merged, the raw reset input reaches those registers' data pins.
+    sg13g2_mux2_1 u_sync_select (
+        .A0 (stable),
+        .A1 (rst_n_in),
+        .S  (test_mode),
+        .X  (sync_rst_n)
+    );
+
+    sg13g2_mux2_1 u_pins_select (
+        .A0 (release_pins),
+        .A1 (rst_n_in),
+        .S  (test_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule
