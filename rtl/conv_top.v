@@ -176,6 +176,7 @@ module conv_top (
     wire [3:0]   tile_psum_shift;
     wire [63:0]  cmp_below;
     wire [7:0]   unused_tile_scan_out;
+    wire [3:0]   tile_clk;
 
     // Scan is stitched after synthesis
     assign scan_out = 8'd0;
@@ -536,12 +537,54 @@ module conv_top (
     );
 
     // ------------------------------------------------------------------------
+    // Tile clocks
+    // ------------------------------------------------------------------------
+
+    // A tile is clocked while any of its control pins is active and for
+    // TILE_DRAIN cycles after. Every enable inside the tile clears within
+    // seven cycles of its last active pin, so an unscheduled tile stops whole
+    // and its clock tree with it. The count runs on the gated clock, because
+    // it only changes while the gate is open.
+    localparam TILE_DRAIN = 4'd12;
+
+    genvar t;
+    generate
+        for (t = 0; t < 4; t = t + 1) begin : g_tile_clock
+            wire       pins_active;
+            wire       clock_enable;
+            reg  [3:0] drain;
+
+            assign pins_active = (|en_lane[16*t+15:16*t]) | ctl_first[t] | ctl_last[t] | (|ctl_mode[2*t+1:2*t])
+                               | tile_psum_shift[t] | ctl_thr_load[t];
+
+            assign clock_enable = pins_active | (drain != 4'd0);
+
+            always @(posedge tile_clk[t] or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    drain <= 4'd0;
+                end else if (pins_active) begin
+                    drain <= TILE_DRAIN;
+                end else begin
+                    drain <= drain - 4'd1;
+                end
+            end
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (clock_enable),
+                .test_enable (scan_en),
+                .gated_clk   (tile_clk[t])
+            );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // MAC tiles
     // ------------------------------------------------------------------------
 
     // Tile t takes lanes 16t to 16t+15, which are weight macros 2t and 2t+1
     conv_tile u_tile0 (
-        .clk          (clk),
+        .clk          (tile_clk[0]),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
         .test_mode    (test_mode),
@@ -562,7 +605,7 @@ module conv_top (
     );
 
     conv_tile u_tile1 (
-        .clk          (clk),
+        .clk          (tile_clk[1]),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
         .test_mode    (test_mode),
@@ -583,7 +626,7 @@ module conv_top (
     );
 
     conv_tile u_tile2 (
-        .clk          (clk),
+        .clk          (tile_clk[2]),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
         .test_mode    (test_mode),
@@ -604,7 +647,7 @@ module conv_top (
     );
 
     conv_tile u_tile3 (
-        .clk          (clk),
+        .clk          (tile_clk[3]),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
         .test_mode    (test_mode),
