@@ -11,7 +11,8 @@ parser.add_argument("netlist")
 parser.add_argument("target")
 parser.add_argument("--flops", default="sg13g2_sdfrbpq_")
 parser.add_argument("--delay", default="0.1")
-parser.add_argument("--break-at", help="flop whose scan input is put back on its own output")
+parser.add_argument("--latches", default="sg13g2_dllrq_")
+parser.add_argument("--break-at", help="flop or lockup latch whose chain input is put back on its own output")
 options = parser.parse_args()
 
 text = open(options.netlist).read()
@@ -50,8 +51,28 @@ def rewrite(match):
 text = instance.sub(rewrite, text)
 if not wires:
     sys.exit(f"prepare_netlist: no {options.flops}* flops in {options.netlist}")
+
+# A lockup latch is broken the same way, on its data input
+latch = re.compile(r"^\s*(" + re.escape(options.latches) + r"\w+)\s+(\\\S+ |\w+)\s*\((.*?)\);", re.S | re.M)
+
+
+def break_latch(match):
+    global broken
+    master, name, body = match.groups()
+    if not options.break_at or name.strip().lstrip("\\") != options.break_at.replace("\\", ""):
+        return match.group(0)
+    pins = dict(port.findall(body))
+    if "Q" not in pins or "D" not in pins:
+        sys.exit(f"prepare_netlist: latch {name.strip()} lacks D or Q")
+    body = port.sub(lambda pin: f".D({pins['Q']})" if pin.group(1) == "D" else pin.group(0), body)
+    broken = True
+    return f" {master} {name}({body});"
+
+
 if options.break_at and not broken:
-    sys.exit(f"prepare_netlist: no flop named {options.break_at}")
+    text = latch.sub(break_latch, text)
+if options.break_at and not broken:
+    sys.exit(f"prepare_netlist: no flop or latch named {options.break_at}")
 
 # ============================================================================
 # Declarations
