@@ -124,10 +124,11 @@ module scan_top_tb;
         for (int chain = 0; chain < CHAINS; chain++) begin
             inverted[chain] = mask[chain];
         end
+        // By default a whole chain load comes out behind the first one
         if (!$value$plusargs("extra=%d", extra)) begin
-            extra = 256;
+            extra = longest > 256 ? longest : 256;
         end
-        window = extra / 2;
+        window = extra / 2 < 256 ? extra / 2 : 256;
         edges = longest + extra;
 
         #(PERIOD / 4);
