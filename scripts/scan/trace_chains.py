@@ -100,10 +100,6 @@ def read_liberty(path):
     return library[0]
 
 
-def expression_pins(expression):
-    return re.findall(r"[A-Za-z_]\w*", expression)
-
-
 # Each cell gets a kind: buffer, inverter, flop, latch, gate (an integrated
 # clock gate) or logic. Only the first five carry a chain or a clock.
 class Cell:
