@@ -115,7 +115,12 @@ $(BUILD)/6_1_global.odb: $(BUILD)/6_route.md5
 $(BUILD)/6_2_route.odb: $(BUILD)/6_route.md5
 	$(call logged,$(LAYOUT) flow/route.tcl,6_2_route)
 
-$(BUILD)/6_final.md5: $(BUILD)/6_2_route.odb $(FLOW_SDC) $(SETTINGS) $(BACKEND) flow/finish.tcl flow/merge_gds.py FORCE
+$(BUILD)/6_3_eco.md5: $(BUILD)/6_2_route.odb $(FLOW_SDC) $(SETTINGS) $(BACKEND) flow/eco.tcl FORCE
+	$(stamp)
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.md5
+	$(call logged,$(LAYOUT) flow/eco.tcl,6_3_eco)
+
+$(BUILD)/6_final.md5: $(BUILD)/6_3_eco.odb $(FLOW_SDC) $(SETTINGS) $(BACKEND) flow/finish.tcl flow/merge_gds.py FORCE
 	$(stamp)
 $(BUILD)/6_final.odb: $(BUILD)/6_final.md5
 	$(call logged,$(LAYOUT) flow/finish.tcl,6_final)
@@ -156,8 +161,9 @@ scan:      $(BUILD)/5_1_scan.odb
 cts:       $(BUILD)/5_2_cts.odb
 groute:    $(BUILD)/6_1_global.odb
 route:     $(BUILD)/6_2_route.odb
+eco:       $(BUILD)/6_3_eco.odb
 final:     $(BUILD)/6_final.odb
-.PHONY: synth floorplan pdn global place scan cts groute route final views view-session tile-layout
+.PHONY: synth floorplan pdn global place scan cts groute route eco final views view-session tile-layout
 
 # ============================================================================
 # Checks

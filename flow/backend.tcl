@@ -45,6 +45,10 @@ set flow(setup_margin)       0.05
 set flow(hold_margin)        0.05
 set flow(hold_buffer_limit)  10.0
 
+# Hold misses left on the extracted routed layout are repaired with this
+# margin, which covers the gap between the flow's extraction and sign-off's
+set flow(eco_hold_margin)    0.03
+
 # ============================================================================
 # Routing
 # ============================================================================

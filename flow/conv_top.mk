@@ -37,7 +37,7 @@ conv_top_CONSTANTS  =
 # level's settings hand over to it, so the Makefile's rules stay as they are.
 ifeq ($(LEVEL),conv_top)
 export FLOW_FAST_LIBS = $(conv_top_FAST_LIBS)
-$(BUILD)/5_2_cts.md5 $(BUILD)/6_route.md5 $(BUILD)/6_final.md5: $(conv_top_FAST_LIBS)
+$(BUILD)/5_2_cts.md5 $(BUILD)/6_route.md5 $(BUILD)/6_3_eco.md5 $(BUILD)/6_final.md5: $(conv_top_FAST_LIBS)
 $(BUILD)/5_1_scan.md5: flow/conv_top.scan.tcl
 $(BUILD)/5_1_scan.odb: private export FLOW_STAGE_SCRIPT = flow/conv_top.scan.tcl
 $(BUILD)/5_2_cts.md5: flow/conv_top.cts.tcl

@@ -87,11 +87,12 @@ set flow(synchronizers) {
 # of their own, their read paths missed setup by 1.1 ns.
 #
 # IHP's SRAMs need hold repaired with 0.1 ns in hand. The write data of the
-# pooled-sum SRAM has a hold requirement of 0.95 ns. On the global routes
-# 0.1 and 0.15 ns left SRAM data pins up to 9 ps short after detailed
-# routing, so the repair there keeps 0.25 ns.
+# pooled-sum SRAM has a hold requirement of 0.95 ns. On the global routes a
+# margin of 0.25 ns took 3,063 buffers and 0.15 ns took 766, so the repair
+# there keeps 0.15 ns and the misses that the routed wires show are mended
+# by the repair on the extracted layout.
 set flow(sram_hold_margin)  0.10
-set flow(route_hold_margin) 0.25
+set flow(route_hold_margin) 0.15
 
 # The flow leaves scan_en free and holds test_mode, as in the functional mode
 set flow(free_controls)    {scan_en}

@@ -6,7 +6,7 @@ source flow/common.tcl
 source flow/backend.tcl
 source flow/corners.tcl
 
-load_corners 6_2_route
+load_corners 6_3_eco
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]
