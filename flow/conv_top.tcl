@@ -8,25 +8,26 @@
 
 # The core holds the top's cells, the sixteen SRAM outlines and the four
 # tile outlines at 56%, and is 1.25 times as wide as it is tall. The cell
-# area is that of the first synthesis with every flop as its scan twin.
+# area is that of the frozen RTL's synthesis with every flop as its scan
+# twin.
 #
-#   top cells (14,746, of them 3,779 flops)                      340,517 um2
+#   top cells (13,261, of them 3,816 flops)                      287,496 um2
 #   SRAMs (eleven 512x64, two 512x32, 64x64, 256x48, 2P 256x32)  2,028,146 um2
 #   tiles (4 x 522.24 x 725.76 um)                               1,516,074 um2
-#   total                                                        3,884,737 um2
-#   core at 56%                                                  6,937,030 um2
+#   total                                                        3,831,716 um2
+#   core at 56%                                                  6,842,350 um2
 #
-# That is 2,944.7 x 2,355.7 um, taken to 6,135 sites of 0.48 um and 623 rows
-# of 3.78 um: 2,944.80 x 2,354.94 um, 56.0% and 1.2505:1. The margins keep
-# the die at 1.25:1 as well (2,973.60 x 2,377.62 um). The aspect below is
+# That is 2,924.6 x 2,339.7 um, taken to 6,093 sites of 0.48 um and 619 rows
+# of 3.78 um: 2,924.64 x 2,339.82 um, 56.0% and 1.2499:1. The margins keep
+# the die at 1.25:1 as well (2,953.44 x 2,362.50 um). The aspect below is
 # height over width. Port buffers, repair and the clock tree may take the
 # placed utilization to 62% at most.
 set flow(utilization)        0.56
 set flow(utilization_band)   0.01
 set flow(placed_utilization) 0.62
 set flow(aspect)             0.80
-set flow(core_width)         2944.80
-set flow(core_height)        2354.94
+set flow(core_width)         2924.64
+set flow(core_height)        2339.82
 set flow(core_margin)        {14.40 11.34}
 
 # Routing tracks on the cells' own grid
