@@ -209,6 +209,33 @@ scan-broken: $(BUILD)/$(SCAN_STAGE).odb
 
 .PHONY: scan-shift scan-broken
 
+# Shift test of the top's eight chains through the tiles, on the routed
+# netlists of both levels, then the same test with one chain broken at its
+# last lockup latch, which must fail on that chain alone.
+SCAN_TOP_CHAINS   = build/conv_top/5_1_scan.chains
+SCAN_TILE_CHAINS  = build/conv_tile/5_1_scan.chains
+SCAN_TOP_INPUTS   = build/conv_top/6_final.v build/conv_tile/6_final.v $(SCAN_TOP_CHAINS) $(SCAN_TILE_CHAINS)
+SCAN_BROKEN_CHAIN ?= 5
+
+scan-shift-top:
+	SCAN_SIMULATOR=$(SIMULATE_GATES) THREADS=$(THREADS) scripts/scan/run_scan_top.sh $(SCAN_TOP_INPUTS) build/scan_top/shift
+
+scan-broken-top:
+	@latch=$$(awk '$$1 == $(SCAN_BROKEN_CHAIN) && $$2 ~ /^scan_lockup_/ {name = $$2} END {print name}' $(SCAN_TOP_CHAINS)); \
+	[ -n "$$latch" ] || { echo "scan: $(SCAN_TOP_CHAINS) gives chain $(SCAN_BROKEN_CHAIN) no lockup latch"; false; }; \
+	mkdir -p build/scan_top; \
+	if SCAN_SIMULATOR=$(SIMULATE_GATES) THREADS=$(THREADS) scripts/scan/run_scan_top.sh $(SCAN_TOP_INPUTS) \
+	        build/scan_top/broken top $$latch > build/scan_top/broken.log 2>&1; then \
+	    echo "scan: chain $(SCAN_BROKEN_CHAIN) broken at $$latch passed"; false; \
+	elif grep -q "^scan: chain $(SCAN_BROKEN_CHAIN) expected .* FAIL" build/scan_top/broken.log \
+	        && [ "$$(grep -c '^scan: chain [0-7] expected .* pass$$' build/scan_top/broken.log)" -eq 7 ]; then \
+	    echo "scan: chain $(SCAN_BROKEN_CHAIN) broken at $$latch failed alone, as it must"; \
+	else \
+	    tail -n 20 build/scan_top/broken.log; false; \
+	fi
+
+.PHONY: scan-shift-top scan-broken-top
+
 # Standard-cell power of the idle, partial and full workloads, from the
 # testbench's activity on the netlists of the stage named
 POWER_STAGE ?= 1_synth
@@ -372,3 +399,43 @@ ci-top-early:
 
 ci: ci-function ci-flow ci-top-early
 .PHONY: ci ci-function ci-top-early
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+
+# Both levels from their RTL to GDS, sign-off's whole run on each, then the
+# project's own checks on the routed layouts. Every step runs even when an
+# earlier one fails, and the summary lists each with its result. The run
+# records its figures in runs/signoff.csv.
+SIGNOFF_RUNS = build/signoff
+SIGNOFF_LOGS = build/signoff/logs
+
+define signoff_step
+	@echo "signoff: $(1)"; \
+	if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
+	    echo "$(1) pass" >> $(SIGNOFF_LOGS)/summary.txt; \
+	else \
+	    echo "$(1) FAIL" >> $(SIGNOFF_LOGS)/summary.txt; tail -n 5 $(SIGNOFF_LOGS)/$(1).log; \
+	fi
+endef
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/summary.txt
+	$(call signoff_step,tile_layout,$(MAKE) final views LEVEL=conv_tile)
+	$(call signoff_step,top_layout,$(MAKE) final LEVEL=conv_top)
+	$(call signoff_step,tile_signoff,signoff run -j $(THREADS) signoff/conv_tile.toml --record --out $(SIGNOFF_RUNS)/conv_tile.full)
+	$(call signoff_step,top_signoff,signoff run -j $(THREADS) signoff/conv_top.toml --record --out $(SIGNOFF_RUNS)/conv_top.full)
+	$(call signoff_step,tile_equivalence,$(MAKE) equivalence LEVEL=conv_tile EQ_STAGE=6_final)
+	$(call signoff_step,top_equivalence,$(MAKE) equivalence LEVEL=conv_top EQ_STAGE=6_final)
+	$(call signoff_step,checks,$(MAKE) -k checks)
+	$(call signoff_step,power,$(MAKE) power POWER_STAGE=6_final)
+	$(call signoff_step,tile_scan,$(MAKE) scan-shift scan-broken LEVEL=conv_tile)
+	$(call signoff_step,top_scan,$(MAKE) scan-shift-top scan-broken-top)
+	$(call signoff_step,fourstate,$(MAKE) fourstate fourstate-gates fourstate-broken)
+	@echo "signoff: summary"
+	@cat $(SIGNOFF_LOGS)/summary.txt
+	@! grep -q FAIL $(SIGNOFF_LOGS)/summary.txt
+
+.PHONY: signoff
