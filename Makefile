@@ -246,6 +246,28 @@ power: build/conv_top/$(POWER_STAGE).v build/conv_tile/$(POWER_STAGE).v
 .PHONY: power
 
 # ============================================================================
+# Flat timing
+# ============================================================================
+
+# The routed top with the routed tile linked into its four instances, timed
+# with the parasitics of both levels in one session per corner and mode.
+# The netlists must already exist, so that this check never starts a layout
+# run. Bad inputs must each fail on their own message.
+FLAT_THREADS ?= 2
+FLAT_FOLDER  ?= build/flat
+FLAT_TIMING   = FLAT_LAYOUT="$(LAYOUT)" FLAT_THREADS=$(FLAT_THREADS) FLAT_SRAMS="$(conv_top_SRAMS)"
+
+flat-timing flat-timing-broken: THREADS = $(FLAT_THREADS)
+
+flat-timing:
+	$(FLAT_TIMING) scripts/timing/flat_timing.sh build/conv_top/6_final.v build/conv_tile/6_final.v $(FLAT_FOLDER)
+
+flat-timing-broken:
+	$(FLAT_TIMING) scripts/timing/flat_broken.sh build/conv_top/6_final.v build/conv_tile/6_final.v $(FLAT_FOLDER)
+
+.PHONY: flat-timing flat-timing-broken
+
+# ============================================================================
 # Four-state reset check
 # ============================================================================
 
@@ -429,6 +451,7 @@ signoff:
 	$(call signoff_step,top_signoff,signoff run -j $(THREADS) signoff/conv_top.toml --record --out $(SIGNOFF_RUNS)/conv_top.full)
 	$(call signoff_step,tile_equivalence,$(MAKE) equivalence LEVEL=conv_tile EQ_STAGE=6_final)
 	$(call signoff_step,top_equivalence,$(MAKE) equivalence LEVEL=conv_top EQ_STAGE=6_final)
+	$(call signoff_step,flat_timing,$(MAKE) flat-timing flat-timing-broken)
 	$(call signoff_step,checks,$(MAKE) -k checks)
 	$(call signoff_step,power,$(MAKE) power POWER_STAGE=6_final)
 	$(call signoff_step,tile_scan,$(MAKE) scan-shift scan-broken LEVEL=conv_tile)

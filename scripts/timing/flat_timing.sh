@@ -8,8 +8,8 @@ set -euo pipefail
 # from the project root. FLAT_LAYOUT must hold the router's command, which
 # runs a Tcl script. May be set: FLAT_THREADS (2), FLAT_SESSIONS (all four
 # corner:mode pairs), FLAT_PATHS (10), FLAT_SRAMS (the top's five macros),
-# FLAT_CELL_LIBS (folder of the standard-cell Liberty, the kit's by
-# default), FLAT_EXTRACTOR (OpenROAD), and FLAT_TOP_SPEF or FLAT_TILE_SPEF
+# FLAT_CELL_LIBS (folder of the standard-cell Liberty, by default the
+# flow platform's, which layout and sign-off read), FLAT_EXTRACTOR (OpenROAD), and FLAT_TOP_SPEF or FLAT_TILE_SPEF
 # to name a SPEF in place of sign-off's, with CORNER for the corner's name.
 
 fail() {
@@ -44,7 +44,7 @@ done
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 platform=$FLOW_HOME/platforms/ihp-sg13g2
-cell_libs=${FLAT_CELL_LIBS:-$kit/sg13g2_stdcell/lib}
+cell_libs=${FLAT_CELL_LIBS:-$platform/lib}
 srams=${FLAT_SRAMS:-RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 tile_lef=build/conv_tile/views/conv_tile.lef
 
