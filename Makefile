@@ -432,6 +432,7 @@ ci: ci-function ci-flow ci-top-early
 # records its figures in runs/signoff.csv.
 SIGNOFF_RUNS = build/signoff
 SIGNOFF_LOGS = build/signoff/logs
+SIGNOFF_JOBS ?= $(THREADS)
 
 define signoff_step
 	@echo "signoff: $(1)"; \
@@ -447,8 +448,8 @@ signoff:
 	@rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_step,tile_layout,$(MAKE) final views LEVEL=conv_tile)
 	$(call signoff_step,top_layout,$(MAKE) final LEVEL=conv_top)
-	$(call signoff_step,tile_signoff,signoff run -j $(THREADS) signoff/conv_tile.toml --record --out $(SIGNOFF_RUNS)/conv_tile.full)
-	$(call signoff_step,top_signoff,signoff run -j $(THREADS) signoff/conv_top.toml --record --out $(SIGNOFF_RUNS)/conv_top.full)
+	$(call signoff_step,tile_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_tile.toml --record --out $(SIGNOFF_RUNS)/conv_tile.full)
+	$(call signoff_step,top_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top.toml --record --out $(SIGNOFF_RUNS)/conv_top.full)
 	$(call signoff_step,tile_equivalence,$(MAKE) equivalence LEVEL=conv_tile EQ_STAGE=6_final)
 	$(call signoff_step,top_equivalence,$(MAKE) equivalence LEVEL=conv_top EQ_STAGE=6_final)
 	$(call signoff_step,flat_timing,$(MAKE) flat-timing flat-timing-broken)
