@@ -477,14 +477,58 @@ SRAM area              2,028,000 um2                    2,028,146 um2 (macro LEF
 The outlines follow from these areas. The tile core holds 228,330 um2 of
 cells with scan flops (the synthesis that sized it) at 62%, so 368,270 um2,
 and at 1.4:1 it is 512.9 um wide, rounded to 512.64 x 718.20 um on the site
-and row grid. The top core holds its own cells (340,517 um2 with scan flops
-at sizing), the SRAMs (2,028,146 um2) and four tile outlines (4 x 379,021 um2)
-at 56%, so 6,937,000 um2, and at 1.25:1 it is 2,944.80 x 2,354.94 um.
+and row grid. The frozen tile RTL synthesizes to 229,838 um2 with scan
+flops, which fills that core to 62.4%, inside the band of one point, so the
+tile outline was kept at the freeze. The top core was first sized from
+340,517 um2 of own cells with scan flops to 2,944.80 x 2,354.94 um. The
+frozen top RTL synthesizes to 13,261 cells (3,816 flops), 287,496 um2 with
+scan flops, which left that core at 55.3%. The top core was therefore sized
+again from the frozen netlist: its own cells, the SRAMs (2,028,146 um2) and
+four tile outlines (4 x 379,021 um2) at 56% give 6,842,350 um2, and at 1.25:1
+it is 2,924.64 x 2,339.82 um (run freeze_signoff).
 
 The tile's logic is smaller than planned because the lanes' multipliers and
 accumulators map to about 9.7 um2 a cell, and 16 lanes per tile remain the
 design point (section 1). The planned sizes in the limits (16,400 tile cells,
 15,500 top cells) stay as the specification's reference for the size check.
+
+7.4 Outlines and pins
+---------------------
+
+The outlines below are fixed from the frozen netlists. The die adds the core
+margins of each level (4.80 x 3.78 um in the tile, 14.40 x 11.34 um at the
+top) on every side.
+
+=====  ======================  ==============  ======================  ==============  ===========
+Level  Die                     Die area        Core                    Core area       Start
+=====  ======================  ==============  ======================  ==============  ===========
+tile   522.24 x 725.76 um      379,021 um2     512.64 x 718.20 um      368,174 um2     62.4%
+top    2,953.44 x 2,362.50 um  6,977,502 um2   2,924.64 x 2,339.82 um  6,843,130 um2   56.0%
+=====  ======================  ==============  ======================  ==============  ===========
+
+Every pin of the tile is on its east edge on Metal3, in 17 equal bands from
+south to north: lanes 0 to 7, the shared control band, and lanes 8 to 15.
+Each lane band holds that lane's weight byte, enable and compare bit. The
+partial-sum chain leaves at lanes 0 and 8 and enters at lanes 7 and 15. The
+control band holds the activation byte, act_valid, the control pins, the
+clock, reset, scan and test pins. Tiles 1 and 3 are mirrored, so every tile's
+pin edge faces the spine.
+
+Every port of the top is on its west edge on Metal3, in eight equal bands
+from south to north, listed below.
+
+====  ==========================================================================
+Band  Ports
+====  ==========================================================================
+1     scan_in[7:0], scan_out[7:0]
+2     s_axis_tdata[31:0]
+3     s_axis_tdata[63:32], s_axis_tkeep, s_axis_tlast, s_axis_tvalid, s_axis_tready
+4     clk, rst_n, scan_en, test_mode, axil_rst_n, axil_clk
+5     AXI4-Lite write address, write data and write response channels
+6     AXI4-Lite read address and read data channels, irq
+7     m_axis_tdata[31:0]
+8     m_axis_tdata[63:32], m_axis_tkeep, m_axis_tlast, m_axis_tvalid, m_axis_tready
+====  ==========================================================================
 
 8 Power
 =======
@@ -513,6 +557,15 @@ gated per lane by the continue bit, read ahead, and a weight macro whose eight
 lanes are all stopped or unscheduled is not enabled. Operand isolation holds
 each lane's multiplier inputs while the lane is off. A tile with no scheduled
 lane clocks none of its activation, Booth, control or shadow registers.
+
+Each tile's clock also passes a gate at the top. The gate opens while any
+control pin of the tile (en_lane, ctl_first, ctl_last, ctl_mode, psum_shift,
+ctl_thr_load) is active and for 12 cycles after. Every enable inside the tile
+clears within seven cycles of its last active pin, so a tile whose pins are
+quiet stops whole, clock tree and port registers included. The drain count
+runs on the gated clock, because it changes only while the gate is open. The
+gate was added at the RTL freeze, when the routed power run showed an
+unscheduled tile's clock tree still taking 0.62 mW in the partial load.
 
 The power targets are for standard cells, measured on the routed top with the
 testbench's activity, for three workloads on the 3x3 layer with 32 input and
@@ -547,3 +600,16 @@ the two tiles in between. In steady state the result beats keep a fixed
 distance to the first tap of their tile, so N equals the cycles per pixel of
 the array, with window loads, partial-sum traffic and requantization inside
 the span. The limit is 288.
+
+10 RTL freeze
+=============
+
+The RTL was frozen with this revision of the specification, after the first
+pass of both levels through layout and the whole sign-off run. The last two
+changes came from that pass. The reset selects of ``reset_sync`` are kit mux
+cells, which synthesis keeps whole, because the crossing check of the routed
+top found the raw ``axil_rst_n`` at 94 registers once synthesis had merged
+the select into their logic. Each tile's clock is gated at the top (section
+8.2), from the routed power run. Both outlines (section 7.4) are fixed from
+the frozen netlists. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, and its commit gives that reason.
