@@ -22,13 +22,18 @@ rm -rf "$work"
 mkdir -p "$work/in"
 cp -r "$(realpath "$FLOW_BUILD")/1_synth_stages" "$work/in/stages"
 
-# Scan outputs are taken off both sides: the RTL ties them low and the
+# Macros (the SRAMs) are read from their Liberty and compared at their
+# pins. Scan outputs are taken off both sides: the RTL ties them low and the
 # netlist drives them from the stitched chains.
 boxes=()
 for module in $FLOW_BLACKBOXES; do
     boxes+=(--blackbox "$module")
 done
-gatesyn ref --top "$top" --lib "$library" "${boxes[@]}" --threads "$FLOW_THREADS" \
+macros=()
+for lib in ${FLOW_EQ_LIBS:-}; do
+    macros+=(--lib "$lib")
+done
+gatesyn ref --top "$top" --lib "$library" "${macros[@]}" "${boxes[@]}" --threads "$FLOW_THREADS" \
     --remove-port scan_out --findings "$work/in/ref.found" -o "$work/in/ref.v" $rtl \
     > "$work/ref.log" 2>&1
 
@@ -37,7 +42,7 @@ import re, sys
 source, target, top = sys.argv[1:]
 text = open(source).read()
 head, body = re.split(r"(?<=\);)", text.split(f"module {top}", 1)[1], maxsplit=1)
-head = re.sub(r"\bscan_out\b\s*,?", "", head).replace(",\n);", "\n);").replace(", );", ");")
+head = re.sub(r",\s*\);", "\n);", re.sub(r"\bscan_out\b\s*,?", "", head))
 body = re.sub(r"\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", body)
 open(target, "w").write(text.split(f"module {top}", 1)[0] + f"module {top}" + head + body)
 PYTHON
@@ -47,7 +52,7 @@ for constant in $FLOW_EQ_CONSTANTS; do
     constants="$constants, ${constant%%=*}: ${constant#*=}"
 done
 sed -e "s|@TOP@|$top|g" \
-    -e "s|@LIBRARY@|$library|g" \
+    -e "s|@LIBRARY@|$(echo $library ${FLOW_EQ_LIBS:-} | sed "s/ /', '/g")|g" \
     -e "s|@CLOCKS@|$(echo $FLOW_EQ_CLOCKS | sed "s/ /', '/g")|g" \
     -e "s|@CONSTANTS@|$constants|g" \
     -e "s|@THREADS@|$FLOW_THREADS|g" \
