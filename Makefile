@@ -35,6 +35,7 @@ export FLOW_EXTRA_LIBS   = $($(LEVEL)_LIBS)
 export FLOW_EXTRA_LEFS   = $($(LEVEL)_LEFS)
 export FLOW_EQ_CLOCKS    = $($(LEVEL)_CLOCKS)
 export FLOW_EQ_CONSTANTS = $($(LEVEL)_CONSTANTS)
+export FLOW_EQ_LIBS      = $($(LEVEL)_EQ_LIBS)
 export FLOW_PATCH
 export FLOW_PATCH_STAGE
 export FLOW_STOP

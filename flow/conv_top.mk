@@ -31,6 +31,7 @@ conv_top_SCRIPTS    = flow/conv_top.macros.tcl flow/conv_top.pdn.tcl flow/conv_t
 conv_top_FAST_LIBS  = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib) \
                       $(conv_top_TILE_VIEWS)/conv_tile_fast.lib
 conv_top_CLOCKS     = clk axil_clk
+conv_top_EQ_LIBS    = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
 conv_top_CONSTANTS  =
 
 # Stages that run the top's own script in place of the generic one. The
