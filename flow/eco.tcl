@@ -31,7 +31,7 @@ set dbu   [$block getDbUnitsPerMicron]
 lassign $flow(signal_layers) bottom top
 
 proc hold_slack {} {
-    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules -for_timing
     worst_slack -min
 }
 

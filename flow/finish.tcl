@@ -6,7 +6,11 @@ source flow/common.tcl
 source flow/backend.tcl
 source flow/corners.tcl
 
-load_corners 6_3_eco
+if {[info commands load_level_corners] ne ""} {
+    load_level_corners 6_3_eco
+} else {
+    load_corners 6_3_eco
+}
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]
@@ -36,7 +40,7 @@ write_sdc $build/6_final.sdc
 # ============================================================================
 
 # Extraction drops the router's patches, so it follows the checkpoint
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
 
 set file $build/reports/6_final.txt
 report_worst_slack -max                                        > $file

@@ -30,8 +30,14 @@ close $source
 close $target
 read_sdc $views/$level.views.sdc
 
+# A routed stage is timed on its extracted wires, an earlier one on
+# placement estimates
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[string match 6_* $::env(FLOW_VIEW_STAGE)]} {
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 if {$corner eq "slow"} {
