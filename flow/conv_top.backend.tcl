@@ -54,6 +54,27 @@ proc read_level_constraints {} {
 }
 
 # ============================================================================
+# Crossing balance
+# ============================================================================
+
+# How much later clk reaches the crossing registers than axil_clk reaches
+# its own, at the slow corner
+proc crossing_gap {} {
+    set sum 0.0
+    set count 0
+    dict for {pin latency} [dict get [::clock_arrival::sinks clk] slow] {
+        if {[string match $::flow(crossing_registers) [get_full_name $pin]]} {
+            set sum [expr {$sum + $latency}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "no clk register matches $::flow(crossing_registers)"
+    }
+    expr {$sum / $count - [mean_clock_arrival axil_clk slow]}
+}
+
+# ============================================================================
 # Constraint check
 # ============================================================================
 

@@ -123,6 +123,84 @@ detailed_route \
 set antennas [check_antennas -report_file $build/reports/6_2_antennas.txt]
 puts "antennas: $antennas nets break the rules after detailed routing"
 
+# ============================================================================
+# Crossing balance on the routed wires
+# ============================================================================
+
+# The tree stage balances axil_clk to clk on placement estimates, which put
+# clk's tree later than the extracted wires do. Delay buffers at the
+# axil_clk root are taken out again, one at a time, until the extracted gap
+# is under half a buffer. The buffer that the port drives stays as the
+# port's buffer.
+set rules $platform/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $rules -for_timing
+set first_gap [crossing_gap]
+set gap $first_gap
+
+proc delay_chain {} {
+    set port_net [[[ord::get_db_block] findBTerm axil_clk] getNet]
+    set chain {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match axil_delay_* [$inst getName]]} continue
+        if {[[$inst findITerm A] getNet] eq $port_net} continue
+        lappend chain [$inst getName]
+    }
+    lsort -dictionary $chain
+}
+
+proc buffer_delay {name} {
+    expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}
+}
+
+set removed {}
+set step 0.0
+set chain [delay_chain]
+foreach name $chain {
+    [$block findInst $name] setDoNotTouch 0
+}
+while {[llength $chain]} {
+    set name [lindex $chain end]
+    set step [buffer_delay $name]
+    if {$gap >= -$step / 2} break
+
+    set inst [$block findInst $name]
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    global_route -start_incremental
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+    }
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer $bottom \
+        -top_routing_layer    $top \
+        -output_drc           $build/reports/6_2_balance_drc.rpt \
+        -verbose              0
+    extract_parasitics -ext_model_file $rules -for_timing
+    lappend removed $name
+    set gap [crossing_gap]
+    set chain [delay_chain]
+}
+foreach name $chain {
+    [$block findInst $name] setDoNotTouch 1
+}
+set balance [format "crossing: clk %.3f ns after axil_clk on the routed wires, %.3f ns with %d buffers taken out, %.3f ns each" \
+    $first_gap $gap [llength $removed] $step]
+puts $balance
+set file [open $build/reports/6_2_balance.txt w]
+puts $file $balance
+close $file
+
+set antennas [check_antennas -report_file $build/reports/6_2_antennas_balance.txt]
+puts "antennas: $antennas nets break the rules after the balance"
+
 patch 6_2_route
 check_macros
 checkpoint 6_2_route
