@@ -8,9 +8,10 @@ set -euo pipefail
 # from the project root, with the environment of scripts/timing/flat_timing.sh.
 # RUN is the folder of a finished run of that script, whose slow-corner
 # SPEFs are taken. Each variant runs the slow corner in functional mode:
-#   missing-tile  the top netlist without the instance u_tile3
-#   wrong-spef    the top's SPEF given as the tile's
-#   partial-spef  the tile's SPEF cut after half of its nets
+#   missing-tile   the top netlist without the instance u_tile3
+#   wrong-spef     the top's SPEF given as the tile's
+#   partial-spef   the tile's SPEF cut after half of its nets
+#   virtual-clock  the constraints with axil_clk defined on no port
 
 fail() {
     echo "flat-broken: ERROR $*"
@@ -53,21 +54,31 @@ nets=$(grep -c '^\*D_NET' "$tile_spef")
 awk -v keep=$((nets / 2)) '/^\*D_NET/ { count++ } count > keep { exit } { print }' \
     "$tile_spef" > "$folder/partial.spef"
 
+# A clock whose create_clock lost its port is virtual, and the timer
+# accepts it without a word
+mkdir -p "$folder/virtual-clock"
+cp constraints/conv_top.*.sdc constraints/conv_tile.*.sdc "$folder/virtual-clock/"
+sed -i 's/^\(create_clock -name axil_clk .*\) \[get_ports axil_clk\]$/\1/' "$folder/virtual-clock/conv_top.func.sdc"
+if grep -q "^create_clock -name axil_clk .*get_ports" "$folder/virtual-clock/conv_top.func.sdc"; then
+    fail "axil_clk still has its port in the copy of constraints/conv_top.func.sdc"
+fi
+
 # ============================================================================
 # Runs
 # ============================================================================
 
-# variant:expected message:top netlist:top SPEF:tile SPEF
+# variant:expected message:top netlist:top SPEF:tile SPEF:constraints
 variants=(
-    "missing-tile:u_tile3 is not an instance of conv_top:$folder/missing-tile/6_final.v:$top_spef:$tile_spef"
-    "wrong-spef:is the SPEF of conv_top, not of conv_tile:$top_netlist:$top_spef:$top_spef"
-    "partial-spef:unannotated drivers have loads:$top_netlist:$top_spef:$folder/partial.spef"
+    "missing-tile:u_tile3 is not an instance of conv_top:$folder/missing-tile/6_final.v:$top_spef:$tile_spef:constraints"
+    "wrong-spef:is the SPEF of conv_top, not of conv_tile:$top_netlist:$top_spef:$top_spef:constraints"
+    "partial-spef:unannotated drivers have loads:$top_netlist:$top_spef:$folder/partial.spef:constraints"
+    "virtual-clock:axil_clk, which the constraints define, reaches no register:$top_netlist:$top_spef:$tile_spef:$folder/virtual-clock"
 )
 
 for entry in "${variants[@]}"; do
-    IFS=: read -r variant message netlist top tile <<< "$entry"
+    IFS=: read -r variant message netlist top tile constraints <<< "$entry"
     log=$folder/$variant.log
-    if FLAT_SESSIONS=slow:func FLAT_TOP_SPEF=$top FLAT_TILE_SPEF=$tile \
+    if FLAT_SESSIONS=slow:func FLAT_TOP_SPEF=$top FLAT_TILE_SPEF=$tile FLAT_SDC_FOLDER=$constraints \
             scripts/timing/flat_timing.sh "$netlist" "$tile_netlist" "$folder/$variant.run" > "$log" 2>&1; then
         fail "$variant passed"
     elif grep -q "FLAT ERROR.*$message" "$log"; then

@@ -215,6 +215,58 @@ def check_constraints(sdc_path, limits_path, mode):
                 faults.append(f"{edge} uncertainty of {clock} {value}, limit {limit}")
     if faults:
         raise ReportError(f"{sdc_path}: " + "; ".join(faults))
+    return clocks
+
+
+# ============================================================================
+# Clock arrival
+# ============================================================================
+
+def clock_groups(path, sections, clocks, tiles):
+    """Group figures of the clocks section as {(group, clock): figures}, and the tile clock entries."""
+    groups = {}
+    entries = {}
+    for fields in sections["clocks"]:
+        if fields[0] == "group" and len(fields) == 14:
+            key = (fields[1], fields[2])
+            if key in groups:
+                raise ReportError(f"{path}: group {key[0]} of {key[1]} given twice")
+            if not fields[3].isdigit() or int(fields[3]) == 0:
+                raise ReportError(f"{path}: group {key[0]} of {key[1]} has the count '{fields[3]}'")
+            figures = [number(path, text) for text in fields[4:]]
+            groups[key] = {"count": int(fields[3]), "late": figures[:5], "early": figures[5:]}
+        elif fields[0] == "entry" and len(fields) == 5:
+            entries[(fields[1], fields[2])] = (number(path, fields[3]), number(path, fields[4]))
+        else:
+            raise ReportError(f"{path}: unreadable line in 'clocks': {fields}")
+
+    needed = [(name, clock) for clock in clocks for name in ("tree", "inputs", "outputs")]
+    for tile in tiles:
+        tile_clocks = [clock for where, clock in entries if where == tile]
+        if not tile_clocks:
+            raise ReportError(f"{path}: no clock entry of {tile}")
+        needed += [(f"{tile}.{name}", clock) for clock in tile_clocks
+                   for name in ("launch", "inputs", "outputs", "capture")]
+    if tiles:
+        needed += [(f"{launch}_to_{capture}.{name}", clock) for launch in clocks for capture in clocks
+                   if launch != capture for name, clock in (("launch", launch), ("capture", capture))]
+    missing = [f"{name} of {clock}" for name, clock in needed if (name, clock) not in groups]
+    if missing:
+        raise ReportError(f"{path}: no clocks line for group {', '.join(missing)}")
+    return groups, entries
+
+
+def group_rows(level, groups):
+    rows = []
+    for (name, clock), figures in groups.items():
+        low, mean, high, spread, offset = figures["late"]
+        rows.append([level, name, clock, figures["count"], f"{low:.4f}", f"{mean:.4f}", f"{high:.4f}",
+                     f"{spread:.4f}", f"{offset:.4f}", f"{figures['early'][1]:.4f}", f"{figures['early'][3]:.4f}"])
+    return rows
+
+
+def mean_of(groups, name, clock, side="late"):
+    return groups[(name, clock)][side][1]
 
 
 # ============================================================================
@@ -292,8 +344,8 @@ def main():
     arguments = parser.parse_args()
     folder = arguments.folder
 
-    flat_sections = ["session", "link", "constraints", "annotation", "totals", "boundary", "details"]
-    alone_sections = ["session", "constraints", "annotation", "totals"]
+    flat_sections = ["session", "link", "constraints", "annotation", "totals", "clocks", "boundary", "details"]
+    alone_sections = ["session", "constraints", "annotation", "totals", "clocks"]
     for kind in SIDES:
         flat_sections += [f"paths {kind} {category}" for category in CATEGORIES + ["inside"]]
         alone_sections.append(f"paths {kind} inside")
@@ -305,6 +357,9 @@ def main():
     unannotated = {}
     negative = []
     hold_worse = []
+    clock_tables = []
+    tile_rows = []
+    balance_rows = []
     try:
         inputs = {"spef": [], "netlist": [], "def": []}
         with open(os.path.join(folder, "inputs.txt")) as handle:
@@ -326,12 +381,37 @@ def main():
             alone_base = os.path.join(folder, f"tile_{corner}_{mode}")
             flat = read_report(base + ".rpt", flat_sections)
             alone = read_report(alone_base + ".rpt", alone_sections)
-            check_constraints(base + ".sdc", arguments.limits, mode)
-            check_constraints(alone_base + ".sdc", arguments.tile_limits, mode)
+            clocks = check_constraints(base + ".sdc", arguments.limits, mode)
+            tile_clocks = check_constraints(alone_base + ".sdc", arguments.tile_limits, mode)
             unannotated[session] = annotation(base + ".rpt", flat)
             annotation(alone_base + ".rpt", alone)
             log_messages(base + ".log")
             log_messages(alone_base + ".log")
+
+            # Clock arrival, with each difference taken as capture less launch
+            tiles = [fields[1] for fields in flat["link"] if fields[0] == "tile" and len(fields) == 3]
+            if not tiles:
+                raise ReportError(f"{base}.rpt: no tile in 'link'")
+            arrivals, entries = clock_groups(base + ".rpt", flat, clocks, tiles)
+            alone_arrivals, _ = clock_groups(alone_base + ".rpt", alone, tile_clocks, [])
+            clock_tables.append((corner, mode, group_rows("top", arrivals) + group_rows("alone", alone_arrivals)))
+            for (tile, clock), (entry, _) in sorted(entries.items()):
+                inside = mean_of(arrivals, f"{tile}.inputs", clock) - entry
+                alone_inside = mean_of(alone_arrivals, "inputs", clock) if clock in tile_clocks else None
+                into = mean_of(arrivals, f"{tile}.inputs", clock) - mean_of(arrivals, f"{tile}.launch", clock)
+                out_of = mean_of(arrivals, f"{tile}.capture", clock) - mean_of(arrivals, f"{tile}.outputs", clock)
+                tile_rows.append([corner, mode, tile, clock, f"{entry:.4f}", f"{inside:.4f}", slack(alone_inside),
+                                  f"{into:+.4f}", f"{out_of:+.4f}"])
+            for launch in clocks:
+                for capture in clocks:
+                    if launch == capture:
+                        continue
+                    launched = (f"{launch}_to_{capture}.launch", launch)
+                    captured = (f"{launch}_to_{capture}.capture", capture)
+                    late, early = (mean_of(arrivals, *captured, side) - mean_of(arrivals, *launched, side)
+                                   for side in ("late", "early"))
+                    balance_rows.append([corner, mode, launch, capture, arrivals[launched]["count"],
+                                         arrivals[captured]["count"], f"{late:+.4f}", f"{early:+.4f}"])
 
             # Totals, with the top's own sign-off, which times the tile by its model
             totals = values(base + ".rpt", flat, "totals")
@@ -402,6 +482,21 @@ def main():
                                   "sign-off reg", "sign-off all"])]
     if tile_figures is None:
         lines.append("The tile's sign-off run read another DEF, so its figures are left out.")
+
+    lines += ["", "Clock insertion delay at the registers of each group (ns): late arrival, and the mean and "
+              "spread of the early one. Offset is the largest distance from the mean."]
+    for corner, mode, rows in clock_tables:
+        lines += ["", f"  {corner} corner, {mode} mode",
+                  table(rows, ["level", "group", "clock", "count", "min", "mean", "max", "spread", "offset",
+                               "early mean", "early spread"])]
+
+    lines += ["", "Tile boundary (ns, late): arrival at the tile's clock pin, the tile's insertion delay in the top "
+              "and alone (mean at its input registers), and the mean arrival of the capturing registers less "
+              "that of the launching ones, into the tile and out of it",
+              table(tile_rows, ["corner", "mode", "tile", "clock", "clock pin", "inside", "alone", "into", "out of"])]
+
+    lines += ["", "Clock crossings (ns): mean arrival at the capturing registers less that at the launching ones",
+              table(balance_rows, ["corner", "mode", "launch", "capture", "launching", "capturing", "late", "early"])]
 
     lines += ["", "Unannotated drivers, each alone on its net"]
     groups = {}

@@ -9,8 +9,10 @@ set -euo pipefail
 # runs a Tcl script. May be set: FLAT_THREADS (2), FLAT_SESSIONS (all four
 # corner:mode pairs), FLAT_PATHS (10), FLAT_SRAMS (the top's five macros),
 # FLAT_CELL_LIBS (folder of the standard-cell Liberty, by default the
-# flow platform's, which layout and sign-off read), FLAT_EXTRACTOR (OpenROAD), and FLAT_TOP_SPEF or FLAT_TILE_SPEF
-# to name a SPEF in place of sign-off's, with CORNER for the corner's name.
+# flow platform's, which layout and sign-off read), FLAT_EXTRACTOR (OpenROAD),
+# FLAT_SDC_FOLDER (constraints, holding LEVEL.MODE.sdc of both levels), and
+# FLAT_TOP_SPEF or FLAT_TILE_SPEF to name a SPEF in place of sign-off's, with
+# CORNER for the corner's name.
 
 fail() {
     echo "FLAT ERROR $*"
@@ -27,6 +29,7 @@ folder=${3:-build/flat}
 threads=${FLAT_THREADS:-2}
 sessions=${FLAT_SESSIONS:-slow:func slow:shift fast:func fast:shift}
 paths=${FLAT_PATHS:-10}
+constraints=${FLAT_SDC_FOLDER:-constraints}
 tiles="u_tile0 u_tile1 u_tile2 u_tile3"
 
 # ============================================================================
@@ -49,7 +52,7 @@ srams=${FLAT_SRAMS:-RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_b
 tile_lef=build/conv_tile/views/conv_tile.lef
 
 for file in "$top_netlist" "$tile_netlist" "${top_netlist%.v}.def" "${tile_netlist%.v}.def" \
-        scripts/timing/flat_timing.tcl scripts/timing/flat_summary.py scripts/power/extract.tcl \
+        scripts/timing/flat_timing.tcl scripts/timing/port_clocks.tcl scripts/timing/flat_summary.py scripts/power/extract.tcl \
         "$platform/lef/sg13g2_tech.lef" "$platform/lef/sg13g2_stdcell.lef" "$platform/IHP_rcx_patterns.rules"; do
     [ -f "$file" ] || fail "missing $file"
 done
@@ -96,8 +99,8 @@ for session in $sessions; do
     corner=${session%%:*}
     mode=${session#*:}
     [ -n "$(cells_of "$corner")" ] || fail "unknown corner $corner"
-    [ -f "constraints/conv_top.$mode.sdc" ] || fail "missing constraints/conv_top.$mode.sdc"
-    [ -f "constraints/conv_tile.$mode.sdc" ] || fail "missing constraints/conv_tile.$mode.sdc"
+    [ -f "$constraints/conv_top.$mode.sdc" ] || fail "missing $constraints/conv_top.$mode.sdc"
+    [ -f "$constraints/conv_tile.$mode.sdc" ] || fail "missing $constraints/conv_tile.$mode.sdc"
     for lib in $(libraries_of "$corner"); do
         [ -f "$lib" ] || fail "missing $lib"
     done
@@ -200,10 +203,10 @@ done
 # The flat sessions run side by side, then the tile alone at each.
 run_session() {
     local kind=$1 corner=$2 mode=$3
-    local base=$folder/${corner}_$mode top="" sdc=constraints/conv_top.$mode.sdc
+    local base=$folder/${corner}_$mode top="" sdc=$constraints/conv_top.$mode.sdc
     if [ "$kind" = alone ]; then
         base=$folder/tile_${corner}_$mode
-        sdc=constraints/conv_tile.$mode.sdc
+        sdc=$constraints/conv_tile.$mode.sdc
     else
         top=$top_netlist
     fi

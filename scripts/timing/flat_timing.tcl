@@ -33,6 +33,19 @@ proc name {object} {
     get_full_name $object
 }
 
+# Where a pin or port belongs: port, top or the tile instance
+proc owner {pin} {
+    set full [name $pin]
+    if {[string first / $full] < 0} {
+        return port
+    }
+    set head [lindex [split $full /] 0]
+    if {$head in $::tiles} {
+        return $head
+    }
+    return top
+}
+
 # ============================================================================
 # Libraries and netlists
 # ============================================================================
@@ -182,21 +195,14 @@ out hold_wns [format %.4f [worst_slack -min]]
 out hold_tns [format %.4f [total_negative_slack -min]]
 
 # ============================================================================
-# Path lists
+# Clock arrival at port registers
 # ============================================================================
 
-# Where a pin or port belongs: port, top or the tile instance
-proc owner {pin} {
-    set full [name $pin]
-    if {[string first / $full] < 0} {
-        return port
-    }
-    set head [lindex [split $full /] 0]
-    if {$head in $::tiles} {
-        return $head
-    }
-    return top
-}
+source [file join $root scripts timing port_clocks.tcl]
+
+# ============================================================================
+# Path lists
+# ============================================================================
 
 # Paths found by find_timing_paths, worst first, as {slack start end path}
 proc ranked {side args} {
