@@ -1,28 +1,33 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Hold repair on the extracted routed layout
+# eco.tcl  Setup and hold repair on the extracted routed layout
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
 source flow/backend.tcl
 source flow/corners.tcl
 
-# Hold is judged at the fast corner alone, as sign-off does. With the slow
-# corner loaded as well, the extracted clock arrivals at the fast corner came
-# out up to 1 ns late and showed misses that sign-off did not find.
-define_corners fast
-read_liberty -corner fast $platform/lib/[dict get $flow(corner_libs) fast].lib
-set fast_libs [expr {[info exists ::env(FLOW_FAST_LIBS)] ? $::env(FLOW_FAST_LIBS) : $::env(FLOW_EXTRA_LIBS)}]
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
-read_db $build/6_2_route.odb
-set ::clock_tree_built 1
-if {[info commands read_level_constraints] ne ""} {
+# Both corners are loaded, so that the hold repair keeps the slow corner's
+# setup slack. Each corner reads the extracted wires with sign-off's
+# capacitance scale, which left the setup slack of the routed top within
+# 6 ps of sign-off's.
+if {[info commands load_level_corners] ne ""} {
+    read_level_corners
+    read_db $build/6_2_route.odb
+    set ::clock_tree_built 1
     read_level_constraints
 } else {
+    read_corners
+    read_db $build/6_2_route.odb
+    set ::clock_tree_built 1
     read_flow_constraints
 }
 set_propagated_clock [all_clocks]
+
+# The flow leaves scan_en free so that the shift paths get hold repair.
+# Their setup is timed at the shift clock by sign-off's shift mode, so the
+# repair does not chase it at the functional period.
+set_false_path -setup -from [get_ports scan_en]
+
 source $platform/setRC.tcl
 set_dont_use $flow(dont_use)
 
@@ -30,50 +35,75 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 lassign $flow(signal_layers) bottom top
 
-proc hold_slack {} {
-    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules -for_timing
-    worst_slack -min
+proc read_extraction {} {
+    set typical $::build/6_3_eco.typical.spef
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    write_spef $typical
+    dict for {corner scale} $::flow(corner_capacitance) {
+        set spef $::build/6_3_eco.$corner.spef
+        set source [open $typical]
+        set target [open $spef w]
+        while {[gets $source line] >= 0} {
+            if {$line eq "*C_UNIT 1 PF"} {
+                set line "*C_UNIT $scale PF"
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+        read_spef -corner $corner $spef
+    }
+}
+
+proc slacks {} {
+    list [worst_slack -max -corner slow] [worst_slack -min -corner fast]
 }
 
 # ============================================================================
-# Hold
+# Repair
 # ============================================================================
 
-# The repair on the global routes keeps only a small margin, because a large
-# one buys thousands of buffers. Misses that the real wires show are mended
-# here, on extracted parasitics.
-set before [hold_slack]
+# The repairs on the global routes keep only small margins, because large
+# ones buy thousands of buffers. Misses that the real wires show are mended
+# here.
+read_extraction
+lassign [slacks] setup_before hold_before
 set added {}
-if {$before < $flow(eco_hold_margin)} {
+set changed {}
+if {$setup_before < 0 || $hold_before < $flow(eco_hold_margin)} {
     set old [dict create]
     foreach inst [$block getInsts] {
-        dict set old [$inst getName] [$inst getPlacementStatus]
+        dict set old [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
     }
 
     global_route -start_incremental
+    if {$setup_before < 0} {
+        repair_timing -setup -setup_margin 0
+    }
     repair_timing -hold -hold_margin $flow(eco_hold_margin)
 
-    # Only the new cells move while they are legalized
+    # Only new and resized cells move while they are legalized
     foreach inst [$block getInsts] {
-        if {[dict exists $old [$inst getName]]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-            }
-        } else {
+        set name [$inst getName]
+        if {![dict exists $old $name]} {
             lappend added $inst
+        } elseif {[lindex [dict get $old $name] 1] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
         }
     }
     detailed_placement
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $old $name] && [dict get $old $name] eq "PLACED"} {
+        if {[dict exists $old $name] && [lindex [dict get $old $name] 0] eq "PLACED"} {
             $inst setPlacementStatus PLACED
         }
     }
 
-    # The nets of the new cells are routed again
+    # The nets of the new and resized cells are routed again
     set nets [dict create]
-    foreach inst $added {
+    foreach inst [concat $added $changed] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -94,8 +124,9 @@ if {$before < $flow(eco_hold_margin)} {
         -top_routing_layer    $top \
         -output_drc           $build/reports/6_3_eco_drc.rpt \
         -verbose              1
+    read_extraction
 }
-set after [hold_slack]
+lassign [slacks] setup_after hold_after
 
 set antennas [check_antennas -report_file $build/reports/6_3_antennas.txt]
 if {$antennas} {
@@ -117,9 +148,9 @@ foreach inst $added {
 }
 set file [open $build/reports/6_3_eco.txt w]
 foreach line [list \
-        [format "hold wns before %.3f ns, after %.3f ns, margin %.3f ns" $before $after $flow(eco_hold_margin)] \
-        [format "hold buffers added %d, %.0f um2" [llength $added] $area] \
-        [format "setup wns %.3f ns at the fast corner" [worst_slack -max]]] {
+        [format "setup wns before %.3f ns, after %.3f ns at the slow corner" $setup_before $setup_after] \
+        [format "hold wns before %.3f ns, after %.3f ns at the fast corner, margin %.3f ns" $hold_before $hold_after $flow(eco_hold_margin)] \
+        [format "cells added %d, %.0f um2; cells resized %d" [llength $added] $area [llength $changed]]] {
     puts "6_3_eco: $line"
     puts $file $line
 }
