@@ -46,10 +46,8 @@ set flow(hold_margin)        0.05
 set flow(hold_buffer_limit)  10.0
 
 # Misses left on the extracted routed layout are repaired with this hold
-# margin. Sign-off's corner parasitics are its typical extraction with the
-# capacitance scaled, and the ECO reads its own extraction alike.
+# margin
 set flow(eco_hold_margin)    0.05
-set flow(corner_capacitance) {slow 1.12 fast 0.88}
 
 # ============================================================================
 # Routing

@@ -56,6 +56,39 @@ proc checkpoint {stage} {
 }
 
 # ============================================================================
+# Extraction
+# ============================================================================
+
+# The extraction reaches the timer through a SPEF. Sign-off's corner
+# parasitics are its typical extraction with the capacitance scaled, and
+# each corner named here reads the SPEF alike.
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+proc read_extraction {name corners} {
+    set typical $::build/$name.typical.spef
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    write_spef $typical
+    foreach corner $corners {
+        set spef $::build/$name.$corner.spef
+        set source [open $typical]
+        set target [open $spef w]
+        while {[gets $source line] >= 0} {
+            if {$line eq "*C_UNIT 1 PF"} {
+                set line "*C_UNIT [dict get $::corner_capacitance $corner] PF"
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner $spef
+        } else {
+            read_spef $spef
+        }
+    }
+}
+
+# ============================================================================
 # Constraints
 # ============================================================================
 

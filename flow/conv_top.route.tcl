@@ -132,8 +132,7 @@ puts "antennas: $antennas nets break the rules after detailed routing"
 # axil_clk root are taken out again, one at a time, until the extracted gap
 # is under half a buffer. The buffer that the port drives stays as the
 # port's buffer.
-set rules $platform/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -for_timing
+read_extraction 6_2_balance {slow fast}
 set first_gap [crossing_gap]
 set gap $first_gap
 
@@ -183,7 +182,7 @@ while {[llength $chain]} {
         -top_routing_layer    $top \
         -output_drc           $build/reports/6_2_balance_drc.rpt \
         -verbose              0
-    extract_parasitics -ext_model_file $rules -for_timing
+    read_extraction 6_2_balance {slow fast}
     lappend removed $name
     set gap [crossing_gap]
     set chain [delay_chain]

@@ -7,9 +7,8 @@ source flow/backend.tcl
 source flow/corners.tcl
 
 # Both corners are loaded, so that the hold repair keeps the slow corner's
-# setup slack. Each corner reads the extracted wires with sign-off's
-# capacitance scale, which left the setup slack of the routed top within
-# 6 ps of sign-off's.
+# setup slack. On the extracted wires, read as sign-off reads them, the
+# setup slack of the routed top came within 6 ps of sign-off's.
 if {[info commands load_level_corners] ne ""} {
     read_level_corners
     read_db $build/6_2_route.odb
@@ -35,26 +34,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 lassign $flow(signal_layers) bottom top
 
-proc read_extraction {} {
-    set typical $::build/6_3_eco.typical.spef
-    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-    write_spef $typical
-    dict for {corner scale} $::flow(corner_capacitance) {
-        set spef $::build/6_3_eco.$corner.spef
-        set source [open $typical]
-        set target [open $spef w]
-        while {[gets $source line] >= 0} {
-            if {$line eq "*C_UNIT 1 PF"} {
-                set line "*C_UNIT $scale PF"
-            }
-            puts $target $line
-        }
-        close $source
-        close $target
-        read_spef -corner $corner $spef
-    }
-}
-
 proc slacks {} {
     list [worst_slack -max -corner slow] [worst_slack -min -corner fast]
 }
@@ -66,7 +45,7 @@ proc slacks {} {
 # The repairs on the global routes keep only small margins, because large
 # ones buy thousands of buffers. Misses that the real wires show are mended
 # here.
-read_extraction
+read_extraction 6_3_eco {slow fast}
 lassign [slacks] setup_before hold_before
 set added {}
 set changed {}
@@ -124,7 +103,7 @@ if {$setup_before < 0 || $hold_before < $flow(eco_hold_margin)} {
         -top_routing_layer    $top \
         -output_drc           $build/reports/6_3_eco_drc.rpt \
         -verbose              1
-    read_extraction
+    read_extraction 6_3_eco {slow fast}
 }
 lassign [slacks] setup_after hold_after
 

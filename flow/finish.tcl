@@ -40,7 +40,7 @@ write_sdc $build/6_final.sdc
 # ============================================================================
 
 # Extraction drops the router's patches, so it follows the checkpoint
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+read_extraction 6_final {slow fast}
 
 set file $build/reports/6_final.txt
 report_worst_slack -max                                        > $file

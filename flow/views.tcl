@@ -34,7 +34,7 @@ read_sdc $views/$level.views.sdc
 # placement estimates
 source $platform/setRC.tcl
 if {[string match 6_* $::env(FLOW_VIEW_STAGE)]} {
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+    read_extraction views_$corner $corner
 } else {
     estimate_parasitics -placement
 }
