@@ -10,22 +10,14 @@ Run checks: project checks on both levels
 =====
 
 The checks of the targets that sign-off does not judge were run on the
-routed layouts of both levels with the scripts of commit 845ef35::
+routed layouts of both levels by the sign-off target of run freeze_signoff,
+on a clean clone of commit 263eecb::
 
-    make -k checks THREADS=3
-    scripts/power/run_power.sh build/checks/conv_top_final/6_final.v build/conv_tile/6_final.v build/power/6_final
-    make power POWER_STAGE=6_final THREADS=3
+    make -k checks
+    make power POWER_STAGE=6_final
 
-The tile was the routed layout of ``runs/conv_tile_route.rst``, which passed
-its whole sign-off. The top was the routed layout written at 01:54 UTC. Its
-final DEF has the content stamp ``e1e8ee64`` (MD5) and is the one read by
-the top's first whole sign-off run. That layout still misses setup by
-1.45 ns and hold by 0.98 ns in the flow's own timing, and its sign-off run
-fails crossings, DRC and LVS, so the top's figures below describe a layout
-in progress. Because the top was being rebuilt during the work, the first
-power run read a copy of its final netlist and DEF in
-``build/checks/conv_top_final``. The checks and the second power run read
-``build/conv_top``, and its content stamps were the same before and after.
+Both levels had passed their whole sign-off runs on the same layouts, whose
+SPEFs the power run read. The figures below replace those of earlier builds.
 
 2 Results
 =========
@@ -36,14 +28,14 @@ its four tiles, each tile counted once per instance.
 ==========================  ================  ================  ================  ==============  =======
 Check                       Tile              Top               Together          Target          Result
 ==========================  ================  ================  ================  ==============  =======
-utilization, floorplan      62.8%             55.9%             --                62% / 56% +- 1  pass
-utilization, routed         68.1%             57.9%             --                70% / 62% max   pass
-flops behind clock gates    99.0%             98.4%             98.8%             at least 90%    pass
-hold buffer area            0.17%             10.67%            3.51%             under 10%       FAIL
-static IR drop, VDD         0.089%            0.113%            0.201%            3% summed       pass
-static IR drop, VSS         0.098%            0.105%            0.203%            3% summed       pass
-idle power                  --                --                6.3% of full      15%             pass
-partial-load power          --                --                47.0% of full     45%             FAIL
+utilization, floorplan      62.8%             56.6%             --                62% / 56% +- 1  pass
+utilization, routed         68.5%             58.2%             --                70% / 62% max   pass
+flops behind clock gates    99.0%             98.5%             98.8%             at least 90%    pass
+hold buffer area            0.70%             4.12%             1.74%             under 10%       pass
+static IR drop, VDD         0.089%            0.079%            0.168%            3% summed       pass
+static IR drop, VSS         0.100%            0.105%            0.205%            3% summed       pass
+idle power                  --                --                4.3% of full      15%             pass
+partial-load power          --                --                47.2% of full     45%             FAIL
 ==========================  ================  ================  ================  ==============  =======
 
 2.1 Utilization
@@ -52,17 +44,18 @@ partial-load power          --                --                47.0% of full   
 Utilization is the standard-cell area plus the SRAM and tile outlines over
 the core, with fill and decap cells left out. The floorplan's figure must lie
 within one point of the starting target, and the routed one within the
-ceiling of the level's settings. Both levels keep the floorplan's core. The
-top's routed figure was 57.6% after its clock tree and 57.4% in an earlier
-routed build, so it moves little from build to build.
+ceiling of the level's settings.
 
 ::
 
-    cells        27085, 468166 um2
+    level        conv_top
+    layout       build/conv_top/6_final.def
+    core         2924.64 x 2339.82 um, 6843131 um2
+    cells        25248, 438557 um2
     macros       20, 3544255 um2
-    utilization  57.9%
-    limit        starting target 56%, +1.9 points, at most 62%
-    UTILIZATION PASS conv_top final 57.9%
+    utilization  58.2%
+    limit        starting target 56%, +2.2 points, at most 62%
+    UTILIZATION PASS conv_top final 58.2%
 
 2.2 Clock gating
 ----------------
@@ -70,84 +63,90 @@ routed build, so it moves little from build to build.
 A flop counts as gated when its clock pin is reached from the flow's clock
 gate cell (``sg13g2_slgcp_1``) through buffers and inverters alone. The 16
 SRAMs (17 clock pins) are left out. The ungated flops are the tiles' port
-registers and ``act_enable`` (23 a tile on ``clk``), and at the top 45 flops
+registers and ``act_enable`` (23 a tile on ``clk``), and at the top 41 flops
 on ``clk`` and 17 on ``axil_clk``, which are the reset synchronizers, the
-handshake flops and the command toggles. The figure is the one of the
-second synthesis power run (12,450 of 12,600), now 12,450 of 12,604.
+handshake flops and the command toggles.
+
+::
+
+    gated            3762, 98.5%
+    blocks           4 x conv_tile, 8800 flops, 8708 gated
+    together         12470 of 12620, 98.8%
+    GATING PASS conv_top 98.5% (together 98.8%)
 
 2.3 Hold buffers
 ----------------
 
 Hold repair names its buffers ``hold<N>``, so the check sums the area of
 those cells in the final DEF and fails if there are fewer than the clock tree
-stage reported. The tile's 58 cells are exactly those of its clock tree
-stage. The top's stage report counts 659, but its router stage repairs hold
-again after global routing, and the final DEF holds 3,832 cells
-(49,950 um2). The top alone misses the target, while the design as a whole
-is at 3.51%. An earlier routed build of the top had 1,448 cells (3.90%).
+stage reported. The top's stage report counts 639. The route stage repairs
+hold again on the global routes and the ECO once more on the extracted wires,
+so the final DEF holds 1,655.
 
 ::
 
-    hold         3832 cells, 49950 um2 (659 cells, 8840 um2 at the clock tree)
-    cells        468166 um2
-    share        10.67%
-    blocks       4 x conv_tile, 1684 um2 of hold buffers in 1003044 um2
-    together     3.51%
-    HOLD FAIL conv_top 10.67% (together 3.51%) of the cell area, under 10% required
+    hold         1655 cells, 18068 um2 (639 cells, 8065 um2 at the clock tree)
+    cells        438557 um2
+    share        4.12%
+    blocks       4 x conv_tile, 7054 um2 of hold buffers in 1008414 um2
+    together     1.74%
+    HOLD PASS conv_top 4.12% (together 1.74%)
 
 2.4 IR drop
 -----------
 
 The drop of each rail is read from each level's sign-off result and summed.
 Each level is also within its own share (1% in the tile, 2% at the top).
-The top's sign-off run failed other checks, but its ``ir`` check ran and
-passed. The tile's drop was computed at the power of one tile in the
-workload.
+
+::
+
+    Rail     conv_tile %   share    conv_top %   share     sum %   limit  Result
+    VDD            0.089    1.0%         0.079    2.0%     0.168    3.0%  pass
+    VSS            0.100    1.0%         0.105    2.0%     0.205    3.0%  pass
+    IR PASS 2 rails within 3% over 2 levels
 
 3 Power on the routed netlists
 ==============================
 
-The power script now reads the parasitics of a routed netlist. The tile
-took sign-off's typical SPEF, read once for each tile instance. The top had
-no sign-off SPEF when the first run started, so its SPEF was extracted from
-the final DEF with the flow's rules. The second run, made once the top's
-sign-off run had read the same DEF, took that run's SPEF and gave the same
-figures to the last digit. All tile drivers and all but 42 of the top's
-27,027 drivers were annotated (unread AXI4-Lite data bits, SRAM outputs and
-one buffer), and no SPEF line named an object the netlist lacks.
+The power script simulates the routed top with the routed tile netlist in
+all four instances, takes the activity of each workload's window and reads
+sign-off's typical SPEF of each level, once for each tile instance. All tile
+drivers and all but 41 of the top's 25,186 drivers were annotated (unread
+AXI4-Lite data bits and SRAM outputs).
 
 ::
 
     Workload    Cycles   Cells mW  Of full  Memories mW  Total mW
-    full         78572     84.205   100.0%       71.891   156.096
-    partial      78574     39.543    47.0%       44.406    83.949
-    idle         20000      5.298     6.3%        0.702     6.000
+    full         78572     84.221   100.0%       71.891   156.111
+    partial      78574     39.710    47.2%       44.406    84.116
+    idle         20000      3.630     4.3%        0.702     4.332
 
     Check                          Share   Limit  Result
-    idle target                     6.3%   15.0%  pass
-    partial target                 47.0%   45.0%  FAIL
-    idle budget                     6.3%    9.0%  within
-    lane-independent budget        13.0%    9.7%  over
+    idle target                     4.3%   15.0%  pass
+    partial target                 47.2%   45.0%  FAIL
+    idle budget                     4.3%    9.0%  within
+    lane-independent budget        13.3%    9.7%  over
 
-The synthesized netlists of the second power run (``runs/power_synth.rst``)
-are compared with the routed ones below, in mW of standard-cell power.
+The standard-cell power of each group is listed below, in mW.
 
-==============  ==========  ==========  ==========  ==========  ==========  ==========
-Group           full,       full,       partial,    partial,    idle,       idle,
-                synthesis   routed      synthesis   routed      synthesis   routed
-==============  ==========  ==========  ==========  ==========  ==========  ==========
-sequential      51.957      45.627      22.302      20.096      0.910       0.790
-combinational   12.373      18.606      5.189       8.215       0.006       0.008
-clock           4.091       19.973      2.065       11.232      0.554       4.499
-total cells     68.419      84.205      29.556      39.543      1.470       5.298
-==============  ==========  ==========  ==========  ==========  ==========  ==========
+==============  ==========  ==========  ==========
+Group           Full        Partial     Idle
+==============  ==========  ==========  ==========
+sequential      45.693      20.088      0.316
+combinational   18.490      8.140       0.008
+clock           20.039      11.483      3.307
+total cells     84.221      39.710      3.630
+==============  ==========  ==========  ==========
 
-The miss comes from the clock tree. Its buffers add about 16 mW at full
-load, and they run at 56% of that in the partial load and at 23% in idle,
-because every gate's clock pin is fed from the tree whatever its enable.
-Wire capacitance adds 6 mW of combinational power at full load. The
-lane-independent part rises from 6.8% to 13.0% of the full load. No fix was
-made in this run.
+The miss comes from the clock tree. In the partial load it still takes 57%
+of its full-load power, because its trunk and the top's part of it run
+whatever the lanes do, and the tiles' own gates cut only the branches
+behind them. For 45% the partial load would have to lose about 3.3 mW of
+power that the full load also spends, 29% of all clock power in the partial
+load. The tree spans the spread placement of the top around the SRAM spine.
+Cutting it would need a different clock architecture (gating the trunk
+towards idle tiles and units ahead of the buffers), which the frozen RTL does
+not have, so the item stays open in ``signoff/pending``.
 
 4 Failing inputs
 ================
@@ -189,9 +188,7 @@ that, a DEF and a clock tree report from two different builds of the top
 5 Not checked
 =============
 
-- The top's layout was not final. Setup, hold, crossings, DRC and LVS still
-  fail there, and every top figure will change with the next build.
-- The combined hold and gating figures count each tile by its own routed
-  layout. The top's view of the tile is a timing model and holds no cells.
 - Power is at the typical corner only, and the zero-delay simulation counts
   no glitches.
+- The combined hold and gating figures count each tile by its own routed
+  layout. The top's view of the tile is a timing model and holds no cells.

@@ -9,6 +9,9 @@ Run conv_tile: whole sign-off
 1 Run
 =====
 
+This record describes an earlier layout. The frozen design's whole runs of
+both levels are recorded in ``runs/freeze_signoff.rst``.
+
 The routed tile of ``runs/conv_tile_route.rst`` was judged by the whole
 sign-off run, with four jobs::
 

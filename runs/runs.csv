@@ -22,3 +22,9 @@ conv_top_route_sram_tree,2026-12-23,fb3995b,conv_top,clock_tree_repair,-1.088,-1
 conv_top_route,2026-12-23,fb3995b,conv_top,global_route,0.101,0.000,0.151,7,,,,"hold repaired again at 0.25 ns, 3,121 buffers"
 conv_top_route,2026-12-23,fb3995b,conv_top,detail_route,,,,,0,,,"3,663.9 mm of signal wire on Metal1 to Metal5"
 conv_top_signoff,2026-12-23,fb3995b,conv_top,signoff,0.245,0.000,0.037,,,468170,,"whole sign-off run, FAIL on crossings, drc, lvs and record"
+freeze_signoff,2026-12-23,263eecb,conv_tile,eco,0.528,0.000,0.100,,,,,"flow view, both corners at sign-off's capacitance scale; 185 cells added, 2 resized"
+freeze_signoff,2026-12-23,263eecb,conv_tile,signoff,0.527,0.000,0.100,,0,252104,13717,"whole sign-off run from a clean clone, PASS; 68.5% of the core"
+freeze_signoff,2026-12-23,263eecb,conv_top,synthesis,,,,,,331242,13244,"frozen RTL on the tile's routed views; floorplan 56.6%"
+freeze_signoff,2026-12-23,263eecb,conv_top,route,,,,,,,,"axil_clk balance on extracted wires: -0.291 ns to -0.032 ns, 2 of 20 delay buffers out"
+freeze_signoff,2026-12-23,263eecb,conv_top,eco,0.897,0.000,0.087,,,,,"flow view, both corners at sign-off's capacitance scale; 262 cells added, 120 resized"
+freeze_signoff,2026-12-23,263eecb,conv_top,signoff,0.896,0.000,0.089,,0,438557,25248,"whole sign-off run from a clean clone, PASS; 58.2% of the core; 1,655 hold buffers, 4.12% of the cell area"

@@ -22,24 +22,24 @@ the integration notes require for shift. ``scan_en`` and ``test_mode`` were 1,
 both resets were high from time 0 and every other input was idle. Every flop
 and latch started at X. A pseudo-random bit was driven into each chain 10 ns after
 every rising edge, and ``scan_out`` was sampled at the same point. The run
-lasted 3,150 edges, which is 1,575 to fill the longest chain and 1,575 more to
+lasted 3,154 edges, which is 1,577 to fill the longest chain and 1,577 more to
 flush that load out. The SRAMs ran on the kit's functional models and are on
 no chain. Every flop output was delayed by 0.1 ns, as in the tile's shift
 test, so that a flop on a later clock buffer cannot take its neighbour's new
 value in the same time step.
 
-The scripts were those of commit baafd5f. The two runs used the rules of the
-make targets ``scan-shift-top`` and ``scan-broken-top`` with four threads,
-and each took about 6 s. The inputs are listed below with their content
-stamps (MD5), which were the same before and after every run.
+The run was the top scan step of run freeze_signoff, on a clean clone of
+commit 263eecb. The two runs used the rules of the make targets
+``scan-shift-top`` and ``scan-broken-top`` with four threads, and together
+took about 10 s. The inputs are listed below with their content stamps (MD5).
 
 ===================================  ========  ================
 Input                                MD5       Written (UTC)
 ===================================  ========  ================
-``build/conv_top/6_final.v``         e7c37a13  2026-12-23 04:04
-``build/conv_top/5_1_scan.chains``   bcd95a21  2026-12-23 04:01
-``build/conv_tile/6_final.v``        c313e609  2026-12-23 00:33
-``build/conv_tile/5_1_scan.chains``  f8e692c8  2026-12-23 01:25
+``build/conv_top/6_final.v``         9b75221b  2026-12-23 06:25
+``build/conv_top/5_1_scan.chains``   a943653f  2026-12-23 06:23
+``build/conv_tile/6_final.v``        fef0217c  2026-12-23 06:23
+``build/conv_tile/5_1_scan.chains``  f8e692c8  2026-12-23 06:23
 ===================================  ========  ================
 
 2 Chain lengths
@@ -72,18 +72,18 @@ and no sample before it is known. No chain inverts. The results follow.
 =====  =======  ==========  =========  =======  ========  ========  =======  ======
 Chain  Tile     Tile flops  Top flops  Latches  Expected  Observed  Checked  Result
 =====  =======  ==========  =========  =======  ========  ========  =======  ======
-0      u_tile0  1,100       475        2        1,575     1,575     1,576    pass
-1      u_tile0  1,100       475        1        1,575     1,575     1,576    pass
-2      u_tile1  1,100       475        1        1,575     1,575     1,576    pass
-3      u_tile1  1,100       475        1        1,575     1,575     1,576    pass
-4      u_tile2  1,100       475        1        1,575     1,575     1,576    pass
-5      u_tile2  1,100       475        2        1,575     1,575     1,576    pass
-6      u_tile3  1,100       475        1        1,575     1,575     1,576    pass
-7      u_tile3  1,100       475        1        1,575     1,575     1,576    pass
+0      u_tile0  1,100       477        2        1,577     1,577     1,578    pass
+1      u_tile0  1,100       477        1        1,577     1,577     1,578    pass
+2      u_tile1  1,100       477        1        1,577     1,577     1,578    pass
+3      u_tile1  1,100       477        1        1,577     1,577     1,578    pass
+4      u_tile2  1,100       477        1        1,577     1,577     1,578    pass
+5      u_tile2  1,100       477        2        1,577     1,577     1,578    pass
+6      u_tile3  1,100       477        1        1,577     1,577     1,578    pass
+7      u_tile3  1,100       477        1        1,577     1,577     1,578    pass
 =====  =======  ==========  =========  =======  ========  ========  =======  ======
 
-The 64 ``axil_clk`` flops of chain 0 and the 102 of chain 5 follow their
-second latch. The other chains hold ``clk`` flops only.
+The ``axil_clk`` flops of chains 0 and 5 follow their second latch. The
+other chains hold ``clk`` flops only.
 
 3 Broken chains
 ===============
@@ -93,16 +93,15 @@ chain 5's change to ``axil_clk``, was tied to its own output in the
 simulated copy. Chain 5 failed and the other seven passed, as the target
 requires::
 
-   scan: chain 5 after edge 1575 reads x, expected 0
-   scan: chain 5 expected 1575 observed 0 checked 1576 FAIL, the input sequence does not come out
-   scan: ERROR the shift test failed (exit status 1), see build/scan_top/broken/simulation.log
    scan: chain 5 broken at scan_lockup_7 failed alone, as it must
 
-The chain was also broken once inside the tile, at flop 500 of tile chain 1
+On the earlier layout of commit baafd5f the chain was also broken once
+inside the tile, at flop 500 of tile chain 1
 (``g_lane[14].u_lane.row_carry[11]``). The tile netlist is shared by the four
 instances, so chains 1, 3, 5 and 7 failed and chains 0, 2, 4 and 6 passed.
 
-The other bad inputs below were each seen to fail once.
+The other bad inputs below were each seen to fail once on that layout,
+whose chains were 1,575 cycles long.
 
 =========================================================  ======================================================
 Bad input                                                  Failure
@@ -128,6 +127,4 @@ rests on sign-off's timing of the shift mode. The resets stayed high, so a
 reset during shift was not tried. No capture cycle (``scan_en`` = 0) and no
 test pattern was run, so the chains' functional inputs and the reset
 synchronizer bypass under capture are untested. The clock unit's divider is
-outside the design, and both clock ports were driven directly. The tile's
-chain file is newer than its routed netlist, because the tile's scan stage
-was run again later, and the trace found the two the same, flop for flop.
+outside the design, and both clock ports were driven directly.
