@@ -13,7 +13,7 @@ The plan was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits, errors, mode changes and its budgets.
 Each finding below has its failing case, its severity, the fix now in the
 specification, and the testbench run (``+test=NAME``) or flow run that covers
-it. The state of each run is in ``runs/`` and ``tb/pending``.
+it. The state of each run is in ``runs/`` and ``signoff/pending``.
 
 ===  ========  ==============================================================  ==============================================================  ===============================
 ID   Severity  Failing case                                                    Fix                                                             Covered by
@@ -36,15 +36,15 @@ D8   serious   Metal1 rails and Metal5 stripes are parallel, so stock          M
                stripes miss the tile's rails; rotated SRAM stripes turn        tile; TopMetal1 stacks to rotated macros (spec 8.1)             check at both levels
 D9   serious   2,200 flops at 63.5 um2 leave 6.3 um2 per other cell            Estimates re-derived; floorplan sized from the first            first synthesis records in runs/
                                                                                synthesis (spec 7.3)
-D10  serious   Lanes at 39% leave under 10% of full load for the rest;         Capture registers gated per lane, idle macro enables off;       checks: routed top, idle 6.3%,
-               per-macro capture gating keeps 320 flops toggling               lane-independent budget (spec 8.2)                              partial 47.0% of full (open)
+D10  serious   Lanes at 39% leave under 10% of full load for the rest;         Capture registers gated per lane, idle macro enables off;       checks: routed top, idle 4.3%,
+               per-macro capture gating keeps 320 flops toggling               lane-independent budget (spec 8.2)                              partial 47.2% of full (open)
 D11  minor     At 12 lanes, channels 48 to 63 have no lane                     16 lanes, weight map per tile (spec 1)                          first synthesis record
 D12  minor     An unscheduled lane keeps the gate score and threshold and      Continue word masked by the scheduled lanes (spec 4.6)          partial, edges (cout < 64)
                clocks in later passes
 D13  minor     The parameter word has 8 shift bits, the formula 5              Bits 7 to 5 ignored (spec 2)                                    edges (shift 32 and more)
 D14  minor     acc = 2^23-1, scale 65,535, shift 31 overflows 40 bits          41-bit signed intermediate (spec 3.6)                           edges
 D15  minor     A divider that keeps dividing in shift mode shifts axil_clk     The clock unit bypasses its divider in shift (integration 1)    scan shift test at 40 ns: tile
-               flops on every second pulse                                                                                                     chains run; top chains not yet
+               flops on every second pulse                                                                                                     and all eight top chains run
 ===  ========  ==============================================================  ==============================================================  ===============================
 
 2 Second review
@@ -68,5 +68,5 @@ R4   serious   Pooled sums include results at x or y beyond the feature map    O
                when the map is not a multiple of 8                                                                                             (10 x 6 map)
 R5   serious   The 9% idle budget leaves 0.7% of full load for all             Idle and lane-independent running power budgeted together at    power_synth: 46.6% before, 43.2%
                lane-independent power while running. Seen on the first         9.7%; idle registers of every unit and the lanes' enable        of full after the fix; routed top
-               synthesized netlist: partial load 46.6% of full                 pipelines gated (spec 4.3, 8.2)                                 47.0% (clock tree, open)
+               synthesized netlist: partial load 46.6% of full                 pipelines gated (spec 4.3, 8.2)                                 47.2% (clock tree, open)
 ===  ========  ==============================================================  ==============================================================  ===============================

@@ -48,5 +48,7 @@ Liberty timing models for the slow, typical and fast corners. Each timing model
 is written in a session of its own from an SDC without ``set_driving_cell``,
 because a model written with several corners loaded carries the slow corner's
 clock-to-output delays into the fast view and hides hold misses at the top.
-The tile's supply pins are its Metal5 stripes, which the top joins with
+The models of the routed tile are timed on its extracted wires, read with
+sign-off's capacitance scale for their corner (1.12 slow, 1.0 typical, 0.88
+fast), and carry the propagated clock tree. The tile's supply pins are its Metal5 stripes, which the top joins with
 TopMetal1.

@@ -347,7 +347,10 @@ axil_clk   16.94 ns  the same unit, clk divided by two, rising edges aligned
 
 The two clocks are synchronous, so paths between them are timed as ordinary
 paths (8.47 ns at worst) and need no synchronizer. The clock tree balances
-``axil_clk``'s sinks to ``clk``'s insertion delay.
+``axil_clk``'s sinks to ``clk``'s insertion delay at the crossing registers.
+Delay buffers at the ``axil_clk`` root set the balance at the clock tree
+stage, and after detailed routing some are taken out again until the gap on
+the extracted wires is under half a buffer.
 
 6.2 Resets
 ----------
