@@ -50,7 +50,10 @@ Both whole runs passed. Their last lines were::
    SIGNOFF PASS conv_tile: 26 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults, record
    SIGNOFF PASS conv_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
-The slowest checks of the top were::
+At both levels the ``grid`` check found the power grid of the
+specification's section 8.1 connected (7 of 7 items) and ``ir`` found its
+static drop within the limits (2 of 2 items). The slowest checks of the top
+were::
 
    PASS  lvs          15 of 15 items passed, 688 s
    PASS  mutants      2 of 2 items passed, 727 s
