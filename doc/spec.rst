@@ -505,8 +505,8 @@ top) on every side.
 =====  ======================  ==============  ======================  ==============  ===========
 Level  Die                     Die area        Core                    Core area       Start
 =====  ======================  ==============  ======================  ==============  ===========
-tile   522.24 x 725.76 um      379,021 um2     512.64 x 718.20 um      368,174 um2     62.4%
-top    2,953.44 x 2,362.50 um  6,977,502 um2   2,924.64 x 2,339.82 um  6,843,130 um2   56.0%
+tile   522.24 x 725.76 um      379,021 um2     512.64 x 718.20 um      368,178 um2     62.4%
+top    2,953.44 x 2,362.50 um  6,977,502 um2   2,924.64 x 2,339.82 um  6,843,131 um2   56.0%
 =====  ======================  ==============  ======================  ==============  ===========
 
 Every pin of the tile is on its east edge on Metal3, in 17 equal bands from
