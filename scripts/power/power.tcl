@@ -81,4 +81,38 @@ if {[llength $memories] > 0} {
     report_power -instances $memories -digits 6
 }
 
+# Every other leaf cell with its class, then its power. A cell with a clock
+# pin is a register, one that drives a clock is part of the clock tree, and
+# cells without power pins or logic (fill, decap, taps, diodes) are physical.
+set leaves {}
+puts "== classes"
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} continue
+    set master [get_property $cell ref_name]
+    if {[string match RM_IHPSG13_* $master]} continue
+    set class logic
+    if {[string match *lgcp* $master]} {
+        set class gate
+    } elseif {[regexp {_(fill|decap|tap|antenna)} $master]} {
+        set class physical
+    } else {
+        foreach pin [get_pins -of_objects $cell] {
+            set direction [get_property $pin direction]
+            if {$direction eq "input" && [get_property $pin is_clock]} {
+                set class register
+                break
+            }
+            if {$direction eq "output" && [llength [get_property $pin clocks]]} {
+                set class tree
+                break
+            }
+        }
+    }
+    lappend leaves $cell
+    puts "[get_full_name $cell] $class"
+}
+
+puts "== instances [llength $leaves]"
+report_power -instances $leaves -digits 6
+
 puts "== end"

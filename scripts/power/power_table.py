@@ -29,6 +29,10 @@ TARGETS = (
 ANNOTATED_SHARE = 0.99
 
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+CLASSES = ("tree", "gate", "register", "logic", "physical")
+
+# The instances' power must add up to the design's standard-cell total
+BREAKDOWN_TOLERANCE = 1e-3
 NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
 
 
@@ -60,7 +64,7 @@ def read_report(path):
     except OSError as error:
         raise ReportError(f"{path}: {error.strerror}")
     parts = sections(text)
-    for name in ("parasitics", "annotation", "design", "memories", "end"):
+    for name in ("parasitics", "annotation", "design", "memories", "classes", "instances", "end"):
         if name not in parts:
             raise ReportError(f"{path}: no '{name}' section")
 
@@ -156,7 +160,10 @@ def read_report(path):
     if abs(memory_power - groups["Macro"]) > max(1e-9, 1e-4 * groups["Macro"]):
         raise ReportError(f"{path}: macro group {groups['Macro']:.6e} W is not the memories' {memory_power:.6e} W")
 
+    breakdown = read_breakdown(path, parts, (groups["Total"] - groups["Macro"]) * 1e3)
+
     return {
+        "breakdown_mw": breakdown,
         "cells_mw": (groups["Total"] - groups["Macro"]) * 1e3,
         "memories_mw": memory_power * 1e3,
         "total_mw": groups["Total"] * 1e3,
@@ -165,6 +172,41 @@ def read_report(path):
         "parasitics": parasitics,
         "unannotated_pins": len(unannotated),
     }
+
+
+def read_breakdown(path, parts, cells_mw):
+    """Standard-cell power in mW by level (the top or a tile instance) and class."""
+    classes = {}
+    for line in parts["classes"]["lines"]:
+        fields = line.split()
+        if len(fields) != 2 or fields[1] not in CLASSES:
+            raise ReportError(f"{path}: cannot read '{line}' in the classes section")
+        classes[fields[0].replace("\\", "")] = fields[1]
+    count = int(parts["instances"]["count"] or 0)
+    if count == 0 or count != len(classes):
+        raise ReportError(f"{path}: {len(classes)} classified cells, {count} in the instances section")
+
+    breakdown = {}
+    seen = set()
+    for line in parts["instances"]["lines"]:
+        match = re.match(rf"^\s*{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+({NUMBER})\s+(\S+)$", line)
+        if not match:
+            if line.strip() and not re.match(r"^\s*(Internal|Power|-+$)", line):
+                raise ReportError(f"{path}: cannot read '{line}' in the instances section")
+            continue
+        name = match.group(2).replace("\\", "")
+        if name not in classes:
+            raise ReportError(f"{path}: instance {name} has no class")
+        seen.add(name)
+        level = name.split("/", 1)[0] if "/" in name else "top"
+        cell = breakdown.setdefault(level, dict.fromkeys(CLASSES, 0.0))
+        cell[classes[name]] += float(match.group(1)) * 1e3
+    if len(seen) != len(classes):
+        raise ReportError(f"{path}: {len(classes)} classified cells, {len(seen)} power rows")
+    total = sum(sum(level.values()) for level in breakdown.values())
+    if abs(total - cells_mw) > BREAKDOWN_TOLERANCE * cells_mw:
+        raise ReportError(f"{path}: the instances add up to {total:.3f} mW, the design's cells to {cells_mw:.3f} mW")
+    return breakdown
 
 
 # ============================================================================
@@ -262,6 +304,18 @@ def main():
         lines += ["", f"{'Instance':<12}{'Drivers':>9}{'Without parasitics':>20}"]
         for scope, counts in sorted(scopes.items()):
             lines.append(f"{'top' if scope == '-' else scope:<12}{counts['drivers']:>9}{counts['unannotated']:>20}")
+    # Where the power goes: each level by class of cell
+    lines += ["", f"{'Level':<10}{'Class':<10}" + "".join(f"{name + ' mW':>12}" for name in WORKLOADS)
+              + f"{'Partial/full':>14}"]
+    levels = sorted(results["full"]["breakdown_mw"], key=lambda level: (level != "top", level))
+    for level in levels:
+        for kind in CLASSES:
+            values = [results[name]["breakdown_mw"].get(level, {}).get(kind, 0.0) for name in WORKLOADS]
+            if max(abs(value) for value in values) < 5e-4:
+                continue
+            ratio = f"{100 * values[1] / values[0]:>13.1f}%" if values[0] > 0 else f"{'--':>14}"
+            lines.append(f"{level:<10}{kind:<10}" + "".join(f"{value:>12.3f}" for value in values) + ratio)
+
     lines += ["", f"{'Check':<28}{'Share':>8}{'Limit':>8}  Result"]
 
     missed = 0
