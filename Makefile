@@ -387,6 +387,19 @@ picture-routed: runs/$(LEVEL)_routed.png
 .PHONY: picture picture-routed
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Routed databases, GDS, netlists, SPEF and SDC of both levels, and the
+# tile's LEF and Liberty, collected in build/handoff with a manifest
+handoff:
+	$(MAKE) final views LEVEL=conv_tile
+	$(MAKE) final LEVEL=conv_top
+	scripts/handoff.sh build/handoff
+
+.PHONY: handoff
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
@@ -449,6 +462,7 @@ signoff:
 	@rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_step,tile_layout,$(MAKE) final views LEVEL=conv_tile)
 	$(call signoff_step,top_layout,$(MAKE) final LEVEL=conv_top)
+	$(call signoff_step,handoff,scripts/handoff.sh build/handoff)
 	$(call signoff_step,tile_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_tile.toml --record --out $(SIGNOFF_RUNS)/conv_tile.full)
 	$(call signoff_step,top_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top.toml --record --out $(SIGNOFF_RUNS)/conv_top.full)
 	$(call signoff_step,tile_equivalence,$(MAKE) equivalence LEVEL=conv_tile EQ_STAGE=6_final)

@@ -52,3 +52,28 @@ The models of the routed tile are timed on its extracted wires, read with
 sign-off's capacitance scale for their corner (1.12 slow, 1.0 typical, 0.88
 fast), and carry the propagated clock tree. The tile's supply pins are its Metal5 stripes, which the top joins with
 TopMetal1.
+
+5 Hand-off views
+================
+
+``make handoff`` builds both levels and collects their views in
+``build/handoff``, one folder a level, with a ``MANIFEST`` that gives each
+file's MD5 sum and the build file it came from. ``make signoff`` collects
+them too, right after the layouts.
+
+==============================  ===================================================================
+File                            Contents
+==============================  ===================================================================
+``LEVEL.odb``, ``LEVEL.def``    routed database, with fill
+``LEVEL.gds``                   layout; the top's holds the tile's cell, placed four times
+``LEVEL.v``                     routed netlist; the top's instantiates ``conv_tile``
+``LEVEL_slow.spef``, ``_typ``,  extracted wires at sign-off's capacitance scale for the corner
+``_fast``                       (1.12, 1.0, 0.88); the top's stops at the tile's outline
+``LEVEL.func.sdc``,             constraints of the functional and scan shift modes as written; they
+``LEVEL.shift.sdc``             read the sign-off command's helper ``/opt/signoff/sdc.tcl``
+``LEVEL.routed.sdc``            functional constraints written out after routing, resolved, with
+                                propagated clocks and no helper
+``conv_tile.lef``               the tile's abstract
+``conv_tile_slow.lib``,         the tile's timing models (section 4)
+``_typ``, ``_fast``
+==============================  ===================================================================
