@@ -367,6 +367,31 @@ checks: $(foreach check,utilization gating hold,$(addprefix check-$(check)-,$(CH
 
 .PHONY: checks check-ir
 
+# Antenna ratios of the routed GDS with a diode counted only on the layers
+# that join it (10 minutes at the top, on one core), and the tile's GDS
+# without its antenna diodes, which must fail
+check-antenna-%:
+	@mkdir -p $(CHECKS)/$*
+	@scripts/checks/antenna_strict.sh build/$*/$(CHECK_STAGE_$*).gds $* $(CHECKS)/$*/antenna \
+	    | tee $(CHECKS)/$*/antenna.txt
+
+antenna-broken:
+	@mkdir -p $(CHECKS)/broken
+	@$(PYTHON_EXE) scripts/checks/strip_diodes.py build/conv_tile/$(CHECK_STAGE_conv_tile).gds \
+	    $(CHECKS)/broken/conv_tile_nodiodes.gds
+	@if scripts/checks/antenna_strict.sh $(CHECKS)/broken/conv_tile_nodiodes.gds conv_tile \
+	        $(CHECKS)/broken/antenna > $(CHECKS)/broken/antenna.txt 2>&1; then \
+	    echo "antenna: the tile without its diodes passed"; false; \
+	elif grep -q "^ANTENNA FAIL conv_tile: [1-9]" $(CHECKS)/broken/antenna.txt; then \
+	    echo "antenna: the tile without its diodes failed, as it must: $$(head -n 1 $(CHECKS)/broken/antenna.txt)"; \
+	else \
+	    cat $(CHECKS)/broken/antenna.txt; false; \
+	fi
+
+antenna: check-antenna-conv_tile check-antenna-conv_top antenna-broken
+
+.PHONY: antenna antenna-broken
+
 # ============================================================================
 # Pictures
 # ============================================================================
@@ -469,6 +494,7 @@ signoff:
 	$(call signoff_step,top_equivalence,$(MAKE) equivalence LEVEL=conv_top EQ_STAGE=6_final)
 	$(call signoff_step,flat_timing,$(MAKE) flat-timing flat-timing-broken)
 	$(call signoff_step,checks,$(MAKE) -k checks)
+	$(call signoff_step,antenna,$(MAKE) -k -j 3 antenna)
 	$(call signoff_step,power,$(MAKE) power POWER_STAGE=6_final)
 	$(call signoff_step,tile_scan,$(MAKE) scan-shift scan-broken LEVEL=conv_tile)
 	$(call signoff_step,top_scan,$(MAKE) scan-shift-top scan-broken-top)
