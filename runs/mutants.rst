@@ -63,12 +63,53 @@ Survivor                                                  Why no port shows it
 lane's compare flop not reset (``lane``)                  the scheduler reads it only after a compare rewrites it
 window macro 1 read enable stuck high (``sram_512x32``)   write-through only; a write always forces a re-read
 reload settle wait removed (``sequencer``)                the pass starts up to 8 cycles sooner, after the last write
-core reset pins follow the raw reset (``reset_sync``)     only the delay to the reset pins changes; ready and command
-                                                          acceptance follow the synchronized reset
 pooled-sum flag not reset (``sequencer``, earlier draw)   cleared when a PLAN is accepted, before anything reads it
 ========================================================  ==============================================================
 
-The reset synchronizer survivor is a weakness of the testbench: no port shows
-whether the asynchronous reset pins take the synchronized or the raw reset,
-so a synchronizer bypass would pass the testbench. The crossings check of the
-whole sign-off run judges that structure instead.
+4 Reset synchronizer tests
+==========================
+
+The third run's reset synchronizer survivor (``reset_sync``: the core's
+reset pins follow the raw ``rst_n``) got tests afterwards (commits 9a1a67a
+and 547acd6), all in the resets run and all resting on section 6.2 of the
+specification: each reset passes two flops of its own domain on assertion
+and on release, and reaches the reset pins one cycle later. The new checks:
+
+- a result beat held under back-pressure stays on ``m_axis`` for the first
+  two clk edges after ``rst_n`` falls and is gone after the third;
+- inside a WEIGHTS packet with nothing on offer, ``s_axis_tready`` stays high
+  for two clk edges after ``rst_n`` falls and is low after the third;
+- a waiting AXI4-Lite read answer outlasts ``axil_rst_n``'s synchronizer, and
+  ``irq`` falls only once the flags have cleared;
+- after either reset rises, nothing is taken on the stream or on the
+  AXI4-Lite port before the fourth edge of that domain's clock.
+
+Each variant below was applied by hand to ``rtl/reset_sync.v`` in a scratch
+copy of the repository and run through the bench check of the sign-off
+command, which passed 13 of the 14 items each time and failed the resets
+run with the message given. The unchanged RTL passed all 14.
+
+===========================================================  =============================================================
+Variant                                                      First failure in the resets run
+===========================================================  =============================================================
+reset pins follow the raw reset, both instances              ``m_axis_tvalid dropped at clk edge 1 after rst_n fell,
+                                                             before the reset passed its synchronizer``
+synchronized reset follows the raw reset, both instances     ``stream probe taken at clk edge 2 after rst_n rose, before
+                                                             the reset pins released at edge 3``
+core synchronized reset asserted at once, released by flops  ``s_axis_tready dropped at clk edge 1 after rst_n fell,
+                                                             before the reset passed its synchronizer``
+AXI4-Lite synchronized reset follows the raw reset           ``AXI4-Lite probe taken at axil_clk edge 2 after axil_rst_n
+                                                             rose, before the reset pins released at edge 3``
+AXI4-Lite synchronized reset asserted at once                ``irq dropped at clk edge 2 after axil_rst_n fell, before the
+                                                             reset passed its synchronizer``
+AXI4-Lite reset pins follow the raw reset                    ``s_axil_rvalid dropped at clk edge 1 after axil_rst_n fell,
+                                                             before the reset passed its synchronizer``
+===========================================================  =============================================================
+
+Before these tests the first variant passed the whole testbench. The
+``s_axis_tready`` check assumes that ready stays high inside a packet that
+nothing holds, as the table of meeting requests in the interface document
+implies but does not state. The edge at which STATUS.reset sets, and whether
+a CONTROL write near a reset is accepted, are not pinned by the
+specification and are not checked at exact edges. ``rst_n`` is always
+dropped halfway between two clock edges.
