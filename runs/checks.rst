@@ -11,7 +11,9 @@ Run checks: project checks on both levels
 
 The checks of the targets that sign-off does not judge were run on the
 routed layouts of both levels by the sign-off target of run freeze_signoff,
-on a clean clone of commit 263eecb::
+on a clean clone of commit 263eecb, and again, with the same figures and the
+power breakdown of section 3.1, by that of run release_signoff on commit
+547acd6::
 
     make -k checks
     make power POWER_STAGE=6_final
@@ -138,15 +140,54 @@ clock           20.039      11.483      3.307
 total cells     84.221      39.710      3.630
 ==============  ==========  ==========  ==========
 
-The miss comes from the clock tree. In the partial load it still takes 57%
-of its full-load power, because its trunk and the top's part of it run
-whatever the lanes do, and the tiles' own gates cut only the branches
-behind them. For 45% the partial load would have to lose about 3.3 mW of
-power that the full load also spends, 29% of all clock power in the partial
-load. The tree spans the spread placement of the top around the SRAM spine.
-Cutting it would need a different clock architecture (gating the trunk
-towards idle tiles and units ahead of the buffers), which the frozen RTL does
-not have, so the item stays open in ``signoff/pending``.
+3.1 Power by level and class
+----------------------------
+
+The power table also adds each cell's power by level and class: clock tree
+buffers, clock gates, registers, other logic. Fill, decap, taps and diodes
+take under 0.5 uW and are left out. Figures in mW.
+
+=========  ==========  =======  =======  ======  ============
+Level      Class       Full     Partial  Idle    Partial/full
+=========  ==========  =======  =======  ======  ============
+top        tree        4.911    4.402    3.018   89.6%
+top        gate        0.591    0.448    0.288   75.8%
+top        register    7.220    3.956    0.310   54.8%
+top        logic       1.556    1.045    0.002   67.1%
+u_tile0    all         17.479   11.613   0.002   66.4%
+u_tile1    all         17.484   11.599   0.002   66.3%
+u_tile2    all         17.482   6.308    0.002   36.1%
+u_tile3    all         17.499   0.342    0.002   2.0%
+=========  ==========  =======  =======  ======  ============
+
+Each tile splits about 3.46 mW of tree, 0.17 mW of gates, 9.6 mW of
+registers and 4.2 mW of logic at full load. In the partial load the
+scheduler gives tiles 0 and 1 all their 16 lanes, tile 2 eight and tile 3
+none. The lanes of tiles 0 and 1 do (16 + 4) / 32 = 62.5% of their
+full-load work and the tiles take 66%; tile 2 does 31% and takes 36%. The
+difference is the tile's shared part (its trunk to the lane gates, the
+activation and control registers), which runs while any lane runs. Tile 3
+stays gated at the top apart from 0.34 mW.
+
+The top keeps 69% of its full-load power (9.85 of 14.28 mW), and its clock
+tree 90%. Its part from the ``clk`` port to the first clock gates runs in
+every load: 3.02 mW in idle. A one-off count on this netlist, outside the
+power script, found 354 buffers on that part, taking 2.86 mW in idle, for
+158 clock gates and 41 ungated registers. That many buffers for so few
+sinks points to padding: the tree builder delays the top's branches so that
+its registers arrive with the tiles' internal insertion delay (at the clock
+tree stage, mean register latency 3.48 ns at the slow corner, the tile
+gates at 1.8 to 2.0 ns). The topology was not examined further.
+
+Power that both loads spend equally cannot close the target alone: taking
+X mW from both gives (39.71 - X) / (84.22 - X) <= 45% only for X >= 3.3 mW,
+which is more than the whole idle load (3.63 mW). The partial load has to
+lose power that the full load keeps as well: the top's units, which run at
+55% to 90% while the lanes run at 39%, and the tiles' shared parts. A
+leaner top tree (the tiles' insertion delay taken once, in a trunk ahead of
+the top's gates, in place of per-branch padding) and gating the tiles'
+shared registers per pass are the candidates. Neither was tried, and the
+item stays open in ``signoff/pending``.
 
 4 Failing inputs
 ================
@@ -176,6 +217,11 @@ run_power.sh       a routed netlist copied without its DEF             ``POWER E
                                                                        build/checks/bad/nodef/6_final.v``
 power_table.py     the tile's SPEF read for the top                    ``POWER ERROR ... idle.power.rpt: 18165 of 27027 drivers in - have no parasitics``
 power_table.py     the top's SPEF read with its clock tree netlist     ``POWER ERROR ... partial.power.rpt: 44617 warnings on reading the parasitics``
+power_table.py     a partial-load report without its classes section   ``POWER ERROR .../partial.power.rpt: no 'classes' section``
+power_table.py     an idle report with 1,000 instance rows cut         ``POWER ERROR .../idle.power.rpt: 322494 classified cells, 321494 power rows``
+power_table.py     a full-load report with one clock buffer's power    ``POWER ERROR .../full.power.rpt: the instances add up to 84.520 mW, the design's
+                   scaled tenfold                                      cells to 84.221 mW``
+handoff.sh         a build folder without the tile's routed database   ``HANDOFF ERROR missing build/conv_tile/6_final.odb``
 =================  ==================================================  ==================================================================================
 
 The first version of the hold check asked for exactly the clock tree stage's

@@ -29,7 +29,14 @@ Run                 RTL      All modules (bar 85%)  Control (bar 70%)     Change
 ==================  =======  =====================  ====================  ========================================
 second              1c2f085  25 of 30 (83.3%)       passed                constant-index writes
 third               6589d79  27 of 30 (90.0%)       19 of 20 (95.0%)      new cases and testbench checks
+release_signoff     547acd6  27 of 30 (90.0%)       18 of 20 (90.0%)      reset synchronizer checks (section 4)
+release_signoff,    547acd6  27 of 30 (90.0%)       16 of 20 (80.0%)      as above; the tile's own configuration
+tile                                                                      draws from the tile's modules only
 ==================  =======  =====================  ====================  ========================================
+
+Run release_signoff is the whole sign-off run of each level within the
+sign-off target on a clean clone of commit 547acd6 (``runs/release_signoff.rst``).
+Its survivors are listed in section 5.
 
 2 Survivors and their tests
 ===========================
@@ -113,3 +120,34 @@ implies but does not state. The edge at which STATUS.reset sets, and whether
 a CONTROL write near a reset is accepted, are not pinned by the
 specification and are not checked at exact edges. ``rst_n`` is always
 dropped halfway between two clock edges.
+
+5 Survivors of run release_signoff
+==================================
+
+The draws of run release_signoff left the survivors below. All but one
+are of kinds already listed in section 3, which change nothing that the
+ports show: a register whose reset value is never read before it is
+written, an enable that only spends power, a read enable of a
+write-through memory, and the reload settle wait. No test was written for
+them. The ``c5`` survivor was not analysed and stays a listed weakness of
+the testbench.
+
+===========================================================================  ==========================================================
+Survivor                                                                     Why no port shows it
+===========================================================================  ==========================================================
+``pixel_compare``, ``compare_4`` never reset (``conv_tile.v`` 119)           written by the first tap of every pixel before it is read
+``c3``, ``c4``, ``ce_b`` never reset (``lane.v`` 92, 113, 170)               stage flags, written by the first tap before any is read
+``c5`` stuck at 1 (``lane.v`` 189)                                           not analysed; the lane then adds its product register on every
+                                                                             clocked cycle, and no run, gapped taps included, shows it
+``below`` never reset (``lane.v`` 246)                                       the scheduler reads it only after a compare rewrites it
+``pins_active`` or its ``ctl_mode`` term stuck at 1 (``conv_top.v`` 557)     the tile's clock gate stays open: power only
+window macro 1 read enable stuck at 1 (``sram_512x32.v`` 22)                 write-through only; a write always forces a re-read
+``go_live && reload`` inverted for ``weights_wait`` (``sequencer.v`` 732)    the reload settle wait is never loaded, as in section 3
+===========================================================================  ==========================================================
+
+The gate enable survivors are the one place where a test could see the
+mutant without a port: the power run would show a tile clocked while it
+has no scheduled lane. The project's power script reports the partial
+load's power per tile (``runs/checks.rst``, section 3.1) but sets no bound
+per tile, so it does not catch them either.
+

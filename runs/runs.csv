@@ -28,3 +28,5 @@ freeze_signoff,2026-12-23,263eecb,conv_top,synthesis,,,,,,331242,13244,"frozen R
 freeze_signoff,2026-12-23,263eecb,conv_top,route,,,,,,,,"axil_clk balance on extracted wires: -0.291 ns to -0.032 ns, 2 of 20 delay buffers out"
 freeze_signoff,2026-12-23,263eecb,conv_top,eco,0.897,0.000,0.087,,,,,"flow view, both corners at sign-off's capacitance scale; 262 cells added, 120 resized"
 freeze_signoff,2026-12-23,263eecb,conv_top,signoff,0.896,0.000,0.089,,0,438557,25248,"whole sign-off run from a clean clone, PASS; 58.2% of the core; 1,655 hold buffers, 4.12% of the cell area"
+release_signoff,2026-12-23,547acd6,conv_tile,signoff,0.527,0.000,0.100,,0,252104,13717,"whole sign-off run from a clean clone, PASS; routed database identical to run freeze_signoff's rebuild"
+release_signoff,2026-12-23,547acd6,conv_top,signoff,0.896,0.000,0.089,,0,438557,25248,"whole sign-off run from a clean clone, PASS; strict antenna check without markers at both levels"
