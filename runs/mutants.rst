@@ -126,19 +126,38 @@ dropped halfway between two clock edges.
 
 The draws of run release_signoff left the survivors below. All but one
 are of kinds already listed in section 3, which change nothing that the
-ports show: a register whose reset value is never read before it is
+top's ports show: a register whose reset value is never read before it is
 written, an enable that only spends power, a read enable of a
 write-through memory, and the reload settle wait. No test was written for
-them. The ``c5`` survivor was not analysed and stays a listed weakness of
-the testbench.
+them.
+
+The ``c5`` survivor was worked through and probed in scratch runs of all ten
+testbench runs with and without the mutant, applied to every lane. With
+``c5`` held high a lane also accumulates at the clocked edges before its
+first product: after reset the product register holds ``16'h8000`` once,
+and a lane that restarts after stopped pixels reloads its accumulator from
+the shadow register. In the probes 10,718 such writes changed the
+accumulator, and the swapped sums differed in nine of the ten runs, but
+every partial-sum memory write (data under its mask), every compare result
+and every output beat was the same. The wrong sums leave the tile only in
+swaps that the top discards: the first one after a RUN starts, and those
+of pixels in which the lane was stopped, whose writes the continue mask
+blocks. This rests on three properties of the top, not of the tile: a
+lane's ``en_lane`` is the same for every tap of a pixel, first taps are at
+least 24 cycles apart, and the partial-sum path masks or skips those writes.
+The testbench checks only the top's ports, so it cannot see the tile's
+``psum_out`` values; a checker of the tile's shadow chain with a model of
+stopped lanes would catch the mutant, and there is none. This stays a
+listed weakness of the testbench.
 
 ===========================================================================  ==========================================================
 Survivor                                                                     Why no port shows it
 ===========================================================================  ==========================================================
 ``pixel_compare``, ``compare_4`` never reset (``conv_tile.v`` 119)           written by the first tap of every pixel before it is read
 ``c3``, ``c4``, ``ce_b`` never reset (``lane.v`` 92, 113, 170)               stage flags, written by the first tap before any is read
-``c5`` stuck at 1 (``lane.v`` 189)                                           not analysed; the lane then adds its product register on every
-                                                                             clocked cycle, and no run, gapped taps included, shows it
+``c5`` stuck at 1 (``lane.v`` 189)                                           while ``c5`` is low the product is zero or the base is the
+                                                                             shadow; the wrong sums reach only swaps that the top masks or
+                                                                             never writes (below)
 ``below`` never reset (``lane.v`` 246)                                       the scheduler reads it only after a compare rewrites it
 ``pins_active`` or its ``ctl_mode`` term stuck at 1 (``conv_top.v`` 557)     the tile's clock gate stays open: power only
 window macro 1 read enable stuck at 1 (``sram_512x32.v`` 22)                 write-through only; a write always forces a re-read
