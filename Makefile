@@ -20,8 +20,8 @@ include $(sort $(wildcard flow/*.mk))
 
 # Each level's fragment flow/LEVEL.mk sets LEVEL_TOP, LEVEL_RTL, LEVEL_SDC,
 # LEVEL_BLACKBOXES, LEVEL_LIBS and LEVEL_LEFS (views of hardened blocks and
-# macros), LEVEL_SCRIPTS (its own layout scripts), and LEVEL_CLOCKS and
-# LEVEL_CONSTANTS for equivalence.
+# macros), LEVEL_FAST_LIBS (their fast views), LEVEL_SCRIPTS (its own layout
+# scripts), and LEVEL_CLOCKS and LEVEL_CONSTANTS for equivalence.
 export FLOW_LEVEL        = $(LEVEL)
 export FLOW_TOP          = $($(LEVEL)_TOP)
 export FLOW_BUILD        = $(BUILD)
@@ -33,6 +33,7 @@ export FLOW_SYNTH_SDC    = $(FLOW_SDC)
 export FLOW_BLACKBOXES   = $($(LEVEL)_BLACKBOXES)
 export FLOW_EXTRA_LIBS   = $($(LEVEL)_LIBS)
 export FLOW_EXTRA_LEFS   = $($(LEVEL)_LEFS)
+export FLOW_FAST_LIBS    = $($(LEVEL)_FAST_LIBS)
 export FLOW_EQ_CLOCKS    = $($(LEVEL)_CLOCKS)
 export FLOW_EQ_CONSTANTS = $($(LEVEL)_CONSTANTS)
 export FLOW_EQ_LIBS      = $($(LEVEL)_EQ_LIBS)
@@ -95,7 +96,8 @@ $(BUILD)/4_1_global.odb: $(BUILD)/4_place.md5
 $(BUILD)/4_3_detail.odb: $(BUILD)/4_place.md5
 	$(call logged,$(LAYOUT) flow/place.tcl,4_place)
 
-# Stages 5 and 6 share the back-end settings and the router's hooks
+# Stages 5 and 6 share the back-end settings and the router's hooks. From
+# the clock tree on they also read the fast views.
 BACKEND    = flow/backend.tcl flow/corners.tcl $(LAYOUT_HOOKS)
 PYTHON_EXE ?= python3
 
@@ -104,24 +106,24 @@ $(BUILD)/5_1_scan.md5: $(BUILD)/4_3_detail.odb $(FLOW_SDC) $(SETTINGS) $(BACKEND
 $(BUILD)/5_1_scan.odb: $(BUILD)/5_1_scan.md5
 	$(call logged,$(LAYOUT) flow/scan.tcl,5_1_scan)
 
-$(BUILD)/5_2_cts.md5: $(BUILD)/5_1_scan.odb $(FLOW_SDC) $(SETTINGS) $(BACKEND) flow/cts.tcl FORCE
+$(BUILD)/5_2_cts.md5: $(BUILD)/5_1_scan.odb $(FLOW_SDC) $(FLOW_FAST_LIBS) $(SETTINGS) $(BACKEND) flow/cts.tcl FORCE
 	$(stamp)
 $(BUILD)/5_2_cts.odb: $(BUILD)/5_2_cts.md5
 	$(call logged,$(LAYOUT) flow/cts.tcl,5_2_cts)
 
-$(BUILD)/6_route.md5: $(BUILD)/5_2_cts.odb $(FLOW_SDC) $(SETTINGS) $(BACKEND) flow/route.tcl FORCE
+$(BUILD)/6_route.md5: $(BUILD)/5_2_cts.odb $(FLOW_SDC) $(FLOW_FAST_LIBS) $(SETTINGS) $(BACKEND) flow/route.tcl FORCE
 	$(stamp)
 $(BUILD)/6_1_global.odb: $(BUILD)/6_route.md5
 	$(call logged,FLOW_STOP=6_1_global $(LAYOUT) flow/route.tcl,6_1_global)
 $(BUILD)/6_2_route.odb: $(BUILD)/6_route.md5
 	$(call logged,$(LAYOUT) flow/route.tcl,6_2_route)
 
-$(BUILD)/6_3_eco.md5: $(BUILD)/6_2_route.odb $(FLOW_SDC) $(SETTINGS) $(BACKEND) flow/eco.tcl FORCE
+$(BUILD)/6_3_eco.md5: $(BUILD)/6_2_route.odb $(FLOW_SDC) $(FLOW_FAST_LIBS) $(SETTINGS) $(BACKEND) flow/eco.tcl FORCE
 	$(stamp)
 $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.md5
 	$(call logged,$(LAYOUT) flow/eco.tcl,6_3_eco)
 
-$(BUILD)/6_final.md5: $(BUILD)/6_3_eco.odb $(FLOW_SDC) $(SETTINGS) $(BACKEND) flow/finish.tcl flow/merge_gds.py FORCE
+$(BUILD)/6_final.md5: $(BUILD)/6_3_eco.odb $(FLOW_SDC) $(FLOW_FAST_LIBS) $(SETTINGS) $(BACKEND) flow/finish.tcl flow/merge_gds.py FORCE
 	$(stamp)
 $(BUILD)/6_final.odb: $(BUILD)/6_final.md5
 	$(call logged,$(LAYOUT) flow/finish.tcl,6_final)

@@ -15,18 +15,11 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
 # ============================================================================
 
 set flow(scan_flops)         sg13g2_sdfrbpq_*
-set flow(scan_inputs)        {scan_in[0] scan_in[1]}
-set flow(scan_outputs)       {scan_out[0] scan_out[1]}
 set flow(scan_input_buffer)  sg13g2_buf_2
-set flow(scan_band)          7.56
-
-# Gates fed by an enable flop go beside the clock port, two pairs a row,
-# 12 um in from the core edge to leave the port buffers their place
-set flow(clock_port)         clk
+set flow(lockup_latch)       sg13g2_dllrq_1
+set flow(tie_high)           sg13g2_tiehi
 set flow(clock_gate)         sg13g2_slgcp_1
 set flow(clock_gate_enable)  GATE
-set flow(gate_columns)       2
-set flow(gate_offset)        12.0
 
 # ============================================================================
 # Clock tree
@@ -42,7 +35,6 @@ set flow(clock_root_buffer)  sg13g2_buf_8
 set flow(cluster_size)       8
 set flow(cluster_diameter)   60
 set flow(setup_margin)       0.05
-set flow(hold_margin)        0.05
 set flow(hold_buffer_limit)  10.0
 
 # Misses left on the extracted routed layout are repaired with this hold
@@ -53,12 +45,6 @@ set flow(eco_hold_margin)    0.05
 # Routing
 # ============================================================================
 
-# Global route capacity taken off each layer
-set flow(layer_adjustments) {
-    Metal2 0.65
-    Metal3 0.15
-    Metal4 0.15
-}
 set flow(antenna_diode)      sg13g2_antennanp
 set flow(antenna_iterations) 5
 set flow(antenna_margin)     15

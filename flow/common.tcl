@@ -116,9 +116,43 @@ proc read_constraints {} {
         error "constraints that match nothing: [join $::empty_queries {; }]"
     }
 
-    # check_setup answers 0 when it finds an unconstrained endpoint, a port
-    # without a delay, an unclocked register or a loop.
-    if {![check_setup -verbose]} {
+    # check_setup answers 0 when it finds a port without a delay, an
+    # unclocked register or a loop.
+    set clean [check_setup -verbose -no_input_delay -no_output_delay -multiple_clock \
+        -no_clock -loops -generated_clocks -clock_gating]
+
+    # Once the port budgets count from a reference pin, the timer lists input
+    # ports that drive nothing (s_axil_wdata[31:26] of the top) as untimed
+    # endpoints. The endpoint check therefore runs on its own and passes
+    # those ports alone.
+    set file $::build/reports/endpoints.txt
+    set endpoints_clean [check_setup -verbose -unconstrained_endpoints > $file]
+    set source [open $file]
+    set lines [split [read $source] \n]
+    close $source
+    set listed 0
+    set untimed {}
+    foreach line $lines {
+        if {$line eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints\.$} $line]} continue
+        if {![regexp {^  (\S+)$} $line -> name]} {
+            error "unparsed line in $file: $line"
+        }
+        incr listed
+        set port [get_ports -quiet $name]
+        if {[llength $port] && [get_property $port direction] eq "input"
+                && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+            continue
+        }
+        lappend untimed $name
+    }
+    if {!$endpoints_clean && !$listed} {
+        error "the endpoint check failed and $file names no endpoint"
+    }
+    if {[llength $untimed]} {
+        puts "untimed endpoints: [join $untimed {, }]"
+        set clean 0
+    }
+    if {!$clean} {
         error "constraints leave gaps, listed above"
     }
 }

@@ -8,6 +8,7 @@ conv_tile_SDC        = constraints/conv_tile.func.sdc
 conv_tile_BLACKBOXES =
 conv_tile_LIBS       =
 conv_tile_LEFS       =
+conv_tile_FAST_LIBS  =
 conv_tile_SCRIPTS    =
 conv_tile_CLOCKS     = clk
 conv_tile_CONSTANTS  =

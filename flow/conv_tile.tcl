@@ -41,6 +41,55 @@ set flow(scan_twins) {
 }
 set flow(scan_enable)        scan_en
 
+# Two chains, split at the median height, each from its scan input on the
+# east edge out to the west edge and back, in bands of two rows
+set flow(scan_inputs)        {scan_in[0] scan_in[1]}
+set flow(scan_outputs)       {scan_out[0] scan_out[1]}
+set flow(scan_clocks)        clk
+set flow(scan_tiles)         {}
+set flow(synchronizers)      {}
+set flow(scan_band)          7.56
+
+# Each clock gate whose enable comes straight from a flop is placed with
+# that flop beside the clock port, two pairs a row, 12 um in from the core
+# edge to leave the port buffers their place.
+set flow(entry_gates)        1
+set flow(clock_port)         clk
+set flow(gate_columns)       2
+set flow(gate_offset)        12.0
+
+# The scan stage repairs the tile with scan_en and test_mode held at 0
+set flow(scan_free_controls) {}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# From the clock tree on, the flow times the tile with scan_en and test_mode
+# free, so that the chains' shift paths get hold repair along with the
+# functional ones. Sign-off holds them by case analysis in each of its modes.
+set flow(free_controls)      {scan_en test_mode}
+set flow(hold_margin)        0.05
+
+# One clock, so no crossing to balance
+set flow(delayed_clock)      {}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Global route capacity taken off each layer
+set flow(layer_adjustments) {
+    Metal2 0.65
+    Metal3 0.15
+    Metal4 0.15
+}
+
+# No hardened blocks, so no diodes at their pins. Hold is repaired after the
+# clock tree and on the extracted layout, not on the global routes.
+set flow(antenna_blocks)     {}
+set flow(route_hold_margin)  {}
+
 # ============================================================================
 # Pins
 # ============================================================================

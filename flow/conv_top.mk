@@ -27,25 +27,12 @@ conv_top_LIBS       = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/li
                       $(conv_top_TILE_VIEWS)/conv_tile_slow.lib
 conv_top_LEFS       = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/lef/$(sram).lef) \
                       $(conv_top_TILE_VIEWS)/conv_tile.lef
-conv_top_SCRIPTS    = flow/conv_top.macros.tcl flow/conv_top.pdn.tcl flow/conv_top.backend.tcl
+conv_top_SCRIPTS    = flow/conv_top.macros.tcl flow/conv_top.pdn.tcl
 conv_top_FAST_LIBS  = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib) \
                       $(conv_top_TILE_VIEWS)/conv_tile_fast.lib
 conv_top_CLOCKS     = clk axil_clk
 conv_top_EQ_LIBS    = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
 conv_top_CONSTANTS  =
-
-# Stages that run the top's own script in place of the generic one. The
-# level's settings hand over to it, so the Makefile's rules stay as they are.
-ifeq ($(LEVEL),conv_top)
-export FLOW_FAST_LIBS = $(conv_top_FAST_LIBS)
-$(BUILD)/5_2_cts.md5 $(BUILD)/6_route.md5 $(BUILD)/6_3_eco.md5 $(BUILD)/6_final.md5: $(conv_top_FAST_LIBS)
-$(BUILD)/5_1_scan.md5: flow/conv_top.scan.tcl
-$(BUILD)/5_1_scan.odb: private export FLOW_STAGE_SCRIPT = flow/conv_top.scan.tcl
-$(BUILD)/5_2_cts.md5: flow/conv_top.cts.tcl
-$(BUILD)/5_2_cts.odb: private export FLOW_STAGE_SCRIPT = flow/conv_top.cts.tcl
-$(BUILD)/6_route.md5: flow/conv_top.route.tcl
-$(BUILD)/6_1_global.odb $(BUILD)/6_2_route.odb: private export FLOW_STAGE_SCRIPT = flow/conv_top.route.tcl
-endif
 
 # The GDS merge reads every cell layout from the platform. The top's copy
 # of the kit's platform adds the SRAMs' layouts and the routed tile's.

@@ -70,14 +70,28 @@ set flow(scan_enable) scan_en
 # Eight chains, two through each tile. The top's own flops are shared out
 # by location behind the tile exits. A lockup latch follows each tile exit
 # and each change from clk to axil_clk.
-set flow(scan_tiles)    {u_tile0 u_tile1 u_tile2 u_tile3}
+set flow(scan_inputs) {
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+}
+set flow(scan_outputs) {
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+    scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+}
 set flow(scan_clocks)   {clk axil_clk}
-set flow(lockup_latch)  sg13g2_dllrq_1
-set flow(tie_high)      sg13g2_tiehi
+set flow(scan_tiles)    {u_tile0 u_tile1 u_tile2 u_tile3}
 set flow(synchronizers) {
     {u_core_reset.sample u_core_reset.stable}
     {u_axil_reset.sample u_axil_reset.stable}
 }
+
+# The top's clock gates stay where placement put them
+set flow(entry_gates) 0
+
+# Repair leaves nets under case analysis alone. The scan stage lifts the
+# case of scan_en, as the later stages do, and that of test_mode, whose
+# inverted net reaches SRAM enables across the die and had a slew of 2.5 ns.
+set flow(scan_free_controls) {scan_en test_mode}
 
 # ============================================================================
 # Clock tree
@@ -87,21 +101,21 @@ set flow(synchronizers) {
 # ahead of the registers. Hung on the register tree instead, behind buffers
 # of their own, their read paths missed setup by 1.1 ns.
 #
-# IHP's SRAMs need hold repaired with 0.1 ns in hand. The write data of the
-# pooled-sum SRAM has a hold requirement of 0.95 ns. On the global routes a
-# margin of 0.25 ns took 3,063 buffers and 0.15 ns took 766, so the repair
-# there keeps 0.15 ns and the misses that the routed wires show are mended
-# by the repair on the extracted layout.
-set flow(sram_hold_margin)  0.10
-set flow(route_hold_margin) 0.15
+# IHP's SRAMs need hold repaired with 0.1 ns in hand.
+set flow(hold_margin) 0.10
 
-# The flow leaves scan_en free and holds test_mode, as in the functional mode
-set flow(free_controls)    {scan_en}
+# The flow leaves scan_en free, so that the shift paths get hold repair, and
+# holds test_mode at 0 as in the functional mode. test_mode only selects the
+# raw resets and holds the SRAM enables, which no mode times as data.
+set flow(free_controls) {scan_en}
 
 # axil_clk is delayed at its root by buffers until its registers meet the
 # clk registers of the AXI4-Lite block, where the two clocks cross.
+set flow(delayed_clock)      axil_clk
+set flow(crossing_clock)     clk
 set flow(crossing_registers) u_axil_regs.*
 set flow(delay_buffer)       sg13g2_buf_4
+set flow(delay_name)         axil_delay
 
 # ============================================================================
 # Routing
@@ -114,11 +128,18 @@ set flow(antenna_blocks) {u_tile0 u_tile1 u_tile2 u_tile3}
 # Global route capacity taken off each layer. The corners of the channels
 # between the tiles carry the vertical wires that pass the tiles, so Metal2
 # and Metal4 keep more of their tracks than in the tile.
-set flow(route_adjustments) {
+set flow(layer_adjustments) {
     Metal2 0.50
     Metal3 0.15
     Metal4 0.10
 }
+
+# The routes lengthen the clock to the SRAMs more than the data into them,
+# and the write data of the pooled-sum SRAM has a hold requirement of
+# 0.95 ns, so hold is repaired again on the global routes. There a margin of
+# 0.25 ns took 3,063 buffers and 0.15 ns took 766. The misses that the
+# routed wires show are mended by the repair on the extracted layout.
+set flow(route_hold_margin) 0.15
 
 # ============================================================================
 # Pins
@@ -159,19 +180,3 @@ set flow(grid_script) flow/conv_top.pdn.tcl
 # capture registers spread along the SRAM pin edges instead of piling up.
 set flow(place_density) 0.55
 set flow(dont_use)      {sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp* sg13g2_sdfbbp_1}
-
-# ============================================================================
-# Stage scripts
-# ============================================================================
-
-# Corners and constraint checks of the top, for its own stage scripts and
-# the generic ones alike
-source flow/conv_top.backend.tcl
-
-# Where the generic stage script cannot serve the top, flow/conv_top.mk
-# names the top's own script for that stage, which then runs in its place.
-if {[info exists ::env(FLOW_STAGE_SCRIPT)] && ![info exists ::stage_script]} {
-    set ::stage_script $::env(FLOW_STAGE_SCRIPT)
-    source $::stage_script
-    exit
-}

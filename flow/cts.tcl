@@ -17,7 +17,8 @@ read_flow_constraints
 source $platform/setRC.tcl
 set_dont_use $flow(dont_use)
 
-set block [ord::get_db_block]
+set block   [ord::get_db_block]
+set balance {}
 
 proc cell_area {} {
     set area 0
@@ -30,6 +31,15 @@ proc cell_area {} {
     expr {double($area) / $dbu / $dbu}
 }
 
+# Mean register latency of each clock at both corners, as the port budgets
+# of the SDC count it
+proc clock_latencies {} {
+    lmap clock $::flow(scan_clocks) {
+        format "%s: mean register latency %.3f ns slow, %.3f ns fast" $clock \
+            [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]
+    }
+}
+
 proc report_stage {stage} {
     set file $::build/reports/$stage.txt
     report_worst_slack -max                                         > $file
@@ -37,6 +47,7 @@ proc report_stage {stage} {
     report_worst_slack -min                                        >> $file
     report_clock_skew -setup                                       >> $file
     report_clock_skew -hold                                        >> $file
+    report_clock_latency -include_internal_latency                 >> $file
     report_design_area                                             >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     report_checks -path_delay max -group_path_count 5 -format end  >> $file
@@ -45,6 +56,18 @@ proc report_stage {stage} {
     report_checks -path_delay min -fields {slew cap fanout}        >> $file
     puts [format "%s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, cell area %.0f um2" $stage \
         [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [cell_area]]
+}
+
+# ============================================================================
+# Clock structure
+# ============================================================================
+
+# A level may build part of its clock distribution with a script of its own,
+# named by flow(clock_structure), before the tree builder runs. The script
+# must also be listed in the level's LEVEL_SCRIPTS, so that the stage's
+# stamp covers it.
+if {[info exists flow(clock_structure)] && $flow(clock_structure) ne ""} {
+    source $flow(clock_structure)
 }
 
 # ============================================================================
@@ -85,7 +108,45 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ============================================================================
+# Crossing balance
+# ============================================================================
+
+# The delayed clock gets buffers at its root until its registers meet those
+# of the crossing clock at the crossing registers, within half a buffer.
+if {$flow(delayed_clock) ne ""} {
+    set gap [crossing_gap]
+    set first_gap $gap
+    set root [[$block findBTerm $flow(delayed_clock)] getNet]
+    set delays {}
+    set step 0.0
+    while {$gap > $step / 2 && [llength $delays] < 40} {
+        set name $flow(delay_name)_[llength $delays]
+        lappend delays [insert_buffer -net [$root getName] -buffer_cell $flow(delay_buffer) \
+            -buffer_name $name -net_name $name]
+        detailed_placement
+        estimate_parasitics -placement
+        set last $gap
+        set gap [crossing_gap]
+        set step [expr {max($step, $last - $gap)}]
+    }
+    if {[llength $delays]} {
+        set_dont_touch [get_cells $flow(delay_name)_*]
+        read_flow_constraints
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+    }
+    set line [format "crossing: %s %.3f ns after %s at the crossing registers, %.3f ns with %d buffers at the %s root" \
+        $flow(crossing_clock) $first_gap $flow(delayed_clock) $gap [llength $delays] $flow(delayed_clock)]
+    puts $line
+    lappend balance $line
+}
+
 report_stage 5_2_tree
+foreach line [clock_latencies] {
+    puts "clock tree: $line"
+}
 
 # ============================================================================
 # Repair
@@ -127,9 +188,12 @@ write_verilog $build/5_2_cts.v
 write_sdc $build/5_2_cts.sdc
 report_stage 5_2_cts
 
+set file [open $build/reports/5_2_cts.txt a]
+foreach line [concat [clock_latencies] $balance] {
+    puts $file $line
+}
 set line [format "hold buffers: %d cells, %.0f um2, %.1f%% of the cell area" $hold_cells $hold_area $hold_share]
 puts $line
-set file [open $build/reports/5_2_cts.txt a]
 puts $file $line
 close $file
 if {$hold_share > $flow(hold_buffer_limit)} {

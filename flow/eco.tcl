@@ -9,18 +9,7 @@ source flow/corners.tcl
 # Both corners are loaded, so that the hold repair keeps the slow corner's
 # setup slack. On the extracted wires, read as sign-off reads them, the
 # setup slack of the routed top came within 6 ps of sign-off's.
-if {[info commands load_level_corners] ne ""} {
-    read_level_corners
-    read_db $build/6_2_route.odb
-    set ::clock_tree_built 1
-    read_level_constraints
-} else {
-    read_corners
-    read_db $build/6_2_route.odb
-    set ::clock_tree_built 1
-    read_flow_constraints
-}
-set_propagated_clock [all_clocks]
+load_corners 6_2_route
 
 # The flow leaves scan_en free so that the shift paths get hold repair.
 # Their setup is timed at the shift clock by sign-off's shift mode, so the

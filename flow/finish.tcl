@@ -6,11 +6,7 @@ source flow/common.tcl
 source flow/backend.tcl
 source flow/corners.tcl
 
-if {[info commands load_level_corners] ne ""} {
-    load_level_corners 6_3_eco
-} else {
-    load_corners 6_3_eco
-}
+load_corners 6_3_eco
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]
