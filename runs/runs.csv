@@ -30,3 +30,7 @@ freeze_signoff,2026-12-23,263eecb,conv_top,eco,0.897,0.000,0.087,,,,,"flow view,
 freeze_signoff,2026-12-23,263eecb,conv_top,signoff,0.896,0.000,0.089,,0,438557,25248,"whole sign-off run from a clean clone, PASS; 58.2% of the core; 1,655 hold buffers, 4.12% of the cell area"
 release_signoff,2026-12-23,547acd6,conv_tile,signoff,0.527,0.000,0.100,,0,252104,13717,"whole sign-off run from a clean clone, PASS; routed database identical to run freeze_signoff's rebuild"
 release_signoff,2026-12-23,547acd6,conv_top,signoff,0.896,0.000,0.089,,0,438557,25248,"whole sign-off run from a clean clone, PASS; strict antenna check without markers at both levels"
+flow_fold,2026-12-23,96fe93a,conv_tile,clock_tree_repair,0.423,0.000,0.050,,,250756,,"one set of stage scripts for both levels; 5_2_cts.def and .odb identical to the build of 896d279; 58 hold buffers"
+flow_fold,2026-12-23,96fe93a,conv_tile,final,0.496,0.000,0.100,,0,252104,13717,"flow view; 6_final.def, .odb and .v identical to the build of 896d279; GDS differs in header dates only"
+flow_fold,2026-12-23,96fe93a,conv_top,clock_tree_repair,0.792,0.000,0.100,,,421628,,"one set of stage scripts for both levels; 5_2_cts.def and .odb identical to the build of 896d279; 639 hold buffers"
+flow_fold,2026-12-23,96fe93a,conv_top,final,0.859,0.000,0.087,,0,,25268,"flow view; 6_final.def, .odb and .v identical to the build of 896d279; GDS differs in header dates only"
