@@ -268,6 +268,17 @@ flat-timing-broken:
 
 .PHONY: flat-timing flat-timing-broken
 
+# The same flat timing on the flow platform's standard-cell views and on the
+# kit's, which chip integration times with. A probe, not part of sign-off.
+KIT_TIMING_FOLDER ?= build/kit_views
+
+kit-timing: THREADS = $(FLAT_THREADS)
+
+kit-timing:
+	$(FLAT_TIMING) scripts/timing/kit_views.sh build/conv_top/6_final.v build/conv_tile/6_final.v $(KIT_TIMING_FOLDER)
+
+.PHONY: kit-timing
+
 # ============================================================================
 # Four-state reset check
 # ============================================================================
