@@ -22,8 +22,6 @@ set_timing_derate -late  1.05 -net_delay
 
 # Shift is off, so scan flops take their functional data and clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
-# Test mode is off, as the top holds it in functional operation
-set_case_analysis 0 [get_ports test_mode]
 
 # ============================================================================
 # Drivers and loads
@@ -40,7 +38,7 @@ set outside [at_mean_arrival clk]
 # clk: weights and activation
 # ============================================================================
 
-set operand_inputs [get_ports {w_data[*] act_data[*] act_valid}]
+set operand_inputs [get_ports {w_data[*] act_data[*]}]
 
 set_input_delay {*}$outside -max 5.5 $operand_inputs
 set_input_delay {*}$outside -min 0.0 $operand_inputs
@@ -88,7 +86,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 # clk: test ports
 # ============================================================================
 
-set test_inputs  [get_ports {scan_en test_mode scan_in[*]}]
+set test_inputs  [get_ports {scan_en scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 
 set_input_delay  {*}$outside -max 5.5 $test_inputs

@@ -22,8 +22,6 @@ set_timing_derate -late  1.05 -net_delay
 
 # Shift is on, so every scan flop takes its chain input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
-# Test mode is on during shift, as the top drives it
-set_case_analysis 1 [get_ports test_mode]
 # Test mode at the top passes the raw reset pin, which the tester holds
 # released while the chains shift
 set_case_analysis 1 [get_ports rst_n]
@@ -55,10 +53,10 @@ set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[*]}]
 # These ports keep their functional budgets, which the 40 ns clock meets
 # with wide margin, so that every port stays a timed endpoint in shift too.
 set functional_inputs [get_ports {
-    w_data[*] act_data[*] act_valid
+    w_data[*] act_data[*]
     ctl_first ctl_last ctl_mode[*] ctl_thr_load en_lane[*]
     psum_in[*] psum_shift
-    scan_en test_mode
+    scan_en
 }]
 set functional_outputs [get_ports {psum_out[*] cmp_below[*]}]
 

@@ -220,13 +220,11 @@ Pin             Dir   Width  Function and timing
 clk             in    1      core clock
 rst_n           in    1      reset from the top's synchronizer, active low
 scan_en         in    1      scan shift enable and clock-gate test enable
-test_mode       in    1      test mode
 scan_in         in    2      scan chain inputs
 scan_out        out   2      scan chain outputs
 w_data          in    128    weight byte of lane k in bits 8k+7 to 8k, with the tap on act_data
 act_data        in    8      broadcast activation of the tap
-act_valid       in    1      the cycle carries a tap
-ctl_first       in    1      first tap of a pixel; with act_valid low, a drain marker
+ctl_first       in    1      first tap of a pixel; with no tap on the pins, a drain marker
 ctl_last        in    1      last tap of a pixel
 ctl_mode        in    2      taken with ctl_first for the pixel: bit 0 clear, bit 1 compare
 en_lane         in    16     continue bits of the tap that is on w_data two cycles later

@@ -513,8 +513,8 @@ Every pin of the tile is on its east edge on Metal3, in 17 equal bands from
 south to north: lanes 0 to 7, the shared control band, and lanes 8 to 15.
 Each lane band holds that lane's weight byte, enable and compare bit. The
 partial-sum chain leaves at lanes 0 and 8 and enters at lanes 7 and 15. The
-control band holds the activation byte, act_valid, the control pins, the
-clock, reset, scan and test pins. Tiles 1 and 3 are mirrored, so every tile's
+control band holds the activation byte, the control pins, the clock, reset
+and scan pins. Tiles 1 and 3 are mirrored, so every tile's
 pin edge faces the spine.
 
 Every port of the top is on its west edge on Metal3, in eight equal bands
@@ -569,6 +569,17 @@ quiet stops whole, clock tree and port registers included. The drain count
 runs on the gated clock, because it changes only while the gate is open. The
 gate was added at the RTL freeze, when the routed power run showed an
 unscheduled tile's clock tree still taking 0.62 mW in the partial load.
+
+The first, last and mode flags of a RUN reach only the tiles that hold a
+scheduled lane. The sequencer issues with every tap and drain marker a tile
+mask (every tile during the gate pre-pass, else each tile with a lane set in
+the schedule), and the activation feeder clears each tile's copy of the
+flags where the mask is clear. A tile without a scheduled lane therefore
+sees no active control pin for the whole RUN, and its clock stays stopped.
+Before this change its mode pins stayed set through every base pass and
+held its clock open for about half of the partial load (``runs/power_units.rst``).
+The tile has no ``act_valid`` or ``test_mode`` pin. ``en_lane`` carries the
+valid of every tap, and no tile logic changes in test mode.
 
 The power targets are for standard cells, measured on the routed top with the
 testbench's activity, for three workloads on the 3x3 layer with 32 input and

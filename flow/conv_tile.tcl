@@ -109,8 +109,8 @@ set flow(pin_bands) {
     {w_data[47:40]   en_lane[5]  cmp_below[5]}
     {w_data[55:48]   en_lane[6]  cmp_below[6]}
     {w_data[63:56]   en_lane[7]  cmp_below[7]  psum_in[23:0]}
-    {act_data[7:0] act_valid ctl_first ctl_last ctl_mode[1:0] psum_shift
-     ctl_thr_load clk rst_n scan_en test_mode scan_in[1:0] scan_out[1:0]}
+    {act_data[7:0] ctl_first ctl_last ctl_mode[1:0] psum_shift
+     ctl_thr_load clk rst_n scan_en scan_in[1:0] scan_out[1:0]}
     {w_data[71:64]   en_lane[8]  cmp_below[8]  psum_out[47:24]}
     {w_data[79:72]   en_lane[9]  cmp_below[9]}
     {w_data[87:80]   en_lane[10] cmp_below[10]}

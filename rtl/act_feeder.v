@@ -37,10 +37,10 @@ module act_feeder (
     input  wire [1:0]  issue_mode,
     input  wire [2:0]  issue_select,
     input  wire [3:0]  issue_tiles,
+    input  wire [3:0]  issue_sched,
 
     // Tile pins, one copy per tile
     output wire [31:0] act_data,
-    output reg  [3:0]  act_valid,
     output reg  [3:0]  ctl_first,
     output reg  [3:0]  ctl_last,
     output reg  [7:0]  ctl_mode
@@ -93,6 +93,7 @@ module act_feeder (
     reg         first_d1;
     reg         last_d1;
     reg  [1:0]  mode_d1;
+    reg  [3:0]  sched_d1;
     reg  [2:0]  select_d1;
     reg  [3:0]  tiles_d1;
     wire [31:0] selected_word;
@@ -323,12 +324,11 @@ module act_feeder (
 
     // Within a pass the flags and their tile copies change only around
     // first and last taps, so their gate opens only when a flag differs from
-    // the stage before it. The four copies are always equal, and copy 0
-    // stands for all of them.
+    // the stage before it. A tile without a scheduled lane gets no flags.
     assign flag_change = (issue_valid != valid_d1) | (issue_first != first_d1) | (issue_last != last_d1)
-                       | (issue_mode != mode_d1) | (issue_tiles != tiles_d1)
-                       | (valid_d1 != act_valid[0]) | (first_d1 != ctl_first[0]) | (last_d1 != ctl_last[0])
-                       | (mode_d1 != ctl_mode[1:0]);
+                       | (issue_mode != mode_d1) | (issue_tiles != tiles_d1) | (issue_sched != sched_d1)
+                       | (ctl_first != ({4{first_d1}} & sched_d1)) | (ctl_last != ({4{last_d1}} & sched_d1))
+                       | (ctl_mode != ({4{mode_d1}} & {{2{sched_d1[3]}}, {2{sched_d1[2]}}, {2{sched_d1[1]}}, {2{sched_d1[0]}}}));
 
     clock_gate u_flag_gate (
         .clk         (clk),
@@ -359,7 +359,7 @@ module act_feeder (
             last_d1   <= 1'b0;
             mode_d1   <= 2'b00;
             tiles_d1  <= 4'd0;
-            act_valid <= 4'd0;
+            sched_d1  <= 4'd0;
             ctl_first <= 4'd0;
             ctl_last  <= 4'd0;
             ctl_mode  <= 8'd0;
@@ -369,12 +369,12 @@ module act_feeder (
             last_d1  <= issue_last;
             mode_d1  <= issue_mode;
             tiles_d1 <= issue_tiles;
+            sched_d1 <= issue_sched;
 
             for (t = 0; t < 4; t = t + 1) begin
-                act_valid[t]       <= valid_d1;
-                ctl_first[t]       <= first_d1;
-                ctl_last[t]        <= last_d1;
-                ctl_mode[2*t +: 2] <= mode_d1;
+                ctl_first[t]       <= first_d1 & sched_d1[t];
+                ctl_last[t]        <= last_d1 & sched_d1[t];
+                ctl_mode[2*t +: 2] <= mode_d1 & {2{sched_d1[t]}};
             end
         end
     end

@@ -7,12 +7,10 @@ module conv_tile #(
     input  wire               clk,
     input  wire               rst_n,
     input  wire               scan_en,
-    input  wire               test_mode,
     input  wire [1:0]         scan_in,
     output wire [1:0]         scan_out,
     input  wire [8*LANES-1:0] w_data,
     input  wire [7:0]         act_data,
-    input  wire               act_valid,
     input  wire               ctl_first,
     input  wire               ctl_last,
     input  wire [1:0]         ctl_mode,
@@ -64,15 +62,13 @@ module conv_tile #(
     wire [24*LANES-1:0]  shadow_next;
     wire [24*LANES-1:0]  threshold_all;
     wire [24*LANES-1:0]  threshold_next;
-    wire [3:0]           unused_inputs;
+    wire [1:0]           unused_inputs;
     wire [23:0]          unused_threshold;
 
-    // Scan is stitched after synthesis. The tile reads neither act_valid nor
-    // test_mode, because en_lane already carries the valid of each tap and
-    // no tile logic changes in test mode.
+    // Scan is stitched after synthesis
     assign scan_out = 2'b00;
 
-    assign unused_inputs = {test_mode, act_valid, scan_in};
+    assign unused_inputs = scan_in;
 
     // ------------------------------------------------------------------------
     // Control port registers

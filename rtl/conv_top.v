@@ -126,6 +126,7 @@ module conv_top (
     wire [1:0]   issue_mode;
     wire [2:0]   issue_select;
     wire [3:0]   issue_tiles;
+    wire [3:0]   issue_sched;
 
     // Channel scheduler
     wire         plan_start;
@@ -166,7 +167,6 @@ module conv_top (
     // Tile pins, all tiles side by side
     wire [511:0] w_data;
     wire [31:0]  act_data;
-    wire [3:0]   act_valid;
     wire [3:0]   ctl_first;
     wire [3:0]   ctl_last;
     wire [7:0]   ctl_mode;
@@ -364,6 +364,7 @@ module conv_top (
         .issue_mode            (issue_mode),
         .issue_select          (issue_select),
         .issue_tiles           (issue_tiles),
+        .issue_sched           (issue_sched),
         .tap_row               (tap_row),
         .en_lane               (en_lane)
     );
@@ -459,8 +460,8 @@ module conv_top (
         .issue_mode       (issue_mode),
         .issue_select     (issue_select),
         .issue_tiles      (issue_tiles),
+        .issue_sched      (issue_sched),
         .act_data         (act_data),
-        .act_valid        (act_valid),
         .ctl_first        (ctl_first),
         .ctl_last         (ctl_last),
         .ctl_mode         (ctl_mode)
@@ -587,12 +588,10 @@ module conv_top (
         .clk          (tile_clk[0]),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
-        .test_mode    (test_mode),
         .scan_in      (scan_in[1:0]),
         .scan_out     (unused_tile_scan_out[1:0]),
         .w_data       (w_data[127:0]),
         .act_data     (act_data[7:0]),
-        .act_valid    (act_valid[0]),
         .ctl_first    (ctl_first[0]),
         .ctl_last     (ctl_last[0]),
         .ctl_mode     (ctl_mode[1:0]),
@@ -608,12 +607,10 @@ module conv_top (
         .clk          (tile_clk[1]),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
-        .test_mode    (test_mode),
         .scan_in      (scan_in[3:2]),
         .scan_out     (unused_tile_scan_out[3:2]),
         .w_data       (w_data[255:128]),
         .act_data     (act_data[15:8]),
-        .act_valid    (act_valid[1]),
         .ctl_first    (ctl_first[1]),
         .ctl_last     (ctl_last[1]),
         .ctl_mode     (ctl_mode[3:2]),
@@ -629,12 +626,10 @@ module conv_top (
         .clk          (tile_clk[2]),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
-        .test_mode    (test_mode),
         .scan_in      (scan_in[5:4]),
         .scan_out     (unused_tile_scan_out[5:4]),
         .w_data       (w_data[383:256]),
         .act_data     (act_data[23:16]),
-        .act_valid    (act_valid[2]),
         .ctl_first    (ctl_first[2]),
         .ctl_last     (ctl_last[2]),
         .ctl_mode     (ctl_mode[5:4]),
@@ -650,12 +645,10 @@ module conv_top (
         .clk          (tile_clk[3]),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
-        .test_mode    (test_mode),
         .scan_in      (scan_in[7:6]),
         .scan_out     (unused_tile_scan_out[7:6]),
         .w_data       (w_data[511:384]),
         .act_data     (act_data[31:24]),
-        .act_valid    (act_valid[3]),
         .ctl_first    (ctl_first[3]),
         .ctl_last     (ctl_last[3]),
         .ctl_mode     (ctl_mode[7:6]),

@@ -64,6 +64,7 @@ module sequencer (
     output reg  [1:0]  issue_mode,
     output reg  [2:0]  issue_select,
     output reg  [3:0]  issue_tiles,
+    output reg  [3:0]  issue_sched,
 
     // Weight feeder and tiles
     output reg  [8:0]  tap_row,
@@ -232,7 +233,8 @@ module sequencer (
     wire        go_live;
     wire        word_needed;
     wire        run_finished;
-    wire [13:0] issue_flags;
+    wire [17:0] issue_flags;
+    wire [3:0]  flag_tiles;
     wire [63:0] cont_next;
     wire [11:0] stepped_pixel_base;
     wire [11:0] stepped_row_start;
@@ -749,6 +751,11 @@ module sequencer (
     // Issue register (edge 0)
     // ------------------------------------------------------------------------
 
+    // First, last and mode flags reach only the tiles that hold a scheduled
+    // lane, so an unscheduled tile's clock stays shut for the whole RUN. The
+    // pre-pass uses every lane.
+    assign flag_tiles = {4{pass_plan}} | {|sched_therm[63:48], |sched_therm[47:32], |sched_therm[31:16], |sched_therm[15:0]};
+
     // Within a pass the flags of a tap repeat those of the tap before, except
     // around first and last taps, so their gate opens only when they differ.
     assign issue_flags = {issue,
@@ -756,6 +763,7 @@ module sequencer (
                           issue & fetch_last,
                           {2{issue & pass_base}},
                           issue ? tiles_next : 4'd0,
+                          (issue | drain) ? flag_tiles : 4'd0,
                           issue & ~pass_plan,
                           issue & fetch_first & ~pass_plan,
                           issue & fetch_last & ~pass_plan,
@@ -764,9 +772,9 @@ module sequencer (
 
     always @(posedge valid_clk or negedge rst_n) begin
         if (!rst_n) begin
-            {issue_valid, issue_first, issue_last, issue_mode, issue_tiles, tap_valid, tap_first, tap_last, tap_drain, cont_fetch} <= 14'd0;
+            {issue_valid, issue_first, issue_last, issue_mode, issue_tiles, issue_sched, tap_valid, tap_first, tap_last, tap_drain, cont_fetch} <= 18'd0;
         end else begin
-            {issue_valid, issue_first, issue_last, issue_mode, issue_tiles, tap_valid, tap_first, tap_last, tap_drain, cont_fetch} <= issue_flags;
+            {issue_valid, issue_first, issue_last, issue_mode, issue_tiles, issue_sched, tap_valid, tap_first, tap_last, tap_drain, cont_fetch} <= issue_flags;
         end
     end
 
@@ -848,7 +856,7 @@ module sequencer (
     assign word_enable     = (issue & (fetch_run_end | (fetch_byte_lane == 2'b11))) | load_start;
     assign stride_enable   = (issue & fetch_run_end) | load_start;
     assign pixel_enable    = (issue & fetch_last) | load_start;
-    assign valid_enable    = issue_flags != {issue_valid, issue_first, issue_last, issue_mode, issue_tiles, tap_valid, tap_first, tap_last, tap_drain, cont_fetch};
+    assign valid_enable    = issue_flags != {issue_valid, issue_first, issue_last, issue_mode, issue_tiles, issue_sched, tap_valid, tap_first, tap_last, tap_drain, cont_fetch};
     assign first_enable    = issue & fetch_first;
     assign lane_enable     = (issue & fetch_first) | (issue ^ issue_valid);
     assign spacing_enable  = (issue & (fetch_first | fetch_last)) | drain | (gap_left != 5'd0) | load_pass | command_accept | (|refresh);

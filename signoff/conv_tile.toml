@@ -63,13 +63,8 @@ load_ff = 20
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and are stitched after the first placement"
 
-# Inputs that the tile never reads
-[[allow]]
-what = "unread_input"
-names = ["act_valid", "test_mode"]
-reason = "en_lane already carries the valid of each tap, and no tile logic changes in test mode. The ports stay so that the top wires every tile alike."

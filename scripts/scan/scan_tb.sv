@@ -12,7 +12,6 @@ module scan_tb;
     logic          clk = 1'b0;
     logic          rst_n = 1'b1;
     logic          scan_en = 1'b1;
-    logic          test_mode = 1'b1;
     logic [1:0]    scan_in = 2'b00;
     wire  [1:0]    scan_out;
     wire  [47:0]   psum_out;
@@ -22,12 +21,10 @@ module scan_tb;
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .test_mode    (test_mode),
         .scan_in      (scan_in),
         .scan_out     (scan_out),
         .w_data       (128'd0),
         .act_data     (8'd0),
-        .act_valid    (1'b0),
         .ctl_first    (1'b0),
         .ctl_last     (1'b0),
         .ctl_mode     (2'd0),
