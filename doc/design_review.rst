@@ -70,3 +70,70 @@ R5   serious   The 9% idle budget leaves 0.7% of full load for all             I
                lane-independent power while running. Seen on the first         9.7%; idle registers of every unit and the lanes' enable        of full after the fix; routed top
                synthesized netlist: partial load 46.6% of full                 pipelines gated (spec 4.3, 8.2)                                 47.2% (clock tree, open)
 ===  ========  ==============================================================  ==============================================================  ===============================
+
+3 Tile flag mask
+================
+
+The change reviewed in this section lets the first, last and mode flags of a
+RUN reach only the tiles that hold a scheduled lane, so that the top-level
+gate of every other tile stays shut, and it removes the tile's unread
+``act_valid`` and ``test_mode`` pins. It was reviewed against the
+specification by working cases through the changed RTL. The RTL with and
+without the change was also simulated side by side on the testbench's ten
+runs and on further cases written with the case generator (not committed).
+Every masked partial-sum write, continue word and channel mask was compared
+cycle by cycle, and they were equal in every run.
+
+No fault in function was found in the cases below.
+
+- Drain markers, including one held back by the output interlock after the
+  tile's gate had closed. Its registered pin reopens the gate for the edge
+  that takes it.
+- The gate pre-pass on all four tiles, and a RUN right after a PLAN that
+  added or removed tiles.
+- Layers with gate_en off, with no active channel and with one lane, and
+  schedules of 12, 17, 20, 23, 30, 40, 45 and 50 lanes that move lanes
+  between tiles, in resident, reload and wide-window layers.
+- The thresholds, cmp_below bits and shadow registers left in an unscheduled
+  tile. They now differ from before, but the schedule masks the continue
+  words and partial-sum writes, and the next pre-pass or base pass
+  overwrites them before they are read.
+- The 12-cycle drain count against the seven cycles in which the tile's own
+  enables clear.
+- Core and AXI4-Lite resets during a RUN with two tiles unscheduled, at every
+  offset of the reset sweep (12 and 24 cycles), and a RUN in test mode.
+- The enable of the tile's gate, which gains no logic, because the masked
+  flags are still flops in the activation feeder. Scan shift was checked by
+  reading only (the tile's gates open on scan_en).
+
+Nothing else in the RTL, constraints, sign-off configurations or scripts
+reads the removed pins, apart from the flow setting of R8. In every run the
+gate of a tile without a scheduled lane stayed shut for the whole RUN. In the
+partial run tile 3's gate was open 59,594 cycles before the change and 130
+after, all of them in PLAN. The change saves at most the 0.342 mW that tile 3
+takes in the partial load of run release_signoff (``runs/checks.rst``
+section 3.1), so partial-load power stays at about 46.7% of full against the
+45% target.
+
+Each fault found is listed below with its fix.
+
+===  ========  ==============================================================  ==============================================================  ===============================
+ID   Severity  Failing case                                                    Fix                                                             Covered by
+===  ========  ==============================================================  ==============================================================  ===============================
+R6   minor     Section 8.2 cites ``runs/power_units.rst`` for the unscheduled  Cite the testbench's partial run (tile 3's gate open 59,594     --
+               tile's clock being open about half of the partial load. No      cycles before the change, 130 after) and run release_signoff
+               such record exists, before or after the change, so the figure   for the 0.342 mW (``runs/checks.rst`` section 3.1).
+               names no run.
+R7   minor     Nothing fails when the mask is lost. The RTL without it gives   A simulation check of the partial run that fails when the gate  none yet
+               the same partial-sum writes, continue words and channel mask    of a tile without a scheduled lane opens during a RUN. On the
+               in every cycle of all ten testbench runs, and the only figure   RTL without the mask it fails (tile 3 open 59,464 cycles).
+               that moves, partial-load power, is already over its limit.
+R8   minor     ``flow/conv_tile.tcl`` still lists test_mode in                 Drop test_mode from the setting and from both comments.         --
+               ``flow(free_controls)``, and its scan and clock tree comments
+               say that the tile's test_mode is held or freed. The tile no
+               longer has that port.
+R9   minor     The tile pin table (interface 6) still gives ctl_first as the   State there that during a RUN the three flags stay low on a     --
+               first tap of every pixel, yet in the partial run tile 3 sees    tile without a scheduled lane, and that the tile treats a
+               it low at every first tap of the RUN. Its drain marker is told  drain marker like a first tap whose en_lane bits are clear.
+               by "no tap on the pins", which no tile pin shows any more.
+===  ========  ==============================================================  ==============================================================  ===============================
