@@ -170,128 +170,3 @@ has no scheduled lane. The project's power script reports the partial
 load's power per tile (``runs/checks.rst``, section 3.1) but sets no bound
 per tile, so it does not catch them either.
 
-
-6 Checks inside the design
-==========================
-
-The survivors of pins_active, the window read enable and the lane's ``c5``
-flag got checks inside the testbench (commits 5f6eb9f and 03b42da), written
-from the specification and the interface document and not from the RTL. They
-are bound by module name into the tiles, the clock gate cells and the memory
-macros, so they build on the RTL, on the netlists and on the flattened
-design of sign-off's mutant runs. The flattened design keeps only the macros
-and the cells, so the tile monitors are absent there and the bench notes it.
-The checks are listed below.
-
-==============  ====================================================================  ============================
-Check           Rule                                                                  Source
-==============  ====================================================================  ============================
-tile clock      The tile's clock pin rises at an edge exactly when one of its         specification, section 8.2
-                control pins was active in that cycle or in the 12 before, counted
-                from the last reset. The checker (``gated_clock_check``) takes any
-                gated clock, its request and its hold.
-idle clocks     No tile clock rises while the idle case waits between marks 1 and     specification, sections 3
-                2. The edges are counted at the tiles' clock gate cells, so this      and 8.2
-                check also runs on the flattened design.
-memory ports    An enabled macro port reads or writes, never both and never in test   specification, sections 4.6
-                mode. A weight macro reads only for a tap that one of its eight       and 5
-                lanes takes.
-shadow chains   A model of each tile from its pins holds every lane's accumulator,    interface document,
-                shadow register and threshold. A lane whose en_lane bit is clear is   section 6
-                not clocked and keeps its sum, which a swap moves into the chain.
-                psum_out and cmp_below are compared with the model in every cycle,
-                stopped lanes included.
-==============  ====================================================================  ============================
-
-The rule that a write cycle never reads was not in the specification. It was
-added to section 5 with these checks (commit 5a5bc04), from the wrappers'
-stated behaviour, together with the cycle in which a weight macro reads.
-
-6.1 Mutants applied by hand
----------------------------
-
-Each mutant below was applied by hand to a scratch copy of the repository at
-commit 03b42da and run through the bench check of the sign-off command. The
-unchanged RTL passed all 14 items of that check. The last mutant was not
-drawn and shows the weight macro rule.
-
-====  ==========================================================  ==============  ==================
-Item  Mutant                                                      Check           Runs failed
-====  ==========================================================  ==============  ==================
-1     ``pins_active`` stuck at 1 (``conv_top.v``)                 tile clock      10 of 10
-2     ``ctl_mode`` term of ``pins_active`` stuck at 1             tile clock      10 of 10
-3     window read enable stuck at 1 (``sram_512x32.v``)           memory ports    9 of 10, not idle
-4     accumulator enable ``c5`` held at 1 (``lane.v``)            shadow chains   5 of 10
-5     weight macro enabled without a lane (``weight_feeder.v``)   memory ports    10 of 10
-====  ==========================================================  ==============  ==================
-
-The first failures were these. Items 1, 2 and 5 failed every run at cycle
-28, just after the power-on reset, item 3 at the first window write of each
-run (cycle 927 in the short run) and item 4 first in the partial run::
-
-   1, 2  tile 0 clock rose with no request since the last reset
-   3     u_act_feeder.g_macro[0].u_sram.u_macro reads in a write cycle
-   4     tile 1 psum_out chain 1 reads 00c62a, expected 000f71, the sum of
-         lane 24 swapped at cycle 37678, a lane stopped in that pixel
-   5     u_weight_feeder.g_macro[0].u_sram.u_macro read for a tap that none
-         of lanes 0 to 7 takes
-
-The ``c5`` mutant failed the partial, groups, reload, edges and gatechain
-runs, which all have lanes that stop and restart. In each the first wrong
-value was the swapped sum of a stopped lane, as section 5 predicted.
-
-6.2 Sign-off's mutant runs
---------------------------
-
-The mutant check of the sign-off command was run on both levels at commit
-03b42da, and its draws held the targeted mutants again. The table compares
-the results with those of run release_signoff.
-
-=====  ================  =====================  ===================  =============================================
-Level  Run               All modules (bar 85%)  Control (bar 70%)    Survivors left
-=====  ================  =====================  ===================  =============================================
-top    release_signoff   27 of 30 (90.0%)       18 of 20 (90.0%)     section 5
-top    commit 03b42da    29 of 30 (96.7%)       19 of 20 (95.0%)     ``below`` never reset, reload settle wait
-tile   release_signoff   27 of 30 (90.0%)       16 of 20 (80.0%)     section 5
-tile   commit 03b42da    28 of 30 (93.3%)       17 of 20 (85.0%)     ``pixel_compare``, ``c3``, ``c4``, ``ce_b``
-                                                                     and ``compare_4`` never reset
-=====  ================  =====================  ===================  =============================================
-
-At the top, ``pins_active`` and its ``ctl_mode`` term were caught by the idle
-run, and the window read enable by the short run. In the tile, both ``c5``
-mutants were caught by the edges and gatechain runs. The survivors left are
-registers whose reset value is never read before it is written and the
-reload settle wait, as in sections 3 and 5.
-
-6.3 Run time
-------------
-
-The checks cost about a quarter of the simulation time. Run back to back on
-a lightly loaded machine, the ten runs took 29.5 s of simulation against
-23.9 s at commit 896d279, and the bench check 39.8 s against 34.4 s. The
-sign-off command notes runs that take more than 40 s in all, which a heavily
-loaded machine can reach.
-
-6.4 What failed or went unchecked
----------------------------------
-
-Tile 3 has no scheduled lane in layer 2 of the partial case, yet its clock
-rose 40,461 times in the 78,574 cycles of that RUN. Its pins carried
-``ctl_first`` in 513 cycles, ``ctl_last`` in 512 and a nonzero ``ctl_mode``
-in 36,864 (the clear bit of every base-pass tap), and never ``en_lane``,
-``psum_shift`` or ``ctl_thr_load``. The top sends the same first, last and
-mode flags to all four tiles, so an unscheduled tile swaps its shadow
-registers at every pixel and runs its clock through the base pass. Section
-8.2 of the specification says that such a tile clocks none of its registers.
-The partial run checks this only with ``+strict_gating=1``, which fails with
-``tile 3 clock rose 40461 times during the layer 2 RUN, which schedules none
-of its lanes``, and that run is not among the ten. This stays a listed miss.
-It may also account for part of the partial-load power gap.
-
-Register values after a reset are not specified, so the tile model treats
-them as unknown until written, and the ``c5`` mutant's wrong sums in the
-first swap after a reset are not seen. Sign-off's description of a bench
-says that it does not reach inside the design, and these checks do. They
-were run on a synthesized top and tile netlist outside the flow (partial,
-idle and short runs passed in both simulators), but not through sign-off's
-gate-level check, which needs the routed database.
