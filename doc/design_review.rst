@@ -120,7 +120,7 @@ Each fault found is listed below with its fix.
 ===  ========  ==============================================================  ==============================================================  ===============================
 ID   Severity  Failing case                                                    Fix                                                             Covered by
 ===  ========  ==============================================================  ==============================================================  ===============================
-R6   minor     Section 8.2 cites ``runs/power_units.rst`` for the unscheduled  Cite the testbench's partial run (tile 3's gate open 59,594     --
+R6   minor     Section 8.2 cites ``runs/power_units.rst`` for the unscheduled  Cite the testbench's partial run (tile 3's gate open 59,594     spec 8.2 (run power_closure)
                tile's clock being open about half of the partial load. No      cycles before the change, 130 after) and run release_signoff
                such record exists, before or after the change, so the figure   for the 0.342 mW (``runs/checks.rst`` section 3.1).
                names no run.
@@ -128,11 +128,11 @@ R7   minor     Nothing fails when the mask is lost. The RTL without it gives   A
                the same partial-sum writes, continue words and channel mask    of a tile without a scheduled lane opens during a RUN. On the
                in every cycle of all ten testbench runs, and the only figure   RTL without the mask it fails (tile 3 open 59,464 cycles).
                that moves, partial-load power, is already over its limit.
-R8   minor     ``flow/conv_tile.tcl`` still lists test_mode in                 Drop test_mode from the setting and from both comments.         --
+R8   minor     ``flow/conv_tile.tcl`` still lists test_mode in                 Drop test_mode from the setting and from both comments.         flow/conv_tile.tcl
                ``flow(free_controls)``, and its scan and clock tree comments
                say that the tile's test_mode is held or freed. The tile no
                longer has that port.
-R9   minor     The tile pin table (interface 6) still gives ctl_first as the   State there that during a RUN the three flags stay low on a     --
+R9   minor     The tile pin table (interface 6) still gives ctl_first as the   State there that during a RUN the three flags stay low on a     interface 6
                first tap of every pixel, yet in the partial run tile 3 sees    tile without a scheduled lane, and that the tile treats a
                it low at every first tap of the RUN. Its drain marker is told  drain marker like a first tap whose en_lane bits are clear.
                by "no tap on the pins", which no tile pin shows any more.

@@ -224,7 +224,7 @@ scan_in         in    2      scan chain inputs
 scan_out        out   2      scan chain outputs
 w_data          in    128    weight byte of lane k in bits 8k+7 to 8k, with the tap on act_data
 act_data        in    8      broadcast activation of the tap
-ctl_first       in    1      first tap of a pixel; with no tap on the pins, a drain marker
+ctl_first       in    1      first tap of a pixel; with every en_lane bit of the tap clear, a drain marker
 ctl_last        in    1      last tap of a pixel
 ctl_mode        in    2      taken with ctl_first for the pixel: bit 0 clear, bit 1 compare
 en_lane         in    16     continue bits of the tap that is on w_data two cycles later
@@ -234,6 +234,11 @@ psum_in         in    48     chain h input in bits 24h+23 to 24h; threshold inpu
 psum_out        out   48     chain h output: the shadow register of lane 8h
 cmp_below       out   16     lane's sum below its threshold at the end of the last compared pixel
 ==============  ====  =====  ===========================================================================
+
+During a RUN the top holds ctl_first, ctl_last and ctl_mode low at every
+tile that holds no scheduled lane, so such a tile sees no active control pin
+and its clock stays stopped (specification, section 8.2). The tile treats a
+drain marker like a first tap whose en_lane bits are all clear.
 
 A tap on the pins in cycle n enters the tile's input registers at E(n), its
 partial products at E(n+1), the product register at E(n+2) and the

@@ -577,7 +577,8 @@ the schedule), and the activation feeder clears each tile's copy of the
 flags where the mask is clear. A tile without a scheduled lane therefore
 sees no active control pin for the whole RUN, and its clock stays stopped.
 Before this change its mode pins stayed set through every base pass and
-held its clock open for about half of the partial load (``runs/power_units.rst``).
+held its clock open for about half of the partial load
+(``runs/power_closure.rst``, section 3).
 The tile has no ``act_valid`` or ``test_mode`` pin. ``en_lane`` carries the
 valid of every tap, and no tile logic changes in test mode.
 

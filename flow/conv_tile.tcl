@@ -58,17 +58,17 @@ set flow(clock_port)         clk
 set flow(gate_columns)       2
 set flow(gate_offset)        12.0
 
-# The scan stage repairs the tile with scan_en and test_mode held at 0
+# The scan stage repairs the tile with scan_en held at 0
 set flow(scan_free_controls) {}
 
 # ============================================================================
 # Clock tree
 # ============================================================================
 
-# From the clock tree on, the flow times the tile with scan_en and test_mode
-# free, so that the chains' shift paths get hold repair along with the
-# functional ones. Sign-off holds them by case analysis in each of its modes.
-set flow(free_controls)      {scan_en test_mode}
+# From the clock tree on, the flow times the tile with scan_en free, so that
+# the chains' shift paths get hold repair along with the functional ones.
+# Sign-off holds it by case analysis in each of its modes.
+set flow(free_controls)      {scan_en}
 set flow(hold_margin)        0.05
 
 # One clock, so no crossing to balance
