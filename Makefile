@@ -127,13 +127,19 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.md5
 	$(call logged,$(LAYOUT) flow/finish.tcl,6_final)
 	$(call logged,$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds,6_final_gds)
 
-# Abstract and timing models of the tile for the top, from the routed tile
-# or the stage named. Any level may ask for them, so the tile's stages up to
-# that one are brought up to date first. Stages after the clock tree time
-# the models with propagated clocks.
-VIEW_STAGE ?= 6_final
-TILE_VIEWS  = build/conv_tile/views
-VIEW_SCRIPT = $(if $(filter 5_% 6_%,$(FLOW_VIEW_STAGE)),flow/views_tree.tcl,flow/views.tcl)
+# Abstract and timing models of each level, one corner a session. The
+# tile's come from the routed tile or the stage named, for the top to build
+# on. Any level may ask for them, so the tile's stages up to that one are
+# brought up to date first. Stages after the clock tree time the models with
+# propagated clocks.
+VIEW_STAGE   ?= 6_final
+VIEW_CORNERS  = slow typ fast
+TILE_VIEWS    = build/conv_tile/views
+TOP_VIEWS     = build/conv_top/views
+VIEW_SCRIPT   = $(if $(filter 5_% 6_%,$(FLOW_VIEW_STAGE)),flow/views_tree.tcl,flow/views.tcl)
+
+# Views of the macros and blocks that a level holds, at the session's corner
+export FLOW_VIEW_LIBS = $($(LEVEL)_VIEW_LIBS_$(FLOW_CORNER))
 
 tile-layout:
 	@$(MAKE) --no-print-directory build/conv_tile/$(VIEW_STAGE).odb LEVEL=conv_tile BUILD=build/conv_tile
@@ -147,11 +153,46 @@ $(TILE_VIEWS)/conv_tile_%.lib: $(TILE_VIEWS)/views.md5
 	@$(MAKE) --no-print-directory view-session LEVEL=conv_tile BUILD=build/conv_tile FLOW_CORNER=$* FLOW_VIEW_STAGE=$(VIEW_STAGE)
 $(TILE_VIEWS)/conv_tile.lef: $(TILE_VIEWS)/conv_tile_slow.lib
 
+# The top's views come from the routed top alone, timed on the tile's and
+# the SRAMs' views of the same corner.
+top-layout:
+	@$(MAKE) --no-print-directory build/conv_top/6_final.odb LEVEL=conv_top BUILD=build/conv_top
+
+TOP_VIEW_INPUTS = flow/views.tcl flow/views_tree.tcl flow/common.tcl constraints/conv_top.func.sdc \
+                  $(sort $(foreach corner,$(VIEW_CORNERS),$(conv_top_VIEW_LIBS_$(corner))))
+
+$(TOP_VIEWS)/views.md5: top-layout $(TOP_VIEW_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@md5sum build/conv_top/6_final.odb $(TOP_VIEW_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(TOP_VIEWS)/conv_top_%.lib: $(TOP_VIEWS)/views.md5
+	@echo "conv_top: views at the $* corner"
+	@$(MAKE) --no-print-directory view-session LEVEL=conv_top BUILD=build/conv_top FLOW_CORNER=$* FLOW_VIEW_STAGE=6_final
+$(TOP_VIEWS)/conv_top.lef: $(TOP_VIEWS)/conv_top_slow.lib
+
 view-session:
 	@$(LAYOUT) $(VIEW_SCRIPT) > $(BUILD)/logs/views_$(FLOW_CORNER).log 2>&1 \
 	    || { tail -n 40 $(BUILD)/logs/views_$(FLOW_CORNER).log; false; }
 
-views: $(addprefix $(TILE_VIEWS)/,conv_tile.lef conv_tile_slow.lib conv_tile_typ.lib conv_tile_fast.lib)
+# The flow's abstract with the antenna areas of each pin's net, summed from
+# the routed database and the cells' LEFs. Arguments: level, database.
+define pin_antenna
+	@echo "$(1): antenna areas of the pins"
+	@ANTENNA_DB=$(2) ANTENNA_ABSTRACT=$< ANTENNA_OUTPUT=$@ \
+	    ANTENNA_CELL_LEFS="$(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_ANTENNA_LEFS)" \
+	    $(LAYOUT) scripts/views/pin_antenna.tcl > build/$(1)/logs/pin_antenna.log 2>&1 \
+	    || { tail -n 20 build/$(1)/logs/pin_antenna.log; false; }
+endef
+
+$(TILE_VIEWS)/conv_tile.antenna.lef: $(TILE_VIEWS)/conv_tile.lef scripts/views/pin_antenna.tcl
+	$(call pin_antenna,conv_tile,build/conv_tile/$(VIEW_STAGE).odb)
+$(TOP_VIEWS)/conv_top.antenna.lef: $(TOP_VIEWS)/conv_top.lef $(conv_top_ANTENNA_LEFS) scripts/views/pin_antenna.tcl
+	$(call pin_antenna,conv_top,build/conv_top/6_final.odb)
+
+VIEWS_conv_tile = $(addprefix $(TILE_VIEWS)/,conv_tile.lef conv_tile.antenna.lef $(VIEW_CORNERS:%=conv_tile_%.lib))
+VIEWS_conv_top  = $(addprefix $(TOP_VIEWS)/,conv_top.lef conv_top.antenna.lef $(VIEW_CORNERS:%=conv_top_%.lib))
+
+views: $(VIEWS_$(LEVEL))
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -164,7 +205,7 @@ groute:    $(BUILD)/6_1_global.odb
 route:     $(BUILD)/6_2_route.odb
 eco:       $(BUILD)/6_3_eco.odb
 final:     $(BUILD)/6_final.odb
-.PHONY: synth floorplan pdn global place scan cts groute route eco final views view-session tile-layout
+.PHONY: synth floorplan pdn global place scan cts groute route eco final views view-session tile-layout top-layout
 
 # ============================================================================
 # Checks

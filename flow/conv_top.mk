@@ -34,6 +34,16 @@ conv_top_CLOCKS     = clk axil_clk
 conv_top_EQ_LIBS    = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
 conv_top_CONSTANTS  =
 
+# The top's own timing models read the SRAMs' and the routed tile's views of
+# the session's corner, and its abstract takes the antenna areas of their
+# pins from their LEFs.
+conv_top_VIEW_LIBS_slow = $(conv_top_LIBS)
+conv_top_VIEW_LIBS_typ  = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib) \
+                          $(conv_top_TILE_VIEWS)/conv_tile_typ.lib
+conv_top_VIEW_LIBS_fast = $(conv_top_FAST_LIBS)
+conv_top_ANTENNA_LEFS   = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/lef/$(sram).lef) \
+                          $(conv_top_TILE_VIEWS)/conv_tile.antenna.lef
+
 # Stages that run the top's own script in place of the generic one. The
 # level's settings hand over to it, so the Makefile's rules stay as they are.
 ifeq ($(LEVEL),conv_top)

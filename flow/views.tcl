@@ -13,6 +13,9 @@ set corner_libs {
     fast sg13g2_stdcell_fast_1p32V_m40C
 }
 read_liberty $platform/lib/[dict get $corner_libs $corner].lib
+foreach lib $::env(FLOW_VIEW_LIBS) {
+    read_liberty $lib
+}
 read_db $build/$::env(FLOW_VIEW_STAGE).odb
 
 # The models are written without set_driving_cell, which would count the
