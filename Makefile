@@ -456,6 +456,56 @@ picture-routed: runs/$(LEVEL)_routed.png
 # Hand-off views
 # ============================================================================
 
+# Each level's timing models against its routed netlist at every corner,
+# on both end bits of each bus and on every single port. A model may be at
+# most 5 ps easier and 50 ps harder than its netlist (doc/integration.rst,
+# section 5.3). The views must already exist, so that this check never
+# starts a layout run.
+MODEL_CHECKS    = build/model_check
+MODEL_OPTIMISM  = 0.005
+MODEL_PESSIMISM = 0.050
+
+define model_check
+	@MODEL_LIBS_slow="$($(1)_VIEW_LIBS_slow)" MODEL_LIBS_typ="$($(1)_VIEW_LIBS_typ)" \
+	    MODEL_LIBS_fast="$($(1)_VIEW_LIBS_fast)" THREADS=$(THREADS) \
+	    scripts/views/check_models.sh $(1) $(MODEL_OPTIMISM) $(MODEL_PESSIMISM) $(MODEL_CHECKS)
+endef
+
+model-check:
+	$(call model_check,conv_tile)
+	$(call model_check,conv_top)
+
+# Bad inputs, each of which must fail on its own message: the tile's slow
+# model filed as its fast one, and the platform's cell LEF without the
+# antenna areas of sg13g2_buf_1, the tile's input buffer
+VIEWS_BROKEN = build/views_broken
+
+views-broken:
+	@rm -rf $(VIEWS_BROKEN)
+	@mkdir -p $(VIEWS_BROKEN)/views
+	@cp $(TILE_VIEWS)/views.md5 $(TILE_VIEWS)/conv_tile.views.sdc $(VIEWS_BROKEN)/views/
+	@cp $(TILE_VIEWS)/conv_tile_slow.lib $(VIEWS_BROKEN)/views/conv_tile_fast.lib
+	@if MODEL_VIEWS=$(VIEWS_BROKEN)/views MODEL_CORNERS=fast THREADS=$(THREADS) scripts/views/check_models.sh \
+	        conv_tile $(MODEL_OPTIMISM) $(MODEL_PESSIMISM) $(VIEWS_BROKEN) > $(VIEWS_BROKEN)/model.log 2>&1; then \
+	    echo "views: the slow model checked at the fast corner passed"; false; \
+	elif grep -q "^MODEL FAIL conv_tile fast: " $(VIEWS_BROKEN)/model.log; then \
+	    echo "views: the slow model checked at the fast corner failed, as it must, on" \
+	        "$$(grep -c '^MODEL FAIL conv_tile fast: ' $(VIEWS_BROKEN)/model.log) figures"; \
+	else \
+	    tail -n 20 $(VIEWS_BROKEN)/model.log; false; \
+	fi
+	@awk '/^MACRO / { cell = $$2 } !(cell == "sg13g2_buf_1" && /ANTENNA/)' \
+	    $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef > $(VIEWS_BROKEN)/sg13g2_stdcell.lef
+	@if ANTENNA_DB=build/conv_tile/$(VIEW_STAGE).odb ANTENNA_ABSTRACT=$(TILE_VIEWS)/conv_tile.lef \
+	        ANTENNA_OUTPUT=$(VIEWS_BROKEN)/conv_tile.antenna.lef ANTENNA_CELL_LEFS=$(VIEWS_BROKEN)/sg13g2_stdcell.lef \
+	        $(LAYOUT) scripts/views/pin_antenna.tcl > $(VIEWS_BROKEN)/antenna.log 2>&1; then \
+	    echo "views: the tile's antenna areas without those of sg13g2_buf_1 passed"; false; \
+	elif grep -q "^PIN ANTENNA ERROR .*sg13g2_buf_1/A" $(VIEWS_BROKEN)/antenna.log; then \
+	    echo "views: the tile's antenna areas without those of sg13g2_buf_1 failed, as it must"; \
+	else \
+	    tail -n 20 $(VIEWS_BROKEN)/antenna.log; false; \
+	fi
+
 # Routed databases, GDS, netlists, SPEF and SDC of both levels, and the
 # tile's LEF and Liberty, collected in build/handoff with a manifest
 handoff:
@@ -463,7 +513,7 @@ handoff:
 	$(MAKE) final LEVEL=conv_top
 	scripts/handoff.sh build/handoff
 
-.PHONY: handoff
+.PHONY: model-check views-broken handoff
 
 # ============================================================================
 # Continuous integration

@@ -1,0 +1,195 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# check_models.sh  Timing models of a level against its netlist
+# ----------------------------------------------------------------------------
+set -euo pipefail
+
+# Usage: scripts/views/check_models.sh LEVEL OPTIMISM PESSIMISM [FOLDER]
+# from the project root, once the level's views of its routed database are
+# written. A model may be easier than the netlist by OPTIMISM and harder by
+# PESSIMISM, both in ns. MODEL_LIBS_slow, MODEL_LIBS_typ and MODEL_LIBS_fast
+# name the views of the level's macros and blocks at each corner; may be
+# set: MODEL_CORNERS (slow typ fast), MODEL_VIEWS (build/LEVEL/views, the
+# folder of the models), MODEL_SPEF (build/LEVEL/views_CORNER.CORNER.spef,
+# the extraction that the models were timed on) and THREADS (4).
+
+fail() {
+    echo "MODEL ERROR $*"
+    exit 1
+}
+
+if [ $# -lt 3 ] || [ $# -gt 4 ]; then
+    echo "usage: $0 LEVEL OPTIMISM PESSIMISM [FOLDER]"
+    exit 2
+fi
+level=$1
+optimism=$2
+pessimism=$3
+folder=${4:-build/model_check}
+corners=${MODEL_CORNERS:-slow typ fast}
+views=${MODEL_VIEWS:-build/$level/views}
+spef_pattern=${MODEL_SPEF:-build/$level/views_CORNER.CORNER.spef}
+threads=${THREADS:-4}
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+command -v sta > /dev/null || fail "sta is not installed"
+for bound in "$optimism" "$pessimism"; do
+    [[ $bound =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "tolerance '$bound' is not a time in ns"
+done
+cells=$FLOW_HOME/platforms/ihp-sg13g2/lib
+
+database=build/$level/6_final.odb
+netlist=build/$level/6_final.v
+sdc=$views/$level.views.sdc
+for file in "$database" "$netlist" "$sdc" "$views/views.md5" scripts/views/port_timing.tcl; do
+    [ -f "$file" ] || fail "missing $file"
+done
+
+# The models must come from the routed database that the netlist was
+# written with
+read -r sum source < "$views/views.md5"
+[ "$source" = "$database" ] || fail "$views holds the views of $source, not of $database"
+[ "$sum" = "$(md5sum < "$database" | cut -d' ' -f1)" ] \
+    || fail "$database has changed since its views were written"
+
+cells_of() {
+    case $1 in
+        slow) echo sg13g2_stdcell_slow_1p08V_125C ;;
+        typ)  echo sg13g2_stdcell_typ_1p20V_25C ;;
+        fast) echo sg13g2_stdcell_fast_1p32V_m40C ;;
+    esac
+}
+
+mkdir -p "$folder"
+summary=$folder/$level.summary.txt
+: > "$summary"
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+failed=0
+for corner in $corners; do
+    [ -n "$(cells_of "$corner")" ] || fail "unknown corner $corner"
+    model=$views/${level}_$corner.lib
+    spef=${spef_pattern//CORNER/$corner}
+    libs_variable=MODEL_LIBS_$corner
+    libs="$cells/$(cells_of "$corner").lib ${!libs_variable:-}"
+    for file in "$model" "$spef" $libs; do
+        [ -f "$file" ] || fail "missing $file"
+    done
+    grep -q "^\*DESIGN \"$level\"" "$spef" || fail "$spef is not a SPEF of $level"
+
+    base=$folder/${level}_$corner
+    echo "$level: $corner corner, netlist on $spef"
+    MODEL_ROLE=netlist MODEL_LEVEL=$level MODEL_NETLIST=$netlist MODEL_SDC=$sdc MODEL_LIBS=$libs \
+        MODEL_SPEF=$spef MODEL_RESULT=$base.netlist.txt \
+        sta -no_init -no_splash -threads "$threads" -exit scripts/views/port_timing.tcl > "$base.netlist.log" 2>&1 \
+        || fail "$level $corner: the netlist session failed, see $base.netlist.log"
+    echo "$level: $corner corner, model $model"
+    MODEL_ROLE=model MODEL_LEVEL=$level MODEL_NETLIST=$netlist MODEL_SDC=$sdc MODEL_LIBS=$model \
+        MODEL_RESULT=$base.model.txt \
+        sta -no_init -no_splash -threads "$threads" -exit scripts/views/port_timing.tcl > "$base.model.log" 2>&1 \
+        || fail "$level $corner: the model session failed, see $base.model.log"
+    for role in netlist model; do
+        grep -q "^MODEL $role $level: " "$base.$role.log" || fail "$level $corner: the $role session ended early, see $base.$role.log"
+        [ -s "$base.$role.txt" ] || fail "$level $corner: the $role session wrote no figures"
+    done
+
+    # Each figure of the model beside the netlist's, in ns. A model is
+    # easier than its netlist where it gives a smaller setup or hold time,
+    # an earlier late arrival or a later early arrival.
+    if ! awk -v optimism="$optimism" -v pessimism="$pessimism" -v level="$level" -v corner="$corner" \
+            -v table="$base.txt" '
+        NR == FNR {
+            netlist[$1 " " $2 " " $3] = $4
+            order[++count] = $1 " " $2 " " $3
+            next
+        }
+        { model[$1 " " $2 " " $3] = $4 }
+        END {
+            printf "%-22s %-9s %-6s %9s %9s %9s\n", "port", "clock", "check", "netlist", "model", "delta" > table
+            for (i = 1; i <= count; i++) {
+                key = order[i]
+                if (!(key in model)) {
+                    print "MODEL ERROR " level " " corner ": the model session did not time " key
+                    bad++
+                    continue
+                }
+                a = netlist[key]
+                b = model[key]
+                split(key, part, " ")
+                if (a == "none" && b == "none") {
+                    printf "%-22s %-9s %-6s %9s %9s %9s\n", part[1], part[2], part[3], "-", "-", "-" > table
+                    continue
+                }
+                timed++
+                if (a == "none" || b == "none") {
+                    printf "%-22s %-9s %-6s %9s %9s %9s  FAIL\n", part[1], part[2], part[3], a, b, "-" > table
+                    print "MODEL FAIL " level " " corner ": " key " is timed only in the " (a == "none" ? "model" : "netlist")
+                    bad++
+                    continue
+                }
+                delta = b - a
+                easier = part[3] == "early" ? delta : -delta
+                verdict = ""
+                if (easier > optimism + 1e-9) {
+                    verdict = "  FAIL easier"
+                } else if (-easier > pessimism + 1e-9) {
+                    verdict = "  FAIL harder"
+                }
+                printf "%-22s %-9s %-6s %9.4f %9.4f %+9.4f%s\n", part[1], part[2], part[3], a, b, delta, verdict > table
+                if (verdict != "") {
+                    print "MODEL FAIL " level " " corner ": " key " differs by " sprintf("%+.4f", delta) " ns," verdict
+                    bad++
+                }
+                if (easier > most_easier) {
+                    most_easier = easier
+                    easiest = key
+                }
+                if (-easier > most_harder) {
+                    most_harder = -easier
+                    hardest = key
+                }
+            }
+            if (!timed) {
+                print "MODEL ERROR " level " " corner ": no port is timed"
+                bad++
+            }
+            printf "MODEL %s %s: %d figures, at most %.4f ns easier (%s) and %.4f ns harder (%s)\n",
+                level, corner, timed, most_easier, easiest == "" ? "none" : easiest,
+                most_harder, hardest == "" ? "none" : hardest
+            exit (bad > 0 ? 1 : 0)
+        }' "$base.netlist.txt" "$base.model.txt" | tee -a "$summary"; then
+        failed=1
+    fi
+
+    # Clock insertion that the model gives at each clock pin, at the
+    # smallest input slew of its table
+    awk -v corner="$corner" '
+        /^ *pin\(/ { pin = $0; gsub(/^ *pin\("?|"?\) *\{.*/, "", pin) }
+        /timing_type : (min|max)_clock_tree_path/ { kind = $3; sub(/;/, "", kind); want = 1 }
+        want && /values\(/ {
+            value = $0; sub(/.*values\("/, "", value); sub(/[,"].*/, "", value)
+            insertion[pin " " kind] = value; want = 0
+        }
+        END {
+            for (key in insertion) {
+                split(key, part, " ")
+                if (part[2] == "min_clock_tree_path")
+                    printf "insertion %s %s: %s to %s ns\n", corner, part[1], insertion[key],
+                        insertion[part[1] " max_clock_tree_path"]
+            }
+        }' "$model" | sort | tee -a "$summary"
+done
+
+if [ $failed -ne 0 ]; then
+    echo "MODEL FAIL $level: a model is more than $optimism ns easier or $pessimism ns harder than the netlist" | tee -a "$summary"
+    exit 1
+fi
+echo "MODEL PASS $level: $(echo $corners | wc -w) corners, no model more than $optimism ns easier or $pessimism ns harder than the netlist" \
+    | tee -a "$summary"
