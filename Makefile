@@ -506,14 +506,21 @@ views-broken:
 	    tail -n 20 $(VIEWS_BROKEN)/antenna.log; false; \
 	fi
 
-# Routed databases, GDS, netlists, SPEF and SDC of both levels, and the
-# tile's LEF and Liberty, collected in build/handoff with a manifest
+# Routed databases, GDS, netlists, SPEF and SDC of both levels with their
+# abstracts and timing models, collected in build/handoff with a manifest
+# that names the run (RUN, by default the commit)
+RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+
+handoff-collect:
+	$(MAKE) model-check views-broken
+	scripts/handoff.sh build/handoff $(RUN)
+
 handoff:
 	$(MAKE) final views LEVEL=conv_tile
-	$(MAKE) final LEVEL=conv_top
-	scripts/handoff.sh build/handoff
+	$(MAKE) final views LEVEL=conv_top
+	$(MAKE) handoff-collect
 
-.PHONY: model-check views-broken handoff
+.PHONY: model-check views-broken handoff-collect handoff
 
 # ============================================================================
 # Continuous integration
@@ -577,8 +584,8 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_step,tile_layout,$(MAKE) final views LEVEL=conv_tile)
-	$(call signoff_step,top_layout,$(MAKE) final LEVEL=conv_top)
-	$(call signoff_step,handoff,scripts/handoff.sh build/handoff)
+	$(call signoff_step,top_layout,$(MAKE) final views LEVEL=conv_top)
+	$(call signoff_step,handoff,$(MAKE) handoff-collect)
 	$(call signoff_step,tile_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_tile.toml --record --out $(SIGNOFF_RUNS)/conv_tile.full)
 	$(call signoff_step,top_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top.toml --record --out $(SIGNOFF_RUNS)/conv_top.full)
 	$(call signoff_step,tile_equivalence,$(MAKE) equivalence LEVEL=conv_tile EQ_STAGE=6_final)

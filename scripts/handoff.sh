@@ -4,11 +4,13 @@
 # ----------------------------------------------------------------------------
 set -euo pipefail
 
-# Usage: scripts/handoff.sh [FOLDER], from the project root, after
-# 'make final views LEVEL=conv_tile' and 'make final LEVEL=conv_top'.
-# Each level gets its routed database (ODB and DEF), GDS, netlist, SPEF at
-# three corners and SDC; the tile also its LEF abstract and Liberty models. MANIFEST lists each
-# file with its MD5 sum and the build file it was copied from.
+# Usage: scripts/handoff.sh [FOLDER [RUN]] from the project root, after
+# 'make final views' of both levels and 'make model-check'. Each level gets
+# its routed database (ODB and DEF), GDS, netlist, SPEF at three corners,
+# SDC, abstract with antenna areas, timing models at three corners and the
+# model check's figures. MANIFEST gives each file's MD5 sum, the run and
+# commit it came from, and the build file it was copied from. RUN defaults
+# to the commit.
 
 folder=${1:-build/handoff}
 
@@ -17,21 +19,51 @@ fail() {
     exit 1
 }
 
+# ============================================================================
+# Run and commit
+# ============================================================================
+
+commit=$(git rev-parse --short HEAD 2>/dev/null) || fail "not in a git checkout"
+if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
+    commit=$commit-modified
+    echo "handoff: the checkout has uncommitted changes, so the commit is given as $commit"
+fi
+run=${2:-$commit}
+[[ $run =~ ^[A-Za-z0-9._-]+$ ]] || fail "run name '$run' has characters other than letters, digits, '.', '_' and '-'"
+
+# Every stage and view stamp must still match the checkout, so that each
+# file comes from this commit. A stamp lists the sums of its inputs.
+for stamp in build/conv_tile/*.md5 build/conv_top/*.md5 build/conv_tile/views/views.md5 build/conv_top/views/views.md5; do
+    [ -f "$stamp" ] || fail "missing $stamp"
+    if ! grep -E '^[0-9a-f]{32}  ' "$stamp" | md5sum --quiet -c - > /dev/null 2>&1; then
+        changed=$(grep -E '^[0-9a-f]{32}  ' "$stamp" | md5sum --quiet -c - 2>/dev/null | cut -d: -f1 | head -n 3 | tr '\n' ' ' | sed 's/ $//' || true)
+        fail "$stamp no longer matches ${changed:-its inputs}: run 'make handoff' first"
+    fi
+done
+
+# ============================================================================
+# Files
+# ============================================================================
+
 # Corner names of the Liberty models and of the extraction
 corners="slow:slow typ:typical fast:fast"
 
 rm -rf "$folder"
 mkdir -p "$folder"
 manifest=$folder/MANIFEST
-printf '# Hand-off views of conv_tile and conv_top, written by scripts/handoff.sh\n' > "$manifest"
-printf '# %s\n' "$(git rev-parse --short HEAD 2>/dev/null || echo 'no commit')" >> "$manifest"
+{
+    printf '# Hand-off views of conv_tile and conv_top, written by scripts/handoff.sh\n'
+    printf '# run %s, commit %s\n' "$run" "$commit"
+    printf '# %-30s  %-32s  %-12s  %-18s  %s\n' md5 file run commit source
+} > "$manifest"
 
 take() {
     local source=$1 target=$2
     [ -s "$source" ] || fail "missing $source"
     mkdir -p "$(dirname "$folder/$target")"
     cp "$source" "$folder/$target"
-    printf '%s  %-28s %s\n' "$(md5sum < "$source" | cut -d' ' -f1)" "$target" "$source" >> "$manifest"
+    printf '%s  %-32s  %-12s  %-18s  %s\n' "$(md5sum < "$source" | cut -d' ' -f1)" "$target" "$run" "$commit" "$source" \
+        >> "$manifest"
 }
 
 for level in conv_tile conv_top; do
@@ -43,22 +75,60 @@ for level in conv_tile conv_top; do
     for pair in $corners; do
         take "$build/6_final.${pair#*:}.spef" "$level/${level}_${pair%%:*}.spef"
     done
+
     # The mode constraints as written, and the functional mode's as the
     # router wrote them out after routing, resolved and with propagated clocks
     for mode in func shift; do
         take "constraints/$level.$mode.sdc" "$level/$level.$mode.sdc"
     done
     take "$build/6_final.sdc" "$level/$level.routed.sdc"
+
+    # The abstract with its pins' antenna areas, and the timing models
+    take "$build/views/$level.antenna.lef" "$level/$level.lef"
+    for pair in $corners; do
+        take "$build/views/${level}_${pair%%:*}.lib" "$level/${level}_${pair%%:*}.lib"
+    done
+    take "build/model_check/$level.summary.txt" "$level/$level.models.txt"
 done
 
-# The tile's abstract and timing models, one corner a session
-take build/conv_tile/views/conv_tile.lef "conv_tile/conv_tile.lef"
-for pair in $corners; do
-    take "build/conv_tile/views/conv_tile_${pair%%:*}.lib" "conv_tile/conv_tile_${pair%%:*}.lib"
+# ============================================================================
+# Contents
+# ============================================================================
+
+# Each view names its level, and the models their corner
+for level in conv_tile conv_top; do
+    grep -q "^MACRO $level\$" "$folder/$level/$level.lef" || fail "$level.lef holds no macro $level"
+    grep -q "^# antenna areas checked" "$folder/$level/$level.lef" || fail "$level.lef has not been through the antenna step"
+    for pair in $corners; do
+        grep -q "^library (${level}_${pair%%:*})" "$folder/$level/${level}_${pair%%:*}.lib" \
+            || fail "${level}_${pair%%:*}.lib is not the ${pair%%:*} model of $level"
+    done
+    grep -q "^MODEL PASS $level:" "$folder/$level/$level.models.txt" || fail "the model check of $level has not passed"
+done
+
+# Signal pins lie on the edge that faces the parent's wiring, supply pins
+# on the layer that the parent's grid joins
+pin_faults() {
+    awk -v edge="$2" -v supply="$3" '
+        /^  SIZE / { width = $2 }
+        /^  PIN / { pin = $2 }
+        /^  END / { pin = "" }
+        pin != "" && /^ *LAYER / {
+            layer = $2
+            if ((pin == "VDD" || pin == "VSS") && layer != supply) print pin " on " layer
+        }
+        pin != "" && pin != "VDD" && pin != "VSS" && /^ *RECT / {
+            if ((edge == "west" && $2 + 0 != 0) || (edge == "east" && $4 + 0 != width)) print pin " off the " edge " edge"
+        }' "$1" | sort -u | head -n 5
+}
+for entry in conv_tile:east:Metal5 conv_top:west:TopMetal2; do
+    IFS=: read -r level edge supply <<< "$entry"
+    faults=$(pin_faults "$folder/$level/$level.lef" "$edge" "$supply")
+    [ -z "$faults" ] || fail "$level.lef: $(echo $faults)"
 done
 
 # The top's netlist instantiates the tile, and its GDS holds the tile's cell
 grep -q "^ *conv_tile " "$folder/conv_top/conv_top.v" || fail "the top netlist has no conv_tile instance"
 grep -qa "conv_tile" "$folder/conv_top/conv_top.gds" || fail "the top GDS has no conv_tile cell"
 
-echo "HANDOFF $(($(wc -l < "$manifest") - 2)) files in $folder"
+echo "HANDOFF $(grep -vc '^#' "$manifest") files of run $run, commit $commit, in $folder"
