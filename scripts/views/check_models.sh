@@ -138,13 +138,14 @@ for corner in $corners; do
                 easier = part[3] == "early" ? delta : -delta
                 verdict = ""
                 if (easier > optimism + 1e-9) {
-                    verdict = "  FAIL easier"
+                    verdict = "easier"
                 } else if (-easier > pessimism + 1e-9) {
-                    verdict = "  FAIL harder"
+                    verdict = "harder"
                 }
-                printf "%-22s %-9s %-6s %9.4f %9.4f %+9.4f%s\n", part[1], part[2], part[3], a, b, delta, verdict > table
+                printf "%-22s %-9s %-6s %9.4f %9.4f %+9.4f%s\n", part[1], part[2], part[3], a, b, delta,
+                    verdict == "" ? "" : "  FAIL " verdict > table
                 if (verdict != "") {
-                    print "MODEL FAIL " level " " corner ": " key " differs by " sprintf("%+.4f", delta) " ns," verdict
+                    printf "MODEL FAIL %s %s: %s differs by %+.4f ns, the model is %s\n", level, corner, key, delta, verdict
                     bad++
                 }
                 if (easier > most_easier) {
