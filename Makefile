@@ -459,7 +459,7 @@ picture-routed: runs/$(LEVEL)_routed.png
 # Each level's timing models against its routed netlist at every corner,
 # on both end bits of each bus and on every single port. A model may be at
 # most 5 ps easier and 50 ps harder than its netlist (doc/integration.rst,
-# section 5.3). The views must already exist, so that this check never
+# section 5.5). The views must already exist, so that this check never
 # starts a layout run.
 MODEL_CHECKS    = build/model_check
 MODEL_OPTIMISM  = 0.005
