@@ -175,18 +175,20 @@ view-session:
 	    || { tail -n 40 $(BUILD)/logs/views_$(FLOW_CORNER).log; false; }
 
 # The flow's abstract with the antenna areas of each pin's net, summed from
-# the routed database and the cells' LEFs. Arguments: level, database.
+# the routed database and the cells' LEFs. Arguments: level, database. The
+# abstract comes out of the slow session, so the rules depend on its model,
+# whose rule runs that session.
 define pin_antenna
 	@echo "$(1): antenna areas of the pins"
-	@ANTENNA_DB=$(2) ANTENNA_ABSTRACT=$< ANTENNA_OUTPUT=$@ \
+	@ANTENNA_DB=$(2) ANTENNA_ABSTRACT=$(@D)/$(1).lef ANTENNA_OUTPUT=$@ \
 	    ANTENNA_CELL_LEFS="$(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_ANTENNA_LEFS)" \
 	    $(LAYOUT) scripts/views/pin_antenna.tcl > build/$(1)/logs/pin_antenna.log 2>&1 \
 	    || { tail -n 20 build/$(1)/logs/pin_antenna.log; false; }
 endef
 
-$(TILE_VIEWS)/conv_tile.antenna.lef: $(TILE_VIEWS)/conv_tile.lef scripts/views/pin_antenna.tcl
+$(TILE_VIEWS)/conv_tile.antenna.lef: $(TILE_VIEWS)/conv_tile_slow.lib scripts/views/pin_antenna.tcl
 	$(call pin_antenna,conv_tile,build/conv_tile/$(VIEW_STAGE).odb)
-$(TOP_VIEWS)/conv_top.antenna.lef: $(TOP_VIEWS)/conv_top.lef $(conv_top_ANTENNA_LEFS) scripts/views/pin_antenna.tcl
+$(TOP_VIEWS)/conv_top.antenna.lef: $(TOP_VIEWS)/conv_top_slow.lib $(conv_top_ANTENNA_LEFS) scripts/views/pin_antenna.tcl
 	$(call pin_antenna,conv_top,build/conv_top/6_final.odb)
 
 VIEWS_conv_tile = $(addprefix $(TILE_VIEWS)/,conv_tile.lef conv_tile.antenna.lef $(VIEW_CORNERS:%=conv_tile_%.lib))

@@ -41,6 +41,14 @@ for stamp in build/conv_tile/*.md5 build/conv_top/*.md5 build/conv_tile/views/vi
     fi
 done
 
+# The views must be those of the routed databases
+for level in conv_tile conv_top; do
+    read -r sum source < "build/$level/views/views.md5"
+    [ "$source" = "build/$level/6_final.odb" ] || fail "build/$level/views holds the views of $source, not of the routed database"
+    head -n 1 "build/$level/views/$level.antenna.lef" | grep -q "from build/$level/6_final.odb " \
+        || fail "build/$level/views/$level.antenna.lef was not written from build/$level/6_final.odb"
+done
+
 # ============================================================================
 # Files
 # ============================================================================
