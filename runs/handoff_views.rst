@@ -9,19 +9,19 @@ Run handoff_views: views of both levels, checked
 1 Run
 =====
 
-The hand-off target was run on a fresh clone of commit 921d7bd, with an
+The hand-off target was run on a fresh clone of commit fa1a4a6, with an
 empty build folder and four threads::
 
    make handoff THREADS=4
 
 It built both levels from their RTL to GDS, wrote the abstract and the
 three timing models of each level, ran the model check and its bad inputs,
-and collected 30 files in ``build/handoff``. It took 2 min 51 s, of which
+and collected 30 files in ``build/handoff``. It took 2 min 41 s, of which
 the two layouts took about 1 min 40 s and the model check of both levels
 45 s. The routed databases have the MD5 sums of run release_signoff (tile
 ``af2f9787...``, top ``e1de9954...``), so these views belong to the
-signed-off layouts. A clone of commit 592c175 gave the same views to the
-byte.
+signed-off layouts. Clones of commits 592c175 and 921d7bd, before the
+fix of section 3, gave the same views to the byte.
 
 ===================  =======  =================================================
 Step                 Result   Content
@@ -80,6 +80,12 @@ router's to within 0.0005 um2. It was also given the abstract with the gate
 area of ``axil_clk`` lowered by 0.1 um2, and stopped::
 
    PIN ANTENNA ERROR pin axil_clk: the flow's abstract gives a gate area of 0.2146 um2, the database sums to 0.3146 um2
+
+The placed tile's abstract, which CI writes with ``VIEW_STAGE=4_3_detail``,
+carries no antenna areas at all. There the step added 275 areas from the
+database, and ``scan_in[1:0]`` reach no cell, since the chains are not yet
+stitched. This case showed that the antenna abstract did not follow a view
+session run from another stage, which commit fa1a4a6 mended.
 
 The bad input of ``make views-broken`` is the platform's cell LEF without
 the areas of ``sg13g2_buf_1``, and it failed as it must::

@@ -30,5 +30,5 @@ freeze_signoff,2026-12-23,263eecb,conv_top,eco,0.897,0.000,0.087,,,,,"flow view,
 freeze_signoff,2026-12-23,263eecb,conv_top,signoff,0.896,0.000,0.089,,0,438557,25248,"whole sign-off run from a clean clone, PASS; 58.2% of the core; 1,655 hold buffers, 4.12% of the cell area"
 release_signoff,2026-12-23,547acd6,conv_tile,signoff,0.527,0.000,0.100,,0,252104,13717,"whole sign-off run from a clean clone, PASS; routed database identical to run freeze_signoff's rebuild"
 release_signoff,2026-12-23,547acd6,conv_top,signoff,0.896,0.000,0.089,,0,438557,25248,"whole sign-off run from a clean clone, PASS; strict antenna check without markers at both levels"
-handoff_views,2026-12-23,921d7bd,conv_tile,views,,,,,,,,"routed database of run release_signoff; abstract with antenna areas and three models, each within 0.9 ps of the netlist"
-handoff_views,2026-12-23,921d7bd,conv_top,views,,,,,,,,"routed database of run release_signoff; new abstract and three models, at most 1.0 ps easier and 38.4 ps harder than the netlist"
+handoff_views,2026-12-23,fa1a4a6,conv_tile,views,,,,,,,,"routed database of run release_signoff; abstract with antenna areas and three models, each within 0.9 ps of the netlist"
+handoff_views,2026-12-23,fa1a4a6,conv_top,views,,,,,,,,"routed database of run release_signoff; new abstract and three models, at most 1.0 ps easier and 38.4 ps harder than the netlist"
