@@ -129,13 +129,19 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.md5
 	$(call logged,$(LAYOUT) flow/finish.tcl,6_final)
 	$(call logged,$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds,6_final_gds)
 
-# Abstract and timing models of the tile for the top, from the routed tile
-# or the stage named. Any level may ask for them, so the tile's stages up to
-# that one are brought up to date first. Stages after the clock tree time
-# the models with propagated clocks.
-VIEW_STAGE ?= 6_final
-TILE_VIEWS  = build/conv_tile/views
-VIEW_SCRIPT = $(if $(filter 5_% 6_%,$(FLOW_VIEW_STAGE)),flow/views_tree.tcl,flow/views.tcl)
+# Abstract and timing models of each level, one corner a session. The
+# tile's come from the routed tile or the stage named, for the top to build
+# on. Any level may ask for them, so the tile's stages up to that one are
+# brought up to date first. Stages after the clock tree time the models with
+# propagated clocks.
+VIEW_STAGE   ?= 6_final
+VIEW_CORNERS  = slow typ fast
+TILE_VIEWS    = build/conv_tile/views
+TOP_VIEWS     = build/conv_top/views
+VIEW_SCRIPT   = $(if $(filter 5_% 6_%,$(FLOW_VIEW_STAGE)),flow/views_tree.tcl,flow/views.tcl)
+
+# Views of the macros and blocks that a level holds, at the session's corner
+export FLOW_VIEW_LIBS = $($(LEVEL)_VIEW_LIBS_$(FLOW_CORNER))
 
 tile-layout:
 	@$(MAKE) --no-print-directory build/conv_tile/$(VIEW_STAGE).odb LEVEL=conv_tile BUILD=build/conv_tile
@@ -149,11 +155,48 @@ $(TILE_VIEWS)/conv_tile_%.lib: $(TILE_VIEWS)/views.md5
 	@$(MAKE) --no-print-directory view-session LEVEL=conv_tile BUILD=build/conv_tile FLOW_CORNER=$* FLOW_VIEW_STAGE=$(VIEW_STAGE)
 $(TILE_VIEWS)/conv_tile.lef: $(TILE_VIEWS)/conv_tile_slow.lib
 
+# The top's views come from the routed top alone, timed on the tile's and
+# the SRAMs' views of the same corner.
+top-layout:
+	@$(MAKE) --no-print-directory build/conv_top/6_final.odb LEVEL=conv_top BUILD=build/conv_top
+
+TOP_VIEW_INPUTS = flow/views.tcl flow/views_tree.tcl flow/common.tcl constraints/conv_top.func.sdc \
+                  $(sort $(foreach corner,$(VIEW_CORNERS),$(conv_top_VIEW_LIBS_$(corner))))
+
+$(TOP_VIEWS)/views.md5: top-layout $(TOP_VIEW_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@md5sum build/conv_top/6_final.odb $(TOP_VIEW_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(TOP_VIEWS)/conv_top_%.lib: $(TOP_VIEWS)/views.md5
+	@echo "conv_top: views at the $* corner"
+	@$(MAKE) --no-print-directory view-session LEVEL=conv_top BUILD=build/conv_top FLOW_CORNER=$* FLOW_VIEW_STAGE=6_final
+$(TOP_VIEWS)/conv_top.lef: $(TOP_VIEWS)/conv_top_slow.lib
+
 view-session:
 	@$(LAYOUT) $(VIEW_SCRIPT) > $(BUILD)/logs/views_$(FLOW_CORNER).log 2>&1 \
 	    || { tail -n 40 $(BUILD)/logs/views_$(FLOW_CORNER).log; false; }
 
-views: $(addprefix $(TILE_VIEWS)/,conv_tile.lef conv_tile_slow.lib conv_tile_typ.lib conv_tile_fast.lib)
+# The flow's abstract with the antenna areas of each pin's net, summed from
+# the routed database and the cells' LEFs. Arguments: level, database. The
+# abstract comes out of the slow session, so the rules depend on its model,
+# whose rule runs that session.
+define pin_antenna
+	@echo "$(1): antenna areas of the pins"
+	@ANTENNA_DB=$(2) ANTENNA_ABSTRACT=$(@D)/$(1).lef ANTENNA_OUTPUT=$@ \
+	    ANTENNA_CELL_LEFS="$(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_ANTENNA_LEFS)" \
+	    $(LAYOUT) scripts/views/pin_antenna.tcl > build/$(1)/logs/pin_antenna.log 2>&1 \
+	    || { tail -n 20 build/$(1)/logs/pin_antenna.log; false; }
+endef
+
+$(TILE_VIEWS)/conv_tile.antenna.lef: $(TILE_VIEWS)/conv_tile_slow.lib scripts/views/pin_antenna.tcl
+	$(call pin_antenna,conv_tile,build/conv_tile/$(VIEW_STAGE).odb)
+$(TOP_VIEWS)/conv_top.antenna.lef: $(TOP_VIEWS)/conv_top_slow.lib $(conv_top_ANTENNA_LEFS) scripts/views/pin_antenna.tcl
+	$(call pin_antenna,conv_top,build/conv_top/6_final.odb)
+
+VIEWS_conv_tile = $(addprefix $(TILE_VIEWS)/,conv_tile.lef conv_tile.antenna.lef $(VIEW_CORNERS:%=conv_tile_%.lib))
+VIEWS_conv_top  = $(addprefix $(TOP_VIEWS)/,conv_top.lef conv_top.antenna.lef $(VIEW_CORNERS:%=conv_top_%.lib))
+
+views: $(VIEWS_$(LEVEL))
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -166,7 +209,7 @@ groute:    $(BUILD)/6_1_global.odb
 route:     $(BUILD)/6_2_route.odb
 eco:       $(BUILD)/6_3_eco.odb
 final:     $(BUILD)/6_final.odb
-.PHONY: synth floorplan pdn global place scan cts groute route eco final views view-session tile-layout
+.PHONY: synth floorplan pdn global place scan cts groute route eco final views view-session tile-layout top-layout
 
 # ============================================================================
 # Checks
@@ -428,14 +471,71 @@ picture-routed: runs/$(LEVEL)_routed.png
 # Hand-off views
 # ============================================================================
 
-# Routed databases, GDS, netlists, SPEF and SDC of both levels, and the
-# tile's LEF and Liberty, collected in build/handoff with a manifest
+# Each level's timing models against its routed netlist at every corner,
+# on both end bits of each bus and on every single port. A model may be at
+# most 5 ps easier and 50 ps harder than its netlist (doc/integration.rst,
+# section 5.5). The views must already exist, so that this check never
+# starts a layout run.
+MODEL_CHECKS    = build/model_check
+MODEL_OPTIMISM  = 0.005
+MODEL_PESSIMISM = 0.050
+
+define model_check
+	@MODEL_LIBS_slow="$($(1)_VIEW_LIBS_slow)" MODEL_LIBS_typ="$($(1)_VIEW_LIBS_typ)" \
+	    MODEL_LIBS_fast="$($(1)_VIEW_LIBS_fast)" THREADS=$(THREADS) \
+	    scripts/views/check_models.sh $(1) $(MODEL_OPTIMISM) $(MODEL_PESSIMISM) $(MODEL_CHECKS)
+endef
+
+model-check:
+	$(call model_check,conv_tile)
+	$(call model_check,conv_top)
+
+# Bad inputs, each of which must fail on its own message: the tile's slow
+# model filed as its fast one, and the platform's cell LEF without the
+# antenna areas of sg13g2_buf_1, the tile's input buffer
+VIEWS_BROKEN = build/views_broken
+
+views-broken:
+	@rm -rf $(VIEWS_BROKEN)
+	@mkdir -p $(VIEWS_BROKEN)/views
+	@cp $(TILE_VIEWS)/views.md5 $(TILE_VIEWS)/conv_tile.views.sdc $(VIEWS_BROKEN)/views/
+	@cp $(TILE_VIEWS)/conv_tile_slow.lib $(VIEWS_BROKEN)/views/conv_tile_fast.lib
+	@if MODEL_VIEWS=$(VIEWS_BROKEN)/views MODEL_CORNERS=fast THREADS=$(THREADS) scripts/views/check_models.sh \
+	        conv_tile $(MODEL_OPTIMISM) $(MODEL_PESSIMISM) $(VIEWS_BROKEN) > $(VIEWS_BROKEN)/model.log 2>&1; then \
+	    echo "views: the slow model checked at the fast corner passed"; false; \
+	elif grep -q "^MODEL FAIL conv_tile fast: " $(VIEWS_BROKEN)/model.log; then \
+	    echo "views: the slow model checked at the fast corner failed, as it must, on" \
+	        "$$(grep -c '^MODEL FAIL conv_tile fast: ' $(VIEWS_BROKEN)/model.log) figures"; \
+	else \
+	    tail -n 20 $(VIEWS_BROKEN)/model.log; false; \
+	fi
+	@awk '/^MACRO / { cell = $$2 } !(cell == "sg13g2_buf_1" && /ANTENNA/)' \
+	    $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef > $(VIEWS_BROKEN)/sg13g2_stdcell.lef
+	@if ANTENNA_DB=build/conv_tile/$(VIEW_STAGE).odb ANTENNA_ABSTRACT=$(TILE_VIEWS)/conv_tile.lef \
+	        ANTENNA_OUTPUT=$(VIEWS_BROKEN)/conv_tile.antenna.lef ANTENNA_CELL_LEFS=$(VIEWS_BROKEN)/sg13g2_stdcell.lef \
+	        $(LAYOUT) scripts/views/pin_antenna.tcl > $(VIEWS_BROKEN)/antenna.log 2>&1; then \
+	    echo "views: the tile's antenna areas without those of sg13g2_buf_1 passed"; false; \
+	elif grep -q "^PIN ANTENNA ERROR .*sg13g2_buf_1/A" $(VIEWS_BROKEN)/antenna.log; then \
+	    echo "views: the tile's antenna areas without those of sg13g2_buf_1 failed, as it must"; \
+	else \
+	    tail -n 20 $(VIEWS_BROKEN)/antenna.log; false; \
+	fi
+
+# Routed databases, GDS, netlists, SPEF and SDC of both levels with their
+# abstracts and timing models, collected in build/handoff with a manifest
+# that names the run (RUN, by default the commit)
+RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+
+handoff-collect:
+	$(MAKE) model-check views-broken
+	scripts/handoff.sh build/handoff $(RUN)
+
 handoff:
 	$(MAKE) final views LEVEL=conv_tile
-	$(MAKE) final LEVEL=conv_top
-	scripts/handoff.sh build/handoff
+	$(MAKE) final views LEVEL=conv_top
+	$(MAKE) handoff-collect
 
-.PHONY: handoff
+.PHONY: model-check views-broken handoff-collect handoff
 
 # ============================================================================
 # Continuous integration
@@ -499,8 +599,8 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_step,tile_layout,$(MAKE) final views LEVEL=conv_tile)
-	$(call signoff_step,top_layout,$(MAKE) final LEVEL=conv_top)
-	$(call signoff_step,handoff,scripts/handoff.sh build/handoff)
+	$(call signoff_step,top_layout,$(MAKE) final views LEVEL=conv_top)
+	$(call signoff_step,handoff,$(MAKE) handoff-collect)
 	$(call signoff_step,tile_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_tile.toml --record --out $(SIGNOFF_RUNS)/conv_tile.full)
 	$(call signoff_step,top_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top.toml --record --out $(SIGNOFF_RUNS)/conv_top.full)
 	$(call signoff_step,tile_equivalence,$(MAKE) equivalence LEVEL=conv_tile EQ_STAGE=6_final)

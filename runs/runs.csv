@@ -34,3 +34,5 @@ flow_fold,2026-12-23,96fe93a,conv_tile,clock_tree_repair,0.423,0.000,0.050,,,250
 flow_fold,2026-12-23,96fe93a,conv_tile,final,0.496,0.000,0.100,,0,252104,13717,"flow view; 6_final.def, .odb and .v identical to the build of 896d279; GDS differs in header dates only"
 flow_fold,2026-12-23,96fe93a,conv_top,clock_tree_repair,0.792,0.000,0.100,,,421628,,"one set of stage scripts for both levels; 5_2_cts.def and .odb identical to the build of 896d279; 639 hold buffers"
 flow_fold,2026-12-23,96fe93a,conv_top,final,0.859,0.000,0.087,,0,,25268,"flow view; 6_final.def, .odb and .v identical to the build of 896d279; GDS differs in header dates only"
+handoff_views,2026-12-23,fa1a4a6,conv_tile,views,,,,,,,,"routed database of run release_signoff; abstract with antenna areas and three models, each within 0.9 ps of the netlist"
+handoff_views,2026-12-23,fa1a4a6,conv_top,views,,,,,,,,"routed database of run release_signoff; new abstract and three models, at most 1.0 ps easier and 38.4 ps harder than the netlist"
