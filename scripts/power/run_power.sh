@@ -7,7 +7,8 @@ set -euo pipefail
 # Usage: scripts/power/run_power.sh TOP_NETLIST TILE_NETLIST [FOLDER]
 # from the project root. THREADS (default 4) and POWER_SIMULATOR (default
 # tools/simulate_activity.sh) may be set in the environment. A routed
-# netlist (6_final.v) is analysed with the parasitics of its layout.
+# netlist (6_final.v) is analysed with the parasitics of its layout, and a
+# placed one (5_2_cts.v, say) with wires estimated from its DEF.
 
 fail() {
     echo "POWER ERROR $*"
@@ -61,11 +62,13 @@ mkdir -p "$folder"
 # ============================================================================
 
 # A routed netlist takes sign-off's typical SPEF when sign-off read the same
-# DEF, else a SPEF extracted here from that DEF. Earlier stages have no
-# wires, so they are analysed with pin capacitance only.
+# DEF, else a SPEF extracted here from that DEF. A placed netlist (the clock
+# tree stage, say) takes wires estimated from its placement. Synthesis has
+# no DEF, so its netlist is analysed with pin capacitance only.
 corner=typ_1p20V_25C
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 tile_lef=${POWER_TILE_LEF:-build/conv_tile/views/conv_tile.lef}
+tile_lib=${POWER_TILE_LIB:-build/conv_tile/views/conv_tile_typ.lib}
 
 spef=""
 parasitics_of() {
@@ -73,7 +76,11 @@ parasitics_of() {
     local def=${netlist%.v}.def
     local signoff=build/signoff/$level.full
     spef=""
-    [ "$(basename "$netlist")" = 6_final.v ] || return 0
+    if [ "$(basename "$netlist")" != 6_final.v ]; then
+        [ -f "$def" ] || return 0
+        estimate_of "$def" "$level"
+        return 0
+    fi
     [ -f "$def" ] || fail "missing $def beside $netlist"
 
     if [ -f "$signoff/parasitics/$corner.spef" ] && [ -f "$signoff/report.json" ]; then
@@ -101,6 +108,29 @@ parasitics_of() {
         openroad -no_init -no_splash -threads "$threads" -exit scripts/power/extract.tcl \
         > "$folder/$level.extract.log" 2>&1 || fail "$level: extraction failed, see $folder/$level.extract.log"
     [ -s "$folder/$level.spef" ] || fail "$level: extraction wrote no SPEF"
+    spef=$folder/$level.spef
+}
+
+estimate_of() {
+    local def=$1 level=$2
+    local lefs="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef"
+    local libs=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    if [ "$level" = conv_top ]; then
+        [ -f "$tile_lef" ] || fail "missing $tile_lef"
+        [ -f "$tile_lib" ] || fail "missing $tile_lib"
+        lefs="$lefs $tile_lef"
+        libs="$libs $tile_lib"
+        for memory in $(grep -o "^ *RM_IHPSG13_[A-Za-z0-9_]*" "${def%.def}.v" | sort -u); do
+            lefs="$lefs $kit/sg13g2_sram/lef/$memory.lef"
+            libs="$libs $kit/sg13g2_sram/lib/${memory}_typ_1p20V_25C.lib"
+        done
+    fi
+    echo "$level: wires estimated from the placement of $def"
+    ESTIMATE_LEFS=$lefs ESTIMATE_LIBS=$libs ESTIMATE_DEF=$def ESTIMATE_SDC=constraints/$level.func.sdc \
+    ESTIMATE_RC=$platform/setRC.tcl ESTIMATE_SPEF=$folder/$level.spef \
+        openroad -no_init -no_splash -threads "$threads" -exit scripts/power/estimate.tcl \
+        > "$folder/$level.estimate.log" 2>&1 || fail "$level: estimation failed, see $folder/$level.estimate.log"
+    [ -s "$folder/$level.spef" ] || fail "$level: estimation wrote no SPEF"
     spef=$folder/$level.spef
 }
 
