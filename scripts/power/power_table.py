@@ -9,6 +9,8 @@ import json
 import re
 import sys
 
+import power_units
+
 WORKLOADS = ("full", "partial", "idle")
 
 # Partial load runs 40 of 64 lanes in the base pass and a quarter of them in
@@ -160,10 +162,11 @@ def read_report(path):
     if abs(memory_power - groups["Macro"]) > max(1e-9, 1e-4 * groups["Macro"]):
         raise ReportError(f"{path}: macro group {groups['Macro']:.6e} W is not the memories' {memory_power:.6e} W")
 
-    breakdown = read_breakdown(path, parts, (groups["Total"] - groups["Macro"]) * 1e3)
+    breakdown, cells = read_breakdown(path, parts, (groups["Total"] - groups["Macro"]) * 1e3)
 
     return {
         "breakdown_mw": breakdown,
+        "cells": cells,
         "cells_mw": (groups["Total"] - groups["Macro"]) * 1e3,
         "memories_mw": memory_power * 1e3,
         "total_mw": groups["Total"] * 1e3,
@@ -187,7 +190,7 @@ def read_breakdown(path, parts, cells_mw):
         raise ReportError(f"{path}: {len(classes)} classified cells, {count} in the instances section")
 
     breakdown = {}
-    seen = set()
+    power = {}
     for line in parts["instances"]["lines"]:
         match = re.match(rf"^\s*{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+({NUMBER})\s+(\S+)$", line)
         if not match:
@@ -197,16 +200,16 @@ def read_breakdown(path, parts, cells_mw):
         name = match.group(2).replace("\\", "")
         if name not in classes:
             raise ReportError(f"{path}: instance {name} has no class")
-        seen.add(name)
+        power[name] = float(match.group(1)) * 1e3
         level = name.split("/", 1)[0] if "/" in name else "top"
         cell = breakdown.setdefault(level, dict.fromkeys(CLASSES, 0.0))
-        cell[classes[name]] += float(match.group(1)) * 1e3
-    if len(seen) != len(classes):
-        raise ReportError(f"{path}: {len(classes)} classified cells, {len(seen)} power rows")
+        cell[classes[name]] += power[name]
+    if len(power) != len(classes):
+        raise ReportError(f"{path}: {len(classes)} classified cells, {len(power)} power rows")
     total = sum(sum(level.values()) for level in breakdown.values())
     if abs(total - cells_mw) > BREAKDOWN_TOLERANCE * cells_mw:
         raise ReportError(f"{path}: the instances add up to {total:.3f} mW, the design's cells to {cells_mw:.3f} mW")
-    return breakdown
+    return breakdown, {"classes": classes, "power_mw": power}
 
 
 # ============================================================================
@@ -257,6 +260,97 @@ def read_window(path, saif_path, period_ns):
 
 
 # ============================================================================
+# Units and clock branches
+# ============================================================================
+
+def ratio(values):
+    return f"{100 * values[1] / values[0]:>13.1f}%" if values[0] > 0 else f"{'--':>14}"
+
+
+def read_units(results, netlists, libraries):
+    """Unit rows and clock branches of each workload, checked against the
+    design's standard-cell and clock totals."""
+    classes = results["full"]["cells"]["classes"]
+    for name in WORKLOADS:
+        if results[name]["cells"]["classes"] != classes:
+            raise ReportError(f"the {name} report classifies other cells than the full one")
+    try:
+        analysis = power_units.analyse(netlists, libraries, classes)
+        units = {}
+        branches = {}
+        for name in WORKLOADS:
+            power = results[name]["cells"]["power_mw"]
+            units[name] = power_units.unit_rows(analysis, classes, power)
+            branches[name] = power_units.branch_rows(analysis, classes, power)
+    except power_units.UnitError as error:
+        raise ReportError(str(error))
+
+    for name in WORKLOADS:
+        total = sum(sum(row.values()) for row in units[name].values())
+        expected = results[name]["cells_mw"]
+        if abs(total - expected) > BREAKDOWN_TOLERANCE * expected:
+            raise ReportError(f"{name}: the unit rows add up to {total:.3f} mW, the design's cells to {expected:.3f} mW")
+        total = sum(row["buffer_mw"] + row["gate_mw"] for row in branches[name].values())
+        expected = results[name]["groups_mw"]["Clock"]
+        if abs(total - expected) > BREAKDOWN_TOLERANCE * expected:
+            raise ReportError(f"{name}: the clock branches add up to {total:.3f} mW, the clock group to {expected:.3f} mW")
+    return analysis, units, branches
+
+
+def unit_lines(units):
+    order = list(power_units.LABELS) + [power_units.ROOT, power_units.UNATTRIBUTED, power_units.PHYSICAL]
+    order += sorted(row for row in units["full"] if row not in order)
+    lines = [f"{'Unit':<18}{'Class':<10}" + "".join(f"{name + ' mW':>12}" for name in WORKLOADS) + f"{'Partial/full':>14}"]
+    for row in order:
+        kinds = [kind for kind in CLASSES
+                 if max(abs(units[name].get(row, {}).get(kind, 0.0)) for name in WORKLOADS) >= 5e-4]
+        if row in power_units.LABELS:
+            kinds = ["tree", "gate", "register", "logic"]
+        for position, kind in enumerate(kinds + ["all"]):
+            values = [sum(units[name].get(row, {}).values()) if kind == "all" else units[name].get(row, {}).get(kind, 0.0)
+                      for name in WORKLOADS]
+            label = row if position == 0 else ""
+            lines.append(f"{label:<18}{kind:<10}" + "".join(f"{round(value, 3) + 0.0:>12.3f}" for value in values) + ratio(values))
+    totals = [sum(sum(row.values()) for row in units[name].values()) for name in WORKLOADS]
+    lines.append(f"{'total':<28}" + "".join(f"{value:>12.3f}" for value in totals) + ratio(totals))
+    return lines
+
+
+def branch_order(key):
+    level, branch = key
+    if level == "top":
+        position = ["clk root", "u_tile"] + list(power_units.UNITS) + ["axil_clk root"]
+        rank = next((index for index, start in enumerate(position) if branch.startswith(start)), len(position))
+        rank += 0.5 if branch.endswith("(axil_clk)") else 0
+        return (0, "", rank, branch)
+    return (1, level, branch != "trunk", "u_lane_gate" not in branch, branch)
+
+
+def branch_lines(analysis, branches):
+    lines = [f"{'Level':<10}{'Branch':<36}{'Buffers':>8}{'Gates':>7}"
+             + "".join(f"{name + ' mW':>12}" for name in WORKLOADS) + f"{'Partial/full':>14}  Sinks"]
+    keys = sorted(branches["full"], key=branch_order)
+    for index, key in enumerate(keys):
+        level, branch = key
+        row = branches["full"][key]
+        sinks = analysis["top" if level == "top" else "tile"][2].get(branch, {})
+        values = [branches[name][key]["buffer_mw"] for name in WORKLOADS]
+        lines.append(f"{level:<10}{branch.removesuffix('.u_cell'):<36}{row['buffers']:>8}{row['gates']:>7}"
+                     + "".join(f"{value:>12.3f}" for value in values) + ratio(values) + "  "
+                     + ", ".join(f"{count} {sink}" for sink, count in sorted(sinks.items())))
+        if index + 1 == len(keys) or keys[index + 1][0] != level:
+            gates = sum(branches["full"][other]["gates"] for other in keys if other[0] == level)
+            values = [sum(branches[name][other]["gate_mw"] for other in keys if other[0] == level) for name in WORKLOADS]
+            lines.append(f"{level:<10}{'clock gates':<36}{'':>8}{gates:>7}"
+                         + "".join(f"{value:>12.3f}" for value in values) + ratio(values))
+    totals = [sum(row["buffer_mw"] + row["gate_mw"] for row in branches[name].values()) for name in WORKLOADS]
+    buffers = sum(row["buffers"] for row in branches["full"].values())
+    gates = sum(row["gates"] for row in branches["full"].values())
+    lines.append(f"{'total':<46}{buffers:>8}{gates:>7}" + "".join(f"{value:>12.3f}" for value in totals) + ratio(totals))
+    return lines
+
+
+# ============================================================================
 # Table and checks
 # ============================================================================
 
@@ -265,6 +359,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--netlists", required=True)
+    parser.add_argument("--libraries", required=True)
     parser.add_argument("--parasitics", default="none, pin capacitance only")
     args = parser.parse_args()
 
@@ -274,6 +369,7 @@ def main():
             results[name] = read_report(f"{args.folder}/{name}.power.rpt")
             results[name]["cycles"] = read_window(f"{args.folder}/{name}.window",
                                                   f"{args.folder}/{name}.saif", args.period_ns)
+        analysis, units, branches = read_units(results, args.netlists.split(), args.libraries.split())
     except ReportError as error:
         print(f"POWER ERROR {error}")
         return 1
@@ -316,6 +412,13 @@ def main():
             ratio = f"{100 * values[1] / values[0]:>13.1f}%" if values[0] > 0 else f"{'--':>14}"
             lines.append(f"{level:<10}{kind:<10}" + "".join(f"{value:>12.3f}" for value in values) + ratio)
 
+    # Where the top's power goes: each unit by class, then each clock branch
+    rules = analysis["rules"]
+    lines += ["", f"Flat logic cells by rule: {rules['forward']} forward, {rules['backward']} backward, "
+                  f"{rules['both']} both sides, {rules['unattributed']} unattributed", ""]
+    lines += unit_lines(units)
+    lines += [""] + branch_lines(analysis, branches)
+
     lines += ["", f"{'Check':<28}{'Share':>8}{'Limit':>8}  Result"]
 
     missed = 0
@@ -330,8 +433,14 @@ def main():
     lines += ["", "POWER PASS" if not missed else f"POWER FAIL {missed} target(s) missed"]
     print("\n".join(lines))
 
+    for name in WORKLOADS:
+        del results[name]["cells"]
     summary = {
         "netlists": args.netlists,
+        "units_mw": units,
+        "branches": {name: [{"level": level, "branch": branch, **row} for (level, branch), row in rows.items()]
+                     for name, rows in branches.items()},
+        "unit_rules": rules,
         "workloads": results,
         "shares": shares,
         "lane_share": LANE_SHARE,

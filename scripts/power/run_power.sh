@@ -236,4 +236,4 @@ done
 # ============================================================================
 
 python3 scripts/power/power_table.py "$folder" --period-ns "$period_ns" \
-    --netlists "$top_netlist $tile_netlist" --parasitics "top $top_parasitics, tiles $tile_parasitics"
+    --netlists "$top_netlist $tile_netlist" --libraries "$libraries" --parasitics "top $top_parasitics, tiles $tile_parasitics"
