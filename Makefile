@@ -238,13 +238,23 @@ scan-broken-top:
 .PHONY: scan-shift-top scan-broken-top
 
 # Standard-cell power of the idle, partial and full workloads, from the
-# testbench's activity on the netlists of the stage named
-POWER_STAGE ?= 1_synth
+# testbench's activity on the netlists of the stage named. The clock tree
+# stage (5_2_cts) is the fast loop: its wires are estimated from placement.
+POWER_STAGE     ?= 1_synth
+POWER_REFERENCE ?= 6_final
 
 power: build/conv_top/$(POWER_STAGE).v build/conv_tile/$(POWER_STAGE).v
 	scripts/power/run_power.sh build/conv_top/$(POWER_STAGE).v build/conv_tile/$(POWER_STAGE).v build/power/$(POWER_STAGE)
 
-.PHONY: power
+# The table of a finished power run on damaged inputs, each of which must fail
+power-broken:
+	scripts/power/table_broken.sh build/power/$(POWER_STAGE) build/conv_top/$(POWER_STAGE).v build/conv_tile/$(POWER_STAGE).v
+
+# Figures of the stage named against those of the reference stage
+power-compare:
+	python3 scripts/power/power_compare.py build/power/$(POWER_STAGE) build/power/$(POWER_REFERENCE)
+
+.PHONY: power power-broken power-compare
 
 # ============================================================================
 # Flat timing
