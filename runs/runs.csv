@@ -30,3 +30,5 @@ freeze_signoff,2026-12-23,263eecb,conv_top,eco,0.897,0.000,0.087,,,,,"flow view,
 freeze_signoff,2026-12-23,263eecb,conv_top,signoff,0.896,0.000,0.089,,0,438557,25248,"whole sign-off run from a clean clone, PASS; 58.2% of the core; 1,655 hold buffers, 4.12% of the cell area"
 release_signoff,2026-12-23,547acd6,conv_tile,signoff,0.527,0.000,0.100,,0,252104,13717,"whole sign-off run from a clean clone, PASS; routed database identical to run freeze_signoff's rebuild"
 release_signoff,2026-12-23,547acd6,conv_top,signoff,0.896,0.000,0.089,,0,438557,25248,"whole sign-off run from a clean clone, PASS; strict antenna check without markers at both levels"
+power_units,2026-12-23,3fa1ed1,conv_top,final,,,,,,,,"typical power on sign-off SPEFs: partial 47.2% of full, idle 4.3%; clk root 354 buffers, 2.858 mW in every workload"
+power_units,2026-12-23,3fa1ed1,conv_top,clock_tree,,,,,,,,"power loop on placement-estimated wires: full +1.7%, partial +2.1%, idle +8.8%, partial/full +0.2 pt, clk root +10.9% against final"
