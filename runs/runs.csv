@@ -36,3 +36,5 @@ flow_fold,2026-12-23,96fe93a,conv_top,clock_tree_repair,0.792,0.000,0.100,,,4216
 flow_fold,2026-12-23,96fe93a,conv_top,final,0.859,0.000,0.087,,0,,25268,"flow view; 6_final.def, .odb and .v identical to the build of 896d279; GDS differs in header dates only"
 handoff_views,2026-12-23,fa1a4a6,conv_tile,views,,,,,,,,"routed database of run release_signoff; abstract with antenna areas and three models, each within 0.9 ps of the netlist"
 handoff_views,2026-12-23,fa1a4a6,conv_top,views,,,,,,,,"routed database of run release_signoff; new abstract and three models, at most 1.0 ps easier and 38.4 ps harder than the netlist"
+power_units,2026-12-23,3fa1ed1,conv_top,final,,,,,,,,"typical power on sign-off SPEFs: partial 47.2% of full, idle 4.3%; clk root 354 buffers, 2.858 mW in every workload"
+power_units,2026-12-23,3fa1ed1,conv_top,clock_tree,,,,,,,,"power loop on placement-estimated wires: full +1.7%, partial +2.1%, idle +8.8%, partial/full +0.2 pt, clk root +10.9% against final"
