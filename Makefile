@@ -288,7 +288,15 @@ scan-broken-top:
 POWER_STAGE     ?= 1_synth
 POWER_REFERENCE ?= 6_final
 
-power: build/conv_top/$(POWER_STAGE).v build/conv_tile/$(POWER_STAGE).v
+POWER_TARGET     = $(if $(filter 1_synth,$(POWER_STAGE)),1_synth.v,$(POWER_STAGE).odb)
+
+# Both levels are first brought up to the stage, so that a clean checkout
+# reproduces the table with this target alone.
+power-netlists:
+	@$(MAKE) --no-print-directory build/conv_tile/$(POWER_TARGET) views LEVEL=conv_tile
+	@$(MAKE) --no-print-directory build/conv_top/$(POWER_TARGET) LEVEL=conv_top
+
+power: power-netlists
 	scripts/power/run_power.sh build/conv_top/$(POWER_STAGE).v build/conv_tile/$(POWER_STAGE).v build/power/$(POWER_STAGE)
 
 # The table of a finished power run on damaged inputs, each of which must fail
@@ -299,7 +307,7 @@ power-broken:
 power-compare:
 	python3 scripts/power/power_compare.py build/power/$(POWER_STAGE) build/power/$(POWER_REFERENCE)
 
-.PHONY: power power-broken power-compare
+.PHONY: power power-netlists power-broken power-compare
 
 # ============================================================================
 # Flat timing
@@ -443,13 +451,13 @@ check-antenna-%:
 
 antenna-broken:
 	@mkdir -p $(CHECKS)/broken
-	@$(PYTHON_EXE) scripts/checks/strip_diodes.py build/conv_tile/$(CHECK_STAGE_conv_tile).gds \
-	    $(CHECKS)/broken/conv_tile_nodiodes.gds
-	@if scripts/checks/antenna_strict.sh $(CHECKS)/broken/conv_tile_nodiodes.gds conv_tile \
+	@$(PYTHON_EXE) scripts/checks/strip_diodes.py build/conv_top/$(CHECK_STAGE_conv_top).gds \
+	    $(CHECKS)/broken/conv_top_nodiodes.gds
+	@if scripts/checks/antenna_strict.sh $(CHECKS)/broken/conv_top_nodiodes.gds conv_top \
 	        $(CHECKS)/broken/antenna > $(CHECKS)/broken/antenna.txt 2>&1; then \
-	    echo "antenna: the tile without its diodes passed"; false; \
-	elif grep -q "^ANTENNA FAIL conv_tile: [1-9]" $(CHECKS)/broken/antenna.txt; then \
-	    echo "antenna: the tile without its diodes failed, as it must: $$(head -n 1 $(CHECKS)/broken/antenna.txt)"; \
+	    echo "antenna: the top without its diodes passed"; false; \
+	elif grep -q "^ANTENNA FAIL conv_top: [1-9]" $(CHECKS)/broken/antenna.txt; then \
+	    echo "antenna: the top without its diodes failed, as it must: $$(head -n 1 $(CHECKS)/broken/antenna.txt)"; \
 	else \
 	    cat $(CHECKS)/broken/antenna.txt; false; \
 	fi
@@ -619,11 +627,31 @@ signoff:
 	$(call signoff_step,checks,$(MAKE) -k checks)
 	$(call signoff_step,antenna,$(MAKE) -k -j 3 antenna)
 	$(call signoff_step,power,$(MAKE) power POWER_STAGE=6_final)
+	$(call signoff_step,power_broken,$(MAKE) power-broken POWER_STAGE=6_final)
+	$(call signoff_step,kit_timing,$(MAKE) kit-timing)
 	$(call signoff_step,tile_scan,$(MAKE) scan-shift scan-broken LEVEL=conv_tile)
 	$(call signoff_step,top_scan,$(MAKE) scan-shift-top scan-broken-top)
 	$(call signoff_step,fourstate,$(MAKE) fourstate fourstate-gates fourstate-broken)
 	@echo "signoff: summary"
 	@cat $(SIGNOFF_LOGS)/summary.txt
 	@! grep -q FAIL $(SIGNOFF_LOGS)/summary.txt
+
+# The release bars of the sign-off command at both levels, on the layouts
+# that make signoff built, each run in a folder of its own
+release-check:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/release.txt
+	@for level in conv_tile conv_top; do \
+	    echo "release: $$level"; \
+	    if signoff run -j $(SIGNOFF_JOBS) signoff/$$level.toml --release --out $(SIGNOFF_RUNS)/$$level.release \
+	        > $(SIGNOFF_LOGS)/$${level}_release.log 2>&1; then \
+	        echo "$$level pass" >> $(SIGNOFF_LOGS)/release.txt; \
+	    else \
+	        echo "$$level FAIL" >> $(SIGNOFF_LOGS)/release.txt; \
+	    fi; \
+	    tail -n 1 $(SIGNOFF_LOGS)/$${level}_release.log; \
+	done
+	@! grep -q FAIL $(SIGNOFF_LOGS)/release.txt
+.PHONY: release-check
 
 .PHONY: signoff
