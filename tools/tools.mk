@@ -32,6 +32,7 @@ EQUIVALENCE = tools/equivalence.sh
 
 # Arguments: file list, top module, plusargs
 SIMULATE_GATES = tools/simulate_gates.sh
+SIMULATE_BENCH = tools/simulate_bench.sh
 
 # ============================================================================
 # Versions
