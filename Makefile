@@ -323,6 +323,46 @@ fourstate-broken:
 .PHONY: fourstate fourstate-gates fourstate-broken
 
 # ============================================================================
+# Monitor bench
+# ============================================================================
+
+# The testbench's ten runs with tb/monitors.sv bound into the design: tile
+# clocks, quiet unscheduled tiles, memory ports and a model of each tile's
+# shadow chain. Sign-off's bench may not reach inside the design, so these
+# checks run here.
+MONITOR_FOLDER  ?= build/monitors
+MONITOR_THREADS ?= $(THREADS)
+MONITOR_RUN      = MONITOR_SIMULATOR=$(SIMULATE_BENCH) THREADS=$(MONITOR_THREADS) scripts/bench/run_monitors.sh
+
+monitors:
+	$(MONITOR_RUN) $(MONITOR_FOLDER)/rtl
+
+# Each patch in tests/cases breaks the RTL where one monitor looks. Its run
+# must fail on the checks listed after it, joined by +.
+MONITORS_BROKEN = flag_mask:partial:quiet-tile+partial-clocks \
+                  pins_active:idle:tile-clock+idle-clocks \
+                  mode_term:idle:tile-clock+idle-clocks \
+                  window_read:short:memory-port \
+                  lane_c5:partial:shadow-chain
+
+monitors-broken:
+	@mkdir -p $(MONITOR_FOLDER)
+	@for entry in $(MONITORS_BROKEN); do \
+	    name=$${entry%%:*}; rest=$${entry#*:}; test=$${rest%%:*}; checks=$${rest#*:}; \
+	    log=$(MONITOR_FOLDER)/$$name.log; \
+	    if $(MONITOR_RUN) -p tests/cases/monitors_$$name.patch -t $$test $(MONITOR_FOLDER)/$$name > $$log 2>&1; then \
+	        echo "monitors: $$name passed the $$test run"; exit 1; \
+	    fi; \
+	    for check in $${checks//+/ }; do \
+	        grep -q "^MONITOR ERROR: cycle [0-9]* $$check: " $(MONITOR_FOLDER)/$$name/*.log \
+	            || { echo "monitors: $$name failed, but not on $$check"; tail -n 12 $$log; exit 1; }; \
+	    done; \
+	    echo "monitors: $$name failed the $$test run on $${checks//+/ and }, as it must"; \
+	done
+
+.PHONY: monitors monitors-broken
+
+# ============================================================================
 # Project checks
 # ============================================================================
 
@@ -471,8 +511,10 @@ ci-top-early:
 	$(MAKE) synth LEVEL=conv_top VIEW_STAGE=4_3_detail
 	signoff run signoff/conv_top.toml --early build/conv_top/1_synth.v --out $(CI_OUT)/conv_top.early
 
-ci: ci-function ci-flow ci-top-early
-.PHONY: ci ci-function ci-top-early
+ci-monitors: monitors monitors-broken
+
+ci: ci-function ci-monitors ci-flow ci-top-early
+.PHONY: ci ci-function ci-monitors ci-top-early
 
 # ============================================================================
 # Sign-off of every level
