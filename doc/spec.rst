@@ -329,6 +329,13 @@ parameters      RM_IHPSG13_1P_256x48_c2_bm_bist  1      row = 64 x slot + channe
 pooled sums     RM_IHPSG13_2P_256x32_c2_bm_bist  1      row = 64 x bank + channel; port A reads, port B writes
 ==============  ===============================  =====  ====================================================
 
+A macro port is enabled only in a cycle in which it is read or written, and a
+write cycle never reads. The wrappers hold the read enable low whenever the
+write enable is high, so the kit's write-through never passes a written word
+to the read data. A weight macro is read only for a tap that one of its eight
+lanes takes. It latches the tap's address in the cycle in which the tap's
+en_lane bits are on the tile pins (sections 4.2 and 4.6).
+
 6 Clocks, resets and modes
 ==========================
 
