@@ -124,9 +124,9 @@ R6   minor     Section 8.2 cites ``runs/power_units.rst`` for the unscheduled  C
                tile's clock being open about half of the partial load. No      cycles before the change, 130 after) and run release_signoff
                such record exists, before or after the change, so the figure   for the 0.342 mW (``runs/checks.rst`` section 3.1).
                names no run.
-R7   minor     Nothing fails when the mask is lost. The RTL without it gives   A simulation check of the partial run that fails when the gate  none yet
-               the same partial-sum writes, continue words and channel mask    of a tile without a scheduled lane opens during a RUN. On the
-               in every cycle of all ten testbench runs, and the only figure   RTL without the mask it fails (tile 3 open 59,464 cycles).
+R7   minor     Nothing fails when the mask is lost. The RTL without it gives   A simulation check of the partial run that fails when the gate  monitor bench, partial run
+               the same partial-sum writes, continue words and channel mask    of a tile without a scheduled lane opens during a RUN. On the   (quiet-tile, partial-clocks),
+               in every cycle of all ten testbench runs, and the only figure   RTL without the mask it fails (tile 3 open 59,464 cycles).      ``runs/mutants.rst`` 6.2
                that moves, partial-load power, is already over its limit.
 R8   minor     ``flow/conv_tile.tcl`` still lists test_mode in                 Drop test_mode from the setting and from both comments.         --
                ``flow(free_controls)``, and its scan and clock tree comments

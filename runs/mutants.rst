@@ -145,10 +145,10 @@ of pixels in which the lane was stopped, whose writes the continue mask
 blocks. This rests on three properties of the top, not of the tile: a
 lane's ``en_lane`` is the same for every tap of a pixel, first taps are at
 least 24 cycles apart, and the partial-sum path masks or skips those writes.
-The testbench checks only the top's ports, so it cannot see the tile's
-``psum_out`` values; a checker of the tile's shadow chain with a model of
-stopped lanes would catch the mutant, and there is none. This stays a
-listed weakness of the testbench.
+Sign-off's testbench checks only the top's ports, so it cannot see the
+tile's ``psum_out`` values. The model of the tile's shadow chain in the
+monitor bench (section 6) catches the mutant, but sign-off's mutant check
+does not run that bench.
 
 ===========================================================================  ==========================================================
 Survivor                                                                     Why no port shows it
@@ -164,9 +164,157 @@ window macro 1 read enable stuck at 1 (``sram_512x32.v`` 22)                 wri
 ``go_live && reload`` inverted for ``weights_wait`` (``sequencer.v`` 732)    the reload settle wait is never loaded, as in section 3
 ===========================================================================  ==========================================================
 
-The gate enable survivors are the one place where a test could see the
-mutant without a port: the power run would show a tile clocked while it
-has no scheduled lane. The project's power script reports the partial
-load's power per tile (``runs/checks.rst``, section 3.1) but sets no bound
-per tile, so it does not catch them either.
+The project's power script reports the partial load's power per tile
+(``runs/checks.rst``, section 3.1) but sets no bound per tile, so it does
+not catch the gate enable survivors either. The monitor bench does.
 
+
+6 Monitor bench
+===============
+
+Four survivors of section 5 change nothing at the top's ports:
+``pins_active``, its ``ctl_mode`` term, the window read enable and the
+lane's ``c5`` flag. They are killed by the project's monitor bench
+(``make monitors``), not by sign-off's bench. Sign-off's bench
+(``tb/conv_tb.sv``, named in ``designs/conv_top.json``) may not reach
+inside the design, so it sees only the ports, and sign-off's mutant check
+runs that bench alone. Sign-off's own mutant figures (sections 1 and 5)
+therefore keep these four as survivors, and they will stay survivors in
+every later draw that holds them.
+
+The monitors were first bound into sign-off's bench (commits 5f6eb9f and
+03b42da). Its design check then failed::
+
+   bench/inside: 8 places where the bench reaches inside the design: tb/conv_tb.sv:1917 bind sg13g2_slgcp_1, ...
+
+The monitors now stand in ``tb/monitors.sv``, which no design description
+lists. ``scripts/bench/run_monitors.sh`` compiles it beside the testbench
+and runs the ten runs of ``designs/conv_top.json`` with their plusargs on
+the RTL. A run passes only when the testbench prints ``BENCH PASS`` and the
+monitors print ``MONITORS PASS`` with no ``MONITOR ERROR``. A monitor that
+fails prints its first five messages and counts the rest, so one run shows
+every monitor that a fault reaches. ``make ci`` runs ``make monitors`` and
+``make monitors-broken`` (section 6.2). The only change to the testbench is an
+event at each mark of the case file, which reaches nothing inside the
+design, and sign-off's design and bench checks pass on it.
+
+6.1 Checks
+----------
+
+The monitors are bound into ``conv_tile``, the five macro kinds, ``conv_top``
+and the testbench. Each check is listed below with its rule.
+
+===============  ==================================================================  =============================
+Check            Rule                                                                Source
+===============  ==================================================================  =============================
+tile-clock       The tile's clock pin rises at an edge exactly when one of its       specification, section 8.2
+                 control pins was active in that cycle or in the 12 before, counted
+                 from the last reset.
+quiet-tile       From the edge that starts a RUN to the edge that completes it, no   specification, sections 3.2
+                 lane at or above the scheduled count (the value ACTIVE reads) has   and 8.2
+                 its en_lane bit set, and a tile that holds no scheduled lane has
+                 no active control pin.
+idle-clocks      No tile clock rises between marks 1 and 2 of the idle case, where   specification, sections 3 and
+                 the engine waits with no command and no packet.                     8.2
+partial-clocks   Tile 3's clock never rises during the layer 2 RUN of the partial    specification, section 8.2
+                 case (marks 1 and 2), which schedules 40 channels. Tile 2's clock
+                 rises there, the quiet-tile check judged tile 3 there, and sums of
+                 stopped lanes reached the shadow-chain check.
+memory-port      An enabled macro port reads or writes, never both and never in      specification, sections 4.6
+                 test mode. A weight macro reads only for a tap that one of its      and 5
+                 eight lanes takes.
+shadow-chain,    A model of each tile from its pins holds every lane's accumulator,  interface document, section 6
+compare          shadow register and threshold. psum_out and cmp_below are compared
+                 with it in every cycle, stopped lanes included.
+binding          Every monitor is bound: 4 tiles, 17 macro ports (8 weight macros)   --
+                 and one schedule monitor.
+===============  ==================================================================  =============================
+
+The tile has no ``act_valid`` pin any more (specification, section 8.2), so
+the model takes a tap only in the lanes whose en_lane bit is set for it. A
+drain marker is a first flag whose tap has no enabled lane (design review,
+R9), so it swaps the accumulators into the shadow registers and adds
+nothing. The partial-clocks check used to need ``+strict_gating=1`` and is
+now unconditional. The quiet-tile check takes the RUN's start, its
+completion and the scheduled count from three nets between the top's units
+(``run_start``, ``cmd_done`` and ``sched_n_active``).
+
+6.2 Mutants
+-----------
+
+Each mutant below is a patch in ``tests/cases`` that ``run_monitors.sh -p``
+applies to a copy of ``rtl/`` in the build folder, run through all ten runs
+on the RTL of commit fc25572. The unchanged RTL passed all ten.
+
+====  ==========================================================  ===========================  ==========================
+Item  Mutant (patch ``tests/cases/monitors_NAME.patch``)          Checks failed                Runs failed
+====  ==========================================================  ===========================  ==========================
+1     ``pins_active`` stuck at 1 (``pins_active``)                tile-clock, idle-clocks,     10 of 10
+                                                                  partial-clocks
+2     ``ctl_mode`` term of ``pins_active`` stuck at 1             tile-clock, idle-clocks,     10 of 10
+      (``mode_term``)                                             partial-clocks
+3     window read enable stuck at 1, both macros                  memory-port                  9 of 10, not idle
+      (``window_read``)
+4     accumulator enable ``c5`` held at 1 (``lane_c5``)           shadow-chain                 5 of 10
+5     tile flag mask removed (``flag_mask``)                      quiet-tile, partial-clocks   3 of 10: partial, edges,
+                                                                                                gatechain
+====  ==========================================================  ===========================  ==========================
+
+The first messages were these::
+
+   1, 2  cycle 28 tile-clock: tile 0 clock rose with no request since the last reset
+   3     cycle 982 memory-port: u_act_feeder.g_macro[0].u_sram.u_macro reads in a write cycle
+   4     cycle 37658 shadow-chain: tile 1 psum_out chain 1 reads 00c62a, expected 000f71,
+         the sum of lane 24 swapped at cycle 37658, a lane stopped in that pixel
+   5     cycle 1236 quiet-tile: tile 2 holds none of the 32 scheduled lanes, yet its pins
+         show ctl_first ctl_mode=11
+   5     cycle 106450 partial-clocks: tile 3 clock rose 40461 times during the layer 2
+         RUN, which schedules none of its lanes
+
+Item 3's message is from the short run and item 4's from the partial run.
+The ``c5`` mutant failed the partial, groups, reload, edges and gatechain
+runs, which have lanes that stop and restart. Item 5 is the RTL before the
+tile flag mask: tile 3's clock rose 40,461 times in the 78,574 cycles of the
+layer 2 RUN, the figure that an earlier version of this record listed as a
+miss. The
+tile-clock check passes on it, because the clock still follows the pins.
+With the mask in place tile 3's clock does not rise in that RUN, and the
+quiet-tile check judges it in 78,527 of its cycles.
+
+``make monitors-broken`` applies each patch again and runs the one run named
+for it in the Makefile, which must fail on the checks named there.
+
+6.3 Run time
+------------
+
+The table below gives the wall time of the ten runs, each compiled and run
+by the simulator at four threads, and of sign-off's bench check on the same
+files. The machine was shared, with the load given.
+
+=================================================  ===========  ===========
+Run                                                Load         Time
+=================================================  ===========  ===========
+ten runs with the monitors (``make monitors``)     2.7          49.1 s
+the same ten runs without ``tb/monitors.sv``       2.7          45.8 s
+ten runs with the monitors (``make monitors``)     4.5          52.9 s
+``make monitors-broken`` (five single runs)        4.5          24.1 s
+sign-off's bench check, conv_top                   4.5          49 s, 36.0 s
+                                                                simulation
+=================================================  ===========  ===========
+
+The monitors add about 7% to the simulation time. Sign-off's bench check
+does not compile them.
+
+6.4 What failed or went unchecked
+---------------------------------
+
+The monitor bench runs on the RTL only. The tile and memory monitors bind
+to module names that the netlists keep, but the quiet-tile check reads nets
+of the top's RTL, and no netlist was run here. The monitors do not count in sign-off's
+mutant figures, and only the five patches above were run through them.
+Register values after a reset are not specified, so the tile model treats
+them as unknown until written, and the ``c5`` mutant's wrong sums in the
+first swap after a reset are not seen. The ``c5`` mutant passes the five
+runs in which no lane stops. The schedule that the quiet-tile check uses is
+the design's own count, which the testbench compares with the model
+wherever a case reads ACTIVE.
