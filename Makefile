@@ -674,6 +674,7 @@ signoff:
 	$(call signoff_step,tile_scan,$(MAKE) scan-shift scan-broken LEVEL=conv_tile)
 	$(call signoff_step,top_scan,$(MAKE) scan-shift-top scan-broken-top)
 	$(call signoff_step,fourstate,$(MAKE) fourstate fourstate-gates fourstate-broken)
+	$(call signoff_step,monitors,$(MAKE) monitors monitors-broken)
 	@echo "signoff: summary"
 	@cat $(SIGNOFF_LOGS)/summary.txt
 	@! grep -q FAIL $(SIGNOFF_LOGS)/summary.txt
