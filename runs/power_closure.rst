@@ -42,6 +42,7 @@ Tile 3, unscheduled                             17.499    0.342     0.002     --
 Tiles 0 to 2 above their own lane share         --        --        --        2.20
 ==============================================  ========  ========  ========  ==========
 
+The breakdown by top unit and by clock branch is in ``runs/power_units.rst``.
 The top's clock tree has 354 buffers between the ``clk`` port and the first
 clock gates, for 158 gates, 41 ungated registers, 17 SRAM clock pins and 10
 lockup latches spread over the whole die. The tree builder reaches the gates
