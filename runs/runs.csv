@@ -38,5 +38,5 @@ handoff_views,2026-12-23,fa1a4a6,conv_tile,views,,,,,,,,"routed database of run 
 handoff_views,2026-12-23,fa1a4a6,conv_top,views,,,,,,,,"routed database of run release_signoff; new abstract and three models, at most 1.0 ps easier and 38.4 ps harder than the netlist"
 power_units,2026-12-23,3fa1ed1,conv_top,final,,,,,,,,"typical power on sign-off SPEFs: partial 47.2% of full, idle 4.3%; clk root 354 buffers, 2.858 mW in every workload"
 power_units,2026-12-23,3fa1ed1,conv_top,clock_tree,,,,,,,,"power loop on placement-estimated wires: full +1.7%, partial +2.1%, idle +8.8%, partial/full +0.2 pt, clk root +10.9% against final"
-closure_signoff,2026-12-23,a45e9d6,conv_tile,signoff,0.710,0.000,0.090,,0,251710,11547,"whole sign-off run from a clean clone, PASS; flag mask and tile pins removed; 68.4% of the core"
-closure_signoff,2026-12-23,a45e9d6,conv_top,signoff,0.735,0.000,0.101,,0,441090,13374,"whole sign-off run from a clean clone, PASS; partial load 46.7% of full; 3.92% hold buffers"
+closure_signoff,2026-12-23,a45e9d6,conv_tile,signoff,0.710,0.000,0.090,,0,251710,,"whole sign-off run from a clean clone, PASS; flag mask and tile pins removed; 68.4% of the core"
+closure_signoff,2026-12-23,a45e9d6,conv_top,signoff,0.735,0.000,0.101,,0,441090,,"whole sign-off run from a clean clone, PASS; partial load 46.7% of full; 3.92% hold buffers"
