@@ -6,20 +6,102 @@
 Ondioline-CONV Integration Notes
 ====================================
 
-1 Clock unit
-============
+Ondioline-CONV is integrated as one hard block, ``conv_top``, which holds
+the four tiles and the sixteen SRAMs. Its die is 2,953.44 x 2,362.50 um. All
+signal ports are on the west edge, and the supply pins are TopMetal2 straps
+across the whole block. The figures below come from run closure_check, a
+clean clone of commit a45e9d6 taken through ``make signoff``, unless another
+run is named.
+
+1 Clocks
+========
 
 The engine takes two clocks from the chip's clock unit. ``clk`` runs at
-8.47 ns. ``axil_clk`` is ``clk`` divided by two, with its rising edges aligned
-to rising edges of ``clk``. The two clocks are synchronous: the register file
-and the core exchange data on ordinary timed paths with no synchronizer, so
-the divider must not add a phase offset beyond the clock tree's balance at the
-crossing registers.
+8.47 ns. ``axil_clk`` is ``clk`` divided by two, with its rising edges
+aligned to rising edges of ``clk``. The two clocks are synchronous, so the
+register file and the core exchange data on ordinary timed paths with no
+synchronizer. The clock ports are listed below with their pin centres in the
+routed layout.
 
-In scan shift mode the clock unit must bypass its divider, so that both clock
-ports carry the same 40 ns shift clock. If the divider kept dividing, every
-``axil_clk`` flop would shift only on every second pulse and the chains would
-lose bits.
+=========  ==========  ======  ======================  ======
+Port       Functional  Shift   Pin centre (um)         Layer
+=========  ==========  ======  ======================  ======
+clk        8.47 ns     40 ns   0.36, 913.08            Metal3
+axil_clk   16.94 ns    40 ns   0.36, 1,156.68          Metal3
+=========  ==========  ======  ======================  ======
+
+1.1 Alignment
+-------------
+
+Inside the engine, delay buffers at the root of ``axil_clk`` bring its
+registers to the insertion delay of the ``clk`` registers where the two
+clocks cross. The clock unit must therefore deliver both edges to the ports
+together. The offset that the crossing paths allow is their worst slack,
+which is counted beyond the uncertainty of the constraints. A later
+``axil_clk`` edge takes from the hold slack of the paths from ``clk`` to ``axil_clk`` and from the
+setup slack of the paths back, and an earlier edge from the other two. The
+slacks below were timed on the hand-off netlist, parasitics and tile models
+of run closure_check (``scripts/timing/clock_offset.tcl``).
+
+======  =================  =================  =========  =========
+Corner  clk to axil_clk    axil_clk to clk    Later by   Earlier by
+        setup, hold (ns)   setup, hold (ns)   at most    at most
+======  =================  =================  =========  =========
+slow    2.621, 0.699       2.523, 0.705       0.699 ns   0.705 ns
+fast    3.530, 0.186       6.099, 0.318       0.186 ns   0.318 ns
+======  =================  =================  =========  =========
+
+The fast corner sets the limit. At the ports the ``axil_clk`` edge may lag
+the ``clk`` edge by at most 0.186 ns and lead it by at most 0.318 ns,
+including the skew between the clock unit's two outputs. A divider whose
+output flop is clocked by ``clk`` lags by that flop's clock-to-output delay,
+which the clock unit must balance on its ``clk`` output.
+
+1.2 Scan shift
+--------------
+
+In scan shift mode the clock unit must bypass its divider, so that both
+clock ports carry the same 40 ns shift clock with aligned rising edges. If
+the divider kept dividing, every ``axil_clk`` flop would shift only on every
+second pulse and the chains would lose bits.
+
+1.3 Insertion delay and skew
+----------------------------
+
+The insertion delay from each clock port to the engine's registers is
+listed below. The sign-off columns give the mean arrival at the registers
+behind the ports (247 on ``clk``, 82 on ``axil_clk``), midway between early
+and late arrival, and the largest distance of any of them from that mean.
+The last column gives the late arrival, with the 5% derate, at every
+register of the top and its tiles in the flat timing of the routed netlists.
+
+=========  ======  ==============  ==============  ================
+Clock      Corner  Port registers  Port register   All registers,
+                   mean (ns)       skew (ns)       flat (ns)
+=========  ======  ==============  ==============  ================
+clk        slow    3.017           0.109           2.952 to 3.304
+clk        typ     1.896           0.061           --
+clk        fast    1.248           0.035           1.222 to 1.363
+axil_clk   slow    2.963           0.046           3.073 to 3.160
+axil_clk   typ     1.834           0.039           --
+axil_clk   fast    1.228           0.033           1.260 to 1.324
+=========  ======  ==============  ==============  ================
+
+Each tile's clock pin lies on its spine edge, 370.86 um above the tile's
+south edge. The clock reaches the four pins at the times below (late and
+early arrival in the flat timing), and each tile's own tree then adds
+1.03 to 1.17 ns at the slow corner and 0.42 to 0.47 ns at the fast corner
+(section 5.4).
+
+=======  ======================  ================  ================
+Tile     Clock pin (um)          slow, late and    fast, late and
+                                 early (ns)        early (ns)
+=======  ======================  ================  ================
+u_tile0  832.92, 1,561.56        1.890, 1.710      0.798, 0.722
+u_tile1  2,386.92, 1,561.56      1.826, 1.652      0.772, 0.699
+u_tile2  832.92, 813.12          1.926, 1.743      0.810, 0.732
+u_tile3  2,386.92, 813.12        1.842, 1.666      0.788, 0.713
+=======  ======================  ================  ================
 
 2 Resets
 ========
@@ -31,27 +113,144 @@ minimum low time: 8 ``clk`` cycles for ``rst_n`` and 4 ``axil_clk`` cycles for
 each reset alone is given in section 6.2 of the specification. In test mode
 the synchronizers are bypassed and the reset pins act directly.
 
-3 Power feed
+3 Ports and pins
+================
+
+3.1 Port budgets
+----------------
+
+The budgets of every interface are held by the constraints of each mode,
+``constraints/conv_top.func.sdc`` and ``constraints/conv_top.shift.sdc``.
+Each delay counts from the clock edge as it arrives at the engine's register
+nearest the mean insertion delay of that clock, not from the clock port.
+With the chip's registers clocked at the engine's insertion delay
+(section 1.3) the budgets apply as written. Counted from the clock port,
+they move later by that delay. Every minimum delay is 0 ns, and the
+constraints drive every input with sg13g2_buf_4 and load every output with
+20 fF. The budgets are listed below.
+
+=================  ================================================  =====  ========  ========  ========
+Interface          Ports                                             Mode   Clock     Input     Output
+=================  ================================================  =====  ========  ========  ========
+stream in          ``s_axis_tdata``, ``tkeep``, ``tlast``,           func   clk       3.8 ns    4.2 ns
+                   ``tvalid`` in, ``s_axis_tready`` out
+stream out         ``m_axis_tdata``, ``tkeep``, ``tlast``,           func   clk       3.8 ns    4.2 ns
+                   ``tvalid`` out, ``m_axis_tready`` in
+AXI4-Lite          every ``s_axil_*`` port                           func   axil_clk  8.5 ns    8.5 ns
+interrupt          ``irq``                                           func   clk       --        4.2 ns
+scan chains        ``scan_in``, ``scan_out``                         func   clk       3.8 ns    4.2 ns
+test controls      ``scan_en``, ``test_mode``, held at 0             func   clk       3.8 ns    --
+resets             ``rst_n``, ``axil_rst_n``                         func   own       8.47 ns   --
+                                                                            clock     at most
+scan chains        ``scan_in``, ``scan_out``                         shift  clk       10 ns     10 ns
+functional ports   stream, AXI4-Lite, ``irq``                        shift  as func   10 ns     10 ns
+test controls      ``scan_en``, ``test_mode``, both resets,          shift  --        --        --
+                   held at 1
+=================  ================================================  =====  ========  ========  ========
+
+Each reset reaches only the first flop of its own synchronizer. Its
+constraint is therefore a maximum delay of one ``clk`` period from the port,
+with no hold check, in place of a clocked budget. The chip's constraints
+must state the same exceptions, because the timing models do not carry them
+(section 5.4).
+
+3.2 Pin plan
+------------
+
+Every signal port is a 0.72 x 0.20 um shape on Metal3 whose west end lies on
+the die edge. The west edge is cut into eight equal bands of 295.3 um from
+south to north, and the pins of each band are spread evenly across it in the
+order listed. The bands, as placed in the routed layout, follow.
+
+====  ========================  ==============================================================  ====  ============
+Band  y (um)                    Ports                                                           Pins  Pitch (um)
+====  ========================  ==============================================================  ====  ============
+1     20.58 to 294.84           ``scan_in[7:0]``, ``scan_out[7:0]``                             16    18.06, 18.48
+2     308.28 to 591.78          ``s_axis_tdata[31:0]``                                          32    8.82, 9.24
+3     599.76 to 885.36          ``s_axis_tdata[63:32]``, ``tkeep``, ``tlast``, ``tvalid``,      43    6.72, 7.14
+                                ``tready``
+4     913.08 to 1,156.68        ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,                 6     48.72
+                                ``axil_rst_n``, ``axil_clk``
+5     1,183.98 to 1,471.26      AXI4-Lite write address, write data and write response          56    5.04, 5.46
+6     1,476.72 to 1,763.16      AXI4-Lite read address and read data, ``irq``                   51    5.46, 5.88
+7     1,770.72 to 2,054.22      ``m_axis_tdata[31:0]``                                          32    8.82, 9.24
+8     2,062.20 to 2,347.80      ``m_axis_tdata[63:32]``, ``tkeep``, ``tlast``, ``tvalid``,      43    6.72, 7.14
+                                ``tready``
+====  ========================  ==============================================================  ====  ============
+
+4 Power feed
 ============
 
-The top carries power on Metal5, TopMetal1 and TopMetal2. The chip's grid
-connects to the top's TopMetal2 stripes. The static IR-drop limit of 3% per
-rail is shared as 2% within the top and 1% within each tile, because the drops
-of the two levels add.
+4.1 Grid
+--------
 
-4 Tile views
-============
+The top carries power on Metal5, TopMetal1 and TopMetal2, and each tile on
+Metal5. The grid's layers are listed below, from ``flow/conv_top.pdn.tcl``
+and the tile's settings in ``flow/conv_tile.tcl`` (``flow/pdn.tcl``). The
+pitch is that of one net, and the other net's stripe lies halfway between.
 
-``conv_tile`` is hardened once and placed four times, with tiles 1 and 3
-mirrored about the vertical axis. Its hand-off views are a LEF abstract and
-Liberty timing models for the slow, typical and fast corners. Each timing model
-is written in a session of its own from an SDC without ``set_driving_cell``,
-because a model written with several corners loaded carries the slow corner's
-clock-to-output delays into the fast view and hides hold misses at the top.
-The models of the routed tile are timed on its extracted wires, read with
-sign-off's capacitance scale for their corner (1.12 slow, 1.0 typical, 0.88
-fast), and carry the propagated clock tree. The tile's supply pins are its Metal5 stripes, which the top joins with
-TopMetal1.
+=====  =========  ==========  ==========  ==============  ==========================================================
+Level  Layer      Direction   Width (um)  Pitch (um)      Use
+=====  =========  ==========  ==========  ==============  ==========================================================
+top    Metal1     horizontal  0.44        7.56            cell rails
+top    TopMetal1  vertical    2.20        75.60           straps over the core, joined to the rails, to the tiles'
+                                                          Metal5 stripes and to TopMetal2
+top    TopMetal2  horizontal  2.20        75.60           straps over the core, the block's supply pins
+top    Metal5     horizontal  2.00        15.12           over the unrotated SRAMs, joined to their Metal4 supply
+top    TopMetal1  vertical    2.20        15.12           over the rotated SRAMs, stacked down to their Metal4
+tile   Metal1     horizontal  0.44        7.56            cell rails
+tile   Metal5     horizontal  1.20        7.56            one stripe over every rail, joined to it by Via1 to Via4
+                                                          stacks every 23.04 um, the tile's supply pins
+tile   Metal4     vertical    1.20        --              one strap of each net at the west edge, joining the stripes
+=====  =========  ==========  ==========  ==============  ==========================================================
+
+4.2 Supply pins
+---------------
+
+The block's supply pins are 31 ``VDD`` and 31 ``VSS`` straps on TopMetal2,
+2.20 um wide, each running the core's width from x = 14.40 um to 2,939.70 um.
+The nets alternate every 37.80 um, from the ``VSS`` strap at y = 23.84 um and
+the ``VDD`` strap at y = 61.64 um. The abstract obstructs every layer over
+the whole block, so the chip's grid can meet the straps only on TopMetal2,
+with straps of its own on the same tracks. Every strap must be joined,
+because the drop analysis of section 4.4 takes each one as an ideal supply.
+
+4.3 Load current
+----------------
+
+The power of the routed top was simulated with the testbench's activity at
+the typical corner (1.2 V, 25 C). The current drawn at the supply pins
+follows from the total, as listed below.
+
+=========  =============  ============  ============  =============
+Workload   Cells (mW)     SRAMs (mW)    Total (mW)    Current (mA)
+=========  =============  ============  ============  =============
+full       84.266         71.891        156.157       130.1
+partial    39.374         44.406        83.779        69.8
+idle       3.240          0.702         3.942         3.3
+=========  =============  ============  ============  =============
+
+The figures are typical and carry no glitch power, because the simulation
+had no cell delays. The slow and fast corners were not powered.
+
+4.4 Static IR drop
+------------------
+
+The specification allows a static drop of 3% per rail. Because the drops of
+the two levels add, the limit is shared as 2% within the top and 1% within
+each tile. Sign-off analysed each level with ideal supplies at its own pins,
+the top at its TopMetal2 straps and the tile at its Metal5 stripes. The
+drops measured by sign-off are listed below.
+
+====  =================  =================  =======  =====
+Rail  Tile (limit 1%)    Top (limit 2%)     Sum      Limit
+====  =================  =================  =======  =====
+VDD   0.107%, 1.28 mV    0.097%, 1.16 mV    0.204%   3%
+VSS   0.094%, 1.13 mV    0.076%, 0.92 mV    0.170%   3%
+====  =================  =================  =======  =====
+
+The drop of the chip's own grid down to the TopMetal2 straps comes on top of
+these figures.
 
 5 Hand-off views
 ================
@@ -65,6 +264,11 @@ MD5 sum, the run and the commit it came from, and the build file it was
 copied from. The run is named by ``RUN`` (``make handoff RUN=name``) and is
 the commit by default. A checkout with uncommitted changes is recorded as
 ``COMMIT-modified``.
+
+``conv_tile`` is hardened once and placed four times, with tiles 1 and 3
+mirrored about the vertical axis. Its views are handed off beside the top's
+so that the top can be timed and checked as it was built, but the chip
+places only ``conv_top``.
 
 5.1 Files
 ---------
@@ -99,10 +303,10 @@ File                              Corners         Contents
 
 The views of each corner rest on the cell libraries and the capacitance
 scale below. The standard cells are the views of the OpenROAD flow
-platform for IHP SG13G2, which layout and sign-off read, and the SRAMs are
-the kit's. The top is timed on the routed tile's own models of the same
-corner. Note that the kit gives the SRAMs' fast corner at -55 C and the
-standard cells' at -40 C.
+platform for IHP SG13G2 (revision 0.1.3), which layout and sign-off read,
+and the SRAMs are the kit's. The top is timed on the routed tile's own
+models of the same corner. Note that the kit gives the SRAMs' fast corner
+at -55 C and the standard cells' at -40 C.
 
 ======  ================================  =====================  ======================  ===========
 Corner  Standard cells                    SRAMs                  Tile, in the top        Capacitance
@@ -112,14 +316,36 @@ typ     sg13g2_stdcell_typ_1p20V_25C      ``*_typ_1p20V_25C``    ``conv_tile_typ
 fast    sg13g2_stdcell_fast_1p32V_m40C    ``*_fast_1p32V_m55C``  ``conv_tile_fast.lib``  x 0.88
 ======  ================================  =====================  ======================  ===========
 
+The kit's own standard-cell views (revision 0.1.4) give a range of input
+capacitance to each pin where the platform's give one value, so a chip
+timed on them loads setup paths more and hold paths less. The same routed
+netlists and parasitics timed flat on both sets compare as follows.
+
+=====================  ==============  ===============  ===============  ==================
+Check                  Run             Platform (ns)    Kit (ns)         Difference (ns)
+=====================  ==============  ===============  ===============  ==================
+setup, slow, func      kit_views       0.755            0.425            -0.330
+hold, fast, func       kit_views       0.089            0.063            -0.026
+setup, slow, func      closure_check   0.735            0.354            -0.381
+hold, fast, func       closure_check   0.099            0.075            -0.024
+=====================  ==============  ===============  ===============  ==================
+
+Every check still meets on the kit's views. On the closure_check layout the
+probe was run with ``make kit-timing`` on that run's netlists and sign-off
+parasitics, and its worst setup path lies in the requantizer
+(``u_requantizer.operand_scale[2]`` to ``u_requantizer.product_low[30]``).
+The hand-off models are made from the platform's views and do not carry the
+kit's ranges.
+
 5.3 Abstracts
 -------------
 
 Each abstract is the block's outline with its pins as placed, and every
 layer that the block uses is obstructed elsewhere. The signal pins are on
-Metal3, the tile's on its east edge and the top's on its west edge. The
-tile's supply pins are its Metal5 stripes, which the top joins, and the
-top's are its TopMetal2 straps, which the chip's grid joins.
+Metal3, the tile's 277 on its east edge and the top's 279 on its west edge.
+The tile's supply pins are its Metal5 stripes (95 ``VDD``, 96 ``VSS``), which
+the top joins with TopMetal1, and the top's are its TopMetal2 straps
+(section 4.2), which the chip's grid joins.
 
 Every signal pin carries the gate area of the cell inputs that its net
 reaches inside the block (``ANTENNAGATEAREA``) and the diffusion area of
@@ -133,17 +359,22 @@ the router's statements stay, since they also give the layer at which each
 area is joined. Where it gives none, the sum is written on the pin's own
 layer. A step that meets a placed cell pin without antenna values, or an
 abstract that differs from the sums, fails. Pins with no cell inside carry
-no areas: ``act_valid`` and ``test_mode`` of the tile and
-``s_axil_wdata[31:26]`` of the top.
+no areas. In run closure_check these are ``s_axil_wdata[31:26]`` of the top,
+which the register file does not read, and every pin of the tile has its
+areas.
 
 5.4 Timing models
 -----------------
 
-The models of both levels are written as section 4 describes for the tile,
-from the routed database, one corner a session, on the extracted wires and
-with propagated clocks. They model the functional mode alone. ``scan_en``
-and ``test_mode`` are held at 0 there, so the models have no arcs from them,
-and the scan shift mode of the chip must be timed with the netlists.
+The models of both levels are written from the routed database, one corner
+a session, on the extracted wires and with propagated clocks. Each session
+reads an SDC without ``set_driving_cell``, because a model written with
+several corners loaded carries the slow corner's clock-to-output delays into
+the fast view and hides hold misses in the parent. The wires are read with
+sign-off's capacitance scale for the corner (section 5.2). The models cover
+the functional mode alone. ``scan_en`` and ``test_mode`` are held at 0 there,
+so the models have no arcs from them, and the scan shift mode of the chip
+must be timed with the netlists.
 
 The models' setup and hold values contain the 5% derate of the
 constraints, while their clock-to-output arcs and clock insertion do not.
@@ -156,15 +387,17 @@ the chip's constraints must state them again.
 
 The clock insertion that the models give at their clock pins is listed
 below, earliest to latest register, at the smallest input slew (run
-handoff_views).
+closure_check).
 
 =========  ==========  ================  ================  ================
 Level      Clock       slow (ns)         typ (ns)          fast (ns)
 =========  ==========  ================  ================  ================
-conv_tile  clk         1.066 to 1.195    0.656 to 0.734    0.426 to 0.476
-conv_top   clk         2.815 to 3.320    1.723 to 2.049    1.117 to 1.334
-conv_top   axil_clk    3.226 to 3.262    1.982 to 2.003    1.309 to 1.333
+conv_tile  clk         1.029 to 1.169    0.635 to 0.721    0.416 to 0.474
+conv_top   clk         2.708 to 3.036    1.660 to 1.866    1.057 to 1.189
+conv_top   axil_clk    2.887 to 2.962    1.768 to 1.830    1.170 to 1.218
 =========  ==========  ================  ================  ================
+
+The range of the top's ``clk`` takes in the tiles' registers.
 
 5.5 Model check
 ---------------
@@ -186,3 +419,142 @@ specification. A figure that only one of the two gives fails too.
 ``make views-broken`` checks the tile's slow model as its fast one, and the
 antenna step with a cell LEF that lacks the areas of ``sg13g2_buf_1``, and
 both must fail.
+
+The largest differences of run closure_check are listed below.
+
+=========  ======  =======  =================================  ================================
+Level      Corner  Figures  Easier at most                     Harder at most
+=========  ======  =======  =================================  ================================
+conv_tile  slow    46       0.4 ps (``ctl_last`` setup)        1.2 ps (``cmp_below[0]`` late)
+conv_tile  typ     46       0.2 ps (``scan_in[0]`` setup)      0.7 ps (``psum_out[0]`` late)
+conv_tile  fast    46       0.1 ps (``w_data[0]`` setup)       0.6 ps (``psum_out[0]`` late)
+conv_top   slow    74       1.2 ps (``s_axil_arvalid`` setup)  41.4 ps (``s_axil_wvalid`` hold)
+conv_top   typ     74       0.5 ps (``scan_in[7]`` setup)      25.5 ps (``s_axil_wvalid`` hold)
+conv_top   fast    74       0.6 ps (``s_axis_tlast`` hold)     16.2 ps (``s_axil_wvalid`` hold)
+=========  ======  =======  =================================  ================================
+
+6 Test
+======
+
+6.1 Test controls
+-----------------
+
+Every flop of the engine is a scan flop. Two ports set the test state, as
+listed below.
+
+=============  ======================================================================
+Port           Function when 1
+=============  ======================================================================
+``scan_en``    every scan flop takes its chain input, and every clock gate is open
+               through its test enable
+``test_mode``  the reset synchronizers are bypassed, so ``rst_n`` and ``axil_rst_n``
+               reach the reset pins directly, and every SRAM enable is held low
+=============  ======================================================================
+
+In shift both are 1, both resets are held high, and both clock ports carry
+the 40 ns shift clock (section 1.2). The tiles have no ``test_mode`` pin.
+Their resets come from the top's core reset, which ``test_mode`` already
+routes from the port, and no tile logic changes in test mode.
+
+6.2 Scan chains
+---------------
+
+The top has eight chains. Chain ``c`` runs from ``scan_in[c]`` through chain
+``c mod 2`` of tile ``c / 2``, then through a lockup latch and the top's own
+flops to ``scan_out[c]``. Ten lockup latches (sg13g2_dllrq_1) sit in the
+chains, one behind each tile exit and one more where chains 0 and 5 change
+from ``clk`` to ``axil_clk``. Each latch is open while ``clk`` is low, so it
+passes its bit at the falling edge and adds no shift cycle. The chains and
+their lengths in shift cycles follow (``build/conv_top/5_1_scan.chains``).
+
+=====  =======  ==========  =========  =======  ==========
+Chain  Tile     Tile flops  Top flops  Latches  Length
+=====  =======  ==========  =========  =======  ==========
+0      u_tile0  1,100       478        2        1,578
+1      u_tile0  1,100       477        1        1,577
+2      u_tile1  1,100       478        1        1,578
+3      u_tile1  1,100       477        1        1,577
+4      u_tile2  1,100       478        1        1,578
+5      u_tile2  1,100       477        2        1,577
+6      u_tile3  1,100       478        1        1,578
+7      u_tile3  1,100       477        1        1,577
+=====  =======  ==========  =========  =======  ==========
+
+In run closure_check the routed netlists shifted a pseudo-random sequence
+through every chain with both clock ports at 40 ns, and each chain's
+observed length equalled the length traced in the netlists. The tile
+netlist stood for all four instances, and a copy with ``scan_lockup_7``
+tied to its own output failed on chain 5 alone, as it must.
+
+6.3 Memories
+------------
+
+The sixteen SRAMs are on no chain. ``test_mode`` holds their enables low, so
+their contents and outputs stay unchanged during shift. Each macro's BIST
+ports (``A_BIST_*`` and, on the pooled-sum memory, ``B_BIST_*``) are tied to
+0 in its wrapper, and ``A_DLY`` (``B_DLY``) to 1. The engine therefore gives
+the chip no access for a memory test, and the SRAMs can only be tested
+through the engine's own stream and register ports.
+
+7 Known limits and open items
+=============================
+
+The items below are open or limited in the hand-off. Each gives its figure
+and the run that measured it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - Figure
+     - For the chip
+   * - Partial-load power
+     - 46.7% of the full load's cell power against the specification's 45%
+       (run closure_check, the design of attempt 2 in run power_closure).
+       The lane-independent part is 12.6% of full against a budget of 9.7%.
+     - The partial workload takes 1.45 mW more cell power than the target
+       allows (section 4.3). Idle is 3.8% of full against 15%. The item
+       stays open in ``signoff/pending``.
+   * - Model accuracy
+     - A model may be up to 5 ps easier and 50 ps harder than its netlist.
+       The top's models were at most 1.2 ps easier and 41.4 ps harder
+       (``s_axil_wvalid`` hold, slow) in run closure_check.
+     - Hold at the AXI4-Lite inputs is pessimistic by up to 41 ps on the
+       models. Keep 5 ps of margin on the models' hold and setup figures.
+   * - Functional models only
+     - No arcs from ``scan_en`` or ``test_mode``, and no reset exceptions.
+     - Time the shift mode with ``conv_top.v`` and its SPEF, and restate the
+       reset exceptions (section 3.1).
+   * - Kit cell views
+     - Up to 381 ps less setup and 24 ps less hold on the kit's views (run
+       closure_check), 330 ps and 26 ps in run kit_views.
+     - Every slack stays positive. Chip timing on the kit's views sees the
+       smaller margins.
+   * - Antenna areas by layer
+     - Where the router gives no areas by layer, the sum stands on the pin's
+       own layer.
+     - The areas joined at the lower layers of a net that first climbs
+       higher are overstated, so the chip's antenna check errs on the safe
+       side.
+   * - Scan capture
+     - Shift was simulated through all eight chains with ideal clocks. No
+       capture cycle, test pattern or fault coverage was run.
+     - Test patterns and their coverage are the chip's to generate, with the
+       SRAMs as black boxes held by ``test_mode``.
+   * - Memory test
+     - BIST ports tied off in every wrapper.
+     - No memory test from outside the engine (section 6.3).
+   * - Abstract in a parent
+     - The top's abstract was read by the antenna step and its models by
+       OpenSTA. No parent layout was built on them (run handoff_views).
+     - The chip's floorplan is the first layout to place the abstract.
+   * - Layout dates
+     - The GDS carries its write dates, and the top's copy of the platform is
+       remade by file times.
+     - A rebuilt GDS differs from the handed-off one in its date fields only
+       (run handoff_views).
+   * - Not analysed
+     - Crosstalk, power at the slow and fast corners, glitch power, and the
+       drop of the chip's grid above the straps.
+     - These belong to the chip's own analysis.
