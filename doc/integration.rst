@@ -9,7 +9,7 @@ Ondioline-CONV Integration Notes
 Ondioline-CONV is integrated as one hard block, ``conv_top``, which holds
 the four tiles and the sixteen SRAMs. Its die is 2,953.44 x 2,362.50 um. All
 signal ports are on the west edge, and the supply pins are TopMetal2 straps
-across the whole block. The figures below come from run closure_check, a
+across the whole block. The figures below come from run closure_signoff, a
 clean clone of commit a45e9d6 taken through ``make signoff``, unless another
 run is named.
 
@@ -41,7 +41,7 @@ which is counted beyond the uncertainty of the constraints. A later
 ``axil_clk`` edge takes from the hold slack of the paths from ``clk`` to ``axil_clk`` and from the
 setup slack of the paths back, and an earlier edge from the other two. The
 slacks below were timed on the hand-off netlist, parasitics and tile models
-of run closure_check (``scripts/timing/clock_offset.tcl``).
+of run closure_signoff (``scripts/timing/clock_offset.tcl``).
 
 ======  =================  =================  =========  =========
 Corner  clk to axil_clk    axil_clk to clk    Later by   Earlier by
@@ -321,16 +321,16 @@ capacitance to each pin where the platform's give one value, so a chip
 timed on them loads setup paths more and hold paths less. The same routed
 netlists and parasitics timed flat on both sets compare as follows.
 
-=====================  ==============  ===============  ===============  ==================
-Check                  Run             Platform (ns)    Kit (ns)         Difference (ns)
-=====================  ==============  ===============  ===============  ==================
-setup, slow, func      kit_views       0.755            0.425            -0.330
-hold, fast, func       kit_views       0.089            0.063            -0.026
-setup, slow, func      closure_check   0.735            0.354            -0.381
-hold, fast, func       closure_check   0.099            0.075            -0.024
-=====================  ==============  ===============  ===============  ==================
+=====================  ================  ===============  ===============  ==================
+Check                  Run               Platform (ns)    Kit (ns)         Difference (ns)
+=====================  ================  ===============  ===============  ==================
+setup, slow, func      kit_views         0.755            0.425            -0.330
+hold, fast, func       kit_views         0.089            0.063            -0.026
+setup, slow, func      closure_signoff   0.735            0.354            -0.381
+hold, fast, func       closure_signoff   0.099            0.075            -0.024
+=====================  ================  ===============  ===============  ==================
 
-Every check still meets on the kit's views. On the closure_check layout the
+Every check still meets on the kit's views. On the closure_signoff layout the
 probe was run with ``make kit-timing`` on that run's netlists and sign-off
 parasitics, and its worst setup path lies in the requantizer
 (``u_requantizer.operand_scale[2]`` to ``u_requantizer.product_low[30]``).
@@ -359,7 +359,7 @@ the router's statements stay, since they also give the layer at which each
 area is joined. Where it gives none, the sum is written on the pin's own
 layer. A step that meets a placed cell pin without antenna values, or an
 abstract that differs from the sums, fails. Pins with no cell inside carry
-no areas. In run closure_check these are ``s_axil_wdata[31:26]`` of the top,
+no areas. In run closure_signoff these are ``s_axil_wdata[31:26]`` of the top,
 which the register file does not read, and every pin of the tile has its
 areas.
 
@@ -387,7 +387,7 @@ the chip's constraints must state them again.
 
 The clock insertion that the models give at their clock pins is listed
 below, earliest to latest register, at the smallest input slew (run
-closure_check).
+closure_signoff).
 
 =========  ==========  ================  ================  ================
 Level      Clock       slow (ns)         typ (ns)          fast (ns)
@@ -420,7 +420,7 @@ specification. A figure that only one of the two gives fails too.
 antenna step with a cell LEF that lacks the areas of ``sg13g2_buf_1``, and
 both must fail.
 
-The largest differences of run closure_check are listed below.
+The largest differences of run closure_signoff are listed below.
 
 =========  ======  =======  =================================  ================================
 Level      Corner  Figures  Easier at most                     Harder at most
@@ -480,7 +480,7 @@ Chain  Tile     Tile flops  Top flops  Latches  Length
 7      u_tile3  1,100       477        1        1,577
 =====  =======  ==========  =========  =======  ==========
 
-In run closure_check the routed netlists shifted a pseudo-random sequence
+In run closure_signoff the routed netlists shifted a pseudo-random sequence
 through every chain with both clock ports at 40 ns, and each chain's
 observed length equalled the length traced in the netlists. The tile
 netlist stood for all four instances, and a copy with ``scan_lockup_7``
@@ -511,7 +511,7 @@ and the run that measured it.
      - For the chip
    * - Partial-load power
      - 46.7% of the full load's cell power against the specification's 45%
-       (run closure_check, the design of attempt 2 in run power_closure).
+       (run closure_signoff, the design of attempt 2 in run power_closure).
        The lane-independent part is 12.6% of full against a budget of 9.7%.
      - The partial workload takes 1.45 mW more cell power than the target
        allows (section 4.3). Idle is 3.8% of full against 15%. The item
@@ -519,7 +519,7 @@ and the run that measured it.
    * - Model accuracy
      - A model may be up to 5 ps easier and 50 ps harder than its netlist.
        The top's models were at most 1.2 ps easier and 41.4 ps harder
-       (``s_axil_wvalid`` hold, slow) in run closure_check.
+       (``s_axil_wvalid`` hold, slow) in run closure_signoff.
      - Hold at the AXI4-Lite inputs is pessimistic by up to 41 ps on the
        models. Keep 5 ps of margin on the models' hold and setup figures.
    * - Functional models only
@@ -528,7 +528,7 @@ and the run that measured it.
        reset exceptions (section 3.1).
    * - Kit cell views
      - Up to 381 ps less setup and 24 ps less hold on the kit's views (run
-       closure_check), 330 ps and 26 ps in run kit_views.
+       closure_signoff), 330 ps and 26 ps in run kit_views.
      - Every slack stays positive. Chip timing on the kit's views sees the
        smaller margins.
    * - Antenna areas by layer

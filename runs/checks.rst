@@ -219,6 +219,9 @@ power_table.py     the tile's SPEF read for the top                    ``POWER E
 power_table.py     the top's SPEF read with its clock tree netlist     ``POWER ERROR ... partial.power.rpt: 44617 warnings on reading the parasitics``
 power_table.py     a partial-load report without its classes section   ``POWER ERROR .../partial.power.rpt: no 'classes' section``
 power_table.py     an idle report with 1,000 instance rows cut         ``POWER ERROR .../idle.power.rpt: 322494 classified cells, 321494 power rows``
+clock_offset.tcl   the tile's parasitics given for the top             ``OFFSET ERROR 16785 drivers have no parasitics``
+clock_offset.tcl   constraints whose axil_clk is on no port            the constraints' helper stopped the session, exit 1
+clock_offset.tcl   hold uncertainty raised to 1.0 ns                   ``OFFSET FAIL fast``
 power_table.py     a full-load report with one clock buffer's power    ``POWER ERROR .../full.power.rpt: the instances add up to 84.520 mW, the design's
                    scaled tenfold                                      cells to 84.221 mW``
 handoff.sh         a build folder without the tile's routed database   ``HANDOFF ERROR missing build/conv_tile/6_final.odb``
