@@ -635,3 +635,9 @@ the select into their logic. Each tile's clock is gated at the top (section
 8.2), from the routed power run. Both outlines (section 7.4) are fixed from
 the frozen netlists. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, and its commit gives that reason.
+
+One change followed the freeze. The routed power run showed an unscheduled
+tile clocked about half of the partial load, against section 8.2, so the
+activation feeder now clears the flags of tiles without a scheduled lane,
+and the tile's unread ``act_valid`` and ``test_mode`` pins were removed
+(design review, section 3). The tile's outline did not change.
