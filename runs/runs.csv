@@ -40,3 +40,5 @@ power_units,2026-12-23,3fa1ed1,conv_top,final,,,,,,,,"typical power on sign-off 
 power_units,2026-12-23,3fa1ed1,conv_top,clock_tree,,,,,,,,"power loop on placement-estimated wires: full +1.7%, partial +2.1%, idle +8.8%, partial/full +0.2 pt, clk root +10.9% against final"
 closure_signoff,2026-12-23,a45e9d6,conv_tile,signoff,0.710,0.000,0.090,,0,251710,,"whole sign-off run from a clean clone, PASS; flag mask and tile pins removed; 68.4% of the core"
 closure_signoff,2026-12-23,a45e9d6,conv_top,signoff,0.735,0.000,0.101,,0,441090,,"whole sign-off run from a clean clone, PASS; partial load 46.7% of full; 3.92% hold buffers"
+release_1_0,2026-12-23,ed8962d,conv_tile,signoff,0.710,0.000,0.090,,0,251710,,"whole sign-off run from a clean clone, PASS, and --release PASS; layouts identical to run closure_signoff"
+release_1_0,2026-12-23,ed8962d,conv_top,signoff,0.735,0.000,0.101,,0,441090,,"whole sign-off run from a clean clone, PASS, and --release PASS; partial load 46.7% of full (open)"
