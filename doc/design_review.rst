@@ -37,7 +37,7 @@ D8   serious   Metal1 rails and Metal5 stripes are parallel, so stock          M
 D9   serious   2,200 flops at 63.5 um2 leave 6.3 um2 per other cell            Estimates re-derived; floorplan sized from the first            first synthesis records in runs/
                                                                                synthesis (spec 7.3)
 D10  serious   Lanes at 39% leave under 10% of full load for the rest;         Capture registers gated per lane, idle macro enables off;       checks: routed top, idle 4.3%,
-               per-macro capture gating keeps 320 flops toggling               lane-independent budget (spec 8.2)                              partial 47.2% of full (open)
+               per-macro capture gating keeps 320 flops toggling               lane-independent budget (spec 8.2)                              partial 46.7% of full (open)
 D11  minor     At 12 lanes, channels 48 to 63 have no lane                     16 lanes, weight map per tile (spec 1)                          first synthesis record
 D12  minor     An unscheduled lane keeps the gate score and threshold and      Continue word masked by the scheduled lanes (spec 4.6)          partial, edges (cout < 64)
                clocks in later passes
@@ -68,7 +68,7 @@ R4   serious   Pooled sums include results at x or y beyond the feature map    O
                when the map is not a multiple of 8                                                                                             (10 x 6 map)
 R5   serious   The 9% idle budget leaves 0.7% of full load for all             Idle and lane-independent running power budgeted together at    power_synth: 46.6% before, 43.2%
                lane-independent power while running. Seen on the first         9.7%; idle registers of every unit and the lanes' enable        of full after the fix; routed top
-               synthesized netlist: partial load 46.6% of full                 pipelines gated (spec 4.3, 8.2)                                 47.2% (clock tree, open)
+               synthesized netlist: partial load 46.6% of full                 pipelines gated (spec 4.3, 8.2)                                 46.7% (clock tree, open)
 ===  ========  ==============================================================  ==============================================================  ===============================
 
 3 Tile flag mask
