@@ -278,12 +278,18 @@ def read_units(results, netlists, libraries):
         analysis = power_units.analyse(netlists, libraries, classes)
         units = {}
         branches = {}
+        groups = {}
+        roots = {}
         for name in WORKLOADS:
             power = results[name]["cells"]["power_mw"]
             units[name] = power_units.unit_rows(analysis, classes, power)
             branches[name] = power_units.branch_rows(analysis, classes, power)
+            groups[name] = power_units.tile_group_rows(analysis, classes, power)
+            roots[name] = power_units.root_rows(analysis, power)
     except power_units.UnitError as error:
         raise ReportError(str(error))
+    analysis["groups"] = groups
+    analysis["roots"] = roots
 
     for name in WORKLOADS:
         total = sum(sum(row.values()) for row in units[name].values())
@@ -313,6 +319,40 @@ def unit_lines(units):
             lines.append(f"{label:<18}{kind:<10}" + "".join(f"{round(value, 3) + 0.0:>12.3f}" for value in values) + ratio(values))
     totals = [sum(sum(row.values()) for row in units[name].values()) for name in WORKLOADS]
     lines.append(f"{'total':<28}" + "".join(f"{value:>12.3f}" for value in totals) + ratio(totals))
+    return lines
+
+
+def group_lines(analysis):
+    """Register groups of each tile instance: registers and gates, then
+    logic, in each workload."""
+    groups = analysis["groups"]
+    lines = [f"{'Tile':<10}{'Group':<24}{'Class':<10}" + "".join(f"{name + ' mW':>12}" for name in WORKLOADS)
+             + f"{'Partial/full':>14}"]
+    labels = list(power_units.TILE_LABELS) + [power_units.UNATTRIBUTED]
+    for tile_name in analysis["tiles"]:
+        for label in labels:
+            if (tile_name, label) not in groups["full"]:
+                continue
+            for kind, members in (("registers", ("register", "gate")), ("logic", ("logic",))):
+                values = [sum(groups[name][(tile_name, label)].get(member, 0.0) for member in members)
+                          for name in WORKLOADS]
+                lines.append(f"{tile_name:<10}{label:<24}{kind:<10}" + "".join(f"{value:>12.3f}" for value in values)
+                             + ratio(values))
+    rules = analysis["tile_rules"]
+    lines.append(f"Tile flat logic cells by rule: {rules['forward']} forward, {rules['backward']} backward, "
+                 f"{rules['both']} both sides, {rules['unattributed']} unattributed")
+    return lines
+
+
+def root_lines(analysis):
+    """Buffers of the top's clk root by what they reach and by drive."""
+    roots = analysis["roots"]
+    lines = [f"{'Root of':<9}{'Buffers reach':<15}{'Drive':<16}{'Buffers':>8}"
+             + "".join(f"{name + ' mW':>12}" for name in WORKLOADS)]
+    for key in sorted(roots["full"], key=lambda key: (key[0] != "top", key[1:])):
+        lines.append(f"{key[0]:<9}{key[1]:<15}{key[2]:<16}{roots['full'][key]['buffers']:>8}"
+                     + "".join(f"{roots[name][key]['mw']:>12.3f}" for name in WORKLOADS))
+    lines.append("Tile rows give the mean of the tile instances.")
     return lines
 
 
@@ -418,6 +458,8 @@ def main():
                   f"{rules['both']} both sides, {rules['unattributed']} unattributed", ""]
     lines += unit_lines(units)
     lines += [""] + branch_lines(analysis, branches)
+    lines += [""] + root_lines(analysis)
+    lines += [""] + group_lines(analysis)
 
     lines += ["", f"{'Check':<28}{'Share':>8}{'Limit':>8}  Result"]
 
@@ -440,6 +482,10 @@ def main():
         "units_mw": units,
         "branches": {name: [{"level": level, "branch": branch, **row} for (level, branch), row in rows.items()]
                      for name, rows in branches.items()},
+        "tile_groups": {name: [{"tile": tile_name, "group": label, **row} for (tile_name, label), row in rows.items()]
+                        for name, rows in analysis["groups"].items()},
+        "root": {name: [{"level": level, "reach": reach, "drive": drive, **row} for (level, reach, drive), row in rows.items()]
+                 for name, rows in analysis["roots"].items()},
         "unit_rules": rules,
         "workloads": results,
         "shares": shares,

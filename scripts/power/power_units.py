@@ -25,7 +25,29 @@ OTHER_NAMES = re.compile(r"^(u_core_reset\.|u_axil_reset\.|g_tile_clock\[\d+\]\.
 TILE_GATE = re.compile(r"^g_tile_clock\[(\d+)\]\.")
 
 LABELS = UNITS + (OTHER,)
-BIT = {label: 1 << index for index, label in enumerate(LABELS)}
+
+# Register groups of the tile, by the names of their registers and gates
+TILE_GROUPS = (
+    ("lane datapath", re.compile(r"^g_lane\[\d+\]\.u_lane\.(acc|product|row_sum|row_carry|c3|c4|c5|base_acc|base_shadow)\b")),
+    ("lane enables", re.compile(r"^g_lane\[\d+\]\.u_lane\.(ce_a|ce_b|lane_enable|u_pipe_gate|u_lane_gate)\b")),
+    ("weight capture", re.compile(r"^g_lane\[\d+\]\.u_lane\.weight\b")),
+    ("activation and Booth", re.compile(r"^(activation|act_enable|u_act_gate|u_booth)\b")),
+    ("control", re.compile(r"^(first_[345]|last_3|clear_[34]|compare_[345]|pixel_compare|shift_q|load_q"
+                           r"|shadow_enable|threshold_enable|compare_enable|u_flag_gate)\b")),
+    ("shadow chain", re.compile(r"^(g_lane\[\d+\]\.u_lane\.shadow|psum_capture|u_shadow_gate|u_capture_gate)\b")),
+    ("thresholds and compare", re.compile(r"^(g_lane\[\d+\]\.u_lane\.(threshold|below)|u_threshold_gate|u_compare_gate)\b")),
+)
+TILE_OTHER_NAMES = re.compile(r"^(scan_lockup_\d+|scan_input_buffer_\d+|input\d+$|output\d+$)")
+TILE_LABELS = tuple(group for group, _ in TILE_GROUPS) + (OTHER,)
+
+
+def tile_label(name):
+    for group, pattern in TILE_GROUPS:
+        if pattern.match(name):
+            return group
+    if TILE_OTHER_NAMES.match(name):
+        return OTHER
+    return None
 
 
 # ============================================================================
@@ -298,6 +320,14 @@ def attribute_units(level, classes):
     cells that drive it, again through flat logic, if that is one unit, and
     otherwise the one unit that both sides share. The rest stay unattributed.
     Tile pins, ports, tree buffers and physical cells carry no unit."""
+    return attribute(level, classes, named_label, LABELS)
+
+
+def attribute(level, classes, namer, names):
+    """Labels of a level's cells by name, and of its flat logic by
+    connectivity, as attribute_units describes. names lists every label that
+    namer can give."""
+    bits = {label: 1 << index for index, label in enumerate(names)}
     labels = {}
     flat = []
     for name, cell in level.cells.items():
@@ -305,13 +335,13 @@ def attribute_units(level, classes):
         if cell == "conv_tile":
             continue
         if cell.startswith("RM_IHPSG13_"):
-            labels[name] = named_label(name) or UNATTRIBUTED
+            labels[name] = namer(name) or UNATTRIBUTED
             continue
         if kind is None:
             raise UnitError(f"cell {name} is in the netlist but not in the power report")
         if kind in ("tree", "physical"):
             continue
-        label = named_label(name)
+        label = namer(name)
         if label:
             labels[name] = label
         elif kind == "logic":
@@ -322,7 +352,7 @@ def attribute_units(level, classes):
     flat_set = set(flat)
 
     def anchor_mask(name):
-        return BIT.get(labels.get(name), 0)
+        return bits.get(labels.get(name), 0)
 
     # Flat logic is combinational, so its cells can be ordered drivers first
     successors = {name: [load for load, _ in level.fanout(name) if load in flat_set] for name in flat}
@@ -361,7 +391,7 @@ def attribute_units(level, classes):
         ahead, behind = forward[name], backward[name]
         for rule, mask in (("forward", ahead), ("backward", behind), ("both", ahead & behind)):
             if mask and mask & (mask - 1) == 0:
-                labels[name] = LABELS[mask.bit_length() - 1]
+                labels[name] = names[mask.bit_length() - 1]
                 rules[rule] += 1
                 break
         else:
@@ -480,9 +510,70 @@ def analyse(netlists, libraries, classes):
         raise UnitError(f"{len(strays)} cells of the power report are not in the netlists, first {strays[0]}")
 
     labels, rules = attribute_units(top, top_classes)
+    tile_labels, tile_rules = attribute(tile, tile_classes, tile_label, TILE_LABELS)
     top_branches = trace_branches(top, top_classes, top_owner, ("clk", "axil_clk"))
     tile_branches = trace_branches(tile, tile_classes, tile_owner, ("clk",))
-    return {"tiles": tiles, "labels": labels, "rules": rules, "top": top_branches, "tile": tile_branches}
+    return {"tiles": tiles, "labels": labels, "rules": rules, "top": top_branches, "tile": tile_branches,
+            "tile_labels": tile_labels, "tile_rules": tile_rules,
+            "root": root_structure(top, top_branches[0], "clk root"),
+            "trunk": root_structure(tile, tile_branches[0], "trunk")}
+
+
+def root_structure(level, branch_of, start):
+    """Each buffer of a clock's root branch with what it reaches: the tiles'
+    gates only, the level's own sinks only, or both, and whether it drives a
+    single load. A chain of single-load buffers adds delay, not drive."""
+    root = {name for name, branch in branch_of.items() if branch == start}
+    reach = {}
+
+    def reaches(name):
+        if name in reach:
+            return reach[name]
+        found = set()
+        for load, _ in level.fanout(name):
+            if load in root:
+                found |= reaches(load)
+            elif TILE_GATE.match(load):
+                found.add("tiles")
+            else:
+                found.add("own")
+        reach[name] = found
+        return found
+
+    structure = {}
+    for name in root:
+        loads = list(level.fanout(name))
+        side = reaches(name)
+        kind = "both" if len(side) == 2 else (next(iter(side)) if side else "none")
+        structure[name] = {"reach": kind, "single": len(loads) == 1}
+    return structure
+
+
+def root_rows(analysis, power):
+    """Buffers and mW of the top's clk root, then of each tile's trunk, by
+    what they reach and by drive."""
+    rows = {}
+    for scope, structure, prefixes in (("top", analysis["root"], [""]),
+                                       ("tile", analysis["trunk"], [f"{tile}/" for tile in analysis["tiles"]])):
+        for name, entry in structure.items():
+            key = (scope, entry["reach"], "single load" if entry["single"] else "several loads")
+            row = rows.setdefault(key, {"buffers": 0, "mw": 0.0})
+            row["buffers"] += 1
+            row["mw"] += sum(power[prefix + name] for prefix in prefixes) / len(prefixes)
+    return rows
+
+
+def tile_group_rows(analysis, classes, power):
+    """mW of each tile instance's register groups by class. Tree buffers are
+    left to the branch table."""
+    labels = analysis["tile_labels"]
+    rows = {}
+    for tile_name in analysis["tiles"]:
+        for name, label in labels.items():
+            kind = classes[f"{tile_name}/{name}"]
+            row = rows.setdefault((tile_name, label), dict.fromkeys(("gate", "register", "logic"), 0.0))
+            row[kind] = row.get(kind, 0.0) + power[f"{tile_name}/{name}"]
+    return rows
 
 
 def unit_rows(analysis, classes, power):
