@@ -234,6 +234,12 @@ early: $(BUILD)/$(PLACED_STAGE).odb
 
 .PHONY: equivalence eqcheck-tile check-floorplan early
 
+# A script of one's own run with the level's settings, such as a report on
+# one stage's database
+probe:
+	$(LAYOUT) $(PROBE)
+.PHONY: probe
+
 # Shift test of the tile's chains on the netlist of the stage named, then
 # the same test with the first chain broken halfway, which must fail.
 SCAN_STAGE ?= 6_final
