@@ -16,6 +16,30 @@ proc verdict {ok item text} {
     }
 }
 
+# The first few names of a fault list, for the end of a verdict line
+proc examples {names} {
+    if {![llength $names]} {
+        return ""
+    }
+    return ": [join [lrange $names 0 4] {, }][expr {[llength $names] > 5 ? ", ..." : ""}]"
+}
+
+# DEF writes orientations by compass names (N, FS), the settings use
+# OpenDB's (R0, MX). Every orientation is read into OpenDB's names.
+set orientations {
+    N  R0    W  R90    S  R180   E  R270
+    FN MY    FW MXR90  FS MX     FE MYR90
+}
+proc orientation {name} {
+    if {[dict exists $::orientations $name]} {
+        return [dict get $::orientations $name]
+    }
+    if {$name ni [dict values $::orientations]} {
+        error "unknown orientation $name"
+    }
+    return $name
+}
+
 # ============================================================================
 # Views
 # ============================================================================
@@ -71,7 +95,8 @@ proc read_def {path} {
     foreach statement [split $section ";"] {
         if {![regexp {^\s*-\s+(\S+)\s+(\S+)} $statement -> name master]} continue
         if {[regexp {\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $statement -> x y orient]} {
-            lappend components [list $name $master [expr {$x / double($unit)}] [expr {$y / double($unit)}] $orient]
+            lappend components [list $name $master [expr {$x / double($unit)}] [expr {$y / double($unit)}] \
+                                    [orientation $orient]]
         } else {
             lappend components [list $name $master]
         }
@@ -176,6 +201,46 @@ verdict [expr {$last <= $flow(placed_utilization)}] placed_utilization \
 # Keep-outs
 # ============================================================================
 
+# Outline of a placed component. DEF places the lower left corner of the
+# turned outline, so only the width and height swap.
+proc outline {component} {
+    lassign $component name master x y orient
+    if {$x eq ""} {
+        error "$name has no place"
+    }
+    lassign $::size($master) width height
+    if {$orient in {R90 R270 MXR90 MYR90}} {
+        lassign [list $height $width] width height
+    }
+    list $x $y [expr {$x + $width}] [expr {$y + $height}]
+}
+
+# Macros of a DEF by instance name
+proc macros {def} {
+    set macros [dict create]
+    foreach component [dict get $def components] {
+        lassign $component name master
+        if {$::class($master) eq "BLOCK"} {
+            dict set macros $name $component
+        }
+    }
+    return $macros
+}
+set start_macros  [macros $start]
+set placed_macros [macros $placed]
+
+# The settings' own keep-outs, and where the settings give a macro halo,
+# each macro of the floorplan widened by it and cut at the core edge
+set expected $flow(keepouts)
+if {[info exists flow(macro_halo)]} {
+    set halo $flow(macro_halo)
+    dict for {name component} $start_macros {
+        lassign [outline $component] x0 y0 x1 y1
+        lappend expected [list [expr {max($x0 - $halo, $core_x0)}] [expr {max($y0 - $halo, $core_y0)}] \
+                               [expr {min($x1 + $halo, $core_x1)}] [expr {min($y1 + $halo, $core_y1)}]]
+    }
+}
+
 set boxes [dict get $placed blockages]
 proc same_box {a b} {
     foreach one $a other $b {
@@ -185,14 +250,27 @@ proc same_box {a b} {
     }
     return 1
 }
-set missing 0
-foreach keepout $flow(keepouts) {
-    set found 0
-    foreach box $boxes {
-        incr found [same_box $box $keepout]
+proc find_box {box boxes} {
+    foreach other $boxes {
+        if {[same_box $box $other]} {
+            return 1
+        }
     }
-    incr missing [expr {!$found}]
+    return 0
 }
+set absent {}
+foreach keepout $expected {
+    if {![find_box $keepout $boxes]} {
+        lappend absent "([join $keepout { }])"
+    }
+}
+set extra {}
+foreach box $boxes {
+    if {![find_box $box $expected]} {
+        lappend extra "([join $box { }])"
+    }
+}
+
 proc overlaps {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -206,11 +284,13 @@ foreach component [dict get $placed components] {
     foreach box $boxes {
         if {[overlaps [list $x $y [expr {$x + $width}] [expr {$y + $height}]] $box]} {
             lappend intruders $name
+            break
         }
     }
 }
-verdict [expr {!$missing && ![llength $intruders]}] keepouts \
-    "[llength $boxes] blockages, $missing of the settings' missing, [llength $intruders] cells inside[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
+verdict [expr {![llength $absent] && ![llength $extra] && ![llength $intruders]}] keepouts \
+    "[llength $boxes] blockages for [llength $expected] expected, [llength $absent] missing[examples $absent],\
+     [llength $extra] not expected[examples $extra], [llength $intruders] cells inside[examples $intruders]"
 
 # ============================================================================
 # Pins
@@ -249,10 +329,22 @@ for {set band 0} {$band < $band_count} {incr band} {
 set off_edge {}
 set off_band {}
 set bad_layer {}
+set signal_pins {}
 set signal_top [layer_index [lindex $flow(signal_layers) 1]]
 foreach pin [dict get $placed pins] {
     lassign $pin name use layers place
     if {$use eq "SUPPLY"} continue
+    lappend signal_pins $name
+    foreach layer $layers {
+        if {[layer_index $layer] < 0 || [layer_index $layer] > $signal_top} {
+            lappend bad_layer "$name on $layer"
+        }
+    }
+    if {![llength $place]} {
+        lappend off_edge $name
+        lappend off_band $name
+        continue
+    }
     lassign $place x y
     set on_edge [switch $flow(pin_edge) {
         east  {expr {abs($x - $die_x1) < 1.0}}
@@ -260,40 +352,93 @@ foreach pin [dict get $placed pins] {
         north {expr {abs($y - $die_y1) < 1.0}}
         south {expr {abs($y - $die_y0) < 1.0}}
     }]
-    if {![llength $place] || !$on_edge} {
+    if {!$on_edge} {
         lappend off_edge $name
     }
     set along [expr {$flow(pin_edge) in {east west} ? $y : $x}]
     if {![info exists band_of($name)] || int(floor(($along - $band_start) / $band_length)) != $band_of($name)} {
         lappend off_band $name
     }
-    foreach layer $layers {
-        if {[layer_index $layer] < 0 || [layer_index $layer] > $signal_top} {
-            lappend bad_layer "$name on $layer"
-        }
-    }
 }
+set unpinned [lmap port [array names band_of] {
+    if {$port in $signal_pins} continue
+    set port
+}]
 verdict [expr {![llength $off_edge]}] pin_sides \
-    "[llength $off_edge] signal pins off the $flow(pin_edge) edge[expr {[llength $off_edge] ? ": [lrange $off_edge 0 4]" : ""}]"
-verdict [expr {![llength $off_band]}] pin_order \
-    "[llength $off_band] pins outside their band of $band_count[expr {[llength $off_band] ? ": [lrange $off_band 0 4]" : ""}]"
+    "[llength $off_edge] of [llength $signal_pins] signal pins off the $flow(pin_edge) edge[examples $off_edge]"
+verdict [expr {![llength $off_band] && ![llength $unpinned]}] pin_order \
+    "[llength $off_band] pins outside their band of $band_count[examples $off_band],\
+     [llength $unpinned] of the bands' [array size band_of] ports without a pin[examples [lsort $unpinned]]"
 
 # ============================================================================
 # Macros
 # ============================================================================
 
-set wrong {}
-set macros 0
-foreach component [dict get $placed components] {
-    lassign $component name master x y orient
-    if {$class($master) ne "BLOCK"} continue
-    incr macros
-    if {$orient ni $flow(macro_orients)} {
+# Placement must leave every macro where the floorplan put it, in one of
+# the settings' orientations.
+set allowed [lmap name $flow(macro_orients) {orientation $name}]
+set wrong   {}
+set turned  {}
+set moved   {}
+set missing {}
+set added   {}
+set outside {}
+dict for {name component} $placed_macros {
+    lassign $component - - x y orient
+    if {$x eq ""} {
+        lappend missing "$name unplaced"
+        continue
+    }
+    if {$orient ni $allowed} {
         lappend wrong "$name $orient"
     }
+    lassign [outline $component] x0 y0 x1 y1
+    if {$x0 < $core_x0 - 0.001 || $y0 < $core_y0 - 0.001 || $x1 > $core_x1 + 0.001 || $y1 > $core_y1 + 0.001} {
+        lappend outside $name
+    }
+    if {![dict exists $start_macros $name]} {
+        lappend added $name
+        continue
+    }
+    lassign [dict get $start_macros $name] - - start_x start_y start_orient
+    if {$orient ne $start_orient} {
+        lappend turned "$name $start_orient to $orient"
+    }
+    if {abs($x - $start_x) > 0.001 || abs($y - $start_y) > 0.001} {
+        lappend moved [format "%s by %.2f %.2f um" $name [expr {$x - $start_x}] [expr {$y - $start_y}]]
+    }
 }
-verdict [expr {![llength $wrong]}] macro_orientation \
-    "$macros macros, [llength $wrong] in an orientation the settings don't allow[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}]"
+foreach name [dict keys $start_macros] {
+    if {![dict exists $placed_macros $name]} {
+        lappend missing $name
+    }
+}
+
+set overlapping {}
+set names [dict keys $placed_macros]
+for {set first 0} {$first < [llength $names]} {incr first} {
+    set one [dict get $placed_macros [lindex $names $first]]
+    if {[llength $one] < 5} continue
+    for {set second [expr {$first + 1}]} {$second < [llength $names]} {incr second} {
+        set other [dict get $placed_macros [lindex $names $second]]
+        if {[llength $other] == 5 && [overlaps [outline $one] [outline $other]]} {
+            lappend overlapping "[lindex $names $first] and [lindex $names $second]"
+        }
+    }
+}
+
+verdict [expr {![llength $wrong] && ![llength $turned]}] macro_orientation \
+    "[dict size $placed_macros] macros, [llength $wrong] in an orientation the settings don't allow[examples $wrong],\
+     [llength $turned] turned from the floorplan[examples $turned]"
+
+# A level whose settings place macros must have some
+set planned [expr {[info exists flow(place_script)] ? "placed by $flow(place_script)" : "none planned"}]
+set empty   [expr {[info exists flow(place_script)] && ![dict size $start_macros]}]
+verdict [expr {!$empty && ![llength $moved] && ![llength $missing] && ![llength $added]
+               && ![llength $outside] && ![llength $overlapping]}] macro_places \
+    "[dict size $start_macros] macros in the floorplan ($planned), [llength $moved] moved[examples $moved],\
+     [llength $missing] missing[examples $missing], [llength $added] added[examples $added],\
+     [llength $outside] outside the core[examples $outside], [llength $overlapping] overlapping[examples $overlapping]"
 
 # ============================================================================
 # Routing layers
@@ -306,7 +451,7 @@ set text [read $limits]
 close $limits
 if {![regexp {\ntop_layer\s*=\s*"(\w+)"} $text -> top_layer]
         || ![regexp {\ntop_supply_layer\s*=\s*"(\w+)"} $text -> top_supply_layer]} {
-    error "signoff/$level.limits.toml has no [routing] layers"
+    error "signoff/$level.limits.toml has no \[routing\] layers"
 }
 verdict [expr {[lindex $flow(signal_layers) 1] eq $top_layer}] signal_layers \
     "settings route signals on [join $flow(signal_layers) { to }], limit $top_layer"
@@ -314,7 +459,7 @@ set supply_top [tcl::mathfunc::max {*}[lmap layer [dict get $placed supply_layer
 verdict [expr {$supply_top <= [layer_index $top_supply_layer]}] supply_layers \
     "supply wiring on [dict get $placed supply_layers], limit $top_supply_layer"
 verdict [expr {![llength $bad_layer]}] pin_layers \
-    "[llength $bad_layer] signal pins above $top_layer[expr {[llength $bad_layer] ? ": [lrange $bad_layer 0 4]" : ""}]"
+    "[llength $bad_layer] of [llength $signal_pins] signal pins above $top_layer[examples $bad_layer]"
 
 puts "[expr {$faults ? "FLOORPLAN FAIL" : "FLOORPLAN PASS"}]: $faults of the checks failed"
 exit [expr {$faults > 0}]
