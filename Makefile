@@ -232,7 +232,43 @@ check-floorplan: $(BUILD)/$(PLACED_STAGE).odb
 early: $(BUILD)/$(PLACED_STAGE).odb
 	signoff run -j $(THREADS) signoff/$(LEVEL).toml --early $(BUILD)/$(PLACED_STAGE).def --out build/signoff/$(LEVEL).early
 
-.PHONY: equivalence eqcheck-tile check-floorplan early
+# The top's placed DEF with one SRAM mirrored about its x axis and with
+# another moved west by one halo (10 um). Each copy must fail the floorplan
+# check on its own item and on no other. The DEF must already exist, so
+# that this check never starts a layout run.
+FLOORPLAN_BROKEN = build/floorplan_broken
+FLOORPLAN_TOP    = build/conv_top
+FLOORPLAN_FLIP   = u_psum_path.g_macro\[1\].u_sram.u_macro
+FLOORPLAN_MOVE   = u_weight_feeder.g_macro\[3\].u_sram.u_macro
+FLOORPLAN_EDIT   = /^UNITS DISTANCE MICRONS / { unit = $$4 } /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 }
+
+floorplan-broken:
+	@mkdir -p $(FLOORPLAN_BROKEN)
+	@MACRO='$(FLOORPLAN_FLIP)' awk '$(FLOORPLAN_EDIT) \
+	    inside && $$2 == ENVIRON["MACRO"] && $$10 == "N" { $$10 = "FS"; changed++ } { print } END { exit changed != 1 }' \
+	    $(FLOORPLAN_TOP)/$(PLACED_STAGE).def > $(FLOORPLAN_BROKEN)/flipped.def \
+	    || { echo "floorplan: $(FLOORPLAN_FLIP) is not placed in N in $(FLOORPLAN_TOP)/$(PLACED_STAGE).def"; false; }
+	@MACRO='$(FLOORPLAN_MOVE)' awk '$(FLOORPLAN_EDIT) \
+	    inside && $$2 == ENVIRON["MACRO"] && $$6 == "(" { $$7 -= 10 * unit; changed++ } { print } END { exit changed != 1 }' \
+	    $(FLOORPLAN_TOP)/$(PLACED_STAGE).def > $(FLOORPLAN_BROKEN)/moved.def \
+	    || { echo "floorplan: $(FLOORPLAN_MOVE) has no place in $(FLOORPLAN_TOP)/$(PLACED_STAGE).def"; false; }
+	@expect() { \
+	    copy=$$1; item=$$2; message=$$3; log=$(FLOORPLAN_BROKEN)/$$copy.log; \
+	    if FLOW_EXTRA_LEFS="$(conv_top_LEFS)" tclsh scripts/check_floorplan.tcl conv_top \
+	            $(FLOORPLAN_TOP)/2_floorplan.def $(FLOORPLAN_BROKEN)/$$copy.def > $$log 2>&1; then \
+	        echo "floorplan: the top with one SRAM $$copy passed"; return 1; \
+	    elif grep "^FAIL  $$item " $$log | grep -qF -- "$$message" \
+	            && grep -q "^FLOORPLAN FAIL: 1 of the checks failed" $$log; then \
+	        echo "floorplan: the top with one SRAM $$copy failed on $$item alone, as it must:"; \
+	        grep "^FAIL" $$log; \
+	    else \
+	        tail -n 20 $$log; return 1; \
+	    fi; \
+	}; \
+	expect flipped macro_orientation "1 turned from the floorplan: $(FLOORPLAN_FLIP) R0 to MX" \
+	    && expect moved macro_places "1 moved: $(FLOORPLAN_MOVE) by -10.00 0.00 um,"
+
+.PHONY: equivalence eqcheck-tile check-floorplan early floorplan-broken
 
 # Shift test of the tile's chains on the netlist of the stage named, then
 # the same test with the first chain broken halfway, which must fail.
@@ -660,6 +696,7 @@ signoff:
 	@rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_step,tile_layout,$(MAKE) final views LEVEL=conv_tile)
 	$(call signoff_step,top_layout,$(MAKE) final views LEVEL=conv_top)
+	$(call signoff_step,top_floorplan,$(MAKE) -k check-floorplan floorplan-broken LEVEL=conv_top PLACED_STAGE=4_3_detail)
 	$(call signoff_step,handoff,$(MAKE) handoff-collect)
 	$(call signoff_step,tile_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_tile.toml --record --out $(SIGNOFF_RUNS)/conv_tile.full)
 	$(call signoff_step,top_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top.toml --record --out $(SIGNOFF_RUNS)/conv_top.full)
