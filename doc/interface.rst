@@ -252,3 +252,9 @@ eight shifts read out lanes 8h to 8h+7 in that order and leave the first
 value shifted in at lane 8h. The threshold chain shifts the same way over all
 16 lanes, lane 15 taking psum_in bits 23 to 0. The top never places a shift on
 a swap edge.
+
+After ``rst_n`` rises, ``psum_out`` and ``cmp_below`` read zero, and each
+accumulator holds zero until its lane takes a tap. The first swap after a
+reset therefore moves zero into all shadow registers, and a later swap does
+the same for a lane that has taken no tap since the reset. The values of the
+tile's registers after a reset are given in section 6.4 of the specification.

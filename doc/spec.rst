@@ -425,6 +425,68 @@ divider, so both clock ports run at 40 ns. Clock gates are sg13g2_slgcp_1 with
 changes clock or crosses a tile boundary, and no chain ends on a
 synchronizer's first stage.
 
+6.4 Tile reset values
+---------------------
+
+A tile is reset by its ``rst_n`` pin, the core's synchronized reset. The
+values that the tile's registers must hold after it are set by what the
+first pixel after the reset must see and by what the tile's outputs show
+before any pixel runs. The first pixel must receive only its own taps, and
+no swap, shift, threshold load or compare may happen that its pins did not
+request. Its sum starts from zero by its clear bit (section 3.4, and the
+pre-pass of section 3.1 likewise), so it needs no stored value.
+
+The first swap after a reset moves every lane's accumulator into its shadow
+register, and from there the values leave on the chain. A lane that has
+taken no tap since the reset, such as an unscheduled lane, moves the same
+value again at every swap. The accumulator's value after reset must
+therefore be defined, and it is zero, the sum of no taps.
+
+The table below gives each group of tile registers and its value after a
+reset. A group marked "any" is never seen at a pin or in a sum before it is
+written, for the reason given.
+
+=============================  ===========  ============================================================
+Register group                 After reset  Reason
+=============================  ===========  ============================================================
+control pin registers (first,  clear        A set flag would start a swap, shift, load or compare that
+last, mode, shift, load)                    no pin requested.
+flag pipeline and tile gate    clear        As above, and every tile-level clock gate is shut until a
+enables                                     pin is active (section 8.2).
+lane enable pipeline (the      clear        No tap is in flight, so no product reaches an accumulator
+continue bits from the                      before the first tap after the reset, and both lane gates
+en_lane register to the                     are shut until the lane's en_lane bit is set.
+accumulator, both gate
+enables)
+accumulators                   zero         Moved into the shadow registers by every swap until the
+                                            lane takes a tap, as stated above.
+shadow registers               zero         ``psum_out`` shows the shadow registers of lanes 0 and 8, so
+                                            it reads zero until the first swap. Shifts follow swaps
+                                            only, so the other lanes are overwritten by that swap
+                                            before they could leave.
+compare flags                  zero         ``cmp_below`` comes straight from them, so it reads zero (no
+                                            lane below) until the first compare.
+thresholds                     any          A compare reads a threshold only after one has been loaded.
+                                            The pre-pass loads all 16 lanes of every tile. A tile with
+                                            a scheduled lane has its lane 0 scheduled, because channels
+                                            are packed into the lowest lanes, and lane 0 is reached
+                                            only after 16 shifts, which load every lane. A core reset
+                                            leaves no channel scheduled (section 3.2).
+activation, weight, partial    any          Operand isolation holds the multiplier while no tap is in
+product and product                         stage 3. The accumulator takes a product and its base
+registers, accumulator base                 select only at the edge after the tap loaded them.
+select
+chain input register           any          Loaded at the edge before each shift or threshold load that
+                                            reads it.
+clear and compare bits of the  any          Taken with every pixel's first tap.
+pixel
+clock-gate latches             any          They have no reset. Each takes its enable, which is clear
+                                            after reset, in the first low phase of ``clk``.
+=============================  ===========  ============================================================
+
+The RTL clears every tile register asynchronously to zero while ``rst_n`` is
+low, which meets every row of the table.
+
 7 Floorplan
 ===========
 
