@@ -23,6 +23,7 @@ package monitor_state;
   longint      tile_clock_stopped [4] = '{default: 0};
   longint      tile_sums_seen     [4] = '{default: 0};
   longint      tile_stopped_seen  [4] = '{default: 0};
+  longint      tile_reset_seen    [4] = '{default: 0};
   longint      tile_quiet_cycles  [4] = '{default: 0};
 
   int          errors [string];
@@ -210,8 +211,11 @@ bind RM_IHPSG13_2P_256x32_c2_bm_bist sram_port_check u_write_check (.clk(B_CLK),
 // en_lane bit is clear for a tap is not clocked, so its accumulator keeps its
 // value and a swap moves that value into the shadow chain. A drain marker is
 // a first flag whose tap has no enabled lane, so it swaps and adds nothing.
-// Register values after a reset are not specified, so they are unknown until
-// written.
+// A reset sets the model to the tile's reset values of the specification,
+// section 6.4: accumulators, shadow registers and compare flags zero, and
+// thresholds unknown until loaded. The first swap after a reset therefore
+// moves zero into every shadow register, and so does every later swap of a
+// lane that has taken no tap since the reset.
 module tile_monitor #(
   parameter int DRAIN = 12
 ) (
@@ -253,11 +257,13 @@ module tile_monitor #(
   logic [23:0] acc             [LANES];
   bit          acc_known       [LANES];
   bit          acc_took        [LANES];
+  bit          acc_reset       [LANES];
   logic [23:0] shadow          [LANES];
   bit          shadow_known    [LANES];
   int          shadow_lane     [LANES];
   longint      shadow_cycle    [LANES];
   bit          shadow_stopped  [LANES];
+  bit          shadow_reset    [LANES];
   bit          shadow_seen     [LANES];
   logic [23:0] threshold       [LANES];
   bit          threshold_known [LANES];
@@ -299,22 +305,35 @@ module tile_monitor #(
     return total[23:0];
   endfunction
 
-  function automatic void forget();
+  // Reset values of the specification, section 6.4
+  function automatic void reset_model();
     for (int k = 0; k < LANES; k++) begin
-      acc_known[k]       = 1'b0;
+      acc[k]             = 24'd0;
+      acc_known[k]       = 1'b1;
       acc_took[k]        = 1'b0;
-      shadow_known[k]    = 1'b0;
+      acc_reset[k]       = 1'b1;
+      shadow[k]          = 24'd0;
+      shadow_known[k]    = 1'b1;
       shadow_lane[k]     = -1;
+      shadow_cycle[k]    = cycle;
       shadow_stopped[k]  = 1'b0;
+      shadow_reset[k]    = 1'b1;
       shadow_seen[k]     = 1'b1;
       threshold_known[k] = 1'b0;
-      below_known[k]     = 1'b0;
+      below[k]           = 1'b0;
+      below_known[k]     = 1'b1;
     end
     for (int index = 0; index < DEPTH; index++)
       history[index] = '0;
   endfunction
 
   function automatic string origin(input int slot);
+    if (shadow_reset[slot] && shadow_lane[slot] < 0)
+      return $sformatf("the shadow register's reset value, from the reset that ended at cycle %0d",
+                       shadow_cycle[slot]);
+    if (shadow_reset[slot])
+      return $sformatf("the reset value of lane %0d's accumulator, which took no tap before its swap at cycle %0d",
+                       shadow_lane[slot], shadow_cycle[slot]);
     if (shadow_lane[slot] < 0)
       return $sformatf("shifted in at cycle %0d", shadow_cycle[slot]);
     return $sformatf("the sum of lane %0d swapped at cycle %0d%s", shadow_lane[slot], shadow_cycle[slot],
@@ -332,9 +351,13 @@ module tile_monitor #(
                                                          tile, chain, psum_out[24*chain +: 24], shadow[slot],
                                                          origin(slot)));
         if (!shadow_seen[slot] && shadow_lane[slot] >= 0) begin
-          monitor_state::tile_sums_seen[tile] = monitor_state::tile_sums_seen[tile] + 1;
-          if (shadow_stopped[slot])
-            monitor_state::tile_stopped_seen[tile] = monitor_state::tile_stopped_seen[tile] + 1;
+          if (shadow_reset[slot]) begin
+            monitor_state::tile_reset_seen[tile] = monitor_state::tile_reset_seen[tile] + 1;
+          end else begin
+            monitor_state::tile_sums_seen[tile] = monitor_state::tile_sums_seen[tile] + 1;
+            if (shadow_stopped[slot])
+              monitor_state::tile_stopped_seen[tile] = monitor_state::tile_stopped_seen[tile] + 1;
+          end
         end
         shadow_seen[slot] = 1'b1;
       end
@@ -401,7 +424,8 @@ module tile_monitor #(
           shadow_known[k]   = acc_known[k];
           shadow_lane[k]    = LANES * tile + k;
           shadow_cycle[k]   = cycle;
-          shadow_stopped[k] = !acc_took[k];
+          shadow_stopped[k] = !acc_took[k] && !acc_reset[k];
+          shadow_reset[k]   = acc_reset[k];
           shadow_seen[k]    = 1'b0;
           acc_took[k]       = 1'b0;
         end
@@ -412,6 +436,7 @@ module tile_monitor #(
           acc[k]        = saturate($signed({base[23], base}) + 25'($signed(product)));
           acc_known[k]  = base_known && product_known;
           acc_took[k]   = 1'b1;
+          acc_reset[k]  = 1'b0;
         end
       end
 
@@ -425,6 +450,7 @@ module tile_monitor #(
           shadow_known[k] = !$isunknown(history[1].chain_in[24*(k/CHAIN) +: 24]);
           shadow_lane[k]  = -1;
           shadow_cycle[k] = cycle;
+          shadow_reset[k] = 1'b0;
           shadow_seen[k]  = 1'b1;
         end else begin
           shadow[k]         = shadow[k + 1];
@@ -432,6 +458,7 @@ module tile_monitor #(
           shadow_lane[k]    = shadow_lane[k + 1];
           shadow_cycle[k]   = shadow_cycle[k + 1];
           shadow_stopped[k] = shadow_stopped[k + 1];
+          shadow_reset[k]   = shadow_reset[k + 1];
           shadow_seen[k]    = shadow_seen[k + 1];
         end
       end
@@ -452,7 +479,7 @@ module tile_monitor #(
     tile       = monitor_state::digit_after($sformatf("%m"), "u_tile");
     clock_name = $sformatf("tile %0d clock", tile);
     cycle      = 0;
-    forget();
+    reset_model();
     monitor_state::tile_monitors = monitor_state::tile_monitors + 1;
     if (tile < 0 || tile > 3) begin
       monitor_state::error("binding", $sformatf("tile monitor at %m finds no tile number in its path"));
@@ -471,7 +498,7 @@ module tile_monitor #(
     monitor_state::tile_clock_edges[tile]   = u_clock.edges;
     monitor_state::tile_clock_stopped[tile] = u_clock.stopped;
     if (rst_n !== 1'b1)
-      forget();
+      reset_model();
     else
       advance();
   end
@@ -689,11 +716,21 @@ module bench_monitor;
     end
   end
 
+  // Every swapped sum follows a first swap after a reset, whose zeros must
+  // have reached the shadow-chain check at psum_out.
+  function automatic void check_first_swaps();
+    for (int tile = 0; tile < 4; tile++)
+      if (monitor_state::tile_sums_seen[tile] > 0 && monitor_state::tile_reset_seen[tile] == 0)
+        monitor_state::error("first-swap", $sformatf("tile %0d: %0d swapped sums reached psum_out, but no accumulator reset value did",
+                                                     tile, monitor_state::tile_sums_seen[tile]));
+  endfunction
+
   final begin
     string counts;
 
     if ((conv_tb.test_name == "idle" || conv_tb.test_name == "partial") && !marks_judged)
       monitor_state::error("marks", "marks 1 and 2 of the case were not seen in order, so the tile clocks were not judged");
+    check_first_swaps();
 
     $display("monitors: tile clock edges %0d %0d %0d %0d, cycles past the drain %0d %0d %0d %0d",
              monitor_state::tile_clock_edges[0], monitor_state::tile_clock_edges[1],
@@ -705,6 +742,9 @@ module bench_monitor;
              monitor_state::tile_sums_seen[2], monitor_state::tile_sums_seen[3],
              monitor_state::tile_stopped_seen[0], monitor_state::tile_stopped_seen[1],
              monitor_state::tile_stopped_seen[2], monitor_state::tile_stopped_seen[3]);
+    $display("monitors: accumulator reset values seen on psum_out %0d %0d %0d %0d",
+             monitor_state::tile_reset_seen[0], monitor_state::tile_reset_seen[1],
+             monitor_state::tile_reset_seen[2], monitor_state::tile_reset_seen[3]);
     $display("monitors: RUN cycles judged quiet per tile %0d %0d %0d %0d",
              monitor_state::tile_quiet_cycles[0], monitor_state::tile_quiet_cycles[1],
              monitor_state::tile_quiet_cycles[2], monitor_state::tile_quiet_cycles[3]);
