@@ -399,12 +399,16 @@ monitors:
 	$(MONITOR_RUN) $(MONITOR_FOLDER)/rtl
 
 # Each patch in tests/cases breaks the RTL where one monitor looks. Its run
-# must fail on the checks listed after it, joined by +.
+# must fail on the checks listed after it, joined by +. The last three change
+# a reset value of the lane.
 MONITORS_BROKEN = flag_mask:partial:quiet-tile+partial-clocks \
                   pins_active:idle:tile-clock+idle-clocks \
                   mode_term:idle:tile-clock+idle-clocks \
                   window_read:short:memory-port \
-                  lane_c5:partial:shadow-chain
+                  lane_c5:partial:shadow-chain \
+                  acc_reset:short:shadow-chain \
+                  shadow_reset:idle:shadow-chain \
+                  below_reset:idle:compare
 
 monitors-broken:
 	@mkdir -p $(MONITOR_FOLDER)
