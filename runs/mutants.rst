@@ -223,9 +223,12 @@ partial-clocks   Tile 3's clock never rises during the layer 2 RUN of the partia
 memory-port      An enabled macro port reads or writes, never both and never in      specification, sections 4.6
                  test mode. A weight macro reads only for a tap that one of its      and 5
                  eight lanes takes.
-shadow-chain,    A model of each tile from its pins holds every lane's accumulator,  interface document, section 6
-compare          shadow register and threshold. psum_out and cmp_below are compared
-                 with it in every cycle, stopped lanes included.
+shadow-chain,    A model of each tile from its pins holds every lane's accumulator,  interface document, section 6,
+compare          shadow register and threshold, starting from the tile's reset       and specification, section 6.4
+                 values. psum_out and cmp_below are compared with it in every
+                 cycle, stopped lanes and the first swap after a reset included.
+first-swap       Every tile whose swapped sums reached psum_out also showed there    specification, section 6.4
+                 an accumulator's reset value from a first swap after a reset.
 binding          Every monitor is bound: 4 tiles, 17 macro ports (8 weight macros)   --
                  and one schedule monitor.
 ===============  ==================================================================  =============================
@@ -239,12 +242,30 @@ now unconditional. The quiet-tile check takes the RUN's start, its
 completion and the scheduled count from three nets between the top's units
 (``run_start``, ``cmd_done`` and ``sched_n_active``).
 
+At a reset the tile model takes the reset values of the specification
+(section 6.4): accumulators, shadow registers and compare flags zero, and
+thresholds unknown until loaded. ``psum_out`` and ``cmp_below`` are
+therefore judged from the first cycle after a reset, and the first swap
+after it must move zero into every shadow register, as must every later
+swap of a lane that has taken no tap since the reset. Before that section
+was written the model held every register unknown until written, and the
+first swap after a reset was not judged. A sum of that kind is counted apart
+from the swapped sums, so it does not count towards the stopped lanes that
+the partial-clocks check asks for. The first-swap check guards against the
+new comparison never running. It was seen to fail once, in a scratch copy
+of the monitors whose model never marked a reset value, on the short run::
+
+   MONITOR ERROR: cycle 33376 first-swap: tile 0: 7174 swapped sums reached psum_out, but no accumulator reset value did
+
 6.2 Mutants
 -----------
 
 Each mutant below is a patch in ``tests/cases`` that ``run_monitors.sh -p``
-applies to a copy of ``rtl/`` in the build folder, run through all ten runs
-on the RTL of commit fc25572. The unchanged RTL passed all ten.
+applies to a copy of ``rtl/`` in the build folder. Run monitors_reset
+(commit 48a6319) took each through all ten runs. Items 6 to 8 are new and
+change one reset value of the lane against the specification's section
+6.4. The unchanged RTL passed all ten runs. Items 1 to 5 failed the same
+checks as in the earlier run on commit fc25572, and item 4 failed more runs.
 
 ====  ==========================================================  ===========================  ==========================
 Item  Mutant (patch ``tests/cases/monitors_NAME.patch``)          Checks failed                Runs failed
@@ -255,34 +276,97 @@ Item  Mutant (patch ``tests/cases/monitors_NAME.patch``)          Checks failed 
       (``mode_term``)                                             partial-clocks
 3     window read enable stuck at 1, both macros                  memory-port                  9 of 10, not idle
       (``window_read``)
-4     accumulator enable ``c5`` held at 1 (``lane_c5``)           shadow-chain                 5 of 10
+4     accumulator enable ``c5`` held at 1 (``lane_c5``)           shadow-chain                 9 of 10, not idle
+                                                                                                (5 of 10 before)
 5     tile flag mask removed (``flag_mask``)                      quiet-tile, partial-clocks   3 of 10: partial, edges,
                                                                                                 gatechain
+6     accumulator reset to 1 (``acc_reset``)                      shadow-chain                 9 of 10, not idle
+7     shadow register reset to 1 (``shadow_reset``)               shadow-chain                 10 of 10
+8     compare flag reset to 1 (``below_reset``)                   compare                      10 of 10
 ====  ==========================================================  ===========================  ==========================
 
 The first messages were these::
 
    1, 2  cycle 28 tile-clock: tile 0 clock rose with no request since the last reset
    3     cycle 982 memory-port: u_act_feeder.g_macro[0].u_sram.u_macro reads in a write cycle
-   4     cycle 37658 shadow-chain: tile 1 psum_out chain 1 reads 00c62a, expected 000f71,
-         the sum of lane 24 swapped at cycle 37658, a lane stopped in that pixel
+   4     cycle 1066 shadow-chain: tile 0 psum_out chain 0 reads ff8000, expected 000000,
+         the reset value of lane 0's accumulator, which took no tap before its swap at
+         cycle 1066
    5     cycle 1236 quiet-tile: tile 2 holds none of the 32 scheduled lanes, yet its pins
          show ctl_first ctl_mode=11
    5     cycle 106450 partial-clocks: tile 3 clock rose 40461 times during the layer 2
          RUN, which schedules none of its lanes
+   6     cycle 1066 shadow-chain: tile 0 psum_out chain 0 reads 000001, expected 000000,
+         the reset value of lane 0's accumulator, which took no tap before its swap at
+         cycle 1066
+   7     cycle 28 shadow-chain: tile 0 psum_out chain 0 reads 000001, expected 000000,
+         the shadow register's reset value, from the reset that ended at cycle 19
+   8     cycle 28 compare: tile 0 cmp_below[0] is 1, expected 0
 
-Item 3's message is from the short run and item 4's from the partial run.
-The ``c5`` mutant failed the partial, groups, reload, edges and gatechain
-runs, which have lanes that stop and restart. Item 5 is the RTL before the
-tile flag mask: tile 3's clock rose 40,461 times in the 78,574 cycles of the
-layer 2 RUN, the figure that an earlier version of this record listed as a
-miss. The
-tile-clock check passes on it, because the clock still follows the pins.
-With the mask in place tile 3's clock does not rise in that RUN, and the
-quiet-tile check judges it in 78,527 of its cycles.
+The messages of items 3, 4 and 6 are from the short run, and those of items
+7 and 8 from the idle run. Before the reset values were stated the ``c5``
+mutant failed only the partial, groups, reload, edges and gatechain runs,
+which have lanes that stop and restart, and its first message in the partial
+run was this::
+
+   cycle 37658 shadow-chain: tile 1 psum_out chain 1 reads 00c62a, expected 000f71,
+   the sum of lane 24 swapped at cycle 37658, a lane stopped in that pixel
+
+It now also fails the workload, short, backpressure and resets runs. In
+every run it fails first at the first swap after the power-on reset (cycle
+1066 of the short run, 1240 of the partial run). With ``c5`` held at 1 a
+lane accumulates at the clocked edges before its first product, and the
+product register then holds ``16'h8000`` (section 5), so the lane's
+accumulator is ``ff8000`` where the specification gives zero. Items 4 and 6
+pass the idle run, which has no swap.
+
+Item 5 is the RTL before the tile flag mask: tile 3's clock rose 40,461
+times in the 78,574 cycles of the layer 2 RUN, the figure that an earlier
+version of this record listed as a miss. The tile-clock check passes on it,
+because the clock still follows the pins. With the mask in place tile 3's
+clock does not rise in that RUN, and the quiet-tile check judges it in
+78,527 of its cycles.
 
 ``make monitors-broken`` applies each patch again and runs the one run named
-for it in the Makefile, which must fail on the checks named there.
+for it in the Makefile, which must fail on the checks named there. In run
+monitors_reset it gave this::
+
+   monitors: flag_mask failed the partial run on quiet-tile and partial-clocks, as it must
+   monitors: pins_active failed the idle run on tile-clock and idle-clocks, as it must
+   monitors: mode_term failed the idle run on tile-clock and idle-clocks, as it must
+   monitors: window_read failed the short run on memory-port, as it must
+   monitors: lane_c5 failed the partial run on shadow-chain, as it must
+   monitors: acc_reset failed the short run on shadow-chain, as it must
+   monitors: shadow_reset failed the idle run on shadow-chain, as it must
+   monitors: below_reset failed the idle run on compare, as it must
+
+Three reset survivors of section 5 were also applied by hand to a scratch
+copy of the RTL in run monitors_reset and taken through all ten runs, and
+two lane flags reset to 1 through the short run. None of these is in
+``tests/cases``.
+
+========================================================  ===========================================
+Scratch variant                                           Result
+========================================================  ===========================================
+``below`` never reset (``lane``)                          10 of 10 failed on compare: ``cmp_below``
+                                                          is unknown after reset, not zero
+``c3``, ``c4``, ``ce_b`` never reset (``lane``)           all ten passed
+``pixel_compare``, ``compare_4`` never reset              all ten passed
+(``conv_tile``)
+``c4`` reset to 1 (``lane``), short run only              failed on shadow-chain at cycle 1066,
+                                                          ``ff8000`` in the first swap
+``c3`` reset to 1 (``lane``), short run only              passed
+========================================================  ===========================================
+
+A flag that is never reset starts unknown in the simulator and is written
+by the lane's first clocked edge, so it can be seen only when a core reset
+lands while a tap is in the lane. None of the 29 core resets that follow
+power-on in the resets run does: a scratch probe of lane 0 of every tile
+found its stage flags clear at each of them, because that run resets the
+core during result output or near the start of a RUN. A stage flag reset to 1 in ``c3`` is hidden because the
+operand registers are zero after reset, so the stray tap adds a product of
+zero. The ``c4`` variant shows the stray tap, because the product register
+is loaded from the reset partial-product rows.
 
 6.3 Run time
 ------------
@@ -300,21 +384,32 @@ ten runs with the monitors (``make monitors``)     4.5          52.9 s
 ``make monitors-broken`` (five single runs)        4.5          24.1 s
 sign-off's bench check, conv_top                   4.5          49 s, 36.0 s
                                                                 simulation
+ten runs with the monitors, run monitors_reset     4.1          58.9 s
+``make monitors-broken``, eight single runs,       5.0          31.7 s
+run monitors_reset
 =================================================  ===========  ===========
 
 The monitors add about 7% to the simulation time. Sign-off's bench check
-does not compile them.
+does not compile them. The three reset-value cases add about 7 s to
+``make monitors-broken``.
 
 6.4 What failed or went unchecked
 ---------------------------------
 
 The monitor bench runs on the RTL only. The tile and memory monitors bind
 to module names that the netlists keep, but the quiet-tile check reads nets
-of the top's RTL, and no netlist was run here. The monitors do not count in sign-off's
-mutant figures, and only the five patches above were run through them.
-Register values after a reset are not specified, so the tile model treats
-them as unknown until written, and the ``c5`` mutant's wrong sums in the
-first swap after a reset are not seen. The ``c5`` mutant passes the five
-runs in which no lane stops. The schedule that the quiet-tile check uses is
-the design's own count, which the testbench compares with the model
+of the top's RTL, and no netlist was run here. The monitors do not count in
+sign-off's mutant figures, and only the eight patches above and the scratch
+variants of section 6.2 were run through them. The ``c5`` mutant and the
+accumulator reset mutant pass the idle run, which has no swap.
+
+Thresholds have no reset value in the specification, so a compare of a lane
+whose threshold was not loaded since the reset is not judged. No run resets
+the core while a tap is in the lanes, so the first swap after such a reset
+is not exercised, and the never-reset stage flags of section 5 still pass
+the monitor bench. Closing that gap needs a core reset in mid-pixel in the
+resets run, which is sign-off's bench and was not changed here. The
+first-swap check was seen to fail only in a scratch copy of the monitors,
+not in ``make monitors-broken``. The schedule that the quiet-tile check uses
+is the design's own count, which the testbench compares with the model
 wherever a case reads ACTIVE.
