@@ -343,6 +343,37 @@ kit-timing:
 .PHONY: kit-timing
 
 # ============================================================================
+# Scan port timing
+# ============================================================================
+
+# Setup and hold of the scan and test ports, and the clock-to-output delay
+# of the scan outputs, in shift mode on the routed top with the tile's
+# views of each corner (doc/integration.rst, section 6.4). The views must
+# already exist, so that this step never starts a layout run. The table of
+# a slow report without its outputs section must fail.
+SHIFT_FOLDER ?= build/shift_ports
+
+shift-ports:
+	THREADS=$(THREADS) SHIFT_SRAMS="$(conv_top_SRAMS)" scripts/timing/shift_ports.sh $(SHIFT_FOLDER)
+
+shift-ports-broken:
+	@[ -f $(SHIFT_FOLDER)/slow.txt ] && [ -f $(SHIFT_FOLDER)/fast.txt ] \
+	    || { echo "shift ports: no finished run in $(SHIFT_FOLDER)"; false; }
+	@mkdir -p $(SHIFT_FOLDER)/broken
+	@awk '/^== outputs$$/ { skip = 1; next } /^== / { skip = 0 } !skip' \
+	    $(SHIFT_FOLDER)/slow.txt > $(SHIFT_FOLDER)/broken/slow.txt
+	@if tclsh scripts/timing/shift_table.tcl scan_en $(SHIFT_FOLDER)/broken/slow.txt $(SHIFT_FOLDER)/fast.txt \
+	        > $(SHIFT_FOLDER)/broken/table.log 2>&1; then \
+	    echo "shift ports: the slow report without its outputs section passed"; false; \
+	elif grep -q "^SHIFT ERROR .*: no section 'outputs'$$" $(SHIFT_FOLDER)/broken/table.log; then \
+	    echo "shift ports: the slow report without its outputs section failed, as it must: $$(cat $(SHIFT_FOLDER)/broken/table.log)"; \
+	else \
+	    cat $(SHIFT_FOLDER)/broken/table.log; false; \
+	fi
+
+.PHONY: shift-ports shift-ports-broken
+
+# ============================================================================
 # Four-state reset check
 # ============================================================================
 
