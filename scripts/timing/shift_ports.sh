@@ -5,7 +5,8 @@
 set -euo pipefail
 
 # Usage: scripts/timing/shift_ports.sh FOLDER from the project root, once
-# the routed top and the tile's views exist. May be set: THREADS (4),
+# both levels are routed and the tile's views exist. Writes a report for
+# each corner and design and FOLDER/table.rst. May be set: THREADS (4),
 # SHIFT_CORNERS (slow fast) and SHIFT_SRAMS (the top's five macros).
 
 fail() {
@@ -58,32 +59,51 @@ rm -f "$folder"/*.txt "$folder"/*.log "$folder"/table.rst
 # Corners
 # ============================================================================
 
-# One corner a session, because with several loaded the clock latencies mix
+# One corner a session, because with several loaded the clock latencies
+# mix. Each corner is timed on the tile's models, then flat with the tile's
+# netlist and SPEF in the four instances.
+tile_netlist=build/conv_tile/6_final.v
+[ -f "$tile_netlist" ] || fail "missing $tile_netlist"
+
+reports=""
 for corner in $corners; do
     [ -n "$(cells_of "$corner")" ] || fail "unknown corner $corner"
     libs="$cells/sg13g2_stdcell_$(cells_of "$corner").lib"
     for memory in $srams; do
         libs="$libs $memories/${memory}_$(sram_of "$corner").lib"
     done
-    libs="$libs build/conv_tile/views/conv_tile_$corner.lib"
     spef=build/conv_top/6_final.$corner.spef
-    for file in $libs "$spef"; do
+    tile_spef=build/conv_tile/6_final.$corner.spef
+    model=build/conv_tile/views/conv_tile_$corner.lib
+    for file in $libs "$model" "$spef" "$tile_spef"; do
         [ -f "$file" ] || fail "missing $file"
     done
     grep -q '^\*DESIGN "conv_top"' "$spef" || fail "$spef is not a SPEF of conv_top"
+    grep -q '^\*DESIGN "conv_tile"' "$tile_spef" || fail "$tile_spef is not a SPEF of conv_tile"
 
-    echo "shift ports: $corner corner"
-    SHIFT_CORNER=$corner SHIFT_NETLIST=$netlist SHIFT_SPEF=$spef SHIFT_LIBS=$libs SHIFT_SDC=$sdc \
-        SHIFT_PORTS=$ports SHIFT_REPORT=$folder/$corner.txt \
-        sta -no_init -no_splash -threads "$threads" -exit scripts/timing/shift_ports.tcl > "$folder/$corner.log" 2>&1 \
-        || { grep "SHIFT ERROR\|^Error" "$folder/$corner.log" || tail -n 20 "$folder/$corner.log"; fail "the $corner session failed"; }
-    grep -q "^SHIFT $corner: " "$folder/$corner.log" || fail "the $corner session ended early, see $folder/$corner.log"
+    for design in views flat; do
+        name=$corner
+        session_libs="$libs $model"
+        given_netlist=""
+        if [ $design = flat ]; then
+            name=flat_$corner
+            session_libs=$libs
+            given_netlist=$tile_netlist
+        fi
+        echo "shift ports: $corner corner, $design"
+        SHIFT_CORNER=$corner SHIFT_NETLIST=$netlist SHIFT_SPEF=$spef SHIFT_LIBS=$session_libs SHIFT_SDC=$sdc \
+            SHIFT_TILE_NETLIST=$given_netlist SHIFT_TILE_SPEF=$tile_spef \
+            SHIFT_PORTS=$ports SHIFT_REPORT=$folder/$name.txt \
+            sta -no_init -no_splash -threads "$threads" -exit scripts/timing/shift_ports.tcl > "$folder/$name.log" 2>&1 \
+            || { grep "SHIFT ERROR\|^Error" "$folder/$name.log" || tail -n 20 "$folder/$name.log"; fail "the $corner $design session failed"; }
+        grep -q "^SHIFT $corner: " "$folder/$name.log" || fail "the $corner $design session ended early, see $folder/$name.log"
+        reports="$reports $folder/$name.txt"
+    done
 done
 
 # ============================================================================
 # Table
 # ============================================================================
 
-reports=$(for corner in $corners; do echo "$folder/$corner.txt"; done)
 tclsh scripts/timing/shift_table.tcl "$ports" $reports > "$folder/table.rst"
 cat "$folder/table.rst"

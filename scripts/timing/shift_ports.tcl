@@ -35,11 +35,53 @@ proc section {name} {
 # Design
 # ============================================================================
 
+# With a tile netlist and its SPEF given, the four tiles are timed flat in
+# place of the tile's model, which has no arcs from scan_en
+set tiles {}
+set flat [expr {[info exists ::env(SHIFT_TILE_NETLIST)] && $::env(SHIFT_TILE_NETLIST) ne ""}]
+if {$flat} {
+    if {![info exists ::env(SHIFT_TILE_SPEF)] || $::env(SHIFT_TILE_SPEF) eq ""} {
+        fail "SHIFT_TILE_SPEF is not set"
+    }
+    foreach file [list $::env(SHIFT_TILE_NETLIST) $::env(SHIFT_TILE_SPEF)] {
+        if {![file isfile $file]} {
+            fail "missing $file"
+        }
+    }
+    set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
+}
+
 foreach lib $::env(SHIFT_LIBS) {
     read_liberty $lib
 }
+if {$flat} {
+    read_verilog $::env(SHIFT_TILE_NETLIST)
+}
 read_verilog $::env(SHIFT_NETLIST)
 link_design conv_top
+
+# Each tile is a linked netlist or the model, as asked
+foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
+    set cell [get_cells -quiet $tile]
+    if {[llength $cell] != 1} {
+        fail "$tile is not an instance of conv_top"
+    }
+    set leaves [llength [get_cells -quiet $tile/*]]
+    if {$flat && $leaves == 0} {
+        fail "$tile holds no cells, so the tile netlist did not link"
+    }
+    if {!$flat && $leaves != 0} {
+        fail "$tile holds cells, so the tile's model did not link"
+    }
+}
+
+# The top's wires end at the tiles' outlines, and each tile takes its own
+proc read_wires {} {
+    read_spef $::env(SHIFT_SPEF)
+    foreach tile $::tiles {
+        read_spef -path $tile $::env(SHIFT_TILE_SPEF)
+    }
+}
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
@@ -53,7 +95,7 @@ set ::sta_gated_clock_checks_enabled 1
 # are checked. Each port then gets a zero delay on its clock, so that a
 # slack gives the port's own setup or hold time at the clock port.
 set ::clock_tree_built 1
-read_spef $::env(SHIFT_SPEF)
+read_wires
 set left_out {set_input_delay set_output_delay set_driving_cell set_clock_uncertainty set_max_delay set_min_delay}
 foreach command $left_out {
     rename $command ::kept_$command
@@ -68,12 +110,17 @@ set_propagated_clock [all_clocks]
 
 # The output load comes after the wires, which are read again so that the
 # load is timed
-read_spef $::env(SHIFT_SPEF)
+read_wires
 
 section session
 out corner  $corner
+out design  [expr {$flat ? "flat" : "views"}]
 out netlist $::env(SHIFT_NETLIST)
 out spef    $::env(SHIFT_SPEF)
+if {$flat} {
+    out tile_netlist $::env(SHIFT_TILE_NETLIST)
+    out tile_spef    $::env(SHIFT_TILE_SPEF)
+}
 out sdc     $::env(SHIFT_SDC)
 foreach clock [get_clocks *] {
     out clock [get_full_name $clock] [get_property $clock period]

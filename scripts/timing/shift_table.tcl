@@ -3,8 +3,10 @@
 # ----------------------------------------------------------------------------
 
 # Usage: tclsh scripts/timing/shift_table.tcl PORTS REPORT... with the
-# reports of scripts/timing/shift_ports.tcl, one a corner. Writes the
-# tables in reStructuredText to standard output.
+# reports of scripts/timing/shift_ports.tcl, one a corner and design.
+# Writes the tables in reStructuredText to standard output: the figures
+# on the tile's models, then every figure that flat timing moves by more
+# than the model check's 5 ps, when flat reports are given.
 
 proc fail {message} {
     puts stderr "SHIFT ERROR $message"
@@ -17,6 +19,7 @@ if {$argc < 2} {
 }
 set ports   [lindex $argv 0]
 set reports [lrange $argv 1 end]
+set tolerance 0.005
 
 # ============================================================================
 # Reports
@@ -62,31 +65,39 @@ proc read_report {path} {
     return $sections
 }
 
+# A field of a section's key and value lines
+proc field {path sections section name} {
+    foreach fields [dict get $sections $section] {
+        if {[lindex $fields 0] eq $name} {
+            return [lindex $fields 1]
+        }
+    }
+    fail "$path: the $section section has no $name line"
+}
+
+# rows: design, input or output, port and clock, corner, figures
 set corners {}
+set designs {}
+set design_corners {}
 set rows {}
 foreach path $reports {
     set sections [read_report $path]
-    set corner ""
-    foreach fields [dict get $sections session] {
-        if {[lindex $fields 0] eq "corner"} {
-            set corner [lindex $fields 1]
-        }
+    set corner [field $path $sections session corner]
+    set design [field $path $sections session design]
+    if {$design ni {views flat}} {
+        fail "$path: design '$design' is neither views nor flat"
     }
-    if {$corner eq ""} {
-        fail "$path: the session section names no corner"
+    if {[dict exists $design_corners $design] && $corner in [dict get $design_corners $design]} {
+        fail "$path: the $design reports give corner $corner twice"
     }
-    if {$corner in $corners} {
-        fail "$path: corner $corner is given twice"
+    dict lappend design_corners $design $corner
+    if {$corner ni $corners} {
+        lappend corners $corner
     }
-    lappend corners $corner
-
-    set unannotated ""
-    foreach fields [dict get $sections annotation] {
-        if {[lindex $fields 0] eq "loaded"} {
-            set unannotated [lindex $fields 1]
-        }
+    if {$design ni $designs} {
+        lappend designs $design
     }
-    if {$unannotated ne "0"} {
+    if {[field $path $sections annotation loaded] ne "0"} {
         fail "$path: the annotation section does not show every loaded driver annotated"
     }
 
@@ -100,7 +111,7 @@ foreach path $reports {
                 number $path $value
             }
         }
-        dict set rows input [list $port $clock] $corner [list $setup $hold $setup_check $hold_check]
+        dict set rows $design input [list $port $clock] $corner [list $setup $hold $setup_check $hold_check]
     }
     foreach fields [dict get $sections outputs] {
         if {[llength $fields] != 4} {
@@ -112,33 +123,42 @@ foreach path $reports {
                 number $path $value
             }
         }
-        dict set rows output [list $port $clock] $corner [list $late $early]
+        dict set rows $design output [list $port $clock] $corner [list $late $early]
     }
 }
 
-# Every port has a figure, and every row has each corner's
-foreach port $ports {
-    set found 0
-    foreach kind {input output} {
-        if {![dict exists $rows $kind]} continue
-        foreach key [dict keys [dict get $rows $kind]] {
-            if {[lindex $key 0] eq $port} {
-                set found 1
+# Every design has each corner, every port has a figure, and every row
+# has each corner's
+if {"views" ni $designs} {
+    fail "no report is timed on the tile's models"
+}
+foreach design $designs {
+    if {[lsort [dict get $design_corners $design]] ne [lsort $corners]} {
+        fail "the $design reports give the corners [dict get $design_corners $design], not $corners"
+    }
+    foreach port $ports {
+        set found 0
+        foreach kind {input output} {
+            if {![dict exists $rows $design $kind]} continue
+            foreach key [dict keys [dict get $rows $design $kind]] {
+                if {[lindex $key 0] eq $port} {
+                    set found 1
+                }
             }
         }
+        if {!$found} {
+            fail "no $design report times $port"
+        }
     }
-    if {!$found} {
-        fail "no report times $port"
-    }
-}
-foreach kind {input output} {
-    if {![dict exists $rows $kind]} {
-        fail "no report has an $kind figure"
-    }
-    dict for {key by_corner} [dict get $rows $kind] {
-        foreach corner $corners {
-            if {![dict exists $by_corner $corner]} {
-                fail "the $corner report does not time [join $key { on }]"
+    foreach kind {input output} {
+        if {![dict exists $rows $design $kind]} {
+            fail "no $design report has an $kind figure"
+        }
+        dict for {key by_corner} [dict get $rows $design $kind] {
+            foreach corner $corners {
+                if {![dict exists $by_corner $corner]} {
+                    fail "the $design report of the $corner corner does not time [join $key { on }]"
+                }
             }
         }
     }
@@ -196,7 +216,7 @@ proc table {heads body} {
 
 # Inputs, with the checks that bound them
 set body {}
-dict for {key by_corner} [dict get $rows input] {
+dict for {key by_corner} [dict get $rows views input] {
     lassign $key port clock
     set checks {}
     set figures {}
@@ -222,7 +242,7 @@ puts ""
 
 # Outputs
 set body {}
-dict for {key by_corner} [dict get $rows output] {
+dict for {key by_corner} [dict get $rows views output] {
     lassign $key port clock
     set figures {}
     foreach corner $corners {
@@ -236,5 +256,65 @@ set second [list "" ""]
 foreach corner $corners {
     lappend first "$corner latest,"
     lappend second "earliest (ns)"
+}
+puts [table [list $first $second] $body]
+
+# Flat against the models, figure by figure. A figure that only one of
+# the two gives counts as moved.
+if {"flat" ni $designs} {
+    exit 0
+}
+set names {input {setup hold} output {latest earliest}}
+set keys {}
+foreach design {views flat} {
+    foreach kind {input output} {
+        foreach key [dict keys [dict get $rows $design $kind]] {
+            if {[list $kind $key] ni $keys} {
+                lappend keys [list $kind $key]
+            }
+        }
+    }
+}
+set body {}
+foreach entry $keys {
+    lassign $entry kind key
+    lassign $key port clock
+    foreach name [dict get $names $kind] index {0 1} {
+        set moved 0
+        set cells [list $port $clock $name]
+        foreach corner $corners {
+            set values {}
+            foreach design {views flat} {
+                if {[dict exists $rows $design $kind $key $corner]} {
+                    lappend values [lindex [dict get $rows $design $kind $key $corner] $index]
+                } else {
+                    lappend values none
+                }
+            }
+            lassign $values model flat
+            if {$model eq "none" || $flat eq "none"} {
+                if {$model ne $flat} {
+                    set moved 1
+                }
+            } elseif {abs($flat - $model) > $tolerance + 1e-9} {
+                set moved 1
+            }
+            lappend cells "[figure $model], [figure $flat]"
+        }
+        if {$moved} {
+            lappend body $cells
+        }
+    }
+}
+puts ""
+if {![llength $body]} {
+    puts "Flat timing moves no figure by more than [expr {round($tolerance * 1000)}] ps."
+    exit 0
+}
+set first  [list Port Clock Figure]
+set second [list "" "" ""]
+foreach corner $corners {
+    lappend first "$corner models,"
+    lappend second "flat (ns)"
 }
 puts [table [list $first $second] $body]
