@@ -207,13 +207,28 @@ tile   Metal4     vertical    1.20        --              one strap of each net 
 4.2 Supply pins
 ---------------
 
-The block's supply pins are 31 ``VDD`` and 31 ``VSS`` straps on TopMetal2,
-2.20 um wide, each running the core's width from x = 14.40 um to 2,939.70 um.
-The nets alternate every 37.80 um, from the ``VSS`` strap at y = 23.84 um and
-the ``VDD`` strap at y = 61.64 um. The abstract obstructs every layer over
-the whole block, so the chip's grid can meet the straps only on TopMetal2,
-with straps of its own on the same tracks. Every strap must be joined,
-because the drop analysis of section 4.4 takes each one as an ideal supply.
+The block's supply pins are the TopMetal2 straps of the top's core grid. In
+the abstract (``conv_top.lef``) each supply pin holds one rectangle for each
+of its straps and no other shape, as listed below for the routed top of run
+closure_signoff. The y range runs from the lower edge of the first strap to
+that of the last.
+
+=====  =========  ==========  ==========  ===================  ===================  ==========
+Pin    Layer      Rectangles  Width (um)  x (um)               y, lower edges (um)  Pitch (um)
+=====  =========  ==========  ==========  ===================  ===================  ==========
+VSS    TopMetal2  31          2.20        14.40 to 2,939.04    23.84 to 2,291.84    75.60
+VDD    TopMetal2  31          2.20        14.40 to 2,939.70    61.64 to 2,329.64    75.60
+=====  =========  ==========  ==========  ===================  ===================  ==========
+
+The two nets alternate every 37.80 um. Every strap starts at the core's west
+edge. The ``VSS`` straps end at its east edge, and the ``VDD`` straps 0.66 um
+beyond it, at the east edge of the last ``VDD`` TopMetal1 strap
+(x = 2,937.50 to 2,939.70 um), to which they are joined. The pins of the
+routed database and its DEF have the same 31 shapes each. The abstract
+obstructs every layer over the whole block, so the chip's grid can meet the
+straps only on TopMetal2, with straps of its own on the same tracks. Every
+strap must be joined, because the drop analysis of section 4.4 takes each
+one as an ideal supply.
 
 4.3 Load current
 ----------------
