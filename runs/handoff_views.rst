@@ -38,7 +38,10 @@ collection           pass     30 files, every stage stamp matching the checkout
 ===========
 
 The top's abstract has 281 pins. The 279 signal pins are on Metal3 on the
-west edge, and VDD and VSS are 32 TopMetal2 straps each. Its models read
+west edge, and VDD and VSS are 31 TopMetal2 straps each. (This record first
+said 32, the count of lines holding ``RECT`` in each pin, which includes its
+``DIRECTION`` line. The grid and floorplan scripts are unchanged since, and
+the abstract of run shift_ports has one rectangle per strap.) Its models read
 the platform's standard cells, the kit's SRAM views and the routed tile's
 models of the same corner, and took about 3 s a corner. The router warned
 at every corner that a model cannot know that the tiles' two ``ctl_mode``
