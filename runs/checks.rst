@@ -224,6 +224,9 @@ clock_offset.tcl   constraints whose axil_clk is on no port            the const
 clock_offset.tcl   hold uncertainty raised to 1.0 ns                   ``OFFSET FAIL fast``
 power_table.py     a full-load report with one clock buffer's power    ``POWER ERROR .../full.power.rpt: the instances add up to 84.520 mW, the design's
                    scaled tenfold                                      cells to 84.221 mW``
+shift_table.tcl    the slow shift report without its outputs section   ``SHIFT ERROR build/shift_ports/broken/slow.txt: no section 'outputs'``
+shift_ports.tcl    the tile's slow SPEF given for the top              ``SHIFT ERROR 8896 drivers are only partly annotated by
+                                                                       build/conv_tile/6_final.slow.spef``
 handoff.sh         a build folder without the tile's routed database   ``HANDOFF ERROR missing build/conv_tile/6_final.odb``
 =================  ==================================================  ==================================================================================
 

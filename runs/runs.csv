@@ -42,3 +42,4 @@ closure_signoff,2026-12-23,a45e9d6,conv_tile,signoff,0.710,0.000,0.090,,0,251710
 closure_signoff,2026-12-23,a45e9d6,conv_top,signoff,0.735,0.000,0.101,,0,441090,,"whole sign-off run from a clean clone, PASS; partial load 46.7% of full; 3.92% hold buffers"
 release_1_0,2026-12-23,ed8962d,conv_tile,signoff,0.710,0.000,0.090,,0,251710,,"whole sign-off run from a clean clone, PASS, and --release PASS; layouts identical to run closure_signoff"
 release_1_0,2026-12-23,ed8962d,conv_top,signoff,0.735,0.000,0.101,,0,441090,,"whole sign-off run from a clean clone, PASS, and --release PASS; partial load 46.7% of full (open)"
+shift_ports,2026-12-23,f9e0601,conv_top,shift_timing,,,,,,,,"scan and test ports in shift mode at slow and fast on the layouts of run closure_signoff; scan_en setup on clk 1.451 ns flat against 0.204 ns on the tile's models"
