@@ -207,13 +207,28 @@ tile   Metal4     vertical    1.20        --              one strap of each net 
 4.2 Supply pins
 ---------------
 
-The block's supply pins are 31 ``VDD`` and 31 ``VSS`` straps on TopMetal2,
-2.20 um wide, each running the core's width from x = 14.40 um to 2,939.70 um.
-The nets alternate every 37.80 um, from the ``VSS`` strap at y = 23.84 um and
-the ``VDD`` strap at y = 61.64 um. The abstract obstructs every layer over
-the whole block, so the chip's grid can meet the straps only on TopMetal2,
-with straps of its own on the same tracks. Every strap must be joined,
-because the drop analysis of section 4.4 takes each one as an ideal supply.
+The block's supply pins are the TopMetal2 straps of the top's core grid. In
+the abstract (``conv_top.lef``) each supply pin holds one rectangle for each
+of its straps and no other shape, as listed below for the routed top of run
+closure_signoff. The y range runs from the lower edge of the first strap to
+that of the last.
+
+=====  =========  ==========  ==========  ===================  ===================  ==========
+Pin    Layer      Rectangles  Width (um)  x (um)               y, lower edges (um)  Pitch (um)
+=====  =========  ==========  ==========  ===================  ===================  ==========
+VSS    TopMetal2  31          2.20        14.40 to 2,939.04    23.84 to 2,291.84    75.60
+VDD    TopMetal2  31          2.20        14.40 to 2,939.70    61.64 to 2,329.64    75.60
+=====  =========  ==========  ==========  ===================  ===================  ==========
+
+The two nets alternate every 37.80 um. Every strap starts at the core's west
+edge. The ``VSS`` straps end at its east edge, and the ``VDD`` straps 0.66 um
+beyond it, at the east edge of the last ``VDD`` TopMetal1 strap
+(x = 2,937.50 to 2,939.70 um), to which they are joined. The pins of the
+routed database and its DEF have the same 31 shapes each. The abstract
+obstructs every layer over the whole block, so the chip's grid can meet the
+straps only on TopMetal2, with straps of its own on the same tracks. Every
+strap must be joined, because the drop analysis of section 4.4 takes each
+one as an ideal supply.
 
 4.3 Load current
 ----------------
@@ -373,8 +388,8 @@ several corners loaded carries the slow corner's clock-to-output delays into
 the fast view and hides hold misses in the parent. The wires are read with
 sign-off's capacitance scale for the corner (section 5.2). The models cover
 the functional mode alone. ``scan_en`` and ``test_mode`` are held at 0 there,
-so the models have no arcs from them, and the scan shift mode of the chip
-must be timed with the netlists.
+so the models have no arcs from them. The timing of the scan and test ports
+in shift mode is given in section 6.4 instead.
 
 The models' setup and hold values contain the 5% derate of the
 constraints, while their clock-to-output arcs and clock insertion do not.
@@ -496,6 +511,80 @@ ports (``A_BIST_*`` and, on the pooled-sum memory, ``B_BIST_*``) are tied to
 the chip no access for a memory test, and the SRAMs can only be tested
 through the engine's own stream and register ports.
 
+6.4 Shift timing
+----------------
+
+The timing models carry the functional mode only, so the scan and test
+ports are timed here in shift mode, under ``constraints/conv_top.shift.sdc``
+with both clocks at 40 ns. ``make shift-ports`` times the routed top one
+corner a session, first on the tile's models of the same corner and then
+flat, with the routed tile netlist and its SPEF in all four instances. As in
+the model check (section 5.5), the constraints' port budgets, driving cells,
+clock uncertainty and delay bounds are left out and their 5% derates are
+kept, and each port gets a zero delay on each clock in turn. Every figure
+therefore counts from the edge at the clock port, and the clock insertion
+of section 1.3 lies inside it. ``scan_en`` and ``test_mode``, which the mode
+holds at 1, are released one at a time for their own figures. A port that
+reaches registers of both clocks is listed once for each clock.
+
+The setup and hold times of the inputs on the tile's models are listed
+below. A negative setup time allows the data to change after the clock edge
+at the port. In shift mode ``test_mode`` switches the reset pins, so its
+figures are recovery and removal times.
+
+==========  ========  =================  =============  =============
+Port        Clock     Checks             slow setup,    fast setup,
+                                         hold (ns)      hold (ns)
+==========  ========  =================  =============  =============
+scan_en     clk       setup, hold        0.204, 2.070   0.118, 0.791
+scan_en     axil_clk  setup, hold        -0.378, 1.930  -0.195, 0.787
+test_mode   clk       recovery, removal  5.453, 0.398   2.108, 0.166
+test_mode   axil_clk  recovery, removal  -0.556, 2.169  -0.263, 0.902
+scan_in[0]  clk       setup, hold        -1.327, 1.885  -0.522, 0.737
+scan_in[1]  clk       setup, hold        -0.456, 1.177  -0.276, 0.545
+scan_in[2]  clk       setup, hold        -0.602, 1.184  -0.297, 0.519
+scan_in[3]  clk       setup, hold        -0.619, 1.201  -0.305, 0.531
+scan_in[4]  clk       setup, hold        -1.157, 1.738  -0.506, 0.727
+scan_in[5]  clk       setup, hold        -1.013, 1.626  -0.464, 0.694
+scan_in[6]  clk       setup, hold        -0.586, 1.131  -0.321, 0.526
+scan_in[7]  clk       setup, hold        -0.557, 1.186  -0.309, 0.545
+==========  ========  =================  =============  =============
+
+The clock-to-output delays of the scan outputs on the tile's models follow.
+Chains 0 and 5 end on ``axil_clk`` flops (section 6.2).
+
+===========  ========  =============  =============
+Port         Clock     slow latest,   fast latest,
+                       earliest (ns)  earliest (ns)
+===========  ========  =============  =============
+scan_out[0]  axil_clk  5.141, 4.482   2.002, 1.753
+scan_out[1]  clk       4.750, 4.160   1.813, 1.594
+scan_out[2]  clk       4.794, 4.225   1.840, 1.625
+scan_out[3]  clk       4.605, 4.144   1.802, 1.624
+scan_out[4]  clk       4.093, 3.651   1.584, 1.416
+scan_out[5]  axil_clk  4.728, 4.267   1.866, 1.683
+scan_out[6]  clk       4.868, 4.275   1.857, 1.638
+scan_out[7]  clk       4.637, 4.090   1.778, 1.571
+===========  ========  =============  =============
+
+Timed flat, one figure moves by more than the 5 ps that a model may be easier
+than its netlist, as listed below. The tile's models have no arcs from
+``scan_en``, so the tables above leave out the ``scan_en`` paths inside the
+tiles, and the flat figure is set by the test enable of a lane clock gate in
+``u_tile3``. The chip must meet the flat figure. Every other figure of the
+flat sessions is within 5 ps of the tables.
+
+=======  =====  ======  ============  ============
+Port     Clock  Figure  slow models,  fast models,
+                        flat (ns)     flat (ns)
+=======  =====  ======  ============  ============
+scan_en  clk    setup   0.204, 1.451  0.118, 0.613
+=======  =====  ======  ============  ============
+
+The three tables were generated by ``make shift-ports`` at commit f9e0601
+(run shift_ports, ``runs/shift_ports.rst``), on the layouts of run
+closure_signoff. They must be generated again whenever the layouts change.
+
 7 Known limits and open items
 =============================
 
@@ -524,8 +613,10 @@ and the run that measured it.
        models. Keep 5 ps of margin on the models' hold and setup figures.
    * - Functional models only
      - No arcs from ``scan_en`` or ``test_mode``, and no reset exceptions.
-     - Time the shift mode with ``conv_top.v`` and its SPEF, and restate the
-       reset exceptions (section 3.1).
+       On the models the ``scan_en`` setup time on ``clk`` is 1.247 ns
+       shorter than flat at the slow corner (run shift_ports).
+     - Time the scan and test ports in shift mode with the figures of
+       section 6.4, and restate the reset exceptions (section 3.1).
    * - Kit cell views
      - Up to 381 ps less setup and 24 ps less hold on the kit's views (run
        closure_signoff), 330 ps and 26 ps in run kit_views.
