@@ -280,16 +280,19 @@ def read_units(results, netlists, libraries):
         branches = {}
         groups = {}
         roots = {}
+        gates = {}
         for name in WORKLOADS:
             power = results[name]["cells"]["power_mw"]
             units[name] = power_units.unit_rows(analysis, classes, power)
             branches[name] = power_units.branch_rows(analysis, classes, power)
             groups[name] = power_units.tile_group_rows(analysis, classes, power)
             roots[name] = power_units.root_rows(analysis, power)
+            gates[name] = power_units.gate_rows(analysis, classes, power)
     except power_units.UnitError as error:
         raise ReportError(str(error))
     analysis["groups"] = groups
     analysis["roots"] = roots
+    analysis["gates"] = gates
 
     for name in WORKLOADS:
         total = sum(sum(row.values()) for row in units[name].values())
@@ -341,6 +344,26 @@ def group_lines(analysis):
     rules = analysis["tile_rules"]
     lines.append(f"Tile flat logic cells by rule: {rules['forward']} forward, {rules['backward']} backward, "
                  f"{rules['both']} both sides, {rules['unattributed']} unattributed")
+    return lines
+
+
+def gate_lines(analysis, count=15):
+    """The top's clock gates whose branches run in the partial load at 90%
+    or more of the full load, by their partial-load power."""
+    gates = analysis["gates"]
+    lines = [f"{'Gate, clocking at 90% or more of full in the partial load':<60}{'Buffers':>8}{'Regs':>6}"
+             + "".join(f"{name + ' mW':>12}" for name in WORKLOADS)]
+    def total(name, gate):
+        row = gates[name][gate]
+        return row["tree_mw"] + row["register_mw"]
+    chosen = [gate for gate in gates["full"]
+              if total("full", gate) > 0 and total("partial", gate) >= 0.9 * total("full", gate)]
+    chosen.sort(key=lambda gate: -total("partial", gate))
+    for gate in chosen[:count]:
+        row = gates["full"][gate]
+        lines.append(f"{gate.removesuffix('.u_cell'):<60}{row['buffers']:>8}{row['registers']:>6}"
+                     + "".join(f"{total(name, gate):>12.3f}" for name in WORKLOADS))
+    lines.append("Each row holds the gate, the buffers behind it up to the next gates and the registers they reach.")
     return lines
 
 
@@ -459,6 +482,7 @@ def main():
     lines += unit_lines(units)
     lines += [""] + branch_lines(analysis, branches)
     lines += [""] + root_lines(analysis)
+    lines += [""] + gate_lines(analysis)
     lines += [""] + group_lines(analysis)
 
     lines += ["", f"{'Check':<28}{'Share':>8}{'Limit':>8}  Result"]

@@ -29,7 +29,7 @@ LABELS = UNITS + (OTHER,)
 # Register groups of the tile, by the names of their registers and gates
 TILE_GROUPS = (
     ("lane datapath", re.compile(r"^g_lane\[\d+\]\.u_lane\.(acc|product|row_sum|row_carry|c3|c4|c5|base_acc|base_shadow)\b")),
-    ("lane enables", re.compile(r"^g_lane\[\d+\]\.u_lane\.(ce_a|ce_b|lane_enable|u_pipe_gate|u_lane_gate)\b")),
+    ("lane enables", re.compile(r"^(g_lane\[\d+\]\.u_lane\.(ce_a|ce_b|lane_enable|u_pipe_gate|u_lane_gate)|g_half\[\d+\]\.u_half_gate)\b")),
     ("weight capture", re.compile(r"^g_lane\[\d+\]\.u_lane\.weight\b")),
     ("activation and Booth", re.compile(r"^(activation|act_enable|u_act_gate|u_booth)\b")),
     ("control", re.compile(r"^(first_[345]|last_3|clear_[34]|compare_[345]|pixel_compare|shift_q|load_q"
@@ -515,7 +515,7 @@ def analyse(netlists, libraries, classes):
     tile_branches = trace_branches(tile, tile_classes, tile_owner, ("clk",))
     return {"tiles": tiles, "labels": labels, "rules": rules, "top": top_branches, "tile": tile_branches,
             "tile_labels": tile_labels, "tile_rules": tile_rules,
-            "root": root_structure(top, top_branches[0], "clk root"),
+            "top_level": top, "root": root_structure(top, top_branches[0], "clk root"),
             "trunk": root_structure(tile, tile_branches[0], "trunk")}
 
 
@@ -560,6 +560,30 @@ def root_rows(analysis, power):
             row = rows.setdefault(key, {"buffers": 0, "mw": 0.0})
             row["buffers"] += 1
             row["mw"] += sum(power[prefix + name] for prefix in prefixes) / len(prefixes)
+    return rows
+
+
+def gate_rows(analysis, classes, power):
+    """Each top clock gate with the tree buffers behind it up to the next
+    gates, the registers that those reach, and the mW of the gate, its
+    buffers and its registers."""
+    level = analysis["top_level"]
+    rows = {}
+    for gate, unit in analysis["top"][1].items():
+        queue = deque([gate])
+        row = {"unit": unit, "buffers": 0, "registers": 0, "tree_mw": power[gate], "register_mw": 0.0}
+        while queue:
+            name = queue.popleft()
+            for load, _ in level.fanout(name):
+                kind = classes.get(load)
+                if kind == "tree":
+                    row["buffers"] += 1
+                    row["tree_mw"] += power[load]
+                    queue.append(load)
+                elif kind == "register":
+                    row["registers"] += 1
+                    row["register_mw"] += power[load]
+        rows[gate] = row
     return rows
 
 
