@@ -2,6 +2,6 @@
 # layout_hooks.tcl  laypnr options of the back-end stages
 # ----------------------------------------------------------------------------
 
-# laypnr's tree builder trades skew for slack unless it is bounded. Sign-off
-# wants the port registers within 300 ps of the mean arrival.
-set hooks(clock_tree) {-max_skew 0.2}
+# laypnr's tree builder trades skew for slack unless it is bounded. Each
+# level's settings give the bound as flow(clock_skew).
+set hooks(clock_tree) [list -max_skew $flow(clock_skew)]
