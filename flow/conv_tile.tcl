@@ -71,6 +71,13 @@ set flow(scan_free_controls) {}
 set flow(free_controls)      {scan_en}
 set flow(hold_margin)        0.05
 
+# The trunk carries the ungated port registers and the gates of the short
+# branches, which the tree builder delays to the deep shadow and threshold
+# branches. A skew bound of 0.35 ns in place of 0.2 ns halves the trunk (69
+# to 33 buffers) and keeps every register within 0.22 ns of the others at
+# the slow corner, inside sign-off's 300 ps from the mean on port registers.
+set flow(clock_skew)         0.35
+
 # One clock, so no crossing to balance
 set flow(delayed_clock)      {}
 
