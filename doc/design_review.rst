@@ -137,3 +137,137 @@ R9   minor     The tile pin table (interface 6) still gives ctl_first as the   S
                it low at every first tap of the RUN. Its drain marker is told  drain marker like a first tap whose en_lane bits are clear.
                by "no tap on the pins", which no tile pin shows any more.
 ===  ========  ==============================================================  ==============================================================  ===============================
+
+4 Weight feeder read-enable gates
+=================================
+
+The change reviewed in this section concerns the weight feeder's 64
+read-enable registers (``en_d1``, ``en_lane`` one edge late), which enable
+the byte gates of the weight capture registers. They were clocked through one
+gate, open while any ``en_lane`` or ``en_d1`` bit was set. Now each weight
+macro's eight registers sit behind a gate of their own, opened only in a cycle
+in which one of that macro's ``en_lane`` bits differs from its register
+(specification 4.6). The change to ``rtl/weight_feeder.v`` and section 4.6,
+applied to commit e0df2d9, was reviewed against sections 3 to 6 of the
+specification, the interface document, the sequencer that makes ``en_lane``
+and the top.
+
+A register whose gate stays shut already holds the value that it would take,
+so the registers hold the previous cycle's ``en_lane`` in every state, not
+only from reset. The old gate kept this only from reset. After a scan shift
+``en_d1_any`` could be clear while ``en_d1`` held ones, and with ``en_lane``
+clear those ones stayed until the next tap and kept byte gates open. That
+state is gone with the change.
+
+The changed RTL passed the sign-off command's lock, design and bench groups
+(``signoff run signoff/conv_top.toml --only lock,design,bench -j 4``). The
+design and bench groups passed 14 of 14 items each, all ten testbench runs
+ended in BENCH PASS, bit-exact against the model, with 288 pixel cycles, and
+the verdict was SIGNOFF PARTIAL. The lock check was not applicable in this
+checkout. ``make monitors`` passed all ten runs, and the four-state check of
+the RTL found every control output known from cycle 4 to 400.
+
+The RTL with and without the change was also simulated side by side on the
+ten runs, with the unchanged feeder bound beside the changed one (not
+committed). In every cycle after reset the new registers equalled the
+previous cycle's ``en_lane`` and the old registers, and ``w_data`` was equal.
+This comparison was seen to fail on two broken copies, one with the gate
+opened only for rising bits (R10) and one only for falling bits, which also
+fails the testbench.
+
+The clock edges of the read-enable gates and registers in four of the runs
+are given below.
+
+=================  =======  ==========  ==========  ==============  ==============
+Run                Cycles   Old gate    New gates   Old registers   New registers
+=================  =======  ==========  ==========  ==============  ==============
+workload           81,504   73,732      40          4,718,848       320
+partial            106,528  92,377      2,759       5,912,128       22,072
+short, gaps=1      33,376   6,018       6,152       385,152         49,216
+resets, seed=1     314,308  14,083      45,080      901,312         360,640
+=================  =======  ==========  ==========  ==============  ==============
+
+In the short and resets runs ``en_lane`` clears in the bubbles between
+pixels, so every new gate opens at each rise and fall. The eight together open
+about as often as the old gate in the short run and 3.2 times as often in the
+resets run, but their registers clock 7.8 and 2.5 times less often.
+
+No fault in function was found in the cases below.
+
+- Reset release, and core resets during a RUN at every offset of the reset
+  sweep. The registers and ``en_lane`` are cleared by the same synchronized
+  reset and leave it on the same edge. An AXI4-Lite reset alone reaches
+  neither.
+- Scan shift and capture. Every gate is open on ``scan_en``, and the first
+  capture edge leaves ``en_lane`` in the registers whatever was shifted in.
+  This was checked by reading only.
+- A RUN in test mode (gatechain run). The gates do not see ``test_mode``.
+- Stalls, bubbles, drain markers and the output interlock (short, groups and
+  backpressure runs).
+- Reload-mode weight writes (reload run). Writes take the macros' write path,
+  which neither reads these registers nor changes ``en_lane``.
+- The gate pre-pass of PLAN over all 64 lanes. In the partial run the gates
+  of macros 5 to 7, whose lanes are unscheduled, opened five times, three of
+  them in the unknown state before the first reset and two in the pre-pass.
+- The first tap after RUN. Its ``en_lane`` bits open the gate for the edge
+  that moves them into the registers, one edge before the capture.
+- Other readers. Only the 64 byte gates read ``en_d1``. No constraint, scan
+  or clock tree setting, sign-off configuration, monitor or script names
+  ``u_enable_gate``, ``en_d1_any`` or ``en_d1``. The layout scripts find
+  gates by cell, the clock tree stage gives a buffer to every gate that
+  still drives flops directly after the tree is built, and the power table
+  takes units from name prefixes.
+
+The weight feeder was synthesized alone with and without the change by the
+project's synthesis script, and timed at the slow corner with clocks
+propagated through the gate cells and no tree (not committed). The figures
+are given below.
+
+==========================================  ============  ============
+Figure                                      Before        After
+==========================================  ============  ============
+cells                                       2,314         2,406
+clock gates                                 68            75
+flops                                       866           865
+area with macros (um2)                      1,257,954.7   1,259,248.3
+worst read-enable gate setup slack (ns)     6.769         7.177
+worst read-enable gate hold slack (ns)      0.409         0.722
+==========================================  ============  ============
+
+The new enable is an XOR, a four-input NOR and a four-input NAND, where the
+old one was a 64-input OR. Each ``en_lane`` bit drives one XOR input in place
+of one OR input, so its load does not grow. The new part of the path is that
+``en_d1`` is launched behind the gate that it enables, so the path loses that
+gate cell's delay (0.208 ns here) and the buffer after it from the period.
+Timing after layout was not run.
+
+The power given with the change (R11) is spent alike in the full and partial
+loads, so the saving lowers both. Taken from both figures of release 1.0
+(39.374 and 84.266 mW), 0.77 mW would leave the partial load at about 46.2%
+of full, against 46.7% now and a target of 45%. Seven more gate cells clock
+in every cycle, about 0.013 mW at the idle gate power of run power_units
+(0.288 mW for 161 gates). This is an estimate. No routed power run was made,
+and the power_partial item stays open.
+
+Synthesis of the top, layout, the scan shift simulation, equivalence,
+mutants, gate-level simulation and the power run were not run on the change.
+
+The faults found are listed below with their fixes.
+
+===  ========  ==============================================================  ==============================================================  ===============================
+ID   Severity  Failing case                                                    Fix                                                             Covered by
+===  ========  ==============================================================  ==============================================================  ===============================
+R10  minor     Nothing fails when the read-enable registers stay set. With     A monitor check on each weight byte gate, that its clock rises  open, no check yet
+               the gate opened only for a rising bit (en_lane & ~en_d1 in      at an edge exactly when the lane's en_lane bit was set in the
+               place of the XOR), a register never clears after its lane       cycle before. It must be seen to fail on the copy above.
+               stops and the lane's byte gate captures in every later cycle.
+               All ten testbench runs and the monitor bench pass on that
+               copy, although w_data differs from the unchanged feeder in
+               36,657 cycles of the partial run.
+R11  minor     Section 10 of the specification still counts one change after   Enter the change and its reason in section 10 and the gates in  spec 8.2 and 10, run record
+               the freeze, and section 8.2 does not name the read-enable       section 8.2, citing a run record that holds the branch split
+               gates. The reason given with the change (0.494 mW in the old    of release 1.0's power table.
+               gate's branch of 61 buffers and 0.276 mW in its 64 registers,
+               in release 1.0's routed partial load) is in no record in
+               runs/, so the figures name no run.
+===  ========  ==============================================================  ==============================================================  ===============================
