@@ -300,6 +300,12 @@ and drives ``en_lane``. The weight capture registers are gated per lane by the
 same bits, and a weight macro whose eight lanes are all stopped or
 unscheduled is not enabled for that pixel.
 
+The byte gates take ``en_lane`` one edge late from a register per lane. These
+registers sit behind one gate per weight macro, which is opened only in a
+cycle in which one of that macro's eight ``en_lane`` bits differs from its
+register. They therefore always hold the previous cycle's bits, and are not
+clocked while the continue bits stay put.
+
 4.7 Window slots
 ----------------
 
@@ -651,6 +657,12 @@ held its clock open for about half of the partial load
 The tile has no ``act_valid`` or ``test_mode`` pin. ``en_lane`` carries the
 valid of every tap, and no tile logic changes in test mode.
 
+The weight feeder's read-enable registers, which give the byte gates
+``en_lane`` one edge late, are clocked per weight macro and only when one of
+its eight bits changes (section 4.6). The continue bits stay put through
+whole passes, so these 64 registers and their clock branch, spread along the
+eight macros, no longer run on every cycle of a RUN.
+
 The power targets are for standard cells, measured on the routed top with the
 testbench's activity, for three workloads on the 3x3 layer with 32 input and
 64 output channels in two groups of 16.
@@ -698,8 +710,12 @@ the select into their logic. Each tile's clock is gated at the top (section
 the frozen netlists. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, and its commit gives that reason.
 
-One change followed the freeze. The routed power run showed an unscheduled
+Two changes followed the freeze. The routed power run showed an unscheduled
 tile clocked about half of the partial load, against section 8.2, so the
 activation feeder now clears the flags of tiles without a scheduled lane,
 and the tile's unread ``act_valid`` and ``test_mode`` pins were removed
-(design review, section 3). The tile's outline did not change.
+(design review, section 3). The tile's outline did not change. The power
+table of release 1.0 then showed the weight feeder's read-enable registers
+and their clock branch taking 0.77 mW in the partial load, as much as in
+the full load, so they are now clocked per weight macro on a change of its
+continue bits only (sections 4.6 and 8.2, design review, section 4).

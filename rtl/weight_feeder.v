@@ -63,15 +63,14 @@ module weight_feeder (
 
     // Read side
     reg  [63:0] en_d1;
-    reg         en_d1_any;
-    wire        en_any;
+    wire [7:0]  en_change;
     wire [511:0] read_data;
 
     // Gated clocks
     wire        beat_clk;
     wire        pack_clk;
     wire        put_clk;
-    wire        enable_clk;
+    wire [7:0]  enable_clk;
 
     // weights_allowed keeps writes away from running passes, and the write
     // path takes a beat every cycle, so a beat never waits.
@@ -201,23 +200,29 @@ module weight_feeder (
     // Read enables, one edge behind the issue register
     // ------------------------------------------------------------------------
 
-    assign en_any = |en_lane;
+    // Each macro's eight bits are clocked only when one of them changes, so
+    // the registers hold en_lane of the previous cycle without a clock in
+    // the long runs where the continue bits stay put.
+    generate
+        for (m = 0; m < 8; m = m + 1) begin : g_enable
+            assign en_change[m] = |(en_lane[8*m +: 8] ^ en_d1[8*m +: 8]);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            en_d1_any <= 1'b0;
-        end else begin
-            en_d1_any <= en_any;
-        end
-    end
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (en_change[m]),
+                .test_enable (scan_en),
+                .gated_clk   (enable_clk[m])
+            );
 
-    always @(posedge enable_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            en_d1 <= 64'd0;
-        end else begin
-            en_d1 <= en_lane;
+            always @(posedge enable_clk[m] or negedge rst_n) begin
+                if (!rst_n) begin
+                    en_d1[8*m +: 8] <= 8'd0;
+                end else begin
+                    en_d1[8*m +: 8] <= en_lane[8*m +: 8];
+                end
+            end
         end
-    end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Macros and capture registers
@@ -278,7 +283,7 @@ module weight_feeder (
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Clock gates of the write path and the read enables
+    // Clock gates of the write path
     // ------------------------------------------------------------------------
 
     clock_gate u_beat_gate (
@@ -300,13 +305,6 @@ module weight_feeder (
         .enable      (pack_valid),
         .test_enable (scan_en),
         .gated_clk   (put_clk)
-    );
-
-    clock_gate u_enable_gate (
-        .clk         (clk),
-        .enable      (en_any | en_d1_any),
-        .test_enable (scan_en),
-        .gated_clk   (enable_clk)
     );
 
 endmodule
