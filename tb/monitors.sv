@@ -15,6 +15,7 @@ package monitor_state;
   int          memory_ports      = 0;
   int          weight_ports      = 0;
   int          schedule_monitors = 0;
+  int          enable_monitors   = 0;
 
   // Posted by the tile and schedule monitors at every clk edge
   longint      cycle                 = 0;
@@ -25,6 +26,11 @@ package monitor_state;
   longint      tile_stopped_seen  [4] = '{default: 0};
   longint      tile_reset_seen    [4] = '{default: 0};
   longint      tile_quiet_cycles  [4] = '{default: 0};
+
+  // Counted by the read enable monitor
+  longint      enable_cycles          = 0;
+  longint      enable_changes     [8] = '{default: 0};
+  longint      enable_pulses      [8] = '{default: 0};
 
   int          errors [string];
   int          error_total = 0;
@@ -199,6 +205,102 @@ bind RM_IHPSG13_1P_64x64_c2_bm_bist  sram_port_check u_port_check (.clk(A_CLK), 
 bind RM_IHPSG13_1P_256x48_c2_bm_bist sram_port_check u_port_check (.clk(A_CLK), .enable(A_MEN), .write(A_WEN), .read(A_REN));
 bind RM_IHPSG13_2P_256x32_c2_bm_bist sram_port_check u_read_check (.clk(A_CLK), .enable(A_MEN), .write(A_WEN), .read(A_REN));
 bind RM_IHPSG13_2P_256x32_c2_bm_bist sram_port_check u_write_check (.clk(B_CLK), .enable(B_MEN), .write(B_WEN), .read(B_REN));
+
+// ============================================================================
+// Read enable monitor
+// ============================================================================
+
+// Bound into the weight feeder. The registers that give the byte gates
+// en_lane one edge late hold the previous cycle's en_lane bits, and zero
+// from a reset until the first edge after it. Each macro's gate in front of
+// its eight registers may open only at an edge where one of that macro's
+// en_lane bits differs from the previous cycle's. A gate that opens in
+// every cycle costs power and leaves the registers right, so the gate's
+// output is judged on its own. The expected bits are built from en_lane
+// alone, never from the registers under test.
+module enable_monitor (
+  input logic        clk,
+  input logic        rst_n,
+  input logic [63:0] en_lane,
+  input logic [63:0] registers,
+  input logic [7:0]  gated_clk
+);
+
+  logic [63:0] expected;
+  logic [63:0] en_seen;
+  bit          reset_seen    = 1'b0;
+  bit          reset_at_edge = 1'b0;
+  bit [7:0]    rose          = '0;
+
+  function automatic string bits(input logic [63:0] value, input int macro);
+    return $sformatf("%h", value[8*macro +: 8]);
+  endfunction
+
+  initial
+    monitor_state::enable_monitors = monitor_state::enable_monitors + 1;
+
+  always @(negedge rst_n)
+    reset_seen = 1'b1;
+
+  for (genvar macro = 0; macro < 8; macro++) begin : g_macro
+    always @(posedge gated_clk[macro])
+      rose[macro] = 1'b1;
+  end
+
+  // en_lane as it stood before the edge
+  always @(posedge clk) begin
+    en_seen       = en_lane;
+    reset_at_edge = (rst_n !== 1'b1);
+  end
+
+  // Judged half a cycle later, once the registers have taken the edge
+  always @(negedge clk) begin
+    bit judging;
+    judging = conv_tb.checks_on;
+
+    // gate pulses, against the edge's own request
+    for (int macro = 0; macro < 8; macro++) begin
+      bit changed;
+      changed = !reset_at_edge && (en_seen[8*macro +: 8] !== expected[8*macro +: 8]);
+      if (judging && !reset_at_edge) begin
+        if (changed)
+          monitor_state::enable_changes[macro] = monitor_state::enable_changes[macro] + 1;
+        if (rose[macro])
+          monitor_state::enable_pulses[macro] = monitor_state::enable_pulses[macro] + 1;
+        if (rose[macro] && !changed)
+          monitor_state::error("enable-clock", $sformatf("macro %0d enable clock rose with its en_lane bits unchanged at %s",
+                                                         macro, bits(en_seen, macro)));
+      end
+    end
+
+    // registers after the edge
+    if (reset_at_edge || reset_seen || rst_n !== 1'b1)
+      expected = 64'd0;
+    else
+      expected = en_seen;
+    reset_seen = 1'b0;
+
+    if (judging) begin
+      monitor_state::enable_cycles = monitor_state::enable_cycles + 1;
+      for (int macro = 0; macro < 8; macro++)
+        if (registers[8*macro +: 8] !== expected[8*macro +: 8])
+          monitor_state::error("enable-register", $sformatf("macro %0d read enable registers hold %s, expected %s, %s",
+                                                            macro, bits(registers, macro), bits(expected, macro),
+                                                            reset_at_edge || rst_n !== 1'b1 ? "the reset value"
+                                                                                           : "en_lane of the cycle before"));
+    end
+    rose = '0;
+  end
+
+endmodule
+
+bind weight_feeder enable_monitor u_enable_monitor (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .en_lane   (en_lane),
+  .registers (en_d1),
+  .gated_clk (enable_clk)
+);
 
 // ============================================================================
 // Tile monitor
@@ -634,6 +736,9 @@ module bench_monitor;
     if (monitor_state::schedule_monitors != 1)
       monitor_state::error("binding", $sformatf("schedule monitor bound %0d times, expected once",
                                                 monitor_state::schedule_monitors));
+    if (monitor_state::enable_monitors != 1)
+      monitor_state::error("binding", $sformatf("read enable monitor bound %0d times, expected once",
+                                                monitor_state::enable_monitors));
   endfunction
 
   // The idle case waits between marks 1 and 2 with no command and no packet.
@@ -725,12 +830,31 @@ module bench_monitor;
                                                      tile, monitor_state::tile_sums_seen[tile]));
   endfunction
 
+  // Every case but idle runs layers over all eight weight macros, so each
+  // macro's en_lane bits must have changed and its gate must have opened,
+  // or the read enable checks judged nothing. The idle case has no RUN and
+  // en_lane stays zero, so there only the stopped gates and the zero
+  // registers are judged.
+  function automatic void check_enable_activity();
+    if (monitor_state::enable_cycles == 0)
+      monitor_state::error("enable-register", "no cycle of the read enable registers was judged");
+    if (conv_tb.test_name == "idle")
+      return;
+    for (int macro = 0; macro < 8; macro++) begin
+      if (monitor_state::enable_changes[macro] == 0)
+        monitor_state::error("enable-register", $sformatf("macro %0d: no change of its en_lane bits was judged", macro));
+      if (monitor_state::enable_pulses[macro] == 0)
+        monitor_state::error("enable-clock", $sformatf("macro %0d: its enable clock never rose while judged", macro));
+    end
+  endfunction
+
   final begin
     string counts;
 
     if ((conv_tb.test_name == "idle" || conv_tb.test_name == "partial") && !marks_judged)
       monitor_state::error("marks", "marks 1 and 2 of the case were not seen in order, so the tile clocks were not judged");
     check_first_swaps();
+    check_enable_activity();
 
     $display("monitors: tile clock edges %0d %0d %0d %0d, cycles past the drain %0d %0d %0d %0d",
              monitor_state::tile_clock_edges[0], monitor_state::tile_clock_edges[1],
@@ -748,6 +872,18 @@ module bench_monitor;
     $display("monitors: RUN cycles judged quiet per tile %0d %0d %0d %0d",
              monitor_state::tile_quiet_cycles[0], monitor_state::tile_quiet_cycles[1],
              monitor_state::tile_quiet_cycles[2], monitor_state::tile_quiet_cycles[3]);
+
+    $display("monitors: read enable cycles judged %0d, changes per macro %0d %0d %0d %0d %0d %0d %0d %0d",
+             monitor_state::enable_cycles,
+             monitor_state::enable_changes[0], monitor_state::enable_changes[1],
+             monitor_state::enable_changes[2], monitor_state::enable_changes[3],
+             monitor_state::enable_changes[4], monitor_state::enable_changes[5],
+             monitor_state::enable_changes[6], monitor_state::enable_changes[7]);
+    $display("monitors: read enable clock pulses per macro %0d %0d %0d %0d %0d %0d %0d %0d",
+             monitor_state::enable_pulses[0], monitor_state::enable_pulses[1],
+             monitor_state::enable_pulses[2], monitor_state::enable_pulses[3],
+             monitor_state::enable_pulses[4], monitor_state::enable_pulses[5],
+             monitor_state::enable_pulses[6], monitor_state::enable_pulses[7]);
 
     if (monitor_state::error_total == 0) begin
       $display("MONITORS PASS: test=%s, %0d tiles, %0d memory ports", conv_tb.test_name,
