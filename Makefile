@@ -461,8 +461,9 @@ fourstate-broken:
 # ============================================================================
 
 # The testbench's ten runs with tb/monitors.sv bound into the design: tile
-# clocks, quiet unscheduled tiles, memory ports and a model of each tile's
-# shadow chain. Sign-off's bench may not reach inside the design, so these
+# clocks, quiet unscheduled tiles, memory ports, a model of each tile's
+# shadow chain and the weight feeder's read enable registers and their
+# gates. Sign-off's bench may not reach inside the design, so these
 # checks run here.
 MONITOR_FOLDER  ?= build/monitors
 MONITOR_THREADS ?= $(THREADS)
@@ -472,8 +473,10 @@ monitors:
 	$(MONITOR_RUN) $(MONITOR_FOLDER)/rtl
 
 # Each patch in tests/cases breaks the RTL where one monitor looks. Its run
-# must fail on the checks listed after it, joined by +. The last three change
-# a reset value of the lane.
+# must fail on the checks listed after it, joined by +. Three change a
+# reset value of the lane. The last two break the gates of the read enable
+# registers: one opens them in every cycle, which costs power only, and one
+# keeps macro 5's shut.
 MONITORS_BROKEN = flag_mask:partial:quiet-tile+partial-clocks \
                   pins_active:idle:tile-clock+idle-clocks \
                   mode_term:idle:tile-clock+idle-clocks \
@@ -481,7 +484,9 @@ MONITORS_BROKEN = flag_mask:partial:quiet-tile+partial-clocks \
                   lane_c5:partial:shadow-chain \
                   acc_reset:short:shadow-chain \
                   shadow_reset:idle:shadow-chain \
-                  below_reset:idle:compare
+                  below_reset:idle:compare \
+                  enable_high:short:enable-clock \
+                  enable_low:short:enable-register
 
 monitors-broken:
 	@mkdir -p $(MONITOR_FOLDER)
