@@ -201,8 +201,9 @@ design, and sign-off's design and bench checks pass on it.
 6.1 Checks
 ----------
 
-The monitors are bound into ``conv_tile``, the five macro kinds, ``conv_top``
-and the testbench. Each check is listed below with its rule.
+The monitors are bound into ``conv_tile``, the five macro kinds,
+``weight_feeder``, ``conv_top`` and the testbench. Each check is listed below
+with its rule.
 
 ===============  ==================================================================  =============================
 Check            Rule                                                                Source
@@ -229,8 +230,14 @@ compare          shadow register and threshold, starting from the tile's reset  
                  cycle, stopped lanes and the first swap after a reset included.
 first-swap       Every tile whose swapped sums reached psum_out also showed there    specification, section 6.4
                  an accumulator's reset value from a first swap after a reset.
-binding          Every monitor is bound: 4 tiles, 17 macro ports (8 weight macros)   --
-                 and one schedule monitor.
+enable-register  In every cycle each weight macro's eight read enable registers      specification, section 4.6
+                 hold that macro's en_lane bits of the cycle before, and zero from
+                 a reset until the first edge after it.
+enable-clock     The gate in front of a macro's read enable registers rises only     specification, section 4.6
+                 at an edge where one of the macro's en_lane bits differs from the
+                 cycle before.
+binding          Every monitor is bound: 4 tiles, 17 macro ports (8 weight macros),  --
+                 one schedule monitor and one read enable monitor.
 ===============  ==================================================================  =============================
 
 The tile has no ``act_valid`` pin any more (specification, section 8.2), so
@@ -257,6 +264,48 @@ of the monitors whose model never marked a reset value, on the short run::
 
    MONITOR ERROR: cycle 33376 first-swap: tile 0: 7174 swapped sums reached psum_out, but no accumulator reset value did
 
+The two read enable checks follow the per-macro gates of the specification's
+section 4.6. They are bound into ``weight_feeder`` and read its registers
+(``en_d1``) and the outputs of its eight gates (``enable_clk``) by name. The
+expected register bits are built from ``en_lane`` alone, never from the
+registers under test. A gate that opens in every cycle leaves the registers
+right and costs power only, so the enable-clock check judges the gate's
+output on its own. A gate that stays shut on a change leaves its registers
+stale, which the enable-register check finds. The enable-clock check
+therefore does not also ask the gate to open at every change.
+
+In every run but idle each of the eight macros must have seen a change of
+its ``en_lane`` bits and a rise of its gate, or both checks fail, so that a
+check that judged nothing cannot pass. The idle case has no RUN and
+``en_lane`` stays zero, so there the checks judge only that the registers
+stay zero and the gates stay shut. The table below gives what the checks
+judged in each run of run monitors_enable. Every gate rose exactly as often
+as its macro's bits changed.
+
+==============  ==============  ==============================================
+Run             Cycles judged   Changes of en_lane, macros 0 to 7
+==============  ==============  ==============================================
+workload        81,476          2 in each
+partial         106,500         614 620 621 620 254 2 2 2
+idle            21,126          none
+short           33,348          766 in each
+groups          111,628         839 834 839 834 838 839 838 833
+reload          91,248          391 391 382 385 367 388 379 355
+edges           68,800          163 160 167 172 169 41 42 42
+gatechain       40,830          138 138 138 136 6 6 6 6
+backpressure    52,952          766 in each
+resets          314,280         5632 in each
+==============  ==============  ==============================================
+
+The guard was seen to fail in two scratch copies of the monitors, one
+without the idle exemption on the idle run and one that never judged a
+cycle on the short run. Both failed on every macro, and their first
+messages were these::
+
+   MONITOR ERROR: cycle 21154 enable-register: macro 0: no change of its en_lane bits was judged
+   MONITOR ERROR: cycle 21154 enable-clock: macro 0: its enable clock never rose while judged
+   MONITOR ERROR: cycle 33376 enable-register: no cycle of the read enable registers was judged
+
 6.2 Mutants
 -----------
 
@@ -266,6 +315,11 @@ applies to a copy of ``rtl/`` in the build folder. Run monitors_reset
 change one reset value of the lane against the specification's section
 6.4. The unchanged RTL passed all ten runs. Items 1 to 5 failed the same
 checks as in the earlier run on commit fc25572, and item 4 failed more runs.
+Items 9 and 10 break the gates of the read enable registers, and run
+monitors_enable took each through all ten runs. That run was made on commit
+5aaf24c with the per-macro gates of the specification's section 4.6 in
+``rtl/weight_feeder.v`` as uncommitted edits, and on that RTL the unchanged
+design passed all ten runs.
 
 ====  ==========================================================  ===========================  ==========================
 Item  Mutant (patch ``tests/cases/monitors_NAME.patch``)          Checks failed                Runs failed
@@ -283,6 +337,10 @@ Item  Mutant (patch ``tests/cases/monitors_NAME.patch``)          Checks failed 
 6     accumulator reset to 1 (``acc_reset``)                      shadow-chain                 9 of 10, not idle
 7     shadow register reset to 1 (``shadow_reset``)               shadow-chain                 10 of 10
 8     compare flag reset to 1 (``below_reset``)                   compare                      10 of 10
+9     all eight read enable gates tied open (``enable_high``)     enable-clock                 10 of 10, and the
+                                                                                               testbench passes all ten
+10    macro 5's read enable gate tied shut (``enable_low``)       enable-register,             9 of 10, not idle
+                                                                  enable-clock (never rose)
 ====  ==========================================================  ===========================  ==========================
 
 The first messages were these::
@@ -302,9 +360,13 @@ The first messages were these::
    7     cycle 28 shadow-chain: tile 0 psum_out chain 0 reads 000001, expected 000000,
          the shadow register's reset value, from the reset that ended at cycle 19
    8     cycle 28 compare: tile 0 cmp_below[0] is 1, expected 0
+   9     cycle 28 enable-clock: macro 0 enable clock rose with its en_lane bits
+         unchanged at 00
+   10    cycle 1061 enable-register: macro 5 read enable registers hold 00,
+         expected ff, en_lane of the cycle before
 
-The messages of items 3, 4 and 6 are from the short run, and those of items
-7 and 8 from the idle run. Before the reset values were stated the ``c5``
+The messages of items 3, 4, 6, 9 and 10 are from the short run, and those
+of items 7 and 8 from the idle run. Before the reset values were stated the ``c5``
 mutant failed only the partial, groups, reload, edges and gatechain runs,
 which have lanes that stop and restart, and its first message in the partial
 run was this::
@@ -327,9 +389,17 @@ because the clock still follows the pins. With the mask in place tile 3's
 clock does not rise in that RUN, and the quiet-tile check judges it in
 78,527 of its cycles.
 
+Item 9 is a power fault only. The registers load the same bits in every
+cycle, the testbench passes all ten runs, and the enable-clock check alone
+fails, from the first judged cycle on. Item 10 leaves macro 5's registers at
+zero, so its byte gates never open and lanes 40 to 47 take zero weights. The
+testbench fails too in those nine runs, and the guard of section 6.1 adds
+one enable-clock message because macro 5's gate never rose. Item 10 passes
+the idle run, where ``en_lane`` stays zero.
+
 ``make monitors-broken`` applies each patch again and runs the one run named
 for it in the Makefile, which must fail on the checks named there. In run
-monitors_reset it gave this::
+monitors_enable it gave this::
 
    monitors: flag_mask failed the partial run on quiet-tile and partial-clocks, as it must
    monitors: pins_active failed the idle run on tile-clock and idle-clocks, as it must
@@ -339,6 +409,8 @@ monitors_reset it gave this::
    monitors: acc_reset failed the short run on shadow-chain, as it must
    monitors: shadow_reset failed the idle run on shadow-chain, as it must
    monitors: below_reset failed the idle run on compare, as it must
+   monitors: enable_high failed the short run on enable-clock, as it must
+   monitors: enable_low failed the short run on enable-register, as it must
 
 Three reset survivors of section 5 were also applied by hand to a scratch
 copy of the RTL in run monitors_reset and taken through all ten runs, and
@@ -368,6 +440,15 @@ operand registers are zero after reset, so the stray tap adds a product of
 zero. The ``c4`` variant shows the stray tap, because the product register
 is loaded from the reset partial-product rows.
 
+In run monitors_enable one more variant was applied by hand to a scratch
+copy of the RTL and taken through all ten runs. It is not in
+``tests/cases``. Macro 2's registers were clocked at every edge of the
+ungated clock and loaded ``en_lane`` through one more register, so they ran
+one cycle late. It failed 9 of 10 runs (not idle) on enable-register, and on
+enable-clock too, because macro 2's gate still opens on the difference
+between ``en_lane`` and the late registers. The testbench passed the
+workload and reload runs, which the monitors alone failed.
+
 6.3 Run time
 ------------
 
@@ -387,11 +468,16 @@ sign-off's bench check, conv_top                   4.5          49 s, 36.0 s
 ten runs with the monitors, run monitors_reset     4.1          58.9 s
 ``make monitors-broken``, eight single runs,       5.0          31.7 s
 run monitors_reset
+ten runs with the monitors, run monitors_enable    8.9          65.1 s
+``make monitors-broken``, ten single runs,         8.7          38.4 s
+run monitors_enable
 =================================================  ===========  ===========
 
 The monitors add about 7% to the simulation time. Sign-off's bench check
 does not compile them. The three reset-value cases add about 7 s to
-``make monitors-broken``.
+``make monitors-broken``. The cost of the read enable monitor alone was not
+measured, and the load of run monitors_enable was about twice that of the
+earlier runs.
 
 6.4 What failed or went unchecked
 ---------------------------------
@@ -413,3 +499,19 @@ first-swap check was seen to fail only in a scratch copy of the monitors,
 not in ``make monitors-broken``. The schedule that the quiet-tile check uses
 is the design's own count, which the testbench compares with the model
 wherever a case reads ACTIVE.
+
+The read enable checks bind to ``en_d1`` and ``enable_clk``, names of the
+RTL that a netlist need not keep, and no netlist was run. The enable-clock
+check sees the gate's output, not the clock of the registers. Registers
+moved to the ungated clock that still load the right bits would pass both
+checks, and the monitor bench cannot see that fault. The guard names the
+idle case, as the partial-clocks check names its case. In the workload run
+each macro's bits change twice, and in the partial run those of macros 5 to
+7 change twice, so in those runs the checks mostly judge gates that stay
+shut.
+
+The monitors of commit 5aaf24c need the per-macro gates in the RTL. On the
+RTL before them, with one gate opened while any lane is enabled, the short
+run fails on enable-clock from cycle 1062 (``macro 0 enable clock rose with
+its en_lane bits unchanged at ff``), so ``make monitors`` fails until those
+gates are committed.
