@@ -15,7 +15,8 @@ SYNTHESIS = gatesyn --run-record $(BUILD)/logs/1_synth.run.json tools/synth.tcl
 
 LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 
-# Options of laypnr's own, which the back-end stages add to OpenROAD's
+# Options of laypnr's own, which the placement and back-end stages add to
+# OpenROAD's
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 export FLOW_HOOKS = $(LAYOUT_HOOKS)
 
