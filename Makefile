@@ -42,9 +42,10 @@ export FLOW_PATCH_STAGE
 export FLOW_STOP
 export FLOW_CORNER
 export FLOW_VIEW_STAGE
+export FLOW_SEED
 
-SETTINGS  = flow/$(LEVEL).tcl $($(LEVEL)_SCRIPTS) flow/common.tcl
-VARIABLES = $(FLOW_TOP) $(FLOW_BLACKBOXES) $(FLOW_EXTRA_LIBS) $(FLOW_EXTRA_LEFS) $(FLOW_PATCH) $(FLOW_PATCH_STAGE) $(THREADS)
+SETTINGS  = flow/$(LEVEL).tcl $($(LEVEL)_SCRIPTS) flow/common.tcl $(LAYOUT_HOOKS)
+VARIABLES = $(FLOW_TOP) $(FLOW_BLACKBOXES) $(FLOW_EXTRA_LIBS) $(FLOW_EXTRA_LEFS) $(FLOW_PATCH) $(FLOW_PATCH_STAGE) $(THREADS) $(FLOW_SEED)
 
 # ============================================================================
 # Content stamps

@@ -4,12 +4,6 @@
 
 set flow(max_fanout)         8
 
-# Options that the router's own commands add, if it has any
-set hooks(clock_tree) {}
-if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
-    source $::env(FLOW_HOOKS)
-}
-
 # ============================================================================
 # Scan
 # ============================================================================

@@ -11,6 +11,13 @@ set_thread_count $::env(FLOW_THREADS)
 
 source flow/$level.tcl
 
+# Options that the placer's and router's own commands add, if they have any
+set hooks(global_placement) {}
+set hooks(clock_tree)       {}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+}
+
 # A test case may edit the design after a stage's own work and before its
 # checks, in every stage or in the one it names.
 proc patch {stage} {

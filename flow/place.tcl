@@ -30,7 +30,7 @@ proc report_stage {stage} {
 # Global placement
 # ============================================================================
 
-global_placement -timing_driven -density $flow(place_density)
+global_placement -timing_driven -density $flow(place_density) {*}$hooks(global_placement)
 
 patch 4_1_global
 check_macros
