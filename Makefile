@@ -755,6 +755,7 @@ signoff:
 	$(call signoff_step,power,$(MAKE) power POWER_STAGE=6_final)
 	$(call signoff_step,power_broken,$(MAKE) power-broken POWER_STAGE=6_final)
 	$(call signoff_step,kit_timing,$(MAKE) kit-timing)
+	$(call signoff_step,shift_ports,$(MAKE) shift-ports shift-ports-broken)
 	$(call signoff_step,tile_scan,$(MAKE) scan-shift scan-broken LEVEL=conv_tile)
 	$(call signoff_step,top_scan,$(MAKE) scan-shift-top scan-broken-top)
 	$(call signoff_step,fourstate,$(MAKE) fourstate fourstate-gates fourstate-broken)
