@@ -27,7 +27,6 @@ set flow(corner_libs) {
 set flow(clock_buffers)      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set flow(clock_root_buffer)  sg13g2_buf_8
 set flow(cluster_size)       8
-set flow(cluster_diameter)   60
 set flow(setup_margin)       0.05
 set flow(hold_buffer_limit)  10.0
 

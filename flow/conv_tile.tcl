@@ -78,6 +78,11 @@ set flow(hold_margin)        0.05
 # the slow corner, inside sign-off's 300 ps from the mean on port registers.
 set flow(clock_skew)         0.35
 
+# Sinks within 60 um share a leaf buffer. Wider clusters take buffers out of
+# the lanes' gated branches, which run with the lanes' work, and leave the
+# trunk as it is.
+set flow(cluster_diameter)   60
+
 # One clock, so no crossing to balance
 set flow(delayed_clock)      {}
 
