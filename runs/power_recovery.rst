@@ -148,3 +148,158 @@ partial load, under the spread between builds (section 5), so it was not
 attempted. The partial-sum path's field and capture registers (384) follow
 the chain traffic, which runs in every pass, and take 0.17 mW in the partial
 load.
+
+2 Attempt 1: read-enable registers and trunks (kept)
+====================================================
+
+Cause. Section 1 gives three parts that run whatever the schedule: the
+weight feeder's read-enable gate, branch and registers (0.77 mW in the
+partial load), the tile trunks (0.476 mW a tile, half of it in single-load
+padding buffers), and the single-load padding of the top's clock root.
+
+Fix. The RTL clocks each weight macro's eight read-enable registers behind a
+gate of their own, opened only in a cycle in which one of its ``en_lane``
+bits differs from its register (specification, sections 4.6 and 8.2; design
+review, section 4, R10 and R11). The registers still hold the previous
+cycle's bits, and the continue bits stay put for whole passes. The monitor
+bench checks both rules (``runs/mutants.rst``, section 6). The tree builder's
+skew bound went from 0.2 ns to 0.35 ns in the tile and to 0.4 ns at the top.
+At the clock tree stage this took the tile's trunk from 69 to 33 buffers and
+the top's root, on release 1.0's netlist, from 200 to 178.
+
+Result. The build of commit 501bdf4 (both levels from RTL, four threads,
+placement seed 1) gives 81.623 mW full and 37.595 mW partial, 46.1%. The
+read-enable registers leave the table of gates that run alike in both
+loads, the weight feeder takes 6.262 and 2.572 mW in place of 7.803 and
+3.640, and each tile's trunk 0.275 mW in place of 0.476. The routed top's
+root grew from 200 to 232 buffers and 2.706 mW, so idle rose from 3.24 to
+3.44 mW. Clock tree stage trials of the top at skew bounds of 0.2, 0.3, 0.4
+and 0.5 ns on this netlist gave 246, 335, 232 and 230 root buffers, so the
+bound alone does not shorten the root. Sign-off's slack, clocks and
+electrical checks passed at both levels on this build (setup +0.598 ns and
+hold +0.047 ns in the tile, +0.655 and +0.094 ns at the top).
+
+3 Attempt 2: lane half gates in the tile (not kept)
+===================================================
+
+Cause. Tile 2 has no scheduled lane in its upper half in the partial load,
+yet its trunk reaches the upper half's 16 gates and 8 ``en_lane`` pin
+registers on every cycle, and so does every used tile during the continuing
+pass while a half has no continuing lane.
+
+Fix tried. Each half of the lane array sat behind a tile-level gate, opened
+when an ``en_lane`` pin of the half differs from its pin register or any lane
+of the half is busy. Every register behind it would keep its value while it
+is shut, so the change is functionally neutral. The ten testbench runs were
+not run on it, since the layout result decided against it first.
+
+Result. Tile 2's trunk and half branches took 0.166 mW in the partial load
+against 0.265 mW, but the lanes' clocks now passed two gates, and each
+tile's lane datapath took 11.818 mW in place of 11.626 mW at full load. The
+build gave 83.500 mW full and 38.124 mW partial (45.7%). The ratio fell only
+because the full load rose by 1.88 mW, and the partial load rose by
+0.53 mW, so the change was not kept.
+
+4 Attempt 3: the top's leaf clusters (kept)
+===========================================
+
+Cause. The top's root ends on 232 sinks (165 gates, 17 SRAM clock pins, 50
+registers) that lie apart across the die, and with clusters of at most
+60 um most of them had a leaf buffer of their own.
+
+Fix. Clusters of up to 150 um at the top, with the skew bound of 0.4 ns.
+At the clock tree stage on attempt 1's netlist the root took 163 buffers
+and the whole tree 1,032, against 232 and 1,436. The tile keeps 60 um,
+because wider clusters there remove buffers of the lanes' gated branches,
+which lowers the full load more than the partial one.
+
+Result. The build of commit 4e62300 gives 81.499 mW full, 37.356 mW partial
+(45.8%) and 3.10 mW idle (3.8%). The root has 163 buffers and takes
+2.351 mW, and every unit branch of the top has fewer buffers. The tiles are
+unchanged from attempt 1.
+
+5 Spread between builds
+=======================
+
+Attempt 1 was built three times, with placement seeds 1, 2 and 3 in both
+levels (``FLOW_SEED``). Builds at six and eight threads gave identical
+databases, so the thread count was not used. The figures, in mW, are below.
+
+==========================  ===============  ===============  ===============
+Figure                      Seed 1           Seed 2           Seed 3
+==========================  ===============  ===============  ===============
+full load                   81.623           82.511           83.495
+partial load                37.595           37.754           38.046
+partial / full              46.06%           45.76%           45.57%
+idle                        3.44             3.19             3.11
+top clk root, buffers, mW   232, 2.706       222, 2.423       169, 2.374
+weight feeder branches, mW  0.633            1.367            1.341
+tile 0 lane branches, mW    2.522            2.599            2.971
+==========================  ===============  ===============  ===============
+
+The full load spreads by 1.87 mW, the partial load by 0.45 mW and the ratio
+by 0.49 points. Most of it is the clock trees: the weight feeder's byte
+branches and the lanes' branches, which follow the work, change by up to
+0.73 and 0.45 mW, and the root by 0.33 mW. Attempt 3's gain over attempt 1
+(0.24 mW of the partial load, 0.22 points) lies within this spread; it is
+kept because its cause, fewer root buffers, holds at the clock tree stage
+and in the routed build alike.
+
+6 Before and after
+==================
+
+The table sets release 1.0 beside the three attempts, in mW, full and
+partial load, as ``scripts/power/power_attempts.py`` prints them.
+
+=================================  ==============  ==============  ==============  ==============
+Row                                Release 1.0     Attempt 1       Attempt 2       Attempt 3
+=================================  ==============  ==============  ==============  ==============
+all standard cells                 84.266  39.374  81.623  37.595  83.500  38.124  81.499  37.356
+partial / full                     46.73%          46.06%          45.66%          45.84%
+idle                               3.240           3.439           3.135           3.102
+clock root (clk and axil_clk)      2.627   2.627   2.819   2.819   2.515   2.515   2.477   2.477
+weight feeder                      7.803   3.640   6.262   2.572   6.919   2.852   6.514   2.685
+requantizer                        1.607   1.257   1.570   1.216   1.634   1.269   1.558   1.213
+activation feeder                  0.802   0.725   0.760   0.693   0.805   0.737   0.765   0.698
+partial-sum path                   0.761   0.536   0.756   0.530   0.776   0.543   0.739   0.518
+sequencer                          0.490   0.479   0.483   0.471   0.492   0.486   0.473   0.463
+tile 0                             17.363  11.584  17.063  11.316  17.399  11.515  17.064  11.316
+tile 2                             17.366  6.351   17.067  6.089   17.404  6.075   17.067  6.088
+tile 0 lane datapath               11.647  7.576   11.626  7.560   11.818  7.672   11.626  7.560
+tile 0 shadow chain                0.357   0.310   0.356   0.309   0.323   0.289   0.356   0.309
+tile 2 lane enables                0.400   0.195   0.397   0.194   0.411   0.144   0.397   0.194
+top clk root, buffers              200             232             152             163
+top clk root                       2.458   2.458   2.706   2.706   2.367   2.367   2.351   2.351
+weight feeder branches             1.847   1.035   0.633   0.248   1.355   0.519   0.888   0.348
+tile 0 trunk, buffers              69              33              9               33
+tile 0 trunk                       0.476   0.474   0.275   0.273   0.066   0.066   0.275   0.273
+tile 0 half gates' branches        --              --              0.228   0.218   --
+tile 0 lane branches               2.517   1.578   2.522   1.581   2.679   1.680   2.522   1.581
+=================================  ==============  ==============  ==============  ==============
+
+7 Result and what limits it
+===========================
+
+The kept changes take the full load from 84.27 to 81.50 mW and the partial
+load from 39.37 to 37.36 mW: 45.8% of full, against 45%, with idle at 3.8%.
+The target is still missed, by 0.68 mW of the partial load, and with the
+spread of section 5 the figure of one build can lie anywhere from about
+45.6% to 46.1%. ``power_partial`` stays in ``signoff/pending``.
+
+What is left above share is mostly fixed work and clock distribution: the
+top's clock root (2.48 mW in every workload), the requantizer, activation
+feeder, sequencer and partial-sum path (2.89 mW in the partial load, run
+by every tap and pixel whatever the schedule), and the tile trunks
+(0.27 mW a tile). The next step would be to cut the root's sinks, for
+example by gating the weight feeder's 64 byte gates per macro, which
+release 1.0's third attempt measured as within the spread, or to gate the
+requantizer's walk per scheduled channel (at most 0.13 mW).
+
+8 Not checked
+=============
+
+- Attempt 2 was judged by its layout alone; the testbench and the monitor
+  bench were not run on it.
+- The spread was measured on attempt 1 and not again on attempt 3.
+- As before, only the typical corner was analysed, and the zero-delay
+  simulation counts no glitches.
