@@ -21,7 +21,8 @@ include $(sort $(wildcard flow/*.mk))
 # Each level's fragment flow/LEVEL.mk sets LEVEL_TOP, LEVEL_RTL, LEVEL_SDC,
 # LEVEL_BLACKBOXES, LEVEL_LIBS and LEVEL_LEFS (views of hardened blocks and
 # macros), LEVEL_FAST_LIBS (their fast views), LEVEL_SCRIPTS (its own layout
-# scripts), and LEVEL_CLOCKS and LEVEL_CONSTANTS for equivalence.
+# scripts), LEVEL_FILL_LAYERS (the metals it fills), and LEVEL_CLOCKS and
+# LEVEL_CONSTANTS for equivalence.
 export FLOW_LEVEL        = $(LEVEL)
 export FLOW_TOP          = $($(LEVEL)_TOP)
 export FLOW_BUILD        = $(BUILD)
@@ -123,11 +124,14 @@ $(BUILD)/6_3_eco.md5: $(BUILD)/6_2_route.odb $(FLOW_SDC) $(FLOW_FAST_LIBS) $(SET
 $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.md5
 	$(call logged,$(LAYOUT) flow/eco.tcl,6_3_eco)
 
-$(BUILD)/6_final.md5: $(BUILD)/6_3_eco.odb $(FLOW_SDC) $(FLOW_FAST_LIBS) $(SETTINGS) $(BACKEND) flow/finish.tcl flow/merge_gds.py FORCE
+# The GDS gets metal fill on the layers that the level owns
+# (LEVEL_FILL_LAYERS), outside its macros and hardened blocks.
+$(BUILD)/6_final.md5: $(BUILD)/6_3_eco.odb $(FLOW_SDC) $(FLOW_FAST_LIBS) $(SETTINGS) $(BACKEND) flow/finish.tcl flow/merge_gds.py flow/fill.py FORCE
 	$(stamp)
 $(BUILD)/6_final.odb: $(BUILD)/6_final.md5
 	$(call logged,$(LAYOUT) flow/finish.tcl,6_final)
-	$(call logged,$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds,6_final_gds)
+	$(call logged,$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_merged.gds,6_final_gds)
+	$(call logged,$(PYTHON_EXE) flow/fill.py $(BUILD)/6_merged.gds $(BUILD)/6_final.gds $(BUILD)/6_final.def $($(LEVEL)_FILL_LAYERS),6_final_fill)
 
 # Abstract and timing models of each level, one corner a session. The
 # tile's come from the routed tile or the stage named, for the top to build

@@ -44,6 +44,11 @@ conv_top_VIEW_LIBS_fast = $(conv_top_FAST_LIBS)
 conv_top_ANTENNA_LEFS   = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/lef/$(sram).lef) \
                           $(conv_top_TILE_VIEWS)/conv_tile.antenna.lef
 
+# The top fills every metal up to TopMetal2 outside the SRAMs and tiles.
+# The tile carries its own fill up to Metal5, and the top metals above it
+# hold the top's straps.
+conv_top_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+
 # The GDS merge reads every cell layout from the platform. The top's copy
 # of the kit's platform adds the SRAMs' layouts and the routed tile's.
 conv_top_PLATFORM  = $(BUILD)/platform
