@@ -31,7 +31,9 @@ def um(value):
 # first, each size in the area that the larger ones left. The space to drawn
 # metal is just over the kit's least (0.42 um), so that Metal2 and Metal3
 # fill reach between the via pads. The wider gaps on Metal4 and Metal5 keep
-# their density under the global maximum of 60%.
+# the tile under the global maximum of 60%, since its Metal5 stripes already
+# take 31%. A Metal5 gap of 1.2 um left three 800 um windows over the top's
+# SRAM spine under their minimum of 25%.
 #
 #   layer        number  space to drawn  squares (um)               gap between squares
 METALS = [
@@ -39,7 +41,7 @@ METALS = [
     ("Metal2",    10,     0.45,           (5.0, 3.0, 2.0, 1.4, 1.0), 0.6),
     ("Metal3",    30,     0.45,           (5.0, 3.0, 2.0, 1.4, 1.0), 0.6),
     ("Metal4",    50,     0.45,           (4.0, 3.0, 2.0, 1.4, 1.0), 1.2),
-    ("Metal5",    67,     0.45,           (4.0, 3.0, 2.0, 1.4, 1.0), 1.2),
+    ("Metal5",    67,     0.45,           (4.0, 3.0, 2.0, 1.4, 1.0), 0.8),
     ("TopMetal1", 126,    3.00,           (10.0, 8.0, 5.0),          3.0),
     ("TopMetal2", 134,    3.00,           (10.0, 8.0, 5.0),          3.0),
 ]
