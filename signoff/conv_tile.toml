@@ -4,6 +4,10 @@
 include = "signoff/conv_tile.limits.toml"
 design = "designs/conv_tile.json"
 
+# The kit's density rules stay off. Its global minimums are rules of the
+# chip, which Metal2, Metal3 and the top metals of the tile cannot meet
+# alone (doc/integration.rst, section 5.6).
+
 [files]
 synth = "build/conv_tile/1_synth.v"
 def = "build/conv_tile/6_final.def"

@@ -5,6 +5,10 @@ include = "signoff/conv_top.limits.toml"
 design = "designs/conv_top.json"
 related_clocks = [["clk", "axil_clk"]]
 
+# The kit's density rules stay off. Its global Activ minimum is a rule of
+# the chip, which the top cannot meet alone (doc/integration.rst, section
+# 5.6).
+
 [files]
 synth = "build/conv_top/1_synth.v"
 def = "build/conv_top/6_final.def"
