@@ -280,8 +280,8 @@ or ``conv_top``.
 File                              Corners         Contents
 ================================  ==============  =====================================================
 ``LEVEL.odb``, ``LEVEL.def``      none            routed database, with fill
-``LEVEL.gds``                     none            layout; the top's holds the tile's cell, placed
-                                                  four times
+``LEVEL.gds``                     none            layout with metal fill (section 5.6); the top's
+                                                  holds the tile's cell, placed four times
 ``LEVEL.v``                       none            routed netlist; the top's instantiates ``conv_tile``
 ``LEVEL_slow.spef``, ``_typ``,    slow, typ,      extracted wires at sign-off's capacitance scale for
 ``_fast``                         fast            the corner; the top's stop at the tile's outline
@@ -433,6 +433,28 @@ conv_top   typ     74       0.5 ps (``scan_in[7]`` setup)      25.5 ps (``s_axil
 conv_top   fast    74       0.6 ps (``s_axis_tlast`` hold)     16.2 ps (``s_axil_wvalid`` hold)
 =========  ======  =======  =================================  ================================
 
+5.6 Fill and density
+--------------------
+
+Both layouts carry metal fill, which ``flow/fill.py`` draws into the GDS
+alone at the end of the final stage. The fill consists of squares of 1 to 5
+um on the kit's filler datatype, kept 0.45 um from drawn metal, and squares
+of 5 to 10 um kept 3 um from the straps on TopMetal1 and TopMetal2. The
+tile fills Metal1 to Metal5 over its die. The top fills every metal outside
+its SRAMs and tiles, 1.5 um clear of their outlines, so no fill lies over a
+tile or an SRAM and the top metals over the tiles hold the top's straps
+alone. Activ and GatPoly are not filled. The kit's density rules were run
+on both filled layouts (run density). At the top every rule of an 800 um
+window now passes, and the global minimums fail only for Activ (31.2%
+against 35%), because the top has room outside its cells for about 110,000
+um2 of Activ fill, less than half of the 262,000 um2 that 35% would need.
+The tile misses the global minimums of Metal2 (29.8%), Metal3 (29.3%) and
+both top metals (0%), since its wires and via pads leave little free Metal2
+and Metal3, and the top metals above it belong to the top's grid. The
+global density rules are therefore left to the chip, whose own fill covers
+the die outside this block, and the sign-off configurations of both levels
+leave them off. Sign-off's drc and lvs pass on both filled layouts.
+
 6 Test
 ======
 
@@ -554,6 +576,18 @@ and the run that measured it.
        remade by file times.
      - A rebuilt GDS differs from the handed-off one in its date fields only
        (run handoff_views).
+   * - Metal density
+     - The top misses the kit's global Activ minimum (31.2% against 35%),
+       and the tile its global Metal2, Metal3 and top-metal minimums. Every
+       800 um window rule passes at the top (run density).
+     - The chip's fill must bring the global densities to the kit's limits
+       and keep out of the block (section 5.6).
+   * - Fill in the extraction
+     - The parasitics of sign-off and of the hand-off SPEF come from the
+       database, which holds no metal fill.
+     - Wires beside the fill carry more capacitance than the SPEF gives. Its
+       effect on the slack (0.710 ns setup in the tile, 0.735 ns in the top,
+       without fill) was not analysed.
    * - Not analysed
      - Crosstalk, power at the slow and fast corners, glitch power, and the
        drop of the chip's grid above the straps.

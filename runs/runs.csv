@@ -42,3 +42,5 @@ closure_signoff,2026-12-23,a45e9d6,conv_tile,signoff,0.710,0.000,0.090,,0,251710
 closure_signoff,2026-12-23,a45e9d6,conv_top,signoff,0.735,0.000,0.101,,0,441090,,"whole sign-off run from a clean clone, PASS; partial load 46.7% of full; 3.92% hold buffers"
 release_1_0,2026-12-23,ed8962d,conv_tile,signoff,0.710,0.000,0.090,,0,251710,,"whole sign-off run from a clean clone, PASS, and --release PASS; layouts identical to run closure_signoff"
 release_1_0,2026-12-23,ed8962d,conv_top,signoff,0.735,0.000,0.101,,0,441090,,"whole sign-off run from a clean clone, PASS, and --release PASS; partial load 46.7% of full (open)"
+density,2026-12-23,6bd1c4e,conv_tile,drc_lvs,,,,,0,,,"metal fill on Metal1 to Metal5; drc and lvs pass with fill; density left to the chip: Metal2 29.8%, Metal3 29.3%, top metals 0% against 35% and 25%"
+density,2026-12-23,6bd1c4e,conv_top,drc_lvs,,,,,0,,,"metal fill on every metal outside SRAMs and tiles; drc and lvs pass with fill; every 800 um window passes; density left to the chip: Activ 31.2% against 35%"
