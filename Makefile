@@ -479,9 +479,10 @@ monitors:
 
 # Each patch in tests/cases breaks the RTL where one monitor looks. Its run
 # must fail on the checks listed after it, joined by +. Three change a
-# reset value of the lane. The last two break the gates of the read enable
-# registers: one opens them in every cycle, which costs power only, and one
-# keeps macro 5's shut.
+# reset value of the lane. The last three break the gates of the read enable
+# registers: one opens them in every cycle, which costs power only, one
+# keeps macro 5's shut, and one opens them on rising bits only, so that the
+# registers never clear (design review R10).
 MONITORS_BROKEN = flag_mask:partial:quiet-tile+partial-clocks \
                   pins_active:idle:tile-clock+idle-clocks \
                   mode_term:idle:tile-clock+idle-clocks \
@@ -491,7 +492,8 @@ MONITORS_BROKEN = flag_mask:partial:quiet-tile+partial-clocks \
                   shadow_reset:idle:shadow-chain \
                   below_reset:idle:compare \
                   enable_high:short:enable-clock \
-                  enable_low:short:enable-register
+                  enable_low:short:enable-register \
+                  enable_rise:partial:enable-register
 
 monitors-broken:
 	@mkdir -p $(MONITOR_FOLDER)

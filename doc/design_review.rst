@@ -257,7 +257,8 @@ The faults found are listed below with their fixes.
 ===  ========  ==============================================================  ==============================================================  ===============================
 ID   Severity  Failing case                                                    Fix                                                             Covered by
 ===  ========  ==============================================================  ==============================================================  ===============================
-R10  minor     Nothing fails when the read-enable registers stay set. With     A monitor check on each weight byte gate, that its clock rises  open, no check yet
+R10  minor     Nothing fails when the read-enable registers stay set. With     A monitor check on each weight byte gate, that its clock rises  closed by the monitor bench's enable-register check, which
+                                                                                                                                                   fails on this copy (make monitors-broken, enable_rise)
                the gate opened only for a rising bit (en_lane & ~en_d1 in      at an edge exactly when the lane's en_lane bit was set in the
                place of the XOR), a register never clears after its lane       cycle before. It must be seen to fail on the copy above.
                stops and the lane's byte gate captures in every later cycle.

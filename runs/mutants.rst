@@ -412,6 +412,17 @@ monitors_enable it gave this::
    monitors: enable_high failed the short run on enable-clock, as it must
    monitors: enable_low failed the short run on enable-register, as it must
 
+A later case, ``enable_rise``, opens the read enable gates on rising bits
+only (``en_lane & ~en_d1`` in place of the XOR), so that a register never
+clears after its lane stops. It is design review R10's copy, which passes
+the testbench. In run monitors_rise (``make monitors-broken`` at the
+release 1.1 candidate) it gave::
+
+   monitors: enable_rise failed the partial run on enable-register, as it must
+
+and every earlier case failed as listed above. It was run on the partial
+run only.
+
 Three reset survivors of section 5 were also applied by hand to a scratch
 copy of the RTL in run monitors_reset and taken through all ten runs, and
 two lane flags reset to 1 through the short run. None of these is in
