@@ -9,9 +9,10 @@ Ondioline-CONV Integration Notes
 Ondioline-CONV is integrated as one hard block, ``conv_top``, which holds
 the four tiles and the sixteen SRAMs. Its die is 2,953.44 x 2,362.50 um. All
 signal ports are on the west edge, and the supply pins are TopMetal2 straps
-across the whole block. The figures below come from run closure_signoff, a
-clean clone of commit a45e9d6 taken through ``make signoff``, unless another
-run is named.
+across the whole block. The figures below come from run release_1_1, a
+clean clone of commit 1bc12e2 taken through ``make signoff`` and ``make
+release-check``, unless another run is named. Figures that the release run
+does not print were measured by the named script on copies of its layouts.
 
 1 Clocks
 ========
@@ -41,18 +42,18 @@ which is counted beyond the uncertainty of the constraints. A later
 ``axil_clk`` edge takes from the hold slack of the paths from ``clk`` to ``axil_clk`` and from the
 setup slack of the paths back, and an earlier edge from the other two. The
 slacks below were timed on the hand-off netlist, parasitics and tile models
-of run closure_signoff (``scripts/timing/clock_offset.tcl``).
+of run release_1_1 (``scripts/timing/clock_offset.tcl``).
 
 ======  =================  =================  =========  =========
 Corner  clk to axil_clk    axil_clk to clk    Later by   Earlier by
         setup, hold (ns)   setup, hold (ns)   at most    at most
 ======  =================  =================  =========  =========
-slow    2.621, 0.699       2.523, 0.705       0.699 ns   0.705 ns
-fast    3.530, 0.186       6.099, 0.318       0.186 ns   0.318 ns
+slow    2.787, 0.589       2.607, 0.784       0.589 ns   0.784 ns
+fast    3.529, 0.182       6.219, 0.328       0.182 ns   0.328 ns
 ======  =================  =================  =========  =========
 
 The fast corner sets the limit. At the ports the ``axil_clk`` edge may lag
-the ``clk`` edge by at most 0.186 ns and lead it by at most 0.318 ns,
+the ``clk`` edge by at most 0.182 ns and lead it by at most 0.328 ns,
 including the skew between the clock unit's two outputs. A divider whose
 output flop is clocked by ``clk`` lags by that flop's clock-to-output delay,
 which the clock unit must balance on its ``clk`` output.
@@ -70,7 +71,7 @@ second pulse and the chains would lose bits.
 
 The insertion delay from each clock port to the engine's registers is
 listed below. The sign-off columns give the mean arrival at the registers
-behind the ports (247 on ``clk``, 82 on ``axil_clk``), midway between early
+behind the ports (247 on ``clk``, 83 on ``axil_clk``), midway between early
 and late arrival, and the largest distance of any of them from that mean.
 The last column gives the late arrival, with the 5% derate, at every
 register of the top and its tiles in the flat timing of the routed netlists.
@@ -79,28 +80,28 @@ register of the top and its tiles in the flat timing of the routed netlists.
 Clock      Corner  Port registers  Port register   All registers,
                    mean (ns)       skew (ns)       flat (ns)
 =========  ======  ==============  ==============  ================
-clk        slow    3.017           0.109           2.952 to 3.304
-clk        typ     1.896           0.061           --
-clk        fast    1.248           0.035           1.222 to 1.363
-axil_clk   slow    2.963           0.046           3.073 to 3.160
-axil_clk   typ     1.834           0.039           --
-axil_clk   fast    1.228           0.033           1.260 to 1.324
+clk        slow    2.912           0.122           2.623 to 3.202
+clk        typ     1.830           0.073           --
+clk        fast    1.214           0.048           1.100 to 1.346
+axil_clk   slow    2.961           0.029           3.077 to 3.138
+axil_clk   typ     1.830           0.022           --
+axil_clk   fast    1.217           0.018           1.260 to 1.290
 =========  ======  ==============  ==============  ================
 
 Each tile's clock pin lies on its spine edge, 370.86 um above the tile's
 south edge. The clock reaches the four pins at the times below (late and
 early arrival in the flat timing), and each tile's own tree then adds
-1.03 to 1.17 ns at the slow corner and 0.42 to 0.47 ns at the fast corner
+0.93 to 1.12 ns at the slow corner and 0.37 to 0.45 ns at the fast corner
 (section 5.4).
 
 =======  ======================  ================  ================
 Tile     Clock pin (um)          slow, late and    fast, late and
                                  early (ns)        early (ns)
 =======  ======================  ================  ================
-u_tile0  832.92, 1,561.56        1.890, 1.710      0.798, 0.722
-u_tile1  2,386.92, 1,561.56      1.826, 1.652      0.772, 0.699
-u_tile2  832.92, 813.12          1.926, 1.743      0.810, 0.732
-u_tile3  2,386.92, 813.12        1.842, 1.666      0.788, 0.713
+u_tile0  832.92, 1,561.56        1.926, 1.742      0.841, 0.761
+u_tile1  2,386.92, 1,561.56      1.842, 1.666      0.790, 0.715
+u_tile2  832.92, 813.12          1.883, 1.704      0.816, 0.738
+u_tile3  2,386.92, 813.12        1.850, 1.674      0.803, 0.726
 =======  ======================  ================  ================
 
 2 Resets
@@ -210,7 +211,7 @@ tile   Metal4     vertical    1.20        --              one strap of each net 
 The block's supply pins are the TopMetal2 straps of the top's core grid. In
 the abstract (``conv_top.lef``) each supply pin holds one rectangle for each
 of its straps and no other shape, as listed below for the routed top of run
-closure_signoff. The y range runs from the lower edge of the first strap to
+release_1_1. The y range runs from the lower edge of the first strap to
 that of the last.
 
 =====  =========  ==========  ==========  ===================  ===================  ==========
@@ -260,8 +261,8 @@ drops measured by sign-off are listed below.
 ====  =================  =================  =======  =====
 Rail  Tile (limit 1%)    Top (limit 2%)     Sum      Limit
 ====  =================  =================  =======  =====
-VDD   0.107%, 1.28 mV    0.097%, 1.16 mV    0.204%   3%
-VSS   0.094%, 1.13 mV    0.076%, 0.92 mV    0.170%   3%
+VDD   0.091%, 1.09 mV    0.129%, 1.55 mV    0.220%   3%
+VSS   0.082%, 0.98 mV    0.096%, 1.16 mV    0.178%   3%
 ====  =================  =================  =======  =====
 
 The drop of the chip's own grid down to the TopMetal2 straps comes on top of
@@ -374,7 +375,7 @@ the router's statements stay, since they also give the layer at which each
 area is joined. Where it gives none, the sum is written on the pin's own
 layer. A step that meets a placed cell pin without antenna values, or an
 abstract that differs from the sums, fails. Pins with no cell inside carry
-no areas. In run closure_signoff these are ``s_axil_wdata[31:26]`` of the top,
+no areas. In run release_1_1 these are ``s_axil_wdata[31:26]`` of the top,
 which the register file does not read, and every pin of the tile has its
 areas.
 
@@ -402,14 +403,14 @@ the chip's constraints must state them again.
 
 The clock insertion that the models give at their clock pins is listed
 below, earliest to latest register, at the smallest input slew (run
-closure_signoff).
+release_1_1).
 
 =========  ==========  ================  ================  ================
 Level      Clock       slow (ns)         typ (ns)          fast (ns)
 =========  ==========  ================  ================  ================
-conv_tile  clk         1.029 to 1.169    0.635 to 0.721    0.416 to 0.474
-conv_top   clk         2.708 to 3.036    1.660 to 1.866    1.057 to 1.189
-conv_top   axil_clk    2.887 to 2.962    1.768 to 1.830    1.170 to 1.218
+conv_tile  clk         0.926 to 1.117    0.571 to 0.692    0.368 to 0.450
+conv_top   clk         2.374 to 2.927    1.469 to 1.810    0.960 to 1.185
+conv_top   axil_clk    2.889 to 2.952    1.773 to 1.816    1.168 to 1.202
 =========  ==========  ================  ================  ================
 
 The range of the top's ``clk`` takes in the tiles' registers.
@@ -435,17 +436,17 @@ specification. A figure that only one of the two gives fails too.
 antenna step with a cell LEF that lacks the areas of ``sg13g2_buf_1``, and
 both must fail.
 
-The largest differences of run closure_signoff are listed below.
+The largest differences of run release_1_1 are listed below.
 
 =========  ======  =======  =================================  ================================
 Level      Corner  Figures  Easier at most                     Harder at most
 =========  ======  =======  =================================  ================================
-conv_tile  slow    46       0.4 ps (``ctl_last`` setup)        1.2 ps (``cmp_below[0]`` late)
-conv_tile  typ     46       0.2 ps (``scan_in[0]`` setup)      0.7 ps (``psum_out[0]`` late)
-conv_tile  fast    46       0.1 ps (``w_data[0]`` setup)       0.6 ps (``psum_out[0]`` late)
-conv_top   slow    74       1.2 ps (``s_axil_arvalid`` setup)  41.4 ps (``s_axil_wvalid`` hold)
-conv_top   typ     74       0.5 ps (``scan_in[7]`` setup)      25.5 ps (``s_axil_wvalid`` hold)
-conv_top   fast    74       0.6 ps (``s_axis_tlast`` hold)     16.2 ps (``s_axil_wvalid`` hold)
+conv_tile  slow    46       0.3 ps (``psum_in[0]`` setup)      1.5 ps (``cmp_below[0]`` late)
+conv_tile  typ     46       0.1 ps (``scan_in[0]`` hold)       0.7 ps (``psum_out[0]`` late)
+conv_tile  fast    46       0.1 ps (``act_data[7]`` hold)      0.6 ps (``scan_out[0]`` late)
+conv_top   slow    74       1.5 ps (``scan_in[7]`` setup)      39.3 ps (``s_axil_awvalid`` hold)
+conv_top   typ     74       0.7 ps (``s_axis_tlast`` setup)    24.7 ps (``s_axil_awvalid`` hold)
+conv_top   fast    74       0.4 ps (``s_axil_arvalid`` hold)   16.2 ps (``s_axil_awvalid`` hold)
 =========  ======  =======  =================================  ================================
 
 5.6 Fill and density
@@ -507,7 +508,7 @@ their lengths in shift cycles follow (``build/conv_top/5_1_scan.chains``).
 =====  =======  ==========  =========  =======  ==========
 Chain  Tile     Tile flops  Top flops  Latches  Length
 =====  =======  ==========  =========  =======  ==========
-0      u_tile0  1,100       478        2        1,578
+0      u_tile0  1,100       477        2        1,577
 1      u_tile0  1,100       477        1        1,577
 2      u_tile1  1,100       478        1        1,578
 3      u_tile1  1,100       477        1        1,577
@@ -629,9 +630,9 @@ and the run that measured it.
        stays open in ``signoff/pending``.
    * - Model accuracy
      - A model may be up to 5 ps easier and 50 ps harder than its netlist.
-       The top's models were at most 1.2 ps easier and 41.4 ps harder
-       (``s_axil_wvalid`` hold, slow) in run closure_signoff.
-     - Hold at the AXI4-Lite inputs is pessimistic by up to 41 ps on the
+       The top's models were at most 1.5 ps easier and 39.3 ps harder
+       (``s_axil_awvalid`` hold, slow) in run release_1_1.
+     - Hold at the AXI4-Lite inputs is pessimistic by up to 40 ps on the
        models. Keep 5 ps of margin on the models' hold and setup figures.
    * - Functional models only
      - No arcs from ``scan_en`` or ``test_mode``, and no reset exceptions.
@@ -677,8 +678,8 @@ and the run that measured it.
      - The parasitics of sign-off and of the hand-off SPEF come from the
        database, which holds no metal fill.
      - Wires beside the fill carry more capacitance than the SPEF gives. Its
-       effect on the slack (0.710 ns setup in the tile, 0.735 ns in the top,
-       without fill) was not analysed.
+       effect on the slack (0.598 ns setup in the tile, 0.274 ns in the top,
+       without fill, run release_1_1) was not analysed.
    * - Not analysed
      - Crosstalk, power at the slow and fast corners, glitch power, and the
        drop of the chip's grid above the straps.
