@@ -459,17 +459,38 @@ of 5 to 10 um kept 3 um from the straps on TopMetal1 and TopMetal2. The
 tile fills Metal1 to Metal5 over its die. The top fills every metal outside
 its SRAMs and tiles, 1.5 um clear of their outlines, so no fill lies over a
 tile or an SRAM and the top metals over the tiles hold the top's straps
-alone. Activ and GatPoly are not filled. The kit's density rules were run
-on both filled layouts (run density). At the top every rule of an 800 um
-window now passes, and the global minimums fail only for Activ (31.2%
-against 35%), because the top has room outside its cells for about 110,000
-um2 of Activ fill, less than half of the 262,000 um2 that 35% would need.
-The tile misses the global minimums of Metal2 (29.8%), Metal3 (29.3%) and
-both top metals (0%), since its wires and via pads leave little free Metal2
-and Metal3, and the top metals above it belong to the top's grid. The
-global density rules are therefore left to the chip, whose own fill covers
-the die outside this block, and the sign-off configurations of both levels
-leave them off. Sign-off's drc and lvs pass on both filled layouts.
+alone. Activ and GatPoly are not filled. The kit's density rules
+(``run_drc.py --density_only``) were run on the hand-off GDS of both levels
+of run release_1_1. At the top every rule of an 800 um window passes, and
+the global minimums fail only for Activ (31.2% against 35%). The top has
+room outside its cells for about 110,000 um2 of Activ fill (run density),
+less than half of the 264,000 um2 that 35% would need. The tile misses the
+global minimums of Metal2 (30.1%), Metal3 (29.3%) and both top metals (0%),
+since its wires and via pads leave little free Metal2 and Metal3, and the
+top metals above it belong to the top's grid. The global density rules are
+therefore left to the chip, whose own fill covers the die outside this
+block, and the sign-off configurations of both levels leave them off.
+Sign-off's drc and lvs passed on both filled layouts in run release_1_1.
+
+The global densities of the filled layouts are listed below with the kit's
+limits.
+
+=========  ==========  ==========  ==========
+Layer      Limit       conv_tile   conv_top
+=========  ==========  ==========  ==========
+Activ      35 to 55%   36.79%      31.22%
+GatPoly    15% least   20.74%      24.06%
+Metal1     35 to 60%   40.15%      44.06%
+Metal2     35 to 60%   30.12%      45.04%
+Metal3     35 to 60%   29.30%      45.01%
+Metal4     35 to 60%   39.65%      42.97%
+Metal5     35 to 60%   54.59%      43.50%
+TopMetal1  25 to 70%   0.00%       29.49%
+TopMetal2  25 to 70%   0.00%       25.48%
+=========  ==========  ==========  ==========
+
+The top's figures include the tiles with their own fill. The tile is
+smaller than one 800 um window, so its window rules check nothing.
 
 6 Test
 ======
@@ -671,7 +692,8 @@ and the run that measured it.
    * - Metal density
      - The top misses the kit's global Activ minimum (31.2% against 35%),
        and the tile its global Metal2, Metal3 and top-metal minimums. Every
-       800 um window rule passes at the top (run density).
+       800 um window rule passes at the top (run release_1_1, as in run
+       density).
      - The chip's fill must bring the global densities to the kit's limits
        and keep out of the block (section 5.6).
    * - Fill in the extraction
