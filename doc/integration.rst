@@ -342,16 +342,22 @@ Check                  Run               Platform (ns)    Kit (ns)         Diffe
 =====================  ================  ===============  ===============  ==================
 setup, slow, func      kit_views         0.755            0.425            -0.330
 hold, fast, func       kit_views         0.089            0.063            -0.026
-setup, slow, func      closure_signoff   0.735            0.354            -0.381
-hold, fast, func       closure_signoff   0.099            0.075            -0.024
+setup, slow, func      release_1_1       0.274            -0.082           -0.355
+hold, fast, func       release_1_1       0.109            0.092            -0.017
+tile setup, slow       release_1_1       0.598            0.357            -0.240
+tile hold, fast        release_1_1       0.047            0.026            -0.021
 =====================  ================  ===============  ===============  ==================
 
-Every check still meets on the kit's views. On the closure_signoff layout the
-probe was run with ``make kit-timing`` on that run's netlists and sign-off
-parasitics, and its worst setup path lies in the requantizer
-(``u_requantizer.operand_scale[2]`` to ``u_requantizer.product_low[30]``).
-The hand-off models are made from the platform's views and do not carry the
-kit's ranges.
+The first four rows are the top timed flat with its tiles, and the last two
+the tile alone against its own port budgets. On the layouts of run
+release_1_1 the probe was run with ``make kit-timing`` on copies of that
+run's netlists and sign-off parasitics. On the kit's views the top's
+functional setup at the slow corner misses by 0.082 ns (total negative
+slack 0.158 ns), on the requantizer path from
+``u_requantizer.operand_sum[5]`` to ``u_requantizer.product_high[30]``,
+which keeps 0.274 ns on the platform's views. Every other check meets on
+the kit's views. The hand-off models are made from the platform's views and
+do not carry the kit's ranges.
 
 5.3 Abstracts
 -------------
@@ -665,10 +671,13 @@ and the run that measured it.
      - Time the scan and test ports in shift mode with the figures of
        section 6.4, and restate the reset exceptions (section 3.1).
    * - Kit cell views
-     - Up to 381 ps less setup and 24 ps less hold on the kit's views (run
-       closure_signoff), 330 ps and 26 ps in run kit_views.
-     - Every slack stays positive. Chip timing on the kit's views sees the
-       smaller margins.
+     - Up to 355 ps less setup and 21 ps less hold on the kit's views (run
+       release_1_1), 330 ps and 26 ps in run kit_views. The top's
+       functional setup at the slow corner misses by 82 ps on the kit's
+       views (section 5.2).
+     - Chip timing on the kit's views fails one requantizer path group at
+       the slow corner. Sign-off reads the platform's views, on which it
+       keeps 0.274 ns. The miss is open.
    * - Antenna areas by layer
      - Where the router gives no areas by layer, the sum stands on the pin's
        own layer.
