@@ -241,9 +241,9 @@ follows from the total, as listed below.
 =========  =============  ============  ============  =============
 Workload   Cells (mW)     SRAMs (mW)    Total (mW)    Current (mA)
 =========  =============  ============  ============  =============
-full       84.266         71.891        156.157       130.1
-partial    39.374         44.406        83.779        69.8
-idle       3.240          0.702         3.942         3.3
+full       81.499         71.891        153.390       127.8
+partial    37.356         44.406        81.762        68.1
+idle       3.097          0.702         3.799         3.2
 =========  =============  ============  ============  =============
 
 The figures are typical and carry no glitch power, because the simulation
@@ -545,7 +545,7 @@ Chain  Tile     Tile flops  Top flops  Latches  Length
 7      u_tile3  1,100       477        1        1,577
 =====  =======  ==========  =========  =======  ==========
 
-In run closure_signoff the routed netlists shifted a pseudo-random sequence
+The routed netlists of run release_1_1 shifted a pseudo-random sequence
 through every chain with both clock ports at 40 ns, and each chain's
 observed length equalled the length traced in the netlists. The tile
 netlist stood for all four instances, and a copy with ``scan_lockup_7``
@@ -652,10 +652,11 @@ and the run that measured it.
      - Figure
      - For the chip
    * - Partial-load power
-     - 46.7% of the full load's cell power against the specification's 45%
-       (run closure_signoff, the design of attempt 2 in run power_closure).
-       The lane-independent part is 12.6% of full against a budget of 9.7%.
-     - The partial workload takes 1.45 mW more cell power than the target
+     - 45.8% of the full load's cell power against the specification's 45%
+       (run release_1_1, with the per-macro read enable gates of the weight
+       feeder). The lane-independent part is 11.1% of full against a budget
+       of 9.7%.
+     - The partial workload takes 0.68 mW more cell power than the target
        allows (section 4.3). Idle is 3.8% of full against 15%. The item
        stays open in ``signoff/pending``.
    * - Model accuracy
