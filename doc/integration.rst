@@ -11,8 +11,9 @@ the four tiles and the sixteen SRAMs. Its die is 2,953.44 x 2,362.50 um. All
 signal ports are on the west edge, and the supply pins are TopMetal2 straps
 across the whole block. The figures below come from run release_1_1, a
 clean clone of commit 1bc12e2 taken through ``make signoff`` and ``make
-release-check``, unless another run is named. Figures that the release run
-does not print were measured by the named script on copies of its layouts.
+release-check``, unless another run is named. Where a figure was measured
+on copies of the run's layouts rather than read from its own reports, the
+section names the script or target that measured it.
 
 1 Clocks
 ========
@@ -235,8 +236,10 @@ one as an ideal supply.
 ----------------
 
 The power of the routed top was simulated with the testbench's activity at
-the typical corner (1.2 V, 25 C). The current drawn at the supply pins
-follows from the total, as listed below.
+the typical corner (1.2 V, 25 C), by ``scripts/power/run_power.sh`` on
+copies of the routed netlists and sign-off parasitics of run release_1_1.
+The current drawn at the supply pins follows from the total, as listed
+below.
 
 =========  =============  ============  ============  =============
 Workload   Cells (mW)     SRAMs (mW)    Total (mW)    Current (mA)
@@ -546,7 +549,8 @@ Chain  Tile     Tile flops  Top flops  Latches  Length
 =====  =======  ==========  =========  =======  ==========
 
 The routed netlists of run release_1_1 shifted a pseudo-random sequence
-through every chain with both clock ports at 40 ns, and each chain's
+through every chain with both clock ports at 40 ns (``make scan-shift-top``
+and ``make scan-broken-top`` on copies of the netlists), and each chain's
 observed length equalled the length traced in the netlists. The tile
 netlist stood for all four instances, and a copy with ``scan_lockup_7``
 tied to its own output failed on chain 5 alone, as it must.
