@@ -680,9 +680,10 @@ and the run that measured it.
        release_1_1), 330 ps and 26 ps in run kit_views. The top's
        functional setup at the slow corner misses by 82 ps on the kit's
        views (section 5.2).
-     - Chip timing on the kit's views fails one requantizer path group at
-       the slow corner. Sign-off reads the platform's views, on which it
-       keeps 0.274 ns. The miss is open.
+     - Chip timing on the kit's views sees negative setup slack in the
+       requantizer at the slow corner (total 0.158 ns). Sign-off reads the
+       platform's views, on which the same path keeps 0.274 ns. The miss is
+       open.
    * - Antenna areas by layer
      - Where the router gives no areas by layer, the sum stands on the pin's
        own layer.
