@@ -356,9 +356,10 @@ the tile alone against its own port budgets. On the layouts of run
 release_1_1 the probe was run with ``make kit-timing`` on copies of that
 run's netlists and sign-off parasitics. On the kit's views the top's
 functional setup at the slow corner misses by 0.082 ns (total negative
-slack 0.158 ns), on the requantizer path from
+slack 0.158 ns). Its worst path runs in the requantizer from
 ``u_requantizer.operand_sum[5]`` to ``u_requantizer.product_high[30]``,
-which keeps 0.274 ns on the platform's views. Every other check meets on
+which keeps 0.274 ns on the platform's views. The other failing endpoints
+were not listed by the probe. Every other check meets on
 the kit's views. The hand-off models are made from the platform's views and
 do not carry the kit's ranges.
 
@@ -680,10 +681,10 @@ and the run that measured it.
        release_1_1), 330 ps and 26 ps in run kit_views. The top's
        functional setup at the slow corner misses by 82 ps on the kit's
        views (section 5.2).
-     - Chip timing on the kit's views sees negative setup slack in the
-       requantizer at the slow corner (total 0.158 ns). Sign-off reads the
-       platform's views, on which the same path keeps 0.274 ns. The miss is
-       open.
+     - Chip timing on the kit's views sees negative setup slack at the slow
+       corner (worst 0.082 ns on a requantizer path, total 0.158 ns).
+       Sign-off reads the platform's views, on which the same path keeps
+       0.274 ns. The miss is open.
    * - Antenna areas by layer
      - Where the router gives no areas by layer, the sum stands on the pin's
        own layer.
