@@ -236,10 +236,9 @@ one as an ideal supply.
 ----------------
 
 The power of the routed top was simulated with the testbench's activity at
-the typical corner (1.2 V, 25 C), by ``scripts/power/run_power.sh`` on
-copies of the routed netlists and sign-off parasitics of run release_1_1.
-The current drawn at the supply pins follows from the total, as listed
-below.
+the typical corner (1.2 V, 25 C), in the power step of run release_1_1
+(``make power POWER_STAGE=6_final``). The current drawn at the supply pins
+follows from the total, as listed below.
 
 =========  =============  ============  ============  =============
 Workload   Cells (mW)     SRAMs (mW)    Total (mW)    Current (mA)
