@@ -548,12 +548,12 @@ Chain  Tile     Tile flops  Top flops  Latches  Length
 7      u_tile3  1,100       477        1        1,577
 =====  =======  ==========  =========  =======  ==========
 
-The routed netlists of run release_1_1 shifted a pseudo-random sequence
-through every chain with both clock ports at 40 ns (``make scan-shift-top``
-and ``make scan-broken-top`` on copies of the netlists), and each chain's
-observed length equalled the length traced in the netlists. The tile
-netlist stood for all four instances, and a copy with ``scan_lockup_7``
-tied to its own output failed on chain 5 alone, as it must.
+In the top_scan step of run release_1_1 the routed netlists shifted a
+pseudo-random sequence through every chain with both clock ports at 40 ns,
+and each chain's observed length equalled the length traced in the
+netlists. The tile netlist stood for all four instances, and a copy with
+``scan_lockup_7`` tied to its own output failed on chain 5 alone, as it
+must.
 
 6.3 Memories
 ------------
