@@ -351,16 +351,15 @@ tile hold, fast        release_1_1       0.047            0.026            -0.02
 =====================  ================  ===============  ===============  ==================
 
 The first four rows are the top timed flat with its tiles, and the last two
-the tile alone against its own port budgets. In run release_1_1 the
-probe ran as the kit_timing step (``make kit-timing``) on that run's
-netlists and sign-off parasitics. On the kit's views the top's
-functional setup at the slow corner misses by 0.082 ns (total negative
-slack 0.158 ns). Its worst path runs in the requantizer from
-``u_requantizer.operand_sum[5]`` to ``u_requantizer.product_high[30]``,
-which keeps 0.274 ns on the platform's views. The other failing endpoints
-were not listed by the probe. Every other check meets on
-the kit's views. The hand-off models are made from the platform's views and
-do not carry the kit's ranges.
+the tile alone against its own port budgets. In run release_1_1 the probe
+ran as the kit_timing step (``make kit-timing``) on that run's netlists and
+sign-off parasitics. On the kit's views the top's functional setup at the
+slow corner misses by 0.082 ns (total negative slack 0.158 ns). Its worst
+path runs in the requantizer from ``u_requantizer.operand_sum[5]`` to
+``u_requantizer.product_high[30]``, which keeps 0.274 ns on the platform's
+views. The probe lists no other failing endpoint by name. Every other check
+meets on the kit's views. The hand-off models are made from the platform's
+views and do not carry the kit's ranges.
 
 5.3 Abstracts
 -------------
