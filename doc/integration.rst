@@ -9,9 +9,11 @@ Ondioline-CONV Integration Notes
 Ondioline-CONV is integrated as one hard block, ``conv_top``, which holds
 the four tiles and the sixteen SRAMs. Its die is 2,953.44 x 2,362.50 um. All
 signal ports are on the west edge, and the supply pins are TopMetal2 straps
-across the whole block. The figures below come from run closure_signoff, a
-clean clone of commit a45e9d6 taken through ``make signoff``, unless another
-run is named.
+across the whole block. The figures below come from run release_1_1, a
+clean clone of commit 1bc12e2 taken through ``make signoff`` and ``make
+release-check``, unless another run is named. Where a figure was measured
+on copies of the run's layouts rather than read from its own reports, the
+section names the script or target that measured it.
 
 1 Clocks
 ========
@@ -41,18 +43,18 @@ which is counted beyond the uncertainty of the constraints. A later
 ``axil_clk`` edge takes from the hold slack of the paths from ``clk`` to ``axil_clk`` and from the
 setup slack of the paths back, and an earlier edge from the other two. The
 slacks below were timed on the hand-off netlist, parasitics and tile models
-of run closure_signoff (``scripts/timing/clock_offset.tcl``).
+of run release_1_1 (``scripts/timing/clock_offset.tcl``).
 
 ======  =================  =================  =========  =========
 Corner  clk to axil_clk    axil_clk to clk    Later by   Earlier by
         setup, hold (ns)   setup, hold (ns)   at most    at most
 ======  =================  =================  =========  =========
-slow    2.621, 0.699       2.523, 0.705       0.699 ns   0.705 ns
-fast    3.530, 0.186       6.099, 0.318       0.186 ns   0.318 ns
+slow    2.787, 0.589       2.607, 0.784       0.589 ns   0.784 ns
+fast    3.529, 0.182       6.219, 0.328       0.182 ns   0.328 ns
 ======  =================  =================  =========  =========
 
 The fast corner sets the limit. At the ports the ``axil_clk`` edge may lag
-the ``clk`` edge by at most 0.186 ns and lead it by at most 0.318 ns,
+the ``clk`` edge by at most 0.182 ns and lead it by at most 0.328 ns,
 including the skew between the clock unit's two outputs. A divider whose
 output flop is clocked by ``clk`` lags by that flop's clock-to-output delay,
 which the clock unit must balance on its ``clk`` output.
@@ -70,7 +72,7 @@ second pulse and the chains would lose bits.
 
 The insertion delay from each clock port to the engine's registers is
 listed below. The sign-off columns give the mean arrival at the registers
-behind the ports (247 on ``clk``, 82 on ``axil_clk``), midway between early
+behind the ports (247 on ``clk``, 83 on ``axil_clk``), midway between early
 and late arrival, and the largest distance of any of them from that mean.
 The last column gives the late arrival, with the 5% derate, at every
 register of the top and its tiles in the flat timing of the routed netlists.
@@ -79,28 +81,28 @@ register of the top and its tiles in the flat timing of the routed netlists.
 Clock      Corner  Port registers  Port register   All registers,
                    mean (ns)       skew (ns)       flat (ns)
 =========  ======  ==============  ==============  ================
-clk        slow    3.017           0.109           2.952 to 3.304
-clk        typ     1.896           0.061           --
-clk        fast    1.248           0.035           1.222 to 1.363
-axil_clk   slow    2.963           0.046           3.073 to 3.160
-axil_clk   typ     1.834           0.039           --
-axil_clk   fast    1.228           0.033           1.260 to 1.324
+clk        slow    2.912           0.122           2.623 to 3.202
+clk        typ     1.830           0.073           --
+clk        fast    1.214           0.048           1.100 to 1.346
+axil_clk   slow    2.961           0.029           3.077 to 3.138
+axil_clk   typ     1.830           0.022           --
+axil_clk   fast    1.217           0.018           1.260 to 1.290
 =========  ======  ==============  ==============  ================
 
 Each tile's clock pin lies on its spine edge, 370.86 um above the tile's
 south edge. The clock reaches the four pins at the times below (late and
 early arrival in the flat timing), and each tile's own tree then adds
-1.03 to 1.17 ns at the slow corner and 0.42 to 0.47 ns at the fast corner
+0.93 to 1.12 ns at the slow corner and 0.37 to 0.45 ns at the fast corner
 (section 5.4).
 
 =======  ======================  ================  ================
 Tile     Clock pin (um)          slow, late and    fast, late and
                                  early (ns)        early (ns)
 =======  ======================  ================  ================
-u_tile0  832.92, 1,561.56        1.890, 1.710      0.798, 0.722
-u_tile1  2,386.92, 1,561.56      1.826, 1.652      0.772, 0.699
-u_tile2  832.92, 813.12          1.926, 1.743      0.810, 0.732
-u_tile3  2,386.92, 813.12        1.842, 1.666      0.788, 0.713
+u_tile0  832.92, 1,561.56        1.926, 1.742      0.841, 0.761
+u_tile1  2,386.92, 1,561.56      1.842, 1.666      0.790, 0.715
+u_tile2  832.92, 813.12          1.883, 1.704      0.816, 0.738
+u_tile3  2,386.92, 813.12        1.850, 1.674      0.803, 0.726
 =======  ======================  ================  ================
 
 2 Resets
@@ -210,7 +212,7 @@ tile   Metal4     vertical    1.20        --              one strap of each net 
 The block's supply pins are the TopMetal2 straps of the top's core grid. In
 the abstract (``conv_top.lef``) each supply pin holds one rectangle for each
 of its straps and no other shape, as listed below for the routed top of run
-closure_signoff. The y range runs from the lower edge of the first strap to
+release_1_1. The y range runs from the lower edge of the first strap to
 that of the last.
 
 =====  =========  ==========  ==========  ===================  ===================  ==========
@@ -234,15 +236,16 @@ one as an ideal supply.
 ----------------
 
 The power of the routed top was simulated with the testbench's activity at
-the typical corner (1.2 V, 25 C). The current drawn at the supply pins
+the typical corner (1.2 V, 25 C), in the power step of run release_1_1
+(``make power POWER_STAGE=6_final``). The current drawn at the supply pins
 follows from the total, as listed below.
 
 =========  =============  ============  ============  =============
 Workload   Cells (mW)     SRAMs (mW)    Total (mW)    Current (mA)
 =========  =============  ============  ============  =============
-full       84.266         71.891        156.157       130.1
-partial    39.374         44.406        83.779        69.8
-idle       3.240          0.702         3.942         3.3
+full       81.499         71.891        153.390       127.8
+partial    37.356         44.406        81.762        68.1
+idle       3.097          0.702         3.799         3.2
 =========  =============  ============  ============  =============
 
 The figures are typical and carry no glitch power, because the simulation
@@ -260,8 +263,8 @@ drops measured by sign-off are listed below.
 ====  =================  =================  =======  =====
 Rail  Tile (limit 1%)    Top (limit 2%)     Sum      Limit
 ====  =================  =================  =======  =====
-VDD   0.107%, 1.28 mV    0.097%, 1.16 mV    0.204%   3%
-VSS   0.094%, 1.13 mV    0.076%, 0.92 mV    0.170%   3%
+VDD   0.091%, 1.09 mV    0.129%, 1.55 mV    0.220%   3%
+VSS   0.082%, 0.98 mV    0.096%, 1.16 mV    0.178%   3%
 ====  =================  =================  =======  =====
 
 The drop of the chip's own grid down to the TopMetal2 straps comes on top of
@@ -341,16 +344,22 @@ Check                  Run               Platform (ns)    Kit (ns)         Diffe
 =====================  ================  ===============  ===============  ==================
 setup, slow, func      kit_views         0.755            0.425            -0.330
 hold, fast, func       kit_views         0.089            0.063            -0.026
-setup, slow, func      closure_signoff   0.735            0.354            -0.381
-hold, fast, func       closure_signoff   0.099            0.075            -0.024
+setup, slow, func      release_1_1       0.274            -0.082           -0.355
+hold, fast, func       release_1_1       0.109            0.092            -0.017
+tile setup, slow       release_1_1       0.598            0.357            -0.240
+tile hold, fast        release_1_1       0.047            0.026            -0.021
 =====================  ================  ===============  ===============  ==================
 
-Every check still meets on the kit's views. On the closure_signoff layout the
-probe was run with ``make kit-timing`` on that run's netlists and sign-off
-parasitics, and its worst setup path lies in the requantizer
-(``u_requantizer.operand_scale[2]`` to ``u_requantizer.product_low[30]``).
-The hand-off models are made from the platform's views and do not carry the
-kit's ranges.
+The first four rows are the top timed flat with its tiles, and the last two
+the tile alone against its own port budgets. In run release_1_1 the probe
+ran as the kit_timing step (``make kit-timing``) on that run's netlists and
+sign-off parasitics. On the kit's views the top's functional setup at the
+slow corner misses by 0.082 ns (total negative slack 0.158 ns). Its worst
+path runs in the requantizer from ``u_requantizer.operand_sum[5]`` to
+``u_requantizer.product_high[30]``, which keeps 0.274 ns on the platform's
+views. The probe lists no other failing endpoint by name. Every other check
+meets on the kit's views. The hand-off models are made from the platform's
+views and do not carry the kit's ranges.
 
 5.3 Abstracts
 -------------
@@ -374,7 +383,7 @@ the router's statements stay, since they also give the layer at which each
 area is joined. Where it gives none, the sum is written on the pin's own
 layer. A step that meets a placed cell pin without antenna values, or an
 abstract that differs from the sums, fails. Pins with no cell inside carry
-no areas. In run closure_signoff these are ``s_axil_wdata[31:26]`` of the top,
+no areas. In run release_1_1 these are ``s_axil_wdata[31:26]`` of the top,
 which the register file does not read, and every pin of the tile has its
 areas.
 
@@ -402,14 +411,14 @@ the chip's constraints must state them again.
 
 The clock insertion that the models give at their clock pins is listed
 below, earliest to latest register, at the smallest input slew (run
-closure_signoff).
+release_1_1).
 
 =========  ==========  ================  ================  ================
 Level      Clock       slow (ns)         typ (ns)          fast (ns)
 =========  ==========  ================  ================  ================
-conv_tile  clk         1.029 to 1.169    0.635 to 0.721    0.416 to 0.474
-conv_top   clk         2.708 to 3.036    1.660 to 1.866    1.057 to 1.189
-conv_top   axil_clk    2.887 to 2.962    1.768 to 1.830    1.170 to 1.218
+conv_tile  clk         0.926 to 1.117    0.571 to 0.692    0.368 to 0.450
+conv_top   clk         2.374 to 2.927    1.469 to 1.810    0.960 to 1.185
+conv_top   axil_clk    2.889 to 2.952    1.773 to 1.816    1.168 to 1.202
 =========  ==========  ================  ================  ================
 
 The range of the top's ``clk`` takes in the tiles' registers.
@@ -435,17 +444,17 @@ specification. A figure that only one of the two gives fails too.
 antenna step with a cell LEF that lacks the areas of ``sg13g2_buf_1``, and
 both must fail.
 
-The largest differences of run closure_signoff are listed below.
+The largest differences of run release_1_1 are listed below.
 
 =========  ======  =======  =================================  ================================
 Level      Corner  Figures  Easier at most                     Harder at most
 =========  ======  =======  =================================  ================================
-conv_tile  slow    46       0.4 ps (``ctl_last`` setup)        1.2 ps (``cmp_below[0]`` late)
-conv_tile  typ     46       0.2 ps (``scan_in[0]`` setup)      0.7 ps (``psum_out[0]`` late)
-conv_tile  fast    46       0.1 ps (``w_data[0]`` setup)       0.6 ps (``psum_out[0]`` late)
-conv_top   slow    74       1.2 ps (``s_axil_arvalid`` setup)  41.4 ps (``s_axil_wvalid`` hold)
-conv_top   typ     74       0.5 ps (``scan_in[7]`` setup)      25.5 ps (``s_axil_wvalid`` hold)
-conv_top   fast    74       0.6 ps (``s_axis_tlast`` hold)     16.2 ps (``s_axil_wvalid`` hold)
+conv_tile  slow    46       0.3 ps (``psum_in[0]`` setup)      1.5 ps (``cmp_below[0]`` late)
+conv_tile  typ     46       0.1 ps (``scan_in[0]`` hold)       0.7 ps (``psum_out[0]`` late)
+conv_tile  fast    46       0.1 ps (``act_data[7]`` hold)      0.6 ps (``scan_out[0]`` late)
+conv_top   slow    74       1.5 ps (``scan_in[7]`` setup)      39.3 ps (``s_axil_awvalid`` hold)
+conv_top   typ     74       0.7 ps (``s_axis_tlast`` setup)    24.7 ps (``s_axil_awvalid`` hold)
+conv_top   fast    74       0.4 ps (``s_axil_arvalid`` hold)   16.2 ps (``s_axil_awvalid`` hold)
 =========  ======  =======  =================================  ================================
 
 5.6 Fill and density
@@ -458,17 +467,38 @@ of 5 to 10 um kept 3 um from the straps on TopMetal1 and TopMetal2. The
 tile fills Metal1 to Metal5 over its die. The top fills every metal outside
 its SRAMs and tiles, 1.5 um clear of their outlines, so no fill lies over a
 tile or an SRAM and the top metals over the tiles hold the top's straps
-alone. Activ and GatPoly are not filled. The kit's density rules were run
-on both filled layouts (run density). At the top every rule of an 800 um
-window now passes, and the global minimums fail only for Activ (31.2%
-against 35%), because the top has room outside its cells for about 110,000
-um2 of Activ fill, less than half of the 262,000 um2 that 35% would need.
-The tile misses the global minimums of Metal2 (29.8%), Metal3 (29.3%) and
-both top metals (0%), since its wires and via pads leave little free Metal2
-and Metal3, and the top metals above it belong to the top's grid. The
-global density rules are therefore left to the chip, whose own fill covers
-the die outside this block, and the sign-off configurations of both levels
-leave them off. Sign-off's drc and lvs pass on both filled layouts.
+alone. Activ and GatPoly are not filled. The kit's density rules
+(``run_drc.py --density_only``) were run on the hand-off GDS of both levels
+of run release_1_1. At the top every rule of an 800 um window passes, and
+the global minimums fail only for Activ (31.2% against 35%). The top has
+room outside its cells for about 110,000 um2 of Activ fill (run density),
+less than half of the 264,000 um2 that 35% would need. The tile misses the
+global minimums of Metal2 (30.1%), Metal3 (29.3%) and both top metals (0%),
+since its wires and via pads leave little free Metal2 and Metal3, and the
+top metals above it belong to the top's grid. The global density rules are
+therefore left to the chip, whose own fill covers the die outside this
+block, and the sign-off configurations of both levels leave them off.
+Sign-off's drc and lvs passed on both filled layouts in run release_1_1.
+
+The global densities of the filled layouts are listed below with the kit's
+limits.
+
+=========  ==========  ==========  ==========
+Layer      Limit       conv_tile   conv_top
+=========  ==========  ==========  ==========
+Activ      35 to 55%   36.79%      31.22%
+GatPoly    15% least   20.74%      24.06%
+Metal1     35 to 60%   40.15%      44.06%
+Metal2     35 to 60%   30.12%      45.04%
+Metal3     35 to 60%   29.30%      45.01%
+Metal4     35 to 60%   39.65%      42.97%
+Metal5     35 to 60%   54.59%      43.50%
+TopMetal1  25 to 70%   0.00%       29.49%
+TopMetal2  25 to 70%   0.00%       25.48%
+=========  ==========  ==========  ==========
+
+The top's figures include the tiles with their own fill. The tile is
+smaller than one 800 um window, so its window rules check nothing.
 
 6 Test
 ======
@@ -507,7 +537,7 @@ their lengths in shift cycles follow (``build/conv_top/5_1_scan.chains``).
 =====  =======  ==========  =========  =======  ==========
 Chain  Tile     Tile flops  Top flops  Latches  Length
 =====  =======  ==========  =========  =======  ==========
-0      u_tile0  1,100       478        2        1,578
+0      u_tile0  1,100       477        2        1,577
 1      u_tile0  1,100       477        1        1,577
 2      u_tile1  1,100       478        1        1,578
 3      u_tile1  1,100       477        1        1,577
@@ -517,11 +547,12 @@ Chain  Tile     Tile flops  Top flops  Latches  Length
 7      u_tile3  1,100       477        1        1,577
 =====  =======  ==========  =========  =======  ==========
 
-In run closure_signoff the routed netlists shifted a pseudo-random sequence
-through every chain with both clock ports at 40 ns, and each chain's
-observed length equalled the length traced in the netlists. The tile
-netlist stood for all four instances, and a copy with ``scan_lockup_7``
-tied to its own output failed on chain 5 alone, as it must.
+In the top_scan step of run release_1_1 the routed netlists shifted a
+pseudo-random sequence through every chain with both clock ports at 40 ns,
+and each chain's observed length equalled the length traced in the
+netlists. The tile netlist stood for all four instances, and a copy with
+``scan_lockup_7`` tied to its own output failed on chain 5 alone, as it
+must.
 
 6.3 Memories
 ------------
@@ -558,18 +589,18 @@ figures are recovery and removal times.
 Port        Clock     Checks             slow setup,    fast setup,
                                          hold (ns)      hold (ns)
 ==========  ========  =================  =============  =============
-scan_en     clk       setup, hold        0.204, 2.070   0.118, 0.791
-scan_en     axil_clk  setup, hold        -0.378, 1.930  -0.195, 0.787
-test_mode   clk       recovery, removal  5.453, 0.398   2.108, 0.166
-test_mode   axil_clk  recovery, removal  -0.556, 2.169  -0.263, 0.902
-scan_in[0]  clk       setup, hold        -1.327, 1.885  -0.522, 0.737
-scan_in[1]  clk       setup, hold        -0.456, 1.177  -0.276, 0.545
-scan_in[2]  clk       setup, hold        -0.602, 1.184  -0.297, 0.519
-scan_in[3]  clk       setup, hold        -0.619, 1.201  -0.305, 0.531
-scan_in[4]  clk       setup, hold        -1.157, 1.738  -0.506, 0.727
-scan_in[5]  clk       setup, hold        -1.013, 1.626  -0.464, 0.694
-scan_in[6]  clk       setup, hold        -0.586, 1.131  -0.321, 0.526
-scan_in[7]  clk       setup, hold        -0.557, 1.186  -0.309, 0.545
+scan_en     clk       setup, hold        0.921, 2.154   0.411, 0.882
+scan_en     axil_clk  setup, hold        -0.060, 1.830  -0.073, 0.772
+test_mode   clk       recovery, removal  5.247, 0.647   2.020, 0.280
+test_mode   axil_clk  recovery, removal  1.080, 2.208   0.376, 0.903
+scan_in[0]  clk       setup, hold        -0.506, 1.147  -0.330, 0.569
+scan_in[1]  clk       setup, hold        -0.448, 1.108  -0.308, 0.555
+scan_in[2]  clk       setup, hold        -0.432, 0.984  -0.271, 0.484
+scan_in[3]  clk       setup, hold        -0.125, 0.761  -0.157, 0.392
+scan_in[4]  clk       setup, hold        -1.064, 1.584  -0.512, 0.712
+scan_in[5]  clk       setup, hold        -1.041, 1.571  -0.505, 0.709
+scan_in[6]  clk       setup, hold        -0.359, 0.995  -0.278, 0.516
+scan_in[7]  clk       setup, hold        -0.707, 1.242  -0.385, 0.590
 ==========  ========  =================  =============  =============
 
 The clock-to-output delays of the scan outputs on the tile's models follow.
@@ -579,33 +610,35 @@ Chains 0 and 5 end on ``axil_clk`` flops (section 6.2).
 Port         Clock     slow latest,   fast latest,
                        earliest (ns)  earliest (ns)
 ===========  ========  =============  =============
-scan_out[0]  axil_clk  5.141, 4.482   2.002, 1.753
-scan_out[1]  clk       4.750, 4.160   1.813, 1.594
-scan_out[2]  clk       4.794, 4.225   1.840, 1.625
-scan_out[3]  clk       4.605, 4.144   1.802, 1.624
-scan_out[4]  clk       4.093, 3.651   1.584, 1.416
-scan_out[5]  axil_clk  4.728, 4.267   1.866, 1.683
-scan_out[6]  clk       4.868, 4.275   1.857, 1.638
-scan_out[7]  clk       4.637, 4.090   1.778, 1.571
+scan_out[0]  axil_clk  5.224, 4.703   2.046, 1.841
+scan_out[1]  clk       4.597, 4.142   1.794, 1.620
+scan_out[2]  clk       4.878, 4.407   1.868, 1.690
+scan_out[3]  clk       5.061, 4.526   1.938, 1.734
+scan_out[4]  clk       4.324, 3.837   1.704, 1.517
+scan_out[5]  axil_clk  5.481, 4.746   2.099, 1.824
+scan_out[6]  clk       4.679, 4.127   1.788, 1.585
+scan_out[7]  clk       5.091, 4.439   1.942, 1.700
 ===========  ========  =============  =============
 
 Timed flat, one figure moves by more than the 5 ps that a model may be easier
 than its netlist, as listed below. The tile's models have no arcs from
 ``scan_en``, so the tables above leave out the ``scan_en`` paths inside the
-tiles, and the flat figure is set by the test enable of a lane clock gate in
-``u_tile3``. The chip must meet the flat figure. Every other figure of the
-flat sessions is within 5 ps of the tables.
+tiles, and the flat figure is set by the test enable of the shadow
+registers' clock gate (``u_shadow_gate``) in ``u_tile2``. The chip must
+meet the flat figure. Every other figure of the flat sessions is within
+5 ps of the tables.
 
 =======  =====  ======  ============  ============
 Port     Clock  Figure  slow models,  fast models,
                         flat (ns)     flat (ns)
 =======  =====  ======  ============  ============
-scan_en  clk    setup   0.204, 1.451  0.118, 0.613
+scan_en  clk    setup   0.921, 2.326  0.411, 0.934
 =======  =====  ======  ============  ============
 
-The three tables were generated by ``make shift-ports`` at commit f9e0601
-(run shift_ports, ``runs/shift_ports.rst``), on the layouts of run
-closure_signoff. They must be generated again whenever the layouts change.
+The three tables were generated by the shift_ports step of run
+release_1_1 (``make shift-ports``, ``build/shift_ports/table.rst``), with
+the method of run shift_ports (``runs/shift_ports.rst``). They must be
+generated again whenever the layouts change.
 
 7 Known limits and open items
 =============================
@@ -621,29 +654,34 @@ and the run that measured it.
      - Figure
      - For the chip
    * - Partial-load power
-     - 46.7% of the full load's cell power against the specification's 45%
-       (run closure_signoff, the design of attempt 2 in run power_closure).
-       The lane-independent part is 12.6% of full against a budget of 9.7%.
-     - The partial workload takes 1.45 mW more cell power than the target
+     - 45.8% of the full load's cell power against the specification's 45%
+       (run release_1_1, with the per-macro read enable gates of the weight
+       feeder). The lane-independent part is 11.1% of full against a budget
+       of 9.7%.
+     - The partial workload takes 0.68 mW more cell power than the target
        allows (section 4.3). Idle is 3.8% of full against 15%. The item
        stays open in ``signoff/pending``.
    * - Model accuracy
      - A model may be up to 5 ps easier and 50 ps harder than its netlist.
-       The top's models were at most 1.2 ps easier and 41.4 ps harder
-       (``s_axil_wvalid`` hold, slow) in run closure_signoff.
-     - Hold at the AXI4-Lite inputs is pessimistic by up to 41 ps on the
+       The top's models were at most 1.5 ps easier and 39.3 ps harder
+       (``s_axil_awvalid`` hold, slow) in run release_1_1.
+     - Hold at the AXI4-Lite inputs is pessimistic by up to 40 ps on the
        models. Keep 5 ps of margin on the models' hold and setup figures.
    * - Functional models only
      - No arcs from ``scan_en`` or ``test_mode``, and no reset exceptions.
-       On the models the ``scan_en`` setup time on ``clk`` is 1.247 ns
-       shorter than flat at the slow corner (run shift_ports).
+       On the models the ``scan_en`` setup time on ``clk`` is 1.405 ns
+       shorter than flat at the slow corner (run release_1_1).
      - Time the scan and test ports in shift mode with the figures of
        section 6.4, and restate the reset exceptions (section 3.1).
    * - Kit cell views
-     - Up to 381 ps less setup and 24 ps less hold on the kit's views (run
-       closure_signoff), 330 ps and 26 ps in run kit_views.
-     - Every slack stays positive. Chip timing on the kit's views sees the
-       smaller margins.
+     - Up to 355 ps less setup and 21 ps less hold on the kit's views (run
+       release_1_1), 330 ps and 26 ps in run kit_views. The top's
+       functional setup at the slow corner misses by 82 ps on the kit's
+       views (section 5.2).
+     - Chip timing on the kit's views sees negative setup slack at the slow
+       corner (worst 0.082 ns on a requantizer path, total 0.158 ns).
+       Sign-off reads the platform's views, on which the same path keeps
+       0.274 ns. The miss is open.
    * - Antenna areas by layer
      - Where the router gives no areas by layer, the sum stands on the pin's
        own layer.
@@ -670,15 +708,16 @@ and the run that measured it.
    * - Metal density
      - The top misses the kit's global Activ minimum (31.2% against 35%),
        and the tile its global Metal2, Metal3 and top-metal minimums. Every
-       800 um window rule passes at the top (run density).
+       800 um window rule passes at the top (run release_1_1, as in run
+       density).
      - The chip's fill must bring the global densities to the kit's limits
        and keep out of the block (section 5.6).
    * - Fill in the extraction
      - The parasitics of sign-off and of the hand-off SPEF come from the
        database, which holds no metal fill.
      - Wires beside the fill carry more capacitance than the SPEF gives. Its
-       effect on the slack (0.710 ns setup in the tile, 0.735 ns in the top,
-       without fill) was not analysed.
+       effect on the slack (0.598 ns setup in the tile, 0.274 ns in the top,
+       without fill, run release_1_1) was not analysed.
    * - Not analysed
      - Crosstalk, power at the slow and fast corners, glitch power, and the
        drop of the chip's grid above the straps.
