@@ -45,3 +45,9 @@ release_1_0,2026-12-23,ed8962d,conv_top,signoff,0.735,0.000,0.101,,0,441090,,"wh
 shift_ports,2026-12-23,f9e0601,conv_top,shift_timing,,,,,,,,"scan and test ports in shift mode at slow and fast on the layouts of run closure_signoff; scan_en setup on clk 1.451 ns flat against 0.204 ns on the tile's models"
 density,2026-12-23,6bd1c4e,conv_tile,drc_lvs,,,,,0,,,"metal fill on Metal1 to Metal5; drc and lvs pass with fill; density left to the chip: Metal2 29.8%, Metal3 29.3%, top metals 0% against 35% and 25%"
 density,2026-12-23,6bd1c4e,conv_top,drc_lvs,,,,,0,,,"metal fill on every metal outside SRAMs and tiles; drc and lvs pass with fill; every 800 um window passes; density left to the chip: Activ 31.2% against 35%"
+power_table_1_0,2026-12-23,d446e56,conv_top,power,,,,,,,,"routed power of release 1.0's layouts by part, tile register group and clock root; 46.7% reproduced"
+power_recovery,2026-12-23,501bdf4,conv_top,power,,,,,,,,"attempt 1: read-enable gates per macro, skew bounds 0.35/0.4 ns; 81.623/37.595 mW, 46.1%; seeds 2 and 3 gave 45.8% and 45.6%"
+power_recovery,2026-12-23,501bdf4,conv_top,power,,,,,,,,"attempt 2, not kept: lane half gates in the tile; 83.500/38.124 mW, 45.7%, full load rose"
+power_recovery,2026-12-23,4e62300,conv_top,power,,,,,,,,"attempt 3: top leaf clusters of 150 um; 81.499/37.356 mW, 45.8%"
+release_1_1,2026-12-23,1bc12e2,conv_tile,signoff,0.598,0.000,0.047,,0,250380,,"whole sign-off run from a clean clone, PASS, and --release PASS"
+release_1_1,2026-12-23,1bc12e2,conv_top,signoff,0.274,0.000,0.112,,0,437087,,"whole sign-off run from a clean clone, PASS, and --release PASS; partial load 45.8% of full (open); top misses setup by 0.082 ns on the kit's views (probe)"
