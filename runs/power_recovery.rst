@@ -284,7 +284,9 @@ The kept changes take the full load from 84.27 to 81.50 mW and the partial
 load from 39.37 to 37.36 mW: 45.8% of full, against 45%, with idle at 3.8%.
 The target is still missed, by 0.68 mW of the partial load, and with the
 spread of section 5 the figure of one build can lie anywhere from about
-45.6% to 46.1%. ``power_partial`` stays in ``signoff/pending``.
+45.6% to 46.1%. ``power_partial`` stays in ``signoff/pending``. The clean-clone build of
+run release_1_1 (commit 1bc12e2) gave the same layouts as attempt 3 and the
+same figures.
 
 What is left above share is mostly fixed work and clock distribution: the
 top's clock root (2.48 mW in every workload), the requantizer, activation
