@@ -13,6 +13,7 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 include tools/tools.mk
 include $(sort $(wildcard flow/*.mk))
+include $(sort $(wildcard eco/*/eco.mk))
 
 # ============================================================================
 # Level settings
