@@ -73,21 +73,21 @@ bits outside the listed fields read as zero and ignore writes. Every read-write 
 
 The register map is listed below.
 
-======  ==========  =======  ====================================================================
+======  ==========  =======  ================================================================================
 Offset  Name        Access   Fields
-======  ==========  =======  ====================================================================
+======  ==========  =======  ================================================================================
 0x000   ID          RO       0x434E5601
 0x004   CONTROL     WO       [1:0] command: 1 PLAN, 2 RUN (reads as 0)
 0x008   STATUS      RO, W1C  [0] busy (RO), [1] done, [2] error, [3] reset
 0x00C   IRQ_ENABLE  RW       [0] done, [1] error
-0x010   LAYER       RW       [6:0] cin, [14:8] cout, [21:16] group, [24] k3, [25] gate_en
+0x010   LAYER       RW       [6:0] cin, [14:8] cout, [21:16] group, [24] k3, [25] gate_en, [26] signed_out
 0x014   BANKS       RW       [1:0] param_slot, [5:4] pool_rd_bank, [9:8] pool_wr_bank, [20:16] pool_shift
 0x018   GATE_THR    RW       [23:0] gate threshold, two's complement
 0x01C   OUT_SIZE    RW       [7:0] out_w, [23:16] out_h
 0x020   ACTIVE      RO       [6:0] number of active channels after the last PLAN
 0x024   MASK_LO     RO       active flags of channels 31 to 0
 0x028   MASK_HI     RO       active flags of channels 63 to 32
-======  ==========  =======  ====================================================================
+======  ==========  =======  ================================================================================
 
 The fields have the following meaning.
 
@@ -99,6 +99,7 @@ cout          1 to 64      output channels; channels at or above cout are never 
 group         1 to 40      input channels per group; the last group takes the rest
 k3            0, 1         1 for a 3x3 kernel, 0 for 1x1
 gate_en       0, 1         run the gate pre-pass in PLAN
+signed_out    0, 1         1 for signed results of RUN (added in release 1.2 by ECO signed_out)
 param_slot    0 to 3       parameter set used by PLAN (thresholds) and RUN (scale, shift)
 pool_rd_bank  0 to 3       pooled-sum bank read by the gate pre-pass
 pool_wr_bank  0 to 3       pooled-sum bank written by RUN
@@ -164,10 +165,20 @@ shift are used.
 ===============
 
 Each output tile gives 64 pixels in raster order, and each pixel eight beats.
-Beat b carries channels 8b to 8b+7, channel 8b+i in byte i, as an unsigned
-value from 0 to 127. An inactive channel reads 0. TLAST is set on beat 7 of
-pixel 63 of every tile, and TKEEP is always 0xFF. Pixels outside the feature
-map are sent like the others, and the host discards them.
+Beat b carries channels 8b to 8b+7, channel 8b+i in byte i. The byte's format
+follows the RUN's copy of ``signed_out``, as listed below. An inactive channel
+reads 0 in both formats.
+
+==========  ===========  =========================================================
+signed_out  Range        Byte
+==========  ===========  =========================================================
+0           0 to 127     unsigned value, bit 7 always 0
+1           -128 to 127  two's complement (added in release 1.2 by ECO signed_out)
+==========  ===========  =========================================================
+
+TLAST is set on beat 7 of pixel 63 of every tile, and TKEEP is always 0xFF.
+Pixels outside the feature map are sent like the others, and the host
+discards them.
 
 5 When requests meet
 ====================
@@ -180,6 +191,15 @@ either outcome is correct.
 Requests                                    Outcome
 ==========================================  ===================================================================
 Register write while a command runs         The register changes, the running command keeps its own copy.
+LAYER write during a RUN with signed_out    The running RUN keeps the signed_out of its own copy for every
+set or clear                                result beat, pooled update and its last tile. A read returns the
+                                            written value at once. The next command accepted takes the new
+                                            value. (Added in release 1.2 by ECO signed_out.)
+RUN with signed_out set right after a RUN   Each RUN's results and pooled updates follow its own copy. The
+with it clear, or the reverse               second RUN is accepted only after the first RUN's last beat, so
+                                            no result of one is formatted by the other's setting. A bank
+                                            that either wrote holds non-negative sums (specification,
+                                            section 3.7). (Added in release 1.2 by ECO signed_out.)
 CONTROL write while busy                    Refused, STATUS.error sets, the running command is unaffected.
 CONTROL write while the core is in reset    Refused, STATUS.error sets.
 WEIGHTS packet during PLAN                  Held (header not accepted) until PLAN completes.

@@ -157,20 +157,33 @@ channel with final sum S is
    sh    = shift[4:0]
    round = (sh == 0) ? 0 : 2^(sh-1)
    v     = (S * scale + round) >>> sh        (41-bit signed intermediate)
-   y     = min(127, max(0, v))
+   y     = min(127, max(0, v))               (signed_out clear)
+   y     = min(127, max(-128, v))            (signed_out set)
 
 and an inactive channel gives 0. The product and rounding term need 41 signed
 bits at S = 2^23 - 1, scale = 65,535 and sh = 31.
 
+``signed_out`` is LAYER bit 26 (interface document, section 2) in the copy of
+the configuration that the RUN took when it was accepted. With it set, the
+result byte is y in two's complement, so that the last layer of the
+classifier can give signed class scores. With it clear, every result is as
+in release 1.1. The field was added in release 1.2 by ECO signed_out.
+
 3.7 Pooled sums
 ---------------
 
-Every result y of channel c is added to pool[pool_wr_bank][c] when its pixel
-lies inside the feature map: output tile t has column tx = t mod TX and row
+Every result y of channel c adds max(0, y) to pool[pool_wr_bank][c] when its
+pixel lies inside the feature map: output tile t has column tx = t mod TX and row
 ty = t div TX, with TX = ceil(out_w / 8), and pixel (x, y) of the tile counts
 when 8tx + x < out_w and 8ty + y < out_h. The first update of each channel in
 a RUN (tile 0, pixel 0, always inside) overwrites the old value. An inactive
 channel adds 0. Results outside the map are still sent on the stream.
+
+A negative result of a RUN with ``signed_out`` set adds 0, and its first
+update writes 0. A bank therefore holds the same sums whichever setting the
+RUN had, and the gate pre-pass of a later PLAN reads a bank that a signed RUN
+wrote exactly as section 3.1 gives, with every pooled sum non-negative. This
+rule was added in release 1.2 by ECO signed_out.
 
 3.8 Output tiles
 ----------------
@@ -719,3 +732,9 @@ table of release 1.0 then showed the weight feeder's read-enable registers
 and their clock branch taking 0.77 mW in the partial load, as much as in
 the full load, so they are now clocked per weight macro on a change of its
 continue bits only (sections 4.6 and 8.2, design review, section 4).
+
+Release 1.2 adds the LAYER field ``signed_out`` (sections 3.6 and 3.7) by
+ECO signed_out. The RTL of release 1.1 stays frozen, and its routed top is
+the ECO's start. The change is a patch in ``eco/signed_out/`` that the build
+applies to a copy of the RTL, and its logic is placed and routed into that
+top (design review, section 5).
