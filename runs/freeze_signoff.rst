@@ -17,8 +17,8 @@ empty build folder, four layout threads and eight sign-off jobs::
 It built the tile from its RTL to GDS and its hand-off views, then the top on
 those views, ran the sign-off command's whole run on each level with
 ``--record``, and then the project's own scripts. The run started at
-06:23 UTC and ended at 07:17 UTC. The clone has no copy of the locked limits
-beside it, so ``lock`` was not applicable there. It was run alone in the main
+06:23 UTC and ended at 07:17 UTC. A clean clone has no locked copy to
+compare, so ``lock`` was not applicable there. It was run alone in the main
 checkout on the same configuration and passed at both levels. The steps and
 their results follow.
 

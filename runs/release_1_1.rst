@@ -121,6 +121,6 @@ the specification is not met.
 
 The kit's global density rules were not turned on, as ``runs/density.rst``
 explains; the metal fill is in the GDS only, so extraction and timing do
-not see it. The lock check reads ``../shared/lock``, which a clean clone
-does not have, so it printed N/A here. The sign-off command's own checks
+not see it. A clean clone has no locked copy to compare, so the lock check
+printed N/A. The sign-off command's own checks
 were not repeated outside it.

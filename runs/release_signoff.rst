@@ -19,8 +19,8 @@ The RTL, constraints and flow are those of run freeze_signoff
 checks (``runs/mutants.rst``, section 4), the power script breaks its figures
 down by level and class, and the target has two new steps: it collects the
 hand-off views, and it runs the strict antenna check on both routed layouts.
-The run started at 09:44 UTC and ended at 10:41 UTC. The clone has no copy of
-the locked limits beside it, so ``lock`` was not applicable there.
+The run started at 09:44 UTC and ended at 10:41 UTC. A clean clone has no
+locked copy to compare, so ``lock`` was not applicable there.
 
 ================  =========  =================================================
 Step              Result     Content
