@@ -306,26 +306,28 @@ scan-broken: $(BUILD)/$(SCAN_STAGE).odb
 # Shift test of the top's eight chains through the tiles, on the routed
 # netlists of both levels, then the same test with one chain broken at its
 # last lockup latch, which must fail on that chain alone.
-SCAN_TOP_CHAINS   = build/conv_top/5_1_scan.chains
+SCAN_TOP_NETLIST ?= build/conv_top/6_final.v
+SCAN_TOP_CHAINS  ?= build/conv_top/5_1_scan.chains
+SCAN_TOP_FOLDER  ?= build/scan_top
 SCAN_TILE_CHAINS  = build/conv_tile/5_1_scan.chains
-SCAN_TOP_INPUTS   = build/conv_top/6_final.v build/conv_tile/6_final.v $(SCAN_TOP_CHAINS) $(SCAN_TILE_CHAINS)
+SCAN_TOP_INPUTS   = $(SCAN_TOP_NETLIST) build/conv_tile/6_final.v $(SCAN_TOP_CHAINS) $(SCAN_TILE_CHAINS)
 SCAN_BROKEN_CHAIN ?= 5
 
 scan-shift-top:
-	SCAN_SIMULATOR=$(SIMULATE_GATES) THREADS=$(THREADS) scripts/scan/run_scan_top.sh $(SCAN_TOP_INPUTS) build/scan_top/shift
+	SCAN_SIMULATOR=$(SIMULATE_GATES) THREADS=$(THREADS) scripts/scan/run_scan_top.sh $(SCAN_TOP_INPUTS) $(SCAN_TOP_FOLDER)/shift
 
 scan-broken-top:
 	@latch=$$(awk '$$1 == $(SCAN_BROKEN_CHAIN) && $$2 ~ /^scan_lockup_/ {name = $$2} END {print name}' $(SCAN_TOP_CHAINS)); \
 	[ -n "$$latch" ] || { echo "scan: $(SCAN_TOP_CHAINS) gives chain $(SCAN_BROKEN_CHAIN) no lockup latch"; false; }; \
-	mkdir -p build/scan_top; \
+	mkdir -p $(SCAN_TOP_FOLDER); \
 	if SCAN_SIMULATOR=$(SIMULATE_GATES) THREADS=$(THREADS) scripts/scan/run_scan_top.sh $(SCAN_TOP_INPUTS) \
-	        build/scan_top/broken top $$latch > build/scan_top/broken.log 2>&1; then \
+	        $(SCAN_TOP_FOLDER)/broken top $$latch > $(SCAN_TOP_FOLDER)/broken.log 2>&1; then \
 	    echo "scan: chain $(SCAN_BROKEN_CHAIN) broken at $$latch passed"; false; \
-	elif grep -q "^scan: chain $(SCAN_BROKEN_CHAIN) expected .* FAIL" build/scan_top/broken.log \
-	        && [ "$$(grep -c '^scan: chain [0-7] expected .* pass$$' build/scan_top/broken.log)" -eq 7 ]; then \
+	elif grep -q "^scan: chain $(SCAN_BROKEN_CHAIN) expected .* FAIL" $(SCAN_TOP_FOLDER)/broken.log \
+	        && [ "$$(grep -c '^scan: chain [0-7] expected .* pass$$' $(SCAN_TOP_FOLDER)/broken.log)" -eq 7 ]; then \
 	    echo "scan: chain $(SCAN_BROKEN_CHAIN) broken at $$latch failed alone, as it must"; \
 	else \
-	    tail -n 20 build/scan_top/broken.log; false; \
+	    tail -n 20 $(SCAN_TOP_FOLDER)/broken.log; false; \
 	fi
 
 .PHONY: scan-shift-top scan-broken-top
@@ -344,12 +346,15 @@ power-netlists:
 	@$(MAKE) --no-print-directory build/conv_tile/$(POWER_TARGET) views LEVEL=conv_tile
 	@$(MAKE) --no-print-directory build/conv_top/$(POWER_TARGET) LEVEL=conv_top
 
+POWER_TOP_NETLIST ?= build/conv_top/$(POWER_STAGE).v
+POWER_FOLDER      ?= build/power/$(POWER_STAGE)
+
 power: power-netlists
-	scripts/power/run_power.sh build/conv_top/$(POWER_STAGE).v build/conv_tile/$(POWER_STAGE).v build/power/$(POWER_STAGE)
+	scripts/power/run_power.sh $(POWER_TOP_NETLIST) build/conv_tile/$(POWER_STAGE).v $(POWER_FOLDER)
 
 # The table of a finished power run on damaged inputs, each of which must fail
 power-broken:
-	scripts/power/table_broken.sh build/power/$(POWER_STAGE) build/conv_top/$(POWER_STAGE).v build/conv_tile/$(POWER_STAGE).v
+	scripts/power/table_broken.sh $(POWER_FOLDER) $(POWER_TOP_NETLIST) build/conv_tile/$(POWER_STAGE).v
 
 # Figures of the stage named against those of the reference stage
 power-compare:
@@ -367,15 +372,16 @@ power-compare:
 # run. Bad inputs must each fail on their own message.
 FLAT_THREADS ?= 2
 FLAT_FOLDER  ?= build/flat
+FLAT_TOP     ?= build/conv_top/6_final.v
 FLAT_TIMING   = FLAT_LAYOUT="$(LAYOUT)" FLAT_THREADS=$(FLAT_THREADS) FLAT_SRAMS="$(conv_top_SRAMS)"
 
 flat-timing flat-timing-broken: THREADS = $(FLAT_THREADS)
 
 flat-timing:
-	$(FLAT_TIMING) scripts/timing/flat_timing.sh build/conv_top/6_final.v build/conv_tile/6_final.v $(FLAT_FOLDER)
+	$(FLAT_TIMING) scripts/timing/flat_timing.sh $(FLAT_TOP) build/conv_tile/6_final.v $(FLAT_FOLDER)
 
 flat-timing-broken:
-	$(FLAT_TIMING) scripts/timing/flat_broken.sh build/conv_top/6_final.v build/conv_tile/6_final.v $(FLAT_FOLDER)
+	$(FLAT_TIMING) scripts/timing/flat_broken.sh $(FLAT_TOP) build/conv_tile/6_final.v $(FLAT_FOLDER)
 
 .PHONY: flat-timing flat-timing-broken
 
@@ -386,7 +392,7 @@ KIT_TIMING_FOLDER ?= build/kit_views
 kit-timing: THREADS = $(FLAT_THREADS)
 
 kit-timing:
-	$(FLAT_TIMING) scripts/timing/kit_views.sh build/conv_top/6_final.v build/conv_tile/6_final.v $(KIT_TIMING_FOLDER)
+	$(FLAT_TIMING) scripts/timing/kit_views.sh $(FLAT_TOP) build/conv_tile/6_final.v $(KIT_TIMING_FOLDER)
 
 .PHONY: kit-timing
 
@@ -561,10 +567,12 @@ check-hold-%:
 	    CHECK_BLOCK=$(CHECK_BLOCK_$*) CHECK_BLOCK_RESULT=$(CHECKS)/$(CHECK_BLOCK_$*)/hold.result \
 	    $(CHECK_OPENROAD) scripts/checks/hold_buffers.tcl 2>&1 | $(CHECK_NOTES) | tee $(CHECKS)/$*/hold.txt
 
+CHECK_IR_TOP ?= build/signoff/conv_top.full
+
 check-ir:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/checks/ir_levels.py build/signoff/conv_tile.full/report.json \
-	    build/signoff/conv_top.full/report.json | tee $(CHECKS)/ir.txt
+	    $(CHECK_IR_TOP)/report.json | tee $(CHECKS)/ir.txt
 
 CHECK_LEVELS = conv_tile conv_top
 checks: $(foreach check,utilization gating hold,$(addprefix check-$(check)-,$(CHECK_LEVELS))) check-ir

@@ -10,7 +10,8 @@ set -euo pipefail
 # broken (the RTL without the reset of m_axis_tlast) and netlist-broken (the
 # tile netlist without the reset of lane 0's compare flop) must fail.
 # FOURSTATE_SIMULATOR (default tools/simulate_fourstate.sh), THREADS (default
-# 2) and FOURSTATE_CYCLES (default 400) may be set.
+# 2), FOURSTATE_CYCLES (default 400) and FOURSTATE_DESIGN (the design file
+# that lists the RTL, default designs/conv_top.json) may be set.
 
 fail() {
     echo "fourstate: ERROR $*"
@@ -27,6 +28,7 @@ tile_netlist=${3:-build/conv_tile/6_final.v}
 top_netlist=${4:-build/conv_top/6_final.v}
 simulator=${FOURSTATE_SIMULATOR:-tools/simulate_fourstate.sh}
 cycles=${FOURSTATE_CYCLES:-400}
+design=${FOURSTATE_DESIGN:-designs/conv_top.json}
 export THREADS=${THREADS:-2}
 
 case $variant in
@@ -43,7 +45,7 @@ memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 bench=scripts/fourstate/fourstate_tb.sv
 
-for file in designs/conv_top.json "$bench" "$simulator" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"; do
+for file in "$design" "$bench" "$simulator" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"; do
     [ -f "$file" ] || fail "missing $file"
 done
 command -v python3 > /dev/null || fail "python3 is not installed"
@@ -53,8 +55,8 @@ rm -rf "$folder"
 mkdir -p "$folder"
 
 mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-    designs/conv_top.json)
-[ "${#rtl[@]}" -gt 0 ] || fail "designs/conv_top.json lists no RTL"
+    "$design")
+[ "${#rtl[@]}" -gt 0 ] || fail "$design lists no RTL"
 for file in "${rtl[@]}"; do
     [ -f "$file" ] || fail "missing $file"
 done
@@ -84,7 +86,7 @@ if [ "$variant" != rtl ] && [ "$variant" != broken ]; then
             *) kept+=("$file") ;;
         esac
     done
-    [ $((${#rtl[@]} - ${#kept[@]})) -eq 3 ] || fail "the tile's three RTL files are not all in designs/conv_top.json"
+    [ $((${#rtl[@]} - ${#kept[@]})) -eq 3 ] || fail "the tile's three RTL files are not all in $design"
     rtl=("${kept[@]}" "$folder/conv_tile.v")
 fi
 
@@ -106,7 +108,7 @@ if [ "$variant" = broken ]; then
     [ "$(grep -cxF "$line" "$source")" -eq 1 ] || fail "$source has no single reset line of m_axis_tlast"
     grep -vxF "$line" "$source" > "$folder/stream_out.v"
     rtl=("${rtl[@]/#rtl\/stream_out.v/$folder/stream_out.v}")
-    printf '%s\n' "${rtl[@]}" | grep -qxF "$folder/stream_out.v" || fail "$source is not in designs/conv_top.json"
+    printf '%s\n' "${rtl[@]}" | grep -qxF "$folder/stream_out.v" || fail "$source is not in $design"
     echo "fourstate: reset of m_axis_tlast removed in $folder/stream_out.v"
     diff "$source" "$folder/stream_out.v" || true
 fi

@@ -7,7 +7,8 @@ set -euo pipefail
 # Usage: scripts/timing/shift_ports.sh FOLDER from the project root, once
 # both levels are routed and the tile's views exist. Writes a report for
 # each corner and design and FOLDER/table.rst. May be set: THREADS (4),
-# SHIFT_CORNERS (slow fast) and SHIFT_SRAMS (the top's five macros).
+# SHIFT_CORNERS (slow fast), SHIFT_SRAMS (the top's five macros) and
+# SHIFT_TOP_NETLIST (build/conv_top/6_final.v, with its SPEF beside it).
 
 fail() {
     echo "SHIFT ERROR $*"
@@ -33,7 +34,7 @@ for tool in sta tclsh; do
     command -v $tool > /dev/null || fail "$tool is not installed"
 done
 
-netlist=build/conv_top/6_final.v
+netlist=${SHIFT_TOP_NETLIST:-build/conv_top/6_final.v}
 sdc=constraints/conv_top.shift.sdc
 cells=$FLOW_HOME/platforms/ihp-sg13g2/lib
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -72,7 +73,7 @@ for corner in $corners; do
     for memory in $srams; do
         libs="$libs $memories/${memory}_$(sram_of "$corner").lib"
     done
-    spef=build/conv_top/6_final.$corner.spef
+    spef=${netlist%.v}.$corner.spef
     tile_spef=build/conv_tile/6_final.$corner.spef
     model=build/conv_tile/views/conv_tile_$corner.lib
     for file in $libs "$model" "$spef" "$tile_spef"; do
