@@ -638,13 +638,17 @@ MODEL_PESSIMISM = 0.050
 
 define model_check
 	@MODEL_LIBS_slow="$($(1)_VIEW_LIBS_slow)" MODEL_LIBS_typ="$($(1)_VIEW_LIBS_typ)" \
-	    MODEL_LIBS_fast="$($(1)_VIEW_LIBS_fast)" THREADS=$(THREADS) \
+	    MODEL_LIBS_fast="$($(1)_VIEW_LIBS_fast)" MODEL_BUILD=$(2) THREADS=$(THREADS) \
 	    scripts/views/check_models.sh $(1) $(MODEL_OPTIMISM) $(MODEL_PESSIMISM) $(MODEL_CHECKS)
 endef
 
+# The top handed off is the ECO'd one. Release 1.1's top and views stay
+# buildable with make final views LEVEL=conv_top.
+HANDOFF_TOP_BUILD ?= $(ECO_BUILD)
+
 model-check:
-	$(call model_check,conv_tile)
-	$(call model_check,conv_top)
+	$(call model_check,conv_tile,build/conv_tile)
+	$(call model_check,conv_top,$(HANDOFF_TOP_BUILD))
 
 # Bad inputs, each of which must fail on its own message: the tile's slow
 # model filed as its fast one, and the platform's cell LEF without the
@@ -684,14 +688,61 @@ RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
 handoff-collect:
 	$(MAKE) model-check views-broken
-	scripts/handoff.sh build/handoff $(RUN)
+	HANDOFF_TOP_BUILD=$(HANDOFF_TOP_BUILD) scripts/handoff.sh build/handoff $(RUN)
 
 handoff:
 	$(MAKE) final views LEVEL=conv_tile
-	$(MAKE) final views LEVEL=conv_top
+	$(MAKE) eco-final eco-views
 	$(MAKE) handoff-collect
 
 .PHONY: model-check views-broken handoff-collect handoff
+
+# ============================================================================
+# Checks of the ECO'd top
+# ============================================================================
+
+# The top's abstract and timing models from the ECO'd database, one corner
+# a session, as for release 1.1's top
+ECO_VIEWS = $(ECO_BUILD)/views
+
+$(ECO_VIEWS)/views.md5: eco-final $(TOP_VIEW_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(ECO_BUILD)/6_final.odb $(TOP_VIEW_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(ECO_VIEWS)/conv_top_%.lib: $(ECO_VIEWS)/views.md5
+	@echo "conv_top_signed: views at the $* corner"
+	@$(MAKE) --no-print-directory view-session LEVEL=conv_top BUILD=$(ECO_BUILD) FLOW_CORNER=$* FLOW_VIEW_STAGE=6_final
+$(ECO_VIEWS)/conv_top.lef: $(ECO_VIEWS)/conv_top_slow.lib
+$(ECO_VIEWS)/conv_top.antenna.lef: $(ECO_VIEWS)/conv_top_slow.lib $(conv_top_ANTENNA_LEFS) scripts/views/pin_antenna.tcl
+	$(call pin_antenna,conv_top,$(ECO_BUILD)/6_final.odb)
+
+eco-views: $(addprefix $(ECO_VIEWS)/,conv_top.lef conv_top.antenna.lef $(VIEW_CORNERS:%=conv_top_%.lib))
+
+# The ECO'd layout against release 1.1's floorplan
+eco-floorplan:
+	FLOW_EXTRA_LEFS="$(conv_top_LEFS)" tclsh scripts/check_floorplan.tcl conv_top \
+	    build/conv_top/2_floorplan.def $(ECO_BUILD)/6_final.def
+
+# The ECO'd netlist against the patched RTL, with the hints of its synthesis
+eco-equivalence:
+	@$(MAKE) --no-print-directory eco-equivalence-run LEVEL=conv_top BUILD=$(ECO_BUILD)/synth
+eco-equivalence-run:
+	$(EQUIVALENCE) conv_top conv_top $(ECO_BUILD)/6_final.v $(ECO_RTL)
+
+# The patched RTL from an all-X start, then with the ECO'd top's netlist
+eco-fourstate:
+	FOURSTATE_DESIGN=designs/conv_top_signed.json THREADS=$(FOURSTATE_THREADS) \
+	    scripts/fourstate/run_fourstate.sh rtl build/fourstate_signed/rtl
+	THREADS=$(FOURSTATE_THREADS) scripts/fourstate/run_fourstate.sh gates build/fourstate_signed/gates \
+	    $(FOURSTATE_NETLIST) $(SIGNED_TOP)
+
+# The strict antenna check on the ECO'd GDS
+eco-antenna:
+	@mkdir -p build/checks_signed/conv_top
+	@scripts/checks/antenna_strict.sh $(ECO_BUILD)/6_final.gds conv_top build/checks_signed/conv_top/antenna \
+	    | tee build/checks_signed/conv_top/antenna.txt
+
+.PHONY: eco-views eco-floorplan eco-equivalence eco-equivalence-run eco-fourstate eco-antenna
 
 # ============================================================================
 # Continuous integration
@@ -712,13 +763,17 @@ versions:
 
 .PHONY: ci-flow flow-cases versions
 
-# Sign-off's function checks at both levels, with coverage and mutants at the top,
-# where the testbench stands
+# Sign-off's function checks at both levels and on the patched RTL, with
+# coverage and mutants on the patched RTL, which is the released one.
+# Release 1.1's RTL and testbench are frozen.
 CI_OUT ?= build/ci
 
 ci-function:
 	signoff run signoff/conv_tile.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/conv_tile.function
-	signoff run signoff/conv_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/conv_top.function
+	signoff run signoff/conv_top.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/conv_top.function
+	$(MAKE) eco-source
+	signoff run signoff/conv_top_signed.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(CI_OUT)/conv_top_signed.function
 
 # The top is not placed in CI: its early checks read the synthesized
 # netlist, built on the views of the placed tile at all three corners.
@@ -736,10 +791,11 @@ ci: ci-function ci-monitors ci-flow ci-top-early
 # Sign-off of every level
 # ============================================================================
 
-# Both levels from their RTL to GDS, sign-off's whole run on each, then the
-# project's own checks on the routed layouts. Every step runs even when an
-# earlier one fails, and the summary lists each with its result. The run
-# records its figures in runs/signoff.csv.
+# Both levels from their RTL to GDS and the ECO on the routed top, then
+# sign-off's whole run on each of the three, one at a time, while the
+# project's own checks run beside them. Every step runs even when an earlier
+# one fails, and the summary lists each with its result. The run records its
+# figures in runs/signoff.csv.
 SIGNOFF_RUNS = build/signoff
 SIGNOFF_LOGS = build/signoff/logs
 SIGNOFF_JOBS ?= $(THREADS)
@@ -753,38 +809,64 @@ define signoff_step
 	fi
 endef
 
+# The ECO'd top in place of release 1.1's top
+SIGNED_TOP = $(ECO_BUILD)/6_final.v
+SIGNED_ON  = FLAT_TOP=$(SIGNED_TOP)
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_step,tile_layout,$(MAKE) final views LEVEL=conv_tile)
 	$(call signoff_step,top_layout,$(MAKE) final views LEVEL=conv_top)
-	$(call signoff_step,top_floorplan,$(MAKE) -k check-floorplan floorplan-broken LEVEL=conv_top PLACED_STAGE=4_3_detail)
+	$(call signoff_step,eco_layout,$(MAKE) eco-final eco-views)
 	$(call signoff_step,handoff,$(MAKE) handoff-collect)
-	$(call signoff_step,tile_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_tile.toml --record --out $(SIGNOFF_RUNS)/conv_tile.full)
-	$(call signoff_step,top_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top.toml --record --out $(SIGNOFF_RUNS)/conv_top.full)
-	$(call signoff_step,tile_equivalence,$(MAKE) equivalence LEVEL=conv_tile EQ_STAGE=6_final)
-	$(call signoff_step,top_equivalence,$(MAKE) equivalence LEVEL=conv_top EQ_STAGE=6_final)
-	$(call signoff_step,flat_timing,$(MAKE) flat-timing flat-timing-broken)
+	@$(MAKE) --no-print-directory -j 2 signoff-runs signoff-scripts
 	$(call signoff_step,checks,$(MAKE) -k checks)
-	$(call signoff_step,antenna,$(MAKE) -k -j 3 antenna)
-	$(call signoff_step,power,$(MAKE) power POWER_STAGE=6_final)
-	$(call signoff_step,power_broken,$(MAKE) power-broken POWER_STAGE=6_final)
-	$(call signoff_step,kit_timing,$(MAKE) kit-timing)
-	$(call signoff_step,shift_ports,$(MAKE) shift-ports shift-ports-broken)
-	$(call signoff_step,tile_scan,$(MAKE) scan-shift scan-broken LEVEL=conv_tile)
-	$(call signoff_step,top_scan,$(MAKE) scan-shift-top scan-broken-top)
-	$(call signoff_step,fourstate,$(MAKE) fourstate fourstate-gates fourstate-broken)
-	$(call signoff_step,monitors,$(MAKE) monitors monitors-broken)
+	$(call signoff_step,eco_ir,$(MAKE) check-ir CHECK_IR_TOP=$(SIGNOFF_RUNS)/conv_top_signed.full CHECKS=build/checks_signed)
 	@echo "signoff: summary"
 	@cat $(SIGNOFF_LOGS)/summary.txt
 	@! grep -q FAIL $(SIGNOFF_LOGS)/summary.txt
 
-# The release bars of the sign-off command at both levels, on the layouts
-# that make signoff built, each run in a folder of its own
+# Sign-off's whole runs, one at a time
+signoff-runs:
+	$(call signoff_step,tile_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_tile.toml --record --out $(SIGNOFF_RUNS)/conv_tile.full)
+	$(call signoff_step,top_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top.toml --record --out $(SIGNOFF_RUNS)/conv_top.full)
+	$(call signoff_step,eco_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top_signed.toml --record --out $(SIGNOFF_RUNS)/conv_top_signed.full)
+
+# The project's own checks. Power is measured on the ECO'd top, which is
+# the released design; release 1.1's figures stay in its run record.
+signoff-scripts:
+	$(call signoff_step,top_floorplan,$(MAKE) -k check-floorplan floorplan-broken LEVEL=conv_top PLACED_STAGE=4_3_detail)
+	$(call signoff_step,eco_floorplan,$(MAKE) eco-floorplan)
+	$(call signoff_step,tile_equivalence,$(MAKE) equivalence LEVEL=conv_tile EQ_STAGE=6_final)
+	$(call signoff_step,top_equivalence,$(MAKE) equivalence LEVEL=conv_top EQ_STAGE=6_final)
+	$(call signoff_step,eco_equivalence,$(MAKE) eco-equivalence)
+	$(call signoff_step,flat_timing,$(MAKE) flat-timing flat-timing-broken)
+	$(call signoff_step,eco_flat_timing,$(MAKE) flat-timing $(SIGNED_ON) FLAT_FOLDER=build/flat_signed)
+	$(call signoff_step,eco_power,$(MAKE) power POWER_STAGE=6_final POWER_TOP_NETLIST=$(SIGNED_TOP) POWER_FOLDER=build/power/signed)
+	$(call signoff_step,eco_power_broken,$(MAKE) power-broken POWER_STAGE=6_final POWER_TOP_NETLIST=$(SIGNED_TOP) POWER_FOLDER=build/power/signed)
+	$(call signoff_step,kit_timing,$(MAKE) kit-timing)
+	$(call signoff_step,eco_kit_timing,$(MAKE) kit-timing $(SIGNED_ON) KIT_TIMING_FOLDER=build/kit_views_signed)
+	$(call signoff_step,shift_ports,$(MAKE) shift-ports shift-ports-broken)
+	$(call signoff_step,eco_shift_ports,$(MAKE) shift-ports SHIFT_FOLDER=build/shift_ports_signed SHIFT_TOP_NETLIST=$(SIGNED_TOP))
+	$(call signoff_step,tile_scan,$(MAKE) scan-shift scan-broken LEVEL=conv_tile)
+	$(call signoff_step,top_scan,$(MAKE) scan-shift-top scan-broken-top)
+	$(call signoff_step,eco_scan,$(MAKE) scan-shift-top scan-broken-top SCAN_TOP_NETLIST=$(SIGNED_TOP) SCAN_TOP_CHAINS=$(ECO_BUILD)/6_final.chains SCAN_TOP_FOLDER=build/scan_signed)
+	$(call signoff_step,fourstate,$(MAKE) fourstate fourstate-gates fourstate-broken)
+	$(call signoff_step,eco_fourstate,$(MAKE) eco-fourstate)
+	$(call signoff_step,antenna,$(MAKE) -k -j 3 antenna)
+	$(call signoff_step,eco_antenna,$(MAKE) eco-antenna)
+	$(call signoff_step,monitors,$(MAKE) monitors monitors-broken)
+
+.PHONY: signoff signoff-runs signoff-scripts
+
+# The release bars of the sign-off command at the tile, release 1.1's top
+# and the ECO'd top, on the layouts that make signoff built, each run in a
+# folder of its own
 release-check:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/release.txt
-	@for level in conv_tile conv_top; do \
+	@for level in conv_tile conv_top conv_top_signed; do \
 	    echo "release: $$level"; \
 	    if signoff run -j $(SIGNOFF_JOBS) signoff/$$level.toml --release --out $(SIGNOFF_RUNS)/$$level.release \
 	        > $(SIGNOFF_LOGS)/$${level}_release.log 2>&1; then \

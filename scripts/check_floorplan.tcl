@@ -166,11 +166,15 @@ set aspect [expr {$core_height / $core_width}]
 verdict [expr {abs($aspect - $flow(aspect)) <= 0.01}] aspect [format "%.3f (target %.2f)" $aspect $flow(aspect)]
 
 # Cells and macro outlines over the core, from the netlist as it entered the
-# floorplan and as placed
+# floorplan and as placed. Filler cells, which a routed layout holds, are
+# not counted.
+set fill_masters {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
 proc utilization {def} {
     set area 0.0
     foreach component [dict get $def components] {
         lassign $component name master
+        if {$master in $::fill_masters} continue
         if {![info exists ::size($master)]} {
             error "no LEF size for $master"
         }

@@ -10,9 +10,12 @@ set -euo pipefail
 # SDC, abstract with antenna areas, timing models at three corners and the
 # model check's figures. MANIFEST gives each file's MD5 sum, the run and
 # commit it came from, and the build file it was copied from. RUN defaults
-# to the commit.
+# to the commit. HANDOFF_TOP_BUILD names the build folder of the top's
+# layout and views (build/conv_top, or the ECO'd top's).
 
 folder=${1:-build/handoff}
+top_build=${HANDOFF_TOP_BUILD:-build/conv_top}
+build_of() { if [ "$1" = conv_top ]; then echo "$top_build"; else echo "build/$1"; fi; }
 
 fail() {
     echo "HANDOFF ERROR $*"
@@ -33,7 +36,7 @@ run=${2:-$commit}
 
 # Every stage and view stamp must still match the checkout, so that each
 # file comes from this commit. A stamp lists the sums of its inputs.
-for stamp in build/conv_tile/*.md5 build/conv_top/*.md5 build/conv_tile/views/views.md5 build/conv_top/views/views.md5; do
+for stamp in build/conv_tile/*.md5 "$top_build"/*.md5 build/conv_tile/views/views.md5 "$top_build"/views/views.md5; do
     [ -f "$stamp" ] || fail "missing $stamp"
     if ! grep -E '^[0-9a-f]{32}  ' "$stamp" | md5sum --quiet -c - > /dev/null 2>&1; then
         changed=$(grep -E '^[0-9a-f]{32}  ' "$stamp" | md5sum --quiet -c - 2>/dev/null | cut -d: -f1 | head -n 3 | tr '\n' ' ' | sed 's/ $//' || true)
@@ -43,10 +46,11 @@ done
 
 # The views must be those of the routed databases
 for level in conv_tile conv_top; do
-    read -r sum source < "build/$level/views/views.md5"
-    [ "$source" = "build/$level/6_final.odb" ] || fail "build/$level/views holds the views of $source, not of the routed database"
-    head -n 1 "build/$level/views/$level.antenna.lef" | grep -q "from build/$level/6_final.odb " \
-        || fail "build/$level/views/$level.antenna.lef was not written from build/$level/6_final.odb"
+    build=$(build_of $level)
+    read -r sum source < "$build/views/views.md5"
+    [ "$source" = "$build/6_final.odb" ] || fail "$build/views holds the views of $source, not of the routed database"
+    head -n 1 "$build/views/$level.antenna.lef" | grep -q "from $build/6_final.odb " \
+        || fail "$build/views/$level.antenna.lef was not written from $build/6_final.odb"
 done
 
 # ============================================================================
@@ -61,7 +65,7 @@ mkdir -p "$folder"
 manifest=$folder/MANIFEST
 {
     printf '# Hand-off views of conv_tile and conv_top, written by scripts/handoff.sh\n'
-    printf '# run %s, commit %s\n' "$run" "$commit"
+    printf '# run %s, commit %s, top from %s\n' "$run" "$commit" "$top_build"
     printf '# %-30s  %-32s  %-12s  %-18s  %s\n' md5 file run commit source
 } > "$manifest"
 
@@ -75,7 +79,7 @@ take() {
 }
 
 for level in conv_tile conv_top; do
-    build=build/$level
+    build=$(build_of $level)
     take "$build/6_final.odb" "$level/$level.odb"
     take "$build/6_final.def" "$level/$level.def"
     take "$build/6_final.gds" "$level/$level.gds"

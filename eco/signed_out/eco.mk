@@ -26,7 +26,8 @@ $(ECO_BUILD)/patched.md5: $(ECO_PATCHES) $(wildcard rtl/*.v model/*.py tb/*.sv) 
 	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE).new < $$patch \
 	        || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
-	@cd $(ECO_SOURCE).new && find $(ECO_COPIED) -type f | sort | xargs md5sum > ../patched.md5.new
+	@cd $(ECO_SOURCE).new && find $(ECO_COPIED) -type f | sort | xargs md5sum \
+	    | sed 's|  |  $(ECO_SOURCE)/|' > ../patched.md5.new
 	@if [ -d $(ECO_SOURCE) ] && cmp -s $(ECO_BUILD)/patched.md5.new $@; then \
 	    rm -rf $(ECO_SOURCE).new $(ECO_BUILD)/patched.md5.new; \
 	else \

@@ -9,9 +9,10 @@ set -euo pipefail
 # written. A model may be easier than the netlist by OPTIMISM and harder by
 # PESSIMISM, both in ns. MODEL_LIBS_slow, MODEL_LIBS_typ and MODEL_LIBS_fast
 # name the views of the level's macros and blocks at each corner; may be
-# set: MODEL_CORNERS (slow typ fast), MODEL_VIEWS (build/LEVEL/views, the
-# folder of the models), MODEL_SPEF (build/LEVEL/views_CORNER.CORNER.spef,
-# the extraction that the models were timed on) and THREADS (4).
+# set: MODEL_CORNERS (slow typ fast), MODEL_BUILD (build/LEVEL, the folder
+# of the routed database), MODEL_VIEWS (MODEL_BUILD/views, the folder of the
+# models), MODEL_SPEF (MODEL_BUILD/views_CORNER.CORNER.spef, the extraction
+# that the models were timed on) and THREADS (4).
 
 fail() {
     echo "MODEL ERROR $*"
@@ -27,8 +28,9 @@ optimism=$2
 pessimism=$3
 folder=${4:-build/model_check}
 corners=${MODEL_CORNERS:-slow typ fast}
-views=${MODEL_VIEWS:-build/$level/views}
-spef_pattern=${MODEL_SPEF:-build/$level/views_CORNER.CORNER.spef}
+build=${MODEL_BUILD:-build/$level}
+views=${MODEL_VIEWS:-$build/views}
+spef_pattern=${MODEL_SPEF:-$build/views_CORNER.CORNER.spef}
 threads=${THREADS:-4}
 
 # ============================================================================
@@ -42,8 +44,8 @@ for bound in "$optimism" "$pessimism"; do
 done
 cells=$FLOW_HOME/platforms/ihp-sg13g2/lib
 
-database=build/$level/6_final.odb
-netlist=build/$level/6_final.v
+database=$build/6_final.odb
+netlist=$build/6_final.v
 sdc=$views/$level.views.sdc
 for file in "$database" "$netlist" "$sdc" "$views/views.md5" scripts/views/port_timing.tcl; do
     [ -f "$file" ] || fail "missing $file"
