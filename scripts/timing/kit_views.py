@@ -5,6 +5,7 @@
 """Compares the flat timing runs of kit_views.sh and writes summary.txt."""
 
 import argparse
+import hashlib
 import os
 import re
 import sys
@@ -125,14 +126,30 @@ def worst_detailed(path, sections, kind):
     return min(paths)
 
 
+# A SPEF extracted in a session's own folder is compared by its content
+# without its *DATE line, since each view's sessions extract their own copy
 def inputs_of(path):
     if not os.path.isfile(path):
         raise ReportError(f"missing {path}")
+    lines = []
     with open(path) as handle:
-        lines = sorted(line for line in handle if line.strip())
+        for line in handle:
+            if not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "spef" and len(fields) >= 5 and fields[4].startswith("extracted"):
+                if not os.path.isfile(fields[3]):
+                    raise ReportError(f"{path}: missing {fields[3]}")
+                digest = hashlib.md5()
+                with open(fields[3], "rb") as spef:
+                    for spef_line in spef:
+                        if not spef_line.startswith(b"*DATE "):
+                            digest.update(spef_line)
+                fields[3] = "md5 " + digest.hexdigest()
+            lines.append("\t".join(fields) + "\n")
     if not lines:
         raise ReportError(f"{path} is empty")
-    return lines
+    return sorted(lines)
 
 
 def revision(library):
