@@ -124,6 +124,12 @@ BANKS, GATE_THR and OUT_SIZE while a command runs change only the registers,
 because the core takes its own copy of the configuration when it accepts the
 command.
 
+A CONTROL write that arrives during a WEIGHTS or PARAMS packet is checked at
+once but accepted by the core only at the packet's TLAST (section 5). A
+configuration write between the two goes into the command's copy without a
+new check, so the host must not write the configuration registers in that
+window.
+
 3 Stream input packets
 ======================
 
@@ -197,8 +203,8 @@ set or clear                                result beat, pooled update and its l
                                             value. (Added in release 1.2 by ECO signed_out.)
 RUN with signed_out set right after a RUN   Each RUN's results and pooled updates follow its own copy. The
 with it clear, or the reverse               second RUN is accepted only after the first RUN's last beat, so
-                                            no result of one is formatted by the other's setting. A bank
-                                            that either wrote holds non-negative sums (specification,
+                                            no result of one is formatted by the other's setting. Either
+                                            RUN's pooled updates add results clamped at zero (specification,
                                             section 3.7). (Added in release 1.2 by ECO signed_out.)
 CONTROL write while busy                    Refused, STATUS.error sets, the running command is unaffected.
 CONTROL write while the core is in reset    Refused, STATUS.error sets.

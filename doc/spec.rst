@@ -172,18 +172,18 @@ in release 1.1. The field was added in release 1.2 by ECO signed_out.
 3.7 Pooled sums
 ---------------
 
-Every result y of channel c adds max(0, y) to pool[pool_wr_bank][c] when its
-pixel lies inside the feature map: output tile t has column tx = t mod TX and row
-ty = t div TX, with TX = ceil(out_w / 8), and pixel (x, y) of the tile counts
-when 8tx + x < out_w and 8ty + y < out_h. The first update of each channel in
+Every result of channel c, clamped below at zero, is added to
+pool[pool_wr_bank][c] when its pixel lies inside the feature map. Output tile
+t has column tx = t mod TX and row ty = t div TX, with TX = ceil(out_w / 8),
+and pixel (x, y) of the tile counts when 8tx + x < out_w and 8ty + y < out_h. The first update of each channel in
 a RUN (tile 0, pixel 0, always inside) overwrites the old value. An inactive
 channel adds 0. Results outside the map are still sent on the stream.
 
 A negative result of a RUN with ``signed_out`` set adds 0, and its first
 update writes 0. A bank therefore holds the same sums whichever setting the
 RUN had, and the gate pre-pass of a later PLAN reads a bank that a signed RUN
-wrote exactly as section 3.1 gives, with every pooled sum non-negative. This
-rule was added in release 1.2 by ECO signed_out.
+wrote exactly as section 3.1 gives. This rule was added in release 1.2 by
+ECO signed_out.
 
 3.8 Output tiles
 ----------------
