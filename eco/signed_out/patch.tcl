@@ -387,7 +387,7 @@ set gained {}
 # net, or the start net on the same register output, macro or tile pin, or
 # the buffered net of the same input port
 proc start_net {net} {
-    global block new_driver new_master created_nets cone
+    global block new_driver new_master created_nets
     if {[dict exists $created_nets $net]} {
         return [dict get $created_nets $net]
     }
