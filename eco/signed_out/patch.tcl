@@ -379,6 +379,28 @@ foreach name [concat $new_registers $changed] {
 # Copy
 # ============================================================================
 
+# Gates that drive nothing in the start are counted before the edit, so
+# that the sweep below leaves them alone.
+proc is_dead {inst} {
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [loads_of $net]] || [llength [$net getBTerms]])} {
+            return 0
+        }
+    }
+    expr {$outputs > 0}
+}
+
+set already_dead [dict create]
+foreach inst [$block getInsts] {
+    if {[is_dead $inst]} {
+        dict set already_dead [$inst getName] 1
+    }
+}
+
 set created_nets [dict create]
 set ties 0
 set gained {}
@@ -561,19 +583,6 @@ foreach port $flow(scan_clocks) {
     }
 }
 
-proc is_dead {inst} {
-    set outputs 0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        incr outputs
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ([llength [loads_of $net]] || [llength [$net getBTerms]])} {
-            return 0
-        }
-    }
-    expr {$outputs > 0}
-}
-
 proc sweepable {inst} {
     global clock_nets
     if {[is_state [master_of $inst]] || [$inst isBlock]} {
@@ -589,13 +598,6 @@ proc sweepable {inst} {
     return 1
 }
 
-set already_dead [dict create]
-foreach inst [$block getInsts] {
-    if {[is_new $inst]} continue
-    if {[is_dead $inst]} {
-        dict set already_dead [$inst getName] 1
-    }
-}
 
 set work {}
 foreach net $old_nets {
