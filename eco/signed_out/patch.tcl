@@ -471,7 +471,7 @@ proc tie_for {master iterm} {
     global block db ties
     set name $::eco(prefix)tie_$ties
     set tie [odb::dbInst_create $block [$db findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     mark_new $tie
     [$tie findITerm [lindex [output_pins $master] 0]] connect $net
     $iterm connect $net

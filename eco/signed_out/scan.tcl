@@ -158,7 +158,7 @@ proc split_leaf {leaf} {
     }
     set name $::eco(prefix)tree_buffer_[llength $added_buffers]
     set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     mark_new $buffer
     [$buffer findITerm A] connect $parent
     [$buffer findITerm X] connect $net
@@ -393,7 +393,7 @@ foreach bterm [$block getBTerms] {
     set name [new_name input_[$bterm getName]]
     set master [$db findMaster $eco(port_buffer)]
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     mark_new $buffer
     foreach iterm $loads {
         $iterm disconnect
