@@ -166,7 +166,7 @@ proc split_leaf {leaf} {
     $buffer setPlacementStatus PLACED
     touch $parent
     lappend added_buffers $buffer
-    lappend ::added_leaves $name
+    lappend ::added_leaves [$net getName]
     return $net
 }
 
