@@ -348,9 +348,12 @@ power-netlists:
 
 POWER_TOP_NETLIST ?= build/conv_top/$(POWER_STAGE).v
 POWER_FOLDER      ?= build/power/$(POWER_STAGE)
+POWER_BENCH       ?= tb/conv_tb.sv
+POWER_CASES       ?= tests/cases
 
 power: power-netlists
-	scripts/power/run_power.sh $(POWER_TOP_NETLIST) build/conv_tile/$(POWER_STAGE).v $(POWER_FOLDER)
+	POWER_BENCH=$(POWER_BENCH) POWER_CASES=$(POWER_CASES) \
+	    scripts/power/run_power.sh $(POWER_TOP_NETLIST) build/conv_tile/$(POWER_STAGE).v $(POWER_FOLDER)
 
 # The table of a finished power run on damaged inputs, each of which must fail
 power-broken:
@@ -809,9 +812,13 @@ define signoff_step
 	fi
 endef
 
-# The ECO'd top in place of release 1.1's top
-SIGNED_TOP = $(ECO_BUILD)/6_final.v
-SIGNED_ON  = FLAT_TOP=$(SIGNED_TOP)
+# The ECO'd top in place of release 1.1's top. Its power runs take the
+# patched testbench and the ECO's cases, whose idle case reads LAYER back
+# with bit 26.
+SIGNED_TOP   = $(ECO_BUILD)/6_final.v
+SIGNED_ON    = FLAT_TOP=$(SIGNED_TOP)
+SIGNED_POWER = POWER_STAGE=6_final POWER_TOP_NETLIST=$(SIGNED_TOP) POWER_FOLDER=build/power/signed \
+               POWER_BENCH=$(ECO_SOURCE)/tb/conv_tb.sv POWER_CASES=tests/cases/signed_out
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -843,8 +850,8 @@ signoff-scripts:
 	$(call signoff_step,eco_equivalence,$(MAKE) eco-equivalence)
 	$(call signoff_step,flat_timing,$(MAKE) flat-timing flat-timing-broken)
 	$(call signoff_step,eco_flat_timing,$(MAKE) flat-timing $(SIGNED_ON) FLAT_FOLDER=build/flat_signed)
-	$(call signoff_step,eco_power,$(MAKE) power POWER_STAGE=6_final POWER_TOP_NETLIST=$(SIGNED_TOP) POWER_FOLDER=build/power/signed)
-	$(call signoff_step,eco_power_broken,$(MAKE) power-broken POWER_STAGE=6_final POWER_TOP_NETLIST=$(SIGNED_TOP) POWER_FOLDER=build/power/signed)
+	$(call signoff_step,eco_power,$(MAKE) eco-source power $(SIGNED_POWER))
+	$(call signoff_step,eco_power_broken,$(MAKE) power-broken $(SIGNED_POWER))
 	$(call signoff_step,kit_timing,$(MAKE) kit-timing)
 	$(call signoff_step,eco_kit_timing,$(MAKE) kit-timing $(SIGNED_ON) KIT_TIMING_FOLDER=build/kit_views_signed)
 	$(call signoff_step,shift_ports,$(MAKE) shift-ports shift-ports-broken)

@@ -5,8 +5,9 @@
 set -euo pipefail
 
 # Usage: scripts/power/run_power.sh TOP_NETLIST TILE_NETLIST [FOLDER]
-# from the project root. THREADS (default 4) and POWER_SIMULATOR (default
-# tools/simulate_activity.sh) may be set in the environment. A routed
+# from the project root. THREADS (default 4), POWER_SIMULATOR (default
+# tools/simulate_activity.sh), POWER_BENCH (tb/conv_tb.sv) and POWER_CASES
+# (tests/cases, the bench's case folder) may be set in the environment. A routed
 # netlist (6_final.v) is analysed with the parasitics of its layout, and a
 # placed one (5_2_cts.v, say) with wires estimated from its DEF.
 
@@ -24,6 +25,8 @@ tile_netlist=$2
 folder=${3:-build/power/$(basename "$top_netlist" .v)}
 threads=${THREADS:-4}
 simulator=${POWER_SIMULATOR:-tools/simulate_activity.sh}
+bench=${POWER_BENCH:-tb/conv_tb.sv}
+cases=${POWER_CASES:-tests/cases}
 
 # ============================================================================
 # Inputs
@@ -35,7 +38,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_library=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sdc=constraints/conv_top.func.sdc
 
-for file in "$top_netlist" "$tile_netlist" "$cell_library" "$sdc" tb/conv_tb.sv "$simulator"; do
+for file in "$top_netlist" "$tile_netlist" "$cell_library" "$sdc" "$bench" "$simulator"; do
     [ -f "$file" ] || fail "missing $file"
 done
 for tool in python3 sta openroad; do
@@ -175,7 +178,7 @@ printf '%s\n' "+define+FUNCTIONAL" $models \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$folder/cells.v" "$tile_netlist" "$top_netlist" \
-    tb/conv_tb.sv scripts/power/power_top.sv > "$folder/files.f"
+    "$bench" scripts/power/power_top.sv > "$folder/files.f"
 
 # ============================================================================
 # Workloads
@@ -189,7 +192,7 @@ for workload in full:workload partial:partial idle:idle; do
     # A whole run of the case on the netlist must pass, and gives the marks
     echo "$name: simulation of the netlist"
     THREADS=$threads "$simulator" "$folder/files.f" power_top - 0 \
-        "+test=$test" "+period_ns=$period_ns" > "$base.run.log" 2>&1 \
+        "+test=$test" "+cases=$cases" "+period_ns=$period_ns" > "$base.run.log" 2>&1 \
         || fail "$name: the simulation failed, see $base.run.log"
     grep -q "^BENCH PASS$" "$base.run.log" || fail "$name: no BENCH PASS in $base.run.log"
     ! grep -q "BENCH FAIL" "$base.run.log" || fail "$name: BENCH FAIL in $base.run.log"
@@ -208,7 +211,7 @@ for workload in full:workload partial:partial idle:idle; do
     # The second run records the window and stops at its end
     echo "$name: activity of cycles $mark1 to $mark2"
     THREADS=$threads "$simulator" "$folder/files.f" power_top "$base.saif" "$start_ps" \
-        "+test=$test" "+period_ns=$period_ns" "+power_end_ns=$end_ns" > "$base.activity.log" 2>&1 \
+        "+test=$test" "+cases=$cases" "+period_ns=$period_ns" "+power_end_ns=$end_ns" > "$base.activity.log" 2>&1 \
         || fail "$name: the activity run failed, see $base.activity.log"
     ! grep -q "BENCH FAIL" "$base.activity.log" || fail "$name: BENCH FAIL in $base.activity.log"
     grep -q "^POWER WINDOW END .* cycle $((mark2 - 1))$" "$base.activity.log" \
