@@ -622,9 +622,18 @@ runs/$(LEVEL)_routed.png: $(BUILD)/6_final.odb flow/picture.tcl
 	    > $(BUILD)/logs/picture_routed.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture_routed.log; false; }
 	pngquant --force --quality 40-80 64 --output $@ $(BUILD)/picture_routed.png
 
+# The ECO'd top, from its own build folder
+runs/conv_top_signed_routed.png: $(ECO_BUILD)/6_final.def flow/picture.tcl
+	FLOW_BUILD=$(ECO_BUILD) FLOW_EXTRA_LEFS="$(conv_top_LEFS)" FLOW_PICTURE_STAGE=6_final \
+	    FLOW_PICTURE=$(ECO_BUILD)/picture_routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	    > $(ECO_BUILD)/logs/picture_routed.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/picture_routed.log; false; }
+	pngquant --force --quality 40-80 64 --output $@ $(ECO_BUILD)/picture_routed.png
+
 picture: runs/$(LEVEL)_placed.png
 picture-routed: runs/$(LEVEL)_routed.png
-.PHONY: picture picture-routed
+picture-signed: runs/conv_top_signed_routed.png
+.PHONY: picture picture-routed picture-signed
 
 # ============================================================================
 # Hand-off views

@@ -51,3 +51,7 @@ power_recovery,2026-12-23,501bdf4,conv_top,power,,,,,,,,"attempt 2, not kept: la
 power_recovery,2026-12-23,4e62300,conv_top,power,,,,,,,,"attempt 3: top leaf clusters of 150 um; 81.499/37.356 mW, 45.8%"
 release_1_1,2026-12-23,1bc12e2,conv_tile,signoff,0.598,0.000,0.047,,0,250380,,"whole sign-off run from a clean clone, PASS, and --release PASS"
 release_1_1,2026-12-23,1bc12e2,conv_top,signoff,0.274,0.000,0.112,,0,437087,,"whole sign-off run from a clean clone, PASS, and --release PASS; partial load 45.8% of full (open); top misses setup by 0.082 ns on the kit's views (probe)"
+eco_signed_out,2026-12-24,022379c,conv_top_signed,eco_patch,-0.580,,-0.023,,,,,"466 cells added (446 cone gates, 19 flops, a tie), 17 swept; placement estimates"
+eco_signed_out,2026-12-24,022379c,conv_top_signed,eco_place,0.100,,-0.213,,,,,"30 repair buffers, a port buffer and a tree buffer; 533 fill cells out; placement estimates"
+eco_signed_out,2026-12-24,022379c,conv_top_signed,eco_route,0.155,0.000,0.068,,,,,"627 nets routed incrementally; flow extraction; start +0.151/+0.108"
+eco_signed_out,2026-12-24,022379c,conv_top_signed,eco_final,0.155,0.000,0.108,,0,,,"one hold cell; 0 antenna violations; 499 cells added, 17 removed, 0 resized or moved"
