@@ -9,11 +9,14 @@ Ondioline-CONV Integration Notes
 Ondioline-CONV is integrated as one hard block, ``conv_top``, which holds
 the four tiles and the sixteen SRAMs. Its die is 2,953.44 x 2,362.50 um. All
 signal ports are on the west edge, and the supply pins are TopMetal2 straps
-across the whole block. The figures below come from run release_1_1, a
-clean clone of commit 1bc12e2 taken through ``make signoff`` and ``make
-release-check``, unless another run is named. Where a figure was measured
-on copies of the run's layouts rather than read from its own reports, the
-section names the script or target that measured it.
+across the whole block. Release 1.2 is release 1.1's tile and routed top
+with ECO signed_out placed and routed into the top (section 8), and the
+hand-off views of the top are those of the ECO'd database. Release 1.1's
+views stay buildable from its commit, 1bc12e2. The figures below come from
+run release_1_2, a clean clone of commit 022379c taken through ``make
+signoff``, unless another run is named. Figures of run release_1_1 were
+measured on release 1.1's top, and each section says where one of them
+stands for the ECO'd top.
 
 1 Clocks
 ========
@@ -40,10 +43,14 @@ registers to the insertion delay of the ``clk`` registers where the two
 clocks cross. The clock unit must therefore deliver both edges to the ports
 together. The offset that the crossing paths allow is their worst slack,
 which is counted beyond the uncertainty of the constraints. A later
-``axil_clk`` edge takes from the hold slack of the paths from ``clk`` to ``axil_clk`` and from the
-setup slack of the paths back, and an earlier edge from the other two. The
-slacks below were timed on the hand-off netlist, parasitics and tile models
-of run release_1_1 (``scripts/timing/clock_offset.tcl``).
+``axil_clk`` edge takes from the hold slack of the paths from ``clk`` to
+``axil_clk`` and from the setup slack of the paths back, and an earlier edge
+from the other two. The slacks below were timed on release 1.1's hand-off
+netlist, parasitics and tile models of run release_1_1
+(``scripts/timing/clock_offset.tcl``). Run release_1_2 did not repeat them
+on the ECO'd top, whose new crossing from ``layer_signed_out`` to
+``cfg_signed_out`` carries a hold buffer (section 8.1), so they stand for
+the ECO'd top unmeasured (section 7).
 
 ======  =================  =================  =========  =========
 Corner  clk to axil_clk    axil_clk to clk    Later by   Earlier by
@@ -70,24 +77,31 @@ second pulse and the chains would lose bits.
 1.3 Insertion delay and skew
 ----------------------------
 
-The insertion delay from each clock port to the engine's registers is
-listed below. The sign-off columns give the mean arrival at the registers
-behind the ports (247 on ``clk``, 83 on ``axil_clk``), midway between early
-and late arrival, and the largest distance of any of them from that mean.
-The last column gives the late arrival, with the 5% derate, at every
-register of the top and its tiles in the flat timing of the routed netlists.
+The insertion delay from each clock port to the engine's registers is listed
+below. The sign-off columns give the mean arrival at the registers behind
+the ports (247 on ``clk``, 83 on ``axil_clk``), midway between early and
+late arrival, and the largest distance of any of them from that mean, from
+the sign-off run of the ECO'd top. The last column gives the late arrival,
+with the 5% derate, at every register of the top and its tiles in the flat
+timing of the routed netlists (the eco_flat_timing step, on its own
+extraction at sign-off's capacitance scale).
 
 =========  ======  ==============  ==============  ================
 Clock      Corner  Port registers  Port register   All registers,
                    mean (ns)       skew (ns)       flat (ns)
 =========  ======  ==============  ==============  ================
-clk        slow    2.912           0.122           2.623 to 3.202
-clk        typ     1.830           0.073           --
-clk        fast    1.214           0.048           1.100 to 1.346
-axil_clk   slow    2.961           0.029           3.077 to 3.138
-axil_clk   typ     1.830           0.022           --
-axil_clk   fast    1.217           0.018           1.260 to 1.290
+clk        slow    2.916           0.137           2.623 to 3.207
+clk        typ     1.833           0.080           --
+clk        fast    1.216           0.049           1.100 to 1.349
+axil_clk   slow    2.961           0.032           3.074 to 3.138
+axil_clk   typ     1.830           0.024           --
+axil_clk   fast    1.218           0.019           1.259 to 1.290
 =========  ======  ==============  ==============  ================
+
+The ``clk`` skew at the slow and typical corners is set by the ECO's
+``cfg_signed_out``, which lies 0.137 ns from the mean at the slow corner,
+against 0.122 ns for the worst port register of release 1.1's top (run
+release_1_1).
 
 Each tile's clock pin lies on its spine edge, 370.86 um above the tile's
 south edge. The clock reaches the four pins at the times below (late and
@@ -99,9 +113,9 @@ early arrival in the flat timing), and each tile's own tree then adds
 Tile     Clock pin (um)          slow, late and    fast, late and
                                  early (ns)        early (ns)
 =======  ======================  ================  ================
-u_tile0  832.92, 1,561.56        1.926, 1.742      0.841, 0.761
+u_tile0  832.92, 1,561.56        1.926, 1.743      0.841, 0.761
 u_tile1  2,386.92, 1,561.56      1.842, 1.666      0.790, 0.715
-u_tile2  832.92, 813.12          1.883, 1.704      0.816, 0.738
+u_tile2  832.92, 813.12          1.884, 1.704      0.816, 0.738
 u_tile3  2,386.92, 813.12        1.850, 1.674      0.803, 0.726
 =======  ======================  ================  ================
 
@@ -211,9 +225,9 @@ tile   Metal4     vertical    1.20        --              one strap of each net 
 
 The block's supply pins are the TopMetal2 straps of the top's core grid. In
 the abstract (``conv_top.lef``) each supply pin holds one rectangle for each
-of its straps and no other shape, as listed below for the routed top of run
-release_1_1. The y range runs from the lower edge of the first strap to
-that of the last.
+of its straps and no other shape, as listed below for the ECO'd top of run
+release_1_2. The ECO left the straps as they were in release 1.1. The y
+range runs from the lower edge of the first strap to that of the last.
 
 =====  =========  ==========  ==========  ===================  ===================  ==========
 Pin    Layer      Rectangles  Width (um)  x (um)               y, lower edges (um)  Pitch (um)
@@ -235,21 +249,27 @@ one as an ideal supply.
 4.3 Load current
 ----------------
 
-The power of the routed top was simulated with the testbench's activity at
-the typical corner (1.2 V, 25 C), in the power step of run release_1_1
-(``make power POWER_STAGE=6_final``). The current drawn at the supply pins
-follows from the total, as listed below.
+The power of the ECO'd top was simulated with the testbench's activity at
+the typical corner (1.2 V, 25 C), in the eco_power step of run release_1_2.
+The step runs ``make power`` on the ECO'd netlist with the patched
+testbench and the ECO's cases, whose full and partial workloads are those
+of release 1.1 with ``signed_out`` clear. The current drawn at the supply
+pins follows from the total, as listed below.
 
 =========  =============  ============  ============  =============
 Workload   Cells (mW)     SRAMs (mW)    Total (mW)    Current (mA)
 =========  =============  ============  ============  =============
-full       81.499         71.891        153.390       127.8
-partial    37.356         44.406        81.762        68.1
-idle       3.097          0.702         3.799         3.2
+full       81.577         71.891        153.468       127.9
+partial    37.412         44.406        81.818        68.2
+idle       3.104          0.702         3.805         3.2
 =========  =============  ============  ============  =============
 
 The figures are typical and carry no glitch power, because the simulation
-had no cell delays. The slow and fast corners were not powered.
+had no cell delays. The slow and fast corners were not powered. Against
+release 1.1's top (run release_1_1) the cells take 0.078 mW more in the
+full load, 0.056 mW more in the partial load and 0.007 mW more at idle,
+most of it in the requantizer, whose new result path for negative sums
+switches in unsigned RUNs too.
 
 4.4 Static IR drop
 ------------------
@@ -258,7 +278,9 @@ The specification allows a static drop of 3% per rail. Because the drops of
 the two levels add, the limit is shared as 2% within the top and 1% within
 each tile. Sign-off analysed each level with ideal supplies at its own pins,
 the top at its TopMetal2 straps and the tile at its Metal5 stripes. The
-drops measured by sign-off are listed below.
+drops measured by sign-off, the top's in the sign-off run of the ECO'd top
+and summed by the eco_ir step, are listed below. Release 1.1's top gave
+the same figures.
 
 ====  =================  =================  =======  =====
 Rail  Tile (limit 1%)    Top (limit 2%)     Sum      Limit
@@ -273,15 +295,22 @@ these figures.
 5 Hand-off views
 ================
 
-``make handoff`` builds both levels, writes the abstract and timing models
-of each, checks the models against their netlists and collects every file
-in ``build/handoff``, one folder a level. ``make signoff`` collects them too,
-right after the layouts. The files are collected only while every stage of
-both levels still matches the checkout. The ``MANIFEST`` gives each file's
-MD5 sum, the run and the commit it came from, and the build file it was
-copied from. The run is named by ``RUN`` (``make handoff RUN=name``) and is
-the commit by default. A checkout with uncommitted changes is recorded as
-``COMMIT-modified``.
+``make handoff`` builds the tile and the ECO'd top, writes the abstract and
+timing models of each, checks the models against their netlists and
+collects every file in ``build/handoff``, one folder a level. The ECO'd top
+is built on release 1.1's routed top, which the same target brings up to
+date first. Its files come from ``build/conv_top_signed``
+(``HANDOFF_TOP_BUILD``) and keep the name ``conv_top``. ``make signoff``
+collects them too, right after the layouts. The files are collected only
+while every stage of both levels still matches the checkout. The
+``MANIFEST`` gives each file's MD5 sum, the run and the commit it came
+from, and the build file it was copied from, and its header names the top's
+build folder. The run is named by ``RUN`` (``make handoff RUN=name``) and is
+the commit by default, so the 30 files of run release_1_2 are recorded
+under ``022379c``. A checkout with uncommitted changes is recorded as
+``COMMIT-modified``. Release 1.1's top and its views are built in this
+checkout by ``make final views LEVEL=conv_top``, and its hand-off by ``make
+handoff`` at commit 1bc12e2.
 
 ``conv_tile`` is hardened once and placed four times, with tiles 1 and 3
 mirrored about the vertical axis. Its views are handed off beside the top's
@@ -339,27 +368,39 @@ capacitance to each pin where the platform's give one value, so a chip
 timed on them loads setup paths more and hold paths less. The same routed
 netlists and parasitics timed flat on both sets compare as follows.
 
-=====================  ================  ===============  ===============  ==================
-Check                  Run               Platform (ns)    Kit (ns)         Difference (ns)
-=====================  ================  ===============  ===============  ==================
-setup, slow, func      kit_views         0.755            0.425            -0.330
-hold, fast, func       kit_views         0.089            0.063            -0.026
-setup, slow, func      release_1_1       0.274            -0.082           -0.355
-hold, fast, func       release_1_1       0.109            0.092            -0.017
-tile setup, slow       release_1_1       0.598            0.357            -0.240
-tile hold, fast        release_1_1       0.047            0.026            -0.021
-=====================  ================  ===============  ===============  ==================
+=====================  ===========  ================  ===============  ===============  ==================
+Check                  Top          Run               Platform (ns)    Kit (ns)         Difference (ns)
+=====================  ===========  ================  ===============  ===============  ==================
+setup, slow, func      earlier      kit_views         0.755            0.425            -0.330
+hold, fast, func       earlier      kit_views         0.089            0.063            -0.026
+setup, slow, func      release 1.1  release_1_1       0.274            -0.082           -0.355
+hold, fast, func       release 1.1  release_1_1       0.109            0.092            -0.017
+setup, slow, func      ECO'd        release_1_2       0.279            -0.077           -0.356
+hold, fast, func       ECO'd        release_1_2       0.109            0.087            -0.022
+tile setup, slow       --           release_1_2       0.598            0.357            -0.240
+tile hold, fast        --           release_1_2       0.047            0.026            -0.021
+=====================  ===========  ================  ===============  ===============  ==================
 
-The first four rows are the top timed flat with its tiles, and the last two
-the tile alone against its own port budgets. In run release_1_1 the probe
-ran as the kit_timing step (``make kit-timing``) on that run's netlists and
-sign-off parasitics. On the kit's views the top's functional setup at the
-slow corner misses by 0.082 ns (total negative slack 0.158 ns). Its worst
-path runs in the requantizer from ``u_requantizer.operand_sum[5]`` to
-``u_requantizer.product_high[30]``, which keeps 0.274 ns on the platform's
-views. The probe lists no other failing endpoint by name. Every other check
-meets on the kit's views. The hand-off models are made from the platform's
-views and do not carry the kit's ranges.
+The first six rows are the top timed flat with its tiles, and the last two
+the tile alone against its own port budgets. Run kit_views timed the top of
+an earlier commit. In run release_1_2 the probe ran as the eco_kit_timing
+step on the ECO'd top and as the kit_timing step (``make kit-timing``) on
+release 1.1's top, each on the run's netlists, the tile's sign-off
+parasitics and the top's own extraction at sign-off's capacitance scale.
+The kit_timing step gave release 1.1's top exactly the figures of run
+release_1_1, which had read the top's sign-off parasitics.
+
+On the kit's views the ECO'd top's functional setup at the slow corner
+misses by 0.077 ns (total negative slack 0.149 ns), against 0.082 ns (0.158
+ns) for release 1.1's top. The worst path is the same in both. It runs in
+the requantizer from ``u_requantizer.operand_sum[5]`` to
+``u_requantizer.product_high[30]`` and keeps 0.279 ns on the platform's
+views (0.274 ns in release 1.1's top). The probe lists no other failing
+endpoint by name. Every other check meets on the kit's views. The worst hold
+path of the ECO'd top on the kit's views runs from
+``u_requantizer.pool_old[16]`` to ``u_act_feeder.pool_word[18]``. The
+hand-off models are made from the platform's views and do not carry the
+kit's ranges.
 
 5.3 Abstracts
 -------------
@@ -383,9 +424,13 @@ the router's statements stay, since they also give the layer at which each
 area is joined. Where it gives none, the sum is written on the pin's own
 layer. A step that meets a placed cell pin without antenna values, or an
 abstract that differs from the sums, fails. Pins with no cell inside carry
-no areas. In run release_1_1 these are ``s_axil_wdata[31:26]`` of the top,
-which the register file does not read, and every pin of the tile has its
-areas.
+no areas. In run release_1_2 these are ``s_axil_wdata[31:27]`` of the
+ECO'd top, which the register file does not read, and every pin of the tile
+has its areas. ``s_axil_wdata[26]``, which had none in release 1.1, now
+carries the gate area of its port buffer (section 8.1). The only other pin
+whose statements differ from release 1.1's abstract is
+``s_axis_tdata[62]``, whose net the router moved in the ECO, with 1.344 um2
+less Metal5 area.
 
 5.4 Timing models
 -----------------
@@ -410,15 +455,15 @@ checks, are exceptions of the top's constraints that no model carries, so
 the chip's constraints must state them again.
 
 The clock insertion that the models give at their clock pins is listed
-below, earliest to latest register, at the smallest input slew (run
-release_1_1).
+below, earliest to latest register, at the smallest input slew. The top's
+rows are those of the ECO'd top.
 
 =========  ==========  ================  ================  ================
 Level      Clock       slow (ns)         typ (ns)          fast (ns)
 =========  ==========  ================  ================  ================
 conv_tile  clk         0.926 to 1.117    0.571 to 0.692    0.368 to 0.450
-conv_top   clk         2.374 to 2.927    1.469 to 1.810    0.960 to 1.185
-conv_top   axil_clk    2.889 to 2.952    1.773 to 1.816    1.168 to 1.202
+conv_top   clk         2.374 to 2.936    1.469 to 1.814    0.960 to 1.185
+conv_top   axil_clk    2.887 to 2.952    1.771 to 1.816    1.167 to 1.202
 =========  ==========  ================  ================  ================
 
 The range of the top's ``clk`` takes in the tiles' registers.
@@ -444,7 +489,8 @@ specification. A figure that only one of the two gives fails too.
 antenna step with a cell LEF that lacks the areas of ``sg13g2_buf_1``, and
 both must fail.
 
-The largest differences of run release_1_1 are listed below.
+The largest differences of run release_1_2 are listed below, the top's for
+the ECO'd top.
 
 =========  ======  =======  =================================  ================================
 Level      Corner  Figures  Easier at most                     Harder at most
@@ -452,10 +498,14 @@ Level      Corner  Figures  Easier at most                     Harder at most
 conv_tile  slow    46       0.3 ps (``psum_in[0]`` setup)      1.5 ps (``cmp_below[0]`` late)
 conv_tile  typ     46       0.1 ps (``scan_in[0]`` hold)       0.7 ps (``psum_out[0]`` late)
 conv_tile  fast    46       0.1 ps (``act_data[7]`` hold)      0.6 ps (``scan_out[0]`` late)
-conv_top   slow    74       1.5 ps (``scan_in[7]`` setup)      39.3 ps (``s_axil_awvalid`` hold)
-conv_top   typ     74       0.7 ps (``s_axis_tlast`` setup)    24.7 ps (``s_axil_awvalid`` hold)
-conv_top   fast    74       0.4 ps (``s_axil_arvalid`` hold)   16.2 ps (``s_axil_awvalid`` hold)
+conv_top   slow    74       1.7 ps (``s_axis_tvalid`` setup)   40.0 ps (``s_axil_awvalid`` hold)
+conv_top   typ     74       0.8 ps (``s_axis_tlast`` setup)    24.7 ps (``s_axil_awvalid`` hold)
+conv_top   fast    74       0.5 ps (``s_axis_tlast`` setup)    16.2 ps (``s_axil_awvalid`` hold)
 =========  ======  =======  =================================  ================================
+
+The checked ports leave out ``s_axil_wdata[26]``, the one port whose paths
+the ECO changed, because it is neither end bit of its bus. Its arcs in the
+top's models were therefore not compared with the netlist (section 7).
 
 5.6 Fill and density
 --------------------
@@ -463,25 +513,30 @@ conv_top   fast    74       0.4 ps (``s_axil_arvalid`` hold)   16.2 ps (``s_axil
 Both layouts carry metal fill, which ``flow/fill.py`` draws into the GDS
 alone at the end of the final stage. The fill consists of squares of 1 to 5
 um on the kit's filler datatype, kept 0.45 um from drawn metal, and squares
-of 5 to 10 um kept 3 um from the straps on TopMetal1 and TopMetal2. The
-tile fills Metal1 to Metal5 over its die. The top fills every metal outside
-its SRAMs and tiles, 1.5 um clear of their outlines, so no fill lies over a
-tile or an SRAM and the top metals over the tiles hold the top's straps
-alone. Activ and GatPoly are not filled. The kit's density rules
-(``run_drc.py --density_only``) were run on the hand-off GDS of both levels
-of run release_1_1. At the top every rule of an 800 um window passes, and
-the global minimums fail only for Activ (31.2% against 35%). The top has
-room outside its cells for about 110,000 um2 of Activ fill (run density),
-less than half of the 264,000 um2 that 35% would need. The tile misses the
-global minimums of Metal2 (30.1%), Metal3 (29.3%) and both top metals (0%),
-since its wires and via pads leave little free Metal2 and Metal3, and the
-top metals above it belong to the top's grid. The global density rules are
-therefore left to the chip, whose own fill covers the die outside this
-block, and the sign-off configurations of both levels leave them off.
-Sign-off's drc and lvs passed on both filled layouts in run release_1_1.
+of 5 to 10 um kept 3 um from the straps on TopMetal1 and TopMetal2. The tile
+fills Metal1 to Metal5 over its die. The top fills every metal outside its
+SRAMs and tiles, 1.5 um clear of their outlines, so no fill lies over a tile
+or an SRAM and the top metals over the tiles hold the top's straps alone.
+Activ and GatPoly are not filled.
 
-The global densities of the filled layouts are listed below with the kit's
-limits.
+The kit's density rules (``run_drc.py --density_only``) were run on the
+hand-off GDS of both levels of run release_1_1, with release 1.1's top. At
+that top every rule of an 800 um window passes, and the global minimums fail
+only for Activ (31.2% against 35%). The top has room outside its cells for
+about 110,000 um2 of Activ fill (run density), less than half of the
+264,000 um2 that 35% would need. The tile misses the global minimums of
+Metal2 (30.1%), Metal3 (29.3%) and both top metals (0%), since its wires and
+via pads leave little free Metal2 and Metal3, and the top metals above it
+belong to the top's grid. The global density rules are therefore left to
+the chip, whose own fill covers the die outside this block, and the sign-off
+configurations of both levels leave them off. The density rules were not
+run on the ECO'd top, whose GDS the same script fills after the ECO's cells
+took 533 filler sites, so the top's figures stand for it unmeasured.
+Sign-off's drc and lvs passed on both filled layouts in run release_1_1,
+and on the ECO'd top's in run release_1_2.
+
+The global densities of the filled layouts of run release_1_1 are listed
+below with the kit's limits.
 
 =========  ==========  ==========  ==========
 Layer      Limit       conv_tile   conv_top
@@ -531,15 +586,16 @@ The top has eight chains. Chain ``c`` runs from ``scan_in[c]`` through chain
 flops to ``scan_out[c]``. Ten lockup latches (sg13g2_dllrq_1) sit in the
 chains, one behind each tile exit and one more where chains 0 and 5 change
 from ``clk`` to ``axil_clk``. Each latch is open while ``clk`` is low, so it
-passes its bit at the falling edge and adds no shift cycle. The chains and
-their lengths in shift cycles follow (``build/conv_top/5_1_scan.chains``).
+passes its bit at the falling edge and adds no shift cycle. The chains of
+the ECO'd top and their lengths in shift cycles follow
+(``build/conv_top_signed/6_final.chains``).
 
 =====  =======  ==========  =========  =======  ==========
 Chain  Tile     Tile flops  Top flops  Latches  Length
 =====  =======  ==========  =========  =======  ==========
-0      u_tile0  1,100       477        2        1,577
-1      u_tile0  1,100       477        1        1,577
-2      u_tile1  1,100       478        1        1,578
+0      u_tile0  1,100       487        2        1,587
+1      u_tile0  1,100       485        1        1,585
+2      u_tile1  1,100       479        1        1,579
 3      u_tile1  1,100       477        1        1,577
 4      u_tile2  1,100       478        1        1,578
 5      u_tile2  1,100       477        2        1,577
@@ -547,7 +603,18 @@ Chain  Tile     Tile flops  Top flops  Latches  Length
 7      u_tile3  1,100       477        1        1,577
 =====  =======  ==========  =========  =======  ==========
 
-In the top_scan step of run release_1_1 the routed netlists shifted a
+Chains 0, 1 and 2 gained the ECO's 19 flops, 10, 8 and 1 of them, and the
+other chains are as in release 1.1. The ECO stitches each new flop between
+two neighbours of its own clock, or after the last flop of a chain that ends
+on that clock, wherever it adds the least wire. The new flops therefore went
+to the chains that pass nearest to them on their clock. ``write_data[26]``
+and ``layer_signed_out`` joined the ``axil_clk`` segment of chain 0, and the
+requantizer's sign flag and ``negative_value[6:0]`` its ``clk`` segment. The
+eight ``value[7]`` flops of the result bytes joined chain 1 and
+``cfg_signed_out`` chain 2. Chains 0, 1 and 2 now end on ``write_data[26]``,
+``g_byte[0].value[7]`` and ``cfg_signed_out``.
+
+In the eco_scan step of run release_1_2 the routed netlists shifted a
 pseudo-random sequence through every chain with both clock ports at 40 ns,
 and each chain's observed length equalled the length traced in the
 netlists. The tile netlist stood for all four instances, and a copy with
@@ -589,18 +656,18 @@ figures are recovery and removal times.
 Port        Clock     Checks             slow setup,    fast setup,
                                          hold (ns)      hold (ns)
 ==========  ========  =================  =============  =============
-scan_en     clk       setup, hold        0.921, 2.154   0.411, 0.882
-scan_en     axil_clk  setup, hold        -0.060, 1.830  -0.073, 0.772
-test_mode   clk       recovery, removal  5.247, 0.647   2.020, 0.280
-test_mode   axil_clk  recovery, removal  1.080, 2.208   0.376, 0.903
-scan_in[0]  clk       setup, hold        -0.506, 1.147  -0.330, 0.569
-scan_in[1]  clk       setup, hold        -0.448, 1.108  -0.308, 0.555
+scan_en     clk       setup, hold        0.917, 2.176   0.410, 0.885
+scan_en     axil_clk  setup, hold        0.100, 1.825   0.037, 0.771
+test_mode   clk       recovery, removal  5.384, 0.653   2.069, 0.283
+test_mode   axil_clk  recovery, removal  1.096, 2.171   0.381, 0.890
+scan_in[0]  clk       setup, hold        -0.508, 1.148  -0.330, 0.569
+scan_in[1]  clk       setup, hold        -0.448, 1.109  -0.308, 0.555
 scan_in[2]  clk       setup, hold        -0.432, 0.984  -0.271, 0.484
-scan_in[3]  clk       setup, hold        -0.125, 0.761  -0.157, 0.392
-scan_in[4]  clk       setup, hold        -1.064, 1.584  -0.512, 0.712
-scan_in[5]  clk       setup, hold        -1.041, 1.571  -0.505, 0.709
-scan_in[6]  clk       setup, hold        -0.359, 0.995  -0.278, 0.516
-scan_in[7]  clk       setup, hold        -0.707, 1.242  -0.385, 0.590
+scan_in[3]  clk       setup, hold        -0.126, 0.761  -0.157, 0.392
+scan_in[4]  clk       setup, hold        -1.065, 1.585  -0.512, 0.712
+scan_in[5]  clk       setup, hold        -1.042, 1.572  -0.505, 0.710
+scan_in[6]  clk       setup, hold        -0.360, 0.995  -0.278, 0.516
+scan_in[7]  clk       setup, hold        -0.714, 1.248  -0.387, 0.592
 ==========  ========  =================  =============  =============
 
 The clock-to-output delays of the scan outputs on the tile's models follow.
@@ -610,14 +677,14 @@ Chains 0 and 5 end on ``axil_clk`` flops (section 6.2).
 Port         Clock     slow latest,   fast latest,
                        earliest (ns)  earliest (ns)
 ===========  ========  =============  =============
-scan_out[0]  axil_clk  5.224, 4.703   2.046, 1.841
-scan_out[1]  clk       4.597, 4.142   1.794, 1.620
-scan_out[2]  clk       4.878, 4.407   1.868, 1.690
-scan_out[3]  clk       5.061, 4.526   1.938, 1.734
-scan_out[4]  clk       4.324, 3.837   1.704, 1.517
-scan_out[5]  axil_clk  5.481, 4.746   2.099, 1.824
-scan_out[6]  clk       4.679, 4.127   1.788, 1.585
-scan_out[7]  clk       5.091, 4.439   1.942, 1.700
+scan_out[0]  axil_clk  4.588, 4.135   1.808, 1.633
+scan_out[1]  clk       4.105, 3.645   1.630, 1.453
+scan_out[2]  clk       4.849, 4.257   1.874, 1.652
+scan_out[3]  clk       5.059, 4.524   1.937, 1.734
+scan_out[4]  clk       4.326, 3.840   1.704, 1.518
+scan_out[5]  axil_clk  5.482, 4.747   2.099, 1.824
+scan_out[6]  clk       4.679, 4.126   1.788, 1.585
+scan_out[7]  clk       5.096, 4.444   1.944, 1.702
 ===========  ========  =============  =============
 
 Timed flat, one figure moves by more than the 5 ps that a model may be easier
@@ -632,13 +699,16 @@ meet the flat figure. Every other figure of the flat sessions is within
 Port     Clock  Figure  slow models,  fast models,
                         flat (ns)     flat (ns)
 =======  =====  ======  ============  ============
-scan_en  clk    setup   0.921, 2.326  0.411, 0.934
+scan_en  clk    setup   0.917, 2.326  0.410, 0.934
 =======  =====  ======  ============  ============
 
-The three tables were generated by the shift_ports step of run
-release_1_1 (``make shift-ports``, ``build/shift_ports/table.rst``), with
-the method of run shift_ports (``runs/shift_ports.rst``). They must be
-generated again whenever the layouts change.
+The three tables were generated for the ECO'd top by the eco_shift_ports
+step of run release_1_2 (``make shift-ports`` with ``SHIFT_TOP_NETLIST``
+set to the ECO'd netlist, ``build/shift_ports_signed/table.rst``), with the
+method of run shift_ports (``runs/shift_ports.rst``). They must be
+generated again whenever the layouts change. The same run's shift_ports
+step gave release 1.1's top exactly the figures of run release_1_1, and
+section 8.3 lists what the ECO moved.
 
 7 Known limits and open items
 =============================
@@ -654,34 +724,61 @@ and the run that measured it.
      - Figure
      - For the chip
    * - Partial-load power
-     - 45.8% of the full load's cell power against the specification's 45%
-       (run release_1_1, with the per-macro read enable gates of the weight
-       feeder). The lane-independent part is 11.1% of full against a budget
-       of 9.7%.
-     - The partial workload takes 0.68 mW more cell power than the target
+     - 45.9% of the full load's cell power against the specification's 45%
+       on the ECO'd top (run release_1_2, eco_power step), 45.8% on release
+       1.1's top (run release_1_1). The lane-independent part is 11.2% of
+       full against a budget of 9.7%.
+     - The partial workload takes 0.70 mW more cell power than the target
        allows (section 4.3). Idle is 3.8% of full against 15%. The item
        stays open in ``signoff/pending``.
+   * - Configuration writes before a command's acceptance
+     - A CONTROL write that arrives during a WEIGHTS or PARAMS packet is
+       checked at once and accepted at the packet's TLAST. A configuration
+       write between the two goes into the command's copy without a new
+       check (interface document, section 2). Release 1.1 has the same
+       window, and the RTL does not close it.
+     - The host must not write LAYER, BANKS, GATE_THR or OUT_SIZE between
+       such a CONTROL write and the command's acceptance. A LAYER write
+       there changes the ``signed_out`` of the waiting RUN, and a cin of 0
+       written there runs unchecked with all-zero results.
    * - Model accuracy
      - A model may be up to 5 ps easier and 50 ps harder than its netlist.
-       The top's models were at most 1.5 ps easier and 39.3 ps harder
-       (``s_axil_awvalid`` hold, slow) in run release_1_1.
+       The ECO'd top's models were at most 1.7 ps easier and 40.0 ps harder
+       (``s_axil_awvalid`` hold, slow) in run release_1_2.
      - Hold at the AXI4-Lite inputs is pessimistic by up to 40 ps on the
        models. Keep 5 ps of margin on the models' hold and setup figures.
+   * - ``s_axil_wdata[26]`` in the models
+     - The model check takes both end bits of each bus, so the one port
+       that the ECO gave new paths was not compared with the netlist (run
+       release_1_2). Its input capacitance in the slow model is 13.5 fF,
+       against 3.1 fF at ``s_axil_wdata[25]`` (section 8.1).
+     - Keep margin on the model's setup and hold figures of this pin, or
+       time it flat on the hand-off netlist and SPEF. The chip's driver of
+       the pin sees the larger load.
    * - Functional models only
      - No arcs from ``scan_en`` or ``test_mode``, and no reset exceptions.
-       On the models the ``scan_en`` setup time on ``clk`` is 1.405 ns
-       shorter than flat at the slow corner (run release_1_1).
+       On the models the ``scan_en`` setup time on ``clk`` is 1.409 ns
+       shorter than flat at the slow corner (run release_1_2).
      - Time the scan and test ports in shift mode with the figures of
        section 6.4, and restate the reset exceptions (section 3.1).
+   * - Clock offset of the ECO'd top
+     - The offsets that ``axil_clk`` may have against ``clk`` (section 1.1)
+       were timed on release 1.1's top (run release_1_1) and not again on
+       the ECO'd top.
+     - The ECO adds one crossing path, from ``layer_signed_out`` to
+       ``cfg_signed_out``, with a hold buffer, so the limits of section 1.1
+       may be tighter for the ECO'd top. The hand-off netlist and SPEF
+       allow the offset to be timed again
+       (``scripts/timing/clock_offset.tcl``).
    * - Kit cell views
-     - Up to 355 ps less setup and 21 ps less hold on the kit's views (run
-       release_1_1), 330 ps and 26 ps in run kit_views. The top's
-       functional setup at the slow corner misses by 82 ps on the kit's
-       views (section 5.2).
+     - Up to 356 ps less setup and 22 ps less hold on the kit's views for
+       the ECO'd top (run release_1_2), 355 ps and 17 ps for release 1.1's
+       top (run release_1_1). The ECO'd top's functional setup at the slow
+       corner misses by 77 ps on the kit's views (section 5.2).
      - Chip timing on the kit's views sees negative setup slack at the slow
-       corner (worst 0.082 ns on a requantizer path, total 0.158 ns).
+       corner (worst 0.077 ns on a requantizer path, total 0.149 ns).
        Sign-off reads the platform's views, on which the same path keeps
-       0.274 ns. The miss is open.
+       0.279 ns. The miss is open.
    * - Antenna areas by layer
      - Where the router gives no areas by layer, the sum stands on the pin's
        own layer.
@@ -706,19 +803,179 @@ and the run that measured it.
      - A rebuilt GDS differs from the handed-off one in its date fields only
        (run handoff_views).
    * - Metal density
-     - The top misses the kit's global Activ minimum (31.2% against 35%),
-       and the tile its global Metal2, Metal3 and top-metal minimums. Every
-       800 um window rule passes at the top (run release_1_1, as in run
-       density).
+     - Release 1.1's top misses the kit's global Activ minimum (31.2%
+       against 35%), and the tile its global Metal2, Metal3 and top-metal
+       minimums. Every 800 um window rule passes at the top (run
+       release_1_1, as in run density). The ECO'd top was not measured.
      - The chip's fill must bring the global densities to the kit's limits
        and keep out of the block (section 5.6).
    * - Fill in the extraction
      - The parasitics of sign-off and of the hand-off SPEF come from the
        database, which holds no metal fill.
      - Wires beside the fill carry more capacitance than the SPEF gives. Its
-       effect on the slack (0.598 ns setup in the tile, 0.274 ns in the top,
-       without fill, run release_1_1) was not analysed.
+       effect on the slack (0.598 ns setup in the tile, 0.279 ns in the
+       ECO'd top, without fill, run release_1_2) was not analysed.
    * - Not analysed
      - Crosstalk, power at the slow and fast corners, glitch power, and the
        drop of the chip's grid above the straps.
      - These belong to the chip's own analysis.
+
+8 ECO signed_out
+================
+
+Release 1.2 adds the LAYER field ``signed_out`` (bit 26), with which a RUN
+gives signed result bytes, so that the classifier's last layer can return
+signed class scores. The field is specified in sections 3.6 and 3.7 of the
+specification and sections 2, 4 and 5 of the interface document. With the
+field clear, every result is as in release 1.1.
+
+The block's RTL is release 1.1's with the patch ``eco/signed_out/rtl.patch``
+applied. It adds the LAYER bit and its capture flop in the register file,
+the core's copy of the bit taken when a command is accepted, and a result
+path for negative sums in the requantizer that saturates at -128. The tile
+is unchanged. The change was made as an ECO on release 1.1's routed top.
+The patched top was synthesized, the fan-in cones of the changed registers
+were copied into the routed database, and the new cells were placed on
+sites that filler cells held, while every other cell of release 1.1's top
+kept its place and size. Section 5 of the design review gives the review of the
+change and its findings.
+
+8.1 Cells
+---------
+
+The stages of the ECO changed the cells listed below (stage logs in
+``build/conv_top_signed/logs``). The route and antenna stages added none.
+
+========  =====  =======  ===========================================================
+Stage     Added  Removed  Cells
+========  =====  =======  ===========================================================
+patch     466    17       446 gates, 19 flops and a tie cell of the patched
+                          netlist's cones, and 17 gates removed that fed only the
+                          old data pins of changed registers
+scan      2      --       a port buffer and a clock buffer, with the 19 new flops
+                          changed to scan flops
+place     30     --       buffers of the slew, capacitance and fanout repair,
+                          with 533 filler cells removed where new cells were
+                          placed
+repair    1      --       a hold buffer, with the port buffer changed to a delay
+                          cell
+final     --     --       272 filler cells added in the gaps
+total     499    17
+========  =====  =======  ===========================================================
+
+Sign-off compares the ECO'd top with release 1.1's routed top in its frozen
+check. Its figures are listed below against the goals of
+``signoff/conv_top_signed.toml``. Filler cells are not counted.
+
+=================  ===========  ==========
+Figure             release_1_2  At most
+=================  ===========  ==========
+``cells_added``    499          550
+``cells_removed``  17           34
+``cells_resized``  0            0
+``cells_moved``    0            0
+``nets_rerouted``  859          1,000
+=================  ===========  ==========
+
+The frozen check found no other change to the ports, pins, pin order,
+outline, placement or clock tree of release 1.1's top, and the sign-off run
+of the ECO'd top ended with SIGNOFF PASS (30 checks passed, the lock,
+rebuild, fault and record checks not applicable).
+
+``s_axil_wdata[26]`` had no load in release 1.1 and gains its first in the
+ECO. A port buffer (``signed_out_input_s_axil_wdata_26``) takes the pin's
+net, as the layout flow does at placement for every other input. The hold
+repair changed it from sg13g2_buf_1 to sg13g2_dlygate4sd2_1, because the
+hold slack at ``write_data[26]`` was 0.068 ns at the fast corner, and the
+ECO's repair keeps the start's own worst hold slack, 0.108 ns, as its
+margin. The buffer is placed at the core's west edge about 119 um south of
+the pin (its origin at y = 1,273.86 um, the pin at 1,392.72 um), and the net
+runs there on Metal4. The pin's input capacitance in the slow model is
+therefore 13.5 fF, against 3.1 fF at ``s_axil_wdata[25]``.
+
+One clock buffer was added, ``signed_out_tree_buffer_0`` (sg13g2_buf_8). It
+is driven by the requantizer's result clock gate (``u_result_gate``) and
+clocks the seven ``negative_value`` flops, because the gate's only leaf
+buffer had no load to spare once the new sign flag joined it. The other
+twelve new flops joined leaf nets of their own clock that had a load to
+spare. The hold buffer of the repair stage lies on the new crossing from
+``layer_signed_out`` (``axil_clk``) to ``cfg_signed_out`` (``clk``).
+
+8.2 Timing
+----------
+
+The sign-off figures of release 1.1's top and of the ECO'd top from the
+same run are listed below with the flat timing and the kit-views probe of
+each (sections 1.3 and 5.2). Every figure is from run release_1_2.
+
+========================================  ===========  =========
+Figure (ns)                               Release 1.1  ECO'd top
+========================================  ===========  =========
+sign-off setup slack, slow, func          0.274        0.279
+sign-off hold slack, fast                 0.112        0.111
+flat setup slack, slow, func              0.274        0.279
+flat hold slack, fast, func               0.109        0.109
+kit views setup slack, slow, func         -0.082       -0.077
+kit views total negative slack            -0.158       -0.149
+kit views hold slack, fast, func          0.092        0.087
+port register skew, ``clk``, slow         0.122        0.137
+========================================  ===========  =========
+
+Both tops meet setup and hold in both modes at every corner. The worst
+setup path is the requantizer's product path from ``operand_sum[5]`` to
+``product_high[30]`` in both, and it gained 5 ps. The worst hold path of the
+ECO'd top runs from ``u_requantizer.pool_old[16]`` to
+``u_act_feeder.pool_word[18]``. The tile
+and its sign-off figures (0.598 ns setup, 0.047 ns hold) are as in release
+1.1.
+
+8.3 Scan and shift ports
+------------------------
+
+Chains 0, 1 and 2 grew by 10, 8 and 1 shift cycles (section 6.2). They now
+end on new flops, so the clock-to-output delays of ``scan_out[0]`` to
+``scan_out[2]`` changed, and two of the new flops set the worst ``scan_en``
+and ``test_mode`` figures on ``axil_clk``. The shift-port figures on the
+tile's models that moved by more than 10 ps at either corner are listed
+below, release 1.1's top first and the ECO'd top second (shift_ports and
+eco_shift_ports steps of run release_1_2). Every other figure moved by
+7 ps at most, and the flat sessions moved alike.
+
+=================  ========  ============  ==============  ==============
+Port               Clock     Figure        slow (ns)       fast (ns)
+=================  ========  ============  ==============  ==============
+``scan_en``        clk       hold          2.154, 2.176    0.882, 0.885
+``scan_en``        axil_clk  setup         -0.060, 0.100   -0.073, 0.037
+``test_mode``      clk       recovery      5.247, 5.384    2.020, 2.069
+``test_mode``      axil_clk  recovery      1.080, 1.096    0.376, 0.381
+``test_mode``      axil_clk  removal       2.208, 2.171    0.903, 0.890
+``scan_out[0]``    axil_clk  latest        5.224, 4.588    2.046, 1.808
+``scan_out[0]``    axil_clk  earliest      4.703, 4.135    1.841, 1.633
+``scan_out[1]``    clk       latest        4.597, 4.105    1.794, 1.630
+``scan_out[1]``    clk       earliest      4.142, 3.645    1.620, 1.453
+``scan_out[2]``    clk       latest        4.878, 4.849    1.868, 1.874
+``scan_out[2]``    clk       earliest      4.407, 4.257    1.690, 1.652
+=================  ========  ============  ==============  ==============
+
+The ``scan_en`` setup time on ``axil_clk`` is now set by
+``layer_signed_out`` and the ``test_mode`` removal time on ``axil_clk`` by
+``write_data[26]``. The flat ``scan_en`` setup time on ``clk`` (section
+6.4) is unchanged at 2.326 ns.
+
+8.4 Models and other checks
+---------------------------
+
+The model check of the ECO'd top passed at every corner, at most 1.7 ps
+easier and 40.0 ps harder than the netlist (section 5.5), against 1.5 ps
+and 39.3 ps for release 1.1's top in run release_1_1. The clock insertion
+of the top's models moved by less than 10 ps (section 5.4).
+
+Run release_1_2 also proved the ECO'd netlist equal to the patched RTL, held
+the ECO'd layout to release 1.1's floorplan, found every control output of
+the patched RTL and of the ECO'd netlist known after reset in the four-state
+simulation, and found no marker in the strict antenna check of the ECO'd
+GDS. Sign-off's bench ran the two signed cases (``signed`` and
+``signed_edges``) beside the ten runs of release 1.1, all on the patched RTL
+and the ECO's cases, and its mutants and coverage ran on the patched RTL
+(90% of mutants caught, 99.7% of lines and 99.4% of branches covered). The
+power of the ECO'd top is given in section 4.3.
