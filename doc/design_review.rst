@@ -342,3 +342,8 @@ E4   serious   Setup repair that resizes start cells moves them in         Start
 E5   serious   CI kept coverage and mutants on the frozen RTL, so the      CI runs coverage and mutants on conv_top_signed.            CI (make ci-function)
                released RTL would have had neither.
 ===  ========  ==========================================================  ==========================================================  ==========================================
+
+Every run named in the table passed in run release_1_2, apart from S1,
+which no case covers, and S8, which needs none. The ECO'd top's sign-off
+run ended in SIGNOFF PASS with its frozen check, and CI runs the coverage
+and mutants of ``conv_top_signed``.

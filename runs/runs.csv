@@ -55,3 +55,6 @@ eco_signed_out,2026-12-24,022379c,conv_top_signed,eco_patch,-0.580,,-0.023,,,,,"
 eco_signed_out,2026-12-24,022379c,conv_top_signed,eco_place,0.100,,-0.213,,,,,"30 repair buffers, a port buffer and a tree buffer; 533 fill cells out; placement estimates"
 eco_signed_out,2026-12-24,022379c,conv_top_signed,eco_route,0.155,0.000,0.068,,,,,"627 nets routed incrementally; flow extraction; start +0.151/+0.108"
 eco_signed_out,2026-12-24,022379c,conv_top_signed,eco_final,0.155,0.000,0.108,,0,,,"one hold cell; 0 antenna violations; 499 cells added, 17 removed, 0 resized or moved"
+release_1_2,2026-12-24,022379c,conv_tile,signoff,0.598,0.000,0.047,,0,250380,,"whole sign-off run from a clean clone, PASS"
+release_1_2,2026-12-24,022379c,conv_top,signoff,0.274,0.000,0.112,,0,437087,,"release 1.1's top rebuilt as the ECO's start, PASS"
+release_1_2,2026-12-24,022379c,conv_top_signed,signoff,0.279,0.000,0.111,,0,442372,,"ECO'd top, PASS with the frozen check: 499 cells added, 17 removed, none resized or moved, 859 nets rerouted; partial load 45.9% of full (open); kit views -0.077 ns setup (probe)"
