@@ -227,9 +227,6 @@ EQ_STAGE ?= 4_3_detail
 equivalence: $(BUILD)/$(EQ_STAGE).odb
 	$(EQUIVALENCE) $(LEVEL) $(FLOW_TOP) $(BUILD)/$(EQ_STAGE).v $(FLOW_RTL)
 
-eqcheck-tile:
-	$(MAKE) equivalence LEVEL=conv_tile
-
 PLACED_STAGE ?= 4_3_detail
 
 check-floorplan: $(BUILD)/$(PLACED_STAGE).odb
@@ -274,7 +271,7 @@ floorplan-broken:
 	expect flipped macro_orientation "1 turned from the floorplan: $(FLOORPLAN_FLIP) R0 to MX" \
 	    && expect moved macro_places "1 moved: $(FLOORPLAN_MOVE) by -10.00 0.00 um,"
 
-.PHONY: equivalence eqcheck-tile check-floorplan early floorplan-broken
+.PHONY: equivalence check-floorplan early floorplan-broken
 
 # A script of one's own run with the level's settings, such as a report on
 # one stage's database
