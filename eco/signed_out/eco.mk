@@ -145,30 +145,48 @@ eco-final: $(ECO_BUILD)/6_final.odb
 # Bad inputs
 # ============================================================================
 
-# Each bad input must stop its stage on its own message: the register list
-# without the readback register; the final stage with a new flop's scan
-# data pin on its own output, or with a start register moved by one site;
-# and the final stage with an empty list of the start's slew, capacitance
-# and fanout violators, where the start's own one must then fail. Each runs
-# in a folder of its own on the built stages, so that no layout run starts
-# here.
+# Each bad input must stop its stage on its own message. The patch stage
+# gets the register list without the readback register, a netlist in which
+# u_act_feeder.last_d1 takes u_sequencer.issue_first in place of
+# issue_last, a source that its data pin never reached in the start. The
+# final stage gets a new flop's scan data pin on its own output, a start
+# register moved by one site, and an empty list of the start's slew,
+# capacitance and fanout violators (the start's own one must then fail).
+# Each runs in a folder of its own on the built stages, so that no layout
+# run starts here.
 ECO_BROKEN       = $(ECO_BUILD)/broken
 ECO_BROKEN_FINAL = chain:"reaches 0 scan elements" moved:"6_final resized or moved start cells" \
                    violators:"pins break a slew, capacitance or fanout limit"
 
-eco-broken:
-	@[ -f $(ECO_BUILD)/6_antenna.odb ] || { echo "eco: $(ECO_BUILD)/6_antenna.odb is not built"; false; }
-	@rm -rf $(ECO_BROKEN)
-	@mkdir -p $(ECO_BROKEN)/registers/reports
-	@grep -v "s_axil_rdata\[26\]" $(ECO_REGISTERS) > $(ECO_BROKEN)/registers.txt
-	@if $(ECO_LAYOUT)$(ECO_DIR)/patch.tcl BUILD=$(ECO_BROKEN)/registers ECO_REGISTERS=$(ECO_BROKEN)/registers.txt \
-	        > $(ECO_BROKEN)/registers.log 2>&1; then \
-	    echo "eco: the register list without the readback register passed"; false; \
-	elif grep -qF "u_axil_regs.s_axil_rdata[26] is changed but listed as unchanged" $(ECO_BROKEN)/registers.log; then \
-	    echo "eco: the register list without the readback register failed, as it must"; \
+# Arguments: case, inputs replaced, message
+define eco_broken_patch
+	@mkdir -p $(ECO_BROKEN)/$(1)/reports
+	@if $(ECO_LAYOUT)$(ECO_DIR)/patch.tcl BUILD=$(ECO_BROKEN)/$(1) $(2) > $(ECO_BROKEN)/$(1).log 2>&1; then \
+	    echo "eco: the patch stage with the $(1) case passed"; false; \
+	elif grep -qF "$(3)" $(ECO_BROKEN)/$(1).log; then \
+	    echo "eco: the patch stage with the $(1) case failed, as it must: $(3)"; \
 	else \
-	    tail -n 20 $(ECO_BROKEN)/registers.log; false; \
+	    tail -n 20 $(ECO_BROKEN)/$(1).log; false; \
 	fi
+endef
+
+eco-broken:
+	@for file in $(ECO_START) $(ECO_CONNECTIONS) $(ECO_BUILD)/6_antenna.odb; do \
+	    [ -f $$file ] || { echo "eco: $$file is not built"; exit 1; }; \
+	done
+	@rm -rf $(ECO_BROKEN)
+	@mkdir -p $(ECO_BROKEN)
+
+	@grep -v "s_axil_rdata\[26\]" $(ECO_REGISTERS) > $(ECO_BROKEN)/registers.txt
+	$(call eco_broken_patch,registers,ECO_REGISTERS=$(ECO_BROKEN)/registers.txt,u_axil_regs.s_axil_rdata[26] is changed but listed as unchanged)
+
+	@sed 's/ D u_sequencer.issue_last Q u_act_feeder.last_d1 / D u_sequencer.issue_first Q u_act_feeder.last_d1 /' \
+	    $(ECO_CONNECTIONS) > $(ECO_BROKEN)/fanin.netlist
+	@if cmp -s $(ECO_CONNECTIONS) $(ECO_BROKEN)/fanin.netlist; then \
+	    echo "eco: u_act_feeder.last_d1 does not take u_sequencer.issue_last in $(ECO_CONNECTIONS)"; false; \
+	fi
+	$(call eco_broken_patch,fanin,ECO_CONNECTIONS=$(ECO_BROKEN)/fanin.netlist,1 endpoints reach new sources without reaching a new register or an unread port: u_act_feeder.last_d1)
+
 	@for entry in $(ECO_BROKEN_FINAL); do \
 	    name=$${entry%%:*}; message=$${entry#*:}; folder=$(ECO_BROKEN)/$$name; \
 	    mkdir -p $$folder/reports; \
