@@ -148,7 +148,8 @@ eco-final: $(ECO_BUILD)/6_final.odb
 # Each bad input must stop its stage on its own message. The patch stage
 # gets the register list without the readback register, a netlist in which
 # u_act_feeder.last_d1 takes u_sequencer.issue_first in place of
-# issue_last, a source that its data pin never reached in the start. The
+# issue_last, a source that its data pin never reached in the start, and a
+# start with a second driver on the readback register's old data net. The
 # final stage gets a new flop's scan data pin on its own output, a start
 # register moved by one site, and an empty list of the start's slew,
 # capacitance and fanout violators (the start's own one must then fail).
@@ -186,6 +187,11 @@ eco-broken:
 	    echo "eco: u_act_feeder.last_d1 does not take u_sequencer.issue_last in $(ECO_CONNECTIONS)"; false; \
 	fi
 	$(call eco_broken_patch,fanin,ECO_CONNECTIONS=$(ECO_BROKEN)/fanin.netlist,1 endpoints reach new sources without reaching a new register or an unread port: u_act_feeder.last_d1)
+
+	@mkdir -p $(ECO_BROKEN)/dead
+	@$(ECO_LAYOUT)$(ECO_DIR)/broken_dead.tcl BUILD=$(ECO_BROKEN)/dead > $(ECO_BROKEN)/dead_start.log 2>&1 \
+	    || { tail -n 20 $(ECO_BROKEN)/dead_start.log; false; }
+	$(call eco_broken_patch,dead,ECO_START=$(ECO_BROKEN)/dead/start.odb,1 dead gates left after the sweep)
 
 	@for entry in $(ECO_BROKEN_FINAL); do \
 	    name=$${entry%%:*}; message=$${entry#*:}; folder=$(ECO_BROKEN)/$$name; \
