@@ -151,13 +151,14 @@ eco-final: $(ECO_BUILD)/6_final.odb
 # issue_last, a source that its data pin never reached in the start, and a
 # start with a second driver on the readback register's old data net. The
 # final stage gets a new flop's scan data pin on its own output, a start
-# register moved by one site, and an empty list of the start's slew,
-# capacitance and fanout violators (the start's own one must then fail).
-# Each runs in a folder of its own on the built stages, so that no layout
-# run starts here.
+# register moved by one site, an empty list of the start's slew,
+# capacitance and fanout violators (the start's own one must then fail),
+# and a router report with a short left in it. Each runs in a folder of its
+# own on the built stages, so that no layout run starts here.
 ECO_BROKEN       = $(ECO_BUILD)/broken
 ECO_BROKEN_FINAL = chain:"reaches 0 scan elements" moved:"6_final resized or moved start cells" \
-                   violators:"pins break a slew, capacitance or fanout limit"
+                   violators:"pins break a slew, capacitance or fanout limit" \
+                   drc:"the router left violations in 6_antenna_drc_1.rpt"
 
 # Arguments: case, inputs replaced, message
 define eco_broken_patch
