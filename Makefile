@@ -204,6 +204,54 @@ VIEWS_conv_top  = $(addprefix $(TOP_VIEWS)/,conv_top.lef conv_top.antenna.lef $(
 
 views: $(VIEWS_$(LEVEL))
 
+# The routed tile's models on the kit's own standard-cell views (revision
+# 0.1.4), by the same script and from the same database and extraction.
+# The sessions run on a copy of the flow platform whose three standard-cell
+# corners are links to the kit's Liberty, and in a folder of their own whose
+# database is the tile's and whose views folder is KIT_TILE_VIEWS.
+KIT_CELL_VIEWS      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+KIT_STDCELL_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+KIT_STDCELL_LIBS    = $(KIT_STDCELL_CORNERS:%=$(KIT_CELL_VIEWS)/sg13g2_stdcell_%.lib)
+KIT_VIEW_PLATFORM   = build/platform_kit
+KIT_TILE_VIEWS      = build/conv_tile/views_kit
+KIT_TILE_SESSION    = build/conv_tile/views_kit_session
+
+$(KIT_VIEW_PLATFORM)/links.txt: $(KIT_STDCELL_LIBS)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/lib
+	@for entry in $(KIT_PLATFORM)/*; do \
+	    [ "$${entry##*/}" = lib ] || ln -s $$entry $(@D)/; \
+	done
+	@for lib in $(KIT_PLATFORM)/lib/*; do ln -s $$lib $(@D)/lib/; done
+	@for lib in $(KIT_STDCELL_LIBS); do ln -sf $$lib $(@D)/lib/; done
+	@cd $(@D) && find . -type l -printf '%p -> %l\n' | sort > links.new && mv links.new links.txt
+	@echo "platform_kit: the flow platform with the kit's standard-cell Liberty at $(KIT_STDCELL_CORNERS)"
+
+kit-platform: $(KIT_VIEW_PLATFORM)/links.txt
+
+KIT_TILE_INPUTS = build/conv_tile/6_final.odb flow/views.tcl flow/views_tree.tcl flow/common.tcl \
+                  constraints/conv_tile.func.sdc $(KIT_STDCELL_LIBS)
+
+$(KIT_TILE_VIEWS)/views.md5: tile-layout $(KIT_VIEW_PLATFORM)/links.txt FORCE
+	@mkdir -p $(@D) $(KIT_TILE_SESSION)/logs
+	@ln -sfn ../6_final.odb $(KIT_TILE_SESSION)/6_final.odb
+	@ln -sfn ../views_kit $(KIT_TILE_SESSION)/views
+	@md5sum $(KIT_TILE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# The library of each model is renamed conv_tile_kit_CORNER, so that it
+# cannot be taken for the platform model of the same corner.
+$(KIT_TILE_VIEWS)/conv_tile_%.lib: $(KIT_TILE_VIEWS)/views.md5
+	@echo "conv_tile: views on the kit's cells at the $* corner"
+	@$(MAKE) --no-print-directory view-session LEVEL=conv_tile BUILD=$(KIT_TILE_SESSION) \
+	    FLOW_PLATFORM=$(KIT_VIEW_PLATFORM) FLOW_CORNER=$* FLOW_VIEW_STAGE=6_final
+	@sed -i '0,/^library (conv_tile_$*) {$$/s//library (conv_tile_kit_$*) {/' $@
+	@grep -q '^library (conv_tile_kit_$*) {$$' $@ || { echo "conv_tile: $@ has no library conv_tile_kit_$*"; rm -f $@; false; }
+
+KIT_TILE_MODELS = $(VIEW_CORNERS:%=$(KIT_TILE_VIEWS)/conv_tile_%.lib)
+
+kit-tile-views: $(KIT_TILE_MODELS)
+
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
@@ -215,7 +263,8 @@ groute:    $(BUILD)/6_1_global.odb
 route:     $(BUILD)/6_2_route.odb
 eco:       $(BUILD)/6_3_eco.odb
 final:     $(BUILD)/6_final.odb
-.PHONY: synth floorplan pdn global place scan cts groute route eco final views view-session tile-layout top-layout
+.PHONY: synth floorplan pdn global place scan cts groute route eco final views view-session tile-layout top-layout \
+        kit-platform kit-tile-views
 
 # ============================================================================
 # Checks
