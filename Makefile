@@ -686,46 +686,108 @@ picture-signed: runs/conv_top_signed_routed.png
 # ============================================================================
 
 # Each level's timing models against its routed netlist at every corner,
-# on both end bits of each bus and on every single port. A model may be at
-# most 5 ps easier and 50 ps harder than its netlist (doc/integration.rst,
-# section 5.5). The views must already exist, so that this check never
-# starts a layout run.
+# on every bit of every port. A model may be at most 5 ps easier and 50 ps
+# harder than its netlist (doc/integration.rst, section 5.5), on its setup
+# times and late arrivals and on its hold times and early arrivals alike.
+# The tile's models are checked on both cell view sets, each against the
+# netlist timed on the views that its stamp lists. The views must already
+# exist, so that this check never starts a layout run.
 MODEL_CHECKS    = build/model_check
 MODEL_OPTIMISM  = 0.005
 MODEL_PESSIMISM = 0.050
 
+# Arguments: level, build folder, model set, views folder, extraction
 define model_check
-	@MODEL_LIBS_slow="$($(1)_VIEW_LIBS_slow)" MODEL_LIBS_typ="$($(1)_VIEW_LIBS_typ)" \
-	    MODEL_LIBS_fast="$($(1)_VIEW_LIBS_fast)" MODEL_BUILD=$(2) THREADS=$(THREADS) \
+	@MODEL_BUILD=$(2) MODEL_NAME=$(3) MODEL_VIEWS=$(4) MODEL_SPEF=$(5) THREADS=$(THREADS) \
 	    scripts/views/check_models.sh $(1) $(MODEL_OPTIMISM) $(MODEL_PESSIMISM) $(MODEL_CHECKS)
 endef
 
-# The top handed off is the ECO'd one. Release 1.1's top and views stay
-# buildable with make final views LEVEL=conv_top.
-HANDOFF_TOP_BUILD ?= $(ECO_BUILD)
+# The top handed off is that of the timing ECO kit_closure, whose views the
+# target HANDOFF_TOP_VIEWS writes. Release 1.2's top is handed off with
+# HANDOFF_TOP_BUILD=build/conv_top_signed HANDOFF_TOP_VIEWS=eco-views.
+HANDOFF_TOP_BUILD ?= build/conv_top_kit
+HANDOFF_TOP_VIEWS ?= kit-eco-views
 
+# A model is held to its own netlist only. Hold across the tile's boundary
+# in the top is judged by flat timing of the top with the routed tiles.
 model-check:
-	$(call model_check,conv_tile,build/conv_tile)
-	$(call model_check,conv_top,$(HANDOFF_TOP_BUILD))
+	$(call model_check,conv_tile,build/conv_tile,conv_tile,$(TILE_VIEWS),build/conv_tile/views_CORNER.CORNER.spef)
+	$(call model_check,conv_tile,build/conv_tile,conv_tile_kit,$(KIT_TILE_VIEWS),$(KIT_TILE_SESSION)/views_CORNER.CORNER.spef)
+	$(call model_check,conv_top,$(HANDOFF_TOP_BUILD),conv_top,$(HANDOFF_TOP_BUILD)/views,$(HANDOFF_TOP_BUILD)/views_CORNER.CORNER.spef)
+	@for set in conv_tile conv_tile_kit; do \
+	    echo "MODEL NOTE $$set: hold across the tile's boundary in the top is judged by flat timing of the top with the routed tiles" \
+	        | tee -a $(MODEL_CHECKS)/$$set.summary.txt; \
+	done
 
 # Bad inputs, each of which must fail on its own message: the tile's slow
-# model filed as its fast one, and the platform's cell LEF without the
-# antenna areas of sg13g2_buf_1, the tile's input buffer
-VIEWS_BROKEN = build/views_broken
+# model filed as its fast one; the slow model without the hold arc of
+# w_data[61], a middle bit of its bus; the platform's slow model filed as
+# the kit's; the kit's models with a stamp that gives the kit's slow
+# Liberty another sum; and the platform's cell LEF without the antenna
+# areas of sg13g2_buf_1, the tile's input buffer
+VIEWS_BROKEN     = build/views_broken
+VIEWS_BROKEN_BIT = w_data[61]
+VIEWS_BROKEN_KIT = $(KIT_CELL_VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Arguments: case, views folder, model set, corner, extraction; the check's
+# log is VIEWS_BROKEN/CASE.log
+broken_model_check = MODEL_VIEWS=$(2) MODEL_NAME=$(3) MODEL_CORNERS=$(4) MODEL_SPEF=$(5) THREADS=$(THREADS) \
+    scripts/views/check_models.sh conv_tile $(MODEL_OPTIMISM) $(MODEL_PESSIMISM) $(VIEWS_BROKEN)/$(1) > $(VIEWS_BROKEN)/$(1).log 2>&1
 
 views-broken:
 	@rm -rf $(VIEWS_BROKEN)
-	@mkdir -p $(VIEWS_BROKEN)/views
+	@mkdir -p $(addprefix $(VIEWS_BROKEN)/,views bit kit stamp)
 	@cp $(TILE_VIEWS)/views.md5 $(TILE_VIEWS)/conv_tile.views.sdc $(VIEWS_BROKEN)/views/
 	@cp $(TILE_VIEWS)/conv_tile_slow.lib $(VIEWS_BROKEN)/views/conv_tile_fast.lib
-	@if MODEL_VIEWS=$(VIEWS_BROKEN)/views MODEL_CORNERS=fast THREADS=$(THREADS) scripts/views/check_models.sh \
-	        conv_tile $(MODEL_OPTIMISM) $(MODEL_PESSIMISM) $(VIEWS_BROKEN) > $(VIEWS_BROKEN)/model.log 2>&1; then \
+	@if $(call broken_model_check,model,$(VIEWS_BROKEN)/views,conv_tile,fast,build/conv_tile/views_CORNER.CORNER.spef); then \
 	    echo "views: the slow model checked at the fast corner passed"; false; \
 	elif grep -q "^MODEL FAIL conv_tile fast: " $(VIEWS_BROKEN)/model.log; then \
 	    echo "views: the slow model checked at the fast corner failed, as it must, on" \
 	        "$$(grep -c '^MODEL FAIL conv_tile fast: ' $(VIEWS_BROKEN)/model.log) figures"; \
 	else \
 	    tail -n 20 $(VIEWS_BROKEN)/model.log; false; \
+	fi
+	@cp $(TILE_VIEWS)/views.md5 $(TILE_VIEWS)/conv_tile.views.sdc $(VIEWS_BROKEN)/bit/
+	@BIT='$(VIEWS_BROKEN_BIT)' awk ' \
+	    /^ *pin\(/ { inside = index($$0, "pin(\"" ENVIRON["BIT"] "\")") > 0 } \
+	    inside && /^ *timing\(\) *\{/ { group = $$0 "\n"; depth = 1; next } \
+	    depth > 0 { \
+	        group = group $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+	        if (depth == 0) { if (group ~ /timing_type : hold_rising;/) { removed++; inside = 0 } else printf "%s", group } \
+	        next \
+	    } \
+	    { print } \
+	    END { exit removed != 1 }' $(TILE_VIEWS)/conv_tile_slow.lib > $(VIEWS_BROKEN)/bit/conv_tile_slow.lib \
+	    || { echo "views: $(TILE_VIEWS)/conv_tile_slow.lib has no single hold arc at $(VIEWS_BROKEN_BIT)"; false; }
+	@if $(call broken_model_check,bit,$(VIEWS_BROKEN)/bit,conv_tile,slow,build/conv_tile/views_CORNER.CORNER.spef); then \
+	    echo "views: the slow model without the hold arc of $(VIEWS_BROKEN_BIT) passed"; false; \
+	elif grep -qxF "MODEL FAIL conv_tile slow: $(VIEWS_BROKEN_BIT) clk hold is timed only in the netlist" $(VIEWS_BROKEN)/bit.log \
+	        && [ "$$(grep -c '^MODEL FAIL conv_tile slow: ' $(VIEWS_BROKEN)/bit.log)" -eq 1 ]; then \
+	    echo "views: the slow model without the hold arc of $(VIEWS_BROKEN_BIT) failed on that figure alone, as it must"; \
+	else \
+	    tail -n 20 $(VIEWS_BROKEN)/bit.log; false; \
+	fi
+	@cp $(KIT_TILE_VIEWS)/views.md5 $(KIT_TILE_VIEWS)/conv_tile.views.sdc $(VIEWS_BROKEN)/kit/
+	@cp $(TILE_VIEWS)/conv_tile_slow.lib $(VIEWS_BROKEN)/kit/
+	@if $(call broken_model_check,kit,$(VIEWS_BROKEN)/kit,conv_tile_kit,slow,$(KIT_TILE_SESSION)/views_CORNER.CORNER.spef); then \
+	    echo "views: the platform's slow model checked as the kit's passed"; false; \
+	elif grep -q "^MODEL FAIL conv_tile_kit slow: .*, the model is easier$$" $(VIEWS_BROKEN)/kit.log; then \
+	    echo "views: the platform's slow model checked as the kit's failed, as it must, on" \
+	        "$$(grep -c '^MODEL FAIL conv_tile_kit slow: ' $(VIEWS_BROKEN)/kit.log) figures"; \
+	else \
+	    tail -n 20 $(VIEWS_BROKEN)/kit.log; false; \
+	fi
+	@cp $(KIT_TILE_VIEWS)/conv_tile.views.sdc $(KIT_TILE_VIEWS)/conv_tile_slow.lib $(VIEWS_BROKEN)/stamp/
+	@LIB='$(VIEWS_BROKEN_KIT)' awk '$$2 == ENVIRON["LIB"] { $$1 = "00000000000000000000000000000000"; changed++ } { print } \
+	    END { exit changed != 1 }' $(KIT_TILE_VIEWS)/views.md5 > $(VIEWS_BROKEN)/stamp/views.md5 \
+	    || { echo "views: $(KIT_TILE_VIEWS)/views.md5 does not list $(VIEWS_BROKEN_KIT)"; false; }
+	@if $(call broken_model_check,stamp,$(VIEWS_BROKEN)/stamp,conv_tile_kit,slow,$(KIT_TILE_SESSION)/views_CORNER.CORNER.spef); then \
+	    echo "views: the kit's models with another sum of the kit's slow Liberty passed"; false; \
+	elif grep -qxF "MODEL ERROR $(VIEWS_BROKEN_KIT) has changed since the views in $(VIEWS_BROKEN)/stamp were written" \
+	        $(VIEWS_BROKEN)/stamp.log; then \
+	    echo "views: the kit's models with another sum of the kit's slow Liberty failed, as they must"; \
+	else \
+	    tail -n 20 $(VIEWS_BROKEN)/stamp.log; false; \
 	fi
 	@awk '/^MACRO / { cell = $$2 } !(cell == "sg13g2_buf_1" && /ANTENNA/)' \
 	    $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef > $(VIEWS_BROKEN)/sg13g2_stdcell.lef

@@ -118,18 +118,18 @@ foreach clock [get_clocks *] {
     }
 }
 
-# The lowest and highest bit of each bus, and every single port
+# Every bit of every port but the clocks
 set checked {}
 foreach port $ports {
     lassign $port direction name msb lsb
     if {$name in $clock_names} continue
     if {$msb eq ""} {
         lappend checked [list $direction $name]
-    } else {
-        lappend checked [list $direction $name\[$lsb\]]
-        if {$msb != $lsb} {
-            lappend checked [list $direction $name\[$msb\]]
-        }
+        continue
+    }
+    set step [expr {$msb >= $lsb ? 1 : -1}]
+    for {set bit $lsb} {$bit != $msb + $step} {incr bit $step} {
+        lappend checked [list $direction $name\[$bit\]]
     }
 }
 
