@@ -802,17 +802,18 @@ views-broken:
 	fi
 
 # Routed databases, GDS, netlists, SPEF and SDC of both levels with their
-# abstracts and timing models, collected in build/handoff with a manifest
-# that names the run (RUN, by default the commit)
+# abstracts and timing models, the tile's on both cell view sets, collected
+# in build/handoff with a manifest that names the run (RUN, by default the
+# commit)
 RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
 handoff-collect:
 	$(MAKE) model-check views-broken
-	HANDOFF_TOP_BUILD=$(HANDOFF_TOP_BUILD) scripts/handoff.sh build/handoff $(RUN)
+	HANDOFF_TOP_BUILD=$(HANDOFF_TOP_BUILD) HANDOFF_KIT_VIEWS=$(KIT_TILE_VIEWS) scripts/handoff.sh build/handoff $(RUN)
 
 handoff:
-	$(MAKE) final views LEVEL=conv_tile
-	$(MAKE) eco-final eco-views
+	$(MAKE) final views kit-tile-views LEVEL=conv_tile
+	$(MAKE) $(HANDOFF_TOP_VIEWS)
 	$(MAKE) handoff-collect
 
 .PHONY: model-check views-broken handoff-collect handoff

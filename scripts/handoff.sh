@@ -5,16 +5,23 @@
 set -euo pipefail
 
 # Usage: scripts/handoff.sh [FOLDER [RUN]] from the project root, after
-# 'make final views' of both levels and 'make model-check'. Each level gets
-# its routed database (ODB and DEF), GDS, netlist, SPEF at three corners,
-# SDC, abstract with antenna areas, timing models at three corners and the
-# model check's figures. MANIFEST gives each file's MD5 sum, the run and
-# commit it came from, and the build file it was copied from. RUN defaults
-# to the commit. HANDOFF_TOP_BUILD names the build folder of the top's
-# layout and views (build/conv_top, or the ECO'd top's).
+# 'make final views' of both levels, the tile's kit-view models and 'make
+# model-check'. Each level gets its routed database (ODB and DEF), GDS,
+# netlist, SPEF at three corners, SDC, abstract with antenna areas, timing
+# models at three corners and the model check's figures. The tile's models
+# on the kit's standard-cell views go to conv_tile_kit with their figures.
+# MANIFEST gives each file's MD5 sum, the run and commit it came from, the
+# standard-cell views that a model was made with, and the build file it was
+# copied from. RUN defaults to the commit. HANDOFF_TOP_BUILD names the
+# build folder of the top's layout and views (build/conv_top_kit, or an
+# earlier top's), HANDOFF_KIT_VIEWS the folder of the tile's kit-view
+# models (build/conv_tile/views_kit), and HANDOFF_CHECKS that of the model
+# check (build/model_check).
 
 folder=${1:-build/handoff}
-top_build=${HANDOFF_TOP_BUILD:-build/conv_top}
+top_build=${HANDOFF_TOP_BUILD:-build/conv_top_kit}
+kit_views=${HANDOFF_KIT_VIEWS:-build/conv_tile/views_kit}
+checks=${HANDOFF_CHECKS:-build/model_check}
 build_of() { if [ "$1" = conv_top ]; then echo "$top_build"; else echo "build/$1"; fi; }
 
 fail() {
@@ -36,7 +43,8 @@ run=${2:-$commit}
 
 # Every stage and view stamp must still match the checkout, so that each
 # file comes from this commit. A stamp lists the sums of its inputs.
-for stamp in build/conv_tile/*.md5 "$top_build"/*.md5 build/conv_tile/views/views.md5 "$top_build"/views/views.md5; do
+for stamp in build/conv_tile/*.md5 "$top_build"/*.md5 build/conv_tile/views/views.md5 "$top_build"/views/views.md5 \
+        "$kit_views/views.md5"; do
     [ -f "$stamp" ] || fail "missing $stamp"
     if ! grep -E '^[0-9a-f]{32}  ' "$stamp" | md5sum --quiet -c - > /dev/null 2>&1; then
         changed=$(grep -E '^[0-9a-f]{32}  ' "$stamp" | md5sum --quiet -c - 2>/dev/null | cut -d: -f1 | head -n 3 | tr '\n' ' ' | sed 's/ $//' || true)
@@ -52,6 +60,31 @@ for level in conv_tile conv_top; do
     head -n 1 "$build/views/$level.antenna.lef" | grep -q "from $build/6_final.odb " \
         || fail "$build/views/$level.antenna.lef was not written from $build/6_final.odb"
 done
+read -r sum source < "$kit_views/views.md5"
+[ "$source" = build/conv_tile/6_final.odb ] || fail "$kit_views holds the views of $source, not of the routed tile"
+
+# ============================================================================
+# Cell views of the models
+# ============================================================================
+
+# The model check names the Liberty that each model set was timed on at
+# each corner, the standard cells first. A model's cell views are given as
+# the set (platform or kit), the revision in that Liberty's header and its
+# file.
+cells_of_model() {
+    local set=$1 corner=$2 summary=$checks/$1.summary.txt line cells set_name revision
+    [ -f "$summary" ] || fail "missing $summary"
+    line=$(grep "^views $set $corner: " "$summary") || fail "$summary names no views of $set at $corner"
+    cells=$(echo "${line#*: }" | cut -d' ' -f1)
+    case $cells in
+        "$FLOW_HOME"/platforms/ihp-sg13g2/lib/sg13g2_stdcell_*.lib) set_name=platform ;;
+        "$PDK_ROOT"/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_*.lib) set_name=kit ;;
+        *) fail "$summary: $cells is neither the platform's nor the kit's standard-cell Liberty" ;;
+    esac
+    revision=$(sed -n 's/^ *revision : "\$Revision: \([0-9.]*\) \$";$/\1/p' "$cells" | head -n 1)
+    [ -n "$revision" ] || fail "$cells gives no revision"
+    echo "$set_name-$revision:$cells"
+}
 
 # ============================================================================
 # Files
@@ -60,22 +93,31 @@ done
 # Corner names of the Liberty models and of the extraction
 corners="slow:slow typ:typical fast:fast"
 
+# The tile's models that the top's models were written on
+top_tile_models=$(grep -h '^views conv_top [a-z]*: ' "$checks/conv_top.summary.txt" 2>/dev/null \
+    | tr ' ' '\n' | grep '/conv_tile_[a-z]*\.lib$' | xargs -r -n 1 dirname | sort -u)
+[ "$(echo "$top_tile_models" | grep -c .)" -eq 1 ] \
+    || fail "$checks/conv_top.summary.txt does not name one folder of the tile's models"
+
 rm -rf "$folder"
 mkdir -p "$folder"
 manifest=$folder/MANIFEST
 {
     printf '# Hand-off views of conv_tile and conv_top, written by scripts/handoff.sh\n'
     printf '# run %s, commit %s, top from %s\n' "$run" "$commit" "$top_build"
-    printf '# %-30s  %-32s  %-12s  %-18s  %s\n' md5 file run commit source
+    printf "# conv_top's models rest on the tile's models in %s\n" "$top_tile_models"
+    printf '# cells: the standard-cell views that a timing model was made with, as set-revision\n'
+    printf '# %-30s  %-40s  %-12s  %-18s  %-14s  %s\n' md5 file run commit cells source
 } > "$manifest"
 
+# Arguments: source, target, and for a timing model its cell views
 take() {
-    local source=$1 target=$2
+    local source=$1 target=$2 cells=${3:--}
     [ -s "$source" ] || fail "missing $source"
     mkdir -p "$(dirname "$folder/$target")"
     cp "$source" "$folder/$target"
-    printf '%s  %-32s  %-12s  %-18s  %s\n' "$(md5sum < "$source" | cut -d' ' -f1)" "$target" "$run" "$commit" "$source" \
-        >> "$manifest"
+    printf '%s  %-40s  %-12s  %-18s  %-14s  %s\n' "$(md5sum < "$source" | cut -d' ' -f1)" "$target" "$run" "$commit" \
+        "${cells%%:*}" "$source" >> "$manifest"
 }
 
 for level in conv_tile conv_top; do
@@ -98,16 +140,28 @@ for level in conv_tile conv_top; do
     # The abstract with its pins' antenna areas, and the timing models
     take "$build/views/$level.antenna.lef" "$level/$level.lef"
     for pair in $corners; do
-        take "$build/views/${level}_${pair%%:*}.lib" "$level/${level}_${pair%%:*}.lib"
+        corner=${pair%%:*}
+        cells=$(cells_of_model $level $corner) || { echo "$cells"; exit 1; }
+        take "$build/views/${level}_$corner.lib" "$level/${level}_$corner.lib" "$cells"
     done
-    take "build/model_check/$level.summary.txt" "$level/$level.models.txt"
+    take "$checks/$level.summary.txt" "$level/$level.models.txt"
 done
+
+# The tile's models on the kit's standard-cell views, under the name of
+# their library
+for pair in $corners; do
+    corner=${pair%%:*}
+    cells=$(cells_of_model conv_tile_kit $corner) || { echo "$cells"; exit 1; }
+    [ "${cells%%-*}" = kit ] || fail "the kit-view model of conv_tile at $corner was made with ${cells#*:}"
+    take "$kit_views/conv_tile_$corner.lib" "conv_tile_kit/conv_tile_kit_$corner.lib" "$cells"
+done
+take "$checks/conv_tile_kit.summary.txt" "conv_tile_kit/conv_tile_kit.models.txt"
 
 # ============================================================================
 # Contents
 # ============================================================================
 
-# Each view names its level, and the models their corner
+# Each view names its level, and the models their corner and view set
 for level in conv_tile conv_top; do
     grep -q "^MACRO $level\$" "$folder/$level/$level.lef" || fail "$level.lef holds no macro $level"
     grep -q "^# antenna areas checked" "$folder/$level/$level.lef" || fail "$level.lef has not been through the antenna step"
@@ -117,6 +171,12 @@ for level in conv_tile conv_top; do
     done
     grep -q "^MODEL PASS $level:" "$folder/$level/$level.models.txt" || fail "the model check of $level has not passed"
 done
+for pair in $corners; do
+    grep -q "^library (conv_tile_kit_${pair%%:*})" "$folder/conv_tile_kit/conv_tile_kit_${pair%%:*}.lib" \
+        || fail "conv_tile_kit_${pair%%:*}.lib is not the ${pair%%:*} kit-view model of conv_tile"
+done
+grep -q "^MODEL PASS conv_tile_kit:" "$folder/conv_tile_kit/conv_tile_kit.models.txt" \
+    || fail "the model check of the tile's kit-view models has not passed"
 
 # Signal pins lie on the edge that faces the parent's wiring, supply pins
 # on the layer that the parent's grid joins
