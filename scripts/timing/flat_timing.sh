@@ -10,9 +10,10 @@ set -euo pipefail
 # corner:mode pairs), FLAT_PATHS (10), FLAT_SRAMS (the top's five macros),
 # FLAT_CELL_LIBS (folder of the standard-cell Liberty, by default the
 # flow platform's, which layout and sign-off read), FLAT_EXTRACTOR (OpenROAD),
-# FLAT_SDC_FOLDER (constraints, holding LEVEL.MODE.sdc of both levels), and
+# FLAT_SDC_FOLDER (constraints, holding LEVEL.MODE.sdc of both levels),
 # FLAT_TOP_SPEF or FLAT_TILE_SPEF to name a SPEF in place of sign-off's, with
-# CORNER for the corner's name.
+# CORNER for the corner's name, and FLAT_TOP_SIGNOFF or FLAT_TILE_SIGNOFF to
+# name the sign-off run of a level (build/signoff/LEVEL.full).
 
 fail() {
     echo "FLAT ERROR $*"
@@ -30,6 +31,10 @@ threads=${FLAT_THREADS:-2}
 sessions=${FLAT_SESSIONS:-slow:func slow:shift fast:func fast:shift}
 paths=${FLAT_PATHS:-10}
 constraints=${FLAT_SDC_FOLDER:-constraints}
+declare -A signoff_runs=(
+    [conv_top]=${FLAT_TOP_SIGNOFF:-build/signoff/conv_top.full}
+    [conv_tile]=${FLAT_TILE_SIGNOFF:-build/signoff/conv_tile.full}
+)
 tiles="u_tile0 u_tile1 u_tile2 u_tile3"
 
 # ============================================================================
@@ -143,7 +148,7 @@ parasitics_of() {
     local level=$1 netlist=$2 corner=$3 given=$4
     local def=${netlist%.v}.def
     local name=$(cells_of "$corner")
-    local signoff=build/signoff/$level.full
+    local signoff=${signoff_runs[$level]}
     local source
 
     if [ -n "$given" ]; then
@@ -248,4 +253,5 @@ done
 # Summary
 # ============================================================================
 
-python3 scripts/timing/flat_summary.py "$folder" --sessions "$sessions" --paths "$paths"
+python3 scripts/timing/flat_summary.py "$folder" --sessions "$sessions" --paths "$paths" \
+    --top-signoff "${signoff_runs[conv_top]}" --tile-signoff "${signoff_runs[conv_tile]}"
