@@ -6,10 +6,11 @@ set -euo pipefail
 
 # Usage: scripts/power/run_power.sh TOP_NETLIST TILE_NETLIST [FOLDER]
 # from the project root. THREADS (default 4), POWER_SIMULATOR (default
-# tools/simulate_activity.sh), POWER_BENCH (tb/conv_tb.sv) and POWER_CASES
-# (tests/cases, the bench's case folder) may be set in the environment. A routed
-# netlist (6_final.v) is analysed with the parasitics of its layout, and a
-# placed one (5_2_cts.v, say) with wires estimated from its DEF.
+# tools/simulate_activity.sh), POWER_BENCH (tb/conv_tb.sv), POWER_CASES
+# (tests/cases, the bench's case folder) and POWER_PARASITICS (signoff, or
+# extract to extract every routed level here) may be set in the environment.
+# A routed netlist (6_final.v) is analysed with the parasitics of its layout,
+# and a placed one (5_2_cts.v, say) with wires estimated from its DEF.
 
 fail() {
     echo "POWER ERROR $*"
@@ -27,6 +28,7 @@ threads=${THREADS:-4}
 simulator=${POWER_SIMULATOR:-tools/simulate_activity.sh}
 bench=${POWER_BENCH:-tb/conv_tb.sv}
 cases=${POWER_CASES:-tests/cases}
+parasitics=${POWER_PARASITICS:-signoff}
 
 # ============================================================================
 # Inputs
@@ -34,6 +36,10 @@ cases=${POWER_CASES:-tests/cases}
 
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+case $parasitics in
+    signoff | extract) ;;
+    *) fail "POWER_PARASITICS is $parasitics, neither signoff nor extract" ;;
+esac
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_library=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sdc=constraints/conv_top.func.sdc
@@ -65,7 +71,9 @@ mkdir -p "$folder"
 # ============================================================================
 
 # A routed netlist takes sign-off's typical SPEF when sign-off read the same
-# DEF, else a SPEF extracted here from that DEF. A placed netlist (the clock
+# DEF, else a SPEF extracted here from that DEF. With POWER_PARASITICS=extract
+# it always takes its own, so that the figures do not depend on whether a
+# sign-off run beside it has ended. A placed netlist (the clock
 # tree stage, say) takes wires estimated from its placement. Synthesis has
 # no DEF, so its netlist is analysed with pin capacitance only.
 corner=typ_1p20V_25C
@@ -86,7 +94,7 @@ parasitics_of() {
     fi
     [ -f "$def" ] || fail "missing $def beside $netlist"
 
-    if [ -f "$signoff/parasitics/$corner.spef" ] && [ -f "$signoff/report.json" ]; then
+    if [ "$parasitics" = signoff ] && [ -f "$signoff/parasitics/$corner.spef" ] && [ -f "$signoff/report.json" ]; then
         local read_sum
         read_sum=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
             "$signoff/report.json" "$def") || fail "cannot read $signoff/report.json"
