@@ -238,9 +238,12 @@ early: $(BUILD)/$(PLACED_STAGE).odb
 # The top's placed DEF with one SRAM mirrored about its x axis and with
 # another moved west by one halo (10 um). Each copy must fail the floorplan
 # check on its own item and on no other. The DEF must already exist, so
-# that this check never starts a layout run.
+# that this check never starts a layout run. FLOORPLAN_PLACED may name a
+# routed top's DEF instead.
 FLOORPLAN_BROKEN = build/floorplan_broken
 FLOORPLAN_TOP    = build/conv_top
+FLOORPLAN_START  = $(FLOORPLAN_TOP)/2_floorplan.def
+FLOORPLAN_PLACED = $(FLOORPLAN_TOP)/$(PLACED_STAGE).def
 FLOORPLAN_FLIP   = u_psum_path.g_macro\[1\].u_sram.u_macro
 FLOORPLAN_MOVE   = u_weight_feeder.g_macro\[3\].u_sram.u_macro
 FLOORPLAN_EDIT   = /^UNITS DISTANCE MICRONS / { unit = $$4 } /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 }
@@ -249,16 +252,16 @@ floorplan-broken:
 	@mkdir -p $(FLOORPLAN_BROKEN)
 	@MACRO='$(FLOORPLAN_FLIP)' awk '$(FLOORPLAN_EDIT) \
 	    inside && $$2 == ENVIRON["MACRO"] && $$10 == "N" { $$10 = "FS"; changed++ } { print } END { exit changed != 1 }' \
-	    $(FLOORPLAN_TOP)/$(PLACED_STAGE).def > $(FLOORPLAN_BROKEN)/flipped.def \
-	    || { echo "floorplan: $(FLOORPLAN_FLIP) is not placed in N in $(FLOORPLAN_TOP)/$(PLACED_STAGE).def"; false; }
+	    $(FLOORPLAN_PLACED) > $(FLOORPLAN_BROKEN)/flipped.def \
+	    || { echo "floorplan: $(FLOORPLAN_FLIP) is not placed in N in $(FLOORPLAN_PLACED)"; false; }
 	@MACRO='$(FLOORPLAN_MOVE)' awk '$(FLOORPLAN_EDIT) \
 	    inside && $$2 == ENVIRON["MACRO"] && $$6 == "(" { $$7 -= 10 * unit; changed++ } { print } END { exit changed != 1 }' \
-	    $(FLOORPLAN_TOP)/$(PLACED_STAGE).def > $(FLOORPLAN_BROKEN)/moved.def \
-	    || { echo "floorplan: $(FLOORPLAN_MOVE) has no place in $(FLOORPLAN_TOP)/$(PLACED_STAGE).def"; false; }
+	    $(FLOORPLAN_PLACED) > $(FLOORPLAN_BROKEN)/moved.def \
+	    || { echo "floorplan: $(FLOORPLAN_MOVE) has no place in $(FLOORPLAN_PLACED)"; false; }
 	@expect() { \
 	    copy=$$1; item=$$2; message=$$3; log=$(FLOORPLAN_BROKEN)/$$copy.log; \
 	    if FLOW_EXTRA_LEFS="$(conv_top_LEFS)" tclsh scripts/check_floorplan.tcl conv_top \
-	            $(FLOORPLAN_TOP)/2_floorplan.def $(FLOORPLAN_BROKEN)/$$copy.def > $$log 2>&1; then \
+	            $(FLOORPLAN_START) $(FLOORPLAN_BROKEN)/$$copy.def > $$log 2>&1; then \
 	        echo "floorplan: the top with one SRAM $$copy passed"; return 1; \
 	    elif grep "^FAIL  $$item " $$log | grep -qF -- "$$message" \
 	            && grep -q "^FLOORPLAN FAIL: 1 of the checks failed" $$log; then \
@@ -347,9 +350,10 @@ POWER_TOP_NETLIST ?= build/conv_top/$(POWER_STAGE).v
 POWER_FOLDER      ?= build/power/$(POWER_STAGE)
 POWER_BENCH       ?= tb/conv_tb.sv
 POWER_CASES       ?= tests/cases
+POWER_PARASITICS  ?= signoff
 
 power: power-netlists
-	POWER_BENCH=$(POWER_BENCH) POWER_CASES=$(POWER_CASES) \
+	POWER_BENCH=$(POWER_BENCH) POWER_CASES=$(POWER_CASES) POWER_PARASITICS=$(POWER_PARASITICS) \
 	    scripts/power/run_power.sh $(POWER_TOP_NETLIST) build/conv_tile/$(POWER_STAGE).v $(POWER_FOLDER)
 
 # The table of a finished power run on damaged inputs, each of which must fail
@@ -369,11 +373,18 @@ power-compare:
 # The routed top with the routed tile linked into its four instances, timed
 # with the parasitics of both levels in one session per corner and mode.
 # The netlists must already exist, so that this check never starts a layout
-# run. Bad inputs must each fail on their own message.
-FLAT_THREADS ?= 2
-FLAT_FOLDER  ?= build/flat
-FLAT_TOP     ?= build/conv_top/6_final.v
-FLAT_TIMING   = FLAT_LAYOUT="$(LAYOUT)" FLAT_THREADS=$(FLAT_THREADS) FLAT_SRAMS="$(conv_top_SRAMS)"
+# run. Bad inputs must each fail on their own message. FLAT_CELLS may name
+# another folder of standard-cell Liberty than the flow platform's, and
+# each level's parasitics and sign-off figures come from the sign-off run
+# named, when it read the same layout.
+FLAT_THREADS      ?= 2
+FLAT_FOLDER       ?= build/flat
+FLAT_TOP          ?= build/conv_top/6_final.v
+FLAT_CELLS        ?=
+FLAT_TOP_SIGNOFF  ?= build/signoff/conv_top.full
+FLAT_TILE_SIGNOFF ?= build/signoff/conv_tile.full
+FLAT_TIMING        = FLAT_LAYOUT="$(LAYOUT)" FLAT_THREADS=$(FLAT_THREADS) FLAT_SRAMS="$(conv_top_SRAMS)" \
+                     FLAT_CELL_LIBS=$(FLAT_CELLS) FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_TILE_SIGNOFF=$(FLAT_TILE_SIGNOFF)
 
 flat-timing flat-timing-broken: THREADS = $(FLAT_THREADS)
 
@@ -526,10 +537,14 @@ monitors-broken:
 # Targets that sign-off does not judge, on the stage named (the routed
 # layout by default) of each level: utilization, gated flops, hold buffer
 # area, and the static IR drop of both levels' sign-off runs summed per
-# rail. Results go to build/checks/LEVEL.
+# rail. A level's layout is taken from its build folder or from the one that
+# CHECK_BUILD_LEVEL names (an ECO'd top), and its floorplan and clock tree
+# report from its own build folder. Results go to build/checks/LEVEL.
 CHECK_STAGE           ?= 6_final
 CHECK_STAGE_conv_tile ?= $(CHECK_STAGE)
 CHECK_STAGE_conv_top  ?= $(CHECK_STAGE)
+CHECK_BUILD_conv_tile ?= build/conv_tile
+CHECK_BUILD_conv_top  ?= build/conv_top
 CHECKS                 = build/checks
 CHECK_OPENROAD         = openroad -no_init -no_splash -threads $(THREADS) -exit
 CHECK_STA              = sta -no_init -no_splash -threads $(THREADS) -exit
@@ -548,13 +563,13 @@ check-utilization-%:
 	@mkdir -p $(CHECKS)/$*
 	@CHECK_LEVEL=$* CHECK_ROLE=start CHECK_DEF=build/$*/2_floorplan.def CHECK_LEFS="$(CHECK_LEFS_$*)" \
 	    $(CHECK_OPENROAD) scripts/checks/utilization.tcl 2>&1 | $(CHECK_NOTES) | tee $(CHECKS)/$*/utilization_start.txt
-	@CHECK_LEVEL=$* CHECK_ROLE=final CHECK_DEF=build/$*/$(CHECK_STAGE_$*).def CHECK_LEFS="$(CHECK_LEFS_$*)" \
+	@CHECK_LEVEL=$* CHECK_ROLE=final CHECK_DEF=$(CHECK_BUILD_$*)/$(CHECK_STAGE_$*).def CHECK_LEFS="$(CHECK_LEFS_$*)" \
 	    $(CHECK_OPENROAD) scripts/checks/utilization.tcl 2>&1 | $(CHECK_NOTES) | tee $(CHECKS)/$*/utilization.txt
 
 check-gating-conv_top: check-gating-conv_tile
 check-gating-%:
 	@mkdir -p $(CHECKS)/$*
-	@CHECK_LEVEL=$* CHECK_NETLIST=build/$*/$(CHECK_STAGE_$*).v CHECK_LIBS="$(CHECK_LIBS_$*)" \
+	@CHECK_LEVEL=$* CHECK_NETLIST=$(CHECK_BUILD_$*)/$(CHECK_STAGE_$*).v CHECK_LIBS="$(CHECK_LIBS_$*)" \
 	    CHECK_RESULT=$(CHECKS)/$*/gating.result CHECK_BLOCK=$(CHECK_BLOCK_$*) \
 	    CHECK_BLOCK_RESULT=$(CHECKS)/$(CHECK_BLOCK_$*)/gating.result \
 	    $(CHECK_STA) scripts/checks/gating.tcl 2>&1 | tee $(CHECKS)/$*/gating.txt
@@ -562,16 +577,17 @@ check-gating-%:
 check-hold-conv_top: check-hold-conv_tile
 check-hold-%:
 	@mkdir -p $(CHECKS)/$*
-	@CHECK_LEVEL=$* CHECK_DEF=build/$*/$(CHECK_STAGE_$*).def CHECK_LEFS="$(CHECK_LEFS_$*)" \
+	@CHECK_LEVEL=$* CHECK_DEF=$(CHECK_BUILD_$*)/$(CHECK_STAGE_$*).def CHECK_LEFS="$(CHECK_LEFS_$*)" \
 	    CHECK_REPORT=build/$*/reports/5_2_cts.txt CHECK_RESULT=$(CHECKS)/$*/hold.result \
 	    CHECK_BLOCK=$(CHECK_BLOCK_$*) CHECK_BLOCK_RESULT=$(CHECKS)/$(CHECK_BLOCK_$*)/hold.result \
 	    $(CHECK_OPENROAD) scripts/checks/hold_buffers.tcl 2>&1 | $(CHECK_NOTES) | tee $(CHECKS)/$*/hold.txt
 
-CHECK_IR_TOP ?= build/signoff/conv_top.full
+CHECK_IR_TILE ?= build/signoff/conv_tile.full
+CHECK_IR_TOP  ?= build/signoff/conv_top.full
 
 check-ir:
 	@mkdir -p $(CHECKS)
-	@python3 scripts/checks/ir_levels.py build/signoff/conv_tile.full/report.json \
+	@python3 scripts/checks/ir_levels.py $(CHECK_IR_TILE)/report.json \
 	    $(CHECK_IR_TOP)/report.json | tee $(CHECKS)/ir.txt
 
 CHECK_LEVELS = conv_tile conv_top
@@ -580,16 +596,16 @@ checks: $(foreach check,utilization gating hold,$(addprefix check-$(check)-,$(CH
 .PHONY: checks check-ir
 
 # Antenna ratios of the routed GDS with a diode counted only on the layers
-# that join it (10 minutes at the top, on one core), and the tile's GDS
+# that join it (10 minutes at the top, on one core), and the top's GDS
 # without its antenna diodes, which must fail
 check-antenna-%:
 	@mkdir -p $(CHECKS)/$*
-	@scripts/checks/antenna_strict.sh build/$*/$(CHECK_STAGE_$*).gds $* $(CHECKS)/$*/antenna \
+	@scripts/checks/antenna_strict.sh $(CHECK_BUILD_$*)/$(CHECK_STAGE_$*).gds $* $(CHECKS)/$*/antenna \
 	    | tee $(CHECKS)/$*/antenna.txt
 
 antenna-broken:
 	@mkdir -p $(CHECKS)/broken
-	@$(PYTHON_EXE) scripts/checks/strip_diodes.py build/conv_top/$(CHECK_STAGE_conv_top).gds \
+	@$(PYTHON_EXE) scripts/checks/strip_diodes.py $(CHECK_BUILD_conv_top)/$(CHECK_STAGE_conv_top).gds \
 	    $(CHECKS)/broken/conv_top_nodiodes.gds
 	@if scripts/checks/antenna_strict.sh $(CHECKS)/broken/conv_top_nodiodes.gds conv_top \
 	        $(CHECKS)/broken/antenna > $(CHECKS)/broken/antenna.txt 2>&1; then \
