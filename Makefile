@@ -397,7 +397,8 @@ flat-timing-broken:
 .PHONY: flat-timing flat-timing-broken
 
 # The same flat timing on the flow platform's standard-cell views and on the
-# kit's, which chip integration times with. A probe, not part of sign-off.
+# kit's, which chip integration times with. The probe reports negative slack
+# and does not fail on it.
 KIT_TIMING_FOLDER ?= build/kit_views
 
 kit-timing: THREADS = $(FLAT_THREADS)
@@ -405,7 +406,33 @@ kit-timing: THREADS = $(FLAT_THREADS)
 kit-timing:
 	$(FLAT_TIMING) scripts/timing/kit_views.sh $(FLAT_TOP) build/conv_tile/6_final.v $(KIT_TIMING_FOLDER)
 
-.PHONY: kit-timing
+# The release step on the probe: release 1.2's top and the released top are
+# probed, and the released top fails on any negative row of either set of
+# views. Release 1.2's top judged the same way must fail on its setup miss
+# at the slow corner on the kit's views.
+KIT_BEFORE_FOLDER  ?= build/kit_views_before
+KIT_RELEASE_FOLDER ?= build/kit_views_release
+KIT_BEFORE_MISS     = top with tiles, all paths, func, setup slow, kit views
+
+kit-timing-release:
+	@$(MAKE) --no-print-directory kit-timing FLAT_TOP=$(SIGNED_TOP) KIT_TIMING_FOLDER=$(KIT_BEFORE_FOLDER)
+	@$(MAKE) --no-print-directory kit-timing FLAT_TOP=$(RELEASE_TOP) KIT_TIMING_FOLDER=$(KIT_RELEASE_FOLDER)
+	python3 scripts/timing/kit_release.py $(KIT_RELEASE_FOLDER) --before $(KIT_BEFORE_FOLDER) \
+	    | tee $(KIT_RELEASE_FOLDER)/release.txt
+
+kit-timing-release-broken:
+	@[ -f $(KIT_BEFORE_FOLDER)/summary.txt ] || { echo "kit views: no finished probe in $(KIT_BEFORE_FOLDER)"; false; }
+	@if python3 scripts/timing/kit_release.py $(KIT_BEFORE_FOLDER) > $(KIT_BEFORE_FOLDER)/release.txt 2>&1; then \
+	    echo "kit views: release 1.2's top passed the release step"; false; \
+	elif grep -q "^Negative: $(KIT_BEFORE_MISS): -" $(KIT_BEFORE_FOLDER)/release.txt \
+	        && grep -q "^KIT RELEASE FAIL " $(KIT_BEFORE_FOLDER)/release.txt; then \
+	    echo "kit views: release 1.2's top failed the release step, as it must:"; \
+	    grep "^Negative: \|^KIT RELEASE FAIL " $(KIT_BEFORE_FOLDER)/release.txt; \
+	else \
+	    cat $(KIT_BEFORE_FOLDER)/release.txt; false; \
+	fi
+
+.PHONY: kit-timing kit-timing-release kit-timing-release-broken
 
 # ============================================================================
 # Scan port timing
@@ -768,6 +795,102 @@ eco-antenna:
 	    | tee build/checks_signed/conv_top/antenna.txt
 
 .PHONY: eco-views eco-floorplan eco-equivalence eco-equivalence-run eco-fourstate eco-antenna
+
+# ============================================================================
+# Checks of the released top
+# ============================================================================
+
+# The released top is ECO kit_closure on release 1.2's routed top. It keeps
+# release 1.2's logic and scan chains, so its netlist is checked against the
+# patched RTL and shifted with release 1.2's chain list.
+RELEASE_TOP_BUILD ?= build/conv_top_kit
+RELEASE_TOP        = $(RELEASE_TOP_BUILD)/6_final.v
+RELEASE_CHAINS     = $(ECO_BUILD)/6_final.chains
+RELEASE_TILE_KIT   = build/conv_tile/views_kit
+
+# Release 1.2's layouts against the sums of run release_1_2. The bad input
+# is a copy of them with one byte added to the ECO'd top's DEF, which must
+# fail on that file alone.
+RELEASE_SUMS        = runs/release_1_2.md5
+RELEASE_SUMS_BROKEN = build/sums_broken
+RELEASE_SUMS_EDITED = build/conv_top_signed/6_final.def
+
+release-sums:
+	scripts/checks/layout_sums.sh $(RELEASE_SUMS)
+
+release-sums-broken:
+	@rm -rf $(RELEASE_SUMS_BROKEN)
+	@for file in $$(awk '!/^#/ { print $$2 }' $(RELEASE_SUMS)); do \
+	    mkdir -p $(RELEASE_SUMS_BROKEN)/$$(dirname $$file); \
+	    ln -s $(CURDIR)/$$file $(RELEASE_SUMS_BROKEN)/$$file; \
+	done
+	@rm $(RELEASE_SUMS_BROKEN)/$(RELEASE_SUMS_EDITED)
+	@cp $(RELEASE_SUMS_EDITED) $(RELEASE_SUMS_BROKEN)/$(RELEASE_SUMS_EDITED)
+	@echo >> $(RELEASE_SUMS_BROKEN)/$(RELEASE_SUMS_EDITED)
+	@if scripts/checks/layout_sums.sh $(RELEASE_SUMS) $(RELEASE_SUMS_BROKEN) > $(RELEASE_SUMS_BROKEN)/sums.log 2>&1; then \
+	    echo "sums: the layouts with $(RELEASE_SUMS_EDITED) edited passed"; false; \
+	elif grep -q "^FAIL  $(RELEASE_SUMS_EDITED) " $(RELEASE_SUMS_BROKEN)/sums.log \
+	        && grep -q "^SUMS FAIL 1 of " $(RELEASE_SUMS_BROKEN)/sums.log; then \
+	    echo "sums: the layouts with $(RELEASE_SUMS_EDITED) edited failed on that file alone, as it must"; \
+	else \
+	    cat $(RELEASE_SUMS_BROKEN)/sums.log; false; \
+	fi
+
+# The released layout against the top's floorplan
+release-floorplan:
+	FLOW_EXTRA_LEFS="$(conv_top_LEFS)" tclsh scripts/check_floorplan.tcl conv_top \
+	    build/conv_top/2_floorplan.def $(RELEASE_TOP_BUILD)/6_final.def
+
+# The released netlist against the patched RTL. The checker works in the
+# build folder that it is given, so the hints of the patched RTL's synthesis
+# are copied into one of the release's own.
+RELEASE_EQ_BUILD = build/equivalence_release
+
+release-equivalence:
+	@rm -rf $(RELEASE_EQ_BUILD)
+	@mkdir -p $(RELEASE_EQ_BUILD)
+	@cp -r $(ECO_BUILD)/synth/1_synth_stages $(RELEASE_EQ_BUILD)/
+	@$(MAKE) --no-print-directory release-equivalence-run LEVEL=conv_top BUILD=$(RELEASE_EQ_BUILD)
+release-equivalence-run:
+	$(EQUIVALENCE) conv_top conv_top $(RELEASE_TOP) $(ECO_RTL)
+
+# The patched RTL from an all-X start, then the released netlist with the
+# tile's
+release-fourstate:
+	FOURSTATE_DESIGN=designs/conv_top_signed.json THREADS=$(FOURSTATE_THREADS) \
+	    scripts/fourstate/run_fourstate.sh rtl build/fourstate_release/rtl
+	THREADS=$(FOURSTATE_THREADS) scripts/fourstate/run_fourstate.sh gates build/fourstate_release/gates \
+	    $(FOURSTATE_NETLIST) $(RELEASE_TOP)
+
+# The offsets that the crossings between clk and axil_clk allow at the
+# clock ports (doc/integration.rst, section 1.1), on the released top's
+# netlist and SPEF with the tile's models, on both sets of cell views. The
+# bad input is the tile's SPEF given for the top, which must fail.
+OFFSET_FOLDER ?= build/clock_offset
+OFFSET_TOP    ?= $(RELEASE_TOP)
+OFFSET_RUN     = THREADS=$(FLAT_THREADS) OFFSET_TILE_VIEWS=$(TILE_VIEWS) OFFSET_KIT_TILE_VIEWS=$(RELEASE_TILE_KIT) \
+                 scripts/timing/clock_offset.sh
+
+clock-offset:
+	$(OFFSET_RUN) $(OFFSET_TOP) $(OFFSET_FOLDER)
+
+clock-offset-broken:
+	@rm -rf $(OFFSET_FOLDER)/broken
+	@mkdir -p $(OFFSET_FOLDER)/broken/top
+	@ln -s $(abspath $(OFFSET_TOP)) $(OFFSET_FOLDER)/broken/top/6_final.v
+	@ln -s $(abspath build/conv_tile/6_final.slow.spef) $(OFFSET_FOLDER)/broken/top/6_final.slow.spef
+	@if OFFSET_SETS=platform OFFSET_CORNERS=slow $(OFFSET_RUN) $(OFFSET_FOLDER)/broken/top/6_final.v \
+	        $(OFFSET_FOLDER)/broken/run > $(OFFSET_FOLDER)/broken/run.log 2>&1; then \
+	    echo "clock offset: the top with the tile's SPEF passed"; false; \
+	elif grep -q "OFFSET ERROR [0-9]* drivers have no parasitics" $(OFFSET_FOLDER)/broken/run.log; then \
+	    echo "clock offset: the top with the tile's SPEF failed, as it must:" \
+	        "$$(grep -o 'OFFSET ERROR [0-9]* drivers have no parasitics' $(OFFSET_FOLDER)/broken/run.log | head -n 1)"; \
+	else \
+	    tail -n 20 $(OFFSET_FOLDER)/broken/run.log; false; \
+	fi
+
+.PHONY: release-sums release-sums-broken release-floorplan release-equivalence release-equivalence-run \
+        release-fourstate clock-offset clock-offset-broken
 
 # ============================================================================
 # Continuous integration
