@@ -913,15 +913,19 @@ versions:
 
 # Sign-off's function checks at both levels and on the patched RTL, with
 # coverage and mutants on the patched RTL, which is the released one.
-# Release 1.1's RTL and testbench are frozen.
+# Release 1.1's RTL and testbench are frozen. The configurations on the
+# kit's cell views share the design and bench of the tile and the ECO'd top,
+# so only their lock and design checks run here.
 CI_OUT ?= build/ci
 
 ci-function:
 	signoff run signoff/conv_tile.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/conv_tile.function
+	signoff run signoff/conv_tile_kit.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/conv_tile_kit.function
 	signoff run signoff/conv_top.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/conv_top.function
 	$(MAKE) eco-source
 	signoff run signoff/conv_top_signed.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI_OUT)/conv_top_signed.function
+	signoff run signoff/conv_top_kit.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/conv_top_kit.function
 
 # The top is not placed in CI: its early checks read the synthesized
 # netlist, built on the views of the placed tile at all three corners.
@@ -939,86 +943,96 @@ ci: ci-function ci-monitors ci-flow ci-top-early
 # Sign-off of every level
 # ============================================================================
 
-# Both levels from their RTL to GDS and the ECO on the routed top, then
-# sign-off's whole run on each of the three, one at a time, while the
-# project's own checks run beside them. Every step runs even when an earlier
-# one fails, and the summary lists each with its result. The run records its
-# figures in runs/signoff.csv.
-SIGNOFF_RUNS = build/signoff
-SIGNOFF_LOGS = build/signoff/logs
-SIGNOFF_JOBS ?= $(THREADS)
+# Release 1.3 is the tile and the top of ECO kit_closure. The tile, release
+# 1.1's top and release 1.2's ECO'd top are built first, since each is the
+# start of the next, and release 1.2's layouts are compared with their sums
+# once ECO kit_closure has run. Then sign-off's whole runs of the tile on
+# both sets of cell views and of the released top go one at a time, while
+# the project's checks of the tile and the released top run beside them.
+# The steps that read sign-off's parasitics or IR drop follow the runs.
+# Every step runs even when an earlier one fails, and the summary lists each
+# with its result. The run records its figures in runs/signoff.csv.
+SIGNOFF_RUNS    = build/signoff
+SIGNOFF_LOGS    = build/signoff/logs
+SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/summary.txt
+SIGNOFF_JOBS   ?= $(THREADS)
 
 define signoff_step
 	@echo "signoff: $(1)"; \
 	if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
-	    echo "$(1) pass" >> $(SIGNOFF_LOGS)/summary.txt; \
+	    echo "$(1) pass" >> $(SIGNOFF_SUMMARY); \
 	else \
-	    echo "$(1) FAIL" >> $(SIGNOFF_LOGS)/summary.txt; tail -n 5 $(SIGNOFF_LOGS)/$(1).log; \
+	    echo "$(1) FAIL" >> $(SIGNOFF_SUMMARY); tail -n 5 $(SIGNOFF_LOGS)/$(1).log; \
 	fi
 endef
 
-# The ECO'd top in place of release 1.1's top. Its power runs take the
+# Release 1.2's ECO'd netlist. The released top's power runs take its
 # patched testbench and the ECO's cases, whose idle case reads LAYER back
 # with bit 26.
-SIGNED_TOP   = $(ECO_BUILD)/6_final.v
-SIGNED_ON    = FLAT_TOP=$(SIGNED_TOP)
-SIGNED_POWER = POWER_STAGE=6_final POWER_TOP_NETLIST=$(SIGNED_TOP) POWER_FOLDER=build/power/signed \
-               POWER_BENCH=$(ECO_SOURCE)/tb/conv_tb.sv POWER_CASES=tests/cases/signed_out
+SIGNED_TOP = $(ECO_BUILD)/6_final.v
+
+RELEASE_CHECKS = CHECK_BUILD_conv_top=$(RELEASE_TOP_BUILD) CHECK_IR_TILE=$(SIGNOFF_RUNS)/conv_tile_kit.full \
+                 CHECK_IR_TOP=$(SIGNOFF_RUNS)/conv_top_kit.full
+RELEASE_POWER  = POWER_STAGE=6_final POWER_TOP_NETLIST=$(RELEASE_TOP) POWER_FOLDER=build/power/release \
+                 POWER_BENCH=$(ECO_SOURCE)/tb/conv_tb.sv POWER_CASES=tests/cases/signed_out POWER_PARASITICS=extract
+RELEASE_FLAT   = FLAT_TOP=$(RELEASE_TOP) FLAT_FOLDER=build/flat_release
+RELEASE_KIT    = FLAT_TOP=$(RELEASE_TOP) FLAT_FOLDER=build/flat_release_kit \
+                 FLAT_CELLS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib \
+                 FLAT_TOP_SIGNOFF=$(SIGNOFF_RUNS)/conv_top_kit.full FLAT_TILE_SIGNOFF=$(SIGNOFF_RUNS)/conv_tile_kit.full
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/summary.txt
+	@rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,tile_layout,$(MAKE) final views LEVEL=conv_tile)
-	$(call signoff_step,top_layout,$(MAKE) final views LEVEL=conv_top)
-	$(call signoff_step,eco_layout,$(MAKE) eco-final eco-views)
+	$(call signoff_step,top_1_1_layout,$(MAKE) final LEVEL=conv_top)
+	$(call signoff_step,top_1_2_layout,$(MAKE) eco-final)
+	$(call signoff_step,top_layout,$(MAKE) kit-eco-final kit-eco-views)
+	$(call signoff_step,release_1_2_sums,$(MAKE) release-sums release-sums-broken)
+	$(call signoff_step,tile_kit_views,$(MAKE) kit-tile-views)
 	$(call signoff_step,handoff,$(MAKE) handoff-collect)
 	@$(MAKE) --no-print-directory -j 2 signoff-runs signoff-scripts
-	$(call signoff_step,checks,$(MAKE) -k checks)
-	$(call signoff_step,eco_ir,$(MAKE) check-ir CHECK_IR_TOP=$(SIGNOFF_RUNS)/conv_top_signed.full CHECKS=build/checks_signed)
+	$(call signoff_step,checks,$(MAKE) -k checks $(RELEASE_CHECKS))
+	$(call signoff_step,flat_timing,$(MAKE) flat-timing flat-timing-broken $(RELEASE_FLAT))
+	$(call signoff_step,flat_timing_kit,$(MAKE) flat-timing $(RELEASE_KIT))
+	$(call signoff_step,kit_timing,$(MAKE) kit-timing-release kit-timing-release-broken)
 	@echo "signoff: summary"
-	@cat $(SIGNOFF_LOGS)/summary.txt
-	@! grep -q FAIL $(SIGNOFF_LOGS)/summary.txt
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -q FAIL $(SIGNOFF_SUMMARY)
 
 # Sign-off's whole runs, one at a time
 signoff-runs:
 	$(call signoff_step,tile_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_tile.toml --record --out $(SIGNOFF_RUNS)/conv_tile.full)
-	$(call signoff_step,top_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top.toml --record --out $(SIGNOFF_RUNS)/conv_top.full)
-	$(call signoff_step,eco_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top_signed.toml --record --out $(SIGNOFF_RUNS)/conv_top_signed.full)
+	$(call signoff_step,tile_kit_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_tile_kit.toml --record --out $(SIGNOFF_RUNS)/conv_tile_kit.full)
+	$(call signoff_step,top_kit_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top_kit.toml --record --out $(SIGNOFF_RUNS)/conv_top_kit.full)
 
-# The project's own checks. Power is measured on the ECO'd top, which is
-# the released design; release 1.1's figures stay in its run record.
+# The project's own checks of the tile and the released top. Power takes
+# its own extraction of both levels, as in run release_1_2, so that its
+# figures do not depend on how far the sign-off runs beside it have got.
 signoff-scripts:
-	$(call signoff_step,top_floorplan,$(MAKE) -k check-floorplan floorplan-broken LEVEL=conv_top PLACED_STAGE=4_3_detail)
-	$(call signoff_step,eco_floorplan,$(MAKE) eco-floorplan)
+	$(call signoff_step,top_floorplan,$(MAKE) -k release-floorplan floorplan-broken FLOORPLAN_PLACED=$(RELEASE_TOP_BUILD)/6_final.def)
 	$(call signoff_step,tile_equivalence,$(MAKE) equivalence LEVEL=conv_tile EQ_STAGE=6_final)
-	$(call signoff_step,top_equivalence,$(MAKE) equivalence LEVEL=conv_top EQ_STAGE=6_final)
-	$(call signoff_step,eco_equivalence,$(MAKE) eco-equivalence)
-	$(call signoff_step,flat_timing,$(MAKE) flat-timing flat-timing-broken)
-	$(call signoff_step,eco_flat_timing,$(MAKE) flat-timing $(SIGNED_ON) FLAT_FOLDER=build/flat_signed)
-	$(call signoff_step,eco_power,$(MAKE) eco-source power $(SIGNED_POWER))
-	$(call signoff_step,eco_power_broken,$(MAKE) power-broken $(SIGNED_POWER))
-	$(call signoff_step,kit_timing,$(MAKE) kit-timing)
-	$(call signoff_step,eco_kit_timing,$(MAKE) kit-timing $(SIGNED_ON) KIT_TIMING_FOLDER=build/kit_views_signed)
-	$(call signoff_step,shift_ports,$(MAKE) shift-ports shift-ports-broken)
-	$(call signoff_step,eco_shift_ports,$(MAKE) shift-ports SHIFT_FOLDER=build/shift_ports_signed SHIFT_TOP_NETLIST=$(SIGNED_TOP))
+	$(call signoff_step,top_equivalence,$(MAKE) release-equivalence)
+	$(call signoff_step,power,$(MAKE) eco-source power $(RELEASE_POWER))
+	$(call signoff_step,power_broken,$(MAKE) power-broken $(RELEASE_POWER))
+	$(call signoff_step,shift_ports,$(MAKE) shift-ports shift-ports-broken SHIFT_FOLDER=build/shift_ports_release SHIFT_TOP_NETLIST=$(RELEASE_TOP))
+	$(call signoff_step,clock_offset,$(MAKE) clock-offset clock-offset-broken)
 	$(call signoff_step,tile_scan,$(MAKE) scan-shift scan-broken LEVEL=conv_tile)
-	$(call signoff_step,top_scan,$(MAKE) scan-shift-top scan-broken-top)
-	$(call signoff_step,eco_scan,$(MAKE) scan-shift-top scan-broken-top SCAN_TOP_NETLIST=$(SIGNED_TOP) SCAN_TOP_CHAINS=$(ECO_BUILD)/6_final.chains SCAN_TOP_FOLDER=build/scan_signed)
-	$(call signoff_step,fourstate,$(MAKE) fourstate fourstate-gates fourstate-broken)
-	$(call signoff_step,eco_fourstate,$(MAKE) eco-fourstate)
-	$(call signoff_step,antenna,$(MAKE) -k -j 3 antenna)
-	$(call signoff_step,eco_antenna,$(MAKE) eco-antenna)
+	$(call signoff_step,top_scan,$(MAKE) scan-shift-top scan-broken-top SCAN_TOP_NETLIST=$(RELEASE_TOP) SCAN_TOP_CHAINS=$(RELEASE_CHAINS) SCAN_TOP_FOLDER=build/scan_release)
+	$(call signoff_step,fourstate,$(MAKE) fourstate-broken release-fourstate)
+	$(call signoff_step,antenna,$(MAKE) -k -j 3 antenna CHECK_BUILD_conv_top=$(RELEASE_TOP_BUILD))
 	$(call signoff_step,monitors,$(MAKE) monitors monitors-broken)
 
 .PHONY: signoff signoff-runs signoff-scripts
 
-# The release bars of the sign-off command at the tile, release 1.1's top
-# and the ECO'd top, on the layouts that make signoff built, each run in a
-# folder of its own
+# The release bars of the sign-off command at the tile on both sets of cell
+# views and at the released top, on the layouts that make signoff built,
+# each run in a folder of its own
+RELEASE_LEVELS = conv_tile conv_tile_kit conv_top_kit
+
 release-check:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/release.txt
-	@for level in conv_tile conv_top conv_top_signed; do \
+	@for level in $(RELEASE_LEVELS); do \
 	    echo "release: $$level"; \
 	    if signoff run -j $(SIGNOFF_JOBS) signoff/$$level.toml --release --out $(SIGNOFF_RUNS)/$$level.release \
 	        > $(SIGNOFF_LOGS)/$${level}_release.log 2>&1; then \
@@ -1029,6 +1043,22 @@ release-check:
 	    tail -n 1 $(SIGNOFF_LOGS)/$${level}_release.log; \
 	done
 	@! grep -q FAIL $(SIGNOFF_LOGS)/release.txt
-.PHONY: release-check
 
-.PHONY: signoff
+# Sign-off's whole runs of release 1.1's top and release 1.2's ECO'd top,
+# outside the release run. Their figures are not recorded again, so the
+# record check holds them to those of run release_1_2. Their levels check
+# reads the tile's whole run, which make signoff leaves in build/signoff.
+signoff-earlier: SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/earlier.txt
+
+signoff-earlier:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_SUMMARY)
+	$(call signoff_step,earlier_tile_layout,$(MAKE) final views LEVEL=conv_tile)
+	$(call signoff_step,earlier_top_1_1_layout,$(MAKE) final LEVEL=conv_top)
+	$(call signoff_step,earlier_top_1_2_layout,$(MAKE) eco-final)
+	$(call signoff_step,earlier_top_1_1_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top.toml --out $(SIGNOFF_RUNS)/conv_top.full)
+	$(call signoff_step,earlier_top_1_2_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top_signed.toml --out $(SIGNOFF_RUNS)/conv_top_signed.full)
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -q FAIL $(SIGNOFF_SUMMARY)
+
+.PHONY: release-check signoff-earlier
