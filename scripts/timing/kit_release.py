@@ -9,7 +9,8 @@ import os
 import re
 import sys
 
-VIEWS = ["platform", "kit"]
+from kit_views import VIEWS, table
+
 HEADER = ["level", "mode", "check", "platform", "kit", "difference"]
 TABLES = ["Worst slack (ns); difference is kit less platform", "The other check of each corner (ns)"]
 
@@ -90,19 +91,6 @@ def inputs_of(path):
     """Netlists named in the summary's inputs."""
     with open(path) as handle:
         return [line.split("\t")[1] for line in handle if line.startswith("  netlist\t")]
-
-
-# ============================================================================
-# Tables
-# ============================================================================
-
-def table(rows, header):
-    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
-    rule = "  ".join("-" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def main():
