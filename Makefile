@@ -287,9 +287,12 @@ early: $(BUILD)/$(PLACED_STAGE).odb
 # The top's placed DEF with one SRAM mirrored about its x axis and with
 # another moved west by one halo (10 um). Each copy must fail the floorplan
 # check on its own item and on no other. The DEF must already exist, so
-# that this check never starts a layout run.
+# that this check never starts a layout run. FLOORPLAN_PLACED may name a
+# routed top's DEF instead.
 FLOORPLAN_BROKEN = build/floorplan_broken
 FLOORPLAN_TOP    = build/conv_top
+FLOORPLAN_START  = $(FLOORPLAN_TOP)/2_floorplan.def
+FLOORPLAN_PLACED = $(FLOORPLAN_TOP)/$(PLACED_STAGE).def
 FLOORPLAN_FLIP   = u_psum_path.g_macro\[1\].u_sram.u_macro
 FLOORPLAN_MOVE   = u_weight_feeder.g_macro\[3\].u_sram.u_macro
 FLOORPLAN_EDIT   = /^UNITS DISTANCE MICRONS / { unit = $$4 } /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 }
@@ -298,16 +301,16 @@ floorplan-broken:
 	@mkdir -p $(FLOORPLAN_BROKEN)
 	@MACRO='$(FLOORPLAN_FLIP)' awk '$(FLOORPLAN_EDIT) \
 	    inside && $$2 == ENVIRON["MACRO"] && $$10 == "N" { $$10 = "FS"; changed++ } { print } END { exit changed != 1 }' \
-	    $(FLOORPLAN_TOP)/$(PLACED_STAGE).def > $(FLOORPLAN_BROKEN)/flipped.def \
-	    || { echo "floorplan: $(FLOORPLAN_FLIP) is not placed in N in $(FLOORPLAN_TOP)/$(PLACED_STAGE).def"; false; }
+	    $(FLOORPLAN_PLACED) > $(FLOORPLAN_BROKEN)/flipped.def \
+	    || { echo "floorplan: $(FLOORPLAN_FLIP) is not placed in N in $(FLOORPLAN_PLACED)"; false; }
 	@MACRO='$(FLOORPLAN_MOVE)' awk '$(FLOORPLAN_EDIT) \
 	    inside && $$2 == ENVIRON["MACRO"] && $$6 == "(" { $$7 -= 10 * unit; changed++ } { print } END { exit changed != 1 }' \
-	    $(FLOORPLAN_TOP)/$(PLACED_STAGE).def > $(FLOORPLAN_BROKEN)/moved.def \
-	    || { echo "floorplan: $(FLOORPLAN_MOVE) has no place in $(FLOORPLAN_TOP)/$(PLACED_STAGE).def"; false; }
+	    $(FLOORPLAN_PLACED) > $(FLOORPLAN_BROKEN)/moved.def \
+	    || { echo "floorplan: $(FLOORPLAN_MOVE) has no place in $(FLOORPLAN_PLACED)"; false; }
 	@expect() { \
 	    copy=$$1; item=$$2; message=$$3; log=$(FLOORPLAN_BROKEN)/$$copy.log; \
 	    if FLOW_EXTRA_LEFS="$(conv_top_LEFS)" tclsh scripts/check_floorplan.tcl conv_top \
-	            $(FLOORPLAN_TOP)/2_floorplan.def $(FLOORPLAN_BROKEN)/$$copy.def > $$log 2>&1; then \
+	            $(FLOORPLAN_START) $(FLOORPLAN_BROKEN)/$$copy.def > $$log 2>&1; then \
 	        echo "floorplan: the top with one SRAM $$copy passed"; return 1; \
 	    elif grep "^FAIL  $$item " $$log | grep -qF -- "$$message" \
 	            && grep -q "^FLOORPLAN FAIL: 1 of the checks failed" $$log; then \
@@ -396,9 +399,10 @@ POWER_TOP_NETLIST ?= build/conv_top/$(POWER_STAGE).v
 POWER_FOLDER      ?= build/power/$(POWER_STAGE)
 POWER_BENCH       ?= tb/conv_tb.sv
 POWER_CASES       ?= tests/cases
+POWER_PARASITICS  ?= signoff
 
 power: power-netlists
-	POWER_BENCH=$(POWER_BENCH) POWER_CASES=$(POWER_CASES) \
+	POWER_BENCH=$(POWER_BENCH) POWER_CASES=$(POWER_CASES) POWER_PARASITICS=$(POWER_PARASITICS) \
 	    scripts/power/run_power.sh $(POWER_TOP_NETLIST) build/conv_tile/$(POWER_STAGE).v $(POWER_FOLDER)
 
 # The table of a finished power run on damaged inputs, each of which must fail
@@ -418,11 +422,18 @@ power-compare:
 # The routed top with the routed tile linked into its four instances, timed
 # with the parasitics of both levels in one session per corner and mode.
 # The netlists must already exist, so that this check never starts a layout
-# run. Bad inputs must each fail on their own message.
-FLAT_THREADS ?= 2
-FLAT_FOLDER  ?= build/flat
-FLAT_TOP     ?= build/conv_top/6_final.v
-FLAT_TIMING   = FLAT_LAYOUT="$(LAYOUT)" FLAT_THREADS=$(FLAT_THREADS) FLAT_SRAMS="$(conv_top_SRAMS)"
+# run. Bad inputs must each fail on their own message. FLAT_CELLS may name
+# another folder of standard-cell Liberty than the flow platform's, and
+# each level's parasitics and sign-off figures come from the sign-off run
+# named, when it read the same layout.
+FLAT_THREADS      ?= 2
+FLAT_FOLDER       ?= build/flat
+FLAT_TOP          ?= build/conv_top/6_final.v
+FLAT_CELLS        ?=
+FLAT_TOP_SIGNOFF  ?= build/signoff/conv_top.full
+FLAT_TILE_SIGNOFF ?= build/signoff/conv_tile.full
+FLAT_TIMING        = FLAT_LAYOUT="$(LAYOUT)" FLAT_THREADS=$(FLAT_THREADS) FLAT_SRAMS="$(conv_top_SRAMS)" \
+                     FLAT_CELL_LIBS=$(FLAT_CELLS) FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_TILE_SIGNOFF=$(FLAT_TILE_SIGNOFF)
 
 flat-timing flat-timing-broken: THREADS = $(FLAT_THREADS)
 
@@ -435,7 +446,8 @@ flat-timing-broken:
 .PHONY: flat-timing flat-timing-broken
 
 # The same flat timing on the flow platform's standard-cell views and on the
-# kit's, which chip integration times with. A probe, not part of sign-off.
+# kit's, which chip integration times with. The probe reports negative slack
+# and does not fail on it.
 KIT_TIMING_FOLDER ?= build/kit_views
 
 kit-timing: THREADS = $(FLAT_THREADS)
@@ -443,7 +455,33 @@ kit-timing: THREADS = $(FLAT_THREADS)
 kit-timing:
 	$(FLAT_TIMING) scripts/timing/kit_views.sh $(FLAT_TOP) build/conv_tile/6_final.v $(KIT_TIMING_FOLDER)
 
-.PHONY: kit-timing
+# The release step on the probe: release 1.2's top and the released top are
+# probed, and the released top fails on any negative row of either set of
+# views. Release 1.2's top judged the same way must fail on its setup miss
+# at the slow corner on the kit's views.
+KIT_BEFORE_FOLDER  ?= build/kit_views_before
+KIT_RELEASE_FOLDER ?= build/kit_views_release
+KIT_BEFORE_MISS     = top with tiles, all paths, func, setup slow, kit views
+
+kit-timing-release:
+	@$(MAKE) --no-print-directory kit-timing FLAT_TOP=$(SIGNED_TOP) KIT_TIMING_FOLDER=$(KIT_BEFORE_FOLDER)
+	@$(MAKE) --no-print-directory kit-timing FLAT_TOP=$(RELEASE_TOP) KIT_TIMING_FOLDER=$(KIT_RELEASE_FOLDER)
+	python3 scripts/timing/kit_release.py $(KIT_RELEASE_FOLDER) --before $(KIT_BEFORE_FOLDER) \
+	    | tee $(KIT_RELEASE_FOLDER)/release.txt
+
+kit-timing-release-broken:
+	@[ -f $(KIT_BEFORE_FOLDER)/summary.txt ] || { echo "kit views: no finished probe in $(KIT_BEFORE_FOLDER)"; false; }
+	@if python3 scripts/timing/kit_release.py $(KIT_BEFORE_FOLDER) > $(KIT_BEFORE_FOLDER)/release.txt 2>&1; then \
+	    echo "kit views: release 1.2's top passed the release step"; false; \
+	elif grep -q "^Negative: $(KIT_BEFORE_MISS): -" $(KIT_BEFORE_FOLDER)/release.txt \
+	        && grep -q "^KIT RELEASE FAIL " $(KIT_BEFORE_FOLDER)/release.txt; then \
+	    echo "kit views: release 1.2's top failed the release step, as it must:"; \
+	    grep "^Negative: \|^KIT RELEASE FAIL " $(KIT_BEFORE_FOLDER)/release.txt; \
+	else \
+	    cat $(KIT_BEFORE_FOLDER)/release.txt; false; \
+	fi
+
+.PHONY: kit-timing kit-timing-release kit-timing-release-broken
 
 # ============================================================================
 # Scan port timing
@@ -575,10 +613,14 @@ monitors-broken:
 # Targets that sign-off does not judge, on the stage named (the routed
 # layout by default) of each level: utilization, gated flops, hold buffer
 # area, and the static IR drop of both levels' sign-off runs summed per
-# rail. Results go to build/checks/LEVEL.
+# rail. A level's layout is taken from its build folder or from the one that
+# CHECK_BUILD_LEVEL names (an ECO'd top), and its floorplan and clock tree
+# report from its own build folder. Results go to build/checks/LEVEL.
 CHECK_STAGE           ?= 6_final
 CHECK_STAGE_conv_tile ?= $(CHECK_STAGE)
 CHECK_STAGE_conv_top  ?= $(CHECK_STAGE)
+CHECK_BUILD_conv_tile ?= build/conv_tile
+CHECK_BUILD_conv_top  ?= build/conv_top
 CHECKS                 = build/checks
 CHECK_OPENROAD         = openroad -no_init -no_splash -threads $(THREADS) -exit
 CHECK_STA              = sta -no_init -no_splash -threads $(THREADS) -exit
@@ -597,13 +639,13 @@ check-utilization-%:
 	@mkdir -p $(CHECKS)/$*
 	@CHECK_LEVEL=$* CHECK_ROLE=start CHECK_DEF=build/$*/2_floorplan.def CHECK_LEFS="$(CHECK_LEFS_$*)" \
 	    $(CHECK_OPENROAD) scripts/checks/utilization.tcl 2>&1 | $(CHECK_NOTES) | tee $(CHECKS)/$*/utilization_start.txt
-	@CHECK_LEVEL=$* CHECK_ROLE=final CHECK_DEF=build/$*/$(CHECK_STAGE_$*).def CHECK_LEFS="$(CHECK_LEFS_$*)" \
+	@CHECK_LEVEL=$* CHECK_ROLE=final CHECK_DEF=$(CHECK_BUILD_$*)/$(CHECK_STAGE_$*).def CHECK_LEFS="$(CHECK_LEFS_$*)" \
 	    $(CHECK_OPENROAD) scripts/checks/utilization.tcl 2>&1 | $(CHECK_NOTES) | tee $(CHECKS)/$*/utilization.txt
 
 check-gating-conv_top: check-gating-conv_tile
 check-gating-%:
 	@mkdir -p $(CHECKS)/$*
-	@CHECK_LEVEL=$* CHECK_NETLIST=build/$*/$(CHECK_STAGE_$*).v CHECK_LIBS="$(CHECK_LIBS_$*)" \
+	@CHECK_LEVEL=$* CHECK_NETLIST=$(CHECK_BUILD_$*)/$(CHECK_STAGE_$*).v CHECK_LIBS="$(CHECK_LIBS_$*)" \
 	    CHECK_RESULT=$(CHECKS)/$*/gating.result CHECK_BLOCK=$(CHECK_BLOCK_$*) \
 	    CHECK_BLOCK_RESULT=$(CHECKS)/$(CHECK_BLOCK_$*)/gating.result \
 	    $(CHECK_STA) scripts/checks/gating.tcl 2>&1 | tee $(CHECKS)/$*/gating.txt
@@ -611,16 +653,17 @@ check-gating-%:
 check-hold-conv_top: check-hold-conv_tile
 check-hold-%:
 	@mkdir -p $(CHECKS)/$*
-	@CHECK_LEVEL=$* CHECK_DEF=build/$*/$(CHECK_STAGE_$*).def CHECK_LEFS="$(CHECK_LEFS_$*)" \
+	@CHECK_LEVEL=$* CHECK_DEF=$(CHECK_BUILD_$*)/$(CHECK_STAGE_$*).def CHECK_LEFS="$(CHECK_LEFS_$*)" \
 	    CHECK_REPORT=build/$*/reports/5_2_cts.txt CHECK_RESULT=$(CHECKS)/$*/hold.result \
 	    CHECK_BLOCK=$(CHECK_BLOCK_$*) CHECK_BLOCK_RESULT=$(CHECKS)/$(CHECK_BLOCK_$*)/hold.result \
 	    $(CHECK_OPENROAD) scripts/checks/hold_buffers.tcl 2>&1 | $(CHECK_NOTES) | tee $(CHECKS)/$*/hold.txt
 
-CHECK_IR_TOP ?= build/signoff/conv_top.full
+CHECK_IR_TILE ?= build/signoff/conv_tile.full
+CHECK_IR_TOP  ?= build/signoff/conv_top.full
 
 check-ir:
 	@mkdir -p $(CHECKS)
-	@python3 scripts/checks/ir_levels.py build/signoff/conv_tile.full/report.json \
+	@python3 scripts/checks/ir_levels.py $(CHECK_IR_TILE)/report.json \
 	    $(CHECK_IR_TOP)/report.json | tee $(CHECKS)/ir.txt
 
 CHECK_LEVELS = conv_tile conv_top
@@ -629,16 +672,16 @@ checks: $(foreach check,utilization gating hold,$(addprefix check-$(check)-,$(CH
 .PHONY: checks check-ir
 
 # Antenna ratios of the routed GDS with a diode counted only on the layers
-# that join it (10 minutes at the top, on one core), and the tile's GDS
+# that join it (10 minutes at the top, on one core), and the top's GDS
 # without its antenna diodes, which must fail
 check-antenna-%:
 	@mkdir -p $(CHECKS)/$*
-	@scripts/checks/antenna_strict.sh build/$*/$(CHECK_STAGE_$*).gds $* $(CHECKS)/$*/antenna \
+	@scripts/checks/antenna_strict.sh $(CHECK_BUILD_$*)/$(CHECK_STAGE_$*).gds $* $(CHECKS)/$*/antenna \
 	    | tee $(CHECKS)/$*/antenna.txt
 
 antenna-broken:
 	@mkdir -p $(CHECKS)/broken
-	@$(PYTHON_EXE) scripts/checks/strip_diodes.py build/conv_top/$(CHECK_STAGE_conv_top).gds \
+	@$(PYTHON_EXE) scripts/checks/strip_diodes.py $(CHECK_BUILD_conv_top)/$(CHECK_STAGE_conv_top).gds \
 	    $(CHECKS)/broken/conv_top_nodiodes.gds
 	@if scripts/checks/antenna_strict.sh $(CHECKS)/broken/conv_top_nodiodes.gds conv_top \
 	        $(CHECKS)/broken/antenna > $(CHECKS)/broken/antenna.txt 2>&1; then \
@@ -866,6 +909,102 @@ eco-antenna:
 .PHONY: eco-views eco-floorplan eco-equivalence eco-equivalence-run eco-fourstate eco-antenna
 
 # ============================================================================
+# Checks of the released top
+# ============================================================================
+
+# The released top is ECO kit_closure on release 1.2's routed top. It keeps
+# release 1.2's logic and scan chains, so its netlist is checked against the
+# patched RTL and shifted with release 1.2's chain list.
+RELEASE_TOP_BUILD ?= build/conv_top_kit
+RELEASE_TOP        = $(RELEASE_TOP_BUILD)/6_final.v
+RELEASE_CHAINS     = $(ECO_BUILD)/6_final.chains
+RELEASE_TILE_KIT   = build/conv_tile/views_kit
+
+# Release 1.2's layouts against the sums of run release_1_2. The bad input
+# is a copy of them with one byte added to the ECO'd top's DEF, which must
+# fail on that file alone.
+RELEASE_SUMS        = runs/release_1_2.md5
+RELEASE_SUMS_BROKEN = build/sums_broken
+RELEASE_SUMS_EDITED = build/conv_top_signed/6_final.def
+
+release-sums:
+	scripts/checks/layout_sums.sh $(RELEASE_SUMS)
+
+release-sums-broken:
+	@rm -rf $(RELEASE_SUMS_BROKEN)
+	@for file in $$(awk '!/^#/ { print $$2 }' $(RELEASE_SUMS)); do \
+	    mkdir -p $(RELEASE_SUMS_BROKEN)/$$(dirname $$file); \
+	    ln -s $(CURDIR)/$$file $(RELEASE_SUMS_BROKEN)/$$file; \
+	done
+	@rm $(RELEASE_SUMS_BROKEN)/$(RELEASE_SUMS_EDITED)
+	@cp $(RELEASE_SUMS_EDITED) $(RELEASE_SUMS_BROKEN)/$(RELEASE_SUMS_EDITED)
+	@echo >> $(RELEASE_SUMS_BROKEN)/$(RELEASE_SUMS_EDITED)
+	@if scripts/checks/layout_sums.sh $(RELEASE_SUMS) $(RELEASE_SUMS_BROKEN) > $(RELEASE_SUMS_BROKEN)/sums.log 2>&1; then \
+	    echo "sums: the layouts with $(RELEASE_SUMS_EDITED) edited passed"; false; \
+	elif grep -q "^FAIL  $(RELEASE_SUMS_EDITED) " $(RELEASE_SUMS_BROKEN)/sums.log \
+	        && grep -q "^SUMS FAIL 1 of " $(RELEASE_SUMS_BROKEN)/sums.log; then \
+	    echo "sums: the layouts with $(RELEASE_SUMS_EDITED) edited failed on that file alone, as it must"; \
+	else \
+	    cat $(RELEASE_SUMS_BROKEN)/sums.log; false; \
+	fi
+
+# The released layout against the top's floorplan
+release-floorplan:
+	FLOW_EXTRA_LEFS="$(conv_top_LEFS)" tclsh scripts/check_floorplan.tcl conv_top \
+	    build/conv_top/2_floorplan.def $(RELEASE_TOP_BUILD)/6_final.def
+
+# The released netlist against the patched RTL. The checker works in the
+# build folder that it is given, so the hints of the patched RTL's synthesis
+# are copied into one of the release's own.
+RELEASE_EQ_BUILD = build/equivalence_release
+
+release-equivalence:
+	@rm -rf $(RELEASE_EQ_BUILD)
+	@mkdir -p $(RELEASE_EQ_BUILD)
+	@cp -r $(ECO_BUILD)/synth/1_synth_stages $(RELEASE_EQ_BUILD)/
+	@$(MAKE) --no-print-directory release-equivalence-run LEVEL=conv_top BUILD=$(RELEASE_EQ_BUILD)
+release-equivalence-run:
+	$(EQUIVALENCE) conv_top conv_top $(RELEASE_TOP) $(ECO_RTL)
+
+# The patched RTL from an all-X start, then the released netlist with the
+# tile's
+release-fourstate:
+	FOURSTATE_DESIGN=designs/conv_top_signed.json THREADS=$(FOURSTATE_THREADS) \
+	    scripts/fourstate/run_fourstate.sh rtl build/fourstate_release/rtl
+	THREADS=$(FOURSTATE_THREADS) scripts/fourstate/run_fourstate.sh gates build/fourstate_release/gates \
+	    $(FOURSTATE_NETLIST) $(RELEASE_TOP)
+
+# The offsets that the crossings between clk and axil_clk allow at the
+# clock ports (doc/integration.rst, section 1.1), on the released top's
+# netlist and SPEF with the tile's models, on both sets of cell views. The
+# bad input is the tile's SPEF given for the top, which must fail.
+OFFSET_FOLDER ?= build/clock_offset
+OFFSET_TOP    ?= $(RELEASE_TOP)
+OFFSET_RUN     = THREADS=$(FLAT_THREADS) OFFSET_TILE_VIEWS=$(TILE_VIEWS) OFFSET_KIT_TILE_VIEWS=$(RELEASE_TILE_KIT) \
+                 scripts/timing/clock_offset.sh
+
+clock-offset:
+	$(OFFSET_RUN) $(OFFSET_TOP) $(OFFSET_FOLDER)
+
+clock-offset-broken:
+	@rm -rf $(OFFSET_FOLDER)/broken
+	@mkdir -p $(OFFSET_FOLDER)/broken/top
+	@ln -s $(abspath $(OFFSET_TOP)) $(OFFSET_FOLDER)/broken/top/6_final.v
+	@ln -s $(abspath build/conv_tile/6_final.slow.spef) $(OFFSET_FOLDER)/broken/top/6_final.slow.spef
+	@if OFFSET_SETS=platform OFFSET_CORNERS=slow $(OFFSET_RUN) $(OFFSET_FOLDER)/broken/top/6_final.v \
+	        $(OFFSET_FOLDER)/broken/run > $(OFFSET_FOLDER)/broken/run.log 2>&1; then \
+	    echo "clock offset: the top with the tile's SPEF passed"; false; \
+	elif grep -q "OFFSET ERROR [0-9]* drivers have no parasitics" $(OFFSET_FOLDER)/broken/run.log; then \
+	    echo "clock offset: the top with the tile's SPEF failed, as it must:" \
+	        "$$(grep -o 'OFFSET ERROR [0-9]* drivers have no parasitics' $(OFFSET_FOLDER)/broken/run.log | head -n 1)"; \
+	else \
+	    tail -n 20 $(OFFSET_FOLDER)/broken/run.log; false; \
+	fi
+
+.PHONY: release-sums release-sums-broken release-floorplan release-equivalence release-equivalence-run \
+        release-fourstate clock-offset clock-offset-broken
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
@@ -886,15 +1025,19 @@ versions:
 
 # Sign-off's function checks at both levels and on the patched RTL, with
 # coverage and mutants on the patched RTL, which is the released one.
-# Release 1.1's RTL and testbench are frozen.
+# Release 1.1's RTL and testbench are frozen. The configurations on the
+# kit's cell views share the design and bench of the tile and the ECO'd top,
+# so only their lock and design checks run here.
 CI_OUT ?= build/ci
 
 ci-function:
 	signoff run signoff/conv_tile.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/conv_tile.function
+	signoff run signoff/conv_tile_kit.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/conv_tile_kit.function
 	signoff run signoff/conv_top.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/conv_top.function
 	$(MAKE) eco-source
 	signoff run signoff/conv_top_signed.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI_OUT)/conv_top_signed.function
+	signoff run signoff/conv_top_kit.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/conv_top_kit.function
 
 # The top is not placed in CI: its early checks read the synthesized
 # netlist, built on the views of the placed tile at all three corners.
@@ -912,86 +1055,96 @@ ci: ci-function ci-monitors ci-flow ci-top-early
 # Sign-off of every level
 # ============================================================================
 
-# Both levels from their RTL to GDS and the ECO on the routed top, then
-# sign-off's whole run on each of the three, one at a time, while the
-# project's own checks run beside them. Every step runs even when an earlier
-# one fails, and the summary lists each with its result. The run records its
-# figures in runs/signoff.csv.
-SIGNOFF_RUNS = build/signoff
-SIGNOFF_LOGS = build/signoff/logs
-SIGNOFF_JOBS ?= $(THREADS)
+# Release 1.3 is the tile and the top of ECO kit_closure. The tile, release
+# 1.1's top and release 1.2's ECO'd top are built first, since each is the
+# start of the next, and release 1.2's layouts are compared with their sums
+# once ECO kit_closure has run. Then sign-off's whole runs of the tile on
+# both sets of cell views and of the released top go one at a time, while
+# the project's checks of the tile and the released top run beside them.
+# The steps that read sign-off's parasitics or IR drop follow the runs.
+# Every step runs even when an earlier one fails, and the summary lists each
+# with its result. The run records its figures in runs/signoff.csv.
+SIGNOFF_RUNS    = build/signoff
+SIGNOFF_LOGS    = build/signoff/logs
+SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/summary.txt
+SIGNOFF_JOBS   ?= $(THREADS)
 
 define signoff_step
 	@echo "signoff: $(1)"; \
 	if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
-	    echo "$(1) pass" >> $(SIGNOFF_LOGS)/summary.txt; \
+	    echo "$(1) pass" >> $(SIGNOFF_SUMMARY); \
 	else \
-	    echo "$(1) FAIL" >> $(SIGNOFF_LOGS)/summary.txt; tail -n 5 $(SIGNOFF_LOGS)/$(1).log; \
+	    echo "$(1) FAIL" >> $(SIGNOFF_SUMMARY); tail -n 5 $(SIGNOFF_LOGS)/$(1).log; \
 	fi
 endef
 
-# The ECO'd top in place of release 1.1's top. Its power runs take the
+# Release 1.2's ECO'd netlist. The released top's power runs take its
 # patched testbench and the ECO's cases, whose idle case reads LAYER back
 # with bit 26.
-SIGNED_TOP   = $(ECO_BUILD)/6_final.v
-SIGNED_ON    = FLAT_TOP=$(SIGNED_TOP)
-SIGNED_POWER = POWER_STAGE=6_final POWER_TOP_NETLIST=$(SIGNED_TOP) POWER_FOLDER=build/power/signed \
-               POWER_BENCH=$(ECO_SOURCE)/tb/conv_tb.sv POWER_CASES=tests/cases/signed_out
+SIGNED_TOP = $(ECO_BUILD)/6_final.v
+
+RELEASE_CHECKS = CHECK_BUILD_conv_top=$(RELEASE_TOP_BUILD) CHECK_IR_TILE=$(SIGNOFF_RUNS)/conv_tile_kit.full \
+                 CHECK_IR_TOP=$(SIGNOFF_RUNS)/conv_top_kit.full
+RELEASE_POWER  = POWER_STAGE=6_final POWER_TOP_NETLIST=$(RELEASE_TOP) POWER_FOLDER=build/power/release \
+                 POWER_BENCH=$(ECO_SOURCE)/tb/conv_tb.sv POWER_CASES=tests/cases/signed_out POWER_PARASITICS=extract
+RELEASE_FLAT   = FLAT_TOP=$(RELEASE_TOP) FLAT_FOLDER=build/flat_release
+RELEASE_KIT    = FLAT_TOP=$(RELEASE_TOP) FLAT_FOLDER=build/flat_release_kit \
+                 FLAT_CELLS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib \
+                 FLAT_TOP_SIGNOFF=$(SIGNOFF_RUNS)/conv_top_kit.full FLAT_TILE_SIGNOFF=$(SIGNOFF_RUNS)/conv_tile_kit.full
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/summary.txt
+	@rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,tile_layout,$(MAKE) final views LEVEL=conv_tile)
-	$(call signoff_step,top_layout,$(MAKE) final views LEVEL=conv_top)
-	$(call signoff_step,eco_layout,$(MAKE) eco-final eco-views)
+	$(call signoff_step,top_1_1_layout,$(MAKE) final LEVEL=conv_top)
+	$(call signoff_step,top_1_2_layout,$(MAKE) eco-final)
+	$(call signoff_step,top_layout,$(MAKE) kit-eco-final kit-eco-views)
+	$(call signoff_step,release_1_2_sums,$(MAKE) release-sums release-sums-broken)
+	$(call signoff_step,tile_kit_views,$(MAKE) kit-tile-views)
 	$(call signoff_step,handoff,$(MAKE) handoff-collect)
 	@$(MAKE) --no-print-directory -j 2 signoff-runs signoff-scripts
-	$(call signoff_step,checks,$(MAKE) -k checks)
-	$(call signoff_step,eco_ir,$(MAKE) check-ir CHECK_IR_TOP=$(SIGNOFF_RUNS)/conv_top_signed.full CHECKS=build/checks_signed)
+	$(call signoff_step,checks,$(MAKE) -k checks $(RELEASE_CHECKS))
+	$(call signoff_step,flat_timing,$(MAKE) flat-timing flat-timing-broken $(RELEASE_FLAT))
+	$(call signoff_step,flat_timing_kit,$(MAKE) flat-timing $(RELEASE_KIT))
+	$(call signoff_step,kit_timing,$(MAKE) kit-timing-release kit-timing-release-broken)
 	@echo "signoff: summary"
-	@cat $(SIGNOFF_LOGS)/summary.txt
-	@! grep -q FAIL $(SIGNOFF_LOGS)/summary.txt
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -q FAIL $(SIGNOFF_SUMMARY)
 
 # Sign-off's whole runs, one at a time
 signoff-runs:
 	$(call signoff_step,tile_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_tile.toml --record --out $(SIGNOFF_RUNS)/conv_tile.full)
-	$(call signoff_step,top_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top.toml --record --out $(SIGNOFF_RUNS)/conv_top.full)
-	$(call signoff_step,eco_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top_signed.toml --record --out $(SIGNOFF_RUNS)/conv_top_signed.full)
+	$(call signoff_step,tile_kit_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_tile_kit.toml --record --out $(SIGNOFF_RUNS)/conv_tile_kit.full)
+	$(call signoff_step,top_kit_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top_kit.toml --record --out $(SIGNOFF_RUNS)/conv_top_kit.full)
 
-# The project's own checks. Power is measured on the ECO'd top, which is
-# the released design; release 1.1's figures stay in its run record.
+# The project's own checks of the tile and the released top. Power takes
+# its own extraction of both levels, as in run release_1_2, so that its
+# figures do not depend on how far the sign-off runs beside it have got.
 signoff-scripts:
-	$(call signoff_step,top_floorplan,$(MAKE) -k check-floorplan floorplan-broken LEVEL=conv_top PLACED_STAGE=4_3_detail)
-	$(call signoff_step,eco_floorplan,$(MAKE) eco-floorplan)
+	$(call signoff_step,top_floorplan,$(MAKE) -k release-floorplan floorplan-broken FLOORPLAN_PLACED=$(RELEASE_TOP_BUILD)/6_final.def)
 	$(call signoff_step,tile_equivalence,$(MAKE) equivalence LEVEL=conv_tile EQ_STAGE=6_final)
-	$(call signoff_step,top_equivalence,$(MAKE) equivalence LEVEL=conv_top EQ_STAGE=6_final)
-	$(call signoff_step,eco_equivalence,$(MAKE) eco-equivalence)
-	$(call signoff_step,flat_timing,$(MAKE) flat-timing flat-timing-broken)
-	$(call signoff_step,eco_flat_timing,$(MAKE) flat-timing $(SIGNED_ON) FLAT_FOLDER=build/flat_signed)
-	$(call signoff_step,eco_power,$(MAKE) eco-source power $(SIGNED_POWER))
-	$(call signoff_step,eco_power_broken,$(MAKE) power-broken $(SIGNED_POWER))
-	$(call signoff_step,kit_timing,$(MAKE) kit-timing)
-	$(call signoff_step,eco_kit_timing,$(MAKE) kit-timing $(SIGNED_ON) KIT_TIMING_FOLDER=build/kit_views_signed)
-	$(call signoff_step,shift_ports,$(MAKE) shift-ports shift-ports-broken)
-	$(call signoff_step,eco_shift_ports,$(MAKE) shift-ports SHIFT_FOLDER=build/shift_ports_signed SHIFT_TOP_NETLIST=$(SIGNED_TOP))
+	$(call signoff_step,top_equivalence,$(MAKE) release-equivalence)
+	$(call signoff_step,power,$(MAKE) eco-source power $(RELEASE_POWER))
+	$(call signoff_step,power_broken,$(MAKE) power-broken $(RELEASE_POWER))
+	$(call signoff_step,shift_ports,$(MAKE) shift-ports shift-ports-broken SHIFT_FOLDER=build/shift_ports_release SHIFT_TOP_NETLIST=$(RELEASE_TOP))
+	$(call signoff_step,clock_offset,$(MAKE) clock-offset clock-offset-broken)
 	$(call signoff_step,tile_scan,$(MAKE) scan-shift scan-broken LEVEL=conv_tile)
-	$(call signoff_step,top_scan,$(MAKE) scan-shift-top scan-broken-top)
-	$(call signoff_step,eco_scan,$(MAKE) scan-shift-top scan-broken-top SCAN_TOP_NETLIST=$(SIGNED_TOP) SCAN_TOP_CHAINS=$(ECO_BUILD)/6_final.chains SCAN_TOP_FOLDER=build/scan_signed)
-	$(call signoff_step,fourstate,$(MAKE) fourstate fourstate-gates fourstate-broken)
-	$(call signoff_step,eco_fourstate,$(MAKE) eco-fourstate)
-	$(call signoff_step,antenna,$(MAKE) -k -j 3 antenna)
-	$(call signoff_step,eco_antenna,$(MAKE) eco-antenna)
+	$(call signoff_step,top_scan,$(MAKE) scan-shift-top scan-broken-top SCAN_TOP_NETLIST=$(RELEASE_TOP) SCAN_TOP_CHAINS=$(RELEASE_CHAINS) SCAN_TOP_FOLDER=build/scan_release)
+	$(call signoff_step,fourstate,$(MAKE) fourstate-broken release-fourstate)
+	$(call signoff_step,antenna,$(MAKE) -k -j 3 antenna CHECK_BUILD_conv_top=$(RELEASE_TOP_BUILD))
 	$(call signoff_step,monitors,$(MAKE) monitors monitors-broken)
 
 .PHONY: signoff signoff-runs signoff-scripts
 
-# The release bars of the sign-off command at the tile, release 1.1's top
-# and the ECO'd top, on the layouts that make signoff built, each run in a
-# folder of its own
+# The release bars of the sign-off command at the tile on both sets of cell
+# views and at the released top, on the layouts that make signoff built,
+# each run in a folder of its own
+RELEASE_LEVELS = conv_tile conv_tile_kit conv_top_kit
+
 release-check:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/release.txt
-	@for level in conv_tile conv_top conv_top_signed; do \
+	@for level in $(RELEASE_LEVELS); do \
 	    echo "release: $$level"; \
 	    if signoff run -j $(SIGNOFF_JOBS) signoff/$$level.toml --release --out $(SIGNOFF_RUNS)/$$level.release \
 	        > $(SIGNOFF_LOGS)/$${level}_release.log 2>&1; then \
@@ -1002,6 +1155,22 @@ release-check:
 	    tail -n 1 $(SIGNOFF_LOGS)/$${level}_release.log; \
 	done
 	@! grep -q FAIL $(SIGNOFF_LOGS)/release.txt
-.PHONY: release-check
 
-.PHONY: signoff
+# Sign-off's whole runs of release 1.1's top and release 1.2's ECO'd top,
+# outside the release run. Their figures are not recorded again, so the
+# record check holds them to those of run release_1_2. Their levels check
+# reads the tile's whole run, which make signoff leaves in build/signoff.
+signoff-earlier: SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/earlier.txt
+
+signoff-earlier:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_SUMMARY)
+	$(call signoff_step,earlier_tile_layout,$(MAKE) final views LEVEL=conv_tile)
+	$(call signoff_step,earlier_top_1_1_layout,$(MAKE) final LEVEL=conv_top)
+	$(call signoff_step,earlier_top_1_2_layout,$(MAKE) eco-final)
+	$(call signoff_step,earlier_top_1_1_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top.toml --out $(SIGNOFF_RUNS)/conv_top.full)
+	$(call signoff_step,earlier_top_1_2_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top_signed.toml --out $(SIGNOFF_RUNS)/conv_top_signed.full)
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -q FAIL $(SIGNOFF_SUMMARY)
+
+.PHONY: release-check signoff-earlier
