@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# antenna.tcl  Antenna check, repair and routing until clean
+# ----------------------------------------------------------------------------
+
+source eco/kit_closure/common.tcl
+
+read_view_sets
+read_db $build/4_route.odb
+
+set before [snapshot]
+layers
+lassign $flow(signal_layers) bottom top
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The check runs on the last routes. Each round adds diodes where a net
+# breaks the rule, legalizes them among locked start cells and routes
+# their nets again, until the check is clean.
+set rounds  0
+set diodes  {}
+set history {}
+while {1} {
+    set antennas [check_antennas -report_file $build/reports/5_antenna_$rounds.txt]
+    lappend history $antennas
+    if {!$antennas} break
+    if {$rounds == $flow(antenna_iterations)} {
+        error "$antennas nets still break the antenna rules after $rounds rounds of repair"
+    }
+    incr rounds
+
+    set insts_before [snapshot]
+    set nets_before  [net_names]
+    global_route -start_incremental
+    repair_antennas $flow(antenna_diode) -iterations $flow(antenna_iterations) \
+        -ratio_margin $flow(antenna_margin)
+    lappend diodes {*}[adopt $insts_before $nets_before]
+    set fills [lift_fill]
+    place_new
+    return_fill $fills
+    foreach net [touched_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    global_connect
+    detailed_route \
+        -bottom_routing_layer $bottom \
+        -top_routing_layer    $top \
+        -output_drc           $build/reports/5_antenna_drc_$rounds.rpt \
+        -verbose              1
+    untouch_all
+}
+
+# ============================================================================
+# Checks and checkpoint
+# ============================================================================
+
+patch 5_antenna
+set counts [changes $before]
+if {[dict get $counts removed] || [dict get $counts resized] || [dict get $counts moved]
+        || [dict get $counts added] != [llength $diodes]} {
+    error "5_antenna changed other cells than its [llength $diodes] diodes: $counts"
+}
+check_macros
+checkpoint 5_antenna
+
+set file [open $build/reports/5_antenna.txt w]
+set line "5_antenna: nets breaking the rules in each check [join $history {, }]; $rounds rounds of repair, [llength $diodes] diodes"
+puts $line
+puts $file $line
+close $file
