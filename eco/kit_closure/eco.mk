@@ -174,3 +174,86 @@ runs/conv_top_kit_routed.png: $(KIT_ECO_BUILD)/6_final.def flow/picture.tcl
 kit-eco-picture: runs/conv_top_kit_routed.png
 
 .PHONY: kit-eco-views kit-eco-picture
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+
+# Each bad input must stop its stage or check on its own message. The
+# layout cases run a stage in a folder of its own on the built stages, with
+# an edit from broken_NAME.tcl after the stage's work, so that no layout
+# run starts here: the port cell put back 100 um from its pin, a second
+# start cell resized in the port stage, a start cell moved after routing,
+# and in the final stage a start register moved by one site, a register
+# renamed, a chain cut, and a router report that is not empty. The repair
+# then runs with a margin of 0.5 ns, which no size reaches.
+KIT_ECO_BROKEN        = $(KIT_ECO_BUILD)/broken
+KIT_ECO_BROKEN_INPUTS = 1_analysis.endpoints 2_port.odb 2_port.start 2_port.moved 3_repair.odb 3_repair.resized 5_antenna.odb
+KIT_ECO_BROKEN_LAYOUT = port:port:"from s_axil_wdata[26], more than 25.0 um" \
+                        extra:port:"2_port changed more than its port cell" \
+                        route:route:"4_route changed cells" \
+                        moved:finish:"6_final changed 1 start cells beyond the repair's and the port's" \
+                        register:finish:"1 start registers are missing" \
+                        chain:finish:"reaches 0 scan elements" \
+                        router:finish:"the router left violations in 4_route_drc.rpt" \
+                        margin:repair:"short of 0.520 ns"
+
+# The timing checks run on edited copies of the built sessions' figures:
+# one corner alone 0.01 ns off the four-corner session, hold at kit_fast
+# negative, a new electrical violator, and the final session judged at a
+# margin of 0.5 ns
+KIT_ECO_BROKEN_TIMING = alone:"corners time otherwise with the others loaded: kit_slow max" \
+                        hold:"hold at kit_fast is -0.0100 ns" \
+                        electrical:"new electrical violator: slew kit_closure_broken/A" \
+                        judged:"setup at kit_slow is 0.1067 ns, under 0.5 ns"
+
+kit-eco-broken:
+	@for file in $(KIT_ECO_BROKEN_INPUTS) 6_final.odb; do \
+	    [ -f $(KIT_ECO_BUILD)/$$file ] || { echo "kit_closure: $(KIT_ECO_BUILD)/$$file is not built"; exit 1; }; \
+	done
+	@rm -rf $(KIT_ECO_BROKEN)
+	@for entry in $(KIT_ECO_BROKEN_LAYOUT); do \
+	    name=$${entry%%:*}; rest=$${entry#*:}; stage=$${rest%%:*}; message=$${rest#*:}; folder=$(KIT_ECO_BROKEN)/$$name; \
+	    mkdir -p $$folder/reports $$folder/logs; \
+	    for file in $(KIT_ECO_BROKEN_INPUTS); do ln -s $(abspath $(KIT_ECO_BUILD))/$$file $$folder/; done; \
+	    edit=""; margin=$(KIT_ECO_MARGIN); \
+	    [ -f $(KIT_ECO_DIR)/broken_$$name.tcl ] && edit=FLOW_PATCH=$(KIT_ECO_DIR)/broken_$$name.tcl; \
+	    [ $$name = router ] && echo "Metal2 short" > $$folder/reports/4_route_drc.rpt; \
+	    [ $$name = margin ] && margin=0.5; \
+	    if $(KIT_ECO_LAYOUT)$(KIT_ECO_DIR)/$$stage.tcl BUILD=$$folder KIT_ECO_MARGIN=$$margin $$edit > $$folder.log 2>&1; then \
+	        echo "kit_closure: the $$stage stage with the $$name case passed"; exit 1; \
+	    elif grep -qF "$$message" $$folder.log; then \
+	        echo "kit_closure: the $$stage stage with the $$name case failed, as it must: $$message"; \
+	    else \
+	        tail -n 20 $$folder.log; exit 1; \
+	    fi; \
+	done
+	@for entry in $(KIT_ECO_BROKEN_TIMING); do \
+	    name=$${entry%%:*}; message=$${entry#*:}; folder=$(KIT_ECO_BROKEN)/$$name; \
+	    mkdir -p $$folder; \
+	    cp $(KIT_ECO_BUILD)/1_analysis_func*.slack $(KIT_ECO_BUILD)/1_analysis_func.electrical \
+	        $(KIT_ECO_BUILD)/6_final_func.slack $(KIT_ECO_BUILD)/6_final_func.electrical \
+	        $(KIT_ECO_BUILD)/6_final_func.endpoints $$folder/; \
+	    action="judge $$folder 6_final_func 1_analysis_func $(KIT_ECO_MARGIN)"; \
+	    case $$name in \
+	        alone) action="compare $$folder 1_analysis_func"; \
+	               awk '$$1 == "kit_slow" && $$2 == "max" { $$3 = sprintf("%.4f", $$3 + 0.01) } { print }' \
+	                   $(KIT_ECO_BUILD)/1_analysis_func_kit_slow.slack > $$folder/1_analysis_func_kit_slow.slack ;; \
+	        hold) awk '$$1 == "kit_fast" && $$2 == "min" { $$3 = "-0.0100" } { print }' \
+	                  $(KIT_ECO_BUILD)/6_final_func.slack > $$folder/6_final_func.slack ;; \
+	        electrical) echo "slew kit_closure_broken/A" >> $$folder/6_final_func.electrical ;; \
+	        judged) action="judge $$folder 6_final_func 1_analysis_func 0.5" ;; \
+	    esac; \
+	    if tclsh $(KIT_ECO_DIR)/slack.tcl $$action > $$folder.log 2>&1; then \
+	        echo "kit_closure: the timing check with the $$name case passed"; exit 1; \
+	    elif grep -qF "$$message" $$folder.log; then \
+	        echo "kit_closure: the timing check with the $$name case failed, as it must: $$message"; \
+	    else \
+	        cat $$folder.log; exit 1; \
+	    fi; \
+	done
+
+# The bad inputs of both ECOs
+eco-broken: kit-eco-broken
+
+.PHONY: kit-eco-broken

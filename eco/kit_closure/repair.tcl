@@ -179,8 +179,8 @@ while {$score < $aim} {
         }
     }
     if {![llength $best]} {
-        error [format "no larger cell that fits in place raises the worst path to %s (%.4f ns)" \
-            [get_full_name [get_property $path endpoint]] $score]
+        error [format "no larger cell that fits in place raises the worst path to %s (%.4f ns), short of %.3f ns" \
+            [get_full_name [get_property $path endpoint]] $score $aim]
     }
     lassign $best name old size
     replace_cell $name $size
