@@ -1058,7 +1058,8 @@ ci: ci-function ci-monitors ci-flow ci-top-early
 # Release 1.3 is the tile and the top of ECO kit_closure. The tile, release
 # 1.1's top and release 1.2's ECO'd top are built first, since each is the
 # start of the next, and release 1.2's layouts are compared with their sums
-# once ECO kit_closure has run. Then sign-off's whole runs of the tile on
+# once ECO kit_closure has run. Both ECOs' checks then run on their bad
+# inputs. Then sign-off's whole runs of the tile on
 # both sets of cell views and of the released top go one at a time, while
 # the project's checks of the tile and the released top run beside them.
 # The steps that read sign-off's parasitics or IR drop follow the runs.
@@ -1100,6 +1101,7 @@ signoff:
 	$(call signoff_step,top_1_2_layout,$(MAKE) eco-final)
 	$(call signoff_step,top_layout,$(MAKE) kit-eco-final kit-eco-views)
 	$(call signoff_step,release_1_2_sums,$(MAKE) release-sums release-sums-broken)
+	$(call signoff_step,eco_broken,$(MAKE) eco-broken)
 	$(call signoff_step,tile_kit_views,$(MAKE) kit-tile-views)
 	$(call signoff_step,handoff,$(MAKE) handoff-collect)
 	@$(MAKE) --no-print-directory -j 2 signoff-runs signoff-scripts
