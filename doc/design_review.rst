@@ -347,3 +347,54 @@ Every run named in the table passed in run release_1_2, apart from S1,
 which no case covers, and S8, which needs none. The ECO'd top's sign-off
 run ended in SIGNOFF PASS with its frozen check, and CI runs the coverage
 and mutants of ``conv_top_signed``.
+
+6 Timing ECO kit_closure
+========================
+
+Release 1.3 closes timing of the ECO'd top on the kit's own standard-cell
+views (revision 0.1.4) as well as on the flow platform's (revision 0.1.3),
+by the timing ECO ``kit_closure`` on release 1.2's routed top. The plan was
+reviewed before the work against the sign-off command's documentation, the
+project's make files and scripts, and both sets of cell views. Its findings
+are V1 to V5 below. K1 to K3 are findings of the review of release 1.2's
+records and layout. Each is listed with its fix and the run that covers it.
+
+===  ========  ==========================================================  ==========================================================  ==========================================
+ID   Severity  Failing case                                                Fix                                                         Covered by
+===  ========  ==========================================================  ==========================================================  ==========================================
+V1   serious   The model writer takes each clock-to-output arc from the    The kit models are held to their netlist at 5 ps on the     model check of the kit models; flat
+               late arrival only. On the kit's views the early arrival is  late figures, and their early figures are reported as       timing of the top on the kit's views
+               lower, so the kit models either fail the 5 ps check on      late-only. Hold across the tile boundary on the kit's       (run release_1_3)
+               early figures or, with a wider bound, show hold at the      views is taken from flat timing of the top with the routed
+               tile's outputs better than it is.                           tiles, which fails on any negative slack.
+V2   serious   ``eco/*/eco.mk`` are read in sorted order and the last      The ECO's make file names every variable and target with    MD5 comparison of release 1.2's layouts
+               assignment of a generic name wins, so a second ECO with     a prefix of its own. ``eco-broken`` runs both ECOs'         in the release run (run release_1_3)
+               the same names would write into release 1.2's folder from   bad-input cases.
+               release 1.1's start, and one ``eco-broken`` recipe would
+               be dropped.
+V3   serious   The release run's project checks read release 1.1's top.    The checks read the released top and the tile.              project checks of run release_1_3
+               Dropping that top's whole run fails them, and keeping
+               them measures a top that is not released.
+V4   serious   The kit-views probe reports a negative slack and still      A release step on the released top fails on any negative    kit-views release step (run release_1_3)
+               passes (run release_1_2 passed with a 0.077 ns miss).       row of the probe, on both view sets. It was seen to fail
+                                                                           on release 1.2's top.
+V5   minor     A time-out of the bench was suspected, since its twelve     No change. The limit near its edge is the count of twelve   sign-off bench of conv_top_kit
+               runs take 33 to 36 s of the 40 s that the sign-off          runs, and the ECO adds no run.
+               command aims at. That is a note of the command, not a
+               limit.
+K1   minor     Three checks of ECO signed_out (the fan-in cross-check of   Each gets a bad input in ``make eco-broken``, as does each  ``make eco-broken`` (run release_1_3)
+               unchanged registers, the dead-gate check and the empty      check that ECO kit_closure adds.
+               router report) were never seen to fail on a bad input.
+K2   serious   The hand-off model check compares only the end bits of      Every bit of every port is compared, and a model with one   model check and ``make views-broken``
+               each bus, so ``s_axil_wdata[26]``, the one port that ECO    middle bit's arc removed must fail.                         (run release_1_3)
+               signed_out changed, was never compared with its netlist.
+K3   minor     The first cell of ``s_axil_wdata[26]`` stands 119 um from   The cell is moved beside the pin, with the hold delay       frozen placement check of conv_top_kit
+               its pin, and hold repair made it a delay cell. Every other  behind it.                                                  (except list); sign-off timing
+               input's port buffer stands at its pin.
+===  ========  ==========================================================  ==========================================================  ==========================================
+
+Finding V1 was not borne out when measured: the kit-view models carry
+early arrivals of their own, and they met their netlist within 0.5 ps on
+early figures and 2.1 ps on late ones (model check of run release_1_3), so
+their early figures are checked to the same bound rather than reported as
+late-only. Every run named in the table passed in run release_1_3.

@@ -9,9 +9,11 @@ Ondioline-CONV Integration Notes
 Ondioline-CONV is integrated as one hard block, ``conv_top``, which holds
 the four tiles and the sixteen SRAMs. Its die is 2,953.44 x 2,362.50 um. All
 signal ports are on the west edge, and the supply pins are TopMetal2 straps
-across the whole block. Release 1.2 is release 1.1's tile and routed top
-with ECO signed_out placed and routed into the top (section 8), and the
-hand-off views of the top are those of the ECO'd database. Release 1.1's
+across the whole block. Release 1.3 is release 1.1's tile and routed top
+with ECO signed_out (section 8) and the timing ECO kit_closure (section 9)
+in the top, and the hand-off views of the top are those of the released
+database. Section 9 and rows that name run release_1_3 give release 1.3's
+figures. Release 1.1's
 views stay buildable from its commit, 1bc12e2. The figures below come from
 run release_1_2, a clean clone of commit 022379c taken through ``make
 signoff``, unless another run is named. Figures of run release_1_1 were
@@ -477,7 +479,8 @@ extraction that the model was written from, and the model in a wrapper with
 the same ports. Both read the model's constraints without their port
 budgets, driving cells, uncertainty and path delay bounds, and each checked
 port then gets a zero delay on each clock in turn. The checked ports are
-both end bits of every bus and every single port except the clocks. An
+every bit of every port except the clocks (release 1.3; release 1.2
+checked the end bits of each bus). An
 input gives its setup and hold time, an output its latest and earliest
 arrival after the clock edge.
 
@@ -748,13 +751,12 @@ and the run that measured it.
      - Hold at the AXI4-Lite inputs is pessimistic by up to 40 ps on the
        models. Keep 5 ps of margin on the models' hold and setup figures.
    * - ``s_axil_wdata[26]`` in the models
-     - The model check takes both end bits of each bus, so the one port
-       that the ECO gave new paths was not compared with the netlist (run
-       release_1_2). Its input capacitance in the slow model is 13.5 fF,
-       against 3.1 fF at ``s_axil_wdata[25]`` (section 8.1).
-     - Keep margin on the model's setup and hold figures of this pin, or
-       time it flat on the hand-off netlist and SPEF. The chip's driver of
-       the pin sees the larger load.
+     - Release 1.3's model check compares every bit of every port. The pin's
+       setup and hold figures are within 0.2 and 3.8 ps of the netlist at the
+       slow corner, and its input capacitance in the slow model fell from
+       13.5 fF to 3.1 fF with its first cell moved to the pin (run
+       release_1_3).
+     - None.
    * - Functional models only
      - No arcs from ``scan_en`` or ``test_mode``, and no reset exceptions.
        On the models the ``scan_en`` setup time on ``clk`` is 1.409 ns
@@ -771,14 +773,12 @@ and the run that measured it.
        allow the offset to be timed again
        (``scripts/timing/clock_offset.tcl``).
    * - Kit cell views
-     - Up to 356 ps less setup and 22 ps less hold on the kit's views for
-       the ECO'd top (run release_1_2), 355 ps and 17 ps for release 1.1's
-       top (run release_1_1). The ECO'd top's functional setup at the slow
-       corner misses by 77 ps on the kit's views (section 5.2).
-     - Chip timing on the kit's views sees negative setup slack at the slow
-       corner (worst 0.077 ns on a requantizer path, total 0.149 ns).
-       Sign-off reads the platform's views, on which the same path keeps
-       0.279 ns. The miss is open.
+     - Release 1.3 meets setup and hold on the kit's views (+0.107 ns setup,
+       +0.087 ns hold, sign-off of conv_top_kit in run release_1_3) and on
+       the platform's (+0.445 ns flat setup). Release 1.2's top missed setup
+       on the kit's views by 0.077 ns (section 9).
+     - The tile's models are handed off on both view sets. Time the block
+       with the kit-view models when the chip uses the kit's views.
    * - Antenna areas by layer
      - Where the router gives no areas by layer, the sum stands on the pin's
        own layer.
@@ -979,3 +979,86 @@ GDS. Sign-off's bench ran the two signed cases (``signed`` and
 and the ECO's cases, and its mutants and coverage ran on the patched RTL
 (90% of mutants caught, 99.7% of lines and 99.4% of branches covered). The
 power of the ECO'd top is given in section 4.3.
+
+9 ECO kit_closure
+=================
+
+Release 1.3 is release 1.2's tile and ECO'd top with the timing ECO
+``kit_closure`` on the top, so that the block meets timing on the kit's own
+standard-cell views (revision 0.1.4) as well as on the flow platform's
+(revision 0.1.3). The function, the ports, the pins, the outline, the clock
+tree and every register are those of release 1.2. The hand-off views of the
+top are those of the ECO'd database, and the tile's timing models are
+handed off on both sets of cell views (section 5.2).
+
+9.1 Cells
+---------
+
+On the kit's views release 1.2's top had two endpoints with less than
+0.05 ns of setup slack at the slow corner, ``u_requantizer.product_high[30]``
+(-0.077 ns) and ``product_high[31]`` (-0.072 ns), both on the requantizer's
+product path from ``u_requantizer.operand_sum[5]``. The path has 36 stages
+of mostly single-drive cells on short nets, where pin capacitance is most
+of each load, and the kit's late pin capacitance raises every load on it by
+4 to 11% (``runs/eco_kit_closure.rst``, section 2). The ECO sized four
+cells of these paths in place, each over the fill cells beside it, and
+moved the first cell of ``s_axil_wdata[26]`` beside its pin.
+
+==============================================  ==================  ==================
+Cell                                            Release 1.2         Release 1.3
+==============================================  ==================  ==================
+``_17489_``                                     sg13g2_inv_1        sg13g2_inv_2
+``_18539_``                                     sg13g2_a21oi_1      sg13g2_a21oi_2
+``_17177_``                                     sg13g2_a21oi_1      sg13g2_a21oi_2
+``_18505_``                                     sg13g2_a21oi_1      sg13g2_a21oi_2
+``signed_out_input_s_axil_wdata_26``            132.9 um from pin   16.2 um from pin
+==============================================  ==================  ==================
+
+The distances are counted along x and y from the cell's centre to the
+pin's. The port cell stays a delay cell (sg13g2_dlygate4sd2_1), so the hold
+of the port's paths is as in release 1.2, and the first cell of every other
+input stands 16 to 18 um from its pin. The pin's input capacitance in the
+slow model fell from 13.5 fF to 3.1 fF, that of ``s_axil_wdata[25]``.
+
+Sign-off's frozen check compares the ECO'd top with release 1.2's routed
+top. Its figures are listed below with the goals of
+``signoff/conv_top_kit.toml`` (run release_1_3).
+
+=================  ===========  ==========
+Figure             release_1_3  Bound
+=================  ===========  ==========
+``cells_added``    0            2 at most
+``cells_removed``  0            0
+``cells_resized``  4            8 at most
+``cells_moved``    1            1 at most
+``nets_rerouted``  17           68 at most
+=================  ===========  ==========
+
+9.2 Timing
+----------
+
+The released top's figures on both sets of cell views are listed below
+beside release 1.2's top, from the kit-views release step and sign-off of
+run release_1_3 (flat timing of the top with the routed tiles, in ns).
+
+=====================================  ===========  ===========
+Figure                                 Release 1.2  Release 1.3
+=====================================  ===========  ===========
+platform views, setup, slow, func      0.279        0.445
+platform views, hold, fast             0.109        0.109
+kit views, setup, slow, func           -0.077       0.107
+kit views, setup, slow, shift          18.271       18.271
+kit views, hold, fast                  0.087        0.087
+sign-off on the kit's views, setup     --           0.107
+sign-off on the kit's views, hold      --           0.087
+=====================================  ===========  ===========
+
+Hold across the tile boundary on the kit's views is judged by the flat
+timing, which fails on any negative slack. The tile's kit-view models were
+held to their netlist within 5 ps on both their late and early figures
+(section 5.5), so their early figures are not late-only. The offsets that
+``axil_clk`` may have against ``clk`` were timed again on the released top
+(section 1.1): 0.197 ns later and 0.162 ns earlier at the fast corner on the
+kit's views, and 0.228 ns and 0.188 ns on the platform's, tighter than
+release 1.1's 0.182 and 0.328 ns in the earlier direction because of the
+new crossing to ``cfg_signed_out``.

@@ -58,3 +58,7 @@ eco_signed_out,2026-12-24,022379c,conv_top_signed,eco_final,0.155,0.000,0.108,,0
 release_1_2,2026-12-24,022379c,conv_tile,signoff,0.598,0.000,0.047,,0,250380,,"whole sign-off run from a clean clone, PASS"
 release_1_2,2026-12-24,022379c,conv_top,signoff,0.274,0.000,0.112,,0,437087,,"release 1.1's top rebuilt as the ECO's start, PASS"
 release_1_2,2026-12-24,022379c,conv_top_signed,signoff,0.279,0.000,0.111,,0,442372,,"ECO'd top, PASS with the frozen check: 499 cells added, 17 removed, none resized or moved, 859 nets rerouted; partial load 45.9% of full (open); kit views -0.077 ns setup (probe)"
+eco_kit_closure,2026-12-24,e9a0b24,conv_top_kit,eco,0.107,0.000,0.087,,0,442391,,"timing ECO on release 1.2's top, kit views: 4 cells resized in place, 1 moved (K3), 0 added, 17 nets rerouted; platform views +0.445 ns"
+release_1_3,2026-12-24,e9a0b24,conv_tile,signoff,0.598,0.000,0.047,,0,250380,,"whole sign-off run from a clean clone, platform views, PASS"
+release_1_3,2026-12-24,e9a0b24,conv_tile_kit,signoff,0.358,0.000,0.028,,0,250380,,"release 1.2's tile on the kit's views, PASS"
+release_1_3,2026-12-24,e9a0b24,conv_top_kit,signoff,0.107,0.000,0.087,,0,442391,,"released top on the kit's views, PASS with frozen check and goals; partial load 45.9% of full (open)"

@@ -12,6 +12,19 @@ conv_tile,setup_slack_ns,0.598049
 conv_tile,synth_cells,11547
 conv_tile,timed_endpoints,11208
 conv_tile,wire_length_um,552933
+conv_tile_kit,bench_pixel_cycles,288
+conv_tile_kit,cell_area_um2,250380
+conv_tile_kit,core_area_um2,368178
+conv_tile_kit,die_area_um2,379021
+conv_tile_kit,excepted_endpoints,0
+conv_tile_kit,exceptions,3
+conv_tile_kit,hold_slack_ns,0.027544
+conv_tile_kit,period_ns,8.47
+conv_tile_kit,power_mw,16.3403
+conv_tile_kit,setup_slack_ns,0.358371
+conv_tile_kit,synth_cells,11547
+conv_tile_kit,timed_endpoints,11208
+conv_tile_kit,wire_length_um,552933
 conv_top,bench_pixel_cycles,288
 conv_top,cell_area_um2,437087
 conv_top,core_area_um2,6.84313e+06
@@ -26,6 +39,20 @@ conv_top,setup_slack_ns,0.274342
 conv_top,synth_cells,13406
 conv_top,timed_endpoints,23102
 conv_top,wire_length_um,3.57712e+06
+conv_top_kit,bench_pixel_cycles,288
+conv_top_kit,cell_area_um2,442391
+conv_top_kit,core_area_um2,6.84313e+06
+conv_top_kit,die_area_um2,6.9775e+06
+conv_top_kit,excepted_endpoints,12
+conv_top_kit,exceptions,8
+conv_top_kit,hold_slack_ns,0.087136
+conv_top_kit,max_delays_ns,8.47
+conv_top_kit,period_ns,8.47
+conv_top_kit,power_mw,149.224
+conv_top_kit,setup_slack_ns,0.107087
+conv_top_kit,synth_cells,13801
+conv_top_kit,timed_endpoints,23212
+conv_top_kit,wire_length_um,3.60889e+06
 conv_top_signed,bench_pixel_cycles,288
 conv_top_signed,cell_area_um2,442372
 conv_top_signed,core_area_um2,6.84313e+06
