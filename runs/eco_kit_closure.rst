@@ -18,10 +18,14 @@ also moves the first cell of ``s_axil_wdata[26]`` beside its pin. Release
 ``signoff/conv_top_kit.toml`` on the kit's three corners and the tile's
 models made on the kit's views.
 
-This draft record holds the ECO's own runs: ``make kit-eco-final
+This record holds the ECO's own runs: ``make kit-eco-final
 kit-eco-broken THREADS=4`` in the working checkout, and sign-off's timing,
-logic and frozen groups on the result. The release figures come from the
-release run.
+logic and frozen groups on the result. Run release_1_3 rebuilt the same
+layout from a clean clone (``6_final.odb`` 1b289989, ``6_final.def``
+001f3228), gave SIGNOFF PASS at ``conv_top_kit`` with the same frozen
+figures and slacks, and measured the power of the three workloads at
+81.577, 37.412 (45.9%) and 3.104 mW, release 1.2's figures
+(``runs/release_1_3.rst``).
 
 1 Timing session
 ================
@@ -258,4 +262,4 @@ ECO'd top as +0.1067 ns, and sign-off as +0.1071 ns.
   checks (flat timing, the probe, scan shift, four-state, antenna,
   floorplan), were not run on the ECO'd top here. The goals on
   ``bench_pixel_cycles`` and ``die_area_um2`` need those groups.
-- Power of the three workloads on the ECO'd top was not measured.
+- Power was measured in run release_1_3 only, not in this record's runs.
