@@ -108,7 +108,8 @@ out_w, out_h  1 to 255     output feature map size in pixels
 ============  ===========  ================================================================
 
 STATUS.busy is set while a command is pending or running. STATUS.done sets when
-a command completes. STATUS.error sets when a command is refused or a stream
+a command completes. STATUS.error sets when a command is refused, a
+configuration write is refused in the configuration window (below) or a stream
 packet has an unknown type. STATUS.reset sets while the core is in reset and
 the AXI4-Lite side is not. The three flags are cleared by writing 1 to them. A flag that sets in the
 same cycle as its clearing write stays set.
@@ -125,10 +126,43 @@ because the core takes its own copy of the configuration when it accepts the
 command.
 
 A CONTROL write that arrives during a WEIGHTS or PARAMS packet is checked at
-once but accepted by the core only at the packet's TLAST (section 5). A
-configuration write between the two goes into the command's copy without a
-new check, so the host must not write the configuration registers in that
-window.
+once but taken by the core only at the packet's TLAST (section 5). Between the
+two the command is pending, and LAYER, BANKS, GATE_THR and OUT_SIZE are closed
+to writes: the configuration window. (Changed in release 1.5 by ECO
+config_window. Earlier releases took a write in the window into the command's
+copy without a new check and left the window to the host.)
+
+- The window opens at the ``axil_clk`` edge at which the accepted CONTROL write
+  commits. It closes at the ``clk`` edge at which the core takes the command,
+  which is the edge at which the core loads its copy of the configuration. The
+  two clocks' rising edges are aligned, so every ``axil_clk`` edge is also a
+  ``clk`` edge. The window holds every ``axil_clk`` edge after the opening edge
+  up to and including the closing edge.
+- A write to LAYER, BANKS, GATE_THR or OUT_SIZE that commits at an edge of the
+  window is refused, whatever its WSTRB: no byte of the register changes, B
+  answers OKAY as for every write, and STATUS.error sets. A write that commits
+  at the same edge at which the core takes the command is refused too. The
+  command runs with the configuration that was checked at its CONTROL write.
+  A write that commits at the first ``axil_clk`` edge after the closing edge
+  changes the register, as during a running command.
+- A read in the window returns the register's own value, which is the value
+  that the command's copy takes.
+- Writes to IRQ_ENABLE and STATUS keep their rules in the window. A CONTROL
+  write in it is refused, since a command is pending (busy), and sets
+  STATUS.error.
+- The write is refused, not held. A held AXI4-Lite write would stall a host
+  that writes the next layer's configuration before it starts the packet's
+  transfer: the packet's TLAST would wait for the host and the host for B, and
+  neither side could go on.
+- A reset of either domain alone drops the pending command (specification,
+  section 6.2) and ends the window. A core reset (``rst_n`` alone) ends it at
+  the ``clk`` edge at which the core's synchronized reset asserts: a write that
+  commits at that edge is refused, a write at any later edge changes the
+  register, and the configuration registers keep their values. A register-side
+  reset (``axil_rst_n`` alone) clears the registers to zero, and the slave
+  accepts no write while that side is in reset. After either reset the window
+  is closed until the next accepted CONTROL write, so the first write after the
+  reset changes its register.
 
 3 Stream input packets
 ======================
@@ -218,6 +252,9 @@ WINDOW packet with its slot full            Held until the pass that reads the s
 PARAMS packet during PLAN or RUN            Held until the command completes.
 CONTROL write during a WEIGHTS or PARAMS    The command waits until the packet's TLAST, then is accepted.
 packet
+Configuration write while a command is      Refused, STATUS.error sets, the command keeps the configuration
+pending                                     checked at its CONTROL write (section 2). (Changed in release 1.5
+                                            by ECO config_window.)
 WEIGHTS or PARAMS header while a command    Held until the command has been accepted, then follows the rules above.
 is pending
 Pass writes, stored-sum reads and the       One port: pass traffic first, the requantizer in the free cycles.

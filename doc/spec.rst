@@ -397,12 +397,15 @@ Reset           Effect
 ==============  =================================================================================
 rst_n alone     Every ``clk`` register resets: the engine is idle, no channel is active, a stream
                 packet in progress is lost, the output stream is emptied and m_axis_tvalid is low,
-                s_axis_tready is low. A running command is aborted without completion.
+                s_axis_tready is low. A running command is aborted without completion, and a
+                pending one is dropped: the configuration window ends at the ``clk`` edge at
+                which the synchronized reset asserts (interface, section 2).
                 Memories keep their contents and the configuration registers keep their values.
                 STATUS.reset sets.
 axil_rst_n      Every ``axil_clk`` register takes its reset value (configuration, flags and
 alone           interrupt enables zero) and the AXI4-Lite outputs are low. A CONTROL write not yet
-                accepted by the core is dropped. A running command continues with its own copy of
+                accepted by the core is dropped and the configuration window ends. A running
+                command continues with its own copy of
                 the configuration and reports its completion in STATUS.done.
 both            Everything above. The value of STATUS.reset afterwards is not specified.
 ==============  =================================================================================
