@@ -57,3 +57,57 @@ config-eco-synth: config-eco-source
 	@$(MAKE) --no-print-directory synth LEVEL=conv_top BUILD=$(CONFIG_ECO_BUILD)/synth conv_top_RTL="$(CONFIG_ECO_RTL)"
 
 .PHONY: config-eco-source config-eco-synth
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# The ECO starts from release 1.4's routed top, which ECO spares' own rules
+# bring up to date and nothing here rebuilds. Its scripts run as probes of
+# the top on the spare tile's views, with the start, its chains, routed SDC
+# and spare list here.
+CONFIG_ECO_FROM  = build/conv_top_spare
+CONFIG_ECO_TILE  = build/conv_tile_spare
+
+export CONFIG_ECO_START     = $(CONFIG_ECO_FROM)/6_final.odb
+export CONFIG_ECO_START_DEF = $(CONFIG_ECO_FROM)/6_final.def
+export CONFIG_ECO_CHAINS    = $(CONFIG_ECO_FROM)/6_final.chains
+export CONFIG_ECO_SDC       = $(CONFIG_ECO_FROM)/6_final.sdc
+export CONFIG_ECO_SPARES    = $(CONFIG_ECO_FROM)/spares.txt
+
+CONFIG_ECO_LAYOUT   = KIT_ECO_PLATFORM_TILE=$(CONFIG_ECO_TILE)/views KIT_ECO_KIT_TILE=$(CONFIG_ECO_TILE)/views_kit \
+                      $(MAKE) --no-print-directory probe LEVEL=conv_top BUILD=$(CONFIG_ECO_BUILD) \
+                      conv_top_TILE_VIEWS=$(CONFIG_ECO_TILE)/views PROBE=
+CONFIG_ECO_SETTINGS = $(CONFIG_ECO_DIR)/common.tcl eco/kit_closure/common.tcl eco/signed_out/common.tcl \
+                      flow/common.tcl flow/backend.tcl flow/corners.tcl flow/conv_top.tcl $(LAYOUT_HOOKS)
+
+# A stage's stamp holds the sums of its inputs, the start's among them
+define config_eco_stamp
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@{ md5sum $(filter-out config-eco-start FORCE,$^) $(1); echo '$(THREADS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Arguments: script, log name
+define config_eco_logged
+	@echo "conv_top_config: $(2)"
+	@$(CONFIG_ECO_LAYOUT)$(1) > $(CONFIG_ECO_BUILD)/logs/$(2).log 2>&1 || { tail -n 40 $(CONFIG_ECO_BUILD)/logs/$(2).log; false; }
+endef
+
+config-eco-start:
+	@$(MAKE) --no-print-directory spare-eco-top-final
+
+.PHONY: config-eco-start
+
+ifneq ($(BUILD),$(CONFIG_ECO_BUILD))
+
+$(CONFIG_ECO_BUILD)/1_plan.md5: config-eco-start $(CONFIG_ECO_DIR)/plan.tcl $(CONFIG_ECO_SETTINGS) FORCE
+	$(call config_eco_stamp,$(CONFIG_ECO_START) $(CONFIG_ECO_SPARES))
+$(CONFIG_ECO_BUILD)/1_plan.txt: $(CONFIG_ECO_BUILD)/1_plan.md5
+	$(call config_eco_logged,$(CONFIG_ECO_DIR)/plan.tcl,1_plan)
+
+endif
+
+config-eco-plan: $(CONFIG_ECO_BUILD)/1_plan.txt
+
+.PHONY: config-eco-plan
