@@ -75,6 +75,12 @@ export CONFIG_ECO_CHAINS    = $(CONFIG_ECO_FROM)/6_final.chains
 export CONFIG_ECO_SDC       = $(CONFIG_ECO_FROM)/6_final.sdc
 export CONFIG_ECO_SPARES    = $(CONFIG_ECO_FROM)/spares.txt
 
+# Masks that stay exactly as they are, as the DEF names them
+CONFIG_ECO_HELD_LAYERS = Metal5 Via4 TopVia1 TopMetal1 TopVia2 TopMetal2
+
+# Rounds of antenna repair before the stage gives up
+CONFIG_ECO_ANTENNA_ROUNDS = 3
+
 CONFIG_ECO_LAYOUT   = KIT_ECO_PLATFORM_TILE=$(CONFIG_ECO_TILE)/views KIT_ECO_KIT_TILE=$(CONFIG_ECO_TILE)/views_kit \
                       $(MAKE) --no-print-directory probe LEVEL=conv_top BUILD=$(CONFIG_ECO_BUILD) \
                       conv_top_TILE_VIEWS=$(CONFIG_ECO_TILE)/views PROBE=
@@ -88,10 +94,10 @@ define config_eco_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-# Arguments: script, log name
+# Arguments: script, log name, settings of the script
 define config_eco_logged
 	@echo "conv_top_config: $(2)"
-	@$(CONFIG_ECO_LAYOUT)$(1) > $(CONFIG_ECO_BUILD)/logs/$(2).log 2>&1 || { tail -n 40 $(CONFIG_ECO_BUILD)/logs/$(2).log; false; }
+	@$(3) $(CONFIG_ECO_LAYOUT)$(1) > $(CONFIG_ECO_BUILD)/logs/$(2).log 2>&1 || { tail -n 40 $(CONFIG_ECO_BUILD)/logs/$(2).log; false; }
 endef
 
 config-eco-start:
@@ -106,8 +112,125 @@ $(CONFIG_ECO_BUILD)/1_plan.md5: config-eco-start $(CONFIG_ECO_DIR)/plan.tcl $(CO
 $(CONFIG_ECO_BUILD)/1_plan.txt: $(CONFIG_ECO_BUILD)/1_plan.md5
 	$(call config_eco_logged,$(CONFIG_ECO_DIR)/plan.tcl,1_plan)
 
+$(CONFIG_ECO_BUILD)/2_connect.md5: $(CONFIG_ECO_BUILD)/1_plan.txt $(CONFIG_ECO_DIR)/connect.tcl $(CONFIG_ECO_SETTINGS) FORCE
+	$(call config_eco_stamp,$(CONFIG_ECO_START))
+$(CONFIG_ECO_BUILD)/2_connect.odb: $(CONFIG_ECO_BUILD)/2_connect.md5
+	$(call config_eco_logged,$(CONFIG_ECO_DIR)/connect.tcl,2_connect)
+
+# The changed nets are routed in a session of their own with every other
+# net held, their wires spliced into the connected DEF, and the result read
+# back. The held nets' wires must then equal the start's.
+$(CONFIG_ECO_BUILD)/4_route.md5: $(CONFIG_ECO_BUILD)/2_connect.odb $(CONFIG_ECO_DIR)/route.tcl $(CONFIG_ECO_DIR)/load.tcl \
+        eco/held_route.tcl eco/splice_nets.py eco/held_wires.py $(CONFIG_ECO_SETTINGS) FORCE
+	$(call config_eco_stamp,$(CONFIG_ECO_START_DEF))
+$(CONFIG_ECO_BUILD)/4_route.odb: $(CONFIG_ECO_BUILD)/4_route.md5
+	$(call config_eco_logged,$(CONFIG_ECO_DIR)/route.tcl,4_route_scratch,CONFIG_ECO_ROUTE_FROM=$(CONFIG_ECO_BUILD)/2_connect.odb \
+	    CONFIG_ECO_ROUTE_NETS=$(CONFIG_ECO_BUILD)/2_connect.nets CONFIG_ECO_ROUTE_STAGE=4_route)
+	@$(PYTHON_EXE) eco/splice_nets.py $(CONFIG_ECO_BUILD)/2_connect.def $(CONFIG_ECO_BUILD)/4_route_scratch.def \
+	    $(CONFIG_ECO_BUILD)/2_connect.nets $(CONFIG_ECO_BUILD)/4_route_spliced.def
+	$(call config_eco_logged,$(CONFIG_ECO_DIR)/load.tcl,4_route,CONFIG_ECO_LOAD_DEF=$(CONFIG_ECO_BUILD)/4_route_spliced.def \
+	    CONFIG_ECO_LOAD_STAGE=4_route)
+	@$(PYTHON_EXE) eco/held_wires.py $(CONFIG_ECO_START_DEF) $(CONFIG_ECO_BUILD)/4_route.def $(CONFIG_ECO_BUILD)/2_connect.nets \
+	    $(CONFIG_ECO_HELD_LAYERS) > $(CONFIG_ECO_BUILD)/reports/4_route_held.txt \
+	    || { cat $(CONFIG_ECO_BUILD)/reports/4_route_held.txt; false; }
+	@cat $(CONFIG_ECO_BUILD)/reports/4_route_held.txt
+
+# Antenna rounds: each checks the routed stage, and a net that breaks the
+# rules is routed again by the router, which cures it with bridges in the
+# metal layers, until the check is clean
+$(CONFIG_ECO_BUILD)/5_antenna.md5: $(CONFIG_ECO_BUILD)/4_route.odb $(CONFIG_ECO_DIR)/antenna.tcl $(CONFIG_ECO_DIR)/route.tcl \
+        $(CONFIG_ECO_DIR)/load.tcl eco/held_route.tcl eco/splice_nets.py eco/held_wires.py $(CONFIG_ECO_SETTINGS) FORCE
+	$(call config_eco_stamp,$(CONFIG_ECO_START_DEF))
+$(CONFIG_ECO_BUILD)/5_antenna.odb: $(CONFIG_ECO_BUILD)/5_antenna.md5
+	@echo "conv_top_config: 5_antenna"
+	@build=$(CONFIG_ECO_BUILD); from=$$build/4_route; round=0; \
+	while :; do \
+	    CONFIG_ECO_ANTENNA_FROM=$$from.odb CONFIG_ECO_ANTENNA_REPORT=$$build/reports/5_antenna_$$round.txt \
+	    CONFIG_ECO_ANTENNA_NETS=$$build/5_antenna_$$round.nets CONFIG_ECO_ROUTE_NETS=$$build/2_connect.nets \
+	        $(CONFIG_ECO_LAYOUT)$(CONFIG_ECO_DIR)/antenna.tcl > $$build/logs/5_antenna_$$round.log 2>&1 \
+	        || { tail -n 20 $$build/logs/5_antenna_$$round.log; exit 1; }; \
+	    tail -n 1 $$build/logs/5_antenna_$$round.log; \
+	    [ -s $$build/5_antenna_$$round.nets ] || break; \
+	    [ $$round -lt $(CONFIG_ECO_ANTENNA_ROUNDS) ] || { echo "conv_top_config: antenna violations left after $$round rounds"; exit 1; }; \
+	    echo "conv_top_config: 5_antenna round $$round routes $$(wc -l < $$build/5_antenna_$$round.nets) nets again"; \
+	    CONFIG_ECO_ROUTE_FROM=$$from.odb CONFIG_ECO_ROUTE_NETS=$$build/5_antenna_$$round.nets CONFIG_ECO_ROUTE_STAGE=5_antenna_$$round \
+	        $(CONFIG_ECO_LAYOUT)$(CONFIG_ECO_DIR)/route.tcl > $$build/logs/5_antenna_$${round}_route.log 2>&1 \
+	        || { tail -n 20 $$build/logs/5_antenna_$${round}_route.log; exit 1; }; \
+	    $(PYTHON_EXE) eco/splice_nets.py $$from.def $$build/5_antenna_$${round}_scratch.def $$build/5_antenna_$$round.nets \
+	        $$build/5_antenna_$${round}_spliced.def || exit 1; \
+	    CONFIG_ECO_LOAD_DEF=$$build/5_antenna_$${round}_spliced.def CONFIG_ECO_LOAD_STAGE=5_antenna_$${round}_routed \
+	        $(CONFIG_ECO_LAYOUT)$(CONFIG_ECO_DIR)/load.tcl > $$build/logs/5_antenna_$${round}_load.log 2>&1 \
+	        || { tail -n 20 $$build/logs/5_antenna_$${round}_load.log; exit 1; }; \
+	    from=$$build/5_antenna_$${round}_routed; round=$$((round + 1)); \
+	done; \
+	echo "5_antenna: $$round rounds of repair" > $$build/reports/5_antenna.txt; \
+	cp $$from.def $$build/5_antenna.def; cp $$from.odb $$build/5_antenna.odb.new; mv $$build/5_antenna.odb.new $@
+	@$(PYTHON_EXE) eco/held_wires.py $(CONFIG_ECO_START_DEF) $(CONFIG_ECO_BUILD)/5_antenna.def $(CONFIG_ECO_BUILD)/2_connect.nets \
+	    $(CONFIG_ECO_HELD_LAYERS) > $(CONFIG_ECO_BUILD)/reports/5_antenna_held.txt \
+	    || { cat $(CONFIG_ECO_BUILD)/reports/5_antenna_held.txt; false; }
+	@cat $(CONFIG_ECO_BUILD)/reports/5_antenna.txt $(CONFIG_ECO_BUILD)/reports/5_antenna_held.txt
+
+# The final stage writes the database, DEF, netlist, SPEF, SDC and chain
+# list. The GDS is merged as the top's own with release 1.4's spare tile,
+# and then filled by the ECO's own fill.
+$(CONFIG_ECO_BUILD)/6_final.md5: $(CONFIG_ECO_BUILD)/5_antenna.odb $(CONFIG_ECO_DIR)/finish.tcl eco/scan_chains.tcl \
+        scripts/power/extract.tcl flow/merge_gds.py $(CONFIG_ECO_SETTINGS) FORCE
+	$(call config_eco_stamp,$(CONFIG_ECO_CHAINS) $(CONFIG_ECO_SDC) $(CONFIG_ECO_FROM)/platform/gds/sg13g2_stdcell.gds)
+$(CONFIG_ECO_BUILD)/6_final.odb: $(CONFIG_ECO_BUILD)/6_final.md5
+	$(call config_eco_logged,$(CONFIG_ECO_DIR)/finish.tcl,6_final)
+	@echo "conv_top_config: 6_final_gds"
+	@FLOW_PLATFORM=$(abspath $(CONFIG_ECO_FROM)/platform) FLOW_TOP=conv_top \
+	    FLOW_EXTRA_LEFS="$(subst build/conv_tile/views,$(CONFIG_ECO_TILE)/views,$(conv_top_LEFS))" \
+	    $(PYTHON_EXE) flow/merge_gds.py $(CONFIG_ECO_BUILD)/6_final.def $(CONFIG_ECO_BUILD)/6_merged.gds \
+	    > $(CONFIG_ECO_BUILD)/logs/6_final_gds.log 2>&1 || { tail -n 40 $(CONFIG_ECO_BUILD)/logs/6_final_gds.log; false; }
+$(CONFIG_ECO_BUILD)/6_merged.gds: $(CONFIG_ECO_BUILD)/6_final.odb
+
+# The list of spares, written from the final database as release 1.4's
+$(CONFIG_ECO_BUILD)/spares.txt: $(CONFIG_ECO_BUILD)/6_final.odb eco/spares/list.tcl
+	@SPARE_LIST_DATABASE=$(CONFIG_ECO_BUILD)/6_final.odb SPARE_LIST_OUTPUT=$@ $(LAYOUT) eco/spares/list.tcl \
+	    > $(CONFIG_ECO_BUILD)/logs/spares.log 2>&1 || { tail -n 20 $(CONFIG_ECO_BUILD)/logs/spares.log; false; }
+	@tail -n 1 $(CONFIG_ECO_BUILD)/logs/spares.log
+
+# ============================================================================
+# Views
+# ============================================================================
+
+# The top's abstract, antenna areas and models, as for release 1.4's top.
+# The change moves no pin, so the abstract must equal release 1.4's.
+CONFIG_ECO_VIEWS       = $(CONFIG_ECO_BUILD)/views
+CONFIG_ECO_VIEW_INPUTS = $(CONFIG_ECO_BUILD)/6_final.odb flow/views.tcl flow/views_tree.tcl flow/common.tcl \
+                         constraints/conv_top.func.sdc \
+                         $(subst build/conv_tile/views,$(CONFIG_ECO_TILE)/views,$(sort $(conv_top_VIEW_LIBS_slow) \
+                             $(conv_top_VIEW_LIBS_typ) $(conv_top_VIEW_LIBS_fast)))
+
+$(CONFIG_ECO_VIEWS)/views.md5: $(CONFIG_ECO_VIEW_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(CONFIG_ECO_VIEW_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+$(CONFIG_ECO_VIEWS)/conv_top_%.lib: $(CONFIG_ECO_VIEWS)/views.md5
+	@echo "conv_top_config: views at the $* corner"
+	@$(MAKE) --no-print-directory view-session LEVEL=conv_top BUILD=$(CONFIG_ECO_BUILD) FLOW_CORNER=$* FLOW_VIEW_STAGE=6_final \
+	    conv_top_TILE_VIEWS=$(CONFIG_ECO_TILE)/views
+$(CONFIG_ECO_VIEWS)/conv_top.lef: $(CONFIG_ECO_VIEWS)/conv_top_slow.lib
+	@cmp -s $@ $(CONFIG_ECO_FROM)/views/conv_top.lef \
+	    || { diff $@ $(CONFIG_ECO_FROM)/views/conv_top.lef | head -20; echo "conv_top_config: $@ differs from release 1.4's abstract"; false; }
+	@echo "conv_top_config: $@ equals release 1.4's abstract"
+	@touch $@
+$(CONFIG_ECO_VIEWS)/conv_top.antenna.lef: $(CONFIG_ECO_VIEWS)/conv_top_slow.lib \
+        $(CONFIG_ECO_TILE)/views/conv_tile.antenna.lef scripts/views/pin_antenna.tcl
+	@echo "conv_top_config: antenna areas of the pins"
+	@ANTENNA_DB=$(CONFIG_ECO_BUILD)/6_final.odb ANTENNA_ABSTRACT=$(@D)/conv_top.lef ANTENNA_OUTPUT=$@ \
+	    ANTENNA_CELL_LEFS="$(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(subst build/conv_tile/views,$(CONFIG_ECO_TILE)/views,$(conv_top_ANTENNA_LEFS))" \
+	    $(LAYOUT) scripts/views/pin_antenna.tcl > $(CONFIG_ECO_BUILD)/logs/pin_antenna.log 2>&1 \
+	    || { tail -n 20 $(CONFIG_ECO_BUILD)/logs/pin_antenna.log; false; }
+
 endif
 
-config-eco-plan: $(CONFIG_ECO_BUILD)/1_plan.txt
+config-eco-plan:    $(CONFIG_ECO_BUILD)/1_plan.txt
+config-eco-route:   $(CONFIG_ECO_BUILD)/4_route.odb
+config-eco-antenna: $(CONFIG_ECO_BUILD)/5_antenna.odb
+config-eco-views:   $(addprefix $(CONFIG_ECO_VIEWS)/,conv_top.lef conv_top.antenna.lef conv_top_slow.lib conv_top_typ.lib \
+                        conv_top_fast.lib)
+config-eco-final:   $(CONFIG_ECO_BUILD)/6_final.odb $(CONFIG_ECO_BUILD)/spares.txt config-eco-views
 
-.PHONY: config-eco-plan
+.PHONY: config-eco-plan config-eco-route config-eco-antenna config-eco-views config-eco-final

@@ -34,17 +34,17 @@ set gates {
     window pending    xor2  {A net:toggle B net:seen X new:pending}
     window open_n     nand2 {A new:pending B net:core Y new:open_n}
     window open       inv   {A new:open_n Y new:open}
-    window layer      and2  {A cut:layer>layer B new:open_n X new:layer}
-    window banks      mux2  {A0 cut:banks>banks A1 tie S new:open X new:banks}
+    window layer      mux2  {A0 cut:layer>layer A1 tie S new:open X new:layer}
     window gate_thr_n nand2 {A cut:gate_thr>gate_thr B new:open_n Y new:gate_thr_n}
     window gate_thr   inv   {A new:gate_thr_n Y new:gate_thr}
-    window out_size_n o21ai {A1 cut:out_size>out_size A2 tie B1 new:open_n Y new:out_size_n}
+    window out_size_n a21oi {A1 cut:out_size>out_size A2 new:open_n B1 tie Y new:out_size_n}
     window out_size   nor2  {A new:out_size_n B tie Y new:out_size}
+    banks  banks_n    nand2 {A cut:banks>banks B new:open_n Y new:banks_n}
+    banks  banks      inv   {A new:banks_n Y new:banks}
     error  layer_banks nor2  {A net:layer B net:banks Y new:layer_banks_n}
     error  gate_size  nor2  {A net:gate_thr B net:out_size Y new:gate_size_n}
     error  refused    a21oi {A1 new:layer_banks_n A2 new:gate_size_n B1 new:open_n Y new:refused}
-    error  refused_n  inv   {A new:refused Y new:refused_n}
-    error  error_set  and2  {A cut:error_set>error_set B new:refused_n X new:error_set}
+    error  error_set  mux2  {A0 cut:error_set>error_set A1 tie S new:refused X new:error_set}
     signed signed     and2  {A cut:signed>signed B new:open_n X new:signed}
 }
 
