@@ -155,8 +155,8 @@ figure = "cells_moved"        # base layers are held
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"      # NETS_BOUND
-max = 99
+figure = "nets_rerouted"      # the 32 nets of the change list (17 start nets and 15 new ones) are routed again whole, every other net is held
+max = 32
 
 [[goal]]
 figure = "setup_slack_ns"     # the kit's slow corner keeps release 1.4's margin of 0.05 ns in both modes

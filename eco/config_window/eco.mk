@@ -118,17 +118,16 @@ $(CONFIG_ECO_BUILD)/2_connect.odb: $(CONFIG_ECO_BUILD)/2_connect.md5
 	$(call config_eco_logged,$(CONFIG_ECO_DIR)/connect.tcl,2_connect)
 
 # The changed nets are routed in a session of their own with every other
-# net held, their wires spliced into the connected DEF, and the result read
-# back. The held nets' wires must then equal the start's.
+# net held, and their wires are then encoded into the connected database.
+# The held nets' wires must equal the start's.
 $(CONFIG_ECO_BUILD)/4_route.md5: $(CONFIG_ECO_BUILD)/2_connect.odb $(CONFIG_ECO_DIR)/route.tcl $(CONFIG_ECO_DIR)/load.tcl \
-        eco/held_route.tcl eco/splice_nets.py eco/held_wires.py $(CONFIG_ECO_SETTINGS) FORCE
+        eco/held_route.tcl eco/held_wires.py $(CONFIG_ECO_SETTINGS) FORCE
 	$(call config_eco_stamp,$(CONFIG_ECO_START_DEF))
 $(CONFIG_ECO_BUILD)/4_route.odb: $(CONFIG_ECO_BUILD)/4_route.md5
 	$(call config_eco_logged,$(CONFIG_ECO_DIR)/route.tcl,4_route_scratch,CONFIG_ECO_ROUTE_FROM=$(CONFIG_ECO_BUILD)/2_connect.odb \
 	    CONFIG_ECO_ROUTE_NETS=$(CONFIG_ECO_BUILD)/2_connect.nets CONFIG_ECO_ROUTE_STAGE=4_route)
-	@$(PYTHON_EXE) eco/splice_nets.py $(CONFIG_ECO_BUILD)/2_connect.def $(CONFIG_ECO_BUILD)/4_route_scratch.def \
-	    $(CONFIG_ECO_BUILD)/2_connect.nets $(CONFIG_ECO_BUILD)/4_route_spliced.def
-	$(call config_eco_logged,$(CONFIG_ECO_DIR)/load.tcl,4_route,CONFIG_ECO_LOAD_DEF=$(CONFIG_ECO_BUILD)/4_route_spliced.def \
+	$(call config_eco_logged,$(CONFIG_ECO_DIR)/load.tcl,4_route,CONFIG_ECO_LOAD_FROM=$(CONFIG_ECO_BUILD)/2_connect.odb \
+	    CONFIG_ECO_LOAD_DEF=$(CONFIG_ECO_BUILD)/4_route_scratch.def CONFIG_ECO_ROUTE_NETS=$(CONFIG_ECO_BUILD)/2_connect.nets \
 	    CONFIG_ECO_LOAD_STAGE=4_route)
 	@$(PYTHON_EXE) eco/held_wires.py $(CONFIG_ECO_START_DEF) $(CONFIG_ECO_BUILD)/4_route.def $(CONFIG_ECO_BUILD)/2_connect.nets \
 	    $(CONFIG_ECO_HELD_LAYERS) > $(CONFIG_ECO_BUILD)/reports/4_route_held.txt \
@@ -139,7 +138,7 @@ $(CONFIG_ECO_BUILD)/4_route.odb: $(CONFIG_ECO_BUILD)/4_route.md5
 # rules is routed again by the router, which cures it with bridges in the
 # metal layers, until the check is clean
 $(CONFIG_ECO_BUILD)/5_antenna.md5: $(CONFIG_ECO_BUILD)/4_route.odb $(CONFIG_ECO_DIR)/antenna.tcl $(CONFIG_ECO_DIR)/route.tcl \
-        $(CONFIG_ECO_DIR)/load.tcl eco/held_route.tcl eco/splice_nets.py eco/held_wires.py $(CONFIG_ECO_SETTINGS) FORCE
+        $(CONFIG_ECO_DIR)/load.tcl eco/held_route.tcl eco/held_wires.py $(CONFIG_ECO_SETTINGS) FORCE
 	$(call config_eco_stamp,$(CONFIG_ECO_START_DEF))
 $(CONFIG_ECO_BUILD)/5_antenna.odb: $(CONFIG_ECO_BUILD)/5_antenna.md5
 	@echo "conv_top_config: 5_antenna"
@@ -156,9 +155,8 @@ $(CONFIG_ECO_BUILD)/5_antenna.odb: $(CONFIG_ECO_BUILD)/5_antenna.md5
 	    CONFIG_ECO_ROUTE_FROM=$$from.odb CONFIG_ECO_ROUTE_NETS=$$build/5_antenna_$$round.nets CONFIG_ECO_ROUTE_STAGE=5_antenna_$$round \
 	        $(CONFIG_ECO_LAYOUT)$(CONFIG_ECO_DIR)/route.tcl > $$build/logs/5_antenna_$${round}_route.log 2>&1 \
 	        || { tail -n 20 $$build/logs/5_antenna_$${round}_route.log; exit 1; }; \
-	    $(PYTHON_EXE) eco/splice_nets.py $$from.def $$build/5_antenna_$${round}_scratch.def $$build/5_antenna_$$round.nets \
-	        $$build/5_antenna_$${round}_spliced.def || exit 1; \
-	    CONFIG_ECO_LOAD_DEF=$$build/5_antenna_$${round}_spliced.def CONFIG_ECO_LOAD_STAGE=5_antenna_$${round}_routed \
+	    CONFIG_ECO_LOAD_FROM=$$from.odb CONFIG_ECO_LOAD_DEF=$$build/5_antenna_$${round}_scratch.def \
+	    CONFIG_ECO_ROUTE_NETS=$$build/5_antenna_$$round.nets CONFIG_ECO_LOAD_STAGE=5_antenna_$${round}_routed \
 	        $(CONFIG_ECO_LAYOUT)$(CONFIG_ECO_DIR)/load.tcl > $$build/logs/5_antenna_$${round}_load.log 2>&1 \
 	        || { tail -n 20 $$build/logs/5_antenna_$${round}_load.log; exit 1; }; \
 	    from=$$build/5_antenna_$${round}_routed; round=$$((round + 1)); \

@@ -1,27 +1,28 @@
 # ----------------------------------------------------------------------------
-# load.tcl  Database of a spliced DEF
+# load.tcl  Routed wires of the listed nets into their database
 # ----------------------------------------------------------------------------
 
 source eco/config_window/common.tcl
+source eco/held_route.tcl
 
-read_views
-read_def $::env(CONFIG_ECO_LOAD_DEF)
-set block [ord::get_db_block]
+read_db $::env(CONFIG_ECO_LOAD_FROM)
 
-# A DEF carries no properties, so the spares get their cluster numbers
-# back from release 1.4's list
-set source [open $config(spares)]
-set spares 0
+set source [open $::env(CONFIG_ECO_ROUTE_NETS)]
+set names {}
 while {[gets $source line] >= 0} {
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    lassign $line name cluster
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "spare $name is not in $::env(CONFIG_ECO_LOAD_DEF)"
-    }
-    odb::dbIntProperty_create $inst spare_cluster $cluster
-    incr spares
+    lappend names [lindex $line 0]
 }
 close $source
-puts "$spares spares marked with their clusters"
+
+# The nets lose their old wires in the database too, as in the session that
+# routed them
+foreach name $names {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set encoded [encode_def_wires $::env(CONFIG_ECO_LOAD_DEF) $names]
+puts "$encoded nets take their wires from $::env(CONFIG_ECO_LOAD_DEF)"
 checkpoint $::env(CONFIG_ECO_LOAD_STAGE)
