@@ -74,12 +74,24 @@ TILE_SIGNOFF            = $(SIGNOFF_RUNS)/$(TILE_LEVEL).full
 TILE_KIT_SIGNOFF        = $(SIGNOFF_RUNS)/$(TILE_LEVEL)_kit.full
 
 # The top that the release signs off and hands off, with its sign-off
-# configuration on the kit's cell views. Release 1.4 is the tile and the
-# top of ECO spares; release 1.3's top is build/conv_top_kit with
-# configuration conv_top_kit, and its tile build/conv_tile.
-RELEASE_TOP_BUILD      ?= build/conv_top_spare
-RELEASE_TOP_LEVEL      ?= conv_top_spare_kit
+# configuration on the kit's cell views, and the patched sources that its
+# netlist is proved and simulated against: their folder, the make target
+# that writes them, the synthesis whose hints the proof takes and the
+# design description. Release 1.5 is the tile of ECO spares and the top of
+# ECO config_window. Release 1.4's top is build/conv_top_spare with
+# configuration conv_top_spare_kit and the sources of ECO signed_out
+# (RELEASE_SOURCE=build/conv_top_signed/source RELEASE_SOURCE_TARGET=eco-source
+# RELEASE_SYNTH=build/conv_top_signed/synth RELEASE_DESIGN=designs/conv_top_signed.json);
+# release 1.3's top is build/conv_top_kit with configuration conv_top_kit,
+# and its tile build/conv_tile.
+RELEASE_TOP_BUILD      ?= build/conv_top_config
+RELEASE_TOP_LEVEL      ?= conv_top_config_kit
 RELEASE_TOP_SIGNOFF     = $(SIGNOFF_RUNS)/$(RELEASE_TOP_LEVEL).full
+RELEASE_SOURCE         ?= build/conv_top_config/source
+RELEASE_SOURCE_TARGET  ?= config-eco-source
+RELEASE_SYNTH          ?= build/conv_top_config/synth
+RELEASE_DESIGN         ?= designs/conv_top_config.json
+RELEASE_RTL             = $(patsubst rtl/%,$(RELEASE_SOURCE)/rtl/%,$(conv_top_RTL))
 
 # The abstracts of the top's SRAMs and of the tile of TILE_BUILD
 RELEASE_TOP_LEFS        = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/lef/$(sram).lef) \
@@ -837,15 +849,19 @@ define model_check
 	    scripts/views/check_models.sh $(1) $(MODEL_OPTIMISM) $(MODEL_PESSIMISM) $(MODEL_CHECKS)
 endef
 
-# The top handed off is the released one, that of ECO spares, whose
-# layouts, views and spare lists the targets HANDOFF_LAYOUTS write, and the
-# tile is that of TILE_BUILD. Release 1.3 is handed off with
+# The top handed off is the released one, that of ECO config_window, whose
+# layouts, views, spare list and change list the targets HANDOFF_LAYOUTS
+# write, and the tile is that of TILE_BUILD. Release 1.4 is handed off with
+# HANDOFF_TOP_BUILD=build/conv_top_spare HANDOFF_CHANGES=no
+# HANDOFF_LAYOUTS="spare-eco-tile-final spare-eco-tile-views spare-eco-top-final
+# spare-eco-top-views spare-eco-list", release 1.3 with
 # TILE_BUILD=build/conv_tile TILE_CHAINS=build/conv_tile/5_1_scan.chains
-# HANDOFF_TOP_BUILD=build/conv_top_kit HANDOFF_SPARES=no
+# HANDOFF_TOP_BUILD=build/conv_top_kit HANDOFF_SPARES=no HANDOFF_CHANGES=no
 # HANDOFF_LAYOUTS="final views kit-tile-views kit-eco-views".
 HANDOFF_TOP_BUILD ?= $(RELEASE_TOP_BUILD)
-HANDOFF_LAYOUTS   ?= spare-eco-tile-final spare-eco-tile-views spare-eco-top-final spare-eco-top-views spare-eco-list
+HANDOFF_LAYOUTS   ?= spare-eco-tile-final spare-eco-tile-views config-eco-final
 HANDOFF_SPARES    ?= yes
+HANDOFF_CHANGES   ?= yes
 
 # A model is held to its own netlist only. Hold across the tile's boundary
 # in the top is judged by flat timing of the top with the routed tiles.
@@ -949,7 +965,7 @@ RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 handoff-collect:
 	$(MAKE) model-check views-broken
 	HANDOFF_TOP_BUILD=$(HANDOFF_TOP_BUILD) HANDOFF_TILE_BUILD=$(TILE_BUILD) HANDOFF_SPARES=$(HANDOFF_SPARES) \
-	    scripts/handoff.sh build/handoff $(RUN)
+	    HANDOFF_CHANGES=$(HANDOFF_CHANGES) scripts/handoff.sh build/handoff $(RUN)
 
 handoff:
 	$(MAKE) $(HANDOFF_LAYOUTS)
@@ -964,7 +980,8 @@ handoff-broken:
 	@mkdir -p $(HANDOFF_BROKEN)
 	@awk '/^#/ || done++' $(TILE_BUILD)/spares.txt > $(HANDOFF_BROKEN)/spares.txt
 	@if HANDOFF_TOP_BUILD=$(HANDOFF_TOP_BUILD) HANDOFF_TILE_BUILD=$(TILE_BUILD) HANDOFF_SPARES=yes \
-	        HANDOFF_TILE_SPARES=$(HANDOFF_BROKEN)/spares.txt scripts/handoff.sh $(HANDOFF_BROKEN)/handoff broken \
+	        HANDOFF_CHANGES=$(HANDOFF_CHANGES) HANDOFF_TILE_SPARES=$(HANDOFF_BROKEN)/spares.txt \
+	        scripts/handoff.sh $(HANDOFF_BROKEN)/handoff broken \
 	        > $(HANDOFF_BROKEN)/handoff.log 2>&1; then \
 	    echo "handoff: the tile's list of spares short of one spare passed"; false; \
 	elif grep -qxF "HANDOFF ERROR conv_tile.spares.txt and conv_tile.v name different spare cells" $(HANDOFF_BROKEN)/handoff.log; then \
@@ -1036,7 +1053,7 @@ RELEASE_CHAINS     = $(RELEASE_TOP_BUILD)/6_final.chains
 # The layouts of releases 1.2 and 1.3 against their sums. The bad input is
 # a copy of them with one byte added to release 1.2's ECO'd DEF, which both
 # lists hold and which must fail on that file alone.
-RELEASE_SUMS        = runs/release_1_2.md5 runs/release_1_3.md5
+RELEASE_SUMS        = runs/release_1_2.md5 runs/release_1_3.md5 runs/release_1_4.md5
 RELEASE_SUMS_BROKEN = build/sums_broken
 RELEASE_SUMS_EDITED = build/conv_top_signed/6_final.def
 
@@ -1076,15 +1093,16 @@ RELEASE_EQ_BUILD = build/equivalence_release
 release-equivalence:
 	@rm -rf $(RELEASE_EQ_BUILD)
 	@mkdir -p $(RELEASE_EQ_BUILD)
-	@cp -r $(ECO_BUILD)/synth/1_synth_stages $(RELEASE_EQ_BUILD)/
+	@$(MAKE) --no-print-directory $(RELEASE_SOURCE_TARGET)
+	@cp -r $(RELEASE_SYNTH)/1_synth_stages $(RELEASE_EQ_BUILD)/
 	@$(MAKE) --no-print-directory release-equivalence-run LEVEL=conv_top BUILD=$(RELEASE_EQ_BUILD)
 release-equivalence-run:
-	$(EQUIVALENCE) conv_top conv_top $(RELEASE_TOP) $(ECO_RTL)
+	$(EQUIVALENCE) conv_top conv_top $(RELEASE_TOP) $(RELEASE_RTL)
 
 # The patched RTL from an all-X start, then the released netlist with the
 # tile's
 release-fourstate:
-	FOURSTATE_DESIGN=designs/conv_top_signed.json THREADS=$(FOURSTATE_THREADS) \
+	FOURSTATE_DESIGN=$(RELEASE_DESIGN) THREADS=$(FOURSTATE_THREADS) \
 	    scripts/fourstate/run_fourstate.sh rtl build/fourstate_release/rtl
 	THREADS=$(FOURSTATE_THREADS) scripts/fourstate/run_fourstate.sh gates build/fourstate_release/gates \
 	    $(FOURSTATE_NETLIST) $(RELEASE_TOP)
@@ -1138,20 +1156,21 @@ versions:
 
 .PHONY: ci-flow flow-cases versions
 
-# Sign-off's function checks at both levels and on the patched RTL, with
-# coverage and mutants on the patched RTL, which is the released one.
-# Release 1.1's RTL and testbench are frozen. The configurations on the
-# kit's cell views share the design and bench of the tile and the ECO'd top,
-# so only their lock and design checks run here.
+# Sign-off's function checks at both levels and on both patched RTLs, with
+# coverage and mutants on ECO config_window's, which is the released one.
+# Release 1.1's RTL and testbench are frozen. The other configurations on
+# the kit's cell views share the design and bench of the tile and ECO
+# signed_out's top, so only their lock and design checks run here.
 CI_OUT ?= build/ci
 
 ci-function:
 	signoff run signoff/conv_tile.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/conv_tile.function
 	signoff run signoff/conv_tile_kit.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/conv_tile_kit.function
 	signoff run signoff/conv_top.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/conv_top.function
-	$(MAKE) eco-source
-	signoff run signoff/conv_top_signed.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	    --out $(CI_OUT)/conv_top_signed.function
+	$(MAKE) eco-source config-eco-source
+	signoff run signoff/conv_top_signed.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/conv_top_signed.function
+	signoff run signoff/conv_top_config_kit.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(CI_OUT)/conv_top_config_kit.function
 	signoff run signoff/conv_top_kit.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/conv_top_kit.function
 	signoff run signoff/conv_tile_spare.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/conv_tile_spare.function
 	signoff run signoff/conv_tile_spare_kit.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/conv_tile_spare_kit.function
@@ -1173,10 +1192,11 @@ ci: ci-function ci-monitors ci-flow ci-top-early
 # Sign-off of every level
 # ============================================================================
 
-# Release 1.4 is the tile and the top of ECO spares. The tile, release
-# 1.1's top, release 1.2's and release 1.3's ECO'd tops are built first,
-# since each is the start of the next, and the layouts of releases 1.2 and
-# 1.3 are compared with their sums once ECO spares has run. Every ECO's
+# Release 1.5 is the tile of ECO spares and the top of ECO config_window.
+# The tile, release 1.1's top and the ECO'd tops of releases 1.2, 1.3 and
+# 1.4 are built first, since each is the start of the next, then the
+# released top with its mask comparison, and the layouts of releases 1.2,
+# 1.3 and 1.4 are compared with their sums. Every ECO's
 # checks then run on their bad inputs. Then sign-off's whole runs of the
 # spare tile on both sets of cell views and of the released top go one at a
 # time, while the project's checks of the spare tile and the released top
@@ -1205,7 +1225,7 @@ SIGNED_TOP = $(ECO_BUILD)/6_final.v
 
 RELEASE_CHECKS = CHECK_BUILD_conv_top=$(RELEASE_TOP_BUILD) CHECK_IR_TILE=$(TILE_KIT_SIGNOFF) CHECK_IR_TOP=$(RELEASE_TOP_SIGNOFF)
 RELEASE_POWER  = POWER_STAGE=6_final POWER_TOP_NETLIST=$(RELEASE_TOP) POWER_TILE_NETLIST=$(TILE_BUILD)/6_final.v \
-                 POWER_FOLDER=build/power/release POWER_BENCH=$(ECO_SOURCE)/tb/conv_tb.sv \
+                 POWER_FOLDER=build/power/release POWER_BENCH=$(RELEASE_SOURCE)/tb/conv_tb.sv \
                  POWER_CASES=tests/cases/signed_out POWER_PARASITICS=extract
 RELEASE_FLAT   = FLAT_TOP=$(RELEASE_TOP) FLAT_FOLDER=build/flat_release
 RELEASE_KIT    = FLAT_TOP=$(RELEASE_TOP) FLAT_FOLDER=build/flat_release_kit \
@@ -1220,7 +1240,8 @@ signoff:
 	$(call signoff_step,top_1_2_layout,$(MAKE) eco-final)
 	$(call signoff_step,top_1_3_layout,$(MAKE) kit-eco-final kit-eco-views)
 	$(call signoff_step,tile_layout,$(MAKE) spare-eco-tile-final spare-eco-tile-views)
-	$(call signoff_step,top_layout,$(MAKE) spare-eco-top-final spare-eco-top-views spare-eco-list)
+	$(call signoff_step,top_1_4_layout,$(MAKE) spare-eco-top-final spare-eco-top-views spare-eco-list)
+	$(call signoff_step,top_layout,$(MAKE) config-eco-final config-eco-masks)
 	$(call signoff_step,release_sums,$(MAKE) release-sums release-sums-broken)
 	$(call signoff_step,eco_broken,$(MAKE) eco-broken)
 	$(call signoff_step,handoff,$(MAKE) handoff-collect handoff-broken)
@@ -1247,7 +1268,7 @@ signoff-scripts:
 	$(call signoff_step,top_floorplan,$(MAKE) -k release-floorplan floorplan-broken FLOORPLAN_PLACED=$(RELEASE_TOP_BUILD)/6_final.def)
 	$(call signoff_step,tile_equivalence,$(MAKE) equivalence LEVEL=conv_tile EQ_STAGE=6_final EQ_NETLIST=$(TILE_BUILD)/6_final.v)
 	$(call signoff_step,top_equivalence,$(MAKE) release-equivalence)
-	$(call signoff_step,power,$(MAKE) eco-source power $(RELEASE_POWER))
+	$(call signoff_step,power,$(MAKE) $(RELEASE_SOURCE_TARGET) power $(RELEASE_POWER))
 	$(call signoff_step,power_broken,$(MAKE) power-broken $(RELEASE_POWER))
 	$(call signoff_step,shift_ports,$(MAKE) shift-ports shift-ports-broken SHIFT_FOLDER=build/shift_ports_release SHIFT_TOP_NETLIST=$(RELEASE_TOP))
 	$(call signoff_step,clock_offset,$(MAKE) clock-offset clock-offset-broken)
@@ -1280,8 +1301,9 @@ release-check:
 	@! grep -q FAIL $(SIGNOFF_LOGS)/release.txt
 
 # Sign-off's whole runs of the earlier releases' tile and tops, outside the
-# release run: release 1.1's top, release 1.2's ECO'd top, and release
-# 1.3's tile on both sets of cell views and its top. Their figures are not
+# release run: release 1.1's top, release 1.2's ECO'd top, release 1.3's
+# tile on both sets of cell views and its top, and release 1.4's top, whose
+# tile is the released one. Their figures are not
 # recorded again, so the record check holds them to those of their own
 # release runs. The tops' levels check reads the tile's whole run, which
 # runs first.
@@ -1294,11 +1316,13 @@ signoff-earlier:
 	$(call signoff_step,earlier_top_1_1_layout,$(MAKE) final LEVEL=conv_top)
 	$(call signoff_step,earlier_top_1_2_layout,$(MAKE) eco-final)
 	$(call signoff_step,earlier_top_1_3_layout,$(MAKE) kit-eco-final)
+	$(call signoff_step,earlier_top_1_4_layout,$(MAKE) spare-eco-top-final)
 	$(call signoff_step,earlier_tile_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_tile.toml --out $(SIGNOFF_RUNS)/conv_tile.full)
 	$(call signoff_step,earlier_tile_kit_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_tile_kit.toml --out $(SIGNOFF_RUNS)/conv_tile_kit.full)
 	$(call signoff_step,earlier_top_1_1_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top.toml --out $(SIGNOFF_RUNS)/conv_top.full)
 	$(call signoff_step,earlier_top_1_2_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top_signed.toml --out $(SIGNOFF_RUNS)/conv_top_signed.full)
 	$(call signoff_step,earlier_top_1_3_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top_kit.toml --out $(SIGNOFF_RUNS)/conv_top_kit.full)
+	$(call signoff_step,earlier_top_1_4_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top_spare_kit.toml --out $(SIGNOFF_RUNS)/conv_top_spare_kit.full)
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q FAIL $(SIGNOFF_SUMMARY)
 

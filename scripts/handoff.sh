@@ -19,7 +19,8 @@ set -euo pipefail
 # the tile's folder), and HANDOFF_CHECKS that of the model check
 # (build/model_check). With HANDOFF_SPARES=yes (the default) each level's
 # list of spare cells (spares.txt in its folder, or HANDOFF_TILE_SPARES for
-# the tile's) goes with it.
+# the tile's) goes with it. With HANDOFF_CHANGES=yes the top's change list
+# of a metal-only ECO (1_plan.txt in its folder) goes with the top.
 
 folder=${1:-build/handoff}
 top_build=${HANDOFF_TOP_BUILD:-build/conv_top_kit}
@@ -28,6 +29,8 @@ kit_views=${HANDOFF_KIT_VIEWS:-$tile_build/views_kit}
 checks=${HANDOFF_CHECKS:-build/model_check}
 spares=${HANDOFF_SPARES:-yes}
 [[ $spares == yes || $spares == no ]] || fail "HANDOFF_SPARES is '$spares', not yes or no"
+changes=${HANDOFF_CHANGES:-no}
+[[ $changes == yes || $changes == no ]] || fail "HANDOFF_CHANGES is '$changes', not yes or no"
 build_of() { if [ "$1" = conv_top ]; then echo "$top_build"; else echo "$tile_build"; fi; }
 spares_of() { if [ "$1" = conv_top ]; then echo "$top_build/spares.txt"; else echo "${HANDOFF_TILE_SPARES:-$tile_build/spares.txt}"; fi; }
 
@@ -153,6 +156,7 @@ for level in conv_tile conv_top; do
     done
     take "$checks/$level.summary.txt" "$level/$level.models.txt"
     [ "$spares" = no ] || take "$(spares_of $level)" "$level/$level.spares.txt"
+    [ "$changes" = no ] || [ "$level" != conv_top ] || take "$build/1_plan.txt" "$level/$level.changes.txt"
 done
 
 # The tile's models on the kit's standard-cell views, under the name of
@@ -220,6 +224,17 @@ if [ "$spares" = yes ]; then
         [ -n "$listed" ] || fail "$level.spares.txt lists no spare"
         [ "$listed" = "$netlist" ] || fail "$level.spares.txt and $level.v name different spare cells"
     done
+fi
+
+# Every cell of the change list is in the top's netlist
+if [ "$changes" = yes ]; then
+    list=$folder/conv_top/conv_top.changes.txt
+    head -n 1 "$list" | grep -q "^# Change list of ECO" || fail "conv_top.changes.txt is no change list"
+    cells=$(grep -oE '^ *sg13g2_[a-z0-9_]+ [^ ]+' "$folder/conv_top/conv_top.v" | awk '{ sub(/^\\/, "", $2); print $1, $2 }' | sort -u)
+    [ -n "$(grep -v '^#' "$list")" ] || fail "conv_top.changes.txt lists no change"
+    while read -r inst cell pin old new; do
+        grep -qxF "$cell $inst" <<< "$cells" || fail "conv_top.changes.txt names $inst ($cell), which is not in conv_top.v"
+    done < <(grep -v '^#' "$list")
 fi
 
 # The top's netlist instantiates the tile, and its GDS holds the tile's cell

@@ -81,9 +81,9 @@ CONFIG_ECO_HELD_LAYERS = Metal5 Via4 TopVia1 TopMetal1 TopVia2 TopMetal2
 # Rounds of antenna repair before the stage gives up
 CONFIG_ECO_ANTENNA_ROUNDS = 3
 
-CONFIG_ECO_LAYOUT   = KIT_ECO_PLATFORM_TILE=$(CONFIG_ECO_TILE)/views KIT_ECO_KIT_TILE=$(CONFIG_ECO_TILE)/views_kit \
-                      $(MAKE) --no-print-directory probe LEVEL=conv_top BUILD=$(CONFIG_ECO_BUILD) \
-                      conv_top_TILE_VIEWS=$(CONFIG_ECO_TILE)/views PROBE=
+CONFIG_ECO_LAYOUT_AT = KIT_ECO_PLATFORM_TILE=$(CONFIG_ECO_TILE)/views KIT_ECO_KIT_TILE=$(CONFIG_ECO_TILE)/views_kit \
+                       $(MAKE) --no-print-directory probe LEVEL=conv_top conv_top_TILE_VIEWS=$(CONFIG_ECO_TILE)/views BUILD=
+CONFIG_ECO_LAYOUT    = $(CONFIG_ECO_LAYOUT_AT)$(CONFIG_ECO_BUILD) PROBE=
 CONFIG_ECO_SETTINGS = $(CONFIG_ECO_DIR)/common.tcl eco/kit_closure/common.tcl eco/signed_out/common.tcl \
                       flow/common.tcl flow/backend.tcl flow/corners.tcl flow/conv_top.tcl $(LAYOUT_HOOKS)
 
@@ -134,6 +134,32 @@ $(CONFIG_ECO_BUILD)/4_route.odb: $(CONFIG_ECO_BUILD)/4_route.md5
 	    || { cat $(CONFIG_ECO_BUILD)/reports/4_route_held.txt; false; }
 	@cat $(CONFIG_ECO_BUILD)/reports/4_route_held.txt
 
+# The antenna rounds in a build folder, from its 4_route stage. A round's
+# nets go back to the router with every other net held.
+define config_eco_antenna_rounds
+	@build=$(1); from=$$build/4_route; round=0; \
+	while :; do \
+	    CONFIG_ECO_ANTENNA_FROM=$$from.odb CONFIG_ECO_ANTENNA_REPORT=$$build/reports/5_antenna_$$round.txt \
+	    CONFIG_ECO_ANTENNA_NETS=$$build/5_antenna_$$round.nets CONFIG_ECO_ROUTE_NETS=$$build/2_connect.nets \
+	        $(CONFIG_ECO_LAYOUT_AT)$$build PROBE=$(CONFIG_ECO_DIR)/antenna.tcl > $$build/logs/5_antenna_$$round.log 2>&1 \
+	        || { tail -n 20 $$build/logs/5_antenna_$$round.log; exit 1; }; \
+	    tail -n 1 $$build/logs/5_antenna_$$round.log; \
+	    [ -s $$build/5_antenna_$$round.nets ] || break; \
+	    [ $$round -lt $(CONFIG_ECO_ANTENNA_ROUNDS) ] || { echo "conv_top_config: antenna violations left after $$round rounds"; exit 1; }; \
+	    echo "conv_top_config: 5_antenna round $$round routes $$(wc -l < $$build/5_antenna_$$round.nets) nets again"; \
+	    CONFIG_ECO_ROUTE_FROM=$$from.odb CONFIG_ECO_ROUTE_NETS=$$build/5_antenna_$$round.nets CONFIG_ECO_ROUTE_STAGE=5_antenna_$$round \
+	        $(CONFIG_ECO_LAYOUT_AT)$$build PROBE=$(CONFIG_ECO_DIR)/route.tcl > $$build/logs/5_antenna_$${round}_route.log 2>&1 \
+	        || { tail -n 20 $$build/logs/5_antenna_$${round}_route.log; exit 1; }; \
+	    CONFIG_ECO_LOAD_FROM=$$from.odb CONFIG_ECO_LOAD_DEF=$$build/5_antenna_$${round}_scratch.def \
+	    CONFIG_ECO_ROUTE_NETS=$$build/5_antenna_$$round.nets CONFIG_ECO_LOAD_STAGE=5_antenna_$${round}_routed \
+	        $(CONFIG_ECO_LAYOUT_AT)$$build PROBE=$(CONFIG_ECO_DIR)/load.tcl > $$build/logs/5_antenna_$${round}_load.log 2>&1 \
+	        || { tail -n 20 $$build/logs/5_antenna_$${round}_load.log; exit 1; }; \
+	    from=$$build/5_antenna_$${round}_routed; round=$$((round + 1)); \
+	done; \
+	echo "5_antenna: $$round rounds of repair" > $$build/reports/5_antenna.txt; \
+	cp $$from.def $$build/5_antenna.def; cp $$from.odb $$build/5_antenna.odb.new; mv $$build/5_antenna.odb.new $$build/5_antenna.odb
+endef
+
 # Antenna rounds: each checks the routed stage, and a net that breaks the
 # rules is routed again by the router, which cures it with bridges in the
 # metal layers, until the check is clean
@@ -142,27 +168,7 @@ $(CONFIG_ECO_BUILD)/5_antenna.md5: $(CONFIG_ECO_BUILD)/4_route.odb $(CONFIG_ECO_
 	$(call config_eco_stamp,$(CONFIG_ECO_START_DEF))
 $(CONFIG_ECO_BUILD)/5_antenna.odb: $(CONFIG_ECO_BUILD)/5_antenna.md5
 	@echo "conv_top_config: 5_antenna"
-	@build=$(CONFIG_ECO_BUILD); from=$$build/4_route; round=0; \
-	while :; do \
-	    CONFIG_ECO_ANTENNA_FROM=$$from.odb CONFIG_ECO_ANTENNA_REPORT=$$build/reports/5_antenna_$$round.txt \
-	    CONFIG_ECO_ANTENNA_NETS=$$build/5_antenna_$$round.nets CONFIG_ECO_ROUTE_NETS=$$build/2_connect.nets \
-	        $(CONFIG_ECO_LAYOUT)$(CONFIG_ECO_DIR)/antenna.tcl > $$build/logs/5_antenna_$$round.log 2>&1 \
-	        || { tail -n 20 $$build/logs/5_antenna_$$round.log; exit 1; }; \
-	    tail -n 1 $$build/logs/5_antenna_$$round.log; \
-	    [ -s $$build/5_antenna_$$round.nets ] || break; \
-	    [ $$round -lt $(CONFIG_ECO_ANTENNA_ROUNDS) ] || { echo "conv_top_config: antenna violations left after $$round rounds"; exit 1; }; \
-	    echo "conv_top_config: 5_antenna round $$round routes $$(wc -l < $$build/5_antenna_$$round.nets) nets again"; \
-	    CONFIG_ECO_ROUTE_FROM=$$from.odb CONFIG_ECO_ROUTE_NETS=$$build/5_antenna_$$round.nets CONFIG_ECO_ROUTE_STAGE=5_antenna_$$round \
-	        $(CONFIG_ECO_LAYOUT)$(CONFIG_ECO_DIR)/route.tcl > $$build/logs/5_antenna_$${round}_route.log 2>&1 \
-	        || { tail -n 20 $$build/logs/5_antenna_$${round}_route.log; exit 1; }; \
-	    CONFIG_ECO_LOAD_FROM=$$from.odb CONFIG_ECO_LOAD_DEF=$$build/5_antenna_$${round}_scratch.def \
-	    CONFIG_ECO_ROUTE_NETS=$$build/5_antenna_$$round.nets CONFIG_ECO_LOAD_STAGE=5_antenna_$${round}_routed \
-	        $(CONFIG_ECO_LAYOUT)$(CONFIG_ECO_DIR)/load.tcl > $$build/logs/5_antenna_$${round}_load.log 2>&1 \
-	        || { tail -n 20 $$build/logs/5_antenna_$${round}_load.log; exit 1; }; \
-	    from=$$build/5_antenna_$${round}_routed; round=$$((round + 1)); \
-	done; \
-	echo "5_antenna: $$round rounds of repair" > $$build/reports/5_antenna.txt; \
-	cp $$from.def $$build/5_antenna.def; cp $$from.odb $$build/5_antenna.odb.new; mv $$build/5_antenna.odb.new $@
+	$(call config_eco_antenna_rounds,$(CONFIG_ECO_BUILD))
 	@$(PYTHON_EXE) eco/held_wires.py $(CONFIG_ECO_START_DEF) $(CONFIG_ECO_BUILD)/5_antenna.def $(CONFIG_ECO_BUILD)/2_connect.nets \
 	    $(CONFIG_ECO_HELD_LAYERS) > $(CONFIG_ECO_BUILD)/reports/5_antenna_held.txt \
 	    || { cat $(CONFIG_ECO_BUILD)/reports/5_antenna_held.txt; false; }
@@ -232,3 +238,54 @@ config-eco-views:   $(addprefix $(CONFIG_ECO_VIEWS)/,conv_top.lef conv_top.anten
 config-eco-final:   $(CONFIG_ECO_BUILD)/6_final.odb $(CONFIG_ECO_BUILD)/spares.txt config-eco-views
 
 .PHONY: config-eco-plan config-eco-route config-eco-antenna config-eco-views config-eco-final
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+
+# A copy of the routed stage with a 400 um stub on a changed net must take
+# exactly one antenna round, after which the held wires still equal the
+# start's
+CONFIG_ECO_BROKEN_ANTENNA = $(CONFIG_ECO_BUILD)/broken_antenna
+
+config-eco-antenna-broken: $(CONFIG_ECO_BUILD)/4_route.odb
+	@rm -rf $(CONFIG_ECO_BROKEN_ANTENNA)
+	@mkdir -p $(CONFIG_ECO_BROKEN_ANTENNA)/reports $(CONFIG_ECO_BROKEN_ANTENNA)/logs
+	@cp $(CONFIG_ECO_BUILD)/4_route.odb $(CONFIG_ECO_BUILD)/2_connect.nets $(CONFIG_ECO_BROKEN_ANTENNA)/
+	@$(CONFIG_ECO_LAYOUT_AT)$(CONFIG_ECO_BROKEN_ANTENNA) PROBE=$(CONFIG_ECO_DIR)/broken_antenna.tcl \
+	    > $(CONFIG_ECO_BROKEN_ANTENNA)/logs/broken.log 2>&1 || { tail -n 20 $(CONFIG_ECO_BROKEN_ANTENNA)/logs/broken.log; false; }
+	@tail -n 1 $(CONFIG_ECO_BROKEN_ANTENNA)/logs/broken.log
+	$(call config_eco_antenna_rounds,$(CONFIG_ECO_BROKEN_ANTENNA))
+	@grep -qx "5_antenna: 1 rounds of repair" $(CONFIG_ECO_BROKEN_ANTENNA)/reports/5_antenna.txt \
+	    || { cat $(CONFIG_ECO_BROKEN_ANTENNA)/reports/5_antenna.txt; echo "antenna: the stub was not cured in one round"; false; }
+	@$(PYTHON_EXE) eco/held_wires.py $(CONFIG_ECO_START_DEF) $(CONFIG_ECO_BROKEN_ANTENNA)/5_antenna.def \
+	    $(CONFIG_ECO_BUILD)/2_connect.nets $(CONFIG_ECO_HELD_LAYERS)
+	@echo "antenna: the copy with a stub took one round of repair and came out clean, as it must"
+
+# The routed DEF with one held net's first wire moved by one track must
+# fail the held-wire check on that net
+CONFIG_ECO_BROKEN_HELD = $(CONFIG_ECO_BUILD)/broken_held
+
+config-eco-held-broken: $(CONFIG_ECO_BUILD)/4_route.odb
+	@rm -rf $(CONFIG_ECO_BROKEN_HELD)
+	@mkdir -p $(CONFIG_ECO_BROKEN_HELD)
+	@awk 'BEGIN { while ((getline line < "$(CONFIG_ECO_BUILD)/2_connect.nets") > 0) listed[line] = 1 } \
+	    /^NETS / { nets = 1 } \
+	    nets && /^    - / { name = $$2; gsub(/\\/, "", name) } \
+	    nets && !done && !(name in listed) && /NEW Metal2 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)/ { \
+	        $$4 = $$4 + 480; done = 1; print "moved", name > "/dev/stderr" } \
+	    { print }' $(CONFIG_ECO_BUILD)/4_route.def > $(CONFIG_ECO_BROKEN_HELD)/4_route.def 2> $(CONFIG_ECO_BROKEN_HELD)/moved.txt
+	@grep -q "^moved " $(CONFIG_ECO_BROKEN_HELD)/moved.txt || { echo "held: no held wire was moved"; false; }
+	@if $(PYTHON_EXE) eco/held_wires.py $(CONFIG_ECO_START_DEF) $(CONFIG_ECO_BROKEN_HELD)/4_route.def $(CONFIG_ECO_BUILD)/2_connect.nets \
+	        $(CONFIG_ECO_HELD_LAYERS) > $(CONFIG_ECO_BROKEN_HELD)/held.log 2>&1; then \
+	    echo "held: the DEF with a moved held wire passed"; false; \
+	elif grep -qxF "held: held net $$(awk '{ print $$2 }' $(CONFIG_ECO_BROKEN_HELD)/moved.txt) differs" $(CONFIG_ECO_BROKEN_HELD)/held.log; then \
+	    echo "held: the DEF with a moved wire of $$(awk '{ print $$2 }' $(CONFIG_ECO_BROKEN_HELD)/moved.txt) failed on that net, as it must"; \
+	else \
+	    cat $(CONFIG_ECO_BROKEN_HELD)/held.log; false; \
+	fi
+
+config-eco-broken: config-eco-antenna-broken config-eco-held-broken
+eco-broken: config-eco-broken
+
+.PHONY: config-eco-antenna-broken config-eco-held-broken config-eco-broken
