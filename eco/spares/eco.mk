@@ -94,7 +94,8 @@ $(1)/5_antenna.md5: $(1)/4_route.odb $(SPARE_ECO_DIR)/antenna.tcl $(call SPARE_E
 $(1)/5_antenna.odb: $(1)/5_antenna.md5
 	$$(call spare_eco_logged,$(1),$(SPARE_ECO_DIR)/antenna.tcl,5_antenna)
 
-$(1)/6_final.md5: $(1)/5_antenna.odb $(SPARE_ECO_DIR)/finish.tcl eco/scan_chains.tcl flow/merge_gds.py flow/fill.py $(4) \
+$(1)/6_final.md5: $(1)/5_antenna.odb $(SPARE_ECO_DIR)/finish.tcl eco/scan_chains.tcl flow/merge_gds.py flow/fill.py \
+        $(SPARE_ECO_DATES) $(4) \
         $(call SPARE_ECO_SETTINGS,$(2)) FORCE
 	$$(call spare_eco_stamp,$(SPARE_ECO_CHAINS_$(notdir $(1))) $(SPARE_ECO_FROM_$(notdir $(1)))/6_final.sdc)
 $(1)/6_final.odb: $(1)/6_final.md5
@@ -103,9 +104,12 @@ $(1)/6_final.odb: $(1)/6_final.md5
 endef
 
 # The GDS is merged and filled as the level's own. The top's copy of the
-# platform holds the spare tile's layout.
+# platform holds the spare tile's layout. The layout writer stamps the
+# library and every cell with the time of writing, so the final GDS and the
+# platform copy get fixed dates, and the same layout gives the same sum.
 SPARE_ECO_PLATFORM_conv_tile = $(abspath $(KIT_PLATFORM))
 SPARE_ECO_PLATFORM_conv_top  = $(abspath $(SPARE_ECO_TOP)/platform)
+SPARE_ECO_DATES              = eco/gds_dates.py
 
 define spare_eco_gds
 	@echo "$(notdir $(1)): 6_final_gds"
@@ -115,6 +119,9 @@ define spare_eco_gds
 	@echo "$(notdir $(1)): 6_final_fill"
 	@FLOW_TOP=$(2) $(PYTHON_EXE) flow/fill.py $(1)/6_merged.gds $(1)/6_final.gds $(1)/6_final.def $($(2)_FILL_LAYERS) \
 	    > $(1)/logs/6_final_fill.log 2>&1 || { tail -n 40 $(1)/logs/6_final_fill.log; false; }
+	@echo "$(notdir $(1)): 6_final_dates"
+	@python3 $(SPARE_ECO_DATES) $(1)/6_final.gds > $(1)/logs/6_final_dates.log 2>&1 \
+	    || { tail -n 1 $(1)/logs/6_final_dates.log; false; }
 endef
 
 # The probes and view sessions run in a make of the ECO's own build
@@ -123,11 +130,13 @@ ifeq ($(filter $(BUILD),$(SPARE_ECO_TILE) $(SPARE_ECO_TOP)),)
 SPARE_ECO_TOP_CELL_GDS = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/gds/$(sram).gds) $(SPARE_ECO_TILE)/6_final.gds
 
 $(SPARE_ECO_TOP)/platform/gds/sg13g2_stdcell.gds: flow/conv_top.platform.py $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds \
-        $(SPARE_ECO_TOP_CELL_GDS)
+        $(SPARE_ECO_TOP_CELL_GDS) $(SPARE_ECO_DATES)
 	@mkdir -p $(SPARE_ECO_TOP)/logs
 	@echo "conv_top_spare: 6_platform"
 	@$(PYTHON_EXE) flow/conv_top.platform.py $(KIT_PLATFORM) $(SPARE_ECO_TOP)/platform $(SPARE_ECO_TOP_CELL_GDS) \
 	    > $(SPARE_ECO_TOP)/logs/6_platform.log 2>&1 || { tail -n 40 $(SPARE_ECO_TOP)/logs/6_platform.log; false; }
+	@python3 $(SPARE_ECO_DATES) $@ >> $(SPARE_ECO_TOP)/logs/6_platform.log 2>&1 \
+	    || { tail -n 1 $(SPARE_ECO_TOP)/logs/6_platform.log; false; }
 
 $(eval $(call spare_eco_stages,$(SPARE_ECO_TILE),conv_tile,tile,))
 $(eval $(call spare_eco_stages,$(SPARE_ECO_TOP),conv_top,top,$(SPARE_ECO_TOP)/platform/gds/sg13g2_stdcell.gds \
@@ -309,6 +318,34 @@ spare-eco-broken:
 	    tail -n 20 $(SPARE_ECO_BROKEN)/abstract.log; exit 1; \
 	fi
 
+# The date rewrite on two files that are not whole GDS streams, the spare
+# tile's DEF and its final GDS cut to half its length. Each must fail on
+# its own message and leave the file as it was.
+SPARE_ECO_DATES_BROKEN = $(SPARE_ECO_TILE)/broken_dates
+SPARE_ECO_DATES_CASES  = definition:"no GDS HEADER record at the start" \
+                         cut:"without ENDLIB"
+
+spare-eco-dates-broken:
+	@[ -f $(SPARE_ECO_TILE)/6_final.gds ] || { echo "spares: $(SPARE_ECO_TILE)/6_final.gds is not built"; exit 1; }
+	@rm -rf $(SPARE_ECO_DATES_BROKEN)
+	@mkdir -p $(SPARE_ECO_DATES_BROKEN)
+	@cp $(SPARE_ECO_TILE)/6_final.def $(SPARE_ECO_DATES_BROKEN)/definition.gds
+	@head -c $$(( $$(stat -c %s $(SPARE_ECO_TILE)/6_final.gds) / 2 )) $(SPARE_ECO_TILE)/6_final.gds \
+	    > $(SPARE_ECO_DATES_BROKEN)/cut.gds
+	@for entry in $(SPARE_ECO_DATES_CASES); do \
+	    name=$${entry%%:*}; message=$${entry#*:}; file=$(SPARE_ECO_DATES_BROKEN)/$$name.gds; \
+	    before=$$(md5sum < $$file); \
+	    if python3 $(SPARE_ECO_DATES) $$file > $(SPARE_ECO_DATES_BROKEN)/$$name.log 2>&1; then \
+	        echo "spares: the date rewrite of the $$name case passed"; exit 1; \
+	    elif ! grep -qF "$$message" $(SPARE_ECO_DATES_BROKEN)/$$name.log; then \
+	        cat $(SPARE_ECO_DATES_BROKEN)/$$name.log; exit 1; \
+	    elif [ "$$(md5sum < $$file)" != "$$before" ]; then \
+	        echo "spares: the date rewrite of the $$name case failed but changed the file"; exit 1; \
+	    else \
+	        echo "spares: the date rewrite of the $$name case failed, as it must: $$message"; \
+	    fi; \
+	done
+
 # The abstract check alone, on the abstract named
 SPARE_ECO_ABSTRACT ?= $(SPARE_ECO_TILE_VIEWS)/conv_tile.lef
 
@@ -316,9 +353,9 @@ spare-eco-abstract:
 	$(call spare_eco_same_abstract,$(SPARE_ECO_ABSTRACT),build/conv_tile/views/conv_tile.lef)
 
 # The bad inputs of every ECO
-eco-broken: spare-eco-broken
+eco-broken: spare-eco-broken spare-eco-dates-broken
 
-.PHONY: spare-eco-broken spare-eco-abstract
+.PHONY: spare-eco-broken spare-eco-dates-broken spare-eco-abstract
 
 # ============================================================================
 # Hand-off list and picture
