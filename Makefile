@@ -453,7 +453,41 @@ power-broken:
 power-compare:
 	python3 scripts/power/power_compare.py build/power/$(POWER_STAGE) build/power/$(POWER_REFERENCE)
 
-.PHONY: power power-netlists power-broken power-compare
+# The power change of one workload between two power runs traced to the
+# nets whose wires or capacitance differ between their layouts, with the
+# DEF of each level of both layouts (earlier first)
+POWER_NETS_REFERENCE ?= build/power/$(POWER_REFERENCE)
+POWER_NETS_STAGE     ?= build/power/$(POWER_STAGE)
+POWER_NETS_TOP_DEFS  ?= build/conv_top_kit/6_final.def $(RELEASE_TOP_BUILD)/6_final.def
+POWER_NETS_TILE_DEFS ?= build/conv_tile/6_final.def $(TILE_BUILD)/6_final.def
+POWER_NETS_WORKLOAD  ?= full
+# Arguments: the two power folders, earlier first
+power_nets_run        = python3 scripts/power/power_nets.py $(1) $(2) --workload $(POWER_NETS_WORKLOAD) \
+                        --top-defs $(POWER_NETS_TOP_DEFS) --tile-defs $(POWER_NETS_TILE_DEFS) \
+                        --lefs $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef
+
+power-nets:
+	$(call power_nets_run,$(POWER_NETS_REFERENCE),$(POWER_NETS_STAGE))
+
+# The same trace with the later run's power report short of the rows of
+# one tile, which must fail
+POWER_NETS_BROKEN = build/power_nets_broken
+
+power-nets-broken:
+	@rm -rf $(POWER_NETS_BROKEN)
+	@mkdir -p $(POWER_NETS_BROKEN)
+	@for file in $(abspath $(POWER_NETS_STAGE))/*; do ln -s $$file $(POWER_NETS_BROKEN)/; done
+	@rm $(POWER_NETS_BROKEN)/$(POWER_NETS_WORKLOAD).power.rpt
+	@grep -v 'u_tile3/' $(POWER_NETS_STAGE)/$(POWER_NETS_WORKLOAD).power.rpt > $(POWER_NETS_BROKEN)/$(POWER_NETS_WORKLOAD).power.rpt
+	@if $(call power_nets_run,$(POWER_NETS_REFERENCE),$(POWER_NETS_BROKEN)) > $(POWER_NETS_BROKEN)/trace.log 2>&1; then \
+	    echo "power: the trace without the rows of u_tile3 passed"; false; \
+	elif grep -q "^POWER ERROR .* the instances add up to" $(POWER_NETS_BROKEN)/trace.log; then \
+	    echo "power: the trace without the rows of u_tile3 failed, as it must:"; cat $(POWER_NETS_BROKEN)/trace.log; \
+	else \
+	    cat $(POWER_NETS_BROKEN)/trace.log; false; \
+	fi
+
+.PHONY: power power-netlists power-broken power-compare power-nets power-nets-broken
 
 # ============================================================================
 # Flat timing
