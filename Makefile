@@ -1150,8 +1150,46 @@ clock-offset-broken:
 	    tail -n 20 $(OFFSET_FOLDER)/broken/run.log; false; \
 	fi
 
+# The same table on parasitics extracted here from a routed top: by
+# OpenROAD from its DEF in a process of its own (OFFSET_EXTRACTION=matched),
+# which meets sign-off's slack, or by the router from its database (router),
+# as the layout stages write their SPEF. OFFSET_WIRES_NETS may name nets
+# that first take their wires from the DEF OFFSET_WIRES_FROM. The bad input
+# is the tile's DEF extracted for the top, which must fail.
+OFFSET_EXTRACTION ?= matched
+OFFSET_LAYOUT     ?= $(RELEASE_TOP_BUILD)/6_final.$(if $(filter router,$(OFFSET_EXTRACTION)),odb,def)
+OFFSET_NETLIST    ?= $(RELEASE_TOP)
+OFFSET_EXTRACTED  ?= build/clock_offset_$(OFFSET_EXTRACTION)
+OFFSET_WIRES_FROM ?=
+OFFSET_WIRES_NETS ?=
+OFFSET_EXTRACT     = THREADS=$(FLAT_THREADS) OFFSET_RULES=$(KIT_PLATFORM)/IHP_rcx_patterns.rules OFFSET_ROUTER="$(LAYOUT)" \
+                     OFFSET_LEFS="$(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(RELEASE_TOP_LEFS)" \
+                     scripts/timing/offset_extract.sh
+OFFSET_EXTRACTED_LAYOUT = $(if $(OFFSET_WIRES_NETS),$(OFFSET_EXTRACTED)/wires.def,$(OFFSET_LAYOUT))
+
+clock-offset-extracted:
+	@mkdir -p $(OFFSET_EXTRACTED)
+	$(if $(OFFSET_WIRES_NETS),python3 scripts/timing/def_wires.py $(OFFSET_LAYOUT) $(OFFSET_WIRES_FROM) \
+	    $(OFFSET_EXTRACTED)/wires.def $(OFFSET_WIRES_NETS))
+	$(OFFSET_EXTRACT) $(OFFSET_EXTRACTION) $(OFFSET_EXTRACTED_LAYOUT) $(OFFSET_NETLIST) $(OFFSET_EXTRACTED)/top
+	$(OFFSET_RUN) $(OFFSET_EXTRACTED)/top/6_final.v $(OFFSET_EXTRACTED)/offsets
+
+clock-offset-extracted-broken:
+	@rm -rf $(OFFSET_EXTRACTED)/broken
+	@mkdir -p $(OFFSET_EXTRACTED)/broken
+	@if { $(OFFSET_EXTRACT) matched $(TILE_BUILD)/6_final.def $(OFFSET_NETLIST) $(OFFSET_EXTRACTED)/broken/top \
+	        && OFFSET_SETS=platform OFFSET_CORNERS=fast $(OFFSET_RUN) $(OFFSET_EXTRACTED)/broken/top/6_final.v \
+	            $(OFFSET_EXTRACTED)/broken/run; } > $(OFFSET_EXTRACTED)/broken/run.log 2>&1; then \
+	    echo "clock offset: the top on the tile's extraction passed"; false; \
+	elif grep -q "OFFSET ERROR [0-9]* drivers have no parasitics" $(OFFSET_EXTRACTED)/broken/run.log; then \
+	    echo "clock offset: the top on the tile's extraction failed, as it must:" \
+	        "$$(grep -o 'OFFSET ERROR [0-9]* drivers have no parasitics' $(OFFSET_EXTRACTED)/broken/run.log | head -n 1)"; \
+	else \
+	    tail -n 20 $(OFFSET_EXTRACTED)/broken/run.log; false; \
+	fi
+
 .PHONY: release-sums release-sums-broken release-floorplan release-equivalence release-equivalence-run \
-        release-fourstate clock-offset clock-offset-broken
+        release-fourstate clock-offset clock-offset-broken clock-offset-extracted clock-offset-extracted-broken
 
 # ============================================================================
 # Continuous integration

@@ -11,7 +11,8 @@ set -euo pipefail
 # (platform kit), OFFSET_CORNERS (slow fast), OFFSET_SDC (the functional
 # constraints), and the folders of the tile's models made with each set,
 # OFFSET_TILE_VIEWS (build/conv_tile/views) and OFFSET_KIT_TILE_VIEWS
-# (build/conv_tile/views_kit).
+# (build/conv_tile/views_kit). OFFSET_NETS may name nets whose sinks' own
+# crossing slacks are printed as well.
 
 fail() {
     echo "OFFSET ERROR $*"

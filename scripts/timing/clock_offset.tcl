@@ -5,8 +5,9 @@
 # Usage: sta -no_init -no_splash -exit scripts/timing/clock_offset.tcl from
 # the project root, with OFFSET_CORNER, OFFSET_NETLIST, OFFSET_SPEF,
 # OFFSET_LIBS (standard cells, SRAMs and the tile's model of the corner) and
-# OFFSET_SDC set. Prints the worst slack of the paths between the two clocks
-# and the offset of the axil_clk port edge that those paths allow.
+# OFFSET_SDC set, and OFFSET_NETS if wanted. Prints the worst slack of the
+# paths between the two clocks and the offset of the axil_clk port edge that
+# those paths allow.
 
 proc fail {message} {
     puts "OFFSET ERROR $message"
@@ -91,6 +92,37 @@ set up_forward   [worst clk axil_clk max]
 set hold_forward [worst clk axil_clk min]
 set up_back      [worst axil_clk clk max]
 set hold_back    [worst axil_clk clk min]
+
+# The same checks on the crossing paths that start or end at the sinks of
+# each net of OFFSET_NETS, such as one clock leaf
+if {[info exists ::env(OFFSET_NETS)]} {
+    foreach name $::env(OFFSET_NETS) {
+        set net [get_nets -quiet $name]
+        if {![llength $net]} {
+            fail "no net $name"
+        }
+        set sinks [get_pins -of_objects $net -filter "direction == input"]
+        foreach {from to check side} {clk axil_clk max -from clk axil_clk min -from axil_clk clk max -to axil_clk clk min -to} {
+            set launch  [all_registers -clock [get_clocks $from] -clock_pins]
+            set capture [all_registers -clock [get_clocks $to] -data_pins]
+            set ends [lmap pin $sinks {expr {[get_property $pin is_clock] == ($side eq "-from") ? $pin : [continue]}}]
+            if {$side eq "-from"} {
+                set launch $ends
+            } else {
+                set capture $ends
+            }
+            set paths {}
+            if {[llength $launch] && [llength $capture]} {
+                set paths [find_timing_paths -from $launch -to $capture -path_delay $check -group_path_count 1]
+            }
+            foreach path $paths {
+                puts [format "OFFSET NET %-5s %s %-15s %-5s %8.4f  %s -> %s" $corner $name "$from>$to" $check \
+                    [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+                    [get_full_name [get_property $path endpoint]]]
+            }
+        }
+    }
+}
 
 set later   [expr {min($hold_forward, $up_back)}]
 set earlier [expr {min($up_forward, $hold_back)}]
