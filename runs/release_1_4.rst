@@ -49,7 +49,8 @@ top_layout         pass       ECO spares on release 1.3's top, GDS, views, spare
 release_sums       pass       twelve layouts equal to both lists, an edited DEF failed
                               against each
 eco_broken         pass       every ECO's checks failed on each of their bad inputs
-                              (34 cases), and the antenna loop ran one round
+                              (34 cases), and ECO kit_closure's antenna loop ran
+                              one round
 handoff            pass       model checks of both tile model sets and the top, every
                               bit of every port; bad inputs failed; hand-off collected
                               with both spare lists (36 files)
