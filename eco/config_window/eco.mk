@@ -235,7 +235,8 @@ config-eco-route:   $(CONFIG_ECO_BUILD)/4_route.odb
 config-eco-antenna: $(CONFIG_ECO_BUILD)/5_antenna.odb
 config-eco-views:   $(addprefix $(CONFIG_ECO_VIEWS)/,conv_top.lef conv_top.antenna.lef conv_top_slow.lib conv_top_typ.lib \
                         conv_top_fast.lib)
-config-eco-final:   $(CONFIG_ECO_BUILD)/6_final.odb $(CONFIG_ECO_BUILD)/spares.txt config-eco-views
+config-eco-final:   $(CONFIG_ECO_BUILD)/6_final.odb $(CONFIG_ECO_BUILD)/6_final.gds $(CONFIG_ECO_BUILD)/spares.txt \
+                    config-eco-views
 
 .PHONY: config-eco-plan config-eco-route config-eco-antenna config-eco-views config-eco-final
 
@@ -285,7 +286,9 @@ config-eco-held-broken: $(CONFIG_ECO_BUILD)/4_route.odb
 	    cat $(CONFIG_ECO_BROKEN_HELD)/held.log; false; \
 	fi
 
-config-eco-broken: config-eco-antenna-broken config-eco-held-broken
+config-eco-broken: config-eco-antenna-broken config-eco-held-broken config-eco-masks-broken
 eco-broken: config-eco-broken
 
 .PHONY: config-eco-antenna-broken config-eco-held-broken config-eco-broken
+
+include eco/config_window/masks.mk
