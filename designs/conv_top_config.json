@@ -54,7 +54,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/signed_out"
+      "tests/cases/signed_out",
+      "tests/cases/config_window"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
