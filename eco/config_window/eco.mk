@@ -57,3 +57,5 @@ config-eco-synth: config-eco-source
 	@$(MAKE) --no-print-directory synth LEVEL=conv_top BUILD=$(CONFIG_ECO_BUILD)/synth conv_top_RTL="$(CONFIG_ECO_RTL)"
 
 .PHONY: config-eco-source config-eco-synth
+
+include eco/config_window/bench.mk
