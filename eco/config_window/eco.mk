@@ -286,9 +286,10 @@ config-eco-held-broken: $(CONFIG_ECO_BUILD)/4_route.odb
 	    cat $(CONFIG_ECO_BROKEN_HELD)/held.log; false; \
 	fi
 
-config-eco-broken: config-eco-antenna-broken config-eco-held-broken config-eco-masks-broken
+config-eco-broken: config-eco-antenna-broken config-eco-held-broken config-eco-masks-broken config-eco-bench-broken
 eco-broken: config-eco-broken
 
 .PHONY: config-eco-antenna-broken config-eco-held-broken config-eco-broken
 
 include eco/config_window/masks.mk
+include eco/config_window/bench.mk
