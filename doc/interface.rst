@@ -137,7 +137,10 @@ copy without a new check and left the window to the host.)
   which is the edge at which the core loads its copy of the configuration. The
   two clocks' rising edges are aligned, so every ``axil_clk`` edge is also a
   ``clk`` edge. The window holds every ``axil_clk`` edge after the opening edge
-  up to and including the closing edge.
+  up to and including the closing edge. A write commits at the ``axil_clk``
+  edge after the one that takes the later of its AW and W, and a command that
+  waits for a packet is taken at the third ``clk`` edge after the one that
+  takes the packet's TLAST.
 - A write to LAYER, BANKS, GATE_THR or OUT_SIZE that commits at an edge of the
   window is refused, whatever its WSTRB: no byte of the register changes, B
   answers OKAY as for every write, and STATUS.error sets. A write that commits
