@@ -293,3 +293,15 @@ eco-broken: config-eco-broken
 
 include eco/config_window/masks.mk
 include eco/config_window/bench.mk
+
+# The ECO's new wires in red over the part of the routed top they reach
+runs/conv_top_config_routed.png: $(CONFIG_ECO_BUILD)/6_final.gds $(CONFIG_ECO_FROM)/6_final.gds $(CONFIG_ECO_BUILD)/1_plan.txt \
+        $(CONFIG_ECO_DIR)/picture.py
+	$(PYTHON_EXE) $(CONFIG_ECO_DIR)/picture.py $(CONFIG_ECO_BUILD)/6_final.gds $(CONFIG_ECO_FROM)/6_final.gds \
+	    $(CONFIG_ECO_BUILD)/1_plan.txt $(CONFIG_ECO_BUILD)/picture_routed.png 900 > $(CONFIG_ECO_BUILD)/logs/picture_routed.log 2>&1 \
+	    || { tail -n 20 $(CONFIG_ECO_BUILD)/logs/picture_routed.log; false; }
+	pngquant --force --quality 40-80 64 --output $@ $(CONFIG_ECO_BUILD)/picture_routed.png
+
+config-eco-picture: runs/conv_top_config_routed.png
+
+.PHONY: config-eco-picture
