@@ -1150,4 +1150,51 @@ release_1_4). The clock offsets of section 1.1 measured on the released
 top are 0.152 ns later and 0.207 ns earlier at the fast corner on the
 kit's views. Its hand-off SPEF is the router's own extraction, as for the
 tile, where release 1.3's top was extracted by OpenROAD, so the two
-releases' offsets differ by up to 45 ps.
+releases' offsets differ by up to 45 ps. On the extraction that sign-off
+reads, release 1.4's top gives release 1.3's offsets to 0.1 ps, and the
+clock leaf net that ECO spares rerouted moves them by 0.0 ps (run
+review_1_4_items). Release 1.5's top is handed off with that extraction
+(section 11).
+
+11 Configuration window
+=======================
+
+Release 1.5 refuses a write to LAYER, BANKS, GATE_THR or OUT_SIZE that
+commits while a command waits for a WEIGHTS or PARAMS packet's TLAST, and
+sets STATUS.error for it (interface, section 2). The host rule of earlier
+releases is gone: software that wrote the configuration in that window now
+sees its write refused, the command run with the configuration checked at
+its CONTROL write, and an error interrupt if IRQ_ENABLE[1] is set. Software
+that waits for the command's completion before it writes the next layer's
+configuration sees no change.
+
+The fix is ECO config_window, a metal-only change of release 1.4's routed
+top (``runs/eco_config_window.rst``). Fifteen of the top's 486 spares are
+used: nine in cluster 14 beside the register block, six in cluster 18 and
+one in cluster 13. The other 471 and all 180 spares of the tile stay tied,
+and the hand-off's ``conv_top.spares.txt`` gives each spare's nets, so the
+used ones show their logic nets. The hand-off carries the ECO's change
+list as ``conv_top.changes.txt``, one line a pin: instance, cell, pin, old
+net and new net.
+
+11.1 Masks
+----------
+
+No cell is added, removed, moved or resized, so every base layer stays as
+release 1.4 has it. The change is wired in Metal1 to Metal4 and Via1 to
+Via3. Metal5, Via4 and the power masks (TopVia1, TopMetal1, TopVia2,
+TopMetal2) are held exactly, and the release run's mask comparison of the
+final GDS with release 1.4's finds every held layer equal. Metal1 to Metal4
+keep release 1.4's fill, less the squares that the new wires displace, with
+new squares only in the area those leave. The tile's GDS is release 1.4's,
+and the top's abstract and pins are release 1.4's byte for byte.
+
+11.2 Views
+----------
+
+The hand-off SPEF of the top is the extraction that sign-off's timing reads
+(OpenROAD's, on the kit's rules), not the router's own, so the clock
+offsets of section 1.1 are measured on the same parasitics that sign-off
+judges. The released GDS files carry fixed dates, so their MD5 sums in
+``runs/release_1_5.md5`` repeat from a clean build.
+
