@@ -1,5 +1,5 @@
 diff --git a/tb/conv_tb.sv b/tb/conv_tb.sv
-index b116c88..976e9ea 100644
+index b116c88..370c8ce 100644
 --- a/tb/conv_tb.sv
 +++ b/tb/conv_tb.sv
 @@ -27,6 +27,7 @@ module conv_tb;
@@ -270,7 +270,7 @@ index b116c88..976e9ea 100644
        OP_DONE:
          wait_done();
        OP_OUTPUT:
-@@ -1546,6 +1656,470 @@ module conv_tb;
+@@ -1546,6 +1656,521 @@ module conv_tb;
      scenario_axil_in_run(run_index, find_op(run_index, OP_OUTPUT));
    endtask
  
@@ -403,6 +403,52 @@ index b116c88..976e9ea 100644
 +    last_progress  = cyc;
 +    first_commit   = write_commit(aw_first, w_first);
 +    second_commit  = write_commit(aw_cycle, w_cycle);
++  endtask
++
++  // The second read is offered as soon as the first AR has been taken, with
++  // RREADY low for hold axil_clk cycles
++  task automatic read_pair(input logic [11:0] first_address, input logic [11:0] second_address,
++                           input int hold, output logic [31:0] first_value,
++                           output logic [31:0] second_value);
++    int ar_start;
++    int r_start;
++    int ar_count;
++    int r_count;
++    int ticks;
++    int held;
++
++    axil_align();
++    ar_start     = ar_taken;
++    r_start      = r_taken;
++    ar_count     = 0;
++    r_count      = 0;
++    ticks        = 0;
++    held         = 0;
++    first_value  = 32'h0;
++    second_value = 32'h0;
++
++    while (ar_count < 2 || r_count < 2) begin
++      s_axil_rready  = (held >= hold) || (r_count > 0);
++      s_axil_arvalid = (ar_count < 2);
++      s_axil_araddr  = (ar_count == 0) ? first_address : (ar_count == 1) ? second_address : ~second_address;
++      axil_tick();
++      ar_count = ar_taken - ar_start;
++      if (r_taken - r_start > r_count) begin
++        r_count = r_taken - r_start;
++        if (r_count == 1)
++          first_value = last_rdata;
++        else
++          second_value = last_rdata;
++      end
++      if (ar_count > 0)
++        held = held + 1;
++      ticks = ticks + 1;
++      if (ticks > 64)
++        fail($sformatf("AXI4-Lite reads of %h and %h not answered", first_address, second_address));
++    end
++
++    s_axil_arvalid = 1'b0;
++    s_axil_rready  = 1'b0;
 +  endtask
 +
 +  // Clk edges from a falling edge before an axil_clk edge to the commit of a
@@ -554,8 +600,10 @@ index b116c88..976e9ea 100644
 +  endtask
 +
 +  task automatic window_edges();
-+    longint first;
-+    longint second;
++    longint      first;
++    longint      second;
++    logic [31:0] id;
++    logic [31:0] value;
 +
 +    note("scenario: configuration writes at the edges of the window");
 +    reg_write(REG_IRQ_ENABLE, 32'h3);
@@ -565,6 +613,9 @@ index b116c88..976e9ea 100644
 +    write_pair(REG_GATE_THR, 32'h0, REG_GATE_THR, BASE_GATE_THR, 4'hF, 6, first, second);
 +    note($sformatf("a second write behind a B held for 6 axil_clk cycles commits %0d clk edges after the first",
 +                   second - first));
++    read_pair(REG_ID, REG_GATE_THR, 6, id, value);
++    if (id !== ID_VALUE || value !== BASE_GATE_THR)
++      fail($sformatf("reads behind a held R response gave ID %h and GATE_THR %h", id, value));
 +    for (int index = 0; index < 4; index++)
 +      window_first_trial(config_address(index), window_strobe(index + 1), 32'(index % 3 + 1));
 +    for (int index = 0; index < 4; index++)
@@ -741,7 +792,7 @@ index b116c88..976e9ea 100644
    // ==========================================================================
    // Test mode
    // ==========================================================================
-@@ -1666,6 +2240,15 @@ module conv_tb;
+@@ -1666,6 +2291,15 @@ module conv_tb;
      prev_r_resp     = 2'b00;
      prev_axil_rst_n = 1'b0;
      run_count       = 0;
@@ -757,7 +808,7 @@ index b116c88..976e9ea 100644
      foreach (tile_cycle[i])
        tile_cycle[i] = -1;
      foreach (run_of_beat[i])
-@@ -1694,6 +2277,12 @@ module conv_tb;
+@@ -1694,6 +2328,12 @@ module conv_tb;
        test_name = "workload";
      if (!$value$plusargs("cases=%s", case_dir))
        case_dir = "tests/cases/signed_out";
@@ -770,7 +821,7 @@ index b116c88..976e9ea 100644
      if (!$value$plusargs("gaps=%d", gaps))
        gaps = 0;
      if (!$value$plusargs("seed=%d", seed))
-@@ -1712,14 +2301,24 @@ module conv_tb;
+@@ -1712,14 +2352,24 @@ module conv_tb;
  
      note($sformatf("test %s, clk %0.3f ns, gaps %0d, random ready %0d, seed %0d",
                     test_name, period_ns, gaps, random_ready, seed));
@@ -796,7 +847,7 @@ index b116c88..976e9ea 100644
        "gatechain": begin
          run_case("gatechain");
          scenario_test_mode();
-@@ -1737,12 +2336,26 @@ module conv_tb;
+@@ -1737,12 +2387,26 @@ module conv_tb;
          if (!hold_done)
            fail("back-pressure hold never started");
        end
