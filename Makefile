@@ -81,7 +81,8 @@ TILE_KIT_SIGNOFF        = $(SIGNOFF_RUNS)/$(TILE_LEVEL)_kit.full
 # ECO config_window. Release 1.4's top is build/conv_top_spare with
 # configuration conv_top_spare_kit and the sources of ECO signed_out
 # (RELEASE_SOURCE=build/conv_top_signed/source RELEASE_SOURCE_TARGET=eco-source
-# RELEASE_SYNTH=build/conv_top_signed/synth RELEASE_DESIGN=designs/conv_top_signed.json);
+# RELEASE_SYNTH=build/conv_top_signed/synth RELEASE_SYNTH_TARGET=eco-synth
+# RELEASE_DESIGN=designs/conv_top_signed.json);
 # release 1.3's top is build/conv_top_kit with configuration conv_top_kit,
 # and its tile build/conv_tile.
 RELEASE_TOP_BUILD      ?= build/conv_top_config
@@ -90,6 +91,7 @@ RELEASE_TOP_SIGNOFF     = $(SIGNOFF_RUNS)/$(RELEASE_TOP_LEVEL).full
 RELEASE_SOURCE         ?= build/conv_top_config/source
 RELEASE_SOURCE_TARGET  ?= config-eco-source
 RELEASE_SYNTH          ?= build/conv_top_config/synth
+RELEASE_SYNTH_TARGET   ?= config-eco-synth
 RELEASE_DESIGN         ?= designs/conv_top_config.json
 RELEASE_RTL             = $(patsubst rtl/%,$(RELEASE_SOURCE)/rtl/%,$(conv_top_RTL))
 
@@ -1127,7 +1129,7 @@ RELEASE_EQ_BUILD = build/equivalence_release
 release-equivalence:
 	@rm -rf $(RELEASE_EQ_BUILD)
 	@mkdir -p $(RELEASE_EQ_BUILD)
-	@$(MAKE) --no-print-directory $(RELEASE_SOURCE_TARGET)
+	@$(MAKE) --no-print-directory $(RELEASE_SYNTH_TARGET)
 	@cp -r $(RELEASE_SYNTH)/1_synth_stages $(RELEASE_EQ_BUILD)/
 	@$(MAKE) --no-print-directory release-equivalence-run LEVEL=conv_top BUILD=$(RELEASE_EQ_BUILD)
 release-equivalence-run:

@@ -49,8 +49,9 @@ config-eco-source: $(CONFIG_ECO_BUILD)/patched.md5
 # Synthesis of the patched RTL
 # ============================================================================
 
-# The top's own synthesis on the patched copy: sign-off's reference netlist.
-# The layout takes no cell from it; the change is made with spare cells.
+# The top's own synthesis on the patched copy: sign-off's reference netlist
+# and the hints of the release's proof, so the final target makes it. The
+# layout takes no cell from it; the change is made with spare cells.
 CONFIG_ECO_RTL = $(patsubst rtl/%,$(CONFIG_ECO_SOURCE)/rtl/%,$(conv_top_RTL))
 
 config-eco-synth: config-eco-source
@@ -236,7 +237,7 @@ config-eco-antenna: $(CONFIG_ECO_BUILD)/5_antenna.odb
 config-eco-views:   $(addprefix $(CONFIG_ECO_VIEWS)/,conv_top.lef conv_top.antenna.lef conv_top_slow.lib conv_top_typ.lib \
                         conv_top_fast.lib)
 config-eco-final:   $(CONFIG_ECO_BUILD)/6_final.odb $(CONFIG_ECO_BUILD)/6_final.gds $(CONFIG_ECO_BUILD)/spares.txt \
-                    config-eco-views
+                    config-eco-views config-eco-synth
 
 .PHONY: config-eco-plan config-eco-route config-eco-antenna config-eco-views config-eco-final
 
