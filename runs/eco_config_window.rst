@@ -15,9 +15,12 @@ is added, removed, moved or resized. The top merges release 1.4's spare
 tile unchanged, and the tile is not touched. The ECO writes only into
 ``build/conv_top_config``.
 
-This record holds ``make config-eco-final config-eco-broken THREADS=4`` in
-the main build and sign-off with ``--only`` on ``conv_top_config_kit`` at
-commit 14b498a, before the mask comparison and the bench patch were merged.
+This record holds ``make config-eco-final config-eco-masks
+config-eco-broken THREADS=4`` in the main build at commits 14b498a to
+72f630a and sign-off with ``--only`` on ``conv_top_config_kit`` at 14b498a.
+The testbench and model patches are in run eco_config_window_bench
+(``runs/eco_config_window_bench.rst``), the fill and mask comparison's own
+cases in run eco_config_window_masks (``runs/eco_config_window_masks.rst``).
 The figures of the released top are those of run release_1_5
 (``runs/release_1_5.rst``).
 
@@ -165,7 +168,64 @@ the scan shift of all eight chains passed with the chains unchanged
 (``make scan-shift-top``), chain 5 cut at a lockup latch failing alone. The
 top's abstract equals release 1.4's byte for byte.
 
-6 Left open
+6 Fill and masks
+================
+
+The final GDS is merged as the top's own with release 1.4's spare tile and
+then filled by the ECO's fill (``eco/config_window/fill.py``), which keeps
+release 1.4's fill and refills only where the new wires displace squares:
+
+=========  =======  =====  ===============
+Layer      Removed  Added  Fill area
+=========  =======  =====  ===============
+Metal1     0        0      +0.00 um2
+Metal2     31       33     -66.04 um2
+Metal3     527      495    -1,312.16 um2
+Metal4     364      281    -699.44 um2
+Metal5 up  copied   --     unchanged
+=========  =======  =====  ===============
+
+The mask comparison with release 1.4's GDS (``make config-eco-masks``, 92 s
+on four processes) finds all 26 held layers equal, every base layer among
+them, and 10 of the 19 layers that may change changed, all within (20, 1008)
+to (1034, 1543) um:
+
+==================  ==========  ========  ==========  ==========
+Layer               Changed     Polygons  Added       Removed
+==================  ==========  ========  ==========  ==========
+Metal1 drawing      5.4 um2     83        0.2 um2     5.1 um2
+Metal2 drawing      124.3 um2   887       15.3 um2    109.0 um2
+Metal2 fill         90.8 um2    57        12.4 um2    78.4 um2
+Via1                2.4 um2     175       1.6 um2     0.8 um2
+Via2                6.0 um2     234       3.6 um2     2.4 um2
+Metal3 drawing      702.6 um2   1025      670.4 um2   32.3 um2
+Metal3 fill         1765.2 um2  988       226.5 um2   1538.7 um2
+Via3                7.3 um2     202       6.9 um2     0.4 um2
+Metal4 drawing      906.1 um2   352       880.5 um2   25.5 um2
+Metal4 fill         1109.1 um2  580       204.9 um2   904.3 um2
+==================  ==========  ========  ==========  ==========
+
+The removed drawn metal is the old wiring of the 17 start nets, which were
+routed again. The comparison fails on a copy of release 1.4's GDS with one
+Metal5 wire moved, one TopMetal2 text added or one shape on a layer that the
+kit does not name (``make config-eco-masks-broken``). The density of every
+window is measured by the release run's density step.
+
+7 Testbench
+===========
+
+The bench cases, written from interface section 2, run inside three of the
+twelve runs (edges, signed_edges, resets), so the bench still has twelve
+runs (X1). Each part that release 1.4 must fail fails there on its own line
+(``make config-eco-bench-broken``); the part with a core reset after an odd
+and an even number of commands (X2) passes on release 1.4's RTL, which
+refuses no write, and is listed as not seen failing there. Sign-off's bench,
+coverage and mutant checks pass on the patched RTL: 12 runs in 31 s to 44 s
+of the 40 s allowed on a loaded machine (27 s to 29 s alone), lines 99.7%,
+branches 99.4%, mutants 27 of 30 caught, none of the survivors in the new
+logic (run eco_config_window_bench).
+
+8 Left open
 ===========
 
 - A changed net is routed again whole, not kept where its old wires still
@@ -175,3 +235,9 @@ top's abstract equals release 1.4's byte for byte.
   shape of a held mask moved.
 - The spares' pins under held wires were found by routing, not by a pin
   access check in the plan stage.
+- The twelve bench runs took up to 44 s on a loaded machine in the bench
+  record's checks, over the design description's 40 s, and 27 s to 29 s
+  alone. The margin depends on the load that runs beside the bench.
+- The window's cases test no reset inside the model-checked case, not both
+  resets together, and no completion inside a register-side reset (run
+  eco_config_window_bench, section 5).
