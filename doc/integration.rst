@@ -1170,7 +1170,7 @@ configuration sees no change.
 
 The fix is ECO config_window, a metal-only change of release 1.4's routed
 top (``runs/eco_config_window.rst``). Fifteen of the top's 486 spares are
-used: nine in cluster 14 beside the register block, six in cluster 18 and
+used: eight in cluster 14 beside the register block, six in cluster 18 and
 one in cluster 13. The other 471 and all 180 spares of the tile stay tied,
 and the hand-off's ``conv_top.spares.txt`` gives each spare's nets, so the
 used ones show their logic nets. The hand-off carries the ECO's change

@@ -719,6 +719,13 @@ The spares add no pin to the tile, so its abstract stays that of release 1.2
 and the top keeps its tile master. The top's GDS merges the tile with its
 spares.
 
+Release 1.5 uses 15 of the top's spares for the configuration window
+(interface, section 2): eight in cluster 14 beside the register block, six
+in cluster 18 and one in cluster 13 (ECO config_window, run
+eco_config_window). The other 471 spares of the top and all 180 of the tile
+stay tied.
+
+
 8 Power
 =======
 
