@@ -1089,7 +1089,7 @@ RELEASE_CHAINS     = $(RELEASE_TOP_BUILD)/6_final.chains
 # The layouts of releases 1.2 and 1.3 against their sums. The bad input is
 # a copy of them with one byte added to release 1.2's ECO'd DEF, which both
 # lists hold and which must fail on that file alone.
-RELEASE_SUMS        = runs/release_1_2.md5 runs/release_1_3.md5 runs/release_1_4.md5
+RELEASE_SUMS        = runs/release_1_2.md5 runs/release_1_3.md5 runs/release_1_4.md5 runs/release_1_5.md5
 RELEASE_SUMS_BROKEN = build/sums_broken
 RELEASE_SUMS_EDITED = build/conv_top_signed/6_final.def
 

@@ -1195,6 +1195,10 @@ and the top's abstract and pins are release 1.4's byte for byte.
 The hand-off SPEF of the top is the extraction that sign-off's timing reads
 (OpenROAD's, on the kit's rules), not the router's own, so the clock
 offsets of section 1.1 are measured on the same parasitics that sign-off
-judges. The released GDS files carry fixed dates, so their MD5 sums in
+judges: ``axil_clk`` may arrive 0.197 ns later or 0.163 ns earlier than
+``clk`` at the kit's fast corner, and 0.578 ns later or 0.607 ns earlier at
+its slow corner (run release_1_5). Setup slack is +0.107 ns and hold slack
++0.085 ns on the kit's views, and the full load takes 81.592 mW of
+standard-cell power, partial load 45.9% of it. The released GDS files carry fixed dates, so their MD5 sums in
 ``runs/release_1_5.md5`` repeat from a clean build.
 

@@ -65,6 +65,20 @@ conv_top,setup_slack_ns,0.274342
 conv_top,synth_cells,13406
 conv_top,timed_endpoints,23102
 conv_top,wire_length_um,3.57712e+06
+conv_top_config_kit,bench_pixel_cycles,288
+conv_top_config_kit,cell_area_um2,449004
+conv_top_config_kit,core_area_um2,6.84313e+06
+conv_top_config_kit,die_area_um2,6.9775e+06
+conv_top_config_kit,excepted_endpoints,12
+conv_top_config_kit,exceptions,8
+conv_top_config_kit,hold_slack_ns,0.084687
+conv_top_config_kit,max_delays_ns,8.47
+conv_top_config_kit,period_ns,8.47
+conv_top_config_kit,power_mw,149.239
+conv_top_config_kit,setup_slack_ns,0.107033
+conv_top_config_kit,synth_cells,13803
+conv_top_config_kit,timed_endpoints,23212
+conv_top_config_kit,wire_length_um,3.61871e+06
 conv_top_kit,bench_pixel_cycles,288
 conv_top_kit,cell_area_um2,442391
 conv_top_kit,core_area_um2,6.84313e+06
