@@ -498,3 +498,6 @@ M5   minor     Release 1.4's clean-clone run was of 15112ab and six steps  Relea
                                                                            release commit.
 ===  ========  ==========================================================  ==========================================================  ==========================================
 
+Every run named in the table passed in run release_1_5, a clean clone of
+the release commit. ECO signed_out's antenna loop has still not been run on
+a bad input, and the earlier ECOs keep their own route and antenna stages.

@@ -71,3 +71,6 @@ release_1_4,2026-12-24,d63edb7,conv_tile_spare,signoff,0.597,0.000,0.047,,0,2528
 release_1_4,2026-12-24,d63edb7,conv_tile_spare_kit,signoff,0.358,0.000,0.028,,0,252829,,"the spare tile on the kit's views, PASS with frozen check, goals and setup goal"
 release_1_4,2026-12-24,d63edb7,conv_top_spare_kit,signoff,0.107,0.000,0.087,,0,449004,,"released top on the kit's views, PASS with frozen check and goals: 486 cells added, 128 nets rerouted; partial load 45.9% of full (open); six project steps rerun at d63edb7"
 eco_config_window,2026-12-24,14b498a,conv_top_config_kit,eco,0.107,0.000,0.085,,0,,,"metal-only: 15 spares reconnected, 57 pins, 0 cells added, removed, resized or moved, 32 nets rerouted with every other net held; Metal5 and up and every base layer equal to release 1.4"
+release_1_5,2026-12-25,9b9994f,conv_tile_spare,signoff,0.597,0.000,0.047,,0,252829,,"whole sign-off run from a clean clone of 9b9994f, platform views, PASS with frozen check and goals: release 1.4's spare tile, 180 cells added, 72 nets rerouted"
+release_1_5,2026-12-25,9b9994f,conv_tile_spare_kit,signoff,0.358,0.000,0.028,,0,252829,,"the spare tile on the kit's views, PASS with frozen check, goals and setup goal"
+release_1_5,2026-12-25,9b9994f,conv_top_config_kit,signoff,0.107,0.000,0.085,,0,449004,,"released top after the metal-only ECO config_window on the kit's views, PASS with frozen check (held masks) and goals: 0 cells added, removed, resized or moved, 32 nets rerouted; partial load 45.9% of full (open)"
