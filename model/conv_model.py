@@ -30,11 +30,14 @@ ID_VALUE = 0x434E5601
 # Implemented bits of the read-write registers
 FIELD_MASKS = {
     REG_IRQ_ENABLE: 0x00000003,
-    REG_LAYER:      0x033F7F7F,
+    REG_LAYER:      0x073F7F7F,
     REG_BANKS:      0x001F0333,
     REG_GATE_THR:   0x00FFFFFF,
     REG_OUT_SIZE:   0x00FF00FF,
 }
+
+# Closed while a command waits for a packet's TLAST
+CONFIG_REGISTERS = (REG_LAYER, REG_BANKS, REG_GATE_THR, REG_OUT_SIZE)
 
 STATUS_BUSY  = 0x1
 STATUS_DONE  = 0x2
@@ -84,13 +87,14 @@ def mac(acc, weights, acts):
     return acc
 
 
-def requantize(total, param):
+def requantize(total, param, signed_out=False):
     scale = param & 0xFFFF
     shift = (param >> 16) & 0x1F
     rounding = (1 << (shift - 1)) if shift else 0
     product = signed(total * scale + rounding, 41)
     value = product >> shift
-    return 0 if value < 0 else min(value, 127)
+    low = -128 if signed_out else 0
+    return max(low, min(value, 127))
 
 
 def decode_config(layer, banks, gate_thr, out_size):
@@ -100,6 +104,7 @@ def decode_config(layer, banks, gate_thr, out_size):
         group=(layer >> 16) & 0x3F,
         k3=(layer >> 24) & 1,
         gate_en=(layer >> 25) & 1,
+        signed_out=(layer >> 26) & 1,
         param_slot=banks & 0x3,
         pool_rd_bank=(banks >> 4) & 0x3,
         pool_wr_bank=(banks >> 8) & 0x3,
@@ -181,6 +186,7 @@ class ConvEngine:
         self.pending = None
         self.run = None
         self.packet = None
+        self.waiting = None
 
     # ------------------------------------------------------------------------
     # Resets
@@ -196,16 +202,28 @@ class ConvEngine:
         self.error = False
         self.reset_flag = False
 
+        # A command that the core has not taken yet is dropped
+        if self.waiting:
+            self.waiting = None
+            self.pending = None
+
     # ------------------------------------------------------------------------
     # Register access
     # ------------------------------------------------------------------------
 
-    def write(self, address, value):
+    def write(self, address, value, strobe=0xF):
         address &= 0xFFF
         value &= 0xFFFFFFFF
+        lanes = sum(0xFF << (8 * i) for i in range(4) if (strobe >> i) & 1)
 
         if address in FIELD_MASKS:
-            self.registers[address] = value & FIELD_MASKS[address]
+            if self.waiting and address in CONFIG_REGISTERS:
+                self.error = True
+                return
+            kept = self.registers[address] & ~lanes
+            self.registers[address] = (kept | (value & lanes)) & FIELD_MASKS[address]
+        elif not strobe & 1:
+            return
         elif address == REG_CONTROL:
             self._control(value & 0x3)
         elif address == REG_STATUS:
@@ -226,7 +244,7 @@ class ConvEngine:
         if address == REG_STATUS:
             return self._status()
         if address in (REG_ACTIVE, REG_MASK_LO, REG_MASK_HI):
-            if self.pending == "plan":
+            if self.pending == "plan" and not self.waiting:
                 raise HostError("schedule read while the PLAN may still run")
             if address == REG_ACTIVE:
                 return self.n_active
@@ -238,7 +256,7 @@ class ConvEngine:
     def _status(self):
         flags = 0
         if self.pending:
-            if not self._run_waits_for_host():
+            if not self.waiting and not self._run_waits_for_host():
                 raise HostError("STATUS read while a command may be finishing")
             flags = STATUS_BUSY
 
@@ -248,7 +266,7 @@ class ConvEngine:
         return flags
 
     def wait_done(self):
-        if self.pending is None or self.command is not None:
+        if self.pending is None or self.command is not None or self.waiting:
             raise HostError("completion awaited but no command can complete")
         self.pending = None
         self.write(REG_STATUS, STATUS_DONE)
@@ -268,7 +286,7 @@ class ConvEngine:
 
     def _control(self, command):
         if self.pending:
-            if not self._run_waits_for_host():
+            if not self.waiting and not self._run_waits_for_host():
                 raise HostError("command written while the last one may be finishing")
             self.error = True
             return
@@ -278,12 +296,19 @@ class ConvEngine:
             self.error = True
             return
 
+        # The core takes the command only at the TLAST of a WEIGHTS or PARAMS
+        # packet in progress, with the configuration checked here
+        self.pending = "plan" if command == COMMAND_PLAN else "run"
+        if self.packet is not None and self.packet.kind in (PACKET_WEIGHTS, PACKET_PARAMS):
+            self.waiting = (command, cfg)
+        else:
+            self._take(command, cfg)
+
+    def _take(self, command, cfg):
         if command == COMMAND_PLAN:
-            self.pending = "plan"
             self._plan(cfg)
             self._complete()
         else:
-            self.pending = "run"
             self._start_run(cfg)
 
     def _complete(self):
@@ -390,6 +415,12 @@ class ConvEngine:
         elif packet.kind == PACKET_WINDOW:
             self.run.windows.append((packet.base, packet.limit))
             self._advance_run()
+
+        # The waiting command sees the whole packet
+        if self.waiting:
+            command, cfg = self.waiting
+            self.waiting = None
+            self._take(command, cfg)
 
     def _write_weight_beat(self, row, beat, data, identity):
         values = [signed(data >> (8 * i), 8) for i in range(8)]
@@ -545,7 +576,7 @@ class ConvEngine:
                 self._pool_update(results)
 
             for b in range(8):
-                data = sum(results[8 * b + i] << (8 * i) for i in range(8))
+                data = sum((results[8 * b + i] & 0xFF) << (8 * i) for i in range(8))
                 last = p == PIXELS - 1 and b == 7
                 self.output.append((last, data))
 
@@ -555,12 +586,14 @@ class ConvEngine:
         param = self.params[self.run.cfg.param_slot * 64 + channel]
         if param is None:
             raise HostError("parameters of an active channel never written")
-        return requantize(sums[lane], param)
+        return requantize(sums[lane], param, self.run.cfg.signed_out)
 
     def _pool_update(self, results):
         run = self.run
         bank = run.cfg.pool_wr_bank * 64
+
+        # A negative result of a signed RUN adds 0, as an unsigned RUN would
         for channel, value in enumerate(results):
             old = 0 if run.first_update else self.pool[bank + channel]
-            self.pool[bank + channel] = (old + value) & 0xFFFFFFFF
+            self.pool[bank + channel] = (old + max(0, value)) & 0xFFFFFFFF
         run.first_update = False

@@ -12,8 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from conv_model import (ACC_MAX, ACC_MIN, ConvEngine, HostError, mac, pack_bytes,
                         param_word, params_header, requantize, weights_header,
                         window_header, REG_ACTIVE, REG_BANKS, REG_CONTROL,
-                        REG_GATE_THR, REG_ID, REG_LAYER, REG_MASK_HI, REG_MASK_LO,
-                        REG_OUT_SIZE, REG_STATUS)
+                        REG_GATE_THR, REG_ID, REG_IRQ_ENABLE, REG_LAYER, REG_MASK_HI,
+                        REG_MASK_LO, REG_OUT_SIZE, REG_STATUS)
 
 
 # ----------------------------------------------------------------------------
@@ -27,8 +27,8 @@ def send(engine, header, beats, keeps=None):
         engine.beat(data, keep, last=index == len(beats) - 1)
 
 
-def layer_word(cin, cout, group, k3=0, gate=0):
-    return cin | (cout << 8) | (group << 16) | (k3 << 24) | (gate << 25)
+def layer_word(cin, cout, group, k3=0, gate=0, signed_out=0):
+    return cin | (cout << 8) | (group << 16) | (k3 << 24) | (gate << 25) | (signed_out << 26)
 
 
 def banks_word(slot=0, rd_bank=0, wr_bank=0, shift=0):
@@ -105,7 +105,7 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(engine.read(REG_ID), 0x434E5601)
         self.assertEqual(engine.read(REG_LAYER), 0)
         engine.write(REG_LAYER, 0xFFFFFFFF)
-        self.assertEqual(engine.read(REG_LAYER), 0x033F7F7F)
+        self.assertEqual(engine.read(REG_LAYER), 0x073F7F7F)
         engine.write(REG_BANKS, 0xFFFFFFFF)
         self.assertEqual(engine.read(REG_BANKS), 0x001F0333)
         engine.write(REG_ID, 0)
@@ -315,6 +315,184 @@ class LayerTest(unittest.TestCase):
         with self.assertRaises(HostError):
             send(engine, weights_header(0, False), weight_rows([[1] * 64]))
 
+
+# ----------------------------------------------------------------------------
+# Signed results
+# ----------------------------------------------------------------------------
+
+class SignedOutTest(unittest.TestCase):
+
+    def test_requantize_signed(self):
+        # (-300 + 2) >> 2 = -75, and -0.5 rounds up to 0
+        self.assertEqual(requantize(-100, param_word(0, 2, 3), True), -75)
+        self.assertEqual(requantize(-2, param_word(0, 2, 1), True), 0)
+        self.assertEqual(requantize(-3, param_word(0, 2, 1), True), -1)
+        self.assertEqual(requantize(-6, param_word(0, 2, 1), True), -1)
+        self.assertEqual(requantize(-7, param_word(0, 2, 1), True), -2)
+        self.assertEqual(requantize(0, param_word(0, 0, 1), True), 0)
+        self.assertEqual(requantize(-100, param_word(0, 2, 3)), 0)
+
+    def test_requantize_signed_limits(self):
+        self.assertEqual(requantize(-127, param_word(0, 0, 1), True), -127)
+        self.assertEqual(requantize(-128, param_word(0, 0, 1), True), -128)
+        self.assertEqual(requantize(-129, param_word(0, 0, 1), True), -128)
+        self.assertEqual(requantize(-256, param_word(0, 0, 1), True), -128)
+        self.assertEqual(requantize(127, param_word(0, 0, 1), True), 127)
+        self.assertEqual(requantize(128, param_word(0, 0, 1), True), 127)
+        self.assertEqual(requantize(ACC_MIN, param_word(0, 31, 65535), True), -128)
+        self.assertEqual(requantize(ACC_MIN, param_word(0, 0, 65535), True), -128)
+        self.assertEqual(requantize(ACC_MAX, param_word(0, 31, 65535), True), 127)
+
+    def test_field(self):
+        engine = ConvEngine()
+        engine.write(REG_LAYER, 1 << 26)
+        self.assertEqual(engine.read(REG_LAYER), 0x04000000)
+        self.assertEqual(engine.config().signed_out, 1)
+        engine.write(REG_LAYER, 0xFBFFFFFF)
+        self.assertEqual(engine.config().signed_out, 0)
+
+    def signed_layer(self, out_w, rewrite=None):
+        """The small layer of LayerTest, signed, with junk in the bank it overwrites."""
+        engine = ConvEngine()
+        engine.pool[64:68] = [999, 999, 999, 999]
+        send(engine, params_header(0, 0), [param_word(0, 0, 1), param_word(0, 1, 3),
+                                           param_word(0, 0, 2)])
+        configure(engine, layer_word(2, 3, 2, signed_out=1), banks_word(wr_bank=1), out_w=out_w)
+        command(engine, 1)
+        engine.wait_done()
+
+        rows = [[2, -1, 5] + [0] * 61, [3, 4, -7] + [0] * 61]
+        send(engine, weights_header(0, False), weight_rows(rows))
+        command(engine, 2)
+        if rewrite is not None:
+            engine.write(REG_LAYER, rewrite)
+
+        window = [0] * 200
+        window[0:4] = [10, -2, 1, 1]
+        send(engine, window_header(False), window_beats(window))
+        engine.wait_done()
+        return engine
+
+    def test_signed_layer(self):
+        engine = self.signed_layer(out_w=1)
+
+        # Pixel 0: 14, (-54 + 1) >> 1 = -27, 127 and inactive 0; pixel 1: 5, 5, -4
+        self.assertEqual(beat_bytes(engine, 0), (False, [14, 0xE5, 127, 0, 0, 0, 0, 0]))
+        self.assertEqual(beat_bytes(engine, 8), (False, [5, 5, 0xFC, 0, 0, 0, 0, 0]))
+        self.assertEqual(beat_bytes(engine, 1), (False, [0] * 8))
+
+        # The first update of channel 1 writes 0, not -27
+        self.assertEqual(engine.pool[64:68], [14, 0, 127, 0])
+
+    def test_signed_pool_adds_zero(self):
+        engine = self.signed_layer(out_w=2)
+        self.assertEqual(engine.pool[64:68], [19, 5, 127, 0])
+
+        # A gate pre-pass on that bank takes 19, 5 and 127
+        gate = [[1] + [0] * 63, [0, 1] + [0] * 62, [0, 0, -1] + [0] * 61]
+        send(engine, weights_header(0, True), weight_rows(gate))
+        self.assertEqual(engine.gate_scores(3, 1, 0)[0:3], [19, 5, -127])
+
+    def test_copy_at_acceptance(self):
+        engine = self.signed_layer(out_w=1, rewrite=layer_word(2, 3, 2))
+        self.assertEqual(engine.read(REG_LAYER), layer_word(2, 3, 2))
+        self.assertEqual(beat_bytes(engine, 0)[1][0:3], [14, 0xE5, 127])
+
+        # The next RUN takes the cleared field
+        command(engine, 2)
+        window = [0] * 200
+        window[0:2] = [10, -2]
+        send(engine, window_header(False), window_beats(window))
+        engine.wait_done()
+        self.assertEqual(beat_bytes(engine, 512)[1][0:3], [14, 0, 127])
+
+    def test_write_before_acceptance(self):
+        engine = ConvEngine()
+        configure(engine, layer_word(1, 1, 1))
+        engine.beat(params_header(0, 0))
+        engine.beat(param_word(0, 0, 1))
+        command(engine, 1)
+        engine.write(REG_LAYER, layer_word(1, 1, 1, signed_out=1))
+        self.assertEqual(engine.read(REG_LAYER), layer_word(1, 1, 1))
+        self.assertEqual(engine.read(REG_STATUS), 0x5)
+
+
+# ----------------------------------------------------------------------------
+# Configuration window
+# ----------------------------------------------------------------------------
+
+class ConfigWindowTest(unittest.TestCase):
+
+    def open_window(self, code=1):
+        engine = ConvEngine()
+        configure(engine, layer_word(1, 2, 1), banks_word(slot=2))
+        engine.beat(params_header(0, 2))
+        engine.beat(param_word(5, 0, 1))
+        command(engine, code)
+        return engine
+
+    def test_refused_in_every_lane(self):
+        engine = self.open_window()
+        for address in (REG_LAYER, REG_BANKS, REG_GATE_THR, REG_OUT_SIZE):
+            before = engine.read(address)
+            for strobe in (0x0, 0x1, 0x2, 0x4, 0x8, 0xF):
+                engine.write(REG_STATUS, 0x4)
+                engine.write(address, 0xFFFFFFFF, strobe)
+                self.assertEqual(engine.read(address), before)
+                self.assertEqual(engine.read(REG_STATUS), 0x5)
+
+    def test_other_registers_in_window(self):
+        engine = self.open_window()
+        engine.write(REG_IRQ_ENABLE, 0x3)
+        self.assertEqual(engine.read(REG_IRQ_ENABLE), 0x3)
+        self.assertEqual(engine.read(REG_STATUS), 0x1)
+        command(engine, 2)
+        self.assertEqual(engine.read(REG_STATUS), 0x5)
+        engine.write(REG_STATUS, 0x4)
+        self.assertEqual(engine.read(REG_STATUS), 0x1)
+        self.assertEqual(engine.read(REG_ACTIVE), 0)
+
+    def test_command_sees_whole_packet(self):
+        engine = self.open_window()
+        engine.write(REG_LAYER, layer_word(1, 40, 1))
+        engine.beat(param_word(-7, 0, 1), last=True)
+        engine.wait_done()
+        self.assertEqual(engine.read(REG_ACTIVE), 2)
+        self.assertEqual(engine.lane_threshold, [5, -7])
+
+        # Closed at the command's taking
+        engine.write(REG_LAYER, layer_word(1, 40, 1))
+        self.assertEqual(engine.read(REG_LAYER), layer_word(1, 40, 1))
+
+    def test_lanes_outside_window(self):
+        engine = ConvEngine()
+        engine.write(REG_OUT_SIZE, 0x00120034)
+        engine.write(REG_OUT_SIZE, 0xFFFFFFFF, 0x4)
+        self.assertEqual(engine.read(REG_OUT_SIZE), 0x00FF0034)
+        engine.write(REG_STATUS, 0x4, 0x0)
+        command(engine, 3)
+        engine.write(REG_STATUS, 0x4, 0xE)
+        self.assertEqual(engine.read(REG_STATUS), 0x4)
+
+    def test_core_reset_ends_window(self):
+        engine = self.open_window()
+        engine.core_reset()
+        engine.write(REG_LAYER, layer_word(1, 3, 1))
+        self.assertEqual(engine.read(REG_LAYER), layer_word(1, 3, 1))
+        self.assertEqual(engine.read(REG_STATUS), 0x8)
+        self.assertEqual(engine.read(REG_BANKS), banks_word(slot=2))
+
+    def test_axil_reset_drops_command(self):
+        engine = self.open_window()
+        engine.axil_reset()
+        self.assertEqual(engine.read(REG_STATUS), 0)
+        engine.write(REG_GATE_THR, 0x123)
+        self.assertEqual(engine.read(REG_GATE_THR), 0x123)
+        engine.beat(param_word(0, 0, 1), last=True)
+        self.assertEqual(engine.read(REG_STATUS), 0)
+        self.assertEqual(engine.read(REG_ACTIVE), 0)
+        with self.assertRaises(HostError):
+            engine.wait_done()
 
 if __name__ == "__main__":
     unittest.main()

@@ -49,6 +49,7 @@ module axil_regs (
     output reg  [4:0]  cfg_pool_shift,
     output reg  [7:0]  cfg_out_w,
     output reg  [7:0]  cfg_out_h,
+    output reg         cfg_signed_out,
 
     output reg         irq
 );
@@ -70,7 +71,7 @@ module axil_regs (
     reg         aw_full;
     reg         w_full;
     reg  [11:0] write_addr;
-    reg  [25:0] write_data;
+    reg  [26:0] write_data;
     reg  [3:0]  write_strb;
     wire        aw_take;
     wire        w_take;
@@ -80,7 +81,7 @@ module axil_regs (
     wire        bvalid_next;
     wire        capture_clk;
     wire        capture_enable;
-    wire [5:0]  unused_wdata;
+    wire [4:0]  unused_wdata;
 
     // Read channel
     wire        ar_take;
@@ -95,6 +96,7 @@ module axil_regs (
     reg  [5:0]  layer_group;
     reg         layer_k3;
     reg         layer_gate_en;
+    reg         layer_signed_out;
     reg  [1:0]  param_slot;
     reg  [1:0]  pool_rd_bank;
     reg  [1:0]  pool_wr_bank;
@@ -109,6 +111,9 @@ module axil_regs (
     wire        write_gate_thr;
     wire        write_out_size;
     wire        write_irq_enable;
+    wire        config_write;
+    wire        config_window;
+    wire        config_refused;
 
     // Status and commands
     reg         flag_done;
@@ -193,21 +198,21 @@ module axil_regs (
     always @(posedge capture_clk or negedge axil_rst_n) begin
         if (!axil_rst_n) begin
             write_addr <= 12'd0;
-            write_data <= 26'd0;
+            write_data <= 27'd0;
             write_strb <= 4'd0;
         end else begin
             if (aw_take) begin
                 write_addr <= s_axil_awaddr;
             end
             if (w_take) begin
-                write_data <= s_axil_wdata[25:0];
+                write_data <= s_axil_wdata[26:0];
                 write_strb <= s_axil_wstrb;
             end
         end
     end
 
-    // No register has bits above 25
-    assign unused_wdata = s_axil_wdata[31:26];
+    // No register has bits above 26
+    assign unused_wdata = s_axil_wdata[31:27];
 
     // ------------------------------------------------------------------------
     // Read channel
@@ -237,7 +242,7 @@ module axil_regs (
             ADDR_ID:         read_value = ID_VALUE;
             ADDR_STATUS:     read_value = {28'd0, flag_reset, flag_error, flag_done, busy};
             ADDR_IRQ_ENABLE: read_value = {30'd0, irq_enable};
-            ADDR_LAYER:      read_value = {6'd0, layer_gate_en, layer_k3, 2'd0, layer_group, 1'b0, layer_cout, 1'b0, layer_cin};
+            ADDR_LAYER:      read_value = {5'd0, layer_signed_out, layer_gate_en, layer_k3, 2'd0, layer_group, 1'b0, layer_cout, 1'b0, layer_cin};
             ADDR_BANKS:      read_value = {11'd0, pool_shift, 6'd0, pool_wr_bank, 2'd0, pool_rd_bank, 2'd0, param_slot};
             ADDR_GATE_THR:   read_value = {8'd0, gate_thr};
             ADDR_OUT_SIZE:   read_value = {8'd0, out_h, 8'd0, out_w};
@@ -267,11 +272,23 @@ module axil_regs (
     // Configuration registers
     // ------------------------------------------------------------------------
 
+    // A command accepted at its CONTROL write and not yet taken by the core
+    // holds the configuration window: LAYER, BANKS, GATE_THR and OUT_SIZE
+    // refuse writes, so that the core's copy takes the configuration that
+    // was checked. The window is qualified by the core's synchronized reset,
+    // because after a core reset cmd_seen clears one clk edge before
+    // cmd_toggle and cmd_pending alone would still read 1.
+    assign config_window    = cmd_pending & sync_rst_n;
+    assign config_write     = write_commit & ~config_window;
+    assign config_refused   = write_commit & config_window
+                            & ((write_addr == ADDR_LAYER) | (write_addr == ADDR_BANKS)
+                             | (write_addr == ADDR_GATE_THR) | (write_addr == ADDR_OUT_SIZE));
+
     assign write_irq_enable = write_commit & (write_addr == ADDR_IRQ_ENABLE);
-    assign write_layer      = write_commit & (write_addr == ADDR_LAYER);
-    assign write_banks      = write_commit & (write_addr == ADDR_BANKS);
-    assign write_gate_thr   = write_commit & (write_addr == ADDR_GATE_THR);
-    assign write_out_size   = write_commit & (write_addr == ADDR_OUT_SIZE);
+    assign write_layer      = config_write & (write_addr == ADDR_LAYER);
+    assign write_banks      = config_write & (write_addr == ADDR_BANKS);
+    assign write_gate_thr   = config_write & (write_addr == ADDR_GATE_THR);
+    assign write_out_size   = config_write & (write_addr == ADDR_OUT_SIZE);
     assign config_enable    = write_commit | ~axil_sync_rst_n;
 
     clock_gate u_config_gate (
@@ -291,6 +308,7 @@ module axil_regs (
             layer_group   <= 6'd0;
             layer_k3      <= 1'b0;
             layer_gate_en <= 1'b0;
+            layer_signed_out <= 1'b0;
             param_slot    <= 2'd0;
             pool_rd_bank  <= 2'd0;
             pool_wr_bank  <= 2'd0;
@@ -314,6 +332,7 @@ module axil_regs (
             if (write_layer & write_strb[3]) begin
                 layer_k3      <= write_data[24];
                 layer_gate_en <= write_data[25];
+                layer_signed_out <= write_data[26];
             end
             if (write_banks & write_strb[0]) begin
                 param_slot   <= write_data[1:0];
@@ -397,7 +416,7 @@ module axil_regs (
             end else if (status_write & write_data[1]) begin
                 flag_done <= 1'b0;
             end
-            if (command_refused | (sync_rst_n & error_pending)) begin
+            if (command_refused | config_refused | (sync_rst_n & error_pending)) begin
                 flag_error <= 1'b1;
             end else if (status_write & write_data[2]) begin
                 flag_error <= 1'b0;
@@ -484,6 +503,7 @@ module axil_regs (
             cfg_pool_shift   <= 5'd0;
             cfg_out_w        <= 8'd0;
             cfg_out_h        <= 8'd0;
+            cfg_signed_out   <= 1'b0;
         end else begin
             cfg_k3           <= layer_k3;
             cfg_cin          <= layer_cin;
@@ -497,6 +517,7 @@ module axil_regs (
             cfg_pool_shift   <= pool_shift;
             cfg_out_w        <= out_w;
             cfg_out_h        <= out_h;
+            cfg_signed_out   <= layer_signed_out;
         end
     end
 

@@ -67,6 +67,7 @@ module conv_top (
     wire [4:0]   cfg_pool_shift;
     wire [7:0]   cfg_out_w;
     wire [7:0]   cfg_out_h;
+    wire         cfg_signed_out;
 
     // Stream input
     wire         wt_valid;
@@ -250,6 +251,7 @@ module conv_top (
         .cfg_pool_shift   (cfg_pool_shift),
         .cfg_out_w        (cfg_out_w),
         .cfg_out_h        (cfg_out_h),
+        .cfg_signed_out   (cfg_signed_out),
         .irq              (irq)
     );
 
@@ -511,6 +513,7 @@ module conv_top (
         .cfg_pool_wr_bank (cfg_pool_wr_bank),
         .cfg_out_w        (cfg_out_w),
         .cfg_out_h        (cfg_out_h),
+        .cfg_signed_out   (cfg_signed_out),
         .sched_mask       (sched_mask),
         .prm_valid        (prm_valid),
         .prm_addr         (prm_addr),

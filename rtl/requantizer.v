@@ -13,6 +13,7 @@ module requantizer (
     input  wire [1:0]   cfg_pool_wr_bank,
     input  wire [7:0]   cfg_out_w,
     input  wire [7:0]   cfg_out_h,
+    input  wire         cfg_signed_out,
     input  wire [63:0]  sched_mask,
 
     input  wire         prm_valid,
@@ -88,6 +89,8 @@ module requantizer (
     reg  [40:0] total;
     reg  [4:0]  total_shift;
     reg  [6:0]  result;
+    reg         negative;
+    reg  [6:0]  negative_value;
 
     reg  [7:0]  byte_enable;
     wire [63:0] assembly;
@@ -129,6 +132,8 @@ module requantizer (
     wire [40:0] low_term;
     wire [39:0] shifted;
     wire [6:0]  saturated;
+    wire [39:0] inverted;
+    wire [6:0]  negative_saturated;
 
     wire        walk_enable;
     wire        walk_clk;
@@ -508,6 +513,26 @@ module requantizer (
         end
     end
 
+    // Signed results below zero
+    // The sum's complement, shifted right, is the complement of the
+    // arithmetic shift of the sum. It saturates at -128, whose low seven
+    // bits are zero, so that the byte is the OR of both result registers.
+    assign inverted           = (~total[39:0]) >> total_shift;
+    assign negative_saturated = (|inverted[39:7]) ? 7'd0 : ~inverted[6:0];
+
+    always @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            negative       <= 1'b0;
+            negative_value <= 7'd0;
+        end else if (token6[ACTIVE] & total[40] & cfg_signed_out) begin
+            negative       <= 1'b1;
+            negative_value <= negative_saturated;
+        end else begin
+            negative       <= 1'b0;
+            negative_value <= 7'd0;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Result beats
     // ------------------------------------------------------------------------
@@ -540,7 +565,7 @@ module requantizer (
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_byte
             wire       byte_clk;
-            reg  [6:0] value;
+            reg  [7:0] value;
 
             clock_gate u_byte_gate (
                 .clk         (clk),
@@ -551,13 +576,13 @@ module requantizer (
 
             always @(posedge byte_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    value <= 7'd0;
+                    value <= 8'd0;
                 end else begin
-                    value <= result;
+                    value <= {negative, result | negative_value};
                 end
             end
 
-            assign assembly[8*b+7:8*b] = {1'b0, value};
+            assign assembly[8*b+7:8*b] = value;
         end
     endgenerate
 
