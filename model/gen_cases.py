@@ -19,9 +19,6 @@ from conv_model import (ACC_MAX, ACC_MIN, FIELD_MASKS, ConvEngine, decode_config
                         REG_MASK_LO, REG_OUT_SIZE, REG_STATUS)
 
 GENERATOR = "python3 model/gen_cases.py"
-ECO_GENERATOR = "python3 build/conv_top_signed/source/model/gen_cases.py after make eco-source"
-WINDOW_GENERATOR = ("python3 build/conv_top_config/source/model/gen_cases.py "
-                    "after make config-eco-source")
 
 # Folder of each case that is not written into the default one
 CASE_FOLDERS = {"window": "tests/cases/config_window"}
@@ -443,7 +440,7 @@ def continue_figures(host, tiles, lanes):
 
 
 def case_idle():
-    host = Host("idle", ECO_GENERATOR)
+    host = Host("idle")
     start(host)
 
     # Reset values
@@ -881,7 +878,7 @@ def separating_gate(rng, pool, faulty, layer):
 
 def case_signed():
     rng = random.Random(110)
-    host = Host("signed", ECO_GENERATOR)
+    host = Host("signed")
     start(host)
     host.write(REG_LAYER, 1 << 26)
     host.read(REG_LAYER)
@@ -960,7 +957,7 @@ def case_signed():
 
 def case_signed_edges():
     rng = random.Random(111)
-    host = Host("signed_edges", ECO_GENERATOR)
+    host = Host("signed_edges")
     start(host)
 
     # One tap a pixel: every channel's sum is weight times the pixel's byte
@@ -1043,7 +1040,7 @@ def mask_for(scores, cout, threshold):
 
 def case_window():
     rng = random.Random(112)
-    host = Host("window", WINDOW_GENERATOR)
+    host = Host("window")
     start(host)
 
     first = new_layer(rng, 1, 16, 64, 16, 8, 8, wr_bank=1, slot=0)
