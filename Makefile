@@ -6,14 +6,19 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# Revision 2, the 125 MHz grade, builds each level into a folder named
+# after its sign-off configuration.
+GRADE     = 125
+TILE_DIR  = build/conv_tile_$(GRADE)
+TOP_DIR   = build/conv_top_$(GRADE)
+
 LEVEL    ?= conv_tile
 THREADS  ?= 4
-BUILD    ?= build/$(LEVEL)
+BUILD    ?= build/$(LEVEL)_$(GRADE)
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 include tools/tools.mk
 include $(sort $(wildcard flow/*.mk))
-include $(sort $(wildcard eco/*/eco.mk))
 
 # ============================================================================
 # Level settings
@@ -50,50 +55,29 @@ SETTINGS  = flow/$(LEVEL).tcl $($(LEVEL)_SCRIPTS) flow/common.tcl $(LAYOUT_HOOKS
 VARIABLES = $(FLOW_TOP) $(FLOW_BLACKBOXES) $(FLOW_EXTRA_LIBS) $(FLOW_EXTRA_LEFS) $(FLOW_PATCH) $(FLOW_PATCH_STAGE) $(THREADS) $(FLOW_SEED)
 
 # ============================================================================
-# Released tile and top
+# Tile and top of revision 2
 # ============================================================================
 
 # The checks, power, flat timing, scan and four-state runs, model check and
-# hand-off of the released top read the tile from TILE_BUILD, its models
-# from views and views_kit there, and its sign-off runs from the folders
-# named after its configuration (TILE_LEVEL and TILE_LEVEL_kit). The stages
-# of the tile and of every top, the top's GDS merge among them, read
-# build/conv_tile whatever TILE_BUILD names, so that the layouts of earlier
-# releases stay as they are. TILE_BUILD must hold what those steps read in
-# build/conv_tile: the routed database, DEF, GDS, netlist, SDC and SPEF
-# (6_final), the chain list (TILE_CHAINS: an ECO's traced 6_final.chains,
-# or the flow's 5_1_scan.chains for build/conv_tile), both view folders and
-# the extractions that the models were timed on.
-TILE_BUILD             ?= build/conv_tile_spare
+# hand-off read the tile from TILE_BUILD, its models from views and
+# views_kit there, and its sign-off runs from the folders named after its
+# configuration (TILE_LEVEL and TILE_LEVEL_kit). The top that they read,
+# sign off and hand off is RELEASE_TOP_BUILD, with its configuration on the
+# kit's cell views. Both default to the flow's own folders.
+TILE_BUILD             ?= $(TILE_DIR)
 TILE_LEVEL             ?= $(notdir $(TILE_BUILD))
-TILE_CHAINS            ?= $(TILE_BUILD)/6_final.chains
+TILE_CHAINS            ?= $(TILE_BUILD)/5_1_scan.chains
 TILE_BUILD_VIEWS        = $(TILE_BUILD)/views
 TILE_BUILD_KIT_VIEWS    = $(TILE_BUILD)/views_kit
 TILE_BUILD_KIT_SESSION  = $(TILE_BUILD)/views_kit_session
 TILE_SIGNOFF            = $(SIGNOFF_RUNS)/$(TILE_LEVEL).full
 TILE_KIT_SIGNOFF        = $(SIGNOFF_RUNS)/$(TILE_LEVEL)_kit.full
 
-# The top that the release signs off and hands off, with its sign-off
-# configuration on the kit's cell views, and the patched sources that its
-# netlist is proved and simulated against: their folder, the make target
-# that writes them, the synthesis whose hints the proof takes and the
-# design description. Release 1.5 is the tile of ECO spares and the top of
-# ECO config_window. Release 1.4's top is build/conv_top_spare with
-# configuration conv_top_spare_kit and the sources of ECO signed_out
-# (RELEASE_SOURCE=build/conv_top_signed/source RELEASE_SOURCE_TARGET=eco-source
-# RELEASE_SYNTH=build/conv_top_signed/synth RELEASE_SYNTH_TARGET=eco-synth
-# RELEASE_DESIGN=designs/conv_top_signed.json);
-# release 1.3's top is build/conv_top_kit with configuration conv_top_kit,
-# and its tile build/conv_tile.
-RELEASE_TOP_BUILD      ?= build/conv_top_config
-RELEASE_TOP_LEVEL      ?= conv_top_config_kit
+RELEASE_TOP_BUILD      ?= $(TOP_DIR)
+RELEASE_TOP_LEVEL      ?= conv_top_$(GRADE)_kit
 RELEASE_TOP_SIGNOFF     = $(SIGNOFF_RUNS)/$(RELEASE_TOP_LEVEL).full
-RELEASE_SOURCE         ?= build/conv_top_config/source
-RELEASE_SOURCE_TARGET  ?= config-eco-source
-RELEASE_SYNTH          ?= build/conv_top_config/synth
-RELEASE_SYNTH_TARGET   ?= config-eco-synth
-RELEASE_DESIGN         ?= designs/conv_top_config.json
-RELEASE_RTL             = $(patsubst rtl/%,$(RELEASE_SOURCE)/rtl/%,$(conv_top_RTL))
+RELEASE_DESIGN         ?= designs/conv_top_$(GRADE).json
+RELEASE_RTL             = $(conv_top_RTL)
 
 # The abstracts of the top's SRAMs and of the tile of TILE_BUILD
 RELEASE_TOP_LEFS        = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/lef/$(sram).lef) \
@@ -192,40 +176,40 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.md5
 # propagated clocks.
 VIEW_STAGE   ?= 6_final
 VIEW_CORNERS  = slow typ fast
-TILE_VIEWS    = build/conv_tile/views
-TOP_VIEWS     = build/conv_top/views
+TILE_VIEWS    = $(TILE_DIR)/views
+TOP_VIEWS     = $(TOP_DIR)/views
 VIEW_SCRIPT   = $(if $(filter 5_% 6_%,$(FLOW_VIEW_STAGE)),flow/views_tree.tcl,flow/views.tcl)
 
 # Views of the macros and blocks that a level holds, at the session's corner
 export FLOW_VIEW_LIBS = $($(LEVEL)_VIEW_LIBS_$(FLOW_CORNER))
 
 tile-layout:
-	@$(MAKE) --no-print-directory build/conv_tile/$(VIEW_STAGE).odb LEVEL=conv_tile BUILD=build/conv_tile
+	@$(MAKE) --no-print-directory $(TILE_DIR)/$(VIEW_STAGE).odb LEVEL=conv_tile BUILD=$(TILE_DIR)
 
 $(TILE_VIEWS)/views.md5: tile-layout flow/views.tcl flow/views_tree.tcl flow/common.tcl constraints/conv_tile.func.sdc FORCE
 	@mkdir -p $(@D)
-	@md5sum build/conv_tile/$(VIEW_STAGE).odb $(filter-out tile-layout FORCE,$^) > $@.new
+	@md5sum $(TILE_DIR)/$(VIEW_STAGE).odb $(filter-out tile-layout FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 $(TILE_VIEWS)/conv_tile_%.lib: $(TILE_VIEWS)/views.md5
 	@echo "conv_tile: views at the $* corner"
-	@$(MAKE) --no-print-directory view-session LEVEL=conv_tile BUILD=build/conv_tile FLOW_CORNER=$* FLOW_VIEW_STAGE=$(VIEW_STAGE)
+	@$(MAKE) --no-print-directory view-session LEVEL=conv_tile BUILD=$(TILE_DIR) FLOW_CORNER=$* FLOW_VIEW_STAGE=$(VIEW_STAGE)
 $(TILE_VIEWS)/conv_tile.lef: $(TILE_VIEWS)/conv_tile_slow.lib
 
 # The top's views come from the routed top alone, timed on the tile's and
 # the SRAMs' views of the same corner.
 top-layout:
-	@$(MAKE) --no-print-directory build/conv_top/6_final.odb LEVEL=conv_top BUILD=build/conv_top
+	@$(MAKE) --no-print-directory $(TOP_DIR)/6_final.odb LEVEL=conv_top BUILD=$(TOP_DIR)
 
 TOP_VIEW_INPUTS = flow/views.tcl flow/views_tree.tcl flow/common.tcl constraints/conv_top.func.sdc \
                   $(sort $(foreach corner,$(VIEW_CORNERS),$(conv_top_VIEW_LIBS_$(corner))))
 
 $(TOP_VIEWS)/views.md5: top-layout $(TOP_VIEW_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@md5sum build/conv_top/6_final.odb $(TOP_VIEW_INPUTS) > $@.new
+	@md5sum $(TOP_DIR)/6_final.odb $(TOP_VIEW_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 $(TOP_VIEWS)/conv_top_%.lib: $(TOP_VIEWS)/views.md5
 	@echo "conv_top: views at the $* corner"
-	@$(MAKE) --no-print-directory view-session LEVEL=conv_top BUILD=build/conv_top FLOW_CORNER=$* FLOW_VIEW_STAGE=6_final
+	@$(MAKE) --no-print-directory view-session LEVEL=conv_top BUILD=$(TOP_DIR) FLOW_CORNER=$* FLOW_VIEW_STAGE=6_final
 $(TOP_VIEWS)/conv_top.lef: $(TOP_VIEWS)/conv_top_slow.lib
 
 view-session:
@@ -240,14 +224,14 @@ define pin_antenna
 	@echo "$(1): antenna areas of the pins"
 	@ANTENNA_DB=$(2) ANTENNA_ABSTRACT=$(@D)/$(1).lef ANTENNA_OUTPUT=$@ \
 	    ANTENNA_CELL_LEFS="$(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $($(1)_ANTENNA_LEFS)" \
-	    $(LAYOUT) scripts/views/pin_antenna.tcl > build/$(1)/logs/pin_antenna.log 2>&1 \
-	    || { tail -n 20 build/$(1)/logs/pin_antenna.log; false; }
+	    $(LAYOUT) scripts/views/pin_antenna.tcl > build/$(1)_$(GRADE)/logs/pin_antenna.log 2>&1 \
+	    || { tail -n 20 build/$(1)_$(GRADE)/logs/pin_antenna.log; false; }
 endef
 
 $(TILE_VIEWS)/conv_tile.antenna.lef: $(TILE_VIEWS)/conv_tile_slow.lib scripts/views/pin_antenna.tcl
-	$(call pin_antenna,conv_tile,build/conv_tile/$(VIEW_STAGE).odb)
+	$(call pin_antenna,conv_tile,$(TILE_DIR)/$(VIEW_STAGE).odb)
 $(TOP_VIEWS)/conv_top.antenna.lef: $(TOP_VIEWS)/conv_top_slow.lib $(conv_top_ANTENNA_LEFS) scripts/views/pin_antenna.tcl
-	$(call pin_antenna,conv_top,build/conv_top/6_final.odb)
+	$(call pin_antenna,conv_top,$(TOP_DIR)/6_final.odb)
 
 VIEWS_conv_tile = $(addprefix $(TILE_VIEWS)/,conv_tile.lef conv_tile.antenna.lef $(VIEW_CORNERS:%=conv_tile_%.lib))
 VIEWS_conv_top  = $(addprefix $(TOP_VIEWS)/,conv_top.lef conv_top.antenna.lef $(VIEW_CORNERS:%=conv_top_%.lib))
@@ -263,8 +247,8 @@ KIT_CELL_VIEWS      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 KIT_STDCELL_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 KIT_STDCELL_LIBS    = $(KIT_STDCELL_CORNERS:%=$(KIT_CELL_VIEWS)/sg13g2_stdcell_%.lib)
 KIT_VIEW_PLATFORM   = build/platform_kit
-KIT_TILE_VIEWS      = build/conv_tile/views_kit
-KIT_TILE_SESSION    = build/conv_tile/views_kit_session
+KIT_TILE_VIEWS      = $(TILE_DIR)/views_kit
+KIT_TILE_SESSION    = $(TILE_DIR)/views_kit_session
 
 $(KIT_VIEW_PLATFORM)/links.txt: $(KIT_STDCELL_LIBS)
 	@rm -rf $(@D)
@@ -279,7 +263,7 @@ $(KIT_VIEW_PLATFORM)/links.txt: $(KIT_STDCELL_LIBS)
 
 kit-platform: $(KIT_VIEW_PLATFORM)/links.txt
 
-KIT_TILE_INPUTS = build/conv_tile/6_final.odb flow/views.tcl flow/views_tree.tcl flow/common.tcl \
+KIT_TILE_INPUTS = $(TILE_DIR)/6_final.odb flow/views.tcl flow/views_tree.tcl flow/common.tcl \
                   constraints/conv_tile.func.sdc $(KIT_STDCELL_LIBS)
 
 $(KIT_TILE_VIEWS)/views.md5: tile-layout $(KIT_VIEW_PLATFORM)/links.txt FORCE
@@ -333,7 +317,7 @@ check-floorplan: $(BUILD)/$(PLACED_STAGE).odb
 	tclsh scripts/check_floorplan.tcl $(LEVEL) $(BUILD)/2_floorplan.def $(BUILD)/$(PLACED_STAGE).def
 
 early: $(BUILD)/$(PLACED_STAGE).odb
-	signoff run -j $(THREADS) signoff/$(LEVEL).toml --early $(BUILD)/$(PLACED_STAGE).def --out build/signoff/$(LEVEL).early
+	signoff run -j $(THREADS) signoff/$(LEVEL)_$(GRADE).toml --early $(BUILD)/$(PLACED_STAGE).def --out build/signoff/$(LEVEL)_$(GRADE).early
 
 # The top's placed DEF with one SRAM mirrored about its x axis and with
 # another moved west by one halo (10 um). Each copy must fail the floorplan
@@ -341,7 +325,7 @@ early: $(BUILD)/$(PLACED_STAGE).odb
 # that this check never starts a layout run. FLOORPLAN_PLACED may name a
 # routed top's DEF instead.
 FLOORPLAN_BROKEN = build/floorplan_broken
-FLOORPLAN_TOP    = build/conv_top
+FLOORPLAN_TOP    = $(TOP_DIR)
 FLOORPLAN_START  = $(FLOORPLAN_TOP)/2_floorplan.def
 FLOORPLAN_PLACED = $(FLOORPLAN_TOP)/$(PLACED_STAGE).def
 FLOORPLAN_FLIP   = u_psum_path.g_macro\[1\].u_sram.u_macro
@@ -407,8 +391,8 @@ scan-broken: $(BUILD)/$(SCAN_STAGE).odb
 # Shift test of the top's eight chains through the tiles, on the routed
 # netlists of both levels, then the same test with one chain broken at its
 # last lockup latch, which must fail on that chain alone.
-SCAN_TOP_NETLIST ?= build/conv_top/6_final.v
-SCAN_TOP_CHAINS  ?= build/conv_top/5_1_scan.chains
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
+SCAN_TOP_CHAINS  ?= $(TOP_DIR)/5_1_scan.chains
 SCAN_TOP_FOLDER  ?= build/scan_top
 SCAN_TILE_NETLIST ?= $(TILE_BUILD)/6_final.v
 SCAN_TILE_CHAINS  ?= $(TILE_CHAINS)
@@ -445,11 +429,11 @@ POWER_TARGET     = $(if $(filter 1_synth,$(POWER_STAGE)),1_synth.v,$(POWER_STAGE
 # Both levels are first brought up to the stage, so that a clean checkout
 # reproduces the table with this target alone.
 power-netlists:
-	@$(MAKE) --no-print-directory build/conv_tile/$(POWER_TARGET) views LEVEL=conv_tile
-	@$(MAKE) --no-print-directory build/conv_top/$(POWER_TARGET) LEVEL=conv_top
+	@$(MAKE) --no-print-directory $(TILE_DIR)/$(POWER_TARGET) views LEVEL=conv_tile
+	@$(MAKE) --no-print-directory $(TOP_DIR)/$(POWER_TARGET) LEVEL=conv_top
 
-POWER_TOP_NETLIST  ?= build/conv_top/$(POWER_STAGE).v
-POWER_TILE_NETLIST ?= build/conv_tile/$(POWER_STAGE).v
+POWER_TOP_NETLIST  ?= $(TOP_DIR)/$(POWER_STAGE).v
+POWER_TILE_NETLIST ?= $(TILE_DIR)/$(POWER_STAGE).v
 POWER_FOLDER       ?= build/power/$(POWER_STAGE)
 POWER_BENCH        ?= tb/conv_tb.sv
 POWER_CASES        ?= tests/cases
@@ -469,11 +453,12 @@ power-compare:
 
 # The power change of one workload between two power runs traced to the
 # nets whose wires or capacitance differ between their layouts, with the
-# DEF of each level of both layouts (earlier first)
+# DEF of each level of both layouts (earlier first). By default both are
+# the routed layouts of revision 2, so that only the reports differ.
 POWER_NETS_REFERENCE ?= build/power/$(POWER_REFERENCE)
 POWER_NETS_STAGE     ?= build/power/$(POWER_STAGE)
-POWER_NETS_TOP_DEFS  ?= build/conv_top_kit/6_final.def $(RELEASE_TOP_BUILD)/6_final.def
-POWER_NETS_TILE_DEFS ?= build/conv_tile/6_final.def $(TILE_BUILD)/6_final.def
+POWER_NETS_TOP_DEFS  ?= $(RELEASE_TOP_BUILD)/6_final.def $(RELEASE_TOP_BUILD)/6_final.def
+POWER_NETS_TILE_DEFS ?= $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.def
 POWER_NETS_WORKLOAD  ?= full
 # Arguments: the two power folders, earlier first
 power_nets_run        = python3 scripts/power/power_nets.py $(1) $(2) --workload $(POWER_NETS_WORKLOAD) \
@@ -516,7 +501,7 @@ power-nets-broken:
 # named, when it read the same layout.
 FLAT_THREADS      ?= 2
 FLAT_FOLDER       ?= build/flat
-FLAT_TOP          ?= build/conv_top/6_final.v
+FLAT_TOP          ?= $(TOP_DIR)/6_final.v
 FLAT_TILE         ?= $(TILE_BUILD)/6_final.v
 FLAT_CELLS        ?=
 FLAT_TOP_SIGNOFF  ?= build/signoff/conv_top.full
@@ -544,32 +529,34 @@ kit-timing: THREADS = $(FLAT_THREADS)
 kit-timing:
 	$(FLAT_TIMING) scripts/timing/kit_views.sh $(FLAT_TOP) $(FLAT_TILE) $(KIT_TIMING_FOLDER)
 
-# The release step on the probe: release 1.2's top and the released top are
-# probed, and the released top fails on any negative row of either set of
-# views. Release 1.2's top is probed with the tile that it merges. Judged
-# the same way, it must fail on its setup miss at the slow corner on the
-# kit's views.
-KIT_BEFORE_FOLDER  ?= build/kit_views_before
+# The release step on the probe: the top with its tiles fails on any
+# negative row of either set of views. The bad input is a copy of the
+# probe's summary whose kit slack at the slow corner in func mode is made
+# negative, which must fail on that row.
 KIT_RELEASE_FOLDER ?= build/kit_views_release
-KIT_BEFORE_MISS     = top with tiles, all paths, func, setup slow, kit views
+KIT_BROKEN_FOLDER  ?= build/kit_views_broken
+KIT_BROKEN_ROW      = top with tiles, all paths
 
 kit-timing-release:
-	@$(MAKE) --no-print-directory kit-timing FLAT_TOP=$(SIGNED_TOP) FLAT_TILE=build/conv_tile/6_final.v \
-	    FLAT_TILE_SIGNOFF=$(SIGNOFF_RUNS)/conv_tile.full KIT_TIMING_FOLDER=$(KIT_BEFORE_FOLDER)
 	@$(MAKE) --no-print-directory kit-timing FLAT_TOP=$(RELEASE_TOP) KIT_TIMING_FOLDER=$(KIT_RELEASE_FOLDER)
-	python3 scripts/timing/kit_release.py $(KIT_RELEASE_FOLDER) --before $(KIT_BEFORE_FOLDER) \
-	    | tee $(KIT_RELEASE_FOLDER)/release.txt
+	python3 scripts/timing/kit_release.py $(KIT_RELEASE_FOLDER) | tee $(KIT_RELEASE_FOLDER)/release.txt
 
 kit-timing-release-broken:
-	@[ -f $(KIT_BEFORE_FOLDER)/summary.txt ] || { echo "kit views: no finished probe in $(KIT_BEFORE_FOLDER)"; false; }
-	@if python3 scripts/timing/kit_release.py $(KIT_BEFORE_FOLDER) > $(KIT_BEFORE_FOLDER)/release.txt 2>&1; then \
-	    echo "kit views: release 1.2's top passed the release step"; false; \
-	elif grep -q "^Negative: $(KIT_BEFORE_MISS): -" $(KIT_BEFORE_FOLDER)/release.txt \
-	        && grep -q "^KIT RELEASE FAIL " $(KIT_BEFORE_FOLDER)/release.txt; then \
-	    echo "kit views: release 1.2's top failed the release step, as it must:"; \
-	    grep "^Negative: \|^KIT RELEASE FAIL " $(KIT_BEFORE_FOLDER)/release.txt; \
+	@[ -f $(KIT_RELEASE_FOLDER)/summary.txt ] || { echo "kit views: no finished probe in $(KIT_RELEASE_FOLDER)"; false; }
+	@rm -rf $(KIT_BROKEN_FOLDER)
+	@mkdir -p $(KIT_BROKEN_FOLDER)
+	@ROW='$(KIT_BROKEN_ROW)' awk 'index($$0, ENVIRON["ROW"]) == 1 && / func +setup slow / && !done { \
+	    sub(/ [-0-9.]+ +[-0-9.]+ *$$/, "  -0.0100  -0.0100"); done = 1 } { print } END { exit !done }' \
+	    $(KIT_RELEASE_FOLDER)/summary.txt > $(KIT_BROKEN_FOLDER)/summary.txt \
+	    || { echo "kit views: $(KIT_RELEASE_FOLDER)/summary.txt has no row $(KIT_BROKEN_ROW) func setup slow"; false; }
+	@if python3 scripts/timing/kit_release.py $(KIT_BROKEN_FOLDER) > $(KIT_BROKEN_FOLDER)/release.txt 2>&1; then \
+	    echo "kit views: the probe with a negative kit slack passed the release step"; false; \
+	elif grep -q "^Negative: $(KIT_BROKEN_ROW), func, setup slow, kit views: -" $(KIT_BROKEN_FOLDER)/release.txt \
+	        && grep -q "^KIT RELEASE FAIL " $(KIT_BROKEN_FOLDER)/release.txt; then \
+	    echo "kit views: the probe with a negative kit slack failed the release step, as it must:"; \
+	    grep "^Negative: \|^KIT RELEASE FAIL " $(KIT_BROKEN_FOLDER)/release.txt; \
 	else \
-	    cat $(KIT_BEFORE_FOLDER)/release.txt; false; \
+	    cat $(KIT_BROKEN_FOLDER)/release.txt; false; \
 	fi
 
 .PHONY: kit-timing kit-timing-release kit-timing-release-broken
@@ -622,7 +609,7 @@ fourstate:
 	THREADS=$(FOURSTATE_THREADS) scripts/fourstate/run_fourstate.sh netlist build/fourstate/netlist $(FOURSTATE_NETLIST)
 
 # Both netlists together, with the top's own gates in place of its RTL
-FOURSTATE_TOP_NETLIST ?= build/conv_top/6_final.v
+FOURSTATE_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
 
 fourstate-gates:
 	THREADS=$(FOURSTATE_THREADS) scripts/fourstate/run_fourstate.sh gates build/fourstate/gates \
@@ -714,7 +701,7 @@ CHECK_STAGE           ?= 6_final
 CHECK_STAGE_conv_tile ?= $(CHECK_STAGE)
 CHECK_STAGE_conv_top  ?= $(CHECK_STAGE)
 CHECK_BUILD_conv_tile ?= $(TILE_BUILD)
-CHECK_BUILD_conv_top  ?= build/conv_top
+CHECK_BUILD_conv_top  ?= $(RELEASE_TOP_BUILD)
 CHECKS                 = build/checks
 CHECK_OPENROAD         = openroad -no_init -no_splash -threads $(THREADS) -exit
 CHECK_STA              = sta -no_init -no_splash -threads $(THREADS) -exit
@@ -731,7 +718,7 @@ CHECK_BLOCK_conv_top = conv_tile
 
 check-utilization-%:
 	@mkdir -p $(CHECKS)/$*
-	@CHECK_LEVEL=$* CHECK_ROLE=start CHECK_DEF=build/$*/2_floorplan.def CHECK_LEFS="$(CHECK_LEFS_$*)" \
+	@CHECK_LEVEL=$* CHECK_ROLE=start CHECK_DEF=build/$*_$(GRADE)/2_floorplan.def CHECK_LEFS="$(CHECK_LEFS_$*)" \
 	    $(CHECK_OPENROAD) scripts/checks/utilization.tcl 2>&1 | $(CHECK_NOTES) | tee $(CHECKS)/$*/utilization_start.txt
 	@CHECK_LEVEL=$* CHECK_ROLE=final CHECK_DEF=$(CHECK_BUILD_$*)/$(CHECK_STAGE_$*).def CHECK_LEFS="$(CHECK_LEFS_$*)" \
 	    $(CHECK_OPENROAD) scripts/checks/utilization.tcl 2>&1 | $(CHECK_NOTES) | tee $(CHECKS)/$*/utilization.txt
@@ -748,7 +735,7 @@ check-hold-conv_top: check-hold-conv_tile
 check-hold-%:
 	@mkdir -p $(CHECKS)/$*
 	@CHECK_LEVEL=$* CHECK_DEF=$(CHECK_BUILD_$*)/$(CHECK_STAGE_$*).def CHECK_LEFS="$(CHECK_LEFS_$*)" \
-	    CHECK_REPORT=build/$*/reports/5_2_cts.txt CHECK_RESULT=$(CHECKS)/$*/hold.result \
+	    CHECK_REPORT=build/$*_$(GRADE)/reports/5_2_cts.txt CHECK_RESULT=$(CHECKS)/$*/hold.result \
 	    CHECK_BLOCK=$(CHECK_BLOCK_$*) CHECK_BLOCK_RESULT=$(CHECKS)/$(CHECK_BLOCK_$*)/hold.result \
 	    $(CHECK_OPENROAD) scripts/checks/hold_buffers.tcl 2>&1 | $(CHECK_NOTES) | tee $(CHECKS)/$*/hold.txt
 
@@ -851,18 +838,9 @@ runs/$(LEVEL)_routed.png: $(BUILD)/6_final.odb flow/picture.tcl
 	    > $(BUILD)/logs/picture_routed.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture_routed.log; false; }
 	pngquant --force --quality 40-80 64 --output $@ $(BUILD)/picture_routed.png
 
-# The ECO'd top, from its own build folder
-runs/conv_top_signed_routed.png: $(ECO_BUILD)/6_final.def flow/picture.tcl
-	FLOW_BUILD=$(ECO_BUILD) FLOW_EXTRA_LEFS="$(conv_top_LEFS)" FLOW_PICTURE_STAGE=6_final \
-	    FLOW_PICTURE=$(ECO_BUILD)/picture_routed.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
-	    > $(ECO_BUILD)/logs/picture_routed.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/picture_routed.log; false; }
-	pngquant --force --quality 40-80 64 --output $@ $(ECO_BUILD)/picture_routed.png
-
 picture: runs/$(LEVEL)_placed.png
 picture-routed: runs/$(LEVEL)_routed.png
-picture-signed: runs/conv_top_signed_routed.png
-.PHONY: picture picture-routed picture-signed
+.PHONY: picture picture-routed
 
 # ============================================================================
 # Hand-off views
@@ -885,19 +863,22 @@ define model_check
 	    scripts/views/check_models.sh $(1) $(MODEL_OPTIMISM) $(MODEL_PESSIMISM) $(MODEL_CHECKS)
 endef
 
-# The top handed off is the released one, that of ECO config_window, whose
-# layouts, views, spare list and change list the targets HANDOFF_LAYOUTS
-# write, and the tile is that of TILE_BUILD. Release 1.4 is handed off with
-# HANDOFF_TOP_BUILD=build/conv_top_spare HANDOFF_CHANGES=no
-# HANDOFF_LAYOUTS="spare-eco-tile-final spare-eco-tile-views spare-eco-top-final
-# spare-eco-top-views spare-eco-list", release 1.3 with
-# TILE_BUILD=build/conv_tile TILE_CHAINS=build/conv_tile/5_1_scan.chains
-# HANDOFF_TOP_BUILD=build/conv_top_kit HANDOFF_SPARES=no HANDOFF_CHANGES=no
-# HANDOFF_LAYOUTS="final views kit-tile-views kit-eco-views".
+# Both levels routed, with their views and spare lists, the tile's views
+# on both sets of cell views
+layouts:
+	$(MAKE) final views kit-tile-views spare-list LEVEL=conv_tile
+	$(MAKE) final views spare-list LEVEL=conv_top
+
+.PHONY: layouts
+
+# The top handed off is RELEASE_TOP_BUILD, whose layouts, views and spare
+# list the targets HANDOFF_LAYOUTS write, and the tile is that of
+# TILE_BUILD. HANDOFF_CHANGES=yes adds the change list of a metal-only
+# ECO, written by its plan stage.
 HANDOFF_TOP_BUILD ?= $(RELEASE_TOP_BUILD)
-HANDOFF_LAYOUTS   ?= spare-eco-tile-final spare-eco-tile-views config-eco-final
+HANDOFF_LAYOUTS   ?= layouts
 HANDOFF_SPARES    ?= yes
-HANDOFF_CHANGES   ?= yes
+HANDOFF_CHANGES   ?= no
 
 # A model is held to its own netlist only. Hold across the tile's boundary
 # in the top is judged by flat timing of the top with the routed tiles.
@@ -1029,114 +1010,23 @@ handoff-broken:
 .PHONY: model-check views-broken handoff-collect handoff handoff-broken
 
 # ============================================================================
-# Checks of the ECO'd top
+# Checks of the top
 # ============================================================================
 
-# The top's abstract and timing models from the ECO'd database, one corner
-# a session, as for release 1.1's top
-ECO_VIEWS = $(ECO_BUILD)/views
-
-$(ECO_VIEWS)/views.md5: eco-final $(TOP_VIEW_INPUTS) FORCE
-	@mkdir -p $(@D)
-	@md5sum $(ECO_BUILD)/6_final.odb $(TOP_VIEW_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-$(ECO_VIEWS)/conv_top_%.lib: $(ECO_VIEWS)/views.md5
-	@echo "conv_top_signed: views at the $* corner"
-	@$(MAKE) --no-print-directory view-session LEVEL=conv_top BUILD=$(ECO_BUILD) FLOW_CORNER=$* FLOW_VIEW_STAGE=6_final
-$(ECO_VIEWS)/conv_top.lef: $(ECO_VIEWS)/conv_top_slow.lib
-$(ECO_VIEWS)/conv_top.antenna.lef: $(ECO_VIEWS)/conv_top_slow.lib $(conv_top_ANTENNA_LEFS) scripts/views/pin_antenna.tcl
-	$(call pin_antenna,conv_top,$(ECO_BUILD)/6_final.odb)
-
-eco-views: $(addprefix $(ECO_VIEWS)/,conv_top.lef conv_top.antenna.lef $(VIEW_CORNERS:%=conv_top_%.lib))
-
-# The ECO'd layout against release 1.1's floorplan
-eco-floorplan:
-	FLOW_EXTRA_LEFS="$(conv_top_LEFS)" tclsh scripts/check_floorplan.tcl conv_top \
-	    build/conv_top/2_floorplan.def $(ECO_BUILD)/6_final.def
-
-# The ECO'd netlist against the patched RTL, with the hints of its synthesis
-eco-equivalence:
-	@$(MAKE) --no-print-directory eco-equivalence-run LEVEL=conv_top BUILD=$(ECO_BUILD)/synth
-eco-equivalence-run:
-	$(EQUIVALENCE) conv_top conv_top $(ECO_BUILD)/6_final.v $(ECO_RTL)
-
-# The patched RTL from an all-X start, then with the netlists of the ECO'd
-# top and of the tile that it merges
-eco-fourstate:
-	FOURSTATE_DESIGN=designs/conv_top_signed.json THREADS=$(FOURSTATE_THREADS) \
-	    scripts/fourstate/run_fourstate.sh rtl build/fourstate_signed/rtl
-	THREADS=$(FOURSTATE_THREADS) scripts/fourstate/run_fourstate.sh gates build/fourstate_signed/gates \
-	    build/conv_tile/6_final.v $(SIGNED_TOP)
-
-# The strict antenna check on the ECO'd GDS
-eco-antenna:
-	@mkdir -p build/checks_signed/conv_top
-	@scripts/checks/antenna_strict.sh $(ECO_BUILD)/6_final.gds conv_top build/checks_signed/conv_top/antenna \
-	    | tee build/checks_signed/conv_top/antenna.txt
-
-.PHONY: eco-views eco-floorplan eco-equivalence eco-equivalence-run eco-fourstate eco-antenna
-
-# ============================================================================
-# Checks of the released top
-# ============================================================================
-
-# The released top is ECO kit_closure on release 1.2's routed top. It keeps
-# release 1.2's logic and scan chains, so its netlist is checked against the
-# patched RTL and shifted with release 1.2's chain list.
+# The top that make signoff signs off, with the flow's chain list
 RELEASE_TOP        = $(RELEASE_TOP_BUILD)/6_final.v
-RELEASE_CHAINS     = $(RELEASE_TOP_BUILD)/6_final.chains
+RELEASE_CHAINS     = $(RELEASE_TOP_BUILD)/5_1_scan.chains
 
-# The layouts of releases 1.2 and 1.3 against their sums. The bad input is
-# a copy of them with one byte added to release 1.2's ECO'd DEF, which both
-# lists hold and which must fail on that file alone.
-RELEASE_SUMS        = runs/release_1_2.md5 runs/release_1_3.md5 runs/release_1_4.md5 runs/release_1_5.md5
-RELEASE_SUMS_BROKEN = build/sums_broken
-RELEASE_SUMS_EDITED = build/conv_top_signed/6_final.def
-
-release-sums:
-	@for list in $(RELEASE_SUMS); do scripts/checks/layout_sums.sh $$list || exit 1; done
-
-release-sums-broken:
-	@rm -rf $(RELEASE_SUMS_BROKEN)
-	@for file in $$(awk '!/^#/ { print $$2 }' $(RELEASE_SUMS) | sort -u); do \
-	    mkdir -p $(RELEASE_SUMS_BROKEN)/$$(dirname $$file); \
-	    ln -s $(CURDIR)/$$file $(RELEASE_SUMS_BROKEN)/$$file; \
-	done
-	@rm $(RELEASE_SUMS_BROKEN)/$(RELEASE_SUMS_EDITED)
-	@cp $(RELEASE_SUMS_EDITED) $(RELEASE_SUMS_BROKEN)/$(RELEASE_SUMS_EDITED)
-	@echo >> $(RELEASE_SUMS_BROKEN)/$(RELEASE_SUMS_EDITED)
-	@for list in $(RELEASE_SUMS); do \
-	    log=$(RELEASE_SUMS_BROKEN)/$$(basename $$list .md5).log; \
-	    if scripts/checks/layout_sums.sh $$list $(RELEASE_SUMS_BROKEN) > $$log 2>&1; then \
-	        echo "sums: the layouts of $$list with $(RELEASE_SUMS_EDITED) edited passed"; exit 1; \
-	    elif grep -q "^FAIL  $(RELEASE_SUMS_EDITED) " $$log && grep -q "^SUMS FAIL 1 of " $$log; then \
-	        echo "sums: the layouts of $$list with $(RELEASE_SUMS_EDITED) edited failed on that file alone, as they must"; \
-	    else \
-	        cat $$log; exit 1; \
-	    fi; \
-	done
-
-# The released layout against the top's floorplan
+# The routed layout against the top's floorplan
 release-floorplan:
 	FLOW_EXTRA_LEFS="$(RELEASE_TOP_LEFS)" tclsh scripts/check_floorplan.tcl conv_top \
-	    build/conv_top/2_floorplan.def $(RELEASE_TOP_BUILD)/6_final.def
+	    $(TOP_DIR)/2_floorplan.def $(RELEASE_TOP_BUILD)/6_final.def
 
-# The released netlist against the patched RTL. The checker works in the
-# build folder that it is given, so the hints of the patched RTL's synthesis
-# are copied into one of the release's own.
-RELEASE_EQ_BUILD = build/equivalence_release
-
+# The routed netlist against the RTL, with the hints of the top's synthesis
 release-equivalence:
-	@rm -rf $(RELEASE_EQ_BUILD)
-	@mkdir -p $(RELEASE_EQ_BUILD)
-	@$(MAKE) --no-print-directory $(RELEASE_SYNTH_TARGET)
-	@cp -r $(RELEASE_SYNTH)/1_synth_stages $(RELEASE_EQ_BUILD)/
-	@$(MAKE) --no-print-directory release-equivalence-run LEVEL=conv_top BUILD=$(RELEASE_EQ_BUILD)
-release-equivalence-run:
-	$(EQUIVALENCE) conv_top conv_top $(RELEASE_TOP) $(RELEASE_RTL)
+	@$(MAKE) --no-print-directory equivalence LEVEL=conv_top EQ_STAGE=6_final EQ_NETLIST=$(RELEASE_TOP)
 
-# The patched RTL from an all-X start, then the released netlist with the
-# tile's
+# The RTL from an all-X start, then the routed netlist with the tile's
 release-fourstate:
 	FOURSTATE_DESIGN=$(RELEASE_DESIGN) THREADS=$(FOURSTATE_THREADS) \
 	    scripts/fourstate/run_fourstate.sh rtl build/fourstate_release/rtl
@@ -1208,8 +1098,7 @@ clock-offset-extracted-broken:
 	    tail -n 20 $(OFFSET_EXTRACTED)/broken/run.log; false; \
 	fi
 
-.PHONY: release-sums release-sums-broken release-floorplan release-equivalence release-equivalence-run \
-        release-fourstate clock-offset clock-offset-broken clock-offset-extracted clock-offset-extracted-broken
+.PHONY: release-floorplan release-equivalence release-fourstate clock-offset clock-offset-broken clock-offset-extracted clock-offset-extracted-broken
 
 # ============================================================================
 # Continuous integration
@@ -1222,62 +1111,53 @@ ci-flow:
 	$(MAKE) global LEVEL=conv_tile
 	$(MAKE) -k check-floorplan early equivalence LEVEL=conv_tile PLACED_STAGE=4_1_global EQ_STAGE=4_1_global
 
+# The tile's chains, stitched after detail placement, shifted through and
+# broken halfway
+ci-scan:
+	$(MAKE) scan-shift scan-broken LEVEL=conv_tile SCAN_STAGE=5_1_scan
+
 flow-cases:
 	tests/cases/flow_cases.sh
 
 versions:
 	@$(TOOL_VERSIONS)
 
-.PHONY: ci-flow flow-cases versions
+.PHONY: ci-flow ci-scan flow-cases versions
 
-# Sign-off's function checks at both levels and on both patched RTLs, with
-# coverage and mutants on ECO config_window's, which is the released one.
-# Release 1.1's RTL and testbench are frozen. The other configurations on
-# the kit's cell views share the design and bench of the tile and ECO
-# signed_out's top, so only their lock and design checks run here.
+# Sign-off's function checks at both levels, with coverage and mutants on
+# the top. The configurations on the kit's cell views share the design and
+# bench of the platform's, so only their lock and design checks run here.
 CI_OUT ?= build/ci
 
 ci-function:
-	signoff run signoff/conv_tile.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/conv_tile.function
-	signoff run signoff/conv_tile_kit.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/conv_tile_kit.function
-	signoff run signoff/conv_top.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/conv_top.function
-	$(MAKE) eco-source config-eco-source
-	signoff run signoff/conv_top_signed.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/conv_top_signed.function
-	signoff run signoff/conv_top_config_kit.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	    --out $(CI_OUT)/conv_top_config_kit.function
-	signoff run signoff/conv_top_kit.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/conv_top_kit.function
-	signoff run signoff/conv_tile_spare.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/conv_tile_spare.function
-	signoff run signoff/conv_tile_spare_kit.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/conv_tile_spare_kit.function
-	signoff run signoff/conv_top_spare_kit.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/conv_top_spare_kit.function
+	signoff run signoff/conv_tile_$(GRADE).toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/conv_tile.function
+	signoff run signoff/conv_tile_$(GRADE)_kit.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/conv_tile_kit.function
+	signoff run signoff/conv_top_$(GRADE).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(CI_OUT)/conv_top.function
+	signoff run signoff/conv_top_$(GRADE)_kit.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/conv_top_kit.function
 
 # The top is not placed in CI: its early checks read the synthesized
 # netlist, built on the views of the placed tile at all three corners.
 ci-top-early:
 	$(MAKE) views VIEW_STAGE=4_3_detail
 	$(MAKE) synth LEVEL=conv_top VIEW_STAGE=4_3_detail
-	signoff run signoff/conv_top.toml --early build/conv_top/1_synth.v --out $(CI_OUT)/conv_top.early
+	signoff run signoff/conv_top_$(GRADE).toml --early $(TOP_DIR)/1_synth.v --out $(CI_OUT)/conv_top.early
 
 ci-monitors: monitors monitors-broken
 
-ci: ci-function ci-monitors ci-flow ci-top-early
+ci: ci-function ci-monitors ci-flow ci-top-early ci-scan
 .PHONY: ci ci-function ci-monitors ci-top-early
 
 # ============================================================================
 # Sign-off of every level
 # ============================================================================
 
-# Release 1.5 is the tile of ECO spares and the top of ECO config_window.
-# The tile, release 1.1's top and the ECO'd tops of releases 1.2, 1.3 and
-# 1.4 are built first, since each is the start of the next, then the
-# released top with its mask comparison, and the layouts of releases 1.2,
-# 1.3 and 1.4 are compared with their sums. Every ECO's
-# checks then run on their bad inputs. Then sign-off's whole runs of the
-# spare tile on both sets of cell views and of the released top go one at a
-# time, while the project's checks of the spare tile and the released top
-# run beside them.
-# The steps that read sign-off's parasitics or IR drop follow the runs.
-# Every step runs even when an earlier one fails, and the summary lists each
-# with its result. The run records its figures in runs/signoff.csv.
+# Both levels are laid out, the tile first, then handed off. Sign-off's
+# whole runs of the tile on both sets of cell views and of the top go one at
+# a time, while the project's checks of both levels run beside them. The
+# steps that read sign-off's parasitics or IR drop follow the runs. Every
+# step runs even when an earlier one fails, and the summary lists each with
+# its result. The run records its figures in runs/signoff.csv.
 SIGNOFF_RUNS    = build/signoff
 SIGNOFF_LOGS    = build/signoff/logs
 SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/summary.txt
@@ -1292,15 +1172,9 @@ define signoff_step
 	fi
 endef
 
-# Release 1.2's ECO'd netlist. The released top's power runs take its
-# patched testbench and the ECO's cases, whose idle case reads LAYER back
-# with bit 26.
-SIGNED_TOP = $(ECO_BUILD)/6_final.v
-
 RELEASE_CHECKS = CHECK_BUILD_conv_top=$(RELEASE_TOP_BUILD) CHECK_IR_TILE=$(TILE_KIT_SIGNOFF) CHECK_IR_TOP=$(RELEASE_TOP_SIGNOFF)
 RELEASE_POWER  = POWER_STAGE=6_final POWER_TOP_NETLIST=$(RELEASE_TOP) POWER_TILE_NETLIST=$(TILE_BUILD)/6_final.v \
-                 POWER_FOLDER=build/power/release POWER_BENCH=$(RELEASE_SOURCE)/tb/conv_tb.sv \
-                 POWER_CASES=tests/cases/signed_out POWER_PARASITICS=extract
+                 POWER_FOLDER=build/power/release POWER_PARASITICS=extract
 RELEASE_FLAT   = FLAT_TOP=$(RELEASE_TOP) FLAT_FOLDER=build/flat_release
 RELEASE_KIT    = FLAT_TOP=$(RELEASE_TOP) FLAT_FOLDER=build/flat_release_kit \
                  FLAT_CELLS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib \
@@ -1309,15 +1183,8 @@ RELEASE_KIT    = FLAT_TOP=$(RELEASE_TOP) FLAT_FOLDER=build/flat_release_kit \
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_SUMMARY)
-	$(call signoff_step,tile_1_2_layout,$(MAKE) final views kit-tile-views LEVEL=conv_tile)
-	$(call signoff_step,top_1_1_layout,$(MAKE) final LEVEL=conv_top)
-	$(call signoff_step,top_1_2_layout,$(MAKE) eco-final)
-	$(call signoff_step,top_1_3_layout,$(MAKE) kit-eco-final kit-eco-views)
-	$(call signoff_step,tile_layout,$(MAKE) spare-eco-tile-final spare-eco-tile-views)
-	$(call signoff_step,top_1_4_layout,$(MAKE) spare-eco-top-final spare-eco-top-views spare-eco-list)
-	$(call signoff_step,top_layout,$(MAKE) config-eco-final config-eco-masks)
-	$(call signoff_step,release_sums,$(MAKE) release-sums release-sums-broken)
-	$(call signoff_step,eco_broken,$(MAKE) eco-broken)
+	$(call signoff_step,tile_layout,$(MAKE) final views kit-tile-views spare-list LEVEL=conv_tile)
+	$(call signoff_step,top_layout,$(MAKE) final views spare-list LEVEL=conv_top)
 	$(call signoff_step,handoff,$(MAKE) handoff-collect handoff-broken)
 	@$(MAKE) --no-print-directory -j 2 signoff-runs signoff-scripts
 	$(call signoff_step,checks,$(MAKE) -k checks $(RELEASE_CHECKS))
@@ -1335,14 +1202,14 @@ signoff-runs:
 	$(call signoff_step,tile_kit_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/$(TILE_LEVEL)_kit.toml --record --out $(TILE_KIT_SIGNOFF))
 	$(call signoff_step,top_kit_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/$(RELEASE_TOP_LEVEL).toml --record --out $(RELEASE_TOP_SIGNOFF))
 
-# The project's own checks of the tile and the released top. Power takes
-# its own extraction of both levels, as in run release_1_2, so that its
-# figures do not depend on how far the sign-off runs beside it have got.
+# The project's own checks of both levels. Power takes its own extraction
+# of both levels, so that its figures do not depend on how far the sign-off
+# runs beside it have got.
 signoff-scripts:
 	$(call signoff_step,top_floorplan,$(MAKE) -k release-floorplan floorplan-broken FLOORPLAN_PLACED=$(RELEASE_TOP_BUILD)/6_final.def)
 	$(call signoff_step,tile_equivalence,$(MAKE) equivalence LEVEL=conv_tile EQ_STAGE=6_final EQ_NETLIST=$(TILE_BUILD)/6_final.v)
 	$(call signoff_step,top_equivalence,$(MAKE) release-equivalence)
-	$(call signoff_step,power,$(MAKE) $(RELEASE_SOURCE_TARGET) power $(RELEASE_POWER))
+	$(call signoff_step,power,$(MAKE) power $(RELEASE_POWER))
 	$(call signoff_step,power_broken,$(MAKE) power-broken $(RELEASE_POWER))
 	$(call signoff_step,shift_ports,$(MAKE) shift-ports shift-ports-broken SHIFT_FOLDER=build/shift_ports_release SHIFT_TOP_NETLIST=$(RELEASE_TOP))
 	$(call signoff_step,clock_offset,$(MAKE) clock-offset clock-offset-broken)
@@ -1355,8 +1222,8 @@ signoff-scripts:
 .PHONY: signoff signoff-runs signoff-scripts
 
 # The release bars of the sign-off command at the tile on both sets of cell
-# views and at the released top, on the layouts that make signoff built,
-# each run in a folder of its own
+# views and at the top, on the layouts that make signoff built, each run in
+# a folder of its own
 RELEASE_LEVELS = $(TILE_LEVEL) $(TILE_LEVEL)_kit $(RELEASE_TOP_LEVEL)
 
 release-check:
@@ -1374,30 +1241,24 @@ release-check:
 	done
 	@! grep -q FAIL $(SIGNOFF_LOGS)/release.txt
 
-# Sign-off's whole runs of the earlier releases' tile and tops, outside the
-# release run: release 1.1's top, release 1.2's ECO'd top, release 1.3's
-# tile on both sets of cell views and its top, and release 1.4's top, whose
-# tile is the released one. Their figures are not
-# recorded again, so the record check holds them to those of their own
-# release runs. The tops' levels check reads the tile's whole run, which
-# runs first.
-signoff-earlier: SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/earlier.txt
+.PHONY: release-check
 
-signoff-earlier:
-	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_SUMMARY)
-	$(call signoff_step,earlier_tile_layout,$(MAKE) final views kit-tile-views LEVEL=conv_tile)
-	$(call signoff_step,earlier_top_1_1_layout,$(MAKE) final LEVEL=conv_top)
-	$(call signoff_step,earlier_top_1_2_layout,$(MAKE) eco-final)
-	$(call signoff_step,earlier_top_1_3_layout,$(MAKE) kit-eco-final)
-	$(call signoff_step,earlier_top_1_4_layout,$(MAKE) spare-eco-top-final)
-	$(call signoff_step,earlier_tile_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_tile.toml --out $(SIGNOFF_RUNS)/conv_tile.full)
-	$(call signoff_step,earlier_tile_kit_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_tile_kit.toml --out $(SIGNOFF_RUNS)/conv_tile_kit.full)
-	$(call signoff_step,earlier_top_1_1_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top.toml --out $(SIGNOFF_RUNS)/conv_top.full)
-	$(call signoff_step,earlier_top_1_2_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top_signed.toml --out $(SIGNOFF_RUNS)/conv_top_signed.full)
-	$(call signoff_step,earlier_top_1_3_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top_kit.toml --out $(SIGNOFF_RUNS)/conv_top_kit.full)
-	$(call signoff_step,earlier_top_1_4_signoff,signoff run -j $(SIGNOFF_JOBS) signoff/conv_top_spare_kit.toml --out $(SIGNOFF_RUNS)/conv_top_spare_kit.full)
-	@cat $(SIGNOFF_SUMMARY)
-	@! grep -q FAIL $(SIGNOFF_SUMMARY)
+# ============================================================================
+# Release 1.5
+# ============================================================================
 
-.PHONY: release-check signoff-earlier
+# Release 1.5, the 118 MHz part, rebuilt from its commit in a clone of its
+# own, where its make signoff runs as it did at its release. Sign-off looks
+# for the lock beside the project's root, so it does not compare the lock
+# in that folder.
+RELEASE_1_5_COMMIT = 9b9994f
+RELEASE_1_5_FOLDER = build/release_1_5
+
+release-1.5:
+	rm -rf $(RELEASE_1_5_FOLDER)
+	git clone --quiet --no-checkout $(CURDIR) $(RELEASE_1_5_FOLDER)
+	git -C $(RELEASE_1_5_FOLDER) checkout --quiet $(RELEASE_1_5_COMMIT)
+	mkdir -p $(RELEASE_1_5_FOLDER)/build
+	$(MAKE) -C $(RELEASE_1_5_FOLDER) signoff THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
+
+.PHONY: release-1.5

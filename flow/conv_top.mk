@@ -10,7 +10,7 @@ conv_top_SRAMS      = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm
 # The placed tile's abstract and slow-corner timing model. Each corner's
 # model is written in a session of its own from an SDC without
 # set_driving_cell.
-conv_top_TILE_VIEWS = build/conv_tile/views
+conv_top_TILE_VIEWS = $(TILE_DIR)/views
 
 # The tile's RTL declares the black box; its body is not built here
 conv_top_TOP        = conv_top
@@ -55,7 +55,7 @@ conv_top_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 # the same inputs keeps the library that is there.
 conv_top_PLATFORM        = $(BUILD)/platform
 conv_top_CELL_GDS        = $(foreach sram,$(conv_top_SRAMS),$(conv_top_SRAM_VIEWS)/gds/$(sram).gds) \
-                           build/conv_tile/6_final.gds
+                           $(TILE_DIR)/6_final.gds
 conv_top_PLATFORM_INPUTS = flow/conv_top.platform.py $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(conv_top_CELL_GDS)
 
 ifeq ($(LEVEL),conv_top)

@@ -13,8 +13,8 @@ set -euo pipefail
 # MANIFEST gives each file's MD5 sum, the run and commit it came from, the
 # standard-cell views that a model was made with, and the build file it was
 # copied from. RUN defaults to the commit. HANDOFF_TOP_BUILD names the
-# build folder of the top's layout and views (build/conv_top_kit, or an
-# earlier top's), HANDOFF_TILE_BUILD that of the tile (build/conv_tile),
+# build folder of the top's layout and views (build/conv_top_125, or an
+# earlier top's), HANDOFF_TILE_BUILD that of the tile (build/conv_tile_125),
 # HANDOFF_KIT_VIEWS the folder of the tile's kit-view models (views_kit in
 # the tile's folder), and HANDOFF_CHECKS that of the model check
 # (build/model_check). With HANDOFF_SPARES=yes (the default) each level's
@@ -23,8 +23,8 @@ set -euo pipefail
 # of a metal-only ECO (1_plan.txt in its folder) goes with the top.
 
 folder=${1:-build/handoff}
-top_build=${HANDOFF_TOP_BUILD:-build/conv_top_kit}
-tile_build=${HANDOFF_TILE_BUILD:-build/conv_tile}
+top_build=${HANDOFF_TOP_BUILD:-build/conv_top_125}
+tile_build=${HANDOFF_TILE_BUILD:-build/conv_tile_125}
 kit_views=${HANDOFF_KIT_VIEWS:-$tile_build/views_kit}
 checks=${HANDOFF_CHECKS:-build/model_check}
 spares=${HANDOFF_SPARES:-yes}

@@ -5,7 +5,7 @@
 set -euo pipefail
 
 # Usage: scripts/bench/run_monitors.sh [-p PATCH] [-t TEST] FOLDER from the
-# project root. Runs every plusargs entry of designs/conv_top.json, or only
+# project root. Runs every plusargs entry of designs/conv_top_125.json, or only
 # those of +test=TEST, with tb/monitors.sv beside the testbench. PATCH is
 # applied to a copy of rtl/ in FOLDER. A run passes when the simulator exits
 # 0, the bench prints BENCH PASS and the monitors print MONITORS PASS with
@@ -42,7 +42,7 @@ export THREADS=${THREADS:-4}
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-design=designs/conv_top.json
+design=designs/conv_top_125.json
 monitors=tb/monitors.sv
 
 for file in "$design" "$monitors" "$simulator" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"; do

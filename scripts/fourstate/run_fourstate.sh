@@ -11,7 +11,7 @@ set -euo pipefail
 # tile netlist without the reset of lane 0's compare flop) must fail.
 # FOURSTATE_SIMULATOR (default tools/simulate_fourstate.sh), THREADS (default
 # 2), FOURSTATE_CYCLES (default 400) and FOURSTATE_DESIGN (the design file
-# that lists the RTL, default designs/conv_top.json) may be set.
+# that lists the RTL, default designs/conv_top_125.json) may be set.
 
 fail() {
     echo "fourstate: ERROR $*"
@@ -24,11 +24,11 @@ if [ $# -lt 2 ] || [ $# -gt 4 ]; then
 fi
 variant=$1
 folder=$2
-tile_netlist=${3:-build/conv_tile/6_final.v}
-top_netlist=${4:-build/conv_top/6_final.v}
+tile_netlist=${3:-build/conv_tile_125/6_final.v}
+top_netlist=${4:-build/conv_top_125/6_final.v}
 simulator=${FOURSTATE_SIMULATOR:-tools/simulate_fourstate.sh}
 cycles=${FOURSTATE_CYCLES:-400}
-design=${FOURSTATE_DESIGN:-designs/conv_top.json}
+design=${FOURSTATE_DESIGN:-designs/conv_top_125.json}
 export THREADS=${THREADS:-2}
 
 case $variant in

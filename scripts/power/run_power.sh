@@ -7,7 +7,7 @@ set -euo pipefail
 # Usage: scripts/power/run_power.sh TOP_NETLIST TILE_NETLIST [FOLDER]
 # from the project root. THREADS (default 4), POWER_SIMULATOR (default
 # tools/simulate_activity.sh), POWER_BENCH (tb/conv_tb.sv), POWER_CASES
-# (tests/cases, the bench's case folder) and POWER_PARASITICS (signoff, or
+# (tests/cases/signed_out, the bench's case folder) and POWER_PARASITICS (signoff, or
 # extract to extract every routed level here) may be set in the environment.
 # A routed netlist (6_final.v) is analysed with the parasitics of its layout,
 # and a placed one (5_2_cts.v, say) with wires estimated from its DEF. The
@@ -29,7 +29,7 @@ folder=${3:-build/power/$(basename "$top_netlist" .v)}
 threads=${THREADS:-4}
 simulator=${POWER_SIMULATOR:-tools/simulate_activity.sh}
 bench=${POWER_BENCH:-tb/conv_tb.sv}
-cases=${POWER_CASES:-tests/cases}
+cases=${POWER_CASES:-tests/cases/signed_out}
 parasitics=${POWER_PARASITICS:-signoff}
 
 # ============================================================================

@@ -10,8 +10,8 @@ set -euo pipefail
 # on each set of standard-cell views. May be set: THREADS (2), OFFSET_SETS
 # (platform kit), OFFSET_CORNERS (slow fast), OFFSET_SDC (the functional
 # constraints), and the folders of the tile's models made with each set,
-# OFFSET_TILE_VIEWS (build/conv_tile/views) and OFFSET_KIT_TILE_VIEWS
-# (build/conv_tile/views_kit). OFFSET_NETS may name nets whose sinks' own
+# OFFSET_TILE_VIEWS (build/conv_tile_125/views) and OFFSET_KIT_TILE_VIEWS
+# (build/conv_tile_125/views_kit). OFFSET_NETS may name nets whose sinks' own
 # crossing slacks are printed as well.
 
 fail() {
@@ -41,8 +41,8 @@ declare -A cell_libs=(
     [kit]=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 )
 declare -A tile_views=(
-    [platform]=${OFFSET_TILE_VIEWS:-build/conv_tile/views}
-    [kit]=${OFFSET_KIT_TILE_VIEWS:-build/conv_tile/views_kit}
+    [platform]=${OFFSET_TILE_VIEWS:-build/conv_tile_125/views}
+    [kit]=${OFFSET_KIT_TILE_VIEWS:-build/conv_tile_125/views_kit}
 )
 cells_of() { case $1 in slow) echo slow_1p08V_125C ;; fast) echo fast_1p32V_m40C ;; esac; }
 sram_of()  { case $1 in slow) echo slow_1p08V_125C ;; fast) echo fast_1p32V_m55C ;; esac; }

@@ -337,10 +337,10 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--sessions", required=True)
     parser.add_argument("--paths", type=int, default=10)
-    parser.add_argument("--limits", default="signoff/conv_top.limits.toml")
-    parser.add_argument("--tile-limits", default="signoff/conv_tile.limits.toml")
-    parser.add_argument("--top-signoff", default="build/signoff/conv_top.full")
-    parser.add_argument("--tile-signoff", default="build/signoff/conv_tile.full")
+    parser.add_argument("--limits", default="signoff/conv_top_125.limits.toml")
+    parser.add_argument("--tile-limits", default="signoff/conv_tile_125.limits.toml")
+    parser.add_argument("--top-signoff", default="build/signoff/conv_top_125_kit.full")
+    parser.add_argument("--tile-signoff", default="build/signoff/conv_tile_125.full")
     arguments = parser.parse_args()
     folder = arguments.folder
 

@@ -33,8 +33,8 @@ sessions=${FLAT_SESSIONS:-slow:func slow:shift fast:func fast:shift}
 paths=${FLAT_PATHS:-10}
 constraints=${FLAT_SDC_FOLDER:-constraints}
 declare -A signoff_runs=(
-    [conv_top]=${FLAT_TOP_SIGNOFF:-build/signoff/conv_top.full}
-    [conv_tile]=${FLAT_TILE_SIGNOFF:-build/signoff/conv_tile.full}
+    [conv_top]=${FLAT_TOP_SIGNOFF:-build/signoff/conv_top_125_kit.full}
+    [conv_tile]=${FLAT_TILE_SIGNOFF:-build/signoff/conv_tile_125.full}
 )
 tiles="u_tile0 u_tile1 u_tile2 u_tile3"
 

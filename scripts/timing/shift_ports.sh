@@ -8,8 +8,8 @@ set -euo pipefail
 # both levels are routed and the tile's views exist. Writes a report for
 # each corner and design and FOLDER/table.rst. May be set: THREADS (4),
 # SHIFT_CORNERS (slow fast), SHIFT_SRAMS (the top's five macros),
-# SHIFT_TOP_NETLIST (build/conv_top/6_final.v, with its SPEF beside it) and
-# SHIFT_TILE_NETLIST (build/conv_tile/6_final.v, with its SPEF beside it and
+# SHIFT_TOP_NETLIST (build/conv_top_125/6_final.v, with its SPEF beside it) and
+# SHIFT_TILE_NETLIST (build/conv_tile_125/6_final.v, with its SPEF beside it and
 # its models in views there).
 
 fail() {
@@ -36,7 +36,7 @@ for tool in sta tclsh; do
     command -v $tool > /dev/null || fail "$tool is not installed"
 done
 
-netlist=${SHIFT_TOP_NETLIST:-build/conv_top/6_final.v}
+netlist=${SHIFT_TOP_NETLIST:-build/conv_top_125/6_final.v}
 sdc=constraints/conv_top.shift.sdc
 cells=$FLOW_HOME/platforms/ihp-sg13g2/lib
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -65,7 +65,7 @@ rm -f "$folder"/*.txt "$folder"/*.log "$folder"/table.rst
 # One corner a session, because with several loaded the clock latencies
 # mix. Each corner is timed on the tile's models, then flat with the tile's
 # netlist and SPEF in the four instances.
-tile_netlist=${SHIFT_TILE_NETLIST:-build/conv_tile/6_final.v}
+tile_netlist=${SHIFT_TILE_NETLIST:-build/conv_tile_125/6_final.v}
 [ -f "$tile_netlist" ] || fail "missing $tile_netlist"
 
 reports=""

@@ -2,8 +2,8 @@
 # finish.tcl  Fill, final checks, database, DEF, netlist and chains
 # ----------------------------------------------------------------------------
 
-source eco/spares/common.tcl
-source eco/scan_chains.tcl
+source flow/spares/common.tcl
+source flow/eco/scan_chains.tcl
 
 read_corners
 read_db $build/5_antenna.odb

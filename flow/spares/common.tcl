@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
-# common.tcl  Settings and procedures of ECO spares
+# common.tcl  Settings and procedures of the spare stages
 # ----------------------------------------------------------------------------
 
 # The procedures of ECO signed_out serve this ECO too. Its marks of new
 # cells are replaced below by this ECO's own.
-source eco/signed_out/common.tcl
+source flow/eco/common.tcl
 
 # ============================================================================
 # Settings

@@ -2,7 +2,7 @@
 # place.tcl  Spare clusters created and legalized over fill
 # ----------------------------------------------------------------------------
 
-source eco/spares/common.tcl
+source flow/spares/common.tcl
 
 read_db $spare(start)
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# common.tcl  Settings and procedures of ECO signed_out
+# common.tcl  Settings and procedures of the ECO stages
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl

@@ -2,7 +2,7 @@
 # plan.tcl  Grid points of the spare clusters
 # ----------------------------------------------------------------------------
 
-source eco/spares/common.tcl
+source flow/spares/common.tcl
 
 read_db $spare(start)
 

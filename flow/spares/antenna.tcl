@@ -2,13 +2,13 @@
 # antenna.tcl  Antenna check, repair and routing until clean
 # ----------------------------------------------------------------------------
 
-source eco/kit_closure/common.tcl
+source flow/spares/common.tcl
 
-read_view_sets
 read_db $build/4_route.odb
 
 set block  [ord::get_db_block]
 set before [snapshot]
+set prints [wire_prints]
 layers
 lassign $flow(signal_layers) bottom top
 
@@ -17,8 +17,8 @@ lassign $flow(signal_layers) bottom top
 # ============================================================================
 
 # The check runs on the last routes. Each round adds diodes where a net
-# breaks the rule, legalizes them among locked start cells and routes
-# their nets again, until the check is clean.
+# breaks the rule, legalizes them among locked start cells and spares, and
+# routes their nets again, until the check is clean.
 set rounds  0
 set diodes  {}
 set history {}
@@ -33,31 +33,21 @@ while {1} {
 
     set insts_before [snapshot]
     set nets_before  [net_names]
+    set spares [lmap inst [new_cells] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        set inst
+    }]
     global_route -start_incremental
     repair_antennas $flow(antenna_diode) -iterations $flow(antenna_iterations) \
         -ratio_margin $flow(antenna_margin)
-
-    # The repair fills the gaps beside its diodes with fill and decap cells.
-    # They are removed at once, because decap cells break M1.b and the final
-    # stage lays plain fill.
-    set gap_fill {}
-    foreach inst [$block getInsts] {
-        set master [master_of $inst]
-        if {[dict exists $insts_before [$inst getName]]} continue
-        if {[is_fill $master] || [string match sg13g2_decap_* $master]} {
-            lappend gap_fill $inst
-        }
-    }
-    foreach inst $gap_fill {
-        odb::dbInst_destroy $inst
-    }
-    patch 5_antenna_round
-    foreach inst [adopt $insts_before $nets_before] {
-        lappend diodes [list [$inst getName] [master_of $inst]]
-    }
+    lappend diodes {*}[adopt $insts_before $nets_before]
     set fills [lift_fill]
     place_new
     return_fill $fills
+    foreach inst $spares {
+        $inst setPlacementStatus PLACED
+    }
     foreach net [touched_nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -79,26 +69,20 @@ while {1} {
 # ============================================================================
 
 patch 5_antenna
-
-# The rounds may add diodes and nothing else
-set others [lmap item $diodes {
-    lassign $item name master
-    if {$master eq $flow(antenna_diode)} continue
-    format "%s (%s)" $name $master
-}]
-if {[llength $others]} {
-    error "5_antenna added or resized [llength $others] cells other than diodes: [join $others {, }]"
-}
 set counts [changes $before]
 if {[dict get $counts removed] || [dict get $counts resized] || [dict get $counts moved]
-        || [dict get $counts added] != [llength $diodes]} {
+        || [dict get $counts new_moved] || [dict get $counts added] != [llength $diodes]} {
     error "5_antenna changed other cells than its [llength $diodes] diodes: $counts"
 }
+foreach inst $diodes {
+    if {[master_of $inst] ne $flow(antenna_diode)} {
+        error "5_antenna added [$inst getName] ([master_of $inst]), which is no diode"
+    }
+}
+hold_start_cells 5_antenna $before
 check_macros
 checkpoint 5_antenna
 
-set file [open $build/reports/5_antenna.txt w]
-set line "5_antenna: nets breaking the rules in each check [join $history {, }]; $rounds rounds of repair, [llength $diodes] diodes"
-puts $line
-puts $file $line
-close $file
+set changed [changed_wires $prints]
+write_report 5_antenna [list \
+    "5_antenna: nets breaking the rules in each check [join $history {, }]; $rounds rounds of repair, [llength $diodes] diodes; wires of [llength $changed] nets changed"]

@@ -2,7 +2,7 @@
 # tie.tcl  Every spare input tied low, eight loads a tie cell
 # ----------------------------------------------------------------------------
 
-source eco/spares/common.tcl
+source flow/spares/common.tcl
 
 read_db $build/2_place.odb
 

@@ -2,7 +2,7 @@
 # broken_ninth.tcl  Placed clusters with one gate too many in cluster 00
 # ----------------------------------------------------------------------------
 
-source eco/spares/common.tcl
+source flow/spares/common.tcl
 
 read_db $::env(SPARE_ECO_BROKEN_PLACE)
 

@@ -2,7 +2,7 @@
 # route.tcl  Incremental routing of the tie nets
 # ----------------------------------------------------------------------------
 
-source eco/spares/common.tcl
+source flow/spares/common.tcl
 
 read_db $build/3_tie.odb
 

@@ -1,94 +1,0 @@
-# ----------------------------------------------------------------------------
-# conv_tile_kit.toml  The released tile signed off on the kit's cell views
-# ----------------------------------------------------------------------------
-include = "signoff/conv_tile.limits.toml"
-design = "designs/conv_tile.json"
-
-# Release 1.2's routed tile and every setting of conv_tile.toml, timed on the
-# kit's own standard-cell Liberty (revision 0.1.4) in place of the flow
-# platform's (revision 0.1.3), which chip integration times with.
-
-# The kit's density rules stay off. Its global minimums are rules of the
-# chip, which Metal2, Metal3 and the top metals of the tile cannot meet
-# alone (doc/integration.rst, section 5.6).
-
-[files]
-synth = "build/conv_tile/1_synth.v"
-def = "build/conv_tile/6_final.def"
-gds = "build/conv_tile/6_final.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/conv_tile.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/conv_tile.shift.sdc"]
-
-# Corners of the kit, each on the kit's own standard-cell Liberty
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-
-# Kit memories of the surrounding top, for the testbench
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Port budgets of the tile, 5.5 ns outside on each side
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 5.5]
-output_ns = [0.0, 5.5]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# Shift mode: the scan ports at the top's scan budget, the rest at the
-# functional budget
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 5.5]
-output_ns = [0.0, 5.5]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops become scan flops at the floorplan and are stitched after the first placement"
-

@@ -1,163 +1,0 @@
-# ----------------------------------------------------------------------------
-# conv_top_config_kit.toml  The top after ECO config_window, kit's views
-# ----------------------------------------------------------------------------
-include = "signoff/conv_top.limits.toml"
-design = "designs/conv_top_config.json"
-related_clocks = [["clk", "axil_clk"]]
-
-# The kit's density rules stay off. Its global Activ minimum is a rule of
-# the chip, which the top cannot meet alone (doc/integration.rst, section
-# 5.6).
-
-# The reference netlist is the synthesis of ECO config_window's patched
-# RTL. The layout is release 1.4's top with spare cells reconnected in the
-# metal layers, which merges release 1.4's spare tile unchanged.
-[files]
-synth = "build/conv_top_config/synth/1_synth.v"
-def = "build/conv_top_config/6_final.def"
-gds = "build/conv_top_config/6_final.gds"
-
-# Corners of the kit, each on the kit's own standard-cell Liberty
-# (revision 0.1.4), which chip integration times with
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/conv_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/conv_top.shift.sdc"]
-
-# Kit memories
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Hardened tile with spare cells, with its models made on the kit's cell
-# views
-[[macro]]
-name = "conv_tile"
-lef = "build/conv_tile_spare/views/conv_tile.lef"
-gds = "build/conv_tile_spare/6_final.gds"
-lib = { slow = "build/conv_tile_spare/views_kit/conv_tile_slow.lib", typical = "build/conv_tile_spare/views_kit/conv_tile_typ.lib", fast = "build/conv_tile_spare/views_kit/conv_tile_fast.lib" }
-
-# Ports the locked limits leave open
-# In func mode the scan ports carry no traffic; they get the stream budgets.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 4.2]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# Resets and scan
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axil_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each sampled by its own domain's synchronizer"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops become scan flops at the floorplan and are stitched after the first placement, and the ECO's new flops are stitched into the chains"
-
-[[allow]]
-what = "constant_output"
-names = ["m_axis_tkeep"]
-reason = "every output beat carries eight bytes"
-
-[[allow]]
-what = "constant_output"
-names = ["s_axil_bresp", "s_axil_rresp"]
-reason = "every AXI4-Lite response is OKAY"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
-reason = "no register field reaches above bit 26 (LAYER signed_out), and bits outside the fields ignore writes"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains, one after each tile exit and one where a chain changes from clk to axil_clk"
-
-# ============================================================================
-# ECO
-# ============================================================================
-
-# The start is release 1.4's routed top. The ECO reconnects spare cells
-# that stand in the base layers, so every cell keeps its master and place,
-# and the masks that carry only power, and Metal5 with Via4, stay exactly
-# as they are.
-[frozen]
-start = "build/conv_top_spare/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only ECO: spare cells of release 1.4 are reconnected in Metal1 to Metal4 and Via1 to Via3, and no cell is added, removed, moved or resized"
-
-# Bounds of the ECO, from its change list (runs/eco_config_window.rst)
-[[goal]]
-figure = "cells_added"        # a metal-only change adds no cell
-max = 0
-
-[[goal]]
-figure = "cells_removed"      # spares are reconnected, none taken out
-max = 0
-
-[[goal]]
-figure = "cells_resized"      # every cell keeps its master
-max = 0
-
-[[goal]]
-figure = "cells_moved"        # base layers are held
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"      # the 32 nets of the change list (17 start nets and 15 new ones) are routed again whole, every other net is held
-max = 32
-
-[[goal]]
-figure = "setup_slack_ns"     # the kit's slow corner keeps release 1.4's margin of 0.05 ns in both modes
-min = 0.05

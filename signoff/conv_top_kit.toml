@@ -1,170 +1,0 @@
-# ----------------------------------------------------------------------------
-# conv_top_kit.toml  The top after ECO kit_closure, on the kit's cell views
-# ----------------------------------------------------------------------------
-include = "signoff/conv_top.limits.toml"
-design = "designs/conv_top_signed.json"
-related_clocks = [["clk", "axil_clk"]]
-
-# The kit's density rules stay off. Its global Activ minimum is a rule of
-# the chip, which the top cannot meet alone (doc/integration.rst, section
-# 5.6).
-
-# The reference netlist is the patched RTL's own synthesis, as for
-# conv_top_signed. The layout is release 1.2's routed top after ECO
-# kit_closure, which sizes and moves cells only.
-[files]
-synth = "build/conv_top_signed/synth/1_synth.v"
-def = "build/conv_top_kit/6_final.def"
-gds = "build/conv_top_kit/6_final.gds"
-
-# Corners of the kit, each on the kit's own standard-cell Liberty
-# (revision 0.1.4), which chip integration times with
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/conv_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/conv_top.shift.sdc"]
-
-# Kit memories
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Hardened tile, with its models made on the kit's cell views
-[[macro]]
-name = "conv_tile"
-lef = "build/conv_tile/views/conv_tile.lef"
-gds = "build/conv_tile/6_final.gds"
-lib = { slow = "build/conv_tile/views_kit/conv_tile_slow.lib", typical = "build/conv_tile/views_kit/conv_tile_typ.lib", fast = "build/conv_tile/views_kit/conv_tile_fast.lib" }
-
-# Ports the locked limits leave open
-# In func mode the scan ports carry no traffic; they get the stream budgets.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 4.2]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# Resets and scan
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axil_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each sampled by its own domain's synchronizer"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops become scan flops at the floorplan and are stitched after the first placement, and the ECO's new flops are stitched into the chains"
-
-[[allow]]
-what = "constant_output"
-names = ["m_axis_tkeep"]
-reason = "every output beat carries eight bytes"
-
-[[allow]]
-what = "constant_output"
-names = ["s_axil_bresp", "s_axil_rresp"]
-reason = "every AXI4-Lite response is OKAY"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
-reason = "no register field reaches above bit 26 (LAYER signed_out), and bits outside the fields ignore writes"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains, one after each tile exit and one where a chain changes from clk to axil_clk"
-
-# ============================================================================
-# ECO
-# ============================================================================
-
-# The start is release 1.2's routed ECO'd top. Its ports, pins, outline,
-# clock tree, logic and placed cells stay. Four cells of the requantizer's
-# product path grow in place over fill, which sign-off does not count.
-[frozen]
-start = "build/conv_top_signed/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = [
-    # the first cell of s_axil_wdata[26], a delay cell from hold repair,
-    # moved from 119 um inside the die to beside its pin as every other
-    # input's first cell stands, so that the chip's driver no longer sees
-    # the wire; it keeps its delay, so the port's hold stays as it was
-    "signed_out_input_s_axil_wdata_26",
-]
-reason = "the ECO resizes cells of the two product paths that missed the margin on the kit's views, each in place over fill, and moves the one port cell named; no cell is added, removed or moved otherwise"
-
-# Bounds of the ECO, derived from the paths it repairs. The kit's slow
-# corner left two endpoints under the margin, product_high[30] and [31],
-# whose paths share 36 stages from operand_sum[5]. The repair sized four of
-# their cells, one a round.
-[[goal]]
-figure = "cells_added"        # no buffer, clone or diode was needed; one buffer for each of the two paths at most
-max = 2
-
-[[goal]]
-figure = "cells_removed"      # sizing and moving remove no cell
-max = 0
-
-[[goal]]
-figure = "cells_resized"      # four cells of the two paths, twice over
-max = 8
-
-[[goal]]
-figure = "cells_moved"        # the port cell of s_axil_wdata[26] alone (finding K3)
-max = 1
-
-[[goal]]
-figure = "nets_rerouted"      # the nets of up to eight sized cells of four pins each and of the port cell's two pins (34), and as many neighbours that the router moves
-max = 68
-
-[[goal]]
-figure = "setup_slack_ns"     # the kit's slow corner keeps 0.05 ns of setup in both modes, so that the block meets on the kit's views with room for the chip's own extraction
-min = 0.05
