@@ -9,7 +9,9 @@ Ondioline-CONV Interface
 This document gives everything that is seen at the ports and registers of
 ``conv_top`` and at the pins of the hardened tile ``conv_tile``. The function
 behind them is in the specification (``doc/spec.rst``). Numbers given here are
-the ones that verification uses.
+the ones that verification uses. They hold for revision 2, the 125 MHz grade,
+and for release 1.5 at 118 MHz alike, except for the clock periods, which
+are revision 2's.
 
 1 Top-level ports
 =================
@@ -22,8 +24,8 @@ clock arrival at the registers, with drivers of sg13g2_buf_4 strength and
 ==================  ====  =====  ==========  ===============================================
 Port                Dir   Width  Clock       Budget and function
 ==================  ====  =====  ==========  ===============================================
-clk                 in    1      --          core clock, 8.47 ns
-axil_clk            in    1      --          AXI4-Lite clock, clk divided by two, rising edges aligned
+clk                 in    1      --          core clock, 8.00 ns
+axil_clk            in    1      --          AXI4-Lite clock, 16.00 ns, clk divided by two, rising edges aligned
 rst_n               in    1      --          core reset, asynchronous, active low
 axil_rst_n          in    1      --          AXI4-Lite reset, asynchronous, active low
 s_axis_tdata        in    64     clk         stream in, 3.8 ns input delay
@@ -99,7 +101,7 @@ cout          1 to 64      output channels; channels at or above cout are never 
 group         1 to 40      input channels per group; the last group takes the rest
 k3            0, 1         1 for a 3x3 kernel, 0 for 1x1
 gate_en       0, 1         run the gate pre-pass in PLAN
-signed_out    0, 1         1 for signed results of RUN (added in release 1.2 by ECO signed_out)
+signed_out    0, 1         1 for signed results of RUN, 0 for results clamped at zero
 param_slot    0 to 3       parameter set used by PLAN (thresholds) and RUN (scale, shift)
 pool_rd_bank  0 to 3       pooled-sum bank read by the gate pre-pass
 pool_wr_bank  0 to 3       pooled-sum bank written by RUN
@@ -128,9 +130,8 @@ command.
 A CONTROL write that arrives during a WEIGHTS or PARAMS packet is checked at
 once but taken by the core only at the packet's TLAST (section 5). Between the
 two the command is pending, and LAYER, BANKS, GATE_THR and OUT_SIZE are closed
-to writes: the configuration window. (Changed in release 1.5 by ECO
-config_window. Earlier releases took a write in the window into the command's
-copy without a new check and left the window to the host.)
+to writes. This span is the configuration window, and it keeps the command's
+copy equal to the configuration that was checked.
 
 - The window opens at the ``axil_clk`` edge at which the accepted CONTROL write
   commits. It closes at the ``clk`` edge at which the core takes the command,
@@ -216,7 +217,7 @@ reads 0 in both formats.
 signed_out  Range        Byte
 ==========  ===========  =========================================================
 0           0 to 127     unsigned value, bit 7 always 0
-1           -128 to 127  two's complement (added in release 1.2 by ECO signed_out)
+1           -128 to 127  two's complement
 ==========  ===========  =========================================================
 
 TLAST is set on beat 7 of pixel 63 of every tile, and TKEEP is always 0xFF.
@@ -237,12 +238,12 @@ Register write while a command runs         The register changes, the running co
 LAYER write during a RUN with signed_out    The running RUN keeps the signed_out of its own copy for every
 set or clear                                result beat, pooled update and its last tile. A read returns the
                                             written value at once. The next command accepted takes the new
-                                            value. (Added in release 1.2 by ECO signed_out.)
+                                            value.
 RUN with signed_out set right after a RUN   Each RUN's results and pooled updates follow its own copy. The
 with it clear, or the reverse               second RUN is accepted only after the first RUN's last beat, so
                                             no result of one is formatted by the other's setting. Either
                                             RUN's pooled updates add results clamped at zero (specification,
-                                            section 3.7). (Added in release 1.2 by ECO signed_out.)
+                                            section 3.7).
 CONTROL write while busy                    Refused, STATUS.error sets, the running command is unaffected.
 CONTROL write while the core is in reset    Refused, STATUS.error sets.
 WEIGHTS packet during PLAN                  Held (header not accepted) until PLAN completes.
@@ -256,8 +257,7 @@ PARAMS packet during PLAN or RUN            Held until the command completes.
 CONTROL write during a WEIGHTS or PARAMS    The command waits until the packet's TLAST, then is accepted.
 packet
 Configuration write while a command is      Refused, STATUS.error sets, the command keeps the configuration
-pending                                     checked at its CONTROL write (section 2). (Changed in release 1.5
-                                            by ECO config_window.)
+pending                                     checked at its CONTROL write (section 2).
 WEIGHTS or PARAMS header while a command    Held until the command has been accepted, then follows the rules above.
 is pending
 Pass writes, stored-sum reads and the       One port: pass traffic first, the requantizer in the free cycles.
