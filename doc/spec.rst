@@ -14,7 +14,7 @@ classifier, one 8 x 8 output tile at a time. Its MAC array has 64
 output-channel lanes in four copies of one hardened tile. In every cycle one
 activation byte is broadcast to all lanes and each lane takes its own weight
 byte, so a 3x3 layer with 32 input and 64 output channels yields one output
-pixel every 9 x 32 = 288 cycles at 118 MHz (8.47 ns).
+pixel every 9 x 32 = 288 cycles, which is 2,304 ns at 125 MHz (8.00 ns).
 
 Before each layer a gate pre-pass scores every output channel from the pooled
 outputs of the previous layer and switches low-scoring channels off. The
@@ -24,8 +24,9 @@ after the first input-channel group falls below its channel threshold skips
 the remaining groups for that pixel. Gating saves power and never changes the
 cycle count of a pass.
 
-The design has two levels, whose names are used unchanged in the RTL, the
-sign-off configurations and the limits.
+The design has two levels, whose module names are used unchanged in the RTL
+and, with the suffix ``_125``, in the sign-off configurations, limits,
+design descriptions and build folders of the 125 MHz grade.
 
 =========  ===========  ===========================================================
 Level      Module       Instances
@@ -38,6 +39,27 @@ Tile t holds lanes 16t to 16t+15. The lane count per tile is the RTL parameter
 ``LANES`` and is 16. The weight memories deliver exactly 64 bytes a cycle and
 a layer has at most 64 output channels, so 64 lanes are both necessary and
 sufficient.
+
+This specification describes revision 2, the 125 MHz speed grade. Release
+1.5 (commit 9b9994f) is the same design at 118 MHz (8.47 ns). Revision 2
+keeps its function, outlines, memories, lane count, pin plan and port delays
+in ns, and holds the LAYER field ``signed_out``, the configuration window
+and the spare cells in its base design. Revision 2 has not yet been laid
+out. Figures measured on a layout in this document are therefore those of
+the 118 MHz part, from run release_1_5 or from the earlier run named beside
+them, and are marked so.
+
+The files of revision 2 are listed below.
+
+==============================================  ==================================  =================================
+Item                                            Tile                                Top
+==============================================  ==================================  =================================
+locked limits                                   signoff/conv_tile_125.limits.toml   signoff/conv_top_125.limits.toml
+sign-off, flow platform's cell views            signoff/conv_tile_125.toml          signoff/conv_top_125.toml
+sign-off, kit's cell views (revision 0.1.4)     signoff/conv_tile_125_kit.toml      signoff/conv_top_125_kit.toml
+design description                              designs/conv_tile_125.json          designs/conv_top_125.json
+build folder                                    build/conv_tile_125                 build/conv_top_125
+==============================================  ==================================  =================================
 
 The ports, registers and stream formats are in the interface document
 (``doc/interface.rst``), and integration notes in ``doc/integration.rst``.
@@ -166,8 +188,10 @@ bits at S = 2^23 - 1, scale = 65,535 and sh = 31.
 ``signed_out`` is LAYER bit 26 (interface document, section 2) in the copy of
 the configuration that the RUN took when it was accepted. With it set, the
 result byte is y in two's complement, so that the last layer of the
-classifier can give signed class scores. With it clear, every result is as
-in release 1.1. The field was added in release 1.2 by ECO signed_out.
+classifier can give signed class scores. With it clear, every result lies
+in 0 to 127. The requantizer forms a negative result on a path of its own
+beside the clamped one, and each result byte is the OR of the two with the
+sign in bit 7.
 
 3.7 Pooled sums
 ---------------
@@ -182,8 +206,7 @@ channel adds 0. Results outside the map are still sent on the stream.
 A negative result of a RUN with ``signed_out`` set adds 0, and its first
 update writes 0. A bank therefore holds the same sums whichever setting the
 RUN had, and the gate pre-pass of a later PLAN reads a bank that a signed RUN
-wrote exactly as section 3.1 gives. This rule was added in release 1.2 by
-ECO signed_out.
+wrote exactly as section 3.1 gives.
 
 3.8 Output tiles
 ----------------
@@ -213,12 +236,14 @@ weight_feeder     top    weight memories, packed writes, read addressing, per-la
 act_feeder        top    window memories, window addressing, pooled-sum source of the pre-pass,
                          activation and control pipeline to the tiles
 psum_path         top    partial-sum memories, shadow-chain traffic, masked writes, interlock
-requantizer       top    parameter and pooled-sum memories, requantization, pooled update, result beats
+requantizer       top    parameter and pooled-sum memories, requantization with clamped and signed
+                         result paths, pooled update, result beats
 chan_sched        top    mask, schedule, threshold loading, gate-bit memory, continue words
 sequencer         top    commands, tile, pass, pixel and tap counters, window slots, stalls, drains
 stream_in         top    AXI4-Stream input, packet decode, memory writes
 stream_out        top    AXI4-Stream output with a two-entry skid buffer
-axil_regs         top    AXI4-Lite slave, registers, command handshake, interrupt
+axil_regs         top    AXI4-Lite slave, registers, configuration window, command handshake,
+                         interrupt
 clock_gate        both   wrapper of sg13g2_slgcp_1
 reset_sync        top    reset synchronizer of one clock domain
 sram_*            top    wrappers of the five macro kinds
@@ -364,19 +389,32 @@ en_lane bits are on the tile pins (sections 4.2 and 4.6).
 The AXI4-Lite interface and its registers run on ``axil_clk``, everything else
 on ``clk``.
 
-=========  ========  ==========================================================
-Clock      Period    Source
-=========  ========  ==========================================================
-clk        8.47 ns   the chip's clock unit
-axil_clk   16.94 ns  the same unit, clk divided by two, rising edges aligned
-=========  ========  ==========================================================
+=========  ========  =========  ==========================================================
+Clock      Period    Frequency  Source
+=========  ========  =========  ==========================================================
+clk        8.00 ns   125 MHz    the chip's clock unit
+axil_clk   16.00 ns  62.5 MHz   the same unit, clk divided by two, rising edges aligned
+=========  ========  =========  ==========================================================
+
+Release 1.5 runs the same clocks at 8.47 ns and 16.94 ns. Every path of one
+clock therefore loses 0.47 ns of setup slack in revision 2, so a path with
+less than 0.47 ns of slack in release 1.5 must be changed.
 
 The two clocks are synchronous, so paths between them are timed as ordinary
-paths (8.47 ns at worst) and need no synchronizer. The clock tree balances
+paths (8.00 ns at worst) and need no synchronizer. The clock tree balances
 ``axil_clk``'s sinks to ``clk``'s insertion delay at the crossing registers.
 Delay buffers at the ``axil_clk`` root set the balance at the clock tree
 stage, and after detailed routing some are taken out again until the gap on
 the extracted wires is under half a buffer.
+
+The SRAMs are clocked ahead of the registers that take their read data. The
+kit's Liberty gives a clock-to-output delay at the slow corner of 6.27 to
+6.73 ns for the 512-word macros and 5.04 to 5.57 ns for the others. With the
+5% late derate the slowest read takes 7.07 ns of the 7.75 ns that the period
+leaves after the setup uncertainty, before any wire or capture setup. The
+clock tree builder therefore takes the macro clock pins as sinks of its own
+and clocks them ahead of the registers, by about 2 ns in release 1.5. In
+revision 2 this lead must be at least 1.56 ns at every macro.
 
 6.2 Resets
 ----------
@@ -414,13 +452,13 @@ Each reset must be held low for a minimum length, long enough to pass its
 synchronizer, to be seen by the other domain, and to clear every pipeline and
 handshake behind it.
 
-============  ====================  ==========================================================
-Reset         Minimum low time      Derivation
-============  ====================  ==========================================================
-rst_n         8 clk cycles          2 synchronizer flops, 1 to the reset pins, 2 for one
-                                    axil_clk edge to see it, and 3 cycles of margin
-axil_rst_n    4 axil_clk cycles     2 synchronizer flops, 1 to the reset pins, 1 of margin
-============  ====================  ==========================================================
+============  ====================  ========  ==========================================================
+Reset         Minimum low time      At 8.00   Derivation
+============  ====================  ========  ==========================================================
+rst_n         8 clk cycles          64 ns     2 synchronizer flops, 1 to the reset pins, 2 for one
+                                              axil_clk edge to see it, and 3 cycles of margin
+axil_rst_n    4 axil_clk cycles     64 ns     2 synchronizer flops, 1 to the reset pins, 1 of margin
+============  ====================  ========  ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset. After a
 reset rises, its domain's ports accept nothing for up to four cycles of that
@@ -589,7 +627,8 @@ design point (section 1). The planned sizes in the limits (16,400 tile cells,
 7.4 Outlines and pins
 ---------------------
 
-The outlines below are fixed from the frozen netlists. The die adds the core
+The outlines below are fixed from the frozen netlists, and revision 2 keeps
+them: the die areas are goals of its locked limits. The die adds the core
 margins of each level (4.80 x 3.78 um in the tile, 14.40 x 11.34 um at the
 top) on every side.
 
@@ -627,11 +666,12 @@ Band  Ports
 7.5 Spare cells
 ---------------
 
-Release 1.4 adds spare cells to the base layers of the tile and the top, so
-that a later logic fix can be made in the metal layers alone. The spares
-stand in clusters of the same 18 cells on a regular grid over each level's
-rows. They replace fill cells only, and no cell of the start moves, changes
-size or goes.
+Both levels carry spare cells in their base layers, so that a later logic fix
+can be made in the metal layers alone. The spares stand in clusters of the
+same 18 cells on a regular grid over each level's rows. In revision 2 the
+layout flow places them as part of the base design. Release 1.4 and 1.5 had
+the same clusters, added to finished layouts by ECO spares (integration
+notes, section 8).
 
 Each cluster holds the cells below. The widths are those of the platform's
 cell LEF, at the row height of 3.78 um.
@@ -656,10 +696,10 @@ sg13g2_tielo       4      --           1.92
 A cluster takes 64.80 um of row, or 244.94 um2. The flop is the design's
 own scan flop, since the flow does not use sg13g2_dfrbp cells.
 
-The number of clusters at each level follows from its standard-cell area at
-release 1.3, about 1% in the tile and 1.5% in the top. The table below gives
-the counts and the grid that the plan stage of ECO spares derived from each
-start database (run eco_spares).
+The number of clusters at each level was set from its standard-cell area at
+release 1.3, about 1% in the tile and 1.5% in the top, and revision 2 keeps
+these counts. The table below gives the counts and the grids of the 118 MHz
+layouts (run eco_spares).
 
 =====  ===========  ========  ==========  =====  ==========  ================
 Level  Cell area    Clusters  Spare area  Share  Grid        Pitch
@@ -668,11 +708,12 @@ tile   250,380 um2  10        2,449 um2   0.98%  2 x 5       256.32 x 143.64 um
 top    442,391 um2  27        6,613 um2   1.49%  9 x 6       324.96 x 389.97 um
 =====  ===========  ========  ==========  =====  ==========  ================
 
-The tile's cells and spares fill 252,829 um2 of its 368,178 um2 core, so its
-routed utilization goes from 68.0% to 68.67%, under the flow's ceiling of
-70% placed. That is the reason for the smaller share in the tile. The top
-goes from 58.26% to 58.35%, counted with its SRAMs and tiles. Both figures
-are those of the final stage of run eco_spares.
+In the 118 MHz layout the tile's cells and spares fill 252,829 um2 of its
+368,178 um2 core, a routed utilization of 68.67% against the flow's ceiling
+of 70% placed. That is the reason for the smaller share in the tile, and it
+leaves about 4,900 um2 of the tile's core for the cells that revision 2's
+timing repair adds. The top stands at 58.35%, counted with its SRAMs and
+tiles.
 
 The grid cuts the rows' extent into equal cells, and a cluster stands at the
 same place in each cell, given in tenths of the pitch. Where that place falls
@@ -680,29 +721,28 @@ off the rows, the cell gets no cluster. Rows are cut under every SRAM and
 tile and their 10 um halos, and in the plain channels between tiles 0 and 2
 and between tiles 1 and 3, so no cluster stands there or in any other
 keep-out or blockage. Of the grids with pitches between 1:2 and 2:1 that give
-exactly the planned count, the plan takes the one whose farthest unit is
-nearest to a cluster, where a unit's distance is the median over its cells of
-the distance to the nearest cluster (x plus y). In the tile every lane has
-half its cells within 123 um of a cluster. In the top the grid keeps one
-column in the strip of port logic at the west edge, beside the stream
-interfaces, the AXI4-Lite register block and its reset synchronizer, and
-every unit has half its cells within 300 um of a cluster (the requantizer,
-at 288 um, is the farthest). The sequencer's figure is 150 um.
+exactly the planned count, the one whose farthest unit is nearest to a
+cluster is taken, where a unit's distance is the median over its cells of
+the distance to the nearest cluster (x plus y). In the 118 MHz tile every
+lane has half its cells within 123 um of a cluster. In the top the grid
+keeps one column in the strip of port logic at the west edge, beside the
+stream interfaces, the AXI4-Lite register block and its reset synchronizer,
+and every unit has half its cells within 300 um of a cluster (the
+requantizer, at 288 um, is the farthest). The sequencer's figure is 150 um.
 
-Each cell of a cluster is legalized into the free sites nearest its grid
-point while every start cell is locked, and must stand within 60 um of it
-(x plus y). In run eco_spares the farthest cell stood 49.6 um from its point
-in the tile and 50.1 um in the top.
+Each cell of a cluster must stand within 60 um of its grid point (x plus y).
+In run eco_spares the farthest cell stood 49.6 um from its point in the tile
+and 50.1 um in the top.
 
 All 31 inputs of a cluster are tied low by four sg13g2_tielo cells, which
 carry 8, 8, 8 and 7 loads. The kit's Liberty gives the tie output no fanout
 limit, so its default of 8 applies, and the timer skips constant pins and
-would never report a ninth load. The tie stage therefore assigns the pins by
-construction and stops on a cluster that would need a ninth load on a tie
-cell. The flop's D, SCD, SCE, CLK and RESET_B are all low: it is held in
-reset with a known 0 at its output, its clock pin is no clock sink, so the
-clock tree does not change, and it is on no scan chain. Every output stays
-open.
+would never report a ninth load. The pins are therefore assigned to the ties
+by construction, and a cluster that would need a ninth load on a tie cell
+stops the build. The flop's D, SCD, SCE, CLK and RESET_B are all low: it is
+held in reset with a known 0 at its output, its clock pin is no clock sink,
+so the clock tree does not change, and it is on no scan chain. Every output
+stays open.
 
 A metal-only change finds the spares in the list that each level hands off
 (``spares.txt``: instance, cell, place, orientation and the tie net of each
@@ -715,15 +755,10 @@ synchronized reset, and that change must time the new sink at both corners
 and name it in its own frozen table. The spare's tie cells stay in place with
 fewer loads.
 
-The spares add no pin to the tile, so its abstract stays that of release 1.2
-and the top keeps its tile master. The top's GDS merges the tile with its
-spares.
-
-Release 1.5 uses 15 of the top's spares for the configuration window
-(interface, section 2): eight in cluster 14 beside the register block, six
-in cluster 18 and one in cluster 13 (ECO config_window, run
-eco_config_window). The other 471 spares of the top and all 180 of the tile
-stay tied.
+The spares add no pin to the tile. The top's GDS merges the tile with its
+spares. The configuration window (interface, section 2) is part of the
+register block's RTL in revision 2, so every spare of both levels is tied
+in its base layout. Release 1.5 had used 15 of the top's spares for it.
 
 
 8 Power
@@ -813,7 +848,8 @@ second output tile to the first result beat of the fourth, divided by 64 times
 the two tiles in between. In steady state the result beats keep a fixed
 distance to the first tap of their tile, so N equals the cycles per pixel of
 the array, with window loads, partial-sum traffic and requantization inside
-the span. The limit is 288.
+the span. The limit is 288 cycles, or 2,304 ns at 8.00 ns, the goal
+``pixel_time_ns`` of the top's locked limits.
 
 10 RTL freeze
 =============
@@ -838,8 +874,19 @@ and their clock branch taking 0.77 mW in the partial load, as much as in
 the full load, so they are now clocked per weight macro on a change of its
 continue bits only (sections 4.6 and 8.2, design review, section 4).
 
-Release 1.2 adds the LAYER field ``signed_out`` (sections 3.6 and 3.7) by
-ECO signed_out. The RTL of release 1.1 stays frozen, and its routed top is
-the ECO's start. The change is a patch in ``eco/signed_out/`` that the build
-applies to a copy of the RTL, and its logic is placed and routed into that
-top (design review, section 5).
+Releases 1.2 and 1.5 added the LAYER field ``signed_out`` (sections 3.6 and
+3.7) and the configuration window (section 6.2, interface, section 2) as
+ECOs on the frozen design (integration notes, section 8). Revision 2 holds
+both in its own RTL, model and testbench, which equal release 1.5's patched
+sources, and its layout builds them with the rest of the design.
+
+Two rules bound the RTL changes of revision 2. The testbench counts exact
+edges in the register block and the command handshake (the edges that take
+and commit a write, the synchronizers, the reset pins, recovery and the
+interrupt latency), so no register may be added on those paths. The
+requantizer's scale products and its 41-bit sum are the top's two slowest
+stages, and each is split in two, with the requantizer's token chain and
+busy term extended by the added stages. The accumulate loop stays one
+cycle, a weight read still reaches the accumulator six edges after its
+address, and ``pixel_cycles`` stays at most 288. The split is not yet made
+(design review, section 9, Y5).
