@@ -410,7 +410,7 @@ the extracted wires is under half a buffer.
 The SRAMs are clocked ahead of the registers that take their read data. The
 kit's Liberty gives a clock-to-output delay at the slow corner of 6.27 to
 6.73 ns for the 512-word macros and 5.04 to 5.57 ns for the others. With the
-5% late derate the slowest read takes 7.07 ns of the 7.75 ns that the period
+5% late derate the slowest read takes 7.06 ns of the 7.75 ns that the period
 leaves after the setup uncertainty, before any wire or capture setup. The
 clock tree builder therefore takes the macro clock pins as sinks of its own
 and clocks them ahead of the registers, by about 2 ns in release 1.5. In
