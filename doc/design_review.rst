@@ -501,3 +501,61 @@ M5   minor     Release 1.4's clean-clone run was of 15112ab and six steps  Relea
 Every run named in the table passed in run release_1_5, a clean clone of
 the release commit. ECO signed_out's antenna loop has still not been run on
 a bad input, and the earlier ECOs keep their own route and antenna stages.
+
+9 Speed grade 125 MHz, revision 2
+=================================
+
+Revision 2 is a new layout of both levels at 125 MHz (``clk`` 8.00 ns,
+``axil_clk`` 16.00 ns) on release 1.5's outlines, with the function that
+releases 1.2 and 1.5 added by ECO written into the sources (specification,
+sections 1 and 10). The plan was reviewed before the work against the
+sign-off command's documentation, release 1.5's sources and patches, the
+constraints, the make files, the worst-path records and the kit's SRAM
+Liberty at the slow corner. Its findings are Y1 to Y5 below, each fixed in
+the plan, and Y6 to Y8 are its minor items. Each is listed with its fix and
+the run that covers it. A run that has not been made yet is marked open.
+
+===  ========  ==========================================================  ==========================================================  ==========================================
+ID   Severity  Failing case                                                Fix                                                         Covered by
+===  ========  ==========================================================  ==========================================================  ==========================================
+Y1   serious   With the release 1.0 testbench locked, folding the ECO      The fold, the revision 2 names and CI on them land as one   run revision_2_source: CI of the fold's
+               patches into ``tb/`` fails the lock. With the folded        step. The testbench is not locked while the sources are     landing and ``signoff lock`` on it
+               testbench locked first, the unfolded sources fail it.       folded, and is locked with the case files that it reads
+               After the fold the ECO targets of releases 1.2 to 1.5       before the timing work starts.
+               apply their patches to sources that already hold them,
+               so CI stops on a patch that does not apply.
+Y2   serious   Sign-off looks for the lock beside the project's root, so   Release 2.0's clean clone is made where the lock is         open: release 2.0's sign-off report, with
+               a clean clone elsewhere reports the lock check as not       compared, and its record shows the lock check passing.      the lock check passing
+               applicable (runs release_1_4 and release_1_5). A release    A rebuild of release 1.5 from its commit states that its
+               copy of a limits file with a wrong period would pass.       lock is not checked.
+Y3   serious   The folded testbench reads ``tests/cases/signed_out`` and   Every case file that the testbench reads is locked with     open: ``signoff lock`` once the testbench
+               ``tests/cases/config_window``, while the lock holds only    the testbench.                                              and every case file that it reads are
+               release 1.0's case files. A model change with regenerated                                                               locked
+               results and matching RTL would pass a locked bench.
+Y4   serious   Release 1.5 lists three untested cases: both resets         The cases join existing testbench runs (still twelve,       run revision_2_source (bench on the RTL,
+               together in the window, a reset inside the model-checked    within the design description's seconds) before the         each case seen to fail on a broken copy);
+               window case, and a completion inside a register-side        testbench is locked, each seen to fail on a broken copy.    gate-level simulation at release 2.0
+               reset. In an extra bench they would not run at a release
+               or on netlists, and a locked testbench could never take
+               them.
+Y5   serious   Every path with less than 0.47 ns of slack at 8.47 ns       Both stages are split, with the requantizer's token chain   open: placed timing of the split at the
+               fails at 8.00 ns. The requantizer issues one channel a      and busy term extended, each with its path and target       slow corner on both view sets
+               cycle, so a multicycle path has no room, and two of its     slack in the record (specification, section 10).
+               stages fall short on the kit's views: the scale products
+               (+0.107 ns, run release_1_5) and the 41-bit three-input
+               sum (+0.014 ns on an earlier layout, run flat_timing).
+Y6   minor     The locked testbench counts exact edges in the register     No register is added on those paths. Their timing is met    bench check of the revision 2
+               block and the command handshake (take, commit,              by placement and sizing alone (specification, section 10).  configurations (run revision_2_source)
+               synchronizers, reset pins, recovery, interrupt latency).
+               A register added there fails the bench.
+Y7   minor     The outlines cannot grow: the die goals are locked at the   Revision 2 keeps both outlines (specification, section      die-area goals of the four revision 2
+               present outlines, and the tile routed at 68.7% against      7.4), and the tile's timing repair must fit in the area     configurations (run revision_2_source);
+               its 70% ceiling leaves about 4,900 um2 for repair.          that is left (specification, section 7.5).                  the tile's routed utilization (open)
+Y8   minor     At 8.47 ns the SRAM read paths meet setup through a clock   The SRAMs stay sinks of the tree builder, and the lead      open: sign-off timing of revision 2's
+               lead of about 2 ns at the macros. At 8.00 ns the slowest    must be at least 1.56 ns at every macro (specification,     clock tree at the slow corner
+               read (6.73 ns at the slow corner, 7.06 ns with the 5%       section 6.1).
+               derate) needs a lead of at least 1.56 ns.
+===  ========  ==========================================================  ==========================================================  ==========================================
+
+Y2, Y3, Y5, Y8 and the tile's utilization of Y7 stay open until the runs
+named in the table have been made.
