@@ -398,7 +398,7 @@ axil_clk   16.00 ns  62.5 MHz   the same unit, clk divided by two, rising edges 
 
 Release 1.5 runs the same clocks at 8.47 ns and 16.94 ns. Every path of one
 clock therefore loses 0.47 ns of setup slack in revision 2, so a path with
-less than 0.47 ns of slack in release 1.5 must be changed.
+less than 0.47 ns of slack in release 1.5 must be made faster.
 
 The two clocks are synchronous, so paths between them are timed as ordinary
 paths (8.00 ns at worst) and need no synchronizer. The clock tree balances
@@ -453,7 +453,7 @@ synchronizer, to be seen by the other domain, and to clear every pipeline and
 handshake behind it.
 
 ============  ====================  ========  ==========================================================
-Reset         Minimum low time      At 8.00   Derivation
+Reset         Minimum low time      125 MHz   Derivation
 ============  ====================  ========  ==========================================================
 rst_n         8 clk cycles          64 ns     2 synchronizer flops, 1 to the reset pins, 2 for one
                                               axil_clk edge to see it, and 3 cycles of margin
