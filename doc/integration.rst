@@ -15,11 +15,11 @@ These notes describe revision 2, the 125 MHz grade. It has the outline,
 pins, ports, memories and function of release 1.5 (commit 9b9994f), the
 118 MHz part, and its base layout holds the LAYER field ``signed_out``, the
 configuration window and the spare cells that release 1.5 carried as ECOs
-(section 8). Revision 2 is not yet laid out. Every measured figure below is
-therefore one of the 118 MHz part: release 1.5's from run release_1_5, or,
-where a table names an earlier run, one measured on the earlier layout that
-release 1.5 keeps in that respect. Each of them is to be measured again on
-revision 2's layout. Release 1.5's views stay buildable from its commit.
+(section 8). Revision 2 is not yet laid out, so every measured figure below
+is one of the 118 MHz part. It comes from run release_1_5 unless its table
+names an earlier run, whose layout release 1.5 keeps in the respect
+measured. Each figure is to be measured again on revision 2's layout.
+Release 1.5's views stay buildable from its commit.
 
 1 Clocks
 ========
