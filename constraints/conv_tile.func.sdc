@@ -6,7 +6,9 @@
 # Clock
 # ============================================================================
 
-create_clock -name clk -period 8.47 -waveform {0 4.235} [get_ports clk]
+source constraints/periods.sdc
+
+create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2}]] [get_ports clk]
 
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
@@ -40,7 +42,7 @@ set outside [at_mean_arrival clk]
 
 set operand_inputs [get_ports {w_data[*] act_data[*]}]
 
-set_input_delay {*}$outside -max 5.5 $operand_inputs
+set_input_delay {*}$outside -max $tile_input_budget $operand_inputs
 set_input_delay {*}$outside -min 0.0 $operand_inputs
 
 # ============================================================================
@@ -49,7 +51,7 @@ set_input_delay {*}$outside -min 0.0 $operand_inputs
 
 set control_inputs [get_ports {ctl_first ctl_last ctl_mode[*] ctl_thr_load en_lane[*]}]
 
-set_input_delay {*}$outside -max 5.5 $control_inputs
+set_input_delay {*}$outside -max $tile_input_budget $control_inputs
 set_input_delay {*}$outside -min 0.0 $control_inputs
 
 # ============================================================================
@@ -59,9 +61,9 @@ set_input_delay {*}$outside -min 0.0 $control_inputs
 set chain_inputs  [get_ports {psum_in[*] psum_shift}]
 set chain_outputs [get_ports {psum_out[*]}]
 
-set_input_delay  {*}$outside -max 5.5 $chain_inputs
+set_input_delay  {*}$outside -max $tile_input_budget  $chain_inputs
 set_input_delay  {*}$outside -min 0.0 $chain_inputs
-set_output_delay {*}$outside -max 5.5 $chain_outputs
+set_output_delay {*}$outside -max $tile_output_budget $chain_outputs
 set_output_delay {*}$outside -min 0.0 $chain_outputs
 
 # ============================================================================
@@ -70,7 +72,7 @@ set_output_delay {*}$outside -min 0.0 $chain_outputs
 
 set compare_outputs [get_ports {cmp_below[*]}]
 
-set_output_delay {*}$outside -max 5.5 $compare_outputs
+set_output_delay {*}$outside -max $tile_output_budget $compare_outputs
 set_output_delay {*}$outside -min 0.0 $compare_outputs
 
 # ============================================================================
@@ -79,7 +81,7 @@ set_output_delay {*}$outside -min 0.0 $compare_outputs
 
 # The top releases rst_n on a clk edge, so recovery and removal are timed
 # against the same budget as the data ports.
-set_input_delay {*}$outside -max 5.5 [get_ports rst_n]
+set_input_delay {*}$outside -max $tile_input_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # ============================================================================
@@ -89,7 +91,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 set test_inputs  [get_ports {scan_en scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 
-set_input_delay  {*}$outside -max 5.5 $test_inputs
+set_input_delay  {*}$outside -max $tile_input_budget  $test_inputs
 set_input_delay  {*}$outside -min 0.0 $test_inputs
-set_output_delay {*}$outside -max 5.5 $test_outputs
+set_output_delay {*}$outside -max $tile_output_budget $test_outputs
 set_output_delay {*}$outside -min 0.0 $test_outputs

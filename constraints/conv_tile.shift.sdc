@@ -6,7 +6,9 @@
 # Clock
 # ============================================================================
 
-create_clock -name clk -period 40.0 -waveform {0 20.0} [get_ports clk]
+source constraints/periods.sdc
+
+create_clock -name clk -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports clk]
 
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
@@ -60,7 +62,7 @@ set functional_inputs [get_ports {
 }]
 set functional_outputs [get_ports {psum_out[*] cmp_below[*]}]
 
-set_input_delay  {*}$outside -max 5.5 $functional_inputs
+set_input_delay  {*}$outside -max $tile_input_budget  $functional_inputs
 set_input_delay  {*}$outside -min 0.0 $functional_inputs
-set_output_delay {*}$outside -max 5.5 $functional_outputs
+set_output_delay {*}$outside -max $tile_output_budget $functional_outputs
 set_output_delay {*}$outside -min 0.0 $functional_outputs

@@ -6,8 +6,10 @@
 # Clocks
 # ============================================================================
 
-create_clock -name clk      -period  8.47 -waveform {0 4.235} [get_ports clk]
-create_clock -name axil_clk -period 16.94 -waveform {0 8.47}  [get_ports axil_clk]
+source constraints/periods.sdc
+
+create_clock -name clk      -period $clk_period      -waveform [list 0 [expr {$clk_period / 2}]]      [get_ports clk]
+create_clock -name axil_clk -period $axil_clk_period -waveform [list 0 [expr {$axil_clk_period / 2}]] [get_ports axil_clk]
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
@@ -127,6 +129,6 @@ set reset_ports [get_ports {rst_n axil_rst_n}]
 # check and keeps the wire to the synchronizer within one clk period.
 set_input_delay 0.0 -clock clk      [get_ports rst_n]
 set_input_delay 0.0 -clock axil_clk [get_ports axil_rst_n]
-set_max_delay 8.47 -ignore_clock_latency -from $reset_ports
+set_max_delay $clk_period -ignore_clock_latency -from $reset_ports
 # A synchronizer needs no hold check on its raw input
 set_false_path -hold -from $reset_ports

@@ -6,10 +6,12 @@
 # Clocks
 # ============================================================================
 
+source constraints/periods.sdc
+
 # The chip's clock unit bypasses its divider in shift, so both ports carry
-# the same 40 ns clock.
-create_clock -name clk      -period 40.0 -waveform {0 20.0} [get_ports clk]
-create_clock -name axil_clk -period 40.0 -waveform {0 20.0} [get_ports axil_clk]
+# the same shift clock.
+create_clock -name clk      -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports clk]
+create_clock -name axil_clk -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports axil_clk]
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
