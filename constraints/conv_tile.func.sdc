@@ -88,10 +88,13 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 # clk: test ports
 # ============================================================================
 
-set test_inputs  [get_ports {scan_en scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay  {*}$outside -max $tile_input_budget  $test_inputs
-set_input_delay  {*}$outside -min 0.0 $test_inputs
-set_output_delay {*}$outside -max $tile_output_budget $test_outputs
-set_output_delay {*}$outside -min 0.0 $test_outputs
+set_input_delay  {*}$outside -max $tile_scan_input_budget $scan_inputs
+set_input_delay  {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max $tile_output_budget $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs
+
+set_input_delay  {*}$outside -max $tile_input_budget [get_ports scan_en]
+set_input_delay  {*}$outside -min 0.0 [get_ports scan_en]

@@ -27,6 +27,11 @@ set shift_period     40.0
 # ============================================================================
 
 # The share of each clk period outside the tile, from the mean clock arrival
-# at the tile's registers, as the specification derives it
-set tile_input_budget   5.5
-set tile_output_budget  5.5
+# at the tile's registers. Derived for this clk period in the specification,
+# section 7.2, and repeated in the tile's sign-off configurations.
+set tile_input_budget       5.0
+set tile_output_budget      5.5
+
+# The chain inputs come straight from the top's scan ports, so their budget
+# is the top's own port budget plus the wire across the top.
+set tile_scan_input_budget  6.25

@@ -548,6 +548,72 @@ pins, and the Booth encoder and control registers sit at mid-height beside
 the pin edge. The tile routes signals on Metal1 to Metal4 and carries power on
 Metal5.
 
+Every tile input goes straight to a flop and every output comes straight
+from one, so each path across the tile's edge has one part in the top and
+one in the tile. The tile is closed alone against port budgets, which give
+the top's part of the clk period. A budget counts from the mean clock
+arrival at the tile's registers, and both levels time setup with 0.25 ns of
+uncertainty, so at clk 8.00 ns the two parts of a path share 7.75 ns.
+
+The top's part of an input path is the time by which the top's launching
+register is clocked after the tile's mean, plus that register's
+clock-to-output delay and the wires and buffers up to the tile pin. The
+top's part of an output path is the wires and buffers from the tile pin to
+the top's capturing register and its setup time, plus the time by which
+that register is clocked before the tile's mean. The tile's part is what
+remains. It must hold the tile's own path between its pin and its port
+register, with the input or output buffer, hold buffers and the skew of
+that register against the mean.
+
+The figures below are the worst of each group over the four tiles, in ns.
+They were measured at the slow corner in functional mode on the routed
+layouts of release 1.5, in flat timing on the sign-off extraction with the
+constraints at clk 8.00 ns. Wire and cell delays do not change with the
+period, but the path into a scan lockup latch ends half a period after the
+clock edge, so it is given at 8.00 ns. Each budget is set so that the worst
+top part and the worst tile part under it keep margins of about the same
+size. The reset path sets the input budget. The output budget stays at
+5.5 ns, which leaves 1.27 ns to the top's worst output path and 1.04 ns to
+the tile's.
+
+==================  ===========================  =====  =====  =====  ======  ======  =====  ======
+Group               Ports                        Clock  Path   Top    Budget  Top     Tile   Tile
+                                                 term          part           margin  part   margin
+==================  ===========================  =====  =====  =====  ======  ======  =====  ======
+weights             w_data                       0.15   1.87   2.02   5.00    2.98    1.18   1.57
+activation          act_data                     0.29   0.43   0.72   5.00    4.28    0.71   2.04
+control             ctl_first, ctl_last,         0.19   2.11   2.30   5.00    2.70    0.69   2.06
+                    ctl_mode, ctl_thr_load
+enables             en_lane                      0.18   1.99   2.17   5.00    2.83    0.73   2.02
+shadow chain in     psum_in, psum_shift          0.30   3.40   3.70   5.00    1.30    0.85   1.90
+reset               rst_n                        0.23   4.15   4.38   5.00    0.62    2.12   0.63
+scan chain in       scan_in                      --     5.76   5.76   6.25    0.49    0.75   0.75
+shadow chain out    psum_out                     0.07   1.52   1.59   5.50    3.91    1.08   1.17
+compare             cmp_below                    0.14   3.26   3.40   5.50    2.10    1.11   1.14
+scan chain out      scan_out                     0.14   4.09   4.23   5.50    1.27    1.21   1.04
+==================  ===========================  =====  =====  =====  ======  ======  =====  ======
+
+The clock term is the launching register's lateness for an input and the
+capturing register's earliness for an output. The path holds the rest of
+the top's part. The top margin is the budget less the top's part, and the
+tile margin is 7.75 ns less the budget less the tile's part.
+
+The reset path is a recovery check, from the top's core reset synchronizer
+through its buffer tree to every tile register. The chain inputs come
+straight from the top's own scan ports, so their top part is the top's
+functional budget on ``scan_in`` (3.8 ns) and 1.96 ns from the port to the
+tile pin, and their budget is set apart from the others. The scan lockup
+latches at the tile outputs open on the falling edge of ``clk``. In shift
+mode the functional ports keep these budgets, and the scan ports take the
+tester's 10 ns. Every minimum budget is 0 ns, because hold across the
+tile's edge does not depend on the period and is checked in flat timing.
+
+The constraints of both modes take these budgets from
+``constraints/periods.sdc``, beside the clock periods, and the tile's
+sign-off configurations state the same figures. The figures were taken
+from layouts built for clk 8.47 ns, so they must be measured again on the
+layouts of this clock before the budgets are frozen.
+
 7.3 Sizes
 ---------
 

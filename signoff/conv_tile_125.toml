@@ -38,11 +38,21 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# Port budgets of the tile, 5.5 ns outside on each side
+# Port budgets of the tile at clk 8.00 ns (doc/spec.rst, section 7.2),
+# equal to those of constraints/periods.sdc. The chain inputs take the top's
+# own scan port budget plus the wire across the top, so their entry comes
+# first.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 6.25]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 5.5]
+input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
@@ -60,7 +70,7 @@ load_ff = 20
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.5]
+input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
