@@ -6,7 +6,6 @@
 
 module fourstate_tb;
 
-    localparam real HALF_PERIOD       = 4.235;
     localparam int  CORE_RESET_CYCLES = 8;
     localparam int  AXIL_RESET_CYCLES = 4;
     localparam int  CONTROL           = 19;
@@ -15,6 +14,9 @@ module fourstate_tb;
 
     int cycles = 400;
     int settle = 4;
+
+    // Set from +period_ns before the clocks start
+    real half_period = 0.0;
 
     // ========================================================================
     // Clocks and resets
@@ -27,7 +29,9 @@ module fourstate_tb;
 
     // Both clocks change in one process, so every axil_clk rising edge falls
     // in the same time step as a clk rising edge.
-    always #(HALF_PERIOD) begin
+    always begin
+        wait (half_period > 0.0);
+        #(half_period);
         clk = ~clk;
         if (clk) begin
             axil_clk = ~axil_clk;
@@ -152,11 +156,17 @@ module fourstate_tb;
     int unknown_at_start;
 
     initial begin
+        real period_ns;
+
         void'($value$plusargs("cycles=%d", cycles));
         void'($value$plusargs("settle=%d", settle));
+        if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+            $fatal(1, "fourstate: no clk period, give +period_ns");
+        end
+        half_period = period_ns / 2.0;
 
         // Start state
-        #(HALF_PERIOD / 2);
+        #(half_period / 2);
         sample();
         unknown_at_start = 0;
         foreach (unknown[index]) begin
@@ -166,8 +176,9 @@ module fourstate_tb;
         $display("fourstate: %0d of %0d watched outputs unknown before the first clock edge",
                  unknown_at_start, WATCHED);
 
-        // Both minimum lengths come to 67.76 ns, so the resets are released
-        // together, mid-cycle after the last edge that either must cover.
+        // Both minimum lengths come to eight clk periods, so the resets are
+        // released together, mid-cycle after the last edge that either must
+        // cover.
         fork
             repeat (CORE_RESET_CYCLES) @(posedge clk);
             repeat (AXIL_RESET_CYCLES) @(posedge axil_clk);

@@ -51,6 +51,9 @@ done
 command -v python3 > /dev/null || fail "python3 is not installed"
 command -v timeout > /dev/null || fail "timeout is not installed"
 
+# The clocks run at the period that the constraints give
+period_ns=$(scripts/timing/period.sh clk_period) || fail "no clk period"
+
 rm -rf "$folder"
 mkdir -p "$folder"
 
@@ -140,7 +143,7 @@ done
 
 log=$folder/simulation.log
 status=0
-timeout 900 "$simulator" "$folder/files.f" fourstate_tb +cycles="$cycles" > "$log" 2>&1 || status=$?
+timeout 900 "$simulator" "$folder/files.f" fourstate_tb +cycles="$cycles" +period_ns="$period_ns" > "$log" 2>&1 || status=$?
 grep "^fourstate:" "$log" || true
 
 if [ "$status" -eq 124 ]; then
