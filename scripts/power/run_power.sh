@@ -61,9 +61,7 @@ if grep -q "^module conv_tile\b" "$top_netlist"; then
     fail "$top_netlist defines conv_tile itself"
 fi
 
-period_ns=$(awk '$1 == "create_clock" && / -name clk / {
-    for (i = 1; i < NF; i++) if ($i == "-period") print $(i + 1) }' "$sdc")
-[ -n "$period_ns" ] || fail "no clk period in $sdc"
+period_ns=$(scripts/timing/period.sh clk_period) || fail "no clk period"
 
 rm -rf "$folder"
 mkdir -p "$folder"

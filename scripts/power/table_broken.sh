@@ -31,8 +31,7 @@ libraries=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 for memory in $(grep -o "^ *RM_IHPSG13_[A-Za-z0-9_]*" "$top_netlist" | sort -u); do
     libraries="$libraries $kit/sg13g2_sram/lib/${memory}_typ_1p20V_25C.lib"
 done
-period_ns=$(awk '$1 == "create_clock" && / -name clk / {
-    for (i = 1; i < NF; i++) if ($i == "-period") print $(i + 1) }' constraints/conv_top.func.sdc)
+period_ns=$(scripts/timing/period.sh clk_period) || { echo "POWER ERROR no clk period"; exit 1; }
 
 # A fresh copy of the inputs, linked where a case leaves them alone
 prepare() {
