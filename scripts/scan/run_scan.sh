@@ -13,6 +13,7 @@ work=$3
 break_at=${4:-}
 simulator=${SCAN_SIMULATOR:-tools/simulate_gates.sh}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+period_ns=$(scripts/timing/period.sh shift_period)
 
 rm -rf "$work"
 mkdir -p "$work"
@@ -37,4 +38,5 @@ $work/netlist.v
 scripts/scan/scan_tb.sv
 FILES
 
-"$simulator" "$work/files.f" scan_tb +length0="$length0" +length1="$length1" 2>&1 | tee "$work/simulation.log"
+"$simulator" "$work/files.f" scan_tb +period_ns="$period_ns" +length0="$length0" +length1="$length1" 2>&1 \
+    | tee "$work/simulation.log"

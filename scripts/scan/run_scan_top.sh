@@ -72,13 +72,15 @@ python3 scripts/scan/trace_chains.py --liberty "$liberty" \
     || { tail -n 5 "$folder/trace.log"; fail "the chains could not be traced, see $folder/trace.log"; }
 cat "$folder/trace.log"
 
-plusargs=()
+# The chains shift at the period that the constraints give
+period_ns=$(scripts/timing/period.sh shift_period) || fail "no shift period"
+plusargs=("+period_ns=$period_ns")
 mask=0
 while read -r chain cycles inverted; do
     plusargs+=("+length$chain=$cycles")
     mask=$((mask | inverted << chain))
 done < "$folder/lengths.txt"
-[ "${#plusargs[@]}" -eq 8 ] || fail "$folder/lengths.txt gives ${#plusargs[@]} chains, expected 8"
+[ "${#plusargs[@]}" -eq 9 ] || fail "$folder/lengths.txt gives $((${#plusargs[@]} - 1)) chains, expected 8"
 plusargs+=("+inverted=$mask")
 
 # ============================================================================

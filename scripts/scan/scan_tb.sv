@@ -6,8 +6,10 @@
 
 module scan_tb;
 
-    localparam real PERIOD = 40.0;
     localparam int  CHAINS = 2;
+
+    // Set from +period_ns before the clock starts
+    real period_ns = 0.0;
 
     logic          clk = 1'b0;
     logic          rst_n = 1'b1;
@@ -36,7 +38,11 @@ module scan_tb;
         .cmp_below    (cmp_below)
     );
 
-    always #(PERIOD / 2) clk = ~clk;
+    always begin
+        wait (period_ns > 0.0);
+        #(period_ns / 2);
+        clk = ~clk;
+    end
 
     // ========================================================================
     // Shift
@@ -60,6 +66,9 @@ module scan_tb;
         int unsigned longest;
         int unsigned edges;
 
+        if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+            $fatal(1, "scan: +period_ns= must give the shift clock period");
+        end
         if (!$value$plusargs("length0=%d", length[0]) || !$value$plusargs("length1=%d", length[1])) begin
             $fatal(1, "scan: +length0= and +length1= must give the chain lengths");
         end

@@ -6,8 +6,10 @@
 
 module scan_top_tb;
 
-    localparam real PERIOD = 40.0;
     localparam int  CHAINS = 8;
+
+    // Set from +period_ns before the clocks start
+    real period_ns = 0.0;
 
     logic          clk = 1'b0;
     logic          axil_clk = 1'b0;
@@ -74,7 +76,9 @@ module scan_top_tb;
 
     // Both clocks shift at the same rate with aligned edges, because the
     // clock unit bypasses its divider in shift.
-    always #(PERIOD / 2) begin
+    always begin
+        wait (period_ns > 0.0);
+        #(period_ns / 2);
         clk = ~clk;
         axil_clk = ~axil_clk;
     end
@@ -108,6 +112,9 @@ module scan_top_tb;
         int unsigned longest;
         int unsigned mask;
 
+        if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+            $fatal(1, "scan: +period_ns= must give the shift clock period");
+        end
         longest = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
             string name;
@@ -131,7 +138,7 @@ module scan_top_tb;
         window = extra / 2 < 256 ? extra / 2 : 256;
         edges = longest + extra;
 
-        #(PERIOD / 4);
+        #(period_ns / 4);
         for (int chain = 0; chain < CHAINS; chain++) begin
             scan_in[chain] = next_bit(chain);
             sent[chain].push_back(scan_in[chain]);
@@ -139,7 +146,7 @@ module scan_top_tb;
         end
         for (int unsigned edge_count = 1; edge_count <= edges; edge_count++) begin
             @(posedge clk);
-            #(PERIOD / 4);
+            #(period_ns / 4);
             for (int chain = 0; chain < CHAINS; chain++) begin
                 seen[chain].push_back(scan_out[chain]);
                 scan_in[chain] = next_bit(chain);
