@@ -159,6 +159,10 @@ for level in conv_tile conv_top; do
     [ "$changes" = no ] || [ "$level" != conv_top ] || take "$build/1_plan.txt" "$level/$level.changes.txt"
 done
 
+# The mode constraints source the periods and budgets by their path from
+# the root, so the hand-off keeps that path
+take constraints/periods.sdc constraints/periods.sdc
+
 # The tile's models on the kit's standard-cell views, under the name of
 # their library
 for pair in $corners; do
