@@ -51,7 +51,10 @@ export FLOW_CORNER
 export FLOW_VIEW_STAGE
 export FLOW_SEED
 
-SETTINGS  = flow/$(LEVEL).tcl $($(LEVEL)_SCRIPTS) flow/common.tcl $(LAYOUT_HOOKS)
+# Every mode constraint reads the clock periods from one file
+SDC_PERIODS = constraints/periods.sdc
+
+SETTINGS  = flow/$(LEVEL).tcl $($(LEVEL)_SCRIPTS) flow/common.tcl $(LAYOUT_HOOKS) $(SDC_PERIODS)
 VARIABLES = $(FLOW_TOP) $(FLOW_BLACKBOXES) $(FLOW_EXTRA_LIBS) $(FLOW_EXTRA_LEFS) $(FLOW_PATCH) $(FLOW_PATCH_STAGE) $(THREADS) $(FLOW_SEED)
 
 # ============================================================================
@@ -110,7 +113,7 @@ FORCE:
 # Stages
 # ============================================================================
 
-$(BUILD)/1_synth.md5: $(FLOW_RTL) $(FLOW_SYNTH_SDC) $(FLOW_EXTRA_LIBS) $(FLOW_EXTRA_LEFS) tools/synth.tcl FORCE
+$(BUILD)/1_synth.md5: $(FLOW_RTL) $(FLOW_SYNTH_SDC) $(SDC_PERIODS) $(FLOW_EXTRA_LIBS) $(FLOW_EXTRA_LEFS) tools/synth.tcl FORCE
 	$(stamp)
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.md5
 	@rm -rf $(BUILD)/1_synth_stages
@@ -186,7 +189,7 @@ export FLOW_VIEW_LIBS = $($(LEVEL)_VIEW_LIBS_$(FLOW_CORNER))
 tile-layout:
 	@$(MAKE) --no-print-directory $(TILE_DIR)/$(VIEW_STAGE).odb LEVEL=conv_tile BUILD=$(TILE_DIR)
 
-$(TILE_VIEWS)/views.md5: tile-layout flow/views.tcl flow/views_tree.tcl flow/common.tcl constraints/conv_tile.func.sdc FORCE
+$(TILE_VIEWS)/views.md5: tile-layout flow/views.tcl flow/views_tree.tcl flow/common.tcl constraints/conv_tile.func.sdc $(SDC_PERIODS) FORCE
 	@mkdir -p $(@D)
 	@md5sum $(TILE_DIR)/$(VIEW_STAGE).odb $(filter-out tile-layout FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
@@ -200,7 +203,7 @@ $(TILE_VIEWS)/conv_tile.lef: $(TILE_VIEWS)/conv_tile_slow.lib
 top-layout:
 	@$(MAKE) --no-print-directory $(TOP_DIR)/6_final.odb LEVEL=conv_top BUILD=$(TOP_DIR)
 
-TOP_VIEW_INPUTS = flow/views.tcl flow/views_tree.tcl flow/common.tcl constraints/conv_top.func.sdc \
+TOP_VIEW_INPUTS = flow/views.tcl flow/views_tree.tcl flow/common.tcl constraints/conv_top.func.sdc $(SDC_PERIODS) \
                   $(sort $(foreach corner,$(VIEW_CORNERS),$(conv_top_VIEW_LIBS_$(corner))))
 
 $(TOP_VIEWS)/views.md5: top-layout $(TOP_VIEW_INPUTS) FORCE
@@ -264,7 +267,7 @@ $(KIT_VIEW_PLATFORM)/links.txt: $(KIT_STDCELL_LIBS)
 kit-platform: $(KIT_VIEW_PLATFORM)/links.txt
 
 KIT_TILE_INPUTS = $(TILE_DIR)/6_final.odb flow/views.tcl flow/views_tree.tcl flow/common.tcl \
-                  constraints/conv_tile.func.sdc $(KIT_STDCELL_LIBS)
+                  constraints/conv_tile.func.sdc $(SDC_PERIODS) $(KIT_STDCELL_LIBS)
 
 $(KIT_TILE_VIEWS)/views.md5: tile-layout $(KIT_VIEW_PLATFORM)/links.txt FORCE
 	@mkdir -p $(@D) $(KIT_TILE_SESSION)/logs
