@@ -207,6 +207,16 @@ class ConvEngine:
             self.waiting = None
             self.pending = None
 
+    def reset(self, core, axil):
+        if core:
+            self.core_reset()
+        if axil:
+            self.axil_reset()
+
+        # After both, STATUS.reset is not specified until the host clears it
+        if core and axil:
+            self.reset_flag = None
+
     # ------------------------------------------------------------------------
     # Register access
     # ------------------------------------------------------------------------
@@ -262,6 +272,8 @@ class ConvEngine:
 
         flags |= STATUS_DONE if self.done else 0
         flags |= STATUS_ERROR if self.error else 0
+        if self.reset_flag is None:
+            raise HostError("STATUS read before the reset flag of both resets is cleared")
         flags |= STATUS_RESET if self.reset_flag else 0
         return flags
 

@@ -31,7 +31,12 @@ OP_DONE   = 0x05
 OP_OUTPUT = 0x06
 OP_WAIT   = 0x07
 OP_MARK   = 0x08
+OP_RESET  = 0x09
 OP_END    = 0x00
+
+# Auxiliary byte of a reset: which domains
+RESET_CORE = 0x1
+RESET_AXIL = 0x2
 
 # Auxiliary byte of a write that carries its own WSTRB
 STROBE_GIVEN = 0x10
@@ -83,6 +88,11 @@ class Host:
 
     def wait_cycles(self, cycles):
         self.ops.append((OP_WAIT, 0, cycles))
+
+    def reset(self, core=False, axil=False):
+        aux = (RESET_CORE if core else 0) | (RESET_AXIL if axil else 0)
+        self.ops.append((OP_RESET, aux, 0))
+        self.engine.reset(core, axil)
 
     def mark(self, number, meaning):
         self.ops.append((OP_MARK, 0, number))
@@ -1119,6 +1129,49 @@ def case_window():
     host.note("window2", "packed WEIGHTS packet, RUN accepted after its fifth beat")
     host.note("lanes", "LAYER, BANKS, GATE_THR and OUT_SIZE each refused in lanes 0 to 3, "
                        "BANKS with WSTRB 0 too")
+
+    # A core reset in a PLAN's window drops the PLAN and loses its PARAMS
+    # packet. The beat right after the reset starts a new packet with other
+    # scales, which the last RUN's results show, and the first write after
+    # it changes its register.
+    beats = [param_word(*param) for param in second.params]
+    host.beat(params_header(0, second.slot))
+    host.beat(beats[0])
+    host.write(REG_CONTROL, 1)
+    refused_writes(host, [(REG_GATE_THR, 0x4)])
+    host.reset(core=True)
+    rescaled = [[threshold, shift, rng.randint(16384, 65535)] for threshold, shift, _ in second.params]
+    host.packet(params_header(0, second.slot), [param_word(*param) for param in rescaled])
+    host.read(REG_STATUS)
+    host.write(REG_STATUS, 0xC)
+    host.write(REG_OUT_SIZE, 0x00080008)
+    host.read(REG_OUT_SIZE)
+    host.read(REG_ACTIVE)
+    send_gate_weights(host, second)
+    plan(host)
+    assert host.engine.mask == mask
+
+    # A register-side reset in a RUN's window drops the RUN and clears the
+    # registers. The core keeps the WEIGHTS packet open, and its TLAST starts
+    # nothing. The write right after the reset is LAYER's.
+    beats = [pack_bytes(row[8 * b:8 * b + 8]) for row in rows for b in range(8)]
+    host.beat(weights_header(0, False))
+    for beat in beats[:3]:
+        host.beat(beat)
+    host.write(REG_CONTROL, 2)
+    refused_writes(host, [(REG_LAYER, 0x1), (REG_OUT_SIZE, 0x4)])
+    host.reset(axil=True)
+    configure(host, second)
+    host.read(REG_LAYER)
+    host.read(REG_STATUS)
+    for index in range(3, len(beats)):
+        host.beat(beats[index], last=index == len(beats) - 1)
+    host.read(REG_STATUS)
+    host.read(REG_ACTIVE)
+    run(host, second)
+    describe(host, "layer3", second)
+    host.note("window3", "core reset in a PLAN's window, PARAMS resent with other scales")
+    host.note("window4", "register-side reset in a RUN's window after the third weight beat")
     return host
 
 

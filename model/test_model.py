@@ -494,5 +494,33 @@ class ConfigWindowTest(unittest.TestCase):
         with self.assertRaises(HostError):
             engine.wait_done()
 
+    def test_core_reset_loses_packet(self):
+        engine = self.open_window()
+        engine.reset(core=True, axil=False)
+        send(engine, params_header(0, 2), [param_word(9, 0, 1), param_word(-3, 0, 1)])
+        self.assertEqual(engine.params[128:130], [param_word(9, 0, 1), param_word(-3, 0, 1)])
+        self.assertEqual(engine.read(REG_STATUS), 0x8)
+        command(engine, 1)
+        engine.wait_done()
+        self.assertEqual(engine.lane_threshold, [9, -3])
+
+    def test_both_resets_in_window(self):
+        engine = self.open_window()
+        engine.write(REG_LAYER, 0)
+        engine.reset(core=True, axil=True)
+        with self.assertRaises(HostError):
+            engine.read(REG_STATUS)
+        engine.write(REG_STATUS, 0x8)
+        self.assertEqual(engine.read(REG_STATUS), 0)
+        self.assertEqual(engine.read(REG_BANKS), 0)
+        engine.write(REG_BANKS, banks_word(slot=1))
+        self.assertEqual(engine.read(REG_BANKS), banks_word(slot=1))
+
+        # The open packet was lost, so this beat is a header
+        send(engine, params_header(0, 1), [param_word(4, 0, 1)])
+        self.assertEqual(engine.params[64], param_word(4, 0, 1))
+        self.assertEqual(engine.read(REG_STATUS), 0)
+
+
 if __name__ == "__main__":
     unittest.main()
