@@ -690,6 +690,18 @@ monitors-broken:
 .PHONY: monitors monitors-broken
 
 # ============================================================================
+# Bench on broken RTL
+# ============================================================================
+
+# Each patch tests/cases/bench_*.patch breaks a copy of the RTL in
+# build/bench_broken where one case of the testbench looks, and sign-off's
+# bench on that copy must fail on the case's own message.
+bench-broken:
+	tests/cases/bench_broken.sh
+
+.PHONY: bench-broken
+
+# ============================================================================
 # Project checks
 # ============================================================================
 
@@ -1221,6 +1233,7 @@ signoff-scripts:
 	$(call signoff_step,fourstate,$(MAKE) fourstate-broken release-fourstate)
 	$(call signoff_step,antenna,$(MAKE) -k -j 3 antenna CHECK_BUILD_conv_top=$(RELEASE_TOP_BUILD))
 	$(call signoff_step,monitors,$(MAKE) monitors monitors-broken)
+	$(call signoff_step,bench_broken,$(MAKE) bench-broken)
 
 .PHONY: signoff signoff-runs signoff-scripts
 

@@ -548,14 +548,14 @@ Y6   minor     The locked testbench counts exact edges in the register     No re
                block and the command handshake (take, commit,              by placement and sizing alone (specification, section 10).  configurations (run revision_2_source)
                synchronizers, reset pins, recovery, interrupt latency).
                A register added there fails the bench.
-Y7   minor     The outlines cannot grow: the die goals are locked at the   Revision 2 keeps both outlines (specification, section      die-area goals of the four revision 2
-               present outlines, and the tile routed at 68.7% against      7.4), and the tile's timing repair must fit in the area     configurations (run revision_2_source);
-               its 70% ceiling leaves about 4,900 um2 for repair.          that is left (specification, section 7.5).                  the tile's routed utilization (open)
+Y7   minor     The outlines cannot grow: the die goals are locked at the   Revision 2 keeps both outlines (specification, section      the tile's floorplan check in CI (die
+               present outlines, and the tile routed at 68.7% against      7.4), and the tile's timing repair must fit in the area     522.24 x 725.76 um, run revision_2_source);
+               its 70% ceiling leaves about 4,900 um2 for repair.          that is left (specification, section 7.5).                  die-area goals and routed utilization open
 Y8   minor     At 8.47 ns the SRAM read paths meet setup through a clock   The SRAMs stay sinks of the tree builder, and the lead      open: sign-off timing of revision 2's
                lead of about 2 ns at the macros. At 8.00 ns the slowest    must be at least 1.56 ns at every macro (specification,     clock tree at the slow corner
                read (6.73 ns at the slow corner, 7.06 ns with the 5%       section 6.1).
                derate) needs a lead of at least 1.56 ns.
 ===  ========  ==========================================================  ==========================================================  ==========================================
 
-Y2, Y3, Y5, Y8 and the tile's utilization of Y7 stay open until the runs
+Y2, Y3, Y5, Y8 and the die-area goals and tile utilization of Y7 stay open until the runs
 named in the table have been made.
