@@ -164,13 +164,15 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.md5
 	$(call logged,$(LAYOUT) flow/eco.tcl,6_3_eco)
 
 # The GDS gets metal fill on the layers that the level owns
-# (LEVEL_FILL_LAYERS), outside its macros and hardened blocks.
-$(BUILD)/6_final.md5: $(BUILD)/6_3_eco.odb $(FLOW_SDC) $(FLOW_FAST_LIBS) $(SETTINGS) $(BACKEND) flow/finish.tcl flow/merge_gds.py flow/fill.py FORCE
+# (LEVEL_FILL_LAYERS), outside its macros and hardened blocks, and fixed
+# dates, so that the same layout gives the same sum.
+$(BUILD)/6_final.md5: $(BUILD)/6_3_eco.odb $(FLOW_SDC) $(FLOW_FAST_LIBS) $(SETTINGS) $(BACKEND) flow/finish.tcl flow/merge_gds.py flow/fill.py flow/eco/gds_dates.py FORCE
 	$(stamp)
 $(BUILD)/6_final.odb: $(BUILD)/6_final.md5
 	$(call logged,$(LAYOUT) flow/finish.tcl,6_final)
 	$(call logged,$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_merged.gds,6_final_gds)
 	$(call logged,$(PYTHON_EXE) flow/fill.py $(BUILD)/6_merged.gds $(BUILD)/6_final.gds $(BUILD)/6_final.def $($(LEVEL)_FILL_LAYERS),6_final_fill)
+	$(call logged,python3 flow/eco/gds_dates.py $(BUILD)/6_final.gds,6_final_dates)
 
 # Abstract and timing models of each level, one corner a session. The
 # tile's come from the routed tile or the stage named, for the top to build

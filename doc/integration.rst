@@ -786,11 +786,10 @@ and the run that measured it.
      - The chip's floorplan is the first layout to place the abstract.
    * - Layout dates
      - Release 1.5's GDS files carry fixed dates, so a clean build repeats
-       their MD5 sums (``runs/release_1_5.md5``). The dates are fixed by a
-       step of the ECO targets (``eco/gds_dates.py``), which the base
-       layout flow does not yet run.
-     - Until revision 2's flow fixes them, a rebuilt revision 2 GDS differs
-       from the handed-off one in its date fields.
+       their MD5 sums (``runs/release_1_5.md5``). Revision 2's final stage
+       fixes the dates of both levels' GDS (``flow/eco/gds_dates.py``).
+     - The tile's and top's GDS of revision 2 have not yet been rebuilt
+       twice to compare their sums.
    * - Metal density
      - The released top misses the kit's global Activ minimum (31.23%
        against 35%), and the tile its global Metal2, Metal3 and top-metal
