@@ -630,6 +630,12 @@ def edge_layer(rng):
                 layer.weights[4][tap][32 + c] = -128
     layer.params[4] = [ACC_MIN, 16, 1]
 
+    # Every lane is scheduled, so these copies of channel 4 saturate upwards
+    # in the other three tiles, at lanes 23, 39 and 54
+    for channel in (23, 39, 54):
+        layer.weights[channel] = [list(row) for row in layer.weights[4]]
+        layer.params[channel] = list(layer.params[4])
+
     fill(5, 127)
     layer.params[5] = [ACC_MIN, 0, 0]
     layer.params[6][1:] = [0, 65535]
