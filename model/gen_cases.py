@@ -598,7 +598,15 @@ def case_reload():
     host = Host("reload")
     start(host)
     layer = new_layer(rng, 3, 64, 60, 16, 16, 8, wr_bank=3, slot=3)
-    layer_case(host, "layer1", layer)
+    spare = [[int8(rng) for _ in range(64)]]
+    layer_case(host, "layer1", layer,
+               after_windows=lambda: send_rows(host, 0, spare, identity=False))
+
+    # A packet taken after the last pass has read its taps belongs to no
+    # pass, so the next RUN must still wait for its own first packet
+    second = new_layer(rng, 3, 60, 24, 40, 8, 8, wr_bank=2, slot=1)
+    layer_case(host, "layer2", second)
+    host.note("spare_rows", "one WEIGHTS row sent after layer1's last window, before its last beat")
     return host
 
 
