@@ -16,7 +16,7 @@ The record holds the fold of the ECO patches (commit 51a0546), the case
 files written again by the folded model, the new reset cases of the
 testbench, the bench's run count and seconds, mutants and coverage on the
 folded RTL, the constraints at 8.00 ns, what left main, and CI on a clean
-clone. The commits run from 51a0546 to 2f3b119.
+clone. The commits run from 51a0546 to 582603e.
 
 1 The fold
 ==========
@@ -177,7 +177,8 @@ the expected one.
 5 Runs and seconds
 ==================
 
-The bench keeps twelve runs, those of ``designs/conv_top_125.json``. Sign-off
+The bench keeps twelve runs, those of ``designs/conv_top_125.json``. The
+final bench (582603e) includes the two case changes of section 6. Sign-off
 holds the sum of the runs' times (``rtl_simulation_s``) against the design
 description's 40 s. The figure varies by up to a quarter between identical
 runs on this machine, so each is given as measured, with the load average.
@@ -187,12 +188,15 @@ Bench                                         -j    Load         Seconds        
 ============================================  ====  ===========  =============================  =========
 before the new cases (3d144fa)                12    0.9 to 1.9   30.1, 30.6, 38.3, 34.0         1,032,944
 before the new cases (3d144fa)                4     2.8 to 3.6   35.5, 32.4
-final (d730b0b)                               4     2.8 to 3.6   30.4, 29.6                     984,402
-final (d730b0b)                               12    2.8 to 3.6   34.4, 31.4
-final (00efeea), beside a layout run          4     3.5 to 4.2   32.7
+reset cases (d730b0b)                         4     2.8 to 3.6   30.4, 29.6                     984,402
+reset cases (d730b0b)                         12    2.8 to 3.6   34.4, 31.4
+reset cases (00efeea), beside a layout run    4     3.5 to 4.2   32.7
+final (582603e), idle machine                 4     0.0 to 1.2   25.9, 26.2
+final (582603e), idle machine                 12    1.2 to 1.5   27.9, 27.0
+final (582603e), beside a layout of the top   4     2.4 to 2.8   25.9, 26.1
 ============================================  ====  ===========  =============================  =========
 
-One run of the final bench at ``-j 8`` under load took 43 s, and sign-off
+One run of the bench of d730b0b at ``-j 8`` under load took 43 s, and sign-off
 printed its note that runs over 40 s slow gate simulation and mutants; the
 bench check itself passed. Most of the time is the resets run (5.8 s of a
 31.4 s sum), groups (4.8 s) and the workload (4.2 s). The new cases add
@@ -221,13 +225,71 @@ gate's ``pins_active``, a window macro's read enable and the reload
 condition of ``weights_loaded``. None is in the register block or the
 command handshake, and the draw held no ``core_busy`` mutant, so no test
 was added for them. Two further draws with other seeds (``--seed 2`` and
-``--seed 3``), not part of sign-off's default, caught 24 and 25 of 30 and
-fail the 85% bar. Their survivors are in the SRAM wrappers, the top's
-drain, the tile's compare stage, the partial-sum path's field load, the
-sequencer's slot enable and last step, the channel scheduler's load and
-read flags, the activation feeder's flag change and the lane's saturation
-and stage enables. They are weaknesses of the bench, listed in section 10;
-every register-block mutant of the three draws (14) was caught.
+``--seed 3``), not part of sign-off's default, caught 24 and 25 of 30
+and failed the 85% bar. Each of their fourteen survivors was read against
+the RTL and the specification. Two can change the ports, and the case
+generator got a test for each (commits e778df4 and cd6d913, case files
+written again by ``model/gen_cases.py``; the model did not change):
+
+- ``lane.v`` 209, positive saturation giving 0 (seed 3): in the edges case
+  channels 23, 39 and 54 copy channel 4, so a lane of each of tiles 1 to 3
+  saturates upwards and falls back. On a copy with the mutant in tile 2's
+  lane 7: ``BENCH FAIL: test=edges cycle 54812 time 438492.0 ns: output beat
+  516 (tile 1 pixel 0 beat 4): got 00700c0015021b01 last 0, expected
+  76700c0015021b01 last 0``.
+- ``sequencer.v`` 863, ``slot_enable`` missing a RUN's accept (seed 2): the
+  reload case sends one WEIGHTS row after the first RUN's last window and
+  then a second reload RUN, which must wait for its own packet. On the
+  mutant: ``BENCH FAIL: test=reload cycle 191553 time 1532420.0 ns: no
+  transfer for 100000 cycles, at operation 10997 of reload``.
+
+The other twelve were judged from the RTL to change nothing at the ports,
+and none of them was simulated by hand:
+
+==============================================  ==================================================================
+Survivor                                        Why no port shows it
+==============================================  ==================================================================
+gate-bit memory clocked on the falling edge     inputs are set at rising edges and held; the word is taken two
+(``sram_64x64.v`` 24)                           edges after the read, and reads are a pixel gap apart
+tile 3 drain of 14 (``conv_top.v`` 570)         the tile clock stays open two cycles longer: power only
+``compare_4`` stuck at 1 (``conv_tile.v`` 129)  the scheduler samples ``below`` at the eighth edge after issue,
+                                                before the next pixel's compare lands
+window macro 0 read enable stuck at 1           write-through only, as the default draw's macro 1
+``field_load`` on writes (``psum_path.v`` 374)  the reload repeats the values just loaded
+``flag_change`` term inverted                   the gate opens on the ``ctl_*`` terms the cycle after any change:
+(``act_feeder.v`` 328)                          power only
+``fetch_run_end`` stuck at 0 for ``step_last``  taken only for 3x3 kernels, where the run length is at least 2;
+(``sequencer.v`` 563)                           only a group of 43 would wrap, and groups stop at 40
+``schedule_load`` stuck at 1                    ACTIVE ends a PLAN at the same value; the specification does not
+(``chan_sched.v`` 296)                          state ACTIVE during a PLAN, and the model refuses such a read
+weight macro 3 enable stuck at 1                every tap reads with the enable already high; extra reads reach
+(``sram_512x64.v`` 21)                          no lane
+``ce_b`` never reset (``lane.v`` 92)            already in ``runs/mutants.rst``, section 5
+``run_start`` stuck at 0 for ``read_pending``   ``read_pending`` is always low when a RUN starts
+(``chan_sched.v`` 369)
+``lane_enable`` inverted in ``pipe_enable``     the lane clock runs freely, and the valid flags still mark every
+(``lane.v`` 80)                                 tap: power only
+==============================================  ==================================================================
+
+After the two tests, with ``-j 6``:
+
+==============  =====================  ====================
+Draw            All modules            Control
+==============  =====================  ====================
+default         27 of 30, pass         18 of 20
+``--seed 2``    25 of 30, fails (26)   19 of 20
+``--seed 3``    26 of 30, pass         18 of 20
+==============  =====================  ====================
+
+The default draw, which sign-off and CI use, still passes, with lines at
+99.7% and branches at 99.4%. The seed 2 draw stays one short of its bar,
+with five survivors that no port shows; a test could catch ``schedule_load``
+only if the specification first stated ACTIVE during a PLAN. The new tests
+reach a positive-saturation fault only in lanes 4, 23, 39 and 54, and a
+leftover weight readiness only for a reload RUN after a reload RUN. Every
+register-block mutant of the three draws (14) was caught. ``make
+bench-broken`` still failed all seven copies on their own lines after the
+change.
 
 ``git diff 51a0546 -- tb/conv_tb.sv`` adds 455 lines and removes 13. One
 check changed: in ``scenario_crossing`` with both resets, the replay of the
@@ -313,8 +375,29 @@ still build at their release commits (README, section 3):
 The locked 118 MHz limits (``signoff/conv_tile.limits.toml`` and
 ``signoff/conv_top.limits.toml``) stay as copies of the lock, and every
 record in ``runs/`` stays. ``make release-1.5`` clones the repository into
-``build/release_1_5``, checks out 9b9994f and runs its ``make signoff``;
-sign-off does not compare the lock there.
+``build/release_1_5``, checks out 9b9994f and runs its ``make signoff``. It
+ran once from the main checkout at acbaa3a (``THREADS=4 SIGNOFF_JOBS=8``)
+in 121 minutes, beside other work. Its
+summary passed every step but ``power`` (partial load 45.9% of full,
+release 1.5's open item), and sign-off gave the same verdicts as run
+release_1_5:
+
+.. code-block:: text
+
+   SIGNOFF PASS conv_tile_spare: 28 passed; not applicable: lock, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS conv_tile_spare_kit: 28 passed; not applicable: lock, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS conv_top_config_kit: 30 passed; not applicable: lock, rebuilt, faults, record
+   SUMS PASS 4 layouts match runs/release_1_2.md5
+   SUMS PASS 8 layouts match runs/release_1_3.md5
+   SUMS PASS 12 layouts match runs/release_1_4.md5
+
+Release 1.5's own sums were not in its commit's list, so
+``scripts/checks/layout_sums.sh runs/release_1_5.md5 build/release_1_5``
+compared them afterwards: ``SUMS PASS 17 layouts match
+runs/release_1_5.md5``, the GDS files among them. The lock check reads
+"there is no ../shared/lock, so nothing was compared" in that folder, as
+the README says (design review Y2). The run's ``runs/signoff.csv`` in the
+clone was not copied back, since its figures are release 1.5's.
 
 The scripts that a later layout or metal ECO will use moved with their
 function unchanged: the ECO procedures (``flow/eco/common.tcl``), the scan
@@ -334,6 +417,9 @@ need no layout session on release 1.5's rebuild; on the clean build of
    held: the DEF with a moved wire of _00001_ failed on that net, as it must
    dates: the rewrite of the definition case failed, as it must: no GDS HEADER record at the start
    dates: the rewrite of the cut case failed, as it must: without ENDLIB
+
+After ``make release-1.5`` had rebuilt that folder, ``make eco-broken``
+at 2f3b119 passed again on the rebuild's layouts.
 
 ``make masks`` on release 1.4's and 1.5's tops gave release 1.5's result
 (26 held layers equal, 10 of 19 other layers changed) and ``make
@@ -360,6 +446,10 @@ chain broken halfway. In a clean clone of 00efeea with an empty HOME,
 ``.ci/run`` passed in 13 min 22 s (with release 1.5's ``make signoff`` running beside it, load average 4 to 10). The lock check is not applicable
 there, since a clone has no lock beside its root (design review Y2).
 
+``make flow-cases`` (the flow's bad inputs: an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro, an unconnected supply and
+a pin off its edge) passed all five at revision 2's constraints.
+
 As a check of the new folders and the stage stamps, ``make final views
 kit-tile-views LEVEL=conv_tile`` and ``make final LEVEL=conv_top``
 (``THREADS=4``) built both levels to GDS in ``build/conv_tile_125`` and
@@ -378,10 +468,13 @@ and Y8 are not in this layout.
 - Revision 2 is not laid out: no sign-off run, slack, power or IR drop at
   125 MHz. ``make signoff`` of revision 2 has not run; its spare-list steps
   will fail until the flow places spare cells.
-- The bench's seconds were measured only beside other work. Under load the twelve runs took 29.6
-  to 34.4 s at ``-j 4`` and ``-j 12`` and once 43 s at ``-j 8``.
-- Mutant draws with seeds 2 and 3 caught 24 and 25 of 30 and fail the 85%
-  bar; their survivors (section 6) have no better test yet.
+- The twelve runs take 26 to 28 s on an idle machine, but under heavier
+  load they reached 32.7 s at ``-j 4`` and once 43 s at ``-j 8`` (d730b0b),
+  over the design description's 40 s; sign-off's bench check passed in
+  every run.
+- The mutant draw with seed 2 catches 25 of 30 and fails its 85% bar; its
+  five survivors were judged invisible at the ports from the RTL and were
+  not simulated (section 6). Sign-off's default draw passes (27 of 30).
 - The new cases ran on the RTL only; gate simulation of them comes with
   sign-off of revision 2's layouts.
 - The packet-error transfer from ``clk`` to ``axil_clk`` is not swept
@@ -393,8 +486,8 @@ and Y8 are not in this layout.
   (``flow/spares/broken_*.tcl``) need a layout session on ECO stages and did
   not run from their new place. The layout-free ones ran on release 1.5's
   clean build (section 8).
-- ``make release-1.5`` was started but had not finished when this record
-  was written.
+- ``make release-1.5`` exits with an error, because release 1.5's ``make
+  signoff`` fails its power step as it did at release.
 - The case folders were not made one set (section 2).
 - ``duplicates`` on the change lists pairs that came with the fold (the
   testbench and generator of release 1.5) and with the moved ECO scripts,
