@@ -442,8 +442,11 @@ bench (twelve runs, now on the folded RTL) and its eleven mutants, the tile
 through global placement with the floorplan check, sign-off's early run and
 the equivalence proof, the top's synthesis on the placed tile's views with
 sign-off's early run, and the tile's scan shift after stitching with one
-chain broken halfway. In a clean clone of 00efeea with an empty HOME,
-``.ci/run`` passed in 13 min 22 s (with release 1.5's ``make signoff`` running beside it, load average 4 to 10). The lock check is not applicable
+chain broken halfway. In a clean clone of 582603e with an empty HOME,
+``.ci/run`` passed in 12 min 19 s on a machine otherwise near idle (load
+average about 2); an earlier clone of 00efeea passed in 13 min 22 s with
+release 1.5's ``make signoff`` running beside it (load average 4 to 10).
+The lock check is not applicable
 there, since a clone has no lock beside its root (design review Y2).
 
 ``make flow-cases`` (the flow's bad inputs: an unconstrained endpoint, a

@@ -74,6 +74,6 @@ eco_config_window,2026-12-24,14b498a,conv_top_config_kit,eco,0.107,0.000,0.085,,
 release_1_5,2026-12-25,9b9994f,conv_tile_spare,signoff,0.597,0.000,0.047,,0,252829,,"whole sign-off run from a clean clone of 9b9994f, platform views, PASS with frozen check and goals: release 1.4's spare tile, 180 cells added, 72 nets rerouted"
 release_1_5,2026-12-25,9b9994f,conv_tile_spare_kit,signoff,0.358,0.000,0.028,,0,252829,,"the spare tile on the kit's views, PASS with frozen check, goals and setup goal"
 release_1_5,2026-12-25,9b9994f,conv_top_config_kit,signoff,0.107,0.000,0.085,,0,449004,,"released top after the metal-only ECO config_window on the kit's views, PASS with frozen check (held masks) and goals: 0 cells added, removed, resized or moved, 32 nets rerouted; partial load 45.9% of full (open)"
-revision_2_source,2026-12-25,00efeea,conv_top_125,function,,,,,,,,"fold of release 1.5 (25 files equal its patched copy), window reset cases in the resets and edges runs, 12 bench runs; mutants 27/30 (control 18/20), lines 99.7% branches 99.4%; CI passed on a clean clone in 13 min 22 s"
+revision_2_source,2026-12-25,582603e,conv_top_125,function,,,,,,,,"fold of release 1.5 (25 files equal its patched copy), window reset cases in the resets and edges runs, 12 bench runs; mutants 27/30 (control 18/20), lines 99.7% branches 99.4%; CI passed on a clean clone in 12 min 19 s"
 revision_2_source,2026-12-25,acbaa3a,conv_tile_125,final,0.50,0.00,0.06,,,,,"first layout at 8.00 ns, router report on the platform views, not sign-off"
 revision_2_source,2026-12-25,acbaa3a,conv_top_125,final,0.28,0.00,0.11,,,,,"first layout at 8.00 ns, router report on the platform views, not sign-off"
