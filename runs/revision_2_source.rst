@@ -394,9 +394,8 @@ release_1_5:
 Release 1.5's own sums were not in its commit's list, so
 ``scripts/checks/layout_sums.sh runs/release_1_5.md5 build/release_1_5``
 compared them afterwards: ``SUMS PASS 17 layouts match
-runs/release_1_5.md5``, the GDS files among them. The lock check reads
-"there is no ../shared/lock, so nothing was compared" in that folder, as
-the README says (design review Y2). The run's ``runs/signoff.csv`` in the
+runs/release_1_5.md5``, the GDS files among them. The lock check is not applicable in that folder, since no lock stands
+beside its root, as the README says (design review Y2). The run's ``runs/signoff.csv`` in the
 clone was not copied back, since its figures are release 1.5's.
 
 The scripts that a later layout or metal ECO will use moved with their
