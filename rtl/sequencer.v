@@ -241,6 +241,9 @@ module sequencer (
     wire [1:0]  start_mask;
     wire [1:0]  loading_now;
     wire [1:0]  slot_free;
+    wire        first_only;
+    wire        current_last;
+    wire        window_room;
     reg  [3:0]  tiles_next;
 
     assign plan_busy = (state == S_PLAN_SETUP) | (state == S_PLAN_TAPS) | (state == S_PLAN_WAIT);
@@ -741,8 +744,17 @@ module sequencer (
         end
     end
 
-    assign window_allowed_narrow = run_busy & ~slot_busy[write_slot];
-    assign window_allowed_wide   = run_busy & (slot_busy == 2'b00);
+    // A window is taken only for a pass of the running RUN that has none
+    // yet: the current pass while its slot is empty, else the pass after it,
+    // which exists unless the current pass is the RUN's last. Until the first
+    // pass is loaded, the current pass is the first one. Any other window is
+    // held at its header until the next RUN is accepted.
+    assign first_only     = (tx_last == 5'd0) & (ty_last == 5'd0) & (cfg_cin <= {1'b0, cfg_group});
+    assign current_last   = init_pass ? first_only : (pass_final & pass_tile_last);
+    assign window_room    = run_busy & ~passes_done & (~slot_busy[read_slot] | ~current_last);
+
+    assign window_allowed_narrow = window_room & ~slot_busy[write_slot];
+    assign window_allowed_wide   = window_room & (slot_busy == 2'b00);
     assign window_base           = write_slot;
     assign params_allowed        = (state == S_IDLE);
     assign weights_allowed       = ~plan_busy & (~run_busy | (reload ? (~pass_live & ~weights_loaded) : passes_done));
