@@ -733,6 +733,14 @@ and the run that measured it.
      - Plan with release 1.5's figures and take revision 2's from its
        release run. Its setup slacks cannot be derived from release 1.5's,
        because its layout and the requantizer's split change the paths.
+   * - Queued WINDOW packet in release 1.5
+     - Release 1.5's top takes a WINDOW packet that arrives during a RUN
+       whose passes all have their windows. No pass reads it, the next
+       RUN's acceptance drops it, and that RUN never completes (STATUS.busy
+       stays set until a core reset). Revision 2 holds such a packet until
+       the next RUN is accepted (interface document, section 5).
+     - With release 1.5, start a RUN's WINDOW packets only after the
+       previous RUN has completed (STATUS.done).
    * - Partial-load power
      - 45.9% of the full load's cell power against the specification's 45%
        on release 1.5's top (run release_1_5). The lane-independent part is

@@ -70,7 +70,7 @@ with OKAY. Each channel carries one transaction at a time. AW and W may arrive
 in either order or together, and B follows both. A read and a write may be in
 flight together and are independent. WSTRB selects the bytes written in the
 read-write registers, and a CONTROL or STATUS write takes effect when WSTRB[0]
-is set. Unlisted addresses, addresses whose two low bits are not zero, and the
+is set and is ignored, setting no flag, when it is clear. Unlisted addresses, addresses whose two low bits are not zero, and the
 bits outside the listed fields read as zero and ignore writes. Every read-write register resets to zero.
 
 The register map is listed below.
@@ -122,7 +122,7 @@ flags within four ``clk`` cycles.
 A CONTROL write is accepted as a command when its code is 1 or 2, no command
 is pending or running, the core is out of reset and the configuration is
 valid: cin, cout and group within their ranges and out_w and out_h not zero.
-Any other CONTROL write is refused and sets STATUS.error. Writes to LAYER,
+Any other CONTROL write with WSTRB[0] set is refused and sets STATUS.error. Writes to LAYER,
 BANKS, GATE_THR and OUT_SIZE while a command runs change only the registers,
 because the core takes its own copy of the configuration when it accepts the
 command.
@@ -141,7 +141,9 @@ copy equal to the configuration that was checked.
   up to and including the closing edge. A write commits at the ``axil_clk``
   edge after the one that takes the later of its AW and W, and a command that
   waits for a packet is taken at the third ``clk`` edge after the one that
-  takes the packet's TLAST.
+  takes the packet's TLAST. Any other command, also one written during a
+  WINDOW or unknown-type packet, is taken at the first ``clk`` edge after its
+  commit, so its window holds no ``axil_clk`` edge.
 - A write to LAYER, BANKS, GATE_THR or OUT_SIZE that commits at an edge of the
   window is refused, whatever its WSTRB: no byte of the register changes, B
   answers OKAY as for every write, and STATUS.error sets. A write that commits
@@ -250,16 +252,22 @@ WEIGHTS packet during PLAN                  Held (header not accepted) until PLA
 WEIGHTS packet during RUN, resident         Held until the RUN's last pass has read its last tap. It may then
                                             load while the last tile is still requantized.
 WEIGHTS packet during RUN, reload           Held while a pass runs or while the next pass already has its weights.
-                                            Only packets accepted after the RUN count for its passes.
+                                            Only packets accepted after the RUN count for its passes. A packet
+                                            that arrives when the last pass already has its weights is held
+                                            until that pass has read its last tap, and then loads as outside a
+                                            RUN.
 WINDOW packet outside a RUN                 Held until a RUN is accepted.
 WINDOW packet with its slot full            Held until the pass that reads the slot has read its last tap.
+WINDOW packet during a RUN whose passes     Held until the next RUN is accepted.
+all have their windows
 PARAMS packet during PLAN or RUN            Held until the command completes.
 CONTROL write during a WEIGHTS or PARAMS    The command waits until the packet's TLAST, then is accepted.
 packet
 Configuration write while a command is      Refused, STATUS.error sets, the command keeps the configuration
 pending                                     checked at its CONTROL write (section 2).
 WEIGHTS or PARAMS header while a command    Held until the command has been accepted, then follows the rules above.
-is pending
+is pending                                  A header taken at the first ``clk`` edge after the CONTROL write
+                                            commits goes first, and the command waits for its TLAST.
 Pass writes, stored-sum reads and the       One port: pass traffic first, the requantizer in the free cycles.
 requantizer on the partial-sum memory       Tile T+1 writes pixel p only after the requantizer has read pixel p
                                             of tile T. Results are never lost or overwritten early.

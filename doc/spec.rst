@@ -133,8 +133,8 @@ packing is monotonic, the bytes land in at most two adjacent weight macros.
 The weights stay resident for all output tiles of a layer when the layer has
 at most 512 taps (K x K x cin, so 3x3 layers up to 56 input channels). A larger
 layer is in reload mode: each group of each output tile gets its own WEIGHTS
-packet, sent after the RUN is accepted and written from row 0, and the array
-stalls while it loads.
+packet, sent after the RUN is accepted with its first row set to 0, and the
+array stalls while it loads.
 
 3.4 Passes, groups and taps
 ---------------------------
