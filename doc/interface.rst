@@ -110,7 +110,11 @@ out_w, out_h  1 to 255     output feature map size in pixels
 ============  ===========  ================================================================
 
 STATUS.busy is set while a command is pending or running. STATUS.done sets when
-a command completes. STATUS.error sets when a command is refused, a
+a command completes. STATUS.done sets, and busy clears, within four ``clk``
+cycles after a command completes, and STATUS.error within four ``clk`` cycles
+after its cause. A core reset that falls within those cycles may leave the
+flag clear. A PLAN completes within 720 ``clk`` cycles of its acceptance
+(cin 64 with the gate pre-pass and every channel active). STATUS.error sets when a command is refused, a
 configuration write is refused in the configuration window (below) or a stream
 packet has an unknown type. STATUS.reset sets while the core is in reset and
 the AXI4-Lite side is not. The three flags are cleared by writing 1 to them. A flag that sets in the

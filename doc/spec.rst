@@ -326,7 +326,10 @@ The requantizer of tile T overlaps the passes of tile T+1. Tile T+1's write
 of pixel p waits until the requantizer has read pixel p of tile T, and the
 array stalls meanwhile, so a back-pressured output stream stalls the array
 instead of losing sums. Requantizer reads take the memory in the cycles that
-pass traffic leaves free.
+pass traffic leaves free. With m_axis_tready high the requantizer takes 68
+``clk`` cycles a pixel, and up to 76 while tile T+1's base pass shares the
+memory port, and tile T+1's passes slow to that pace wherever they would write
+a pixel that it has not yet read.
 
 4.6 Continue words
 ------------------
