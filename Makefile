@@ -1005,26 +1005,48 @@ handoff:
 	$(MAKE) $(HANDOFF_LAYOUTS)
 	$(MAKE) handoff-collect
 
-# The hand-off with the tile's list of spares short of its first spare,
-# which must fail on that list
+# The hand-off with bad inputs of the tile, each of which must fail on its
+# own message: its list of spares short of its first spare, and its routed
+# SDC without its case analysis
 HANDOFF_BROKEN = build/handoff_broken
 
 handoff-broken:
 	@rm -rf $(HANDOFF_BROKEN)
 	@mkdir -p $(HANDOFF_BROKEN)
 	@awk '/^#/ || done++' $(TILE_BUILD)/spares.txt > $(HANDOFF_BROKEN)/spares.txt
-	@if HANDOFF_TOP_BUILD=$(HANDOFF_TOP_BUILD) HANDOFF_TILE_BUILD=$(TILE_BUILD) HANDOFF_SPARES=yes \
-	        HANDOFF_CHANGES=$(HANDOFF_CHANGES) HANDOFF_TILE_SPARES=$(HANDOFF_BROKEN)/spares.txt \
-	        scripts/handoff.sh $(HANDOFF_BROKEN)/handoff broken \
-	        > $(HANDOFF_BROKEN)/handoff.log 2>&1; then \
-	    echo "handoff: the tile's list of spares short of one spare passed"; false; \
-	elif grep -qxF "HANDOFF ERROR conv_tile.spares.txt and conv_tile.v name different spare cells" $(HANDOFF_BROKEN)/handoff.log; then \
-	    echo "handoff: the tile's list of spares short of one spare failed, as it must"; \
-	else \
-	    tail -n 20 $(HANDOFF_BROKEN)/handoff.log; false; \
-	fi
+	@awk '/^set_case_analysis / { removed++; next } { print } END { exit !removed }' $(TILE_BUILD)/6_final.sdc \
+	    > $(HANDOFF_BROKEN)/routed.sdc || { echo "handoff: $(TILE_BUILD)/6_final.sdc holds no case analysis"; false; }
+	@expect() { \
+	    copy=$$1; text=$$2; message=$$3; shift 3; log=$(HANDOFF_BROKEN)/$$copy.log; \
+	    if env "$$@" HANDOFF_TOP_BUILD=$(HANDOFF_TOP_BUILD) HANDOFF_TILE_BUILD=$(TILE_BUILD) HANDOFF_SPARES=yes \
+	            HANDOFF_CHANGES=$(HANDOFF_CHANGES) scripts/handoff.sh $(HANDOFF_BROKEN)/$$copy broken > $$log 2>&1; then \
+	        echo "handoff: $$text passed"; return 1; \
+	    elif grep -qxF "$$message" $$log; then \
+	        echo "handoff: $$text failed, as it must"; \
+	    else \
+	        tail -n 20 $$log; return 1; \
+	    fi; \
+	}; \
+	expect spares "the tile's list of spares short of one spare" \
+	        "HANDOFF ERROR conv_tile.spares.txt and conv_tile.v name different spare cells" \
+	        HANDOFF_TILE_SPARES=$(HANDOFF_BROKEN)/spares.txt \
+	    && expect sdc "the tile's routed SDC without its case analysis" \
+	        "HANDOFF ERROR conv_tile.routed.sdc does not hold the case analysis of conv_tile.func.sdc" \
+	        HANDOFF_TILE_SDC=$(HANDOFF_BROKEN)/routed.sdc
 
-.PHONY: model-check views-broken handoff-collect handoff handoff-broken
+# The case analysis of a level's routed SDC against its functional mode
+# constraints. The SDC must already exist, so that this check never starts
+# a layout run. The bad inputs are copies of excerpts of both levels'
+# routed SDCs in tests/cases, and run without a layout.
+HANDOFF_SDC ?= $(BUILD)/6_final.sdc
+
+handoff-sdc:
+	tclsh scripts/handoff_sdc.tcl $(LEVEL) $(FLOW_SDC) $(HANDOFF_SDC)
+
+handoff-sdc-broken:
+	tests/cases/handoff_sdc_broken.sh
+
+.PHONY: model-check views-broken handoff-collect handoff handoff-broken handoff-sdc handoff-sdc-broken
 
 # ============================================================================
 # Checks of the top
@@ -1162,7 +1184,7 @@ ci-top-early:
 
 ci-monitors: monitors monitors-broken
 
-ci: ci-function ci-monitors ci-flow ci-top-early ci-scan
+ci: ci-function ci-monitors ci-flow ci-top-early ci-scan handoff-sdc-broken
 .PHONY: ci ci-function ci-monitors ci-top-early
 
 # ============================================================================
@@ -1202,7 +1224,7 @@ signoff:
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,tile_layout,$(MAKE) final views kit-tile-views spare-list LEVEL=conv_tile)
 	$(call signoff_step,top_layout,$(MAKE) final views spare-list LEVEL=conv_top)
-	$(call signoff_step,handoff,$(MAKE) handoff-collect handoff-broken)
+	$(call signoff_step,handoff,$(MAKE) handoff-collect handoff-broken handoff-sdc-broken)
 	@$(MAKE) --no-print-directory -j 2 signoff-runs signoff-scripts
 	$(call signoff_step,checks,$(MAKE) -k checks $(RELEASE_CHECKS))
 	$(call signoff_step,flat_timing,$(MAKE) flat-timing flat-timing-broken $(RELEASE_FLAT))

@@ -21,6 +21,8 @@ set -euo pipefail
 # list of spare cells (spares.txt in its folder, or HANDOFF_TILE_SPARES for
 # the tile's) goes with it. With HANDOFF_CHANGES=yes the top's change list
 # of a metal-only ECO (1_plan.txt in its folder) goes with the top.
+# HANDOFF_TILE_SDC names the tile's routed SDC in place of 6_final.sdc in
+# its folder.
 
 folder=${1:-build/handoff}
 top_build=${HANDOFF_TOP_BUILD:-build/conv_top_125}
@@ -33,6 +35,7 @@ changes=${HANDOFF_CHANGES:-no}
 [[ $changes == yes || $changes == no ]] || fail "HANDOFF_CHANGES is '$changes', not yes or no"
 build_of() { if [ "$1" = conv_top ]; then echo "$top_build"; else echo "$tile_build"; fi; }
 spares_of() { if [ "$1" = conv_top ]; then echo "$top_build/spares.txt"; else echo "${HANDOFF_TILE_SPARES:-$tile_build/spares.txt}"; fi; }
+routed_sdc_of() { if [ "$1" = conv_top ]; then echo "$top_build/6_final.sdc"; else echo "${HANDOFF_TILE_SDC:-$tile_build/6_final.sdc}"; fi; }
 
 fail() {
     echo "HANDOFF ERROR $*"
@@ -145,7 +148,7 @@ for level in conv_tile conv_top; do
     for mode in func shift; do
         take "constraints/$level.$mode.sdc" "$level/$level.$mode.sdc"
     done
-    take "$build/6_final.sdc" "$level/$level.routed.sdc"
+    take "$(routed_sdc_of $level)" "$level/$level.routed.sdc"
 
     # The abstract with its pins' antenna areas, and the timing models
     take "$build/views/$level.antenna.lef" "$level/$level.lef"
@@ -193,6 +196,14 @@ for pair in $corners; do
 done
 grep -q "^MODEL PASS conv_tile_kit:" "$folder/conv_tile_kit/conv_tile_kit.models.txt" \
     || fail "the model check of the tile's kit-view models has not passed"
+
+# The routed SDC holds exactly the functional mode's case analysis. Both
+# are read as handed off, where the mode constraints find the periods.
+root=$(pwd)
+for level in conv_tile conv_top; do
+    (cd "$folder" && tclsh "$root/scripts/handoff_sdc.tcl" $level $level/$level.func.sdc $level/$level.routed.sdc) \
+        || fail "$level.routed.sdc does not hold the case analysis of $level.func.sdc"
+done
 
 # Signal pins lie on the edge that faces the parent's wiring, supply pins
 # on the layer that the parent's grid joins
