@@ -29,7 +29,6 @@ check_macros
 check_supplies
 checkpoint 6_final
 write_verilog $build/6_final.v
-write_sdc $build/6_final.sdc
 
 # ============================================================================
 # Figures
@@ -62,3 +61,21 @@ foreach inst [$block getInsts] {
 }
 puts [format "6_final: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, %d cells and %d fill cells" \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $cells $fill]
+
+# ============================================================================
+# Hand-off constraints
+# ============================================================================
+
+# The flow times with the controls of flow(free_controls) free, but the
+# routed SDC is handed off as the functional mode's. The mode's case
+# analysis lines are therefore run again before it is written. This comes
+# after the figures, which stay those of the flow.
+set source [open $::design_sdc]
+set lines [split [read $source] \n]
+close $source
+foreach line $lines {
+    if {[regexp {^set_case_analysis\s} $line]} {
+        eval $line
+    }
+}
+write_sdc $build/6_final.sdc
