@@ -24,6 +24,11 @@ set -euo pipefail
 # HANDOFF_TILE_SDC names the tile's routed SDC in place of 6_final.sdc in
 # its folder.
 
+fail() {
+    echo "HANDOFF ERROR $*"
+    exit 1
+}
+
 folder=${1:-build/handoff}
 top_build=${HANDOFF_TOP_BUILD:-build/conv_top_125}
 tile_build=${HANDOFF_TILE_BUILD:-build/conv_tile_125}
@@ -36,11 +41,6 @@ changes=${HANDOFF_CHANGES:-no}
 build_of() { if [ "$1" = conv_top ]; then echo "$top_build"; else echo "$tile_build"; fi; }
 spares_of() { if [ "$1" = conv_top ]; then echo "$top_build/spares.txt"; else echo "${HANDOFF_TILE_SPARES:-$tile_build/spares.txt}"; fi; }
 routed_sdc_of() { if [ "$1" = conv_top ]; then echo "$top_build/6_final.sdc"; else echo "${HANDOFF_TILE_SDC:-$tile_build/6_final.sdc}"; fi; }
-
-fail() {
-    echo "HANDOFF ERROR $*"
-    exit 1
-}
 
 # ============================================================================
 # Run and commit
