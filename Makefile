@@ -1006,20 +1006,17 @@ handoff:
 	$(MAKE) handoff-collect
 
 # The hand-off with bad inputs of the tile, each of which must fail on its
-# own message: its list of spares short of its first spare, and its routed
-# SDC without its case analysis
+# own message: its routed SDC without its case analysis, and its list of
+# spares short of its first spare
 HANDOFF_BROKEN = build/handoff_broken
 
 handoff-broken:
 	@rm -rf $(HANDOFF_BROKEN)
 	@mkdir -p $(HANDOFF_BROKEN)
-	@awk '/^#/ || done++' $(TILE_BUILD)/spares.txt > $(HANDOFF_BROKEN)/spares.txt
-	@awk '/^set_case_analysis / { removed++; next } { print } END { exit !removed }' $(TILE_BUILD)/6_final.sdc \
-	    > $(HANDOFF_BROKEN)/routed.sdc || { echo "handoff: $(TILE_BUILD)/6_final.sdc holds no case analysis"; false; }
 	@expect() { \
 	    copy=$$1; text=$$2; message=$$3; shift 3; log=$(HANDOFF_BROKEN)/$$copy.log; \
-	    if env "$$@" HANDOFF_TOP_BUILD=$(HANDOFF_TOP_BUILD) HANDOFF_TILE_BUILD=$(TILE_BUILD) HANDOFF_SPARES=yes \
-	            HANDOFF_CHANGES=$(HANDOFF_CHANGES) scripts/handoff.sh $(HANDOFF_BROKEN)/$$copy broken > $$log 2>&1; then \
+	    if env HANDOFF_TOP_BUILD=$(HANDOFF_TOP_BUILD) HANDOFF_TILE_BUILD=$(TILE_BUILD) HANDOFF_SPARES=$(HANDOFF_SPARES) \
+	            HANDOFF_CHANGES=$(HANDOFF_CHANGES) "$$@" scripts/handoff.sh $(HANDOFF_BROKEN)/$$copy broken > $$log 2>&1; then \
 	        echo "handoff: $$text passed"; return 1; \
 	    elif grep -qxF "$$message" $$log; then \
 	        echo "handoff: $$text failed, as it must"; \
@@ -1027,12 +1024,15 @@ handoff-broken:
 	        tail -n 20 $$log; return 1; \
 	    fi; \
 	}; \
+	awk '/^set_case_analysis / { removed++; next } { print } END { exit !removed }' $(TILE_BUILD)/6_final.sdc \
+	    > $(HANDOFF_BROKEN)/routed.sdc || { echo "handoff: $(TILE_BUILD)/6_final.sdc holds no case analysis"; exit 1; }; \
+	expect sdc "the tile's routed SDC without its case analysis" \
+	    "HANDOFF ERROR conv_tile.routed.sdc does not hold the case analysis of conv_tile.func.sdc" \
+	    HANDOFF_TILE_SDC=$(HANDOFF_BROKEN)/routed.sdc || exit 1; \
+	awk '/^#/ || done++' $(TILE_BUILD)/spares.txt > $(HANDOFF_BROKEN)/spares.txt || exit 1; \
 	expect spares "the tile's list of spares short of one spare" \
-	        "HANDOFF ERROR conv_tile.spares.txt and conv_tile.v name different spare cells" \
-	        HANDOFF_TILE_SPARES=$(HANDOFF_BROKEN)/spares.txt \
-	    && expect sdc "the tile's routed SDC without its case analysis" \
-	        "HANDOFF ERROR conv_tile.routed.sdc does not hold the case analysis of conv_tile.func.sdc" \
-	        HANDOFF_TILE_SDC=$(HANDOFF_BROKEN)/routed.sdc
+	    "HANDOFF ERROR conv_tile.spares.txt and conv_tile.v name different spare cells" \
+	    HANDOFF_SPARES=yes HANDOFF_TILE_SPARES=$(HANDOFF_BROKEN)/spares.txt
 
 # The case analysis of a level's routed SDC against its functional mode
 # constraints. The SDC must already exist, so that this check never starts

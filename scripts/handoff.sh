@@ -180,6 +180,14 @@ take "$checks/conv_tile_kit.summary.txt" "conv_tile_kit/conv_tile_kit.models.txt
 # Contents
 # ============================================================================
 
+# The routed SDC holds exactly the functional mode's case analysis. Both
+# are read as handed off, where the mode constraints find the periods.
+root=$(pwd)
+for level in conv_tile conv_top; do
+    (cd "$folder" && tclsh "$root/scripts/handoff_sdc.tcl" $level $level/$level.func.sdc $level/$level.routed.sdc) \
+        || fail "$level.routed.sdc does not hold the case analysis of $level.func.sdc"
+done
+
 # Each view names its level, and the models their corner and view set
 for level in conv_tile conv_top; do
     grep -q "^MACRO $level\$" "$folder/$level/$level.lef" || fail "$level.lef holds no macro $level"
@@ -196,14 +204,6 @@ for pair in $corners; do
 done
 grep -q "^MODEL PASS conv_tile_kit:" "$folder/conv_tile_kit/conv_tile_kit.models.txt" \
     || fail "the model check of the tile's kit-view models has not passed"
-
-# The routed SDC holds exactly the functional mode's case analysis. Both
-# are read as handed off, where the mode constraints find the periods.
-root=$(pwd)
-for level in conv_tile conv_top; do
-    (cd "$folder" && tclsh "$root/scripts/handoff_sdc.tcl" $level $level/$level.func.sdc $level/$level.routed.sdc) \
-        || fail "$level.routed.sdc does not hold the case analysis of $level.func.sdc"
-done
 
 # Signal pins lie on the edge that faces the parent's wiring, supply pins
 # on the layer that the parent's grid joins
