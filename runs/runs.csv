@@ -77,3 +77,7 @@ release_1_5,2026-12-25,9b9994f,conv_top_config_kit,signoff,0.107,0.000,0.085,,0,
 revision_2_source,2026-12-25,582603e,conv_top_125,function,,,,,,,,"fold of release 1.5 (25 files equal its patched copy), window reset cases in the resets and edges runs, 12 bench runs; mutants 27/30 (control 18/20), lines 99.7% branches 99.4%; CI passed on a clean clone in 12 min 19 s"
 revision_2_source,2026-12-25,acbaa3a,conv_tile_125,final,0.50,0.00,0.06,,,,,"first layout at 8.00 ns, router report on the platform views, not sign-off"
 revision_2_source,2026-12-25,acbaa3a,conv_top_125,final,0.28,0.00,0.11,,,,,"first layout at 8.00 ns, router report on the platform views, not sign-off"
+routed_sdc,2026-12-25,dfa0549,conv_tile_125,final,0.50,0.00,0.06,,,,14117,"routed SDC without scan_en's case analysis (handoff-sdc FAIL); router report on the platform views, not sign-off"
+routed_sdc,2026-12-25,dfa0549,conv_top_125,final,0.26,0.00,0.10,,,,25174,"routed SDC with test_mode's case analysis, without scan_en's (handoff-sdc FAIL); router report on the platform views, not sign-off"
+routed_sdc,2026-12-25,f411b3a,conv_tile_125,final,0.50,0.00,0.06,,,,14117,"final stage rerun alone: routed SDC holds scan_en 0 (handoff-sdc PASS); database, DEF, netlist, GDS and report sums unchanged"
+routed_sdc,2026-12-25,f411b3a,conv_top_125,final,0.26,0.00,0.10,,,,25174,"final stage rerun alone: routed SDC holds scan_en 0 and test_mode 0 (handoff-sdc PASS); database, DEF, netlist, GDS and report sums unchanged"
