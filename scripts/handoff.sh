@@ -144,7 +144,8 @@ for level in conv_tile conv_top; do
     done
 
     # The mode constraints as written, and the functional mode's as the
-    # router wrote them out after routing, resolved and with propagated clocks
+    # router wrote them out after routing, resolved, with propagated clocks
+    # and the mode's case analysis
     for mode in func shift; do
         take "constraints/$level.$mode.sdc" "$level/$level.$mode.sdc"
     done

@@ -1,6 +1,11 @@
-# Lines of the routed tile's SDC (build/conv_tile_125/6_final.sdc, revision
-# 2): the clock, three ports, the case analysis and the derating, kept as
-# the good input of tests/cases/handoff_sdc_broken.sh
+# ----------------------------------------------------------------------------
+# handoff_conv_tile.routed.sdc  Excerpt of the routed tile SDC
+# ----------------------------------------------------------------------------
+
+# Lines of build/conv_tile_125/6_final.sdc of revision 2 (the clock, three
+# ports, the case analysis and the derating), the good input of
+# tests/cases/handoff_sdc_broken.sh
+
 ###############################################################################
 # Created by write_sdc
 ###############################################################################

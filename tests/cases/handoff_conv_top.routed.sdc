@@ -1,6 +1,11 @@
-# Lines of the routed top's SDC (build/conv_top_125/6_final.sdc, revision
-# 2): both clocks, the reset bounds, a few ports, the case analysis and the
-# derating, kept as the good input of tests/cases/handoff_sdc_broken.sh
+# ----------------------------------------------------------------------------
+# handoff_conv_top.routed.sdc  Excerpt of the routed top SDC
+# ----------------------------------------------------------------------------
+
+# Lines of build/conv_top_125/6_final.sdc of revision 2 (both clocks, the
+# reset bounds, five ports, the case analysis and the derating), the good
+# input of tests/cases/handoff_sdc_broken.sh
+
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
