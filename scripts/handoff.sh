@@ -21,6 +21,13 @@ set -euo pipefail
 # list of spare cells (spares.txt in its folder, or HANDOFF_TILE_SPARES for
 # the tile's) goes with it. With HANDOFF_CHANGES=yes the top's change list
 # of a metal-only ECO (1_plan.txt in its folder) goes with the top.
+# HANDOFF_TILE_SDC names the tile's routed SDC in place of 6_final.sdc in
+# its folder.
+
+fail() {
+    echo "HANDOFF ERROR $*"
+    exit 1
+}
 
 folder=${1:-build/handoff}
 top_build=${HANDOFF_TOP_BUILD:-build/conv_top_125}
@@ -33,11 +40,7 @@ changes=${HANDOFF_CHANGES:-no}
 [[ $changes == yes || $changes == no ]] || fail "HANDOFF_CHANGES is '$changes', not yes or no"
 build_of() { if [ "$1" = conv_top ]; then echo "$top_build"; else echo "$tile_build"; fi; }
 spares_of() { if [ "$1" = conv_top ]; then echo "$top_build/spares.txt"; else echo "${HANDOFF_TILE_SPARES:-$tile_build/spares.txt}"; fi; }
-
-fail() {
-    echo "HANDOFF ERROR $*"
-    exit 1
-}
+routed_sdc_of() { if [ "$1" = conv_top ]; then echo "$top_build/6_final.sdc"; else echo "${HANDOFF_TILE_SDC:-$tile_build/6_final.sdc}"; fi; }
 
 # ============================================================================
 # Run and commit
@@ -141,11 +144,12 @@ for level in conv_tile conv_top; do
     done
 
     # The mode constraints as written, and the functional mode's as the
-    # router wrote them out after routing, resolved and with propagated clocks
+    # router wrote them out after routing, resolved, with propagated clocks
+    # and the mode's case analysis
     for mode in func shift; do
         take "constraints/$level.$mode.sdc" "$level/$level.$mode.sdc"
     done
-    take "$build/6_final.sdc" "$level/$level.routed.sdc"
+    take "$(routed_sdc_of $level)" "$level/$level.routed.sdc"
 
     # The abstract with its pins' antenna areas, and the timing models
     take "$build/views/$level.antenna.lef" "$level/$level.lef"
@@ -176,6 +180,14 @@ take "$checks/conv_tile_kit.summary.txt" "conv_tile_kit/conv_tile_kit.models.txt
 # ============================================================================
 # Contents
 # ============================================================================
+
+# The routed SDC holds exactly the functional mode's case analysis. Both
+# are read as handed off, where the mode constraints find the periods.
+root=$(pwd)
+for level in conv_tile conv_top; do
+    (cd "$folder" && tclsh "$root/scripts/handoff_sdc.tcl" $level $level/$level.func.sdc $level/$level.routed.sdc) \
+        || fail "$level.routed.sdc does not hold the case analysis of $level.func.sdc"
+done
 
 # Each view names its level, and the models their corner and view set
 for level in conv_tile conv_top; do
