@@ -337,7 +337,9 @@ File                              Corners         Contents
 ``LEVEL.shift.sdc``                               as written; they read the sign-off command's helper
                                                   ``/opt/signoff/sdc.tcl``
 ``LEVEL.routed.sdc``              none            functional constraints written out after routing,
-                                                  resolved, with propagated clocks and no helper
+                                                  resolved, with propagated clocks, the functional
+                                                  mode's case analysis (``scan_en`` at 0, and
+                                                  ``test_mode`` at 0 in the top) and no helper
 ``LEVEL.lef``                     none            abstract with the antenna areas of its pins
                                                   (section 5.3)
 ``LEVEL_slow.lib``, ``_typ``,     slow, typ,      timing models of the functional mode (section 5.4)
@@ -351,6 +353,13 @@ File                              Corners         Contents
 ``conv_top.changes.txt``          none            release 1.5 only: the change list of its metal-only
                                                   ECO, one line a pin (section 8)
 ================================  ==============  =====================================================
+
+The layout flow times the stages after placement with ``scan_en`` free, so
+that the shift paths get hold repair, and its final stage puts the
+functional mode's case analysis back before it writes the routed SDC. The
+hand-off compares every ``set_case_analysis`` of ``LEVEL.routed.sdc`` with
+those of ``LEVEL.func.sdc`` and the files it sources, and stops on one that
+is missing, extra or different.
 
 5.2 Corners and cell libraries
 ------------------------------
