@@ -32,6 +32,7 @@ OP_OUTPUT = 0x06
 OP_WAIT   = 0x07
 OP_MARK   = 0x08
 OP_RESET  = 0x09
+OP_QUEUE  = 0x0A
 OP_END    = 0x00
 
 # Auxiliary byte of a reset: which domains
@@ -58,6 +59,7 @@ class Host:
         self.ops = []
         self.info = []
         self.tiles = 0
+        self.held = []
 
     def write(self, address, value, strobe=0xF):
         aux = 0 if strobe == 0xF else STROBE_GIVEN | strobe
@@ -69,15 +71,36 @@ class Host:
         self.ops.append((OP_READ, 0, (address << 32) | value))
         return value
 
-    def beat(self, data, keep=0xFF, last=False):
+    def beat(self, data, keep=0xFF, last=False, held=False):
         self.ops.append((OP_LAST if last else OP_BEAT, keep, data))
-        self.engine.beat(data, keep, last)
+        if held:
+            self.held.append((data, keep, last))
+        else:
+            assert not self.held, "a beat behind a held packet would reach the model first"
+            self.engine.beat(data, keep, last)
 
-    def packet(self, header, beats, keeps=None):
-        self.beat(header, last=not beats)
+    def packet(self, header, beats, keeps=None, held=False):
+        self.beat(header, last=not beats, held=held)
         for index, data in enumerate(beats):
             keep = keeps[index] if keeps else 0xFF
-            self.beat(data, keep, last=index == len(beats) - 1)
+            self.beat(data, keep, last=index == len(beats) - 1, held=held)
+
+    def queue(self, send):
+        """Beats that send() writes wait on the stream behind the running command
+        while the host goes on with its registers."""
+        index = len(self.ops)
+        self.ops.append(None)
+        send()
+        beats = self.ops[index + 1:]
+        assert beats and all(op[0] in (OP_BEAT, OP_LAST) for op in beats)
+        assert beats[-1][0] == OP_LAST
+        self.ops[index] = (OP_QUEUE, 0, len(beats))
+
+    def release(self):
+        """The model takes the held beats once the command that accepts them is written."""
+        held, self.held = self.held, []
+        for data, keep, last in held:
+            self.engine.beat(data, keep, last)
 
     def wait_done(self):
         self.ops.append((OP_DONE, 0, 0))
@@ -287,7 +310,7 @@ def send_gate_weights(host, layer):
     send_rows(host, 0, layer.gate_weights, identity=True)
 
 
-def send_window(host, layer, tile, g, holes=(), extra=0):
+def send_window(host, layer, tile, g, holes=(), extra=0, held=False):
     data = layer.windows[tile, g] + [-1 - i for i in range(extra)]
     beats = []
     keeps = []
@@ -299,7 +322,7 @@ def send_window(host, layer, tile, g, holes=(), extra=0):
                 keep &= ~(1 << (hole - index))
         beats.append(pack_bytes(chunk))
         keeps.append(keep)
-    host.packet(window_header(group_size(layer.cfg, g) > 20), beats, keeps)
+    host.packet(window_header(group_size(layer.cfg, g) > 20), beats, keeps, held)
 
 
 def plan(host, during=None):
@@ -312,12 +335,16 @@ def plan(host, during=None):
     host.read(REG_MASK_HI)
 
 
-def run(host, layer, holes=None, extra=None, after_windows=None, after_window=None):
+def run(host, layer, holes=None, extra=None, after_windows=None, after_window=None, queued=0):
     cfg = layer.cfg
+    assert not (queued and cfg.reload)
     host.write(REG_CONTROL, 2)
+    host.release()
 
     for tile in range(cfg.tiles):
         for g in range(cfg.groups):
+            if tile * cfg.groups + g < queued:
+                continue
             if cfg.reload:
                 send_rows(host, 0, weight_rows(layer, g), identity=False)
             send_window(host, layer, tile, g, (holes or {}).get((tile, g), ()),
@@ -590,6 +617,70 @@ def case_groups():
     host.note("keep_holes", "layer1 tiles 0 and 1 group 1 bytes 0 9 50 99, "
                             "layer3 tile 1 group 0 bytes 0..7")
     host.note("overlong_window", "layer3 tile 0 group 1 carries 64 bytes past its slot")
+    return host
+
+
+def next_run(rng, layer, out_w, out_h, wr_bank):
+    """Another map for the same layer: its weights and parameters, new windows."""
+    other = new_layer(rng, layer.kernel, layer.cin, layer.cout, layer.group, out_w, out_h,
+                      slot=layer.slot, wr_bank=wr_bank)
+    other.weights = layer.weights
+    other.params = layer.params
+    return other
+
+
+def case_queue():
+    rng = random.Random(113)
+    host = Host("queue")
+    start(host)
+
+    first = new_layer(rng, 1, 8, 32, 8, 16, 8, wr_bank=0, slot=0)
+    again = next_run(rng, first, 8, 8, wr_bank=1)
+    wide = new_layer(rng, 1, 24, 32, 24, 8, 8, wr_bank=2, slot=0)
+    third = new_layer(rng, 1, 21, 32, 21, 8, 8, wr_bank=3, slot=1)
+
+    # The narrow window of the next RUN follows the last window of a two-tile
+    # RUN and waits through that RUN's last pass and finish
+    send_params(host, third)
+    prepare(host, first)
+    run(host, first, after_windows=lambda: host.queue(lambda: send_window(host, again, 0, 0, held=True)))
+    describe(host, "layer1", first)
+
+    # The whole next layer waits behind the second RUN: its weights until the
+    # last tap is read, its parameters for the slot in use until the RUN ends,
+    # its wide window through the PLAN. Every layer schedules channels 0 to 31,
+    # so the packing does not depend on whether weights load before the PLAN.
+    def next_layer():
+        send_rows(host, 0, weight_rows(wide), identity=False)
+        send_params(host, wide)
+        send_window(host, wide, 0, 0, held=True)
+
+    configure(host, again)
+    run(host, again, queued=1, after_windows=lambda: host.queue(next_layer))
+    describe(host, "layer1_again", again)
+
+    mask = host.engine.mask
+    configure(host, wide)
+    plan(host)
+    assert host.engine.mask == mask
+
+    # The third layer's weights load while the wide RUN finishes, so its wide
+    # window arrives in that RUN's finish
+    def last_layer():
+        send_rows(host, 0, weight_rows(third), identity=False)
+        send_window(host, third, 0, 0, held=True)
+
+    run(host, wide, queued=1, after_windows=lambda: host.queue(last_layer))
+    describe(host, "layer2", wide)
+    configure(host, third)
+    plan(host)
+    assert host.engine.mask == mask
+    run(host, third, queued=1)
+    describe(host, "layer3", third)
+
+    host.note("queued", "layer1_again window behind layer1's last window; layer2 WEIGHTS, "
+                        "PARAMS of slot 0 and window behind layer1_again's; layer3 WEIGHTS "
+                        "and window behind layer2's")
     return host
 
 
@@ -1189,7 +1280,7 @@ def case_window():
     return host
 
 
-CASES = [case_full, case_partial, case_idle, case_short, case_groups, case_reload,
+CASES = [case_full, case_partial, case_idle, case_short, case_groups, case_queue, case_reload,
          case_edges, case_resets, case_gatechain, case_signed, case_signed_edges, case_window]
 
 
