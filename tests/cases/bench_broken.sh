@@ -1,6 +1,6 @@
 #!/bin/bash
 # ----------------------------------------------------------------------------
-# bench_broken.sh  Reset cases of the testbench on broken RTL copies
+# bench_broken.sh  Testbench cases on broken RTL copies
 # ----------------------------------------------------------------------------
 set -euo pipefail
 
@@ -26,6 +26,7 @@ release_accept     resets  CONTROL write at clk edge -2 from the release of rst_
 both_keep          resets  both resets in the window, then a write to 010: register 010 reads
 core_command       edges   operation 1066: read of 008 gave 0000000d
 axil_command       edges   operation 1220: read of 010 gave 00000000
+window_queue       groups  queued WINDOW header at operation 412 of queue taken
 "
 
 design=designs/conv_top_125.json
