@@ -148,10 +148,26 @@ a RUN before its first pass (one tile, one group) is reached only in the
 four cycles after the RUN is accepted, where no second window header can
 arrive, so no case can fail on it.
 
-A reload WEIGHTS packet queued behind a RUN is taken once the RUN's last
-pass has ended, and the next RUN does not count it (interface document,
-section 5: only packets accepted after the RUN count for its passes). If a
-host queues a reload layer's first WEIGHTS packet that way, that layer's
-RUN never finishes unless the packet is sent again, as happened to a
-queued window before dfa0549. The case does not test it, because that
-outcome is the one specified.
+6 Other packets that meet a finishing RUN
+=========================================
+
+The other packet types were read in ``rtl/sequencer.v`` and
+``rtl/stream_in.v`` for the same cause, a packet that a running command
+takes although none of its passes uses it and that the next command then
+drops. PARAMS headers are held until the command completes
+(``params_allowed``). A resident WEIGHTS packet is held until the last pass
+has read its last tap and then writes its rows, which the next command
+reads from the memory; the case's operations 521 and 1093 load that way and
+their layers' results are exact. A packet of unknown type is dropped by
+definition.
+
+A reload WEIGHTS packet that arrives when the RUN's last pass already has
+its weights is held until that pass has read its last tap, and then writes
+its rows as outside a RUN. The next reload RUN counts only packets accepted
+after it, because the specification (section 3.3) has the host send each
+reload packet after the RUN is accepted, so the rows are not lost but the
+packet does not count for the next RUN's first pass. A host that queues a
+reload layer's first WEIGHTS packet behind the previous RUN breaks that
+rule, and its RUN waits for the packet to be sent again. This outcome is
+the specified one (interface document, section 5), so the RTL was left as
+it is and the case does not test it.
