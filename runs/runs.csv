@@ -81,4 +81,4 @@ routed_sdc,2026-12-25,dfa0549,conv_tile_125,final,0.50,0.00,0.06,,,,14117,"route
 routed_sdc,2026-12-25,dfa0549,conv_top_125,final,0.26,0.00,0.10,,,,25174,"routed SDC with test_mode's case analysis, without scan_en's (handoff-sdc FAIL); router report on the platform views, not sign-off"
 routed_sdc,2026-12-25,f411b3a,conv_tile_125,final,0.50,0.00,0.06,,,,14117,"final stage rerun alone: routed SDC holds scan_en 0 (handoff-sdc PASS); database, DEF, netlist, GDS and report sums unchanged"
 routed_sdc,2026-12-25,f411b3a,conv_top_125,final,0.26,0.00,0.10,,,,25174,"final stage rerun alone: routed SDC holds scan_en 0 and test_mode 0 (handoff-sdc PASS); database, DEF, netlist, GDS and report sums unchanged"
-window_queue,2026-12-25,adadb55,conv_top_125,function,,,,,,,,"queue case in the groups run: BENCH FAIL on the sequencer before dfa0549 (queued window taken at operation 412), 16 of 16 on dfa0549; 12 runs in 41.5 s; mutants 27/30 (control 18/20), lines 99.75% branches 99.36%"
+window_queue,2026-12-25,adadb55,conv_top_125,function,,,,,,,,"queue case in the groups run: BENCH FAIL on the sequencer before dfa0549 (queued window taken at operation 412), 16 of 16 on dfa0549; 12 runs in 41.5 s; mutants 27/30 (control 18/20), lines 99.75% branches 99.36%; CI on a clean clone of 4913ef9 passed in 21 min 26 s"

@@ -141,8 +141,11 @@ The survivors are those listed in run revision_2_source: the lane's
 5 Not run and open
 ==================
 
-Gate-level simulation of the case, the lock check, CI and a whole sign-off
-run were not run. Of the runs with the monitors bound, only the groups run
+CI ran on a clean clone of commit 4913ef9 (the merged case, the routed SDC
+check and the documents) with an empty HOME and passed in 21 min 26 s:
+bench 16 of 16 with the twelve runs in 43 s, coverage 3 of 3, mutants 2 of
+2 items in 939 s. Gate-level simulation of the case, the lock check and a
+whole sign-off run were not run. Of the runs with the monitors bound, only the groups run
 was run (it passed, with the queue case). The term of the fix that covers
 a RUN before its first pass (one tile, one group) is reached only in the
 four cycles after the RUN is accepted, where no second window header can
