@@ -750,6 +750,11 @@ and the run that measured it.
        the next RUN is accepted (interface document, section 5).
      - With release 1.5, start a RUN's WINDOW packets only after the
        previous RUN has completed (STATUS.done).
+   * - Routed SDC of release 1.5
+     - Release 1.5's ``conv_tile.routed.sdc`` and ``conv_top.routed.sdc``
+       leave ``scan_en`` free (section 5.1 gives revision 2's content).
+     - Add ``set_case_analysis 0`` on ``scan_en`` of each level before
+       timing release 1.5's functional mode with these files.
    * - Partial-load power
      - 45.9% of the full load's cell power against the specification's 45%
        on release 1.5's top (run release_1_5). The lane-independent part is
