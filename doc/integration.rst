@@ -751,10 +751,14 @@ and the run that measured it.
      - With release 1.5, start a RUN's WINDOW packets only after the
        previous RUN has completed (STATUS.done).
    * - Routed SDC of release 1.5
-     - Release 1.5's ``conv_tile.routed.sdc`` and ``conv_top.routed.sdc``
-       leave ``scan_en`` free (section 5.1 gives revision 2's content).
-     - Add ``set_case_analysis 0`` on ``scan_en`` of each level before
-       timing release 1.5's functional mode with these files.
+     - Release 1.5's ``conv_tile.routed.sdc`` leaves ``scan_en`` free: the
+       tile's final stage wrote it from the flow's constraints, and its
+       spare ECO copied it. The top's was written by its kit-views ECO from
+       the whole functional constraints, so it holds ``scan_en`` and
+       ``test_mode`` at 0. Both follow from release 1.5's scripts at commit
+       9b9994f; its files were not checked.
+     - Add ``set_case_analysis 0`` on the tile's ``scan_en`` before timing
+       release 1.5's tile in the functional mode with that file.
    * - Partial-load power
      - 45.9% of the full load's cell power against the specification's 45%
        on release 1.5's top (run release_1_5). The lane-independent part is
