@@ -154,6 +154,9 @@ foreach line [clock_latencies] {
 
 repair_design
 repair_timing -setup -setup_margin $flow(setup_margin)
+# An input whose buffer setup repair took out gets one again (see
+# place.tcl), ahead of the hold repair, which then pads the paths behind it.
+buffer_ports -inputs
 
 # Hold buffers are the cells that hold repair adds
 set before [dict create]

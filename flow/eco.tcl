@@ -47,6 +47,9 @@ if {$setup_before < 0 || $hold_before < $flow(eco_hold_margin)} {
     global_route -start_incremental
     if {$setup_before < 0} {
         repair_timing -setup -setup_margin 0
+        # An input whose buffer setup repair took out gets one again (see
+        # place.tcl)
+        buffer_ports -inputs
     }
     repair_timing -hold -hold_margin $flow(eco_hold_margin)
 

@@ -51,6 +51,12 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+# Setup repair may take out a buffer that stood alone on an input's net,
+# left there by the timing-driven placement, which buffer_ports had taken
+# for the port's buffer. Such inputs get one again; buffer_ports passes
+# over inputs that meet buffers only, while on outputs it adds a buffer
+# every time, so the outputs are left as they are.
+buffer_ports -inputs
 checkpoint 4_2_repair
 report_stage 4_2_repair
 
