@@ -426,6 +426,9 @@ scan-broken-top:
 # Standard-cell power of the idle, partial and full workloads, from the
 # testbench's activity on the netlists of the stage named. The clock tree
 # stage (5_2_cts) is the fast loop: its wires are estimated from placement.
+# The workloads are the cases of tests/cases/signed_out, written for the
+# LAYER field signed_out: the idle case of tests/cases reads LAYER bit 26
+# back as 0 after ones are written, where this design stores signed_out.
 POWER_STAGE     ?= 1_synth
 POWER_REFERENCE ?= 6_final
 
@@ -441,7 +444,7 @@ POWER_TOP_NETLIST  ?= $(TOP_DIR)/$(POWER_STAGE).v
 POWER_TILE_NETLIST ?= $(TILE_DIR)/$(POWER_STAGE).v
 POWER_FOLDER       ?= build/power/$(POWER_STAGE)
 POWER_BENCH        ?= tb/conv_tb.sv
-POWER_CASES        ?= tests/cases
+POWER_CASES        ?= tests/cases/signed_out
 POWER_PARASITICS   ?= signoff
 
 power: power-netlists
