@@ -847,19 +847,23 @@ density-broken:
 # Pictures
 # ============================================================================
 
-# Drawn by OpenROAD from the DEF, then reduced to a palette of 64 colours
-runs/$(LEVEL)_placed.png: $(BUILD)/4_3_detail.odb flow/picture.tcl
+# Drawn by OpenROAD from the DEF, then reduced to a palette of 64 colours,
+# each named after its build folder (runs/conv_top_125_routed.png, say); the
+# pictures named after a level alone are those of release 1.x
+PICTURE = runs/$(notdir $(BUILD))
+
+$(PICTURE)_placed.png: $(BUILD)/4_3_detail.odb flow/picture.tcl
 	FLOW_PICTURE=$(BUILD)/picture.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	    > $(BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture.log; false; }
 	pngquant --force --quality 40-80 64 --output $@ $(BUILD)/picture.png
 
-runs/$(LEVEL)_routed.png: $(BUILD)/6_final.odb flow/picture.tcl
+$(PICTURE)_routed.png: $(BUILD)/6_final.odb flow/picture.tcl
 	FLOW_PICTURE_STAGE=6_final FLOW_PICTURE=$(BUILD)/picture_routed.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	    > $(BUILD)/logs/picture_routed.log 2>&1 || { tail -n 20 $(BUILD)/logs/picture_routed.log; false; }
 	pngquant --force --quality 40-80 64 --output $@ $(BUILD)/picture_routed.png
 
-picture: runs/$(LEVEL)_placed.png
-picture-routed: runs/$(LEVEL)_routed.png
+picture: $(PICTURE)_placed.png
+picture-routed: $(PICTURE)_routed.png
 .PHONY: picture picture-routed
 
 # ============================================================================
