@@ -82,3 +82,7 @@ routed_sdc,2026-12-25,dfa0549,conv_top_125,final,0.26,0.00,0.10,,,,25174,"routed
 routed_sdc,2026-12-25,f411b3a,conv_tile_125,final,0.50,0.00,0.06,,,,14117,"final stage rerun alone: routed SDC holds scan_en 0 (handoff-sdc PASS); database, DEF, netlist, GDS and report sums unchanged"
 routed_sdc,2026-12-25,f411b3a,conv_top_125,final,0.26,0.00,0.10,,,,25174,"final stage rerun alone: routed SDC holds scan_en 0 and test_mode 0 (handoff-sdc PASS); database, DEF, netlist, GDS and report sums unchanged"
 window_queue,2026-12-25,adadb55,conv_top_125,function,,,,,,,,"queue case in the groups run: BENCH FAIL on the sequencer before dfa0549 (queued window taken at operation 412), 16 of 16 on dfa0549; 12 runs in 41.5 s; mutants 27/30 (control 18/20), lines 99.75% branches 99.36%; CI on a clean clone of 4913ef9 passed in 21 min 26 s"
+signoff_125,2026-12-26,fe45f01,conv_top_125,final,0.26,0.00,0.10,,,,,"router report on the platform views, not sign-off; s_axis_tdata[63] meets _16259_ A1, _15155_ B and hold12883 (sign-off port_buffers FAIL)"
+signoff_125,2026-12-26,f52bbd7,conv_tile_125,final,0.40,0.00,0.06,,0,255796,14135,"router report; sign-off setup 0.582 hold 0.066 (platform views), 0.236 and 0.048 (kit views), SIGNOFF PASS conv_tile_125 and conv_tile_125_kit"
+signoff_125,2026-12-26,f52bbd7,conv_top_125,final,0.32,0.00,0.11,,0,436594,24602,"router report; sign-off setup 0.279 hold 0.061 on the kit views, SIGNOFF PASS conv_top_125_kit, every port meets a buffer"
+signoff_125,2026-12-26,286432e,conv_top_125,power,,,,,,,,"routed netlists of f52bbd7 on tests/cases/signed_out: cells 91.049 mW full, partial 45.5% (target 45%, miss), idle 3.4%"

@@ -12,6 +12,32 @@ conv_tile,setup_slack_ns,0.598049
 conv_tile,synth_cells,11547
 conv_tile,timed_endpoints,11208
 conv_tile,wire_length_um,552933
+conv_tile_125,bench_pixel_cycles,288
+conv_tile_125,cell_area_um2,255796
+conv_tile_125,core_area_um2,368178
+conv_tile_125,die_area_um2,379021
+conv_tile_125,excepted_endpoints,0
+conv_tile_125,exceptions,3
+conv_tile_125,hold_slack_ns,0.065839
+conv_tile_125,period_ns,8
+conv_tile_125,power_mw,18.1384
+conv_tile_125,setup_slack_ns,0.581637
+conv_tile_125,synth_cells,11540
+conv_tile_125,timed_endpoints,11208
+conv_tile_125,wire_length_um,584390
+conv_tile_125_kit,bench_pixel_cycles,288
+conv_tile_125_kit,cell_area_um2,255796
+conv_tile_125_kit,core_area_um2,368178
+conv_tile_125_kit,die_area_um2,379021
+conv_tile_125_kit,excepted_endpoints,0
+conv_tile_125_kit,exceptions,3
+conv_tile_125_kit,hold_slack_ns,0.047687
+conv_tile_125_kit,period_ns,8
+conv_tile_125_kit,power_mw,18.4706
+conv_tile_125_kit,setup_slack_ns,0.236252
+conv_tile_125_kit,synth_cells,11540
+conv_tile_125_kit,timed_endpoints,11208
+conv_tile_125_kit,wire_length_um,584390
 conv_tile_kit,bench_pixel_cycles,288
 conv_tile_kit,cell_area_um2,250380
 conv_tile_kit,core_area_um2,368178
@@ -65,6 +91,21 @@ conv_top,setup_slack_ns,0.274342
 conv_top,synth_cells,13406
 conv_top,timed_endpoints,23102
 conv_top,wire_length_um,3.57712e+06
+conv_top_125_kit,bench_pixel_cycles,288
+conv_top_125_kit,cell_area_um2,436594
+conv_top_125_kit,core_area_um2,6.84313e+06
+conv_top_125_kit,die_area_um2,6.9775e+06
+conv_top_125_kit,excepted_endpoints,12
+conv_top_125_kit,exceptions,8
+conv_top_125_kit,hold_slack_ns,0.061051
+conv_top_125_kit,max_delays_ns,8
+conv_top_125_kit,period_ns,8
+conv_top_125_kit,pixel_time_ns,2304
+conv_top_125_kit,power_mw,162.521
+conv_top_125_kit,setup_slack_ns,0.278883
+conv_top_125_kit,synth_cells,13726
+conv_top_125_kit,timed_endpoints,23212
+conv_top_125_kit,wire_length_um,3.54961e+06
 conv_top_config_kit,bench_pixel_cycles,288
 conv_top_config_kit,cell_area_um2,449004
 conv_top_config_kit,core_area_um2,6.84313e+06
