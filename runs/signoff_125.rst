@@ -179,7 +179,12 @@ messages.
 - ``make signoff THREADS=4 SIGNOFF_JOBS=6`` in a clean clone of 286432e
   laid both levels out again: their final DEFs, the top's netlist and GDS
   have the MD5 sums of the layouts above (tile DEF ``f38dcd69...``, top
-  DEF ``75282028...``).
+  DEF ``75282028...``). Its summary: SIGNOFF PASS at all three
+  configurations, the lock check not applicable in that folder (it holds
+  no lock beside it); tile_layout, top_layout and handoff FAIL on the
+  missing spare lists; power FAIL on the partial-load target alone (the
+  same 45.5%, 41.472 mW); power_broken and every other step pass, density
+  pass; 2 h 37 min in all, beside a CI run.
 - The spare lists and the hand-off collection: revision 2's layouts place
   no spare cells, so ``make spare-list`` fails at both levels and the
   hand-off stops on it. That is work of revision 2 that this run did not
